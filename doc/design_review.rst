@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working
+concrete cases through it: ordinary operation, limits, errors and mode changes, and the
+budgets. Each row gives the failing case that was found, its severity, the change made
+to the plan (or the reason for none) and the test or run that covers it. A cover marked
+"planned" does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 6 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With two weight sets a tile's idle set had three writers. A Gram job wrote
+       ``conj(H0)`` into the set that already held the next subband's weights, and the
+       swap made it active for 216 subcarriers. A weight write sent west right behind a
+       swap job also reached tile 7 before that job had used the old set.
+     - high
+     - Three sets per tile, two for data and one for Gram jobs. Every job and weight
+       write names its set, and a write waits until every job using the set has left
+       tile 7.
+     - planned: bench run with a slot's estimates arriving during data; directed case
+       with a Gram job in the last idle gap before a subband boundary
+   * - DR-02
+     - At 8 cycles a subcarrier no chain cycle is idle, so Gram jobs that only used idle
+       cycles never ran and est_tready stayed low.
+     - medium
+     - Gram jobs run when the chain is free, which a sounding symbol guarantees
+       (35,700 cycles), and each G waits in its subband's rows of the forming slot.
+     - planned: workload run with a gap in the antenna streams, slot switch seen and
+       subcarrier_cycles at 8.0
+   * - DR-03
+     - A 4-subcarrier input FIFO gave 7.0 cycles a subcarrier only at a 2-cycle hop with
+       the entry freed at once. The credit loop of 35 to 43 cycles gave 8.75 to 10.75.
+       A 48-layer output FIFO had almost no slack over its 40 to 47 layer loop.
+     - high
+     - Input FIFO of 8 subcarriers and output FIFO of 64 layers, derived from the credit
+       loops in the specification.
+     - planned: workload run with every tvalid and lyr_tready high
+   * - DR-04
+     - The estimate sum over 18 PRBs needs 21 bits and the word holds 16, and the 3-PRB
+       last subband came out 15.6 dB louder than the rest.
+     - medium
+     - Each PRB's estimate is scaled by the reciprocal of its subband's PRB count before
+       the add, so the memory holds the mean.
+     - planned: formation run with a flat channel and with full-scale estimates
+   * - DR-05
+     - With 5 or 6 lanes a Gram column finishes 8 entries in 6 or 7 cycles, and
+       back-to-back columns overran the workspace's single write port.
+     - low
+     - Gram columns at most one every 8 cycles, and the chain receiver buffers a whole
+       column before its row is written.
+     - planned: builds with LANES 5 and 6
+   * - DR-06
+     - After unmute the scheduler still held the credits of tiles 0 to 3 from before the
+       mute, and each muted stream held one stale beat, so tiles 0 to 3 ran a subcarrier
+       behind until rst_n.
+     - high
+     - The tiles' reset clears their credits, tiles drop beats until a start of symbol,
+       and the joining job is the first one whose subcarrier starts a symbol in all
+       eight FIFO heads.
+     - planned: mute run with full FIFOs, unmute mid-symbol, first whole symbol against
+       the 32-antenna model
+   * - DR-07
+     - An unmute 200 ns after a mute saw power-good still high and released the tiles
+       while VDD_SW was falling. A rst_n alone while muted restarted the tiles with no
+       supply.
+     - high
+     - Four-phase handshake. The sequencer's reset state is isolated, and it leaves it
+       only through the power-up path after the synchronized power-good has stayed high
+       for a set count.
+     - planned: mute run with a power-manager model, mute and unmute in every sequencer
+       state, rst_n alone while muted
+   * - DR-08
+     - A mute in the middle of a formation mixed 32- and 16-antenna Gram columns, and
+       weights formed while muted reloaded non-zero columns into tiles 0 to 3.
+     - medium
+     - Mute and unmute take effect at a slot switch. A formation latches its antenna
+       mask, and masked tiles get zero Gram weights and zero weight columns.
+     - planned: mute requested during a formation, next slot's weights against the
+       16-antenna model
+   * - DR-09
+     - In shift the isolation, head mode, tile reset and pm_sw_off_req came from
+       sequencer flops that shift, so the clamps corrupted the chains of tiles 0 to 3.
+       Scan outputs of tiles 0 to 3 were not clamped.
+     - medium
+     - scan_mode forces isolation, head mode and the tiles' reset off and holds
+       pm_sw_off_req low in a wrapper at the sequencer's outputs. Scan outputs of tiles 0
+       to 3 are clamped.
+     - planned: scan shift simulation through every chain
+   * - DR-10
+     - The locked cell counts are twice the planned size, and sign-off accepts 1.5 times
+       that.
+     - low
+     - None. The counts are estimates and the lock is a ceiling against a runaway
+       netlist. LANES sets the size.
+     - planned: first synthesis count per level in the run records
+   * - DR-11
+     - With one feed point per bump the top's SRAM current alone read about 1.8% of drop,
+       and tiles 0 to 3 had four or five VDD_SW bumps.
+     - high
+     - Bumps feed the mesh across their pads, M8 and M9 form a dense mesh, bump columns
+       at x = 25 + 50k um, and the split is 2.0% top and 0.4% tile.
+     - planned: early power-grid analysis with the bump feed points; sign-off's ir check
+   * - DR-12
+     - The 2.4% limit at workload power equals 3% at 1.25 times peak only if the workload
+       is the peak case, and a full-rate run had the weight engine idle.
+     - medium
+     - The sustained workload overlaps full-rate data with the Givens engine, the weight
+       former and the estimate stream, and the power window covers that overlap.
+     - planned: workload run window figures and the power report's instances
+   * - DR-13
+     - Tiles and SRAMs fill 71.8% of the first die, so sign-off's utilization can never
+       read 54% at the top.
+     - medium
+     - The top's utilization is its cells and SRAMs over the die less the tile outlines,
+       measured by the project's floorplan check, and the outline is recomputed from the
+       first synthesis.
+     - planned: floorplan check on the placed top
