@@ -282,8 +282,9 @@ A formation starts when a slot's estimates are complete, the forming slot is fre
 previous formation has switched in) and the engines are idle. It latches the antenna mask
 from CTRL.MUTE (16 antennas when set). It then runs:
 
-#. Gram jobs, one a subband. The Gram feeder loads ``conj(h)`` rounded to 12 bits,
-   ``(h + 8) >>> 4`` saturated, into the Gram set of every tile (zero for masked tiles),
+#. Gram jobs, one a subband. The Gram feeder loads ``conj(h)`` rounded to 12 bits into
+   the Gram set of every tile (zero for masked tiles). The conjugate is taken first, so
+   the weight is ``sat((hI + 8) >>> 4, 12)`` in I and ``sat((8 - hQ) >>> 4, 12)`` in Q. It
    then sends eight Gram columns. Column ``j`` gives each tile its four estimates of
    layer ``j`` as Gram samples, and the chain returns ``G[i][j]`` for ``i = 0..7``. The
    chain receiver stores column ``j`` in row ``j`` of the subband in the forming slot.
