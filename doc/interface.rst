@@ -1,0 +1,318 @@
+tetepare-ulbf interface
+=======================
+
+This document gives what is seen at the ports and registers of ``ulbf`` and of its tile
+``ulbf_tile``. The function behind them is in the specification (tetepare-ulbf
+specification).
+
+Ports of ulbf
+-------------
+
+=====================  =====  ======  =============================================
+Port                   Dir    Width   Function
+=====================  =====  ======  =============================================
+clk                    in     1       core clock
+rst_n                  in     1       core reset, active low, asynchronous assertion
+ant{t}_tdata           in     64      antenna stream of tile t (t = 0 to 7)
+ant{t}_tvalid          in     1
+ant{t}_tlast           in     1       last beat of a symbol
+ant{t}_tuser           in     2       bit 0 start of symbol, bit 1 last data symbol
+                                      of a slot, both read on a subcarrier's first beat
+ant{t}_tready          out    1
+est_tdata              in     128     four complex 16-bit estimates
+est_tvalid             in     1
+est_tlast              in     1       last beat of a slot's estimates
+est_tuser              in     8       3:0 subband, 4 first PRB of the subband, 7:5 zero
+est_tready             out    1
+lyr_tdata              out    32      I in 15:0, Q in 31:16
+lyr_tvalid             out    1
+lyr_tlast              out    1       layer 7 of a symbol's last subcarrier
+lyr_tuser              out    3       layer
+lyr_tready             in     1
+pclk                   in     1       APB clock
+presetn                in     1       APB reset, active low
+apb_psel               in     1
+apb_penable            in     1
+apb_pwrite             in     1
+apb_paddr              in     12
+apb_pwdata             in     32
+apb_pstrb              in     4
+apb_prdata             out    32
+apb_pready             out    1
+apb_pslverr            out    1
+irq                    out    1       level, high while an enabled IRQ_STATUS bit is set
+pm_sw_off_req          out    1       request to remove VDD_SW
+pm_sw_pgood            in     1       VDD_SW is good, asynchronous
+scan_en                in     1
+scan_mode              in     1
+scan_in                in     36
+scan_out               out    36
+=====================  =====  ======  =============================================
+
+Antenna beat
+~~~~~~~~~~~~
+
+A subcarrier is two beats. Beat 0 carries antennas 0 and 1 of the tile and beat 1
+antennas 2 and 3: ``tdata[15:0]`` is I and ``tdata[31:16]`` Q of the first antenna of
+the beat, ``tdata[47:32]`` and ``tdata[63:48]`` those of the second.
+
+Ports of ulbf_tile
+------------------
+
+=====================  =====  ======  =============================================
+Port                   Dir    Width   Function
+=====================  =====  ======  =============================================
+clk                    in     1       tile clock (gated in the top for tiles 0 to 3)
+rst_n                  in     1       synchronous reset, active low
+head_mode              in     1       take tokens from the bus, partial-sum input zero
+ant_tdata              in     64
+ant_tvalid             in     1
+ant_tlast              in     1
+ant_tuser              in     2
+ant_tready             out    1
+bus_in                 in     143     westward bus from the east neighbour
+bus_out                out    143     westward bus to the west neighbour
+chain_in               in     108     eastward chain from the west neighbour
+chain_out              out    108     eastward chain to the east neighbour
+status_in              in     32      eastward status vector
+status_out             out    32
+scan_en                in     1
+scan_mode              in     1
+scan_in                in     4
+scan_out               out    4
+=====================  =====  ======  =============================================
+
+The formats of the bus, chain and status words are given in the specification.
+
+Registers
+---------
+
+APB registers are 32 bits wide at word addresses. Writes honour ``apb_pstrb``. An access
+to an address not listed completes with ``apb_pslverr`` high, reads returning zero.
+Every access crosses to the clk domain through the bridge, so ``apb_pready`` stays low
+for several pclk cycles. While either domain is in reset the bridge answers every access
+with ``apb_pslverr``.
+
+=======  ============  ====  ==============================================================
+Offset   Name          Type  Fields
+=======  ============  ====  ==============================================================
+0x000    ID            RO    0x554C4246
+0x004    CTRL          RW    0 ENABLE: scheduler issues data jobs. 1 MUTE: request 16
+                             antennas. 2 FORM_EN: form weights when a slot's estimates
+                             are complete. Reset 0.
+0x008    STATUS        RO    0 MUTED. 7:4 sequencer state. 8 FORMING. 9 FORMED (a formed
+                             slot waits for its switch). 10 active weight slot. 11 active
+                             slot formed with the 16-antenna mask. 12 BIST_BUSY.
+                             13 BIST_DONE. 14 BIST_FAIL. 15 ENGINES_IDLE. 16 EST_COMPLETE.
+0x00C    IRQ_STATUS    W1C   0 PGOOD_LOST. 1 PM_TIMEOUT. 2 FORMED. 3 SWITCHED. 4 BIST_DONE.
+0x010    IRQ_ENABLE    RW    same bits as IRQ_STATUS. Reset 0.
+0x014    CARRIER       RW    3:0 subbands minus one (reset 15). 12:8 PRBs in the last
+                             subband, 3 to 18 (reset 3).
+0x018    WEIGHT_SHIFT  RW    defined in the weight formation chapter.
+0x01C    PM_PGOOD      RW    15:0 cycles that the synchronized pm_sw_pgood must stay high
+                             before the tiles' clock starts (reset 256).
+0x020    PM_TIMEOUT    RW    23:0 handshake timeout in clk cycles (reset 100000).
+0x024    PM_OFF_WAIT   RW    23:0 cycles that the sequencer stays isolated after a reset
+                             before it starts the power-up path (reset 10000).
+0x028    BIST_CTRL     W     0 START.
+0x02C    BIST_RESULT   RO    11:0 fail flag of each memory (0 to 3 estimate, 4 to 9 weight,
+                             10 and 11 workspace).
+0x040    MEM_ADDR      RW    7:0 word. 11:8 memory (0 to 3 estimate, 4 to 9 weight).
+0x044    MEM_CMD       W     0 READ: word into MEM_DATA. 1 WRITE: MEM_DATA into word.
+0x050    MEM_DATA0     RW    bits 31:0 of the word (MEM_DATA1 to 3 at 0x054 to 0x05C).
+=======  ============  ====  ==============================================================
+
+Reads of the write-only registers return zero, and writes to read-only registers are
+ignored without an error. A MEM_CMD write of zero, or with a zero byte strobe, does
+nothing. MEM_CMD with both bits set, or MEM_ADDR naming a memory above 9, completes with
+``apb_pslverr``. A READ overwrites MEM_DATA0 to 3. When an interrupt event arrives in the
+cycle of the write that clears its IRQ_STATUS bit, the event wins and the bit stays set.
+
+The memory window works only while STATUS.ENGINES_IDLE is set: CTRL.ENABLE clear, no
+formation running, the estimate accumulator idle and BIST not running. A MEM_CMD write
+at any other time completes with ``apb_pslverr`` and does nothing. BIST_CTRL.START under
+the same condition starts March C- on all twelve memories, which destroys their contents.
+
+Power sequencer
+---------------
+
+The power sequencer runs on clk and owns everything that changes when tiles 0 to 3 lose
+or regain VDD_SW: the clamps on their outputs, head mode of tile 4, the clock gate and
+reset of tiles 0 to 3, and the handshake with the chip's power manager. The clamps come
+in two groups. ``iso_chain`` clamps the partial sum that tile 3 passes to tile 4, and
+``iso_io`` clamps the ``ant_tready`` and status outputs of tiles 0 to 3 and their scan
+outputs. Every sequencer output comes from a register that is loaded in the same edge as
+the state.
+
+The handshake has four phases. A high ``pm_sw_off_req`` asks the power manager to remove
+VDD_SW, and it answers by pulling ``pm_sw_pgood`` low. A low ``pm_sw_off_req`` asks for
+the supply, and ``pm_sw_pgood`` rises once VDD_SW is good. ``pm_sw_pgood`` passes a
+two-flop synchronizer, so the sequencer sees a change two to three clk cycles late. The
+sequencer never raises ``pm_sw_off_req`` again before the power manager has answered the
+last change.
+
+Power-up
+~~~~~~~~
+
+After every rst_n the sequencer is isolated, and it runs the power-up path by itself. It
+first stays in OFF_WAIT for PM_OFF_WAIT cycles, the power manager's longest response to an
+off request, so that a request which the reset withdrew has run its course before the
+supply is asked for again. POWER_UP then waits until the synchronized ``pm_sw_pgood`` has
+been high for PM_PGOOD consecutive cycles, and CLOCK_START runs the clock of tiles 0 to 3
+for 16 cycles with their reset asserted. In JOIN_WAIT the reset is released together with
+``iso_io``, so the tiles can fill their FIFOs and report their samples, while tile 4 stays
+in head mode and ``iso_chain`` stays on. ``join_wait`` tells the scheduler to issue the
+joining job.
+
+When ``join_go`` is high in cycle T, the sequencer enters RUN and ``head4`` and
+``iso_chain`` are low from cycle T+1. The joining token reaches tile 4's bus register in
+cycle T+4, so tile 4 leaves head mode three cycles before the token passes it. The token
+before it passed tile 4 in cycle T+4-J or earlier, when tile 4 was still the head.
+
+Mute and unmute
+~~~~~~~~~~~~~~~
+
+``mute_go`` is a one-cycle pulse from the slot switch. The sequencer keeps it as a
+pending mute until it can act, and a cleared CTRL.MUTE (``unmute_req``) withdraws it. In
+RUN a pending mute moves to DRAIN, where ``stop_issue`` is high until the top reports
+``drained``. POWER_DOWN then isolates tiles 0 to 3, puts tile 4 in head mode, stops their
+clock, asserts their reset and raises ``pm_sw_off_req``, all in the same cycle. The
+sequencer reaches MUTED when the synchronized ``pm_sw_pgood`` falls. A mute that arrives
+during the power-up path acts once JOIN_WAIT is reached, and goes straight to POWER_DOWN
+because tiles 0 to 3 carry no job yet.
+
+In MUTED, ``unmute_req`` drops ``pm_sw_off_req`` and starts the power-up path at
+POWER_UP. An unmute that arrives in POWER_DOWN waits there until ``pm_sw_pgood`` has
+fallen or the timeout expires. DRAIN finishes the mute even if ``unmute_req`` rises.
+
+Faults
+~~~~~~
+
+A fall of the synchronized ``pm_sw_pgood`` in CLOCK_START, JOIN_WAIT, RUN or DRAIN was
+not requested. The sequencer isolates at once, enters FAULT and raises IRQ_STATUS.PGOOD_LOST.
+POWER_UP and POWER_DOWN each last at most PM_TIMEOUT cycles. At the timeout the sequencer
+enters FAULT and raises IRQ_STATUS.PM_TIMEOUT. FAULT holds tiles 0 to 3 isolated, stopped
+and in reset with ``pm_sw_off_req`` high, and only rst_n leaves it. The block goes on with
+16 antennas meanwhile.
+
+States
+~~~~~~
+
+The state code is read in STATUS[7:4]. STATUS.MUTED is high while tile 4 is in head mode.
+
+====  ===========  =========  ======  =====  ======  ======  =======  ====  ====  =====
+Code  State        iso_chain  iso_io  head4  clk_en  rst_n   off_req  stop  join  MUTED
+====  ===========  =========  ======  =====  ======  ======  =======  ====  ====  =====
+0     OFF_WAIT     1          1       1      0       0       0        0     0     1
+1     POWER_UP     1          1       1      0       0       0        0     0     1
+2     CLOCK_START  1          1       1      1       0       0        0     0     1
+3     JOIN_WAIT    1          0       1      1       1       0        0     1     1
+4     RUN          0          0       0      1       1       0        0     0     0
+5     DRAIN        0          0       0      1       1       0        1     0     0
+6     POWER_DOWN   1          1       1      0       0       1        0     0     1
+7     MUTED        1          1       1      0       0       1        0     0     1
+8     FAULT        1          1       1      0       0       1        0     0     1
+====  ===========  =========  ======  =====  ======  ======  =======  ====  ====  =====
+
+In the table clk_en is the clock gate enable of tiles 0 to 3, rst_n their reset, off_req
+``pm_sw_off_req``, stop ``stop_issue`` and join ``join_wait``. Codes 9 to 15 are never
+entered.
+
+Transitions
+~~~~~~~~~~~
+
+In each state the conditions are tested in the order given, so a lost power-good wins
+over everything else and ``join_go`` wins over a pending mute. "pgood" is the
+synchronized ``pm_sw_pgood``.
+
+===========  ===========  ===================================================  ===========
+From         To           Condition                                            Event
+===========  ===========  ===================================================  ===========
+any          OFF_WAIT     rst_n
+OFF_WAIT     POWER_UP     PM_OFF_WAIT cycles in the state
+POWER_UP     CLOCK_START  pgood high for PM_PGOOD consecutive cycles
+POWER_UP     FAULT        PM_TIMEOUT cycles in the state                       PM_TIMEOUT
+CLOCK_START  FAULT        pgood low                                            PGOOD_LOST
+CLOCK_START  JOIN_WAIT    16 cycles in the state
+JOIN_WAIT    FAULT        pgood low                                            PGOOD_LOST
+JOIN_WAIT    RUN          ``join_go``
+JOIN_WAIT    POWER_DOWN   pending mute
+RUN          FAULT        pgood low                                            PGOOD_LOST
+RUN          DRAIN        pending mute
+DRAIN        FAULT        pgood low                                            PGOOD_LOST
+DRAIN        POWER_DOWN   ``drained``
+POWER_DOWN   MUTED        pgood low
+POWER_DOWN   FAULT        PM_TIMEOUT cycles in the state                       PM_TIMEOUT
+MUTED        POWER_UP     ``unmute_req``
+===========  ===========  ===================================================  ===========
+
+The counts start in the first cycle of a state, and a count of 0 acts as 1. With the
+reset values the block powers up in 10,000 + 256 + 16 cycles after rst_n plus the
+synchronizer delay, if ``pm_sw_pgood`` is already high, and then waits for the joining
+job. A register write takes effect within two cycles, also in a wait that is running.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin, asserted asynchronously and released
+through a two-flop reset synchronizer. The domain leaves reset on the second or third edge
+of its clock after the pin rises, and every flop behind the synchronizer has a synchronous
+reset. In scan_mode the synchronizers pass the pins straight through.
+
+=======  =========================================================================
+Reset    Minimum low time
+=======  =========================================================================
+rst_n    16 cycles of the slower of clk and pclk (160 ns in func and mute)
+presetn  16 cycles of the slower of clk and pclk (160 ns in func and mute)
+=======  =========================================================================
+
+Both lengths come from the APB bridge, because every other flop needs only one edge of
+its own clock. The bridge holds a request until the clk side acknowledges it, and each
+side sees the other only through a two-flop synchronizer (up to three cycles of its own
+clock).
+
+For rst_n, the pclk side needs up to three pclk cycles to see the reset and one more to
+withdraw a pending request. The withdrawn request must then pass the clk side's
+synchronizer, up to three clk cycles, before the clk domain leaves reset, or the clk side
+would take the old request again. That is at most 4 pclk and 3 clk cycles less the 2 clk
+cycles of the release, about 41 ns in func and 50 ns in shift.
+
+For presetn, the pclk side withdraws its request at the first pclk edge of the reset,
+but the clk side may still take it up to three clk cycles later and then needs up to
+seven more to answer. The pclk side must not send the next request before that answer
+is visible to it, up to three pclk cycles later, and it can send one two pclk cycles after
+presetn rises. With both clocks at 10 ns this asks for 11 cycles of reset. We specify
+16 cycles of the slower clock for both resets to leave margin.
+
+Tiles 0 to 3 are not reset by rst_n directly. rst_n puts the sequencer in OFF_WAIT with
+their clock stopped and their reset asserted, and their flops are cleared in CLOCK_START
+before the reset is released.
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========  =================================================================================
+Reset     Effect
+========  =================================================================================
+rst_n     The clk domain returns to its reset state. The registers take their reset
+          values, so CTRL.ENABLE is cleared and no job is issued. The sequencer enters
+          OFF_WAIT with tiles 0 to 3 isolated and ``pm_sw_off_req`` low. BIST stops and
+          its results are cleared. The stream ports hold tready low. The pclk side
+          answers every access with ``apb_pslverr``.
+presetn   The APB slave and its side of the bridge are reset. The registers live in the
+          clk domain and keep their values. ``apb_pready`` and ``apb_pslverr`` are high
+          and ``apb_prdata`` zero from the fall of presetn until the second pclk edge
+          after it rises, so every access completes at once with an error.
+========  =================================================================================
+
+An access that meets rst_n completes with ``apb_pslverr`` and ``apb_prdata`` zero,
+unless the clk side had answered it at least three pclk cycles before the reset reached
+the pclk side, in which case it completes normally. A read therefore never returns a
+value that the reset has changed. A write that meets either reset is performed completely
+or not at all, and a write that meets rst_n is then overwritten by the reset values.
+
+After rst_n rises, an access completes with ``apb_pslverr`` until the pclk side has seen
+the release, at most 2 clk and 3 pclk cycles later. An access whose setup phase starts in
+that window completes either normally or with ``apb_pslverr``. After presetn rises, an
+access in the first two pclk cycles completes with ``apb_pslverr``, and later ones
+normally.
