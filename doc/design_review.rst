@@ -25,16 +25,16 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - Three sets per tile, two for data and one for Gram jobs. Every job and weight
        write names its set, and a write waits until every job using the set has left
        tile 7.
-     - planned: bench run with a slot's estimates arriving during data; directed case
-       with a Gram job in the last idle gap before a subband boundary
+     - ``+test=streams`` (subband swaps under back-pressure) and ``+test=gram_gaps``
+       (Gram jobs in idle gaps at subband ends while data runs)
    * - DR-02
      - At 8 cycles a subcarrier no chain cycle is idle, so Gram jobs that only used idle
        cycles never ran and est_tready stayed low.
      - medium
      - Gram jobs run when the chain is free, which a sounding symbol guarantees
        (35,700 cycles), and each G waits in its subband's rows of the forming slot.
-     - planned: workload run with a gap in the antenna streams, slot switch seen and
-       subcarrier_cycles at 8.0
+     - ``+test=workload`` (sounding gap, at most 8.0 cycles a subcarrier) and
+       ``+test=formation`` with formation_flat (slot switch seen)
    * - DR-03
      - A 4-subcarrier input FIFO gave 7.0 cycles a subcarrier only at a 2-cycle hop with
        the entry freed at once. The credit loop of 35 to 43 cycles gave 8.75 to 10.75.
@@ -42,21 +42,22 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - high
      - Input FIFO of 8 subcarriers and output FIFO of 64 layers, derived from the credit
        loops in the specification.
-     - planned: workload run with every tvalid and lyr_tready high
+     - ``+test=workload`` with every tvalid and lyr_tready high. Planned: the same
+       with one extra register in the tile's partial-sum path
    * - DR-04
      - The estimate sum over 18 PRBs needs 21 bits and the word holds 16, and the 3-PRB
        last subband came out 15.6 dB louder than the rest.
      - medium
      - Each PRB's estimate is scaled by the reciprocal of its subband's PRB count before
        the add, so the memory holds the mean.
-     - planned: formation run with a flat channel and with full-scale estimates
+     - ``+test=formation`` with formation_flat and formation_fullscale
    * - DR-05
      - With 5 or 6 lanes a Gram column finishes 8 entries in 6 or 7 cycles, and
        back-to-back columns overran the workspace's single write port.
      - low
      - Gram columns at most one every 8 cycles, and the chain receiver buffers a whole
        column before its row is written.
-     - planned: builds with LANES 5 and 6
+     - planned: runs with LANES 5 and 6 (their vectors exist)
    * - DR-06
      - After unmute the scheduler still held the credits of tiles 0 to 3 from before the
        mute, and each muted stream held one stale beat, so tiles 0 to 3 ran a subcarrier
@@ -65,8 +66,8 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - The tiles' reset clears their credits, tiles drop beats until a start of symbol,
        and the joining job is the first one whose subcarrier starts a symbol in all
        eight FIFO heads.
-     - planned: mute run with full FIFOs, unmute mid-symbol, first whole symbol against
-       the 32-antenna model
+     - planned: ``+test=mute`` with full FIFOs, unmute mid-symbol, first whole symbol
+       against the 32-antenna model
    * - DR-07
      - An unmute 200 ns after a mute saw power-good still high and released the tiles
        while VDD_SW was falling. A rst_n alone while muted restarted the tiles with no
@@ -75,16 +76,17 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - Four-phase handshake. The sequencer's reset state is isolated, and it leaves it
        only through the power-up path after the synchronized power-good has stayed high
        for a set count.
-     - planned: mute run with a power-manager model, mute and unmute in every sequencer
-       state, rst_n alone while muted
+     - power sequencer unit bench (every transition, rst_n alone in every state).
+       Planned: ``+test=mute`` with the power manager model and no unknown value in an
+       always-on flop
    * - DR-08
      - A mute in the middle of a formation mixed 32- and 16-antenna Gram columns, and
        weights formed while muted reloaded non-zero columns into tiles 0 to 3.
      - medium
      - Mute and unmute take effect at a slot switch. A formation latches its antenna
        mask, and masked tiles get zero Gram weights and zero weight columns.
-     - planned: mute requested during a formation, next slot's weights against the
-       16-antenna model
+     - ``+test=formation`` with formation_mask16 (mask latched). Planned: mute
+       requested during a formation, next slot's weights against the 16-antenna model
    * - DR-09
      - In shift the isolation, head mode, tile reset and pm_sw_off_req came from
        sequencer flops that shift, so the clamps corrupted the chains of tiles 0 to 3.
@@ -93,14 +95,15 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - scan_mode forces isolation, head mode and the tiles' reset off and holds
        pm_sw_off_req low in a wrapper at the sequencer's outputs. Scan outputs of tiles 0
        to 3 are clamped.
-     - planned: scan shift simulation through every chain
+     - power sequencer unit bench (``scan_mode`` overrides). Planned: scan shift
+       simulation through every chain
    * - DR-10
      - The locked cell counts are twice the planned size, and sign-off accepts 1.5 times
        that.
      - low
      - None. The counts are estimates and the lock is a ceiling against a runaway
        netlist. LANES sets the size.
-     - planned: first synthesis count per level in the run records
+     - planned: first synthesis cell count per level in the run records
    * - DR-11
      - With one feed point per bump the top's SRAM current alone read about 1.8% of drop,
        and tiles 0 to 3 had four or five VDD_SW bumps.
@@ -114,7 +117,8 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - medium
      - The sustained workload overlaps full-rate data with the Givens engine, the weight
        former and the estimate stream, and the power window covers that overlap.
-     - planned: workload run window figures and the power report's instances
+     - ``+test=workload`` (formation running at the window start, window figures).
+       Planned: the power report's instances
    * - DR-13
      - Tiles and SRAMs fill 71.8% of the first die, so sign-off's utilization can never
        read 54% at the top.
@@ -122,4 +126,65 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - The top's utilization is its cells and SRAMs over the die less the tile outlines,
        measured by the project's floorplan check, and the outline is recomputed from the
        first synthesis.
-     - planned: floorplan check on the placed top
+     - floorplan check on the placed tile. Planned: the same on the placed top
+   * - DR-14
+     - A formation started as soon as the next slot's estimates were complete. When the
+       previous formed slot was still waiting for its switch, the new Gram jobs stored
+       their rows in the forming slot, which was that finished slot, and overwrote
+       weights that were about to come into use.
+     - high
+     - Gram jobs of a formation are held until the finished slot has switched in. The
+       estimates wait meanwhile behind est_tready.
+     - planned: two estimate sets within one slot, the second formation held until the
+       switch
+   * - DR-15
+     - An unmute cleared isolation together with head mode at the joining job. The
+       joining job needs every FIFO head to show a start of symbol, but tiles 0 to 3
+       report their samples on the status vector and take beats on ant_tready, both
+       behind their own clamps, so the join never came.
+     - high
+     - The tready, status and scan clamps have their own control and are released with
+       the tiles' reset. The partial-sum clamp and head mode stay on until the joining
+       job.
+     - power sequencer unit bench (outputs in JOIN_WAIT). Planned: ``+test=mute``
+   * - DR-16
+     - An rst_n while the off request was raised returned the sequencer to its reset
+       state, which lowered the request and, with power-good still high, started the
+       clock of tiles 0 to 3 and released their reset while their supply was being
+       removed.
+     - high
+     - After every reset the sequencer stays isolated for PM_OFF_WAIT, the power
+       manager's longest off response, before it starts the power-up path.
+     - power sequencer unit bench (rst_n alone in every state). Planned:
+       ``+test=resets`` with the power manager model
+   * - DR-17
+     - The slot switch was taken at the slot boundary, but the loader fetches subband 0
+       of the next symbol while the last subband of the present one runs. Subband 0 of
+       the new slot's first symbol then used the old slot's weights, and the rest of the
+       symbol the new ones.
+     - medium
+     - The switch is decided once, when the loader fetches subband 0 after a symbol
+       marked last-of-slot, and the decision holds for the whole slot and for the mute
+       that it arms.
+     - ``+test=formation`` with formation_flat (a marked symbol, then a whole symbol on
+       the formed slot)
+   * - DR-18
+     - An unrequested fall of power-good while tiles 0 to 3 are in the chain isolates
+       them at once. One or two jobs whose tokens had passed tile 4 on the bus never
+       come back, yet keep their queue entry, their weight-set count and their credits.
+       Later layers are attributed to the wrong job, and the loader never releases the
+       set, so the combiner stops at the next subband.
+     - high
+     - Open. The design has no flush. The specification requires rst_n after
+       IRQ_STATUS.PGOOD_LOST, and layers from the fault to the reset are invalid.
+     - planned: ``+test=mute`` with power-good dropped during data
+   * - DR-19
+     - The func mode's case analysis held isolation off and head mode low. Constants
+       remove the clamp gates' control and tile 4's head-mode paths from timing, so the
+       paths from the sequencer's registers through the clamps and into tile 4 were
+       never timed, although they switch in func whenever the tiles leave or join.
+     - medium
+     - No case value on isolation or head mode in func. They are timed from their
+       registers.
+     - top func constraints (case values on the scan pins only). Planned: sign-off's
+       timing of the top in func

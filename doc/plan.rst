@@ -13,10 +13,13 @@ The design is implemented in ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 10
 The hierarchy has two levels, ``ulbf_tile`` (hardened once and placed eight times as
 ``u_tile0`` to ``u_tile7``) and the top ``ulbf``. The sizing parameter ``LANES`` is the
 number of complex multipliers per tile. It is 4 in this design and the RTL also builds
-with 5 and 6.
+with 5 and 6. Cycle figures in this document are for ``LANES = 4`` unless a line says
+otherwise.
 
 Ports and registers are specified in the interface document (tetepare-ulbf interface).
 The weight formation arithmetic has its own chapter (tetepare-ulbf weight formation).
+How the design is verified is described in tetepare-ulbf verification, and what a chip
+integrator must provide in tetepare-ulbf integration notes.
 
 Data flow
 ---------
@@ -27,8 +30,9 @@ A data subcarrier moves through the block like this.
    subcarrier, into an input FIFO of 8 subcarriers. When the second beat of a subcarrier
    is stored, the tile sends a sample event east on the status vector.
 #. The scheduler in the top counts, for each tile, the subcarriers that are waiting.
-   When every active tile holds one and the output FIFO has room for eight layers, it
-   issues a data job: a token on the westward bus.
+   When every active tile holds one, the subcarrier's weights sit in a tile weight set
+   and the output FIFO has room for eight layers, it issues a data job as a token on the
+   westward bus.
 #. The token travels west one tile a cycle. The head tile (tile 0, or tile 4 while
    muted) takes it from the bus and starts the job. Every other tile starts when the
    token arrives from its western neighbour on the chain.
@@ -42,7 +46,8 @@ A data subcarrier moves through the block like this.
 
 At eight cycles a subcarrier the block delivers 125 million subcarriers a second. A
 100 MHz carrier needs 273 PRBs of 12 subcarriers in 28 symbols a millisecond, which is
-91.7 million subcarriers a second.
+91.7 million subcarriers a second, so the chain is idle for about 27% of the cycles at
+the nominal rate.
 
 Fixed-point formats
 -------------------
@@ -50,18 +55,18 @@ Fixed-point formats
 All values are two's complement. A complex value has its real part (I) in the low half
 of its field and its imaginary part (Q) in the high half.
 
-=====================  =========  ==============================================
-Quantity               Bits       Notes
-=====================  =========  ==============================================
-antenna sample x       16 I, 16 Q from the antenna stream
-channel estimate h     16 I, 16 Q estimate stream and estimate memory
-tile weight w          12 I, 12 Q tile weight sets, weight memory after formation
-product w x            29 I, 29 Q exact, ``wr*xr - wi*xi`` and ``wr*xi + wi*xr``
-tile part sum          24 I, 24 Q sum of a tile's products of one layer in one job
-                                  cycle, arithmetic shift right by 7 (floor)
-partial sum            24 I, 24 Q saturating add of the tile part sums along the chain
-layer output y         16 I, 16 Q ``(s + 128) >>> 8`` of the partial sum, saturated
-=====================  =========  ==============================================
+=====================  ==========  ==============================================
+Quantity               Bits        Notes
+=====================  ==========  ==============================================
+antenna sample x       16 I, 16 Q  from the antenna stream
+channel estimate h     16 I, 16 Q  estimate stream and estimate memory
+tile weight w          12 I, 12 Q  tile weight sets, weight memory after formation
+product w x            29 I, 29 Q  exact, ``wr*xr - wi*xi`` and ``wr*xi + wi*xr``
+tile part sum          24 I, 24 Q  sum of a tile's products of one layer in one job
+                                   cycle, arithmetic shift right by 7 (floor)
+partial sum            24 I, 24 Q  saturating add of the tile part sums along the chain
+layer output y         16 I, 16 Q  ``(s + 128) >>> 8`` of the partial sum, saturated
+=====================  ==========  ==============================================
 
 The sum of four products needs 31 bits, so after the shift by 7 a tile part sum always
 fits in 24 bits and only the chain adds saturate. Where ``LANES`` is 5 or 6 a layer can
@@ -86,38 +91,75 @@ a tile produces at most two part sums, one for each layer that its lanes touch. 
 the chain carries the part of the lowest layer of that cycle and slot 1 the other part,
 each tagged with its layer. With ``LANES = 4`` slot 1 is never valid.
 
-Timing
-~~~~~~
+Pipeline
+~~~~~~~~
 
 A tile registers the westward bus once (bus hop of one cycle). A token arrives at a tile
 at cycle ``T``: from the bus register if the tile is in head mode, else on ``chain_in``.
-The tile drives the token on ``chain_out`` at ``T + 2``. Job cycle ``c`` of that job has
-its partial sum on ``chain_in`` at ``T + P + c`` and on ``chain_out`` at
-``T + P + c + 2``, where ``P`` is the lane pipeline depth, the same in every tile. The
-partial sum therefore takes exactly two cycles from the tile's input port to its output
-port (the limit is three). The input partial sum goes through the 24-bit add straight
-into a register, and the saturation sits in the second stage, so the path from tile 3
-into tile 4 holds only the clamp, the channel wire and the add.
+In cycle ``T`` the tile pops one subcarrier from its input FIFO (or one entry of its Gram
+sample FIFO) into a sample register, so the FIFO entry is free from ``T + 1``. The tile
+drives the token on ``chain_out`` at ``T + 2``.
+
+Job cycle ``c`` of that job has its partial sum on ``chain_in`` at ``T + P + c`` and on
+``chain_out`` at ``T + P + c + 2``, where the lane pipeline depth ``P`` is 5 in every
+tile. The stages are these.
+
+=========================  ==================================================
+Cycle                      Stage
+=========================  ==================================================
+``T``                      token, sample register loaded
+``T + 1 + c``              job cycle ``c``, weight and sample selected
+``T + 2 + c``              operand registers
+``T + 3 + c``              eight 12 by 8 bit byte products a lane
+``T + 4 + c``              complex products and their layer tags
+``T + 5 + c``              part sum register (shifted by 7), west partial sum
+                           on ``chain_in``
+``T + 6 + c``              25-bit sum of the part sum and the west partial sum
+``T + 7 + c``              saturated partial sum on ``chain_out``
+=========================  ==================================================
+
+The partial sum therefore takes exactly two cycles from the tile's input port to its
+output port (the limit is three). The input partial sum goes through the 24-bit add
+straight into a register, and the saturation sits in the second stage, so the path from
+tile 3 into tile 4 holds only the clamp, the channel wire and the add.
 
 A tile in head mode treats its partial-sum input as zero. The layer tags and valids that
-a tile drives come from its own job, never from its input.
+a tile drives come from its own job, never from its input. A token may arrive only in the
+last cycle of the previous job or later, which the scheduler's spacing of ``J`` cycles
+guarantees.
 
 Input FIFO
 ~~~~~~~~~~
 
-The input FIFO holds 8 subcarriers (16 beats) with their marks. ``ant_tready`` is high
-while the FIFO has room for a beat and the tile is out of reset. After reset a tile
-accepts and drops beats until a beat with ``tuser[0]`` (start of symbol), which it stores
-as the first beat of a subcarrier. Beats then alternate between first and second beats
-of a subcarrier, and every start-of-symbol beat starts a subcarrier again.
+The input FIFO holds 8 subcarriers (16 beats) with their marks. ``ant_tready`` comes
+from a register and is high while the FIFO has room for a whole subcarrier and the tile
+is out of reset. After reset a tile accepts and drops beats until a beat with
+``tuser[0]`` (start of symbol), which it stores as the first beat of a subcarrier. Beats
+then alternate between first and second beats of a subcarrier, and every start-of-symbol
+beat starts a subcarrier again.
 
-The depth comes from the credit loop. A subcarrier that completes in tile 0 is seen by
-the scheduler at most 10 cycles later (status hop per tile and the scheduler's register).
-The job token then needs 9 cycles to reach tile 0 (top register and eight bus hops), and
-tile 7 starts the job 14 cycles after tile 0. The tile holds the entry through the 8
-cycles of the job. The loop is at most about 43 cycles, during which the source can send
-43/8 = 5.4 subcarriers at full rate, so the FIFO needs at least 6. We use 8, which leaves
-two subcarriers for skew between the antenna streams and gives binary pointers.
+The depth comes from the credit loop of each tile, which runs from the pop of an entry
+to the pop of the subcarrier that refills it. Counting from the pop in cycle ``P0`` in
+tile ``t`` with all eight tiles active, the loop is the following.
+
+=====================================================  ===========================
+Step                                                   Cycle
+=====================================================  ===========================
+pop, entry free                                        ``P0``
+``ant_tready`` high                                    ``P0 + 1``
+first and second beat of the next subcarrier accepted  ``P0 + 1``, ``P0 + 2``
+event in the status register of tile ``t``             ``P0 + 3``
+event in the scheduler's input register                ``P0 + 11 - t``
+scheduler's count updated, job decided                 ``P0 + 12 - t``
+token in the scheduler's register                      ``P0 + 13 - t``
+pop in tile ``t`` (``8 + 2t`` cycles after the token)  ``P0 + 21 + t``
+=====================================================  ===========================
+
+The loop is 21 cycles in tile 0 and 28 in tile 7 (16 in tile 7 while muted). At one job
+every 8 cycles the scheduler pops ``ceil(28/8) = 4`` subcarriers in that time, so four
+entries keep the chain busy when every source answers ``ant_tready`` at once. We use 8,
+which leaves 32 cycles for skew between the antenna streams and for a source that is slow
+to answer, and gives binary pointers.
 
 Weights
 ~~~~~~~
@@ -125,15 +167,17 @@ Weights
 Each tile holds three weight sets, each 8 layers by 4 antennas of 12-bit I and Q (768
 bits a set). Sets 0 and 1 serve data jobs in turn, and set 2 serves Gram jobs. Every job
 and every weight write names its set. The registers of each set and layer sit behind
-their own clock gate, enabled by a write to that set and layer. A tile reset writes zero
-into every set.
+their own clock gate, enabled by a write to that set and layer. A tile reset opens every
+gate and writes zero into every set in one cycle. A weight write in a tile's bus register
+in cycle ``W`` is visible to a job cycle that selects its weights in cycle ``W + 1``.
 
 Gram samples
 ~~~~~~~~~~~~
 
 A Gram job uses samples sent on the bus instead of antenna samples. Each tile has a Gram
 sample FIFO of 4 entries of 128 bits (4 complex 16-bit samples). A bus word of kind Gram
-sample addressed to the tile is pushed into it, and each Gram job pops one entry.
+sample addressed to the tile is pushed into it, and each Gram job pops one entry in its
+token cycle.
 
 Head mode
 ~~~~~~~~~
@@ -156,19 +200,19 @@ Westward bus
 The bus runs from the top into tile 7 and on to tile 0, registered once in each tile.
 A word carries one addressed item and, beside it, an optional job token.
 
-===========  =====  =====================================================================
-Field        Bits   Meaning
-===========  =====  =====================================================================
-data         127:0  payload
-index        130:128 layer of a weight write
-set          132:131 weight set of a weight write
-kind         134:133 0 weight write, 1 Gram sample, 2 and 3 reserved (ignored)
-hop          137:135 tiles still to pass, decremented in each tile
-valid        138    item present
-tok_valid    139    job token present
-tok_gram     140    0 data job, 1 Gram job
-tok_set      142:141 weight set that the job uses
-===========  =====  =====================================================================
+===========  =======  ===================================================================
+Field        Bits     Meaning
+===========  =======  ===================================================================
+data         127:0    payload
+index        130:128  layer of a weight write
+set          132:131  weight set of a weight write
+kind         134:133  0 weight write, 1 Gram sample, 2 and 3 reserved (ignored)
+hop          137:135  tiles still to pass, decremented in each tile
+valid        138      item present
+tok_valid    139      job token present
+tok_gram     140      0 data job, 1 Gram job
+tok_set      142:141  weight set that the job uses
+===========  =======  ===================================================================
 
 The bus is 143 bits wide. The top addresses tile ``t`` with ``hop = 7 - t``. A tile takes
 an item whose hop is 0 and clears its valid on ``bus_out``, and otherwise passes it on
@@ -184,24 +228,66 @@ The bus into tile 3 passes through the channel between tiles 3 and 4, where the 
 its ``tok_valid`` with the inverse of tile 4's head mode. Tokens that tile 4 takes while
 it is the head therefore never reach tiles 0 to 3.
 
+Items and tokens move west at the same speed. Anything that the top puts on the bus
+before a token therefore reaches every tile before that token does, which is what lets a
+job follow its weights and its Gram samples without a handshake.
+
 Eastward chain
 --------------
 
-===========  =======  ============================================================
-Field        Bits     Meaning
-===========  =======  ============================================================
-tok_valid    0        job token
-tok_gram     1        Gram job
-tok_set      3:2      weight set
-s0_valid     4        slot 0 carries a partial sum
-s0_layer     7:5      its layer
-s0_i, s0_q   31:8, 55:32  partial sum
-s1_valid     56       slot 1 carries a partial sum
-s1_layer     59:57    its layer
+===========  =============  ============================================================
+Field        Bits           Meaning
+===========  =============  ============================================================
+tok_valid    0              job token
+tok_gram     1              Gram job
+tok_set      3:2            weight set
+s0_valid     4              slot 0 carries a partial sum
+s0_layer     7:5            its layer
+s0_i, s0_q   31:8, 55:32    partial sum
+s1_valid     56             slot 1 carries a partial sum
+s1_layer     59:57          its layer
 s1_i, s1_q   83:60, 107:84  partial sum
-===========  =======  ============================================================
+===========  =============  ============================================================
 
 The chain is 108 bits wide. Jobs leave tile 7 in the order in which they were issued.
+
+Job timing
+----------
+
+Cycles are counted from the cycle in which the token stands in the scheduler's register
+(cycle 0). The scheduler decides in cycle -1, and its token register drives the bus into
+tile 7 directly. The token is in the bus register of tile ``t`` in cycle ``8 - t``. With
+all tiles active the head is tile 0, which starts at ``T0 = 8``, and tile ``t`` starts at
+``8 + 2t``. While muted the head is tile 4, which starts at 4, and tile ``t`` starts at
+``4 + 2(t - 4)``.
+
+The worked timeline of one data job with all tiles active is below. Layer ``c`` follows
+layer 0 by ``c`` cycles at every step.
+
+======  ===========================================================================
+Cycle   Event
+======  ===========================================================================
+-1      scheduler decides, takes eight output credits and the tiles' counts
+0       token in the scheduler's register and on the bus into tile 7, job entered
+        in the chain receiver's queue
+1       token in the bus register of tile 7
+8       token in the bus register of tile 0, tile 0 pops its subcarrier
+12      products of layer 0 in tile 0
+15      layer 0 leaves tile 0 on ``chain_out``
+22      tile 7 receives the token on ``chain_in`` and pops its subcarrier
+29      layer 0 leaves tile 7
+30      chain receiver register
+31      layer merge register
+32      rounding and saturation register, written into the output FIFO
+33      layer 0 in the output FIFO
+34      layer 0 on ``lyr_tdata`` with ``lyr_tvalid`` at the earliest
+38      chain receiver reports the job done (last job cycle seen)
+39      the scheduler's count of jobs using the job's weight set is lower
+======  ===========================================================================
+
+The latency from the token register to the first layer in the output FIFO is therefore
+33 cycles with all tiles active and 21 cycles while muted, and ``lyr_tvalid`` follows one
+cycle later. Layer 7 of the job is on the layer stream at cycle 41 at the earliest.
 
 The top
 -------
@@ -210,41 +296,100 @@ Scheduler
 ~~~~~~~~~
 
 The scheduler keeps one sample count per tile (events seen minus data jobs issued) and
-a copy of the marks of each waiting subcarrier. A data job is issued when every active
-tile holds a subcarrier and the output credits allow eight layers. Active tiles are
-tiles 4 to 7 while muted and all eight otherwise. Data jobs take priority over Gram jobs.
-At most one job is issued every ``J`` cycles, and a Gram job is issued at most once every
-8 cycles and only while the Gram sample FIFOs have room.
+a copy of the marks of each waiting subcarrier. It registers the status vector before
+use. A data job is issued when all of the following hold.
+
+* CTRL.ENABLE is set and the power sequencer does not ask to stop.
+* At least ``J`` cycles have passed since the last job.
+* The output credits allow eight layers.
+* A tile weight set holds the weights of the subcarrier's slot and subband.
+* Every active tile holds a subcarrier. Active tiles are tiles 4 to 7 while muted and all
+  eight otherwise, with the join rule below deciding while tiles 0 to 3 wait to join.
+
+Data jobs take priority over Gram jobs. A Gram job is issued in a cycle with no data
+job, at most once every 8 cycles, when the Gram feeder has prepared its column. Gram jobs
+do not need CTRL.ENABLE.
 
 The scheduler counts subcarriers from each start of symbol. Subcarrier ``n`` of a symbol
 belongs to subband ``n / 216``. The subband count and the PRBs of the last subband come
-from the CARRIER register (16 and 3 for a 100 MHz carrier).
+from the CARRIER register (16 and 3 for a 100 MHz carrier). CARRIER is read while the
+block runs, so it must only be written while CTRL.ENABLE and CTRL.FORM_EN are clear and
+no estimate beat is being taken.
 
 A reset of tiles 0 to 3 clears their sample counts and marks.
+
+Credit loops and FIFO depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three FIFOs are sized from the loops that refill them. The input FIFO is derived with the
+tile above.
+
+The output FIFO holds 64 layers, and a stream register behind it holds one more. The
+scheduler holds one output credit per FIFO entry, takes eight for each data job in its
+decision cycle, and gets one back two cycles after each layer leaves on the layer
+stream. With ``lyr_tready`` high, layer ``c`` of a job leaves at cycle ``34 + c``, so its
+credit is usable again at ``36 + c``, 37 to 44 cycles after it was taken. At one job every
+8 cycles a decision finds 36 credits still out and needs 8 more, so the loop needs 44
+credits. The 64 entries leave 20 layers, which absorb 20 cycles of ``lyr_tready`` low
+without slowing the scheduler. With 6 lanes a job takes 6 cycles and the same loop keeps
+about 60 credits out (an estimate), which 64 still covers.
+
+The Gram sample FIFO holds 4 entries. A tile holds a Gram sample from the cycle the
+sample passes its bus register until the column's token reaches the tile. The Gram feeder
+sends a column's samples only while fewer than four columns are in flight, where a
+column is in flight from its token's issue until its job leaves tile 7, about 39 cycles.
+No tile can therefore hold more than four samples. The feeder needs about 20 cycles for a
+column (eight sample words, its read pipeline and the request), so two or three columns
+are normally in flight and the fourth entry keeps the limit from slowing the Gram jobs.
+The feeder asks for the token two cycles after the column's last sample word has left
+its pipeline, so every sample is ahead of its token on the bus.
 
 Weight loader and set release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loader works one subband ahead. When the first data job of subband ``n`` is issued,
-it loads the weights of subband ``n + 1`` (or subband 0 of the next symbol, after the last
-subband) from the active weight slot into the idle data set, 64 bus words (8 tiles by 8
-layers). The first job of the next subband names that set, so the swap costs no cycle.
+The loader works one subband ahead. Each data set carries a tag of slot and subband.
+When the first data job of subband ``n`` has been issued, the loader claims the other data
+set for subband ``n + 1`` (or subband 0 of the next symbol, after the last subband) and
+copies it from the active weight slot, 64 bus words (16 rows, each giving one layer to
+four tiles). The first job of the next subband names that set, so the swap costs no
+cycle. A subband that no set holds is loaded at once. Both tags are cleared while
+CTRL.ENABLE is clear.
 
-The chain receiver counts, for each set, the jobs that have left tile 7. A weight write to
-a set waits until every issued job that names the set has left tile 7. This rule holds for
-the Gram set too.
+A weight write to a set waits until every issued job that names the set has left tile 7,
+because the write moves west and would otherwise reach a tile before a job that still
+reads the set. The chain receiver counts, for each set, the jobs that have left tile 7.
+This rule holds for the Gram set too.
+
+For example, subband 4 runs on set 0 and subband 5 has been loaded into set 1. The first
+job of subband 5 is decided in cycle ``D``, and the loader claims set 0 for subband 6 two
+cycles later. The last job of subband 4 was decided at ``D - 8`` and leaves tile 7 at
+``D + 31``, so the count of set 0 reaches zero at ``D + 32`` and the first row is read at
+``D + 33``. Each row takes one read, one capture and four bus words, six cycles, so the
+last word is sent at ``D + 128`` and set 0 holds subband 6 from ``D + 129``.
+
+At full rate an 18-PRB subband lasts ``216 x 8 = 1,728`` cycles, which leaves about
+1,600 cycles of margin. The short last subband of 3 PRBs lasts ``36 x 8 = 288`` cycles,
+during which subband 0 of the next symbol must be loaded. That leaves 159 cycles, or 154
+when the slot switch is decided first (five cycles). A last subband must hold at least
+3 PRBs for this reason.
+
+When CTRL.ENABLE is set, no set holds anything, so the loader loads subband 0 of the
+active slot into set 0 at once, about 100 cycles, and the first data job waits for it.
+The antenna streams meanwhile fill the input FIFOs and are then held by ``ant_tready``.
+
+After rst_n slot 0 is active and the first formation writes slot 1. The weight memory is
+not cleared by a reset, so the layers of the first slot are only meaningful if slot 0
+was written through the memory window before CTRL.ENABLE.
 
 Chain receiver and output stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chain receiver keeps the issued jobs in order. It sends data layers to the output
-stage, and Gram entries to the Gram store. The output stage merges the two parts of a
-layer (``LANES`` above 4), rounds and saturates to 16 bits, and writes the layer into an
-output FIFO of 64 layers. The layer stream carries the layers of a subcarrier in order,
-layer index on ``lyr_tuser``, with ``lyr_tlast`` on layer 7 of the last subcarrier of a
-symbol. The scheduler holds one output credit per free FIFO entry and takes eight for each
-data job. The loop from an issued job to its first layer in the FIFO and back is 40 to 47
-layers, so the FIFO needs at least 56; we use 64.
+The chain receiver keeps the issued jobs in order in a queue of 16 and counts the job
+cycles of the job at its head. It sends data layers to the output stage, and Gram entries
+to the Gram store. The output stage merges the two parts of a layer (``LANES`` above 4),
+rounds and saturates to 16 bits, and writes the layer into the output FIFO of 64 layers.
+The layer stream carries the layers of a subcarrier in order, layer index on
+``lyr_tuser``, with ``lyr_tlast`` on layer 7 of the last subcarrier of a symbol.
 
 Estimates
 ~~~~~~~~~
@@ -252,7 +397,14 @@ Estimates
 The estimate stream delivers, for each PRB, 64 beats: layer 0 to 7, and within a layer
 antenna groups 0 to 7, each beat four complex estimates of antennas ``4g`` to ``4g + 3``.
 ``est_tuser[3:0]`` is the subband of the PRB and ``est_tuser[4]`` marks the beats of the
-first PRB of a subband. ``est_tlast`` marks the last beat of a slot's estimates.
+first PRB of a subband. ``est_tlast`` marks the last beat of a slot's estimates. A
+100 MHz carrier therefore takes ``273 x 64 = 17,472`` beats a slot, 17.5 us at one beat a
+cycle.
+
+The position of a beat within its PRB comes from a 6-bit count of accepted beats
+(layer in bits 5:3, group in bits 2:0). Only rst_n and an accepted ``est_tlast`` beat
+clear it. A source must therefore send whole PRBs. A lost or extra beat shifts every
+later beat of the slot, and the next ``est_tlast`` realigns the count.
 
 Each estimate is multiplied by the reciprocal of its subband's PRB count,
 ``e * R >>> 16`` after adding ``2^15``, with ``R = round(2^16 / n)`` for ``n`` PRBs (3641
@@ -262,7 +414,21 @@ with saturation to 16 bits, so the estimate memory holds the subband's mean.
 The estimate word of subband ``s``, layer ``l`` and group ``g`` lies in estimate memory
 ``g % 4`` at address ``{s, l, g / 4}``. Consecutive beats therefore go to different
 memories, and each memory sees a read, then three cycles later the write, then the next
-beat's read. The accumulator takes one beat a cycle.
+beat's read. The accumulator takes one beat a cycle. Its last write is done six cycles
+after the ``est_tlast`` beat was accepted, when the slot's estimates are complete.
+
+``est_tready`` comes from a register and is low in these cases.
+
+* While rst_n is asserted and in the first cycle after it.
+* In the cycle after an ``est_tlast`` beat was accepted, and until that slot's estimates
+  are complete.
+* From then on while the estimates are held for a formation, that is, when CTRL.FORM_EN
+  was set as they completed, until the weight former has read the last subband's
+  estimates, or until CTRL.FORM_EN is cleared while no formation runs.
+* In the cycle of a memory window access to an estimate memory, and while BIST runs.
+
+A formation starts only for estimates that complete while CTRL.FORM_EN is set. Setting
+FORM_EN later does not form weights from estimates that are already complete.
 
 Weight memory
 ~~~~~~~~~~~~~
@@ -278,16 +444,19 @@ formed, rows 0 to 7 of each subband hold its Gram matrix, column ``j`` in row ``
 Weight formation
 ~~~~~~~~~~~~~~~~
 
-A formation starts when a slot's estimates are complete, the forming slot is free (the
-previous formation has switched in) and the engines are idle. It latches the antenna mask
-from CTRL.MUTE (16 antennas when set). It then runs:
+A formation starts when a slot's estimates are complete with CTRL.FORM_EN set, the
+forming slot is free (the previous formation has switched in) and no formation runs. It
+latches the 16-antenna mask when CTRL.MUTE is set or tile 4 is in head mode. It then
+runs:
 
-#. Gram jobs, one a subband. The Gram feeder loads ``conj(h)`` rounded to 12 bits into
-   the Gram set of every tile (zero for masked tiles). The conjugate is taken first, so
-   the weight is ``sat((hI + 8) >>> 4, 12)`` in I and ``sat((8 - hQ) >>> 4, 12)`` in Q. It
-   then sends eight Gram columns. Column ``j`` gives each tile its four estimates of
-   layer ``j`` as Gram samples, and the chain returns ``G[i][j]`` for ``i = 0..7``. The
-   chain receiver stores column ``j`` in row ``j`` of the subband in the forming slot.
+#. Gram jobs, one a subband. The Gram feeder waits until no job uses the Gram set and
+   loads ``conj(h)`` rounded to 12 bits into the Gram set of every tile (zero for masked
+   tiles). The conjugate is taken first, so the weight is ``sat((hI + 8) >>> 4, 12)`` in
+   I and ``sat((8 - hQ) >>> 4, 12)`` in Q. It then sends eight Gram columns. Column ``j``
+   gives each tile its four estimates of layer ``j`` as Gram samples, and the chain
+   returns ``G[i][j]`` for ``i = 0..7``. The chain receiver stores column ``j`` in row
+   ``j`` of the subband in the forming slot. While tile 4 is the head, only tiles 4 to 7
+   get Gram samples.
 #. For each subband, the Givens engine loads ``G`` into one of two workspaces, reduces
    ``[G | I]`` to ``[R | Q^H]``, and back-substitution gives ``G^-1``.
 #. The weight former computes ``W = G^-1 H^H`` one complex multiply-accumulate a cycle,
@@ -303,22 +472,113 @@ Slot switch
 ``ant_tuser[1]`` marks the last data symbol of a slot. When the loader fetches subband 0
 for a symbol that follows such a symbol, the block decides the switch once: if a formation
 has completed, the formed slot becomes active for the whole next slot, else the old one
-stays active. Gram jobs of the next formation are held until the finished slot has been
-switched in, so they never overwrite finished weights.
+stays active. The decision comes while the last subband of the marked symbol runs, and it
+holds for every subband of the next slot and for a mute that it arms. Gram jobs of the
+next formation are held until the finished slot has been switched in, so they never
+overwrite finished weights.
+
+Formation timeline
+~~~~~~~~~~~~~~~~~~
+
+The figures below are derived from the RTL's pacing and the formation chapter's schedule.
+None of them has been measured yet.
+
+=====================================  ==================  ================================
+Step                                   Cycles              Basis
+=====================================  ==================  ================================
+estimate stream, 273 PRBs              17,472              one beat a cycle
+last write, estimates complete         6                   accumulator pipeline
+formation start                        2                   slot control registers
+Gram jobs, 16 subbands                 about 4,500         about 280 a subband (64 weight
+                                                           words and eight columns) while
+                                                           the chain has idle cycles
+Givens engine and weight former        about 44,000        weight formation chapter,
+                                                           section Schedule
+wait for the switch decision           up to 500,000       one slot
+load of subband 0 from the new slot    about 130           loader
+=====================================  ==================  ================================
+
+Gram jobs take the chain's idle cycles, which are about 27% at the nominal rate, but only
+a sounding symbol (35,700 cycles with no data) guarantees them. In the best case, weights
+are therefore formed about 49,000 cycles after ``est_tlast`` and come into use at the next
+slot boundary. In the worst case the Gram jobs wait a whole slot for a sounding symbol and
+the finished slot waits almost a whole slot for its boundary, about 1.05 million cycles
+(2.1 slots) from ``est_tlast`` to weights in use. ``est_tready`` stays low from
+``est_tlast`` until the former has read the last subband, about 49,000 cycles in the best
+case and a slot more in the worst.
 
 Mute and unmute
-~~~~~~~~~~~~~~~
+---------------
 
-See the power sequencer section of the interface document for the handshake.
-CTRL.MUTE requests 16 antennas. A mute takes effect at the first slot switch that brings
-in weights formed with the 16-antenna mask: the scheduler stops issuing after the last
-job of the old slot, the chain and output stage drain, and the sequencer isolates tiles 0
-to 3, puts tile 4 in head mode, stops their clock, asserts their reset and requests the
-supply off. An unmute powers tiles 0 to 3 up at once. After their reset is released their
-``ant_tready`` and status outputs pass again, they drop beats until a start of symbol,
-and the first data job whose subcarrier starts a symbol in all eight FIFO heads clears
-head mode and isolation. Their weights are zero until a slot formed with the 32-antenna
-mask switches in.
+The power sequencer's states, outputs and handshake are given in the power sequencer
+section of the interface document. This section gives the rules that decide when they act
+on the data path.
+
+A mute is requested by setting CTRL.MUTE. It acts in these steps.
+
+#. The next formation that starts latches the 16-antenna mask.
+#. When the slot switch brings in a slot formed with that mask while CTRL.MUTE is still
+   set, the mute is armed. STATUS bit 11 shows the mask of the active slot.
+#. If tiles 0 to 3 are in the chain, the scheduler issues no job after the job that ends
+   the symbol in progress (the last symbol of the old slot). The sequencer drains until
+   no token is pending, no job is in flight and the output stage is empty, then isolates
+   tiles 0 to 3, puts tile 4 in head mode, stops their clock, asserts their reset and
+   requests the supply off. The drain holds issue for about 40 cycles plus the time the
+   consumer takes to empty the output FIFO, so the input FIFOs fill and ``ant_tready``
+   falls for that time.
+#. If tiles 0 to 3 are not in the chain (they are still powering up or waiting to join),
+   the mute acts at once without a drain.
+
+An unmute is requested by clearing CTRL.MUTE. Before the switch it keeps the mute from
+being armed, although the formed slot keeps its 16-antenna mask. In MUTED it starts the
+power-up path at once, and in POWER_DOWN it waits until ``pm_sw_pgood`` has fallen or the
+timeout has expired. A drain that has begun completes the mute first.
+
+Once the switch has armed the mute, CTRL.MUTE must stay set until STATUS.MUTED is set.
+The scheduler stops issuing at the end of the symbol in any case and only the drain lets
+it go on, so a clear in that window leaves the combiner stopped until rst_n.
+
+Tiles 0 to 3 then come back through the power-up path. Their reset is released together
+with ``iso_io``, so they drop beats until a start of symbol, fill their FIFOs and report
+their samples, while tile 4 stays the head and ``iso_chain`` stays on. Their weights are
+zero after the reset, and every formation that starts before they join latches the
+16-antenna mask, so the block combines 16 antennas until a slot formed with the
+32-antenna mask switches in.
+
+Join rule
+~~~~~~~~~
+
+While tiles 0 to 3 wait to join, tiles 4 to 7 go on alone. When the heads of the FIFOs of
+tiles 4 to 7 all mark a start of symbol, the scheduler decides as follows.
+
+* If the heads of tiles 0 to 3 also all hold a subcarrier marked start of symbol and no
+  Gram column is being sent, it issues the joining job for all eight tiles. This job
+  clears head mode and ``iso_chain`` (from the cycle after the token register) and
+  reaches tile 4 three cycles after tile 4 has left head mode.
+* If tiles 0 to 3 hold no subcarrier while tiles 4 to 7 hold three each, tiles 0 to 3
+  came up after that start of symbol, so the symbol runs on tiles 4 to 7 alone and the
+  next start of symbol is tried.
+* Otherwise it waits.
+
+Loss of VDD_SW
+~~~~~~~~~~~~~~
+
+A fall of ``pm_sw_pgood`` that was not requested isolates tiles 0 to 3 and puts tile 4
+in head mode in the cycle after the sequencer sees it, and the sequencer stays in FAULT
+until rst_n. The scheduler goes on with tiles 4 to 7.
+
+Jobs in flight are not flushed. A job whose token had passed tile 4 on the bus (cycle 4)
+but had not come back to tile 4 on the chain (cycle 16) when ``iso_chain`` rose is lost,
+which is one or two jobs at full rate. Jobs that tile 4 had already started add a zero
+partial sum from tile 3 and give wrong layers. A lost job still holds its entry in the
+chain receiver's queue, its count of jobs using its weight set and its eight output
+credits, and it leaves in each FIFO of tiles 4 to 7 a subcarrier that the scheduler has
+already counted as taken. Later layers are then attributed to the
+wrong job, and the loader waits forever to release that set, so data jobs stop at the
+next subband that needs it and the antenna streams are held.
+
+The design therefore needs this rule: after IRQ_STATUS.PGOOD_LOST the system must assert
+rst_n and program the block again. Layers from the fault until the reset are invalid.
 
 Clocks and resets
 -----------------
@@ -333,14 +593,174 @@ pclk     pclk    10 ns                                  APB slave and its bridge
 clk and pclk are asynchronous. ``rst_n`` resets the clk domain and ``presetn`` the pclk
 domain. Each is asserted asynchronously and released through a two-flop reset
 synchronizer. Registers behind the synchronizers have synchronous resets, so every one of
-them can be a scan flop. ``pm_sw_pgood`` enters through a two-flop synchronizer. Tiles 0
-to 3 get their own reset from the power sequencer.
+them can be a scan flop. ``pm_sw_pgood`` enters through a two-flop synchronizer.
+
+The block is timed in three modes.
+
+=====  ===========================================  ==================================
+Mode   Case analysis                                Purpose
+=====  ===========================================  ==================================
+func   ``scan_mode = 0``, ``scan_en = 0``           all 32 antennas, and every change
+                                                    between 32 and 16 antennas
+mute   ``scan_mode = 0``, ``scan_en = 0``,          tiles 0 to 3 off, 16 antennas
+       isolation on, tile 4 in head mode
+shift  ``scan_mode = 1``, ``scan_en = 1``           scan shift at 100 MHz
+=====  ===========================================  ==================================
+
+Isolation and head mode get no case value in func. Their paths from the sequencer's
+registers through the clamps and into tile 4 switch in func whenever tiles 0 to 3 leave
+or join, so they are timed there like any other register path.
+
+The minimum length of each reset and what a reset of one domain alone does are given in
+the section Resets of the interface document. Tiles 0 to 3 are reset by the sequencer,
+which runs their clock for 16 cycles with their reset asserted before it releases it, so
+every flop of their pipelines and FIFOs is cleared.
+
+Clocking
+~~~~~~~~
+
+clk enters on the south edge at the middle of the strip and runs east and west in the
+port strip, from where each tile takes it at its south edge. The clock of tiles 0 to 3
+passes a clock gate in the top, enabled by the sequencer. Skew between port
+registers of neighbouring tiles, and across the strip, must stay within 30 ps, because
+every hop between tiles is a single-cycle path.
+
+Floorplan
+---------
+
+The die is a strip eight times as long as it is tall, with the antenna front end to the
+south and the fronthaul packetizer to the north. Tile 0 is at the west end and the top at
+the east end. From south to north come a port strip, the row of tiles, and a half-row
+margin.
+
+The outline follows from the first synthesis of the tile, which gave 5,416 um2 of cells.
+The tile is placed at 91.8 by 118.8 um (10,906 um2), so the synthesized cells fill 49.7%
+of it and the growth from scan flops, repair and the clock tree may reach the 58% target.
+The figures below follow from that outline. Those that rest on the top's cell area or on
+the SRAM abstracts are estimates until the top has been synthesized and placed.
+
+=========================================  ==========================================
+Quantity                                   Value
+=========================================  ==========================================
+tile outline                               91.8 x 118.8 um (440 rows of 0.27 um)
+tile pitch                                 97.2 um (channels of 5.4 um)
+port strip                                 y 0 to 4.32 um, tiles at y = 4.86 um
+die height                                 4.86 + 118.8 + 0.54 = 124.2 um
+die width (8:1)                            993.6 um
+tile ``t`` lower left corner               x = 0.54 + 97.2 t, y = 4.86
+top region                                 x from 778.14 um to the east edge
+die area                                   123,405 um2
+tile outlines, eight                       87,247 um2
+top's own area (die less tile outlines)    36,158 um2
+SRAMs, ten 16.72 x 84.0, two 8.36 x 33.6   14,607 um2 (40.4% of the top's own area)
+top cells allowed at 54%                   4,919 um2 (estimate)
+=========================================  ==========================================
+
+Utilization is defined by the project, because sign-off's figure counts the tiles as
+macros. A tile's utilization is its standard-cell area over its outline, at most 58%. The
+top's utilization is its standard-cell and SRAM area over the die less the tile outlines,
+at most 54%. The port strip and the channels count as top area. The project's floorplan
+check measures both.
+
+Regions
+~~~~~~~
+
+======================  ===================================================================
+Region                  Contents
+======================  ===================================================================
+port strip              VDD, the antenna port buffers, the ``ant_tready`` clamps and the
+                        clock spine
+tile ``t``              ``u_tile<t>``, R0
+channels among 0 to 3   no cells (VDD_SW tiles on both sides)
+channel 3 to 4          VDD rows for the clamps on the outputs of tile 3
+top                     from west to east: chain receiver, scheduler, bus driver and output
+                        stage, three pairs of weight SRAMs, a column with the two
+                        workspaces, the Givens engine, the weight former, APB, BIST and the
+                        sequencer, then two pairs of estimate SRAMs with the accumulator
+======================  ===================================================================
+
+Each SRAM pair stands back to back, the west one in R0 and the east one mirrored (MY), so
+that the pins of both face outward into a logic channel. Pair ``p`` of the weight SRAMs
+holds bits ``128p + 127 : 128p`` of both slots, so the slot select sits beside it. The
+two workspaces are mirrored so that their pins face the Givens engine. Every logic
+channel in the top is at least 14 um wide.
+
+The top region must be wide enough for its SRAM columns and seven logic channels, which
+is ``10 x 16.72 + 8.36 + 7 x 14 = 273.6`` um. With a tile of width ``w`` and height
+``h`` the top region is ``8 (h - w) + 3.78`` um wide, so the tile must be at least 33.7 um
+taller than it is wide. The present outline (``h - w = 27`` um) gives 215.5 um and does
+not meet this, and the tile outline must be recomputed with the same area and a taller
+aspect before the top is placed.
+
+Pins
+~~~~
+
+Tile pins are placed by the tile floorplan. The chain and status inputs and the bus
+output are on the west edge, and their partners on the east edge at the same heights, so
+the top joins neighbours with straight wires across the channel. Bits alternate between
+M4 and M6. Antenna, clock, reset, head mode and scan pins are on the south edge on M5.
+
+=====  ===================================================  ======
+Edge   Tile pins                                            Count
+=====  ===================================================  ======
+west   ``chain_in`` 108, ``status_in`` 32, ``bus_out`` 143  283
+east   ``chain_out``, ``status_out``, ``bus_in``            283
+south  antenna stream 69, clk, rst_n, head_mode,            82
+       scan_en, scan_mode, ``scan_in`` 4, ``scan_out`` 4
+north  none                                                 0
+=====  ===================================================  ======
+
+On the west edge the status pins take the band from 6% to 20% of the height, the chain
+22% to 52% and the bus 54% to 96%, about 0.35 um a pin, so each layer carries a pin every
+0.7 um.
+
+=====  ==========================================================  ======
+Edge   Top pins                                                    Count
+=====  ==========================================================  ======
+south  ``ant<t>_*`` (69) and ``scan_in``, ``scan_out`` bits         616
+       ``4t`` to ``4t + 3`` over each tile ``t``
+south  ``est_*`` and top scan bits 35 to 32, below the estimate     147
+       SRAMs
+south  clk, rst_n, scan_en, scan_mode, middle of the strip         4
+north  ``lyr_*`` above the output stage                            38
+north  APB, irq, pclk, presetn, ``pm_sw_off_req``,                 90
+       ``pm_sw_pgood`` above the sequencer
+=====  ==========================================================  ======
+
+That is 767 pins south and 128 north, 895 in all, on M5 and M4.
+
+Power grid
+~~~~~~~~~~
+
+Tiles route on M1 to M6 and have their power pins on M6, straps on a 5.4 um pitch. The
+top routes up to M7. M7 straps run on a fifth of the tile pitch, so every channel gets
+one VDD and one VSS strap at its middle. M8 (horizontal) and M9 (vertical) carry only
+power, a dense mesh on a 5.4 um pitch fed by bumps on a 50 um pitch in two rows (columns
+at ``x = 25 + 50k`` um), with VDD and VSS alternating. Over tiles 0 to 3 (x from 0.54 to
+383.94 um) the power bumps are VDD_SW and carry that domain's own mesh, which gives 8
+columns and 8 VDD_SW bumps with the present outline. VDD reaches the port strip and
+channel 3 to 4 over tiles 0 to 3 by straps of its own, and the VSS rows of M8 are joined
+across the edge of the switched region. Each bump feeds the mesh across its whole pad, and
+sign-off is given those feed points.
+
+The static drop limit of 3% at 1.25 times peak power is 2.4% at the workload's power,
+shared as 2.0% for the top from its bumps to the tile pins and 0.4% inside a tile.
 
 Scan
 ----
 
-Every flop outside the synchronizers is a scan flop. Each tile has 4 chains, which go
-straight to top ports, and the top has 4 of its own: ``scan_in[4t+3:4t]`` and
-``scan_out[4t+3:4t]`` belong to tile ``t`` and bits 35 to 32 to the top. ``scan_mode``
-forces isolation, head mode and the tiles' reset off and holds ``pm_sw_off_req`` low.
-Clock gates take their test enable from ``scan_mode``.
+Every flop outside the synchronizers is a scan flop. Each tile has 4 chains, stitched at
+placement in four bands by x, which go straight to top ports. The top has 4 chains of its
+own. ``scan_in[4t+3:4t]`` and ``scan_out[4t+3:4t]`` belong to tile ``t`` and bits 35 to 32
+to the top, 36 chains in all. Chains stay inside their level and their power domain.
+
+``scan_mode`` does the following, in a wrapper at the sequencer's outputs and in the
+clock and reset wrappers.
+
+* Isolation (``iso_chain`` and ``iso_io``) is off and tile 4 is out of head mode, so the
+  chains and outputs of tiles 0 to 3 pass.
+* The reset of tiles 0 to 3 is released and ``pm_sw_off_req`` is held low.
+* Every clock gate, including the one of tiles 0 to 3, is transparent (test enable).
+* The reset synchronizers pass ``rst_n`` and ``presetn`` straight through.
+
+The scan outputs of tiles 0 to 3 are clamped by ``iso_io`` like their other outputs.
