@@ -1,0 +1,138 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := tile
+
+PROJECT_ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export PROJECT_ROOT FLOW_HOME NUM_CORES
+
+BUILD := build
+TILE := $(BUILD)/ulbf_tile
+export TILE_BUILD := $(PROJECT_ROOT)/$(TILE)
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+
+# The platform sets its own list after reading the design's, so ours goes on make's
+# command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(NUM_CORES)
+
+# A stage reruns when the content of its inputs changes. Each digest file is rewritten
+# only then, and the stage's output depends on the digest, never on the inputs' dates.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Tile synthesis
+TILE_RTL = $(sort $(wildcard rtl/ulbf_tile*.sv)) rtl/ulbf_clock_gate.sv
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ulbf_tile/config.mk \
+  WORK_HOME=$(PROJECT_ROOT)/$(TILE)/orfs
+TILE_RESULTS = $(TILE)/orfs/results/asap7/ulbf_tile/base
+TILE_SDC = flow/constraints/ulbf_tile_func.sdc
+COMMON_TCL = flow/common/settings.tcl
+
+$(TILE)/synth.digest: FORCE
+	$(call digest,$(TILE_RTL) flow/common/config.mk flow/ulbf_tile/config.mk $(TILE_SDC),$(DONT_USE))
+
+$(TILE)/synth.odb: $(TILE)/synth.digest
+	rm -rf $(TILE)/orfs
+	$(TILE_ORFS) synth
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE)/synth.v
+	cp $(TILE_RESULTS)/1_synth.odb $@
+
+# Tile floorplan, grid and placement
+$(TILE)/floorplan.digest: $(TILE)/synth.odb FORCE
+	$(call digest,$< flow/ulbf_tile/floorplan.tcl $(COMMON_TCL) $(TILE_SDC))
+
+$(TILE)/floorplan.odb: $(TILE)/floorplan.digest
+	$(OPENROAD) -log $(TILE)/floorplan.log flow/ulbf_tile/floorplan.tcl
+
+$(TILE)/pdn.digest: $(TILE)/floorplan.odb FORCE
+	$(call digest,$< flow/ulbf_tile/pdn.tcl $(COMMON_TCL) $(TILE_SDC))
+
+$(TILE)/pdn.odb: $(TILE)/pdn.digest
+	$(OPENROAD) -log $(TILE)/pdn.log flow/ulbf_tile/pdn.tcl
+
+$(TILE)/place.digest: $(TILE)/pdn.odb FORCE
+	$(call digest,$< flow/ulbf_tile/place.tcl $(COMMON_TCL) $(TILE_SDC))
+
+$(TILE)/place.odb: $(TILE)/place.digest
+	$(OPENROAD) -log $(TILE)/place.log flow/ulbf_tile/place.tcl
+
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile tile
+synth-tile: $(TILE)/synth.odb
+floorplan-tile: $(TILE)/floorplan.odb
+pdn-tile: $(TILE)/pdn.odb
+place-tile: $(TILE)/place.odb
+tile: place-tile
+
+# Tile abstract for the top: LEF and one Liberty view a corner
+TILE_CORNERS = SS TT FF
+
+$(TILE)/abstract.digest: $(TILE)/place.odb FORCE
+	$(call digest,$< flow/ulbf_tile/abstract.tcl $(COMMON_TCL) $(TILE_SDC))
+
+$(TILE)/ulbf_tile.lef: $(TILE)/abstract.digest
+	$(OPENROAD) -log $(TILE)/abstract_lef.log flow/ulbf_tile/abstract.tcl
+
+$(TILE)/ulbf_tile_%.lib: $(TILE)/abstract.digest
+	VIEW_CORNER=$* $(OPENROAD) -log $(TILE)/abstract_$*.log flow/ulbf_tile/abstract.tcl
+
+.PHONY: abstract-tile
+abstract-tile: $(TILE)/ulbf_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/ulbf_tile_$(corner).lib)
+
+# Checks of the placed tile
+.PHONY: check-tile early-tile
+check-tile: $(TILE)/place.odb
+	$(OPENROAD) -python flow/check_floorplan.py --level ulbf_tile --odb $<
+
+early-tile: $(TILE)/place.odb
+	signoff run signoff/ulbf_tile.toml --early $<
+
+# Top synthesis, tiles as black boxes
+# It stops at the netlist, because linking it needs the tile's abstract, which the
+# top's floorplan reads.
+TOP := $(BUILD)/ulbf
+TOP_RTL = $(wildcard rtl/*.sv)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/common/ulbf_config.mk \
+  WORK_HOME=$(PROJECT_ROOT)/$(TOP)/orfs
+TOP_RESULTS = $(TOP)/orfs/results/asap7/ulbf/base
+
+$(TOP)/synth.digest: FORCE
+	$(call digest,$(TOP_RTL) flow/common/config.mk flow/common/ulbf_config.mk flow/common/ulbf_canonicalize.tcl flow/constraints/ulbf_func.sdc,$(DONT_USE))
+
+$(TOP)/synth.v: $(TOP)/synth.digest
+	rm -rf $(TOP)/orfs
+	$(TOP_ORFS) $(PROJECT_ROOT)/$(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+.PHONY: synth-top
+synth-top: $(TOP)/synth.v
+
+# Testbench, as CI runs it
+.PHONY: bench
+bench:
+	signoff run signoff/ulbf.toml --only lock,design,bench
+
+.PHONY: ci
+ci: bench ci-flow
+
+# CI: tile synthesis and placement with their log checks, the floorplan check and the
+# early sign-off run
+.PHONY: ci-flow
+ci-flow: $(TILE)/place.odb
+	flow/common/check_logs.sh $(TILE)/orfs/logs/asap7/ulbf_tile/base/1_*.log \
+	  $(TILE)/floorplan.log $(TILE)/pdn.log $(TILE)/place.log $(TILE)/reports/place.check_setup.rpt
+	$(OPENROAD) -python flow/check_floorplan.py --level ulbf_tile --odb $(TILE)/place.odb
+	signoff run signoff/ulbf_tile.toml --early $(TILE)/place.odb
+
+-include flow/top.mk

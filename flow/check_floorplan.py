@@ -1,0 +1,324 @@
+"""Floorplan and scan targets of a placed level, run in openroad -python."""
+
+import argparse
+import re
+import sys
+
+import odb
+
+# Utilization as the specification defines it
+TILE_WIDTH = 91.8
+TILE_HEIGHT = 131.76
+TILE_PITCH = 97.2
+TILE_X0 = 0.54
+TILE_Y0 = 4.86
+TILE_UTILIZATION = 0.58
+TOP_UTILIZATION = 0.54
+SLVT_SHARE = 0.35
+
+TOP_LAYER = {"ulbf_tile": "M6", "ulbf": "M7"}
+
+# Tile pin sides: west name, east partner
+TILE_PAIRS = [("chain_in", "chain_out"), ("status_in", "status_out"), ("bus_out", "bus_in")]
+TILE_SOUTH = re.compile(r"^(ant_\w+|clk|rst_n|scan_\w+|head_mode)(\[\d+\])?$")
+
+FILLER = re.compile(r"^(FILLER|DECAP)")
+TAP = re.compile(r"^TAPCELL")
+PLAIN_FLOP = re.compile(r"^(DFFHQN|DFFHQx|DFFLQN|DFFLQx)")
+SCAN_FLOP = re.compile(r"^SDF[HL]x")
+BUFFER = re.compile(r"^(BUF|INV|HB)")
+SYNCHRONIZER = re.compile(r"u_sync|u_reset_sync")
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return tuple(um(block, v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def pin_shapes(block, term):
+    shapes = []
+    for pin in term.getBPins():
+        for box in pin.getBoxes():
+            shapes.append((box.getTechLayer().getName(), box_um(block, box)))
+    return shapes
+
+
+def std_cells(block):
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isPad() or FILLER.match(master.getName()):
+            continue
+        yield inst
+
+
+def check_utilization(check, block, level):
+    die = box_um(block, block.getDieArea())
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    cell_area = sum(um(block, i.getMaster().getWidth()) * um(block, i.getMaster().getHeight())
+                    for i in std_cells(block))
+    if level == "ulbf_tile":
+        outline = TILE_WIDTH * TILE_HEIGHT
+        share = cell_area / outline
+        check.result("outline", abs(die[2] - die[0] - TILE_WIDTH) < 1e-3
+                     and abs(die[3] - die[1] - TILE_HEIGHT) < 1e-3,
+                     f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+        check.result("utilization", share <= TILE_UTILIZATION,
+                     f"{cell_area:.0f} um2 of cells over {outline:.0f} um2, "
+                     f"{100 * share:.1f}% (at most {100 * TILE_UTILIZATION:.0f}%)")
+    else:
+        macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
+        tiles = [i for i in macros if i.getMaster().getName() == "ulbf_tile"]
+        srams = [i for i in macros if i.getMaster().getName() != "ulbf_tile"]
+        sram_area = sum(um(block, i.getMaster().getWidth()) * um(block, i.getMaster().getHeight())
+                        for i in srams)
+        own_area = die_area - len(tiles) * TILE_WIDTH * TILE_HEIGHT
+        share = (cell_area + sram_area) / own_area
+        check.result("utilization", share <= TOP_UTILIZATION,
+                     f"{cell_area:.0f} um2 of cells and {sram_area:.0f} um2 of SRAMs over "
+                     f"{own_area:.0f} um2 outside the tiles, {100 * share:.1f}% "
+                     f"(at most {100 * TOP_UTILIZATION:.0f}%)")
+
+
+def check_keepouts(check, block, level):
+    if level == "ulbf_tile":
+        core = box_um(block, block.getCoreArea())
+        outside = [i.getName() for i in std_cells(block)
+                   if not inside(box_um(block, i.getBBox()), core)]
+        check.result("core keep-out", not outside,
+                     f"{len(outside)} cells outside the core {core}" +
+                     (f", such as {outside[0]}" if outside else ""))
+        return
+    tiles = {i.getName(): i for i in block.getInsts() if i.getMaster().getName() == "ulbf_tile"}
+    for index in range(8):
+        name = f"u_tile{index}"
+        expected = (TILE_X0 + TILE_PITCH * index, TILE_Y0)
+        inst = tiles.get(name)
+        if inst is None:
+            check.result(f"{name} place", False, "missing")
+            continue
+        box = box_um(block, inst.getBBox())
+        check.result(f"{name} place", abs(box[0] - expected[0]) < 1e-3 and abs(box[1] - expected[1]) < 1e-3,
+                     f"at ({box[0]:.2f}, {box[1]:.2f}), planned ({expected[0]:.2f}, {expected[1]:.2f})")
+    # Channels between tiles 0 to 3 stay empty; channel 3 to 4 holds only the clamps.
+    channels = [(TILE_X0 + TILE_PITCH * t + TILE_WIDTH, TILE_Y0, TILE_X0 + TILE_PITCH * (t + 1),
+                 TILE_Y0 + TILE_HEIGHT) for t in range(3)]
+    inside_channels = [i.getName() for i in std_cells(block)
+                       if any(overlaps(box_um(block, i.getBBox()), c) for c in channels)
+                       and not TAP.match(i.getMaster().getName())]
+    check.result("channels 0 to 3", not inside_channels,
+                 f"{len(inside_channels)} cells" + (f", such as {inside_channels[0]}" if inside_channels else ""))
+
+
+def inside(box, area):
+    return box[0] >= area[0] - 1e-6 and box[1] >= area[1] - 1e-6 and box[2] <= area[2] + 1e-6 and box[3] <= area[3] + 1e-6
+
+
+def overlaps(box, area):
+    return box[0] < area[2] and box[2] > area[0] and box[1] < area[3] and box[3] > area[1]
+
+
+def check_tile_pins(check, block):
+    die = box_um(block, block.getDieArea())
+    terms = {t.getName(): t for t in block.getBTerms()}
+    misplaced = []
+    unpaired = []
+    for west, east in TILE_PAIRS:
+        west_bits = sorted(n for n in terms if n.startswith(west + "["))
+        if not west_bits:
+            misplaced.append(f"{west} missing")
+        for west_bit in west_bits:
+            east_bit = east + west_bit[len(west):]
+            west_shapes = pin_shapes(block, terms[west_bit])
+            east_shapes = pin_shapes(block, terms.get(east_bit)) if east_bit in terms else []
+            if not west_shapes or not east_shapes:
+                unpaired.append(west_bit)
+                continue
+            (west_layer, west_box), (east_layer, east_box) = west_shapes[0], east_shapes[0]
+            if west_layer not in ("M4", "M6") or abs(west_box[0] - die[0]) > 1e-3:
+                misplaced.append(west_bit)
+            if east_layer not in ("M4", "M6") or abs(east_box[2] - die[2]) > 1e-3:
+                misplaced.append(east_bit)
+            if west_layer != east_layer or abs((west_box[1] + west_box[3]) - (east_box[1] + east_box[3])) > 1e-3:
+                unpaired.append(west_bit)
+    for name, term in terms.items():
+        if term.getSigType() in ("POWER", "GROUND") or not TILE_SOUTH.match(name):
+            continue
+        shapes = pin_shapes(block, term)
+        if not shapes or shapes[0][0] != "M5" or abs(shapes[0][1][1] - die[1]) > 1e-3:
+            misplaced.append(name)
+    check.result("pin sides", not misplaced,
+                 f"{len(misplaced)} pins off their edge or layer" + (f", such as {misplaced[0]}" if misplaced else ""))
+    check.result("pin partners", not unpaired,
+                 f"{len(unpaired)} west pins without an east partner at their height and layer" +
+                 (f", such as {unpaired[0]}" if unpaired else ""))
+
+
+def check_macros(check, block):
+    macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
+    bad = []
+    for inst in macros:
+        name = inst.getMaster().getName()
+        orient = inst.getOrient()
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            bad.append(f"{inst.getName()} not fixed")
+        if name == "ulbf_tile" and orient != "R0":
+            bad.append(f"{inst.getName()} in {orient}")
+        if name != "ulbf_tile" and orient not in ("R0", "MY", "MX", "R180"):
+            bad.append(f"{inst.getName()} in {orient}")
+    check.result("macro orientation", not bad,
+                 f"{len(macros)} macros" + (f", {len(bad)} wrong: {bad[0]}" if bad else ""))
+
+
+def buffered_nets(net):
+    found = [net]
+    for current in found:
+        for iterm in current.getITerms():
+            cell = iterm.getInst().getMaster().getName()
+            if iterm.isInputSignal() and BUFFER.match(cell):
+                for output in iterm.getInst().getITerms():
+                    if output.isOutputSignal() and output.getNet() and output.getNet() not in found:
+                        found.append(output.getNet())
+    return found
+
+
+def check_scan(check, block, level):
+    insts = list(block.getInsts())
+    plain = [i.getName() for i in insts if PLAIN_FLOP.match(i.getMaster().getName())
+             and not SYNCHRONIZER.search(i.getName())]
+    scan = {i.getName(): i for i in insts if SCAN_FLOP.match(i.getMaster().getName())}
+    check.result("scan flops", not plain and scan,
+                 f"{len(scan)} scan flops, {len(plain)} plain flops outside synchronizers" +
+                 (f", such as {plain[0]}" if plain else ""))
+    enable = block.findBTerm("scan_en")
+    enable_net = enable.getNet() if enable else None
+    free = [n for n, i in scan.items() if i.findITerm("SE").getNet() != enable_net]
+    check.result("scan enable", not free and enable_net is not None,
+                 f"{len(free)} scan flops with SE off scan_en")
+
+    # Follow each chain from its scan_in port through SI and QN to its scan_out port,
+    # across the buffers and inverters that repair puts on the nets.
+    chained = set()
+    broken = []
+    lengths = []
+    ports = sorted((t.getName() for t in block.getBTerms() if t.getName().startswith("scan_in[")),
+                   key=lambda n: int(n[8:-1]))
+    if level == "ulbf":
+        ports = [p for p in ports if int(p[8:-1]) >= 32]
+    for port in ports:
+        out_name = "scan_out" + port[7:]
+        net = block.findBTerm(port).getNet()
+        length = 0
+        while True:
+            nets = buffered_nets(net)
+            loads = [it.getInst() for n in nets for it in n.getITerms()
+                     if it.getMTerm().getName() == "SI" and it.getInst().getName() in scan]
+            if len(loads) != 1 or loads[0].getName() in chained:
+                break
+            chained.add(loads[0].getName())
+            length += 1
+            net = loads[0].findITerm("QN").getNet()
+        ends = [t.getName() for n in buffered_nets(net) for t in n.getBTerms()]
+        if out_name not in ends:
+            broken.append(f"{port} stops after {length} flops")
+        lengths.append(length)
+    unchained = len(scan) - len(chained) if level == "ulbf_tile" else 0
+    check.result("scan chains", ports and not broken and unchained == 0,
+                 f"{len(ports)} chains of {lengths} flops, {unchained} scan flops off every chain" +
+                 (f", {broken[0]}" if broken else ""))
+
+
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    while (op := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer())
+    return layers
+
+
+def check_layers(check, block, level):
+    tech = block.getDataBase().getTech()
+    top = tech.findLayer(TOP_LAYER[level])
+    high = []
+    for term in block.getBTerms():
+        supply = term.getSigType() in ("POWER", "GROUND")
+        for layer, _ in pin_shapes(block, term):
+            if tech.findLayer(layer).getRoutingLevel() > top.getRoutingLevel() and (level == "ulbf_tile" or not supply):
+                high.append(f"{term.getName()} on {layer}")
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            if level != "ulbf_tile":
+                continue
+            layers = {box.getTechLayer() for swire in net.getSWires() for box in swire.getWires()}
+        else:
+            layers = wire_layers(net.getWire()) if net.getWire() else set()
+        layers = {layer.getName() for layer in layers if layer and layer.getRoutingLevel() > top.getRoutingLevel()}
+        if layers:
+            high.append(f"{net.getName()} on {sorted(layers)}")
+    setting = block.getMaxRoutingLayer()
+    if setting > top.getRoutingLevel():
+        high.append(f"routing layer setting up to level {setting}")
+    check.result("routing layers", not high,
+                 f"nothing above {top.getName()}" if not high else
+                 f"{len(high)} items above {top.getName()}, such as {high[0]}")
+    if level == "ulbf_tile":
+        power_pins = {layer for t in block.getBTerms() if t.getSigType() in ("POWER", "GROUND")
+                      for layer, _ in pin_shapes(block, t)}
+        check.result("supply pins", power_pins == {"M6"}, f"on {sorted(power_pins) or 'no layer'}")
+
+
+def check_supplies(check, block):
+    loose = [f"{i.getName()}/{it.getMTerm().getName()}" for i in block.getInsts() for it in i.getITerms()
+             if it.getSigType() in ("POWER", "GROUND") and it.getNet() is None]
+    check.result("supply connections", not loose,
+                 f"{len(loose)} supply pins on no net" + (f", such as {loose[0]}" if loose else ""))
+
+
+def check_flavours(check, block):
+    cells = [i for i in std_cells(block) if not TAP.match(i.getMaster().getName())]
+    slvt = [i for i in cells if i.getMaster().getName().endswith("_SL")]
+    share = len(slvt) / max(len(cells), 1)
+    check.result("SLVT share", share <= SLVT_SHARE,
+                 f"{len(slvt)} of {len(cells)} cells, {100 * share:.1f}% (at most {100 * SLVT_SHARE:.0f}%)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=sorted(TOP_LAYER), required=True)
+    parser.add_argument("--odb", required=True)
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    check = Checker()
+    check_utilization(check, block, args.level)
+    check_keepouts(check, block, args.level)
+    if args.level == "ulbf_tile":
+        check_tile_pins(check, block)
+    check_macros(check, block)
+    check_scan(check, block, args.level)
+    check_layers(check, block, args.level)
+    check_supplies(check, block)
+    check_flavours(check, block)
+    print(f"{args.level}: {'FAIL' if check.failures else 'PASS'} ({check.failures} failed)")
+    sys.exit(1 if check.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
