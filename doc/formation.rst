@@ -124,7 +124,9 @@ before the rotation:
 where ``-cb`` is ``(-c_bI, -c_bQ)``. Each output part is the exact sum of four
 products of a 32-bit entry and an 18-bit parameter, rounded once. Then
 ``A[k][k] = (d, 0)`` and ``A[j][k] = (0, 0)``. The forced values replace the computed
-ones, which differ from them only by the rounding of the parameters.
+ones, which differ from them only by the rounding of the parameters. Before rotation
+``(k, j)`` both rows are zero beyond column ``8 + j``, and a rotation keeps zeros at
+zero, so the engine stops at that column.
 
 Phase step
 ~~~~~~~~~~
@@ -188,7 +190,8 @@ For each layer ``l`` and antenna ``a`` the former accumulates
 
 ``acc[l][a] = sum over m = 0..7 of X[l][m] * conj(H[a][m])``
 
-exactly (products of 32-bit and 16-bit parts, a sum below ``2^50``), and the weight is
+exactly (products of 32-bit and 16-bit parts, a sum of at most ``2^50`` in magnitude),
+and the weight is
 
 ``W[l][a] = sat(rnd(acc[l][a], WEIGHT_SHIFT + 16), 12)``
 
@@ -207,7 +210,7 @@ WEIGHT_SHIFT
 Offset  Name          Bits  Reset  Meaning
 ======  ============  ====  =====  ========================================================
 0x018   WEIGHT_SHIFT  4:0   12     right shift of the weight sum beyond 16, applied as
-                                   ``rnd(acc, WEIGHT_SHIFT + 16)``; bits 31:5 read zero
+                                   ``rnd(acc, WEIGHT_SHIFT + 16)``. Bits 31:5 read zero.
 ======  ============  ====  =====  ========================================================
 
 The gain follows from the chain. A Gram job computes
@@ -221,7 +224,8 @@ output stage). With samples ``x = H s`` the layer output is therefore
 
 ``y = 2^(23 - WEIGHT_SHIFT) s``,
 
-that is ``2^11 s`` at the reset value, with ``s`` in units of the estimate LSB.
+that is ``2^11 s`` at the reset value. For example, a channel estimated at ``2^13`` and a
+symbol that reaches the antennas at ``2^13`` (``s = 1``) gives layers of about 2048.
 
 The reset value suits estimates of ``2^12`` to ``2^14`` (RMS of each complex entry) with
 32 antennas. At ``2^13`` the diagonal of ``G`` is about ``2^20`` and a weight of a
@@ -238,33 +242,39 @@ A formation starts on ``start`` and processes subbands ``0`` to ``num_subbands -
 ``busy`` is high from the cycle after ``start`` up to and including the cycle of
 ``done``. A ``start`` while ``busy`` is high is ignored.
 
-Each subband goes through two engines:
+Each subband goes through two engines. The cycle counts below were measured in the
+unit testbench of the RTL on random channels. They depend on the data only where a
+singular row skips its reciprocal and so shortens the normalization.
 
-==================  ===========================================  ======================
-Engine              Work                                         Cycles (planned)
-==================  ===========================================  ======================
-Givens engine       load ``[G | I]`` (8 weight-memory reads,      about 130
-                    128 workspace writes)
-                    28 rotations and the phase step               about 1,800
-                    normalization, 8 rows                         about 150
-                    elimination, 28 row pairs                     about 530
-weight former       16 rows of 16 weights, 8 MACs a weight,       about 2,070
+==================  ===========================================  ==========
+Engine              Work                                         Cycles
+==================  ===========================================  ==========
+Givens engine       load ``[G | I]`` (64 weight-memory reads,     189
+                    128 workspace writes) and the first
+                    rotation's parameters
+                    28 rotations                                  1,679
+                    phase step                                    24
+                    normalization, 8 rows                         187
+                    elimination, 28 row pairs                     524
+weight former       16 rows of 16 weights, 8 MACs a weight,       2,058
                     one row write every 128 cycles
-==================  ===========================================  ======================
+==================  ===========================================  ==========
 
 The Givens engine takes subband ``s`` when it has finished subband ``s - 1`` and the
 former has finished subband ``s - 2``, which frees workspace ``s % 2``. The former takes
-subband ``s`` when the Givens engine has finished it. A subband therefore costs about
-2,600 cycles and a 16-subband formation about 44,000.
+subband ``s`` when the Givens engine has finished it. The Givens engine sets the pace at
+2,605 cycles a subband, and a 16-subband formation takes 43,741 cycles from ``start``
+to ``done``. A ``num_subbands`` of 0 or above 16 is taken as 16.
 
 Access order
 ~~~~~~~~~~~~
 
 The forming slot has a single port, shared by the Givens engine's reads of ``G`` and the
 former's row writes. A row write has priority and a read that meets it waits one cycle.
-The two never touch the same subband at the same time, because the former writes
-subband ``s`` only after its ``G`` has been loaded and the loader reads subband ``s + 1``.
-The estimate memory is only read, by the former, one word a cycle. ``est_released``
+The Givens engine reads each Gram row eight times, once for every entry, so it needs
+no row buffer. The two never touch the same subband at the same time, because the
+former writes subband ``s`` only after its ``G`` has been loaded and the engine then
+reads subband ``s + 1``. The estimate memory is only read, by the former, one word a cycle. ``est_released``
 pulses for one cycle after the data of the last estimate read of the last subband has
 been taken. ``done`` pulses for one cycle when the last row of the last subband has been
 written.
@@ -275,9 +285,10 @@ Row scoreboard
 The workspace has one read and one write port and no write-through, and a rotation writes
 back rows that the next rotation reads. The engine counts, for every row, the words it has
 read for update and not yet written back. A row operation starts only when both of its
-rows have a count of zero, and a read for the next rotation's parameters waits on the
-same condition. Within one operation each word is read once before it is written, so the
-operation never waits on itself.
+rows have a count of zero. A read for the next operation's parameters also waits while
+its row belongs to the operation that is still streaming, because that operation may not
+have read the word yet. Within one operation each word is read once before it is
+written, so the operation never waits on itself.
 
 Worked example
 --------------

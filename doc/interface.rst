@@ -108,7 +108,7 @@ Offset   Name          Type  Fields
 0x010    IRQ_ENABLE    RW    same bits as IRQ_STATUS. Reset 0.
 0x014    CARRIER       RW    3:0 subbands minus one (reset 15). 12:8 PRBs in the last
                              subband, 3 to 18 (reset 3).
-0x018    WEIGHT_SHIFT  RW    defined in the weight formation chapter.
+0x018    WEIGHT_SHIFT  RW    4:0 weight shift, defined in the weight formation chapter (reset 12).
 0x01C    PM_PGOOD      RW    15:0 cycles that the synchronized pm_sw_pgood must stay high
                              before the tiles' clock starts (reset 256).
 0x020    PM_TIMEOUT    RW    23:0 handshake timeout in clk cycles (reset 100000).

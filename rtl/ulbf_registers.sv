@@ -257,7 +257,7 @@ module ulbf_registers (
       irq_enable <= 5'd0;
       carrier_subbands_m1 <= 4'd15;
       carrier_last_prbs <= 5'd3;
-      weight_shift <= 5'd0;
+      weight_shift <= 5'd12;
       pm_pgood_count <= 16'd256;
       pm_timeout <= 24'd100000;
       pm_off_wait <= 24'd10000;
