@@ -33,7 +33,7 @@ endef
 FORCE:
 
 # Tile synthesis
-TILE_RTL = $(sort $(wildcard rtl/ulbf_tile*.sv)) rtl/ulbf_clock_gate.sv
+TILE_RTL = rtl/ulbf_sizing_pkg.sv $(sort $(wildcard rtl/ulbf_tile*.sv)) rtl/ulbf_clock_gate.sv
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ulbf_tile/config.mk \
   WORK_HOME=$(PROJECT_ROOT)/$(TILE)/orfs
 TILE_RESULTS = $(TILE)/orfs/results/asap7/ulbf_tile/base
@@ -108,7 +108,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/common/ulbf_config.mk \
 TOP_RESULTS = $(TOP)/orfs/results/asap7/ulbf/base
 
 $(TOP)/synth.digest: FORCE
-	$(call digest,$(TOP_RTL) flow/common/config.mk flow/common/ulbf_config.mk flow/common/ulbf_canonicalize.tcl flow/constraints/ulbf_func.sdc,$(DONT_USE))
+	$(call digest,$(TOP_RTL) flow/common/config.mk flow/common/ulbf_config.mk flow/constraints/ulbf_func.sdc,$(DONT_USE))
 
 $(TOP)/synth.v: $(TOP)/synth.digest
 	rm -rf $(TOP)/orfs

@@ -1,6 +1,7 @@
 {
   "top": "ulbf_tile",
   "files": [
+    "rtl/ulbf_sizing_pkg.sv",
     "rtl/ulbf_clock_gate.sv",
     "rtl/ulbf_tile_input.sv",
     "rtl/ulbf_tile_control.sv",

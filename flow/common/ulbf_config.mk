@@ -5,7 +5,8 @@ include $(PROJECT_ROOT)/flow/common/config.mk
 export DESIGN_NAME = ulbf
 export DESIGN_NICKNAME = ulbf
 
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/ulbf_sizing_pkg.sv \
+                       $(filter-out %/ulbf_sizing_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_BLACKBOXES = ulbf_tile
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/ulbf_func.sdc
 
@@ -15,4 +16,3 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/common/ulbf_canonicalize.tcl

@@ -1,0 +1,132 @@
+// Output stage: rounding to 16 bits, layer FIFO and the layer stream master
+
+module ulbf_output_stage #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        layer0_valid,
+  input  logic [2:0]  layer0_index,
+  input  logic [47:0] layer0_value,
+  input  logic        layer0_last,
+  input  logic        layer1_valid,
+  input  logic [2:0]  layer1_index,
+  input  logic [47:0] layer1_value,
+  input  logic        layer1_last,
+
+  output logic [31:0] lyr_tdata,
+  output logic        lyr_tvalid,
+  output logic        lyr_tlast,
+  output logic [2:0]  lyr_tuser,
+  input  logic        lyr_tready,
+
+  output logic        layer_sent,
+  output logic        empty
+);
+
+  localparam int ENTRIES = 64;
+
+  function automatic logic [15:0] round_saturate(input logic [23:0] value);
+    logic signed [24:0] sum;
+    logic signed [16:0] shifted;
+    sum = 25'(signed'(value)) + 25'sd128;
+    shifted = 17'(sum >>> 8);
+    if (shifted > 17'sd32767) begin
+      return 16'h7fff;
+    end else if (shifted < -17'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return shifted[15:0];
+    end
+  endfunction
+
+  // Rounding
+  logic        round0_valid;
+  logic [35:0] round0_entry;
+  logic        round1_valid;
+  logic [35:0] round1_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round0_valid <= 1'b0;
+      round0_entry <= '0;
+      round1_valid <= 1'b0;
+      round1_entry <= '0;
+    end else begin
+      round0_valid <= layer0_valid;
+      round0_entry <= {layer0_last, layer0_index,
+                       round_saturate(layer0_value[47:24]), round_saturate(layer0_value[23:0])};
+      round1_valid <= (LANES > 4) & layer1_valid;
+      round1_entry <= {layer1_last, layer1_index,
+                       round_saturate(layer1_value[47:24]), round_saturate(layer1_value[23:0])};
+    end
+  end
+
+  // Layer FIFO, written two entries a cycle when a job ends two layers at once
+  logic [35:0] entries [ENTRIES];
+  logic [5:0]  write_pointer;
+  logic [5:0]  read_pointer;
+  logic [6:0]  count;
+  logic        pop;
+  logic        write0;
+  logic        write1;
+  logic [35:0] write0_entry;
+
+  assign write0 = round0_valid | round1_valid;
+  assign write1 = round0_valid & round1_valid;
+  assign write0_entry = (LANES == 4 || round0_valid) ? round0_entry : round1_entry;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!rst_n) begin
+        entries[e] <= '0;
+      end else if (write0 && write_pointer == 6'(e)) begin
+        entries[e] <= write0_entry;
+      end else if (write1 && write_pointer + 6'd1 == 6'(e)) begin
+        entries[e] <= round1_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 6'd0;
+      read_pointer <= 6'd0;
+      count <= 7'd0;
+    end else begin
+      write_pointer <= write_pointer + {5'd0, write0} + {5'd0, write1};
+      read_pointer <= read_pointer + {5'd0, pop};
+      count <= count + {6'd0, write0} + {6'd0, write1} - {6'd0, pop};
+    end
+  end
+
+  // Stream register
+  logic        out_valid;
+  logic [35:0] out_entry;
+
+  assign pop = (count != 7'd0) & (!out_valid | lyr_tready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_entry <= '0;
+      layer_sent <= 1'b0;
+    end else begin
+      layer_sent <= out_valid & lyr_tready;
+      if (pop) begin
+        out_valid <= 1'b1;
+        out_entry <= entries[read_pointer];
+      end else if (lyr_tready) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign lyr_tvalid = out_valid;
+  assign lyr_tdata = out_entry[31:0];
+  assign lyr_tuser = out_entry[34:32];
+  assign lyr_tlast = out_entry[35];
+  assign empty = !round0_valid & !round1_valid & (count == 7'd0) & !out_valid;
+
+endmodule

@@ -1,0 +1,694 @@
+// Stimulus, monitors and access tasks of the ulbf testbench
+
+// Verdict
+int errors = 0;
+string test_name = "workload";
+real watchdog_ns = 100000.0;
+
+task automatic fail(string text);
+  errors++;
+  if (errors <= 40)
+    $display("ERROR %0.3f ns: %s", $realtime, text);
+endtask
+
+task automatic finish_test();
+  errors += power_manager.protocol_errors;
+  if (reset_transfers > 0)
+    $display("ERROR: %0d clk edges with a stream transfer while rst_n was low", reset_transfers);
+  $display("test %s: %0d errors, %0d layers checked, %0d clk cycles, %0d APB accesses with %0d wait cycles",
+           test_name, errors, layers_checked, cycle, apb_accesses, apb_wait_cycles);
+  if (errors == 0)
+    $display("BENCH PASS");
+  else
+    $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+  $finish;
+endtask
+
+initial begin
+  forever begin
+    #1000;
+    if ($realtime > watchdog_ns) begin
+      fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+      finish_test();
+    end
+  end
+end
+
+// Random numbers
+// An own xorshift keeps runs repeatable across simulators and gate-level starts.
+int unsigned seed = 32'h1234_5678;
+
+function automatic int unsigned random_word();
+  seed ^= seed << 13;
+  seed ^= seed >> 17;
+  seed ^= seed << 5;
+  return seed;
+endfunction
+
+function automatic int random_below(int limit);
+  return (limit <= 1) ? 0 : int'(random_word() % limit);
+endfunction
+
+// Cycle count and sampling point
+longint cycle = 0;
+always @(posedge clk) cycle++;
+
+task automatic clk_cycles(int count);
+  repeat (count) @(posedge clk);
+  #(clk_period * 0.5);
+endtask
+
+task automatic pclk_cycles(int count);
+  repeat (count) @(posedge pclk);
+  #(pclk_period * 0.3);
+endtask
+
+// Case files
+string case_name = "";
+
+logic [66:0] ant_file [0:ANT_DEPTH];
+logic [66:0] ant_beats [TILES][0:ANT_DEPTH-1];
+int ant_count [TILES];
+
+logic [136:0] est_file [0:EST_DEPTH];
+int est_count = 0;
+
+logic [35:0] lyr_file [0:LYR_DEPTH];
+int lyr_count = 0;
+
+logic [392:0] wpre_file [0:ROW_DEPTH];
+int wpre_count = 0;
+logic [392:0] wexp_file [0:ROW_DEPTH];
+int wexp_count = 0;
+
+logic [137:0] emem_file [0:512];
+int emem_count = 0;
+
+logic [43:0] regs_file [0:REG_DEPTH];
+int regs_count = 0;
+
+function automatic int count_of(logic [63:0] first, int depth, string file);
+  if ($isunknown(first) || first > depth) begin
+    $display("ERROR: %s has no valid count", file);
+    return -1;
+  end
+  return int'(first);
+endfunction
+
+function automatic string case_file(string name, string file);
+  return $sformatf("tests/cases/%s/%s", name, file);
+endfunction
+
+task automatic load_antennas(string name);
+  for (int t = 0; t < TILES; t++) begin
+    string file = case_file(name, $sformatf("ant%0d.hex", t));
+    ant_file[0] = 'x;
+    $readmemh(file, ant_file);
+    ant_count[t] = count_of(64'(ant_file[0]), ANT_DEPTH, file);
+    if (ant_count[t] < 0) begin
+      fail({"cannot read ", file});
+      ant_count[t] = 0;
+    end
+    for (int n = 0; n < ant_count[t]; n++)
+      ant_beats[t][n] = ant_file[n + 1];
+  end
+endtask
+
+task automatic load_estimates(string name);
+  string file = case_file(name, "est.hex");
+  est_file[0] = 'x;
+  $readmemh(file, est_file);
+  est_count = count_of(64'(est_file[0]), EST_DEPTH, file);
+  if (est_count < 0) begin
+    fail({"cannot read ", file});
+    est_count = 0;
+  end
+endtask
+
+// Expected files of another LANES, for builds of the design with 5 or 6 lanes
+string lanes_suffix = "";
+
+task automatic load_layers(string name);
+  string file = case_file(name, {"lyr", lanes_suffix, ".hex"});
+  lyr_file[0] = 'x;
+  $readmemh(file, lyr_file);
+  lyr_count = count_of(64'(lyr_file[0]), LYR_DEPTH, file);
+  if (lyr_count < 0) begin
+    fail({"cannot read ", file});
+    lyr_count = 0;
+  end
+endtask
+
+task automatic load_rows(string name);
+  string file = case_file(name, "wpre.hex");
+  wpre_file[0] = 'x;
+  $readmemh(file, wpre_file);
+  wpre_count = count_of(64'(wpre_file[0]), ROW_DEPTH, file);
+  file = case_file(name, "wexp.hex");
+  wexp_file[0] = 'x;
+  $readmemh(file, wexp_file);
+  wexp_count = count_of(64'(wexp_file[0]), ROW_DEPTH, file);
+  if (wexp_count > 0 && lanes_suffix != "") begin
+    file = case_file(name, {"wexp", lanes_suffix, ".hex"});
+    $readmemh(file, wexp_file);
+    wexp_count = count_of(64'(wexp_file[0]), ROW_DEPTH, file);
+  end
+  if (wpre_count < 0 || wexp_count < 0) begin
+    fail({"cannot read the weight rows of ", name});
+    wpre_count = 0;
+    wexp_count = 0;
+  end
+endtask
+
+task automatic load_registers(string name);
+  string file = case_file(name, "regs.hex");
+  regs_file[0] = 'x;
+  $readmemh(file, regs_file);
+  regs_count = count_of(64'(regs_file[0]), REG_DEPTH, file);
+  if (regs_count < 0) begin
+    fail({"cannot read ", file});
+    regs_count = 0;
+  end
+endtask
+
+task automatic load_case(string name);
+  case_name = name;
+  load_antennas(name);
+  load_estimates(name);
+  load_layers(name);
+  load_rows(name);
+  load_registers(name);
+  $display("case %s: %0d beats a stream, %0d estimate beats, %0d layers, %0d+%0d weight rows",
+           name, ant_count[0], est_count, lyr_count, wpre_count, wexp_count);
+endtask
+
+// CARRIER value that the case writes, else the reset value
+function automatic logic [31:0] case_carrier();
+  for (int n = 1; n <= regs_count; n++)
+    if (regs_file[n][43:32] == REG_CARRIER)
+      return regs_file[n][31:0];
+  return 32'h0000_030F;
+endfunction
+
+// Sets the last-of-slot mark on every subcarrier of one symbol, counted from 0
+// Streams of the cases hold whole subcarriers, so even beats are first beats.
+task automatic mark_slot_end(int symbol);
+  for (int t = 0; t < TILES; t++) begin
+    int index = -1;
+    for (int n = 0; n < ant_count[t]; n += 2) begin
+      if (ant_beats[t][n][65])
+        index++;
+      if (index == symbol)
+        ant_beats[t][n][66] = 1'b1;
+    end
+  end
+endtask
+
+// Antenna sources
+// A beat once offered stays until it is taken, as AXI4-Stream requires.
+int ant_sent [TILES];
+int ant_stop [TILES];
+int ant_gap [TILES];
+bit ant_hold = 1'b0;
+
+// A stream that was held off for longer than its FIFO could cover catches up with
+// stream 4, as a real-time front end would after sending the beat it held.
+bit [TILES-1:0] ant_follow = '0;
+
+// A zero subcarrier that is a whole symbol, which tiles 0 to 3 join on
+bit ant_join = 1'b0;
+
+// Idle cycles before marked beats, the same in every stream
+bit ant_pause_before [0:ANT_DEPTH-1];
+int ant_pause_cycles = 0;
+int ant_pause_left [TILES];
+int ant_paused_at [TILES];
+
+function automatic logic [66:0] beat_of(int t, int n);
+  if (ant_join)
+    return n == 0 ? {2'b01, 1'b0, 64'h0} : {2'b00, 1'b1, 64'h0};
+  return ant_beats[t][n];
+endfunction
+
+function automatic int stream_length(int t);
+  return ant_join ? 2 : ant_count[t];
+endfunction
+
+initial begin
+  for (int t = 0; t < TILES; t++) begin
+    ant_sent[t] = 0;
+    ant_stop[t] = 0;
+    ant_gap[t] = 0;
+    ant_count[t] = 0;
+    ant_pause_left[t] = 0;
+    ant_paused_at[t] = -1;
+  end
+  for (int n = 0; n < ANT_DEPTH; n++)
+    ant_pause_before[n] = 1'b0;
+end
+
+task automatic restart_antennas(int first_beat, int stop_beat);
+  for (int t = 0; t < TILES; t++) begin
+    ant_sent[t] = first_beat;
+    ant_stop[t] = stop_beat;
+  end
+endtask
+
+always @(posedge clk) begin : antenna_sources
+  bit [TILES-1:0] taken;
+  for (int t = 0; t < TILES; t++) begin
+    taken[t] = ant_tvalid[t] && ant_tready[t] === 1'b1;
+    if (taken[t])
+      ant_sent[t]++;
+  end
+  #(clk_period * 0.2);
+  for (int t = 0; t < TILES; t++) begin
+    bit pausing;
+    if (ant_tvalid[t] && !taken[t] && !ant_hold)
+      continue;
+    pausing = 1'b0;
+    if (ant_follow[t] && ant_sent[4] - ant_sent[t] > 24)
+      ant_sent[t] = ant_sent[4];
+    if (ant_pause_cycles > 0 && !ant_join && ant_sent[t] < ANT_DEPTH && ant_pause_before[ant_sent[t]] && ant_paused_at[t] != ant_sent[t]) begin
+      ant_paused_at[t] = ant_sent[t];
+      ant_pause_left[t] = ant_pause_cycles;
+    end
+    if (ant_pause_left[t] > 0) begin
+      ant_pause_left[t]--;
+      pausing = 1'b1;
+    end
+    if (!ant_hold && !pausing && ant_sent[t] < stream_length(t) && ant_sent[t] < ant_stop[t] && random_below(100) >= ant_gap[t]) begin
+      {ant_tuser[t], ant_tlast[t], ant_tdata[t]} = beat_of(t, ant_sent[t]);
+      ant_tvalid[t] = 1'b1;
+    end else begin
+      ant_tvalid[t] = 1'b0;
+    end
+  end
+end
+
+// Estimate source
+int est_sent = 0;
+int est_stop = 0;
+int est_gap = 0;
+longint est_last_cycle = 0;
+
+always @(posedge clk) begin : estimate_source
+  bit taken;
+  taken = est_tvalid && est_tready === 1'b1;
+  if (taken) begin
+    est_sent++;
+    est_last_cycle = cycle;
+  end
+  #(clk_period * 0.2);
+  if (!(est_tvalid && !taken)) begin
+    if (est_sent < est_count && est_sent < est_stop && random_below(100) >= est_gap) begin
+      {est_tuser, est_tlast, est_tdata} = est_file[est_sent + 1];
+      est_tvalid = 1'b1;
+    end else begin
+      est_tvalid = 1'b0;
+    end
+  end
+end
+
+// Layer sink and scoreboard
+// Layers are compared in order against the model, never cycle by cycle.
+int lyr_stall = 0;
+int lyr_index = 0;
+int lyr_expected_end = 0;
+int layers_checked = 0;
+int layers_ignored = 0;
+longint lyr_first_cycle = -1;
+longint lyr_last_cycle = -1;
+bit lyr_waiting = 1'b0;
+logic [35:0] lyr_offered;
+bit lyr_zero = 1'b0;
+bit lyr_ignore = 1'b0;
+
+function automatic logic [35:0] expected_layer(int index);
+  if (lyr_zero)
+    return {3'(index % 8), index % 8 == 7, 32'h0};
+  return lyr_file[index + 1];
+endfunction
+
+always @(posedge clk) begin : layer_sink
+  logic [35:0] word;
+  word = {lyr_tuser, lyr_tlast, lyr_tdata};
+  if (rst_n && lyr_waiting && (lyr_tvalid !== 1'b1 || word !== lyr_offered))
+    fail("lyr changed while lyr_tready was low");
+  if (lyr_tvalid === 1'b1 && lyr_tready && lyr_ignore) begin
+    layers_ignored++;
+  end else if (lyr_tvalid === 1'b1 && lyr_tready) begin
+    if (lyr_index >= lyr_expected_end) begin
+      fail($sformatf("unexpected layer %h", word));
+    end else if (word !== expected_layer(lyr_index)) begin
+      fail($sformatf("layer %0d (subcarrier %0d layer %0d): expected %h, seen %h",
+                     lyr_index, lyr_index / 8, lyr_index % 8, expected_layer(lyr_index), word));
+    end
+    lyr_index++;
+    layers_checked++;
+    if (lyr_first_cycle < 0)
+      lyr_first_cycle = cycle;
+    lyr_last_cycle = cycle;
+  end
+  lyr_waiting = rst_n && lyr_tvalid === 1'b1 && !lyr_tready;
+  lyr_offered = word;
+  #(clk_period * 0.2);
+  lyr_tready = random_below(100) >= lyr_stall;
+end
+
+task automatic expect_layers(int first, int stop);
+  lyr_index = first;
+  lyr_expected_end = stop;
+  lyr_first_cycle = -1;
+  lyr_last_cycle = -1;
+endtask
+
+task automatic wait_layers(int timeout_cycles);
+  int waited = 0;
+  while (lyr_index < lyr_expected_end && waited < timeout_cycles) begin
+    clk_cycles(1);
+    waited++;
+  end
+  if (lyr_index < lyr_expected_end)
+    fail($sformatf("layers stopped at %0d of %0d", lyr_index, lyr_expected_end));
+endtask
+
+// Port rules while a domain is in reset
+bit checks_armed = 1'b0;
+
+int reset_transfers = 0;
+
+// A reset asserted in a run is judged from its first edge, the power-on reset only after it
+// has acted, because the outputs are unknown until then.
+always @(posedge clk) begin : reset_rules
+  if (!rst_n && checks_armed) begin
+    if ((ant_tready & ant_tvalid) !== '0 || (est_tready && est_tvalid) || (lyr_tvalid && lyr_tready)) begin
+      reset_transfers++;
+      if (reset_transfers <= 3)
+        fail($sformatf("transfer while rst_n is low: ant_tready %b ant_tvalid %b est_tready %b est_tvalid %b lyr_tvalid %b",
+                       ant_tready, ant_tvalid, est_tready, est_tvalid, lyr_tvalid));
+      else
+        errors++;
+    end
+  end else if (rst_n && checks_armed) begin
+    if ($isunknown({ant_tready, est_tready, lyr_tvalid, irq, pm_sw_off_req}))
+      fail($sformatf("unknown control output: ant_tready %b est_tready %b lyr_tvalid %b irq %b pm_sw_off_req %b",
+                     ant_tready, est_tready, lyr_tvalid, irq, pm_sw_off_req));
+    if (lyr_tvalid === 1'b1 && $isunknown({lyr_tdata, lyr_tuser, lyr_tlast}))
+      fail("unknown layer word");
+  end
+end
+
+// Tiles 0 to 3 take no beat while their supply is off, and their scan outputs stay clamped.
+// An unrequested fall passes the two-flop synchronizer before the sequencer isolates.
+int supply_off_cycles = 0;
+
+always @(posedge clk) begin : switched_rules
+  supply_off_cycles = power_manager.powered ? 0 : supply_off_cycles + 1;
+  if (checks_armed && rst_n && supply_off_cycles > 4) begin
+    if (ant_tready[3:0] !== 4'b0)
+      fail($sformatf("ant_tready[3:0] %b while VDD_SW is off", ant_tready[3:0]));
+    if (scan_out[15:0] !== 16'h0)
+      fail($sformatf("scan_out[15:0] %h while VDD_SW is off", scan_out[15:0]));
+  end
+end
+
+// Tiles 0 to 3 come back only after pgood has been high for PM_PGOOD cycles and their reset
+// has run for 16, so ant_tready[3:0] rises no earlier.
+int pgood_high_cycles = 0;
+bit tiles_out = 1'b1;
+int pgood_rule_cycles = 32;
+
+always @(posedge clk) begin : power_up_rules
+  if (!rst_n || !pm_sw_pgood)
+    tiles_out = 1'b1;
+  else if (checks_armed && tiles_out && ant_tready[3:0] != 4'h0) begin
+    tiles_out = 1'b0;
+    $display("tiles 0 to 3 back %0d cycles after pgood rose", pgood_high_cycles);
+    if (pgood_high_cycles < pgood_rule_cycles + 16)
+      fail($sformatf("ant_tready[3:0] %b only %0d cycles after pgood rose", ant_tready[3:0], pgood_high_cycles));
+  end
+  pgood_high_cycles = pm_sw_pgood ? pgood_high_cycles + 1 : 0;
+end
+
+// Resets
+// Shortest low time of either reset: 16 cycles of the slower clock
+function automatic real reset_ns();
+  return 16.0 * (clk_period > pclk_period ? clk_period : pclk_period);
+endfunction
+
+task automatic reset_all();
+  rst_n = 1'b0;
+  presetn = 1'b0;
+  #(reset_ns());
+  #(0.37);
+  rst_n = 1'b1;
+  #(1.9);
+  presetn = 1'b1;
+  clk_cycles(4);
+  pclk_cycles(3);
+  checks_armed = 1'b1;
+endtask
+
+// APB master
+int apb_wait_limit = 400;
+int apb_accesses = 0;
+longint apb_wait_cycles = 0;
+
+realtime apb_done_at = -1.0;
+
+// A call straight after a completed access starts its setup phase in the next cycle
+task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
+  int waited = 0;
+  if ($realtime != apb_done_at) begin
+    @(posedge pclk);
+    #(1.0);
+  end
+  apb_psel = 1'b1;
+  apb_penable = 1'b0;
+  apb_pwrite = write;
+  apb_paddr = address;
+  apb_pwdata = write ? data : 32'h0;
+  apb_pstrb = write ? strobe : 4'h0;
+  @(posedge pclk);
+  #(1.0);
+  apb_penable = 1'b1;
+  forever begin
+    @(posedge pclk);
+    if (apb_pready === 1'b1)
+      break;
+    if (apb_pready !== 1'b0)
+      fail($sformatf("apb_pready is %b", apb_pready));
+    waited++;
+    if (waited > apb_wait_limit) begin
+      fail($sformatf("APB access to %h: no pready in %0d pclk cycles", address, apb_wait_limit));
+      break;
+    end
+  end
+  apb_accesses++;
+  apb_wait_cycles += waited;
+  read_data = apb_prdata;
+  error = apb_pslverr;
+  if ($isunknown(error))
+    fail($sformatf("apb_pslverr is %b at %h", error, address));
+  if (!write && !error && $isunknown(read_data))
+    fail($sformatf("read of %h returned %h", address, read_data));
+  #(1.0);
+  apb_psel = 1'b0;
+  apb_penable = 1'b0;
+  apb_pwrite = 1'b0;
+  apb_done_at = $realtime;
+endtask
+
+task automatic apb_write(logic [11:0] address, logic [31:0] data);
+  logic [31:0] unused;
+  logic error;
+  apb_access(1'b1, address, data, 4'hF, unused, error);
+  if (error !== 1'b0)
+    fail($sformatf("write of %h to %h: pslverr", data, address));
+endtask
+
+// After rst_n the pclk side answers with pslverr until it has seen the release
+task automatic apb_write_after_reset(logic [11:0] address, logic [31:0] data);
+  logic [31:0] unused;
+  logic error = 1'b1;
+  for (int attempt = 0; attempt < 8 && error !== 1'b0; attempt++)
+    apb_access(1'b1, address, data, 4'hF, unused, error);
+  if (error !== 1'b0)
+    fail($sformatf("write of %h to %h: pslverr long after the reset", data, address));
+endtask
+
+task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+  logic error;
+  apb_access(1'b0, address, 32'h0, 4'h0, data, error);
+  if (error !== 1'b0)
+    fail($sformatf("read of %h: pslverr", address));
+endtask
+
+task automatic apb_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected);
+  logic [31:0] data;
+  apb_read(address, data);
+  if ((data & mask) !== (expected & mask))
+    fail($sformatf("register %h: expected %h under mask %h, seen %h", address, expected, mask, data));
+endtask
+
+task automatic apply_registers(bit with_ctrl);
+  for (int n = 1; n <= regs_count; n++)
+    if (with_ctrl || regs_file[n][43:32] != REG_CTRL)
+      apb_write(regs_file[n][43:32], regs_file[n][31:0]);
+endtask
+
+function automatic logic [31:0] case_ctrl();
+  logic [31:0] value = 0;
+  for (int n = 1; n <= regs_count; n++)
+    if (regs_file[n][43:32] == REG_CTRL)
+      value = regs_file[n][31:0];
+  return value;
+endfunction
+
+task automatic read_status(output logic [31:0] status);
+  apb_read(REG_STATUS, status);
+endtask
+
+task automatic wait_status(int bit_index, bit value, int timeout_ns, string what);
+  logic [31:0] status;
+  realtime limit = $realtime + timeout_ns;
+  do begin
+    read_status(status);
+  end while (status[bit_index] !== value && $realtime < limit);
+  if (status[bit_index] !== value)
+    fail($sformatf("%s: STATUS bit %0d not %0d after %0d ns (STATUS %h)", what, bit_index, value, timeout_ns, status));
+endtask
+
+// Memory window
+// Bulk window traffic runs with clk ten times slower, which saves simulation time and
+// changes nothing that the window depends on.
+
+task automatic slow_clock(bit slow);
+  clk_period = slow ? 10.0 * fast_period : fast_period;
+endtask
+
+task automatic window_write(int memory, int address, logic [127:0] word);
+  apb_write(REG_MEM_ADDR, 32'((memory << 8) | address));
+  for (int k = 0; k < 4; k++)
+    apb_write(REG_MEM_DATA0 + 12'(4 * k), word[32 * k +: 32]);
+  apb_write(REG_MEM_CMD, 32'h2);
+endtask
+
+task automatic window_read(input int memory, input int address, output logic [127:0] word);
+  apb_write(REG_MEM_ADDR, 32'((memory << 8) | address));
+  apb_write(REG_MEM_CMD, 32'h1);
+  for (int k = 0; k < 4; k++)
+    apb_read(REG_MEM_DATA0 + 12'(4 * k), word[32 * k +: 32]);
+endtask
+
+// Weight rows: memory 4 + 3 slot + part holds bits 128 part + 127 of row {subband, row}
+task automatic write_weight_rows(int slot_override);
+  slow_clock(1'b1);
+  for (int n = 1; n <= wpre_count; n++) begin
+    int slot = slot_override >= 0 ? slot_override : int'(wpre_file[n][392]);
+    int address = int'(wpre_file[n][391:384]);
+    for (int part = 0; part < 3; part++)
+      window_write(4 + 3 * slot + part, address, wpre_file[n][128 * part +: 128]);
+  end
+  slow_clock(1'b0);
+endtask
+
+task automatic check_weight_rows(int slot_override);
+  int mismatches = 0;
+  slow_clock(1'b1);
+  for (int n = 1; n <= wexp_count; n++) begin
+    int slot = slot_override >= 0 ? slot_override : int'(wexp_file[n][392]);
+    int address = int'(wexp_file[n][391:384]);
+    for (int part = 0; part < 3; part++) begin
+      logic [127:0] word;
+      window_read(4 + 3 * slot + part, address, word);
+      if (word !== wexp_file[n][128 * part +: 128]) begin
+        mismatches++;
+        fail($sformatf("weight slot %0d subband %0d row %0d part %0d: expected %h, seen %h", slot,
+                       address >> 4, address % 16, part, wexp_file[n][128 * part +: 128], word));
+      end
+    end
+  end
+  slow_clock(1'b0);
+  $display("weight rows checked: %0d rows, %0d parts differ", wexp_count, mismatches);
+endtask
+
+// Subband means of the estimate stream, kept to cross-check the model's memory file
+logic [127:0] est_reference [16][8][8];
+bit est_reference_valid [16];
+
+function automatic logic signed [15:0] saturate16(longint value);
+  if (value > 32767)
+    return 16'sh7FFF;
+  if (value < -32768)
+    return -16'sh8000;
+  return 16'(value);
+endfunction
+
+task automatic build_estimate_reference(logic [31:0] carrier);
+  int subbands = int'(carrier[3:0]) + 1;
+  int last_prbs = int'(carrier[12:8]);
+  int position [16];
+  for (int s = 0; s < 16; s++) begin
+    position[s] = 0;
+    est_reference_valid[s] = 0;
+  end
+  for (int n = 1; n <= est_count; n++) begin
+    logic [127:0] data = est_file[n][127:0];
+    logic [7:0] user = est_file[n][136:129];
+    int subband = int'(user[3:0]);
+    int prbs = subband == subbands - 1 ? last_prbs : 18;
+    longint factor = (2 * 65536 + prbs) / (2 * prbs);
+    int layer = (position[subband] / 8) % 8;
+    int group = position[subband] % 8;
+    position[subband]++;
+    est_reference_valid[subband] = 1;
+    for (int part = 0; part < 8; part++) begin
+      longint value = longint'($signed(data[16 * part +: 16]));
+      longint scaled = (value * factor + 32768) >>> 16;
+      logic signed [15:0] old = $signed(est_reference[subband][layer][group][16 * part +: 16]);
+      if (user[4])
+        est_reference[subband][layer][group][16 * part +: 16] = saturate16(scaled);
+      else
+        est_reference[subband][layer][group][16 * part +: 16] = saturate16(longint'(old) + scaled);
+    end
+  end
+endtask
+
+// Estimate memory after the stream as the model gives it, {memory, address, word}
+task automatic check_estimate_model(string name);
+  string file = case_file(name, "emem.hex");
+  int mismatches = 0;
+  emem_file[0] = 'x;
+  $readmemh(file, emem_file);
+  emem_count = count_of(64'(emem_file[0]), 512, file);
+  if (emem_count <= 0) begin
+    fail({"cannot read ", file});
+    return;
+  end
+  slow_clock(1'b1);
+  for (int n = 1; n <= emem_count; n++) begin
+    logic [127:0] word;
+    int memory = int'(emem_file[n][137:136]);
+    int address = int'(emem_file[n][135:128]);
+    window_read(memory, address, word);
+    if (word !== emem_file[n][127:0]) begin
+      mismatches++;
+      fail($sformatf("estimate memory %0d word %h: model %h, seen %h", memory, address, emem_file[n][127:0], word));
+    end
+    if (est_reference_valid[address >> 4] && emem_file[n][127:0] !== est_reference[address >> 4][(address >> 1) % 8][4 * (address % 2) + memory])
+      fail($sformatf("estimate memory %0d word %h: the bench's own mean %h differs from the model",
+                     memory, address, est_reference[address >> 4][(address >> 1) % 8][4 * (address % 2) + memory]));
+  end
+  slow_clock(1'b0);
+  $display("estimate memory against the model: %0d words, %0d differ", emem_count, mismatches);
+endtask
+
+// Sequencer power-up after a reset, with short handshake counts
+task automatic program_power_counts(int pgood_cycles, int timeout_cycles, int off_wait_cycles);
+  apb_write(REG_PM_PGOOD, pgood_cycles);
+  apb_write(REG_PM_TIMEOUT, timeout_cycles);
+  apb_write(REG_PM_OFF_WAIT, off_wait_cycles);
+endtask
