@@ -123,8 +123,21 @@ synth-top: $(TOP)/synth.v
 bench:
 	signoff run signoff/ulbf.toml --only lock,design,bench
 
-.PHONY: ci
-ci: bench ci-flow
+# Landing check. The bench, the checks and the flow run side by side under make -j.
+PYTHON ?= python3
+
+.PHONY: ci ci-tile-bench ci-checks
+ci:
+	$(MAKE) --no-print-directory -j 3 bench ci-tile-bench ci-checks
+	$(MAKE) --no-print-directory ci-flow
+
+ci-tile-bench:
+	signoff run signoff/ulbf_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ulbf_tile-bench
+
+ci-checks:
+	signoff lock
+	$(PYTHON) tests/test_model.py
+	tests/sequencer/run.sh
 
 # CI: tile synthesis and placement with their log checks, the floorplan check and the
 # early sign-off run
@@ -136,3 +149,9 @@ ci-flow: $(TILE)/place.odb
 	signoff run signoff/ulbf_tile.toml --early $(TILE)/place.odb
 
 -include flow/top.mk
+
+# Layout pictures for the run records
+runs/ulbf_tile_place.png: $(TILE)/place.odb flow/common/layout_picture.py
+	echo "read_db $<; write_def $(TILE)/place.def" > $(TILE)/picture.tcl
+	$(OPENROAD) $(TILE)/picture.tcl
+	klayout -zz -r flow/common/layout_picture.py -rd def=$(TILE)/place.def -rd out=$@ -rd width=240
