@@ -108,7 +108,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/common/ulbf_config.mk \
 TOP_RESULTS = $(TOP)/orfs/results/asap7/ulbf/base
 
 $(TOP)/synth.digest: FORCE
-	$(call digest,$(TOP_RTL) flow/common/config.mk flow/common/ulbf_config.mk flow/constraints/ulbf_func.sdc,$(DONT_USE))
+	$(call digest,$(TOP_RTL) flow/common/config.mk flow/common/ulbf_config.mk flow/common/ulbf_canonicalize.tcl flow/constraints/ulbf_func.sdc,$(DONT_USE))
 
 $(TOP)/synth.v: $(TOP)/synth.digest
 	rm -rf $(TOP)/orfs
@@ -128,11 +128,17 @@ PYTHON ?= python3
 
 .PHONY: ci ci-tile-bench ci-checks
 ci:
-	$(MAKE) --no-print-directory -j 3 bench ci-tile-bench ci-checks
-	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory -j 5 bench ci-tile-bench ci-checks synth-top $(TILE)/place.odb
+	$(MAKE) --no-print-directory ci-flow ci-top-early
 
 ci-tile-bench:
 	signoff run signoff/ulbf_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ulbf_tile-bench
+
+# The top is not placed in CI: its constraints are judged on the synthesized netlist,
+# linked with the tile's views.
+.PHONY: ci-top-early
+ci-top-early: $(TOP)/synth.v abstract-tile
+	signoff run signoff/ulbf.toml --early $(TOP)/synth.v
 
 ci-checks:
 	signoff lock

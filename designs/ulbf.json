@@ -27,6 +27,7 @@
     "rtl/ulbf_power_sequencer.sv",
     "rtl/ulbf_regfile_128x64.sv",
     "rtl/ulbf_reset_sync.sv",
+    "rtl/ulbf_reset_stage.sv",
     "rtl/ulbf_scheduler.sv",
     "rtl/ulbf_slot_control.sv",
     "rtl/ulbf_sram_256x128.sv",
@@ -93,12 +94,18 @@
   },
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ulbf_tile"
   ],
   "platform": "asap7",
   "spec": "doc/plan.rst",
   "model": "model/ulbf_model.py",
-  "flow": null,
+  "flow": {
+    "config": "flow/common/ulbf_config.mk",
+    "sdc": [
+      "flow/constraints/ulbf_func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_subcarrier_cycles",
     "claimed": 8.0

@@ -57,7 +57,8 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - low
      - Gram columns at most one every 8 cycles, and the chain receiver buffers a whole
        column before its row is written.
-     - planned: runs with LANES 5 and 6 (their vectors exist)
+     - ``tb/lanes.sh`` (the bench's runs on builds with LANES 5 and 6). No direct check
+       of one workspace write a cycle
    * - DR-06
      - After unmute the scheduler still held the credits of tiles 0 to 3 from before the
        mute, and each muted stream held one stale beat, so tiles 0 to 3 ran a subcarrier
@@ -66,8 +67,9 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - The tiles' reset clears their credits, tiles drop beats until a start of symbol,
        and the joining job is the first one whose subcarrier starts a symbol in all
        eight FIFO heads.
-     - planned: ``+test=mute`` with full FIFOs, unmute mid-symbol, first whole symbol
-       against the 32-antenna model
+     - ``+test=mute`` (streams 0 to 3 holding beats at the off request, unmute, the
+       32-antenna case bit-exact afterwards) and the tile's assertion that no data job
+       finds its FIFO empty
    * - DR-07
      - An unmute 200 ns after a mute saw power-good still high and released the tiles
        while VDD_SW was falling. A rst_n alone while muted restarted the tiles with no
@@ -103,7 +105,8 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - low
      - None. The counts are estimates and the lock is a ceiling against a runaway
        netlist. LANES sets the size.
-     - planned: first synthesis cell count per level in the run records
+     - first synthesis record in runs/ (42,830 cells a tile, 117,466 of the top's own,
+       LANES kept at 4)
    * - DR-11
      - With one feed point per bump the top's SRAM current alone read about 1.8% of drop,
        and tiles 0 to 3 had four or five VDD_SW bumps.
@@ -146,7 +149,8 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - The tready, status and scan clamps have their own control and are released with
        the tiles' reset. The partial-sum clamp and head mode stay on until the joining
        job.
-     - power sequencer unit bench (outputs in JOIN_WAIT). Planned: ``+test=mute``
+     - power sequencer unit bench (outputs in JOIN_WAIT) and ``+test=mute`` (tiles 0 to
+       3 join and 32 antennas return)
    * - DR-16
      - An rst_n while the off request was raised returned the sequencer to its reset
        state, which lowered the request and, with power-good still high, started the

@@ -255,9 +255,12 @@ Resets
 ------
 
 Each clock domain has its own active-low reset pin, asserted asynchronously and released
-through a two-flop reset synchronizer. The domain leaves reset on the second or third edge
-of its clock after the pin rises, and every flop behind the synchronizer has a synchronous
-reset. In scan_mode the synchronizers pass the pins straight through.
+through a two-flop reset synchronizer. The pclk domain leaves reset on the second or
+third pclk edge after presetn rises. In the clk domain every unit takes the reset through
+a register of its own placed beside it, so the clk domain leaves reset one edge later, on
+the third or fourth clk edge after rst_n rises. Every flop behind the synchronizers has a
+synchronous reset. In scan_mode the synchronizers and the unit registers pass the pins
+straight through.
 
 =======  =========================================================================
 Reset    Minimum low time
@@ -274,8 +277,8 @@ clock).
 For rst_n, the pclk side needs up to three pclk cycles to see the reset and one more to
 withdraw a pending request. The withdrawn request must then pass the clk side's
 synchronizer, up to three clk cycles, before the clk domain leaves reset, or the clk side
-would take the old request again. That is at most 4 pclk and 3 clk cycles less the 2 clk
-cycles of the release, about 41 ns in func and 50 ns in shift.
+would take the old request again. That is at most 4 pclk and 3 clk cycles less the 3 clk
+cycles of the release, about 40 ns in func and in shift.
 
 For presetn, the pclk side withdraws its request at the first pclk edge of the reset,
 but the clk side may still take it up to three clk cycles later and then needs up to
@@ -312,7 +315,7 @@ value that the reset has changed. A write that meets either reset is performed c
 or not at all, and a write that meets rst_n is then overwritten by the reset values.
 
 After rst_n rises, an access completes with ``apb_pslverr`` until the pclk side has seen
-the release, at most 2 clk and 3 pclk cycles later. An access whose setup phase starts in
+the release, at most 3 clk and 3 pclk cycles later. An access whose setup phase starts in
 that window completes either normally or with ``apb_pslverr``. After presetn rises, an
 access in the first two pclk cycles completes with ``apb_pslverr``, and later ones
 normally.

@@ -280,14 +280,15 @@ Cycle   Event
 31      layer merge register
 32      rounding and saturation register, written into the output FIFO
 33      layer 0 in the output FIFO
-34      layer 0 on ``lyr_tdata`` with ``lyr_tvalid`` at the earliest
+34      layer 0 in the head register of its FIFO bank
+35      layer 0 on ``lyr_tdata`` with ``lyr_tvalid`` at the earliest
 38      chain receiver reports the job done (last job cycle seen)
 39      the scheduler's count of jobs using the job's weight set is lower
 ======  ===========================================================================
 
 The latency from the token register to the first layer in the output FIFO is therefore
-33 cycles with all tiles active and 21 cycles while muted, and ``lyr_tvalid`` follows one
-cycle later. Layer 7 of the job is on the layer stream at cycle 41 at the earliest.
+33 cycles with all tiles active and 21 cycles while muted, and ``lyr_tvalid`` follows two
+cycles later. Layer 7 of the job is on the layer stream at cycle 42 at the earliest.
 
 The top
 -------
@@ -327,10 +328,10 @@ tile above.
 The output FIFO holds 64 layers, and a stream register behind it holds one more. The
 scheduler holds one output credit per FIFO entry, takes eight for each data job in its
 decision cycle, and gets one back two cycles after each layer leaves on the layer
-stream. With ``lyr_tready`` high, layer ``c`` of a job leaves at cycle ``34 + c``, so its
-credit is usable again at ``36 + c``, 37 to 44 cycles after it was taken. At one job every
-8 cycles a decision finds 36 credits still out and needs 8 more, so the loop needs 44
-credits. The 64 entries leave 20 layers, which absorb 20 cycles of ``lyr_tready`` low
+stream. With ``lyr_tready`` high, layer ``c`` of a job leaves at cycle ``35 + c``, so its
+credit is usable again at ``37 + c``, 38 to 45 cycles after it was taken. At one job every
+8 cycles a decision finds 37 credits still out and needs 8 more, so the loop needs 45
+credits. The 64 entries leave 19 layers, which absorb 19 cycles of ``lyr_tready`` low
 without slowing the scheduler. With 6 lanes a job takes 6 cycles and the same loop keeps
 about 60 credits out (an estimate), which 64 still covers.
 
@@ -390,6 +391,15 @@ to the Gram store. The output stage merges the two parts of a layer (``LANES`` a
 rounds and saturates to 16 bits, and writes the layer into the output FIFO of 64 layers.
 The layer stream carries the layers of a subcarrier in order, layer index on
 ``lyr_tuser``, with ``lyr_tlast`` on layer 7 of the last subcarrier of a symbol.
+
+A single 64:1 read mux of 36 bits does not fit in a cycle at SS, so the FIFO is read in
+four banks of 16 entries, entry ``e`` in bank ``e % 4``. Every cycle each bank copies its
+oldest unread entry into a head register through a 16:1 mux, and the stream register
+takes one of the four heads. Layers are read in order, so a bank is read at most once in
+four cycles and its head has reloaded by then. A head shows a new entry one cycle after
+the entry is written, so the read side counts entries one cycle late. The heads hold
+copies only, and an entry stays in the FIFO until the stream register takes it, so the
+credits still count FIFO entries.
 
 Estimates
 ~~~~~~~~~

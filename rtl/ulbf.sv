@@ -112,6 +112,139 @@ module ulbf
     .rst_sync_n  (presetn_sync)
   );
 
+  // Local reset copies
+  // Every unit takes its reset from a register of its own placed beside it, so that the
+  // synchronizer drives only these registers and the port gates. The units all leave reset
+  // together, one cycle after core_rst_n.
+  logic apb_rst_n;
+  logic sequencer_rst_n;
+  logic tile4_rst_n;
+  logic tile5_rst_n;
+  logic tile6_rst_n;
+  logic tile7_rst_n;
+  logic scheduler_rst_n;
+  logic bus_driver_rst_n;
+  logic loader_rst_n;
+  logic slot_control_rst_n;
+  logic feeder_rst_n;
+  logic receiver_rst_n;
+  logic output_rst_n;
+  logic accumulator_rst_n;
+  logic formation_rst_n;
+  logic mbist_rst_n;
+
+  ulbf_reset_stage u_apb_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (apb_rst_n)
+  );
+
+  ulbf_reset_stage u_sequencer_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (sequencer_rst_n)
+  );
+
+  ulbf_reset_stage u_tile4_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (tile4_rst_n)
+  );
+
+  ulbf_reset_stage u_tile5_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (tile5_rst_n)
+  );
+
+  ulbf_reset_stage u_tile6_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (tile6_rst_n)
+  );
+
+  ulbf_reset_stage u_tile7_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (tile7_rst_n)
+  );
+
+  ulbf_reset_stage u_scheduler_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (scheduler_rst_n)
+  );
+
+  ulbf_reset_stage u_bus_driver_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (bus_driver_rst_n)
+  );
+
+  ulbf_reset_stage u_loader_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (loader_rst_n)
+  );
+
+  ulbf_reset_stage u_slot_control_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (slot_control_rst_n)
+  );
+
+  ulbf_reset_stage u_feeder_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (feeder_rst_n)
+  );
+
+  ulbf_reset_stage u_receiver_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (receiver_rst_n)
+  );
+
+  ulbf_reset_stage u_output_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (output_rst_n)
+  );
+
+  ulbf_reset_stage u_accumulator_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (accumulator_rst_n)
+  );
+
+  ulbf_reset_stage u_formation_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (formation_rst_n)
+  );
+
+  ulbf_reset_stage u_mbist_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (mbist_rst_n)
+  );
+
   // Registers
   logic         ctrl_enable;
   logic         ctrl_mute;
@@ -157,7 +290,7 @@ module ulbf
     .apb_pready          (apb_pready),
     .apb_pslverr         (apb_pslverr),
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (apb_rst_n),
     .ctrl_enable         (ctrl_enable),
     .ctrl_mute           (ctrl_mute),
     .ctrl_form_en        (ctrl_form_en),
@@ -208,7 +341,7 @@ module ulbf
 
   ulbf_power_sequencer u_power_sequencer (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (sequencer_rst_n),
     .scan_mode        (scan_mode),
     .pm_pgood_count   (pm_pgood_count),
     .pm_timeout       (pm_timeout),
@@ -293,9 +426,10 @@ module ulbf
   );
 
   // Stream handshakes in reset
-  // The reset synchronizer asserts at once, but the registers behind it clear only at
-  // the next edge, so we gate every tready and lyr_tvalid with it. No port then takes
-  // or offers a transfer in the cycles while rst_n is low.
+  // The reset synchronizer asserts at once, but the units clear two edges later through
+  // their local copies, so we gate every tready and lyr_tvalid with both. core_rst_n
+  // closes a port as the reset falls and the unit's own copy keeps it closed until the
+  // unit itself has left reset. Tiles 0 to 3 are held by iso_io from the sequencer.
   logic [3:0] upper_tready;
   logic       estimate_ready;
   logic       layer_valid;
@@ -304,12 +438,12 @@ module ulbf
   assign ant1_tready = lower_tready_clamped[1] & core_rst_n;
   assign ant2_tready = lower_tready_clamped[2] & core_rst_n;
   assign ant3_tready = lower_tready_clamped[3] & core_rst_n;
-  assign ant4_tready = upper_tready[0] & core_rst_n;
-  assign ant5_tready = upper_tready[1] & core_rst_n;
-  assign ant6_tready = upper_tready[2] & core_rst_n;
-  assign ant7_tready = upper_tready[3] & core_rst_n;
-  assign est_tready = estimate_ready & core_rst_n;
-  assign lyr_tvalid = layer_valid & core_rst_n;
+  assign ant4_tready = upper_tready[0] & core_rst_n & tile4_rst_n;
+  assign ant5_tready = upper_tready[1] & core_rst_n & tile5_rst_n;
+  assign ant6_tready = upper_tready[2] & core_rst_n & tile6_rst_n;
+  assign ant7_tready = upper_tready[3] & core_rst_n & tile7_rst_n;
+  assign est_tready = estimate_ready & core_rst_n & accumulator_rst_n;
+  assign lyr_tvalid = layer_valid & core_rst_n & output_rst_n;
   assign scan_out[15:0] = lower_scan_out_clamped;
   assign scan_out[35:32] = 4'd0;
 
@@ -399,7 +533,7 @@ module ulbf
 
   ulbf_tile u_tile4 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile4_rst_n),
     .head_mode  (head4),
     .ant_tdata  (ant4_tdata),
     .ant_tvalid (ant4_tvalid),
@@ -420,7 +554,7 @@ module ulbf
 
   ulbf_tile u_tile5 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile5_rst_n),
     .head_mode  (1'b0),
     .ant_tdata  (ant5_tdata),
     .ant_tvalid (ant5_tvalid),
@@ -441,7 +575,7 @@ module ulbf
 
   ulbf_tile u_tile6 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile6_rst_n),
     .head_mode  (1'b0),
     .ant_tdata  (ant6_tdata),
     .ant_tvalid (ant6_tvalid),
@@ -462,7 +596,7 @@ module ulbf
 
   ulbf_tile u_tile7 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (tile7_rst_n),
     .head_mode  (1'b0),
     .ant_tdata  (ant7_tdata),
     .ant_tvalid (ant7_tvalid),
@@ -521,7 +655,7 @@ module ulbf
     .LANES (LANES)
   ) u_scheduler (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (scheduler_rst_n),
     .ctrl_enable      (ctrl_enable),
     .subbands_m1      (carrier_subbands_m1),
     .status_vector    (tile7_status_out),
@@ -582,7 +716,7 @@ module ulbf
 
   ulbf_bus_driver u_bus_driver (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (bus_driver_rst_n),
     .tok_valid  (tok_valid),
     .tok_gram   (tok_gram),
     .tok_set    (tok_set),
@@ -628,7 +762,7 @@ module ulbf
 
   ulbf_weight_loader u_weight_loader (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (loader_rst_n),
     .ctrl_enable         (ctrl_enable),
     .subbands_m1         (carrier_subbands_m1),
     .need_slot_in        (need_slot),
@@ -660,7 +794,7 @@ module ulbf
 
   ulbf_slot_control u_slot_control (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (slot_control_rst_n),
     .ctrl_form_en      (ctrl_form_en),
     .ctrl_mute         (ctrl_mute),
     .head4             (head4),
@@ -693,7 +827,7 @@ module ulbf
 
   ulbf_gram_feeder u_gram_feeder (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (feeder_rst_n),
     .start         (gram_start),
     .mask16        (form_mask16),
     .subbands_m1   (carrier_subbands_m1),
@@ -738,7 +872,7 @@ module ulbf
     .LANES (LANES)
   ) u_chain_receiver (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (receiver_rst_n),
     .chain            (tile7_chain_out),
     .job_push         (job_push),
     .job_push_gram    (job_push_gram),
@@ -768,7 +902,7 @@ module ulbf
     .LANES (LANES)
   ) u_output_stage (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (output_rst_n),
     .layer0_valid (layer0_valid),
     .layer0_index (layer0_index),
     .layer0_value (layer0_value),
@@ -795,7 +929,7 @@ module ulbf
 
   ulbf_estimate_accumulator u_estimate_accumulator (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (accumulator_rst_n),
     .est_tdata     (est_tdata),
     .est_tvalid    (est_tvalid),
     .est_tlast     (est_tlast),
@@ -839,7 +973,7 @@ module ulbf
 
   ulbf_formation u_formation (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (formation_rst_n),
     .scan_mode    (scan_mode),
     .start        (form_start),
     .mask16       (form_mask16),
@@ -978,7 +1112,7 @@ module ulbf
 
   ulbf_mbist u_mbist (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (mbist_rst_n),
     .start           (bist_start),
     .busy            (bist_busy),
     .done            (bist_done),
@@ -1226,7 +1360,7 @@ module ulbf
 
   // Status and interrupts
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!apb_rst_n) begin
       engines_idle <= 1'b0;
       status <= 32'd0;
       irq_events <= 5'd0;

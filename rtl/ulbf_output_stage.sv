@@ -1,4 +1,10 @@
 // Output stage: rounding to 16 bits, layer FIFO and the layer stream master
+//
+// The 64 FIFO entries are read in four interleaved banks of 16, entry e in bank e % 4.
+// Each bank keeps a head register, loaded every cycle from the bank's oldest unread
+// entry through a 16:1 mux, and the stream register takes one of the four heads. A head
+// shows a write one cycle after the entry, so the read side pops against a count that
+// follows the write count by one cycle.
 
 module ulbf_output_stage #(
   parameter int LANES = 4
@@ -26,6 +32,7 @@ module ulbf_output_stage #(
 );
 
   localparam int ENTRIES = 64;
+  localparam int BANKS = 4;
 
   function automatic logic [15:0] round_saturate(input logic [23:0] value);
     logic signed [24:0] sum;
@@ -66,8 +73,11 @@ module ulbf_output_stage #(
   // Layer FIFO, written two entries a cycle when a job ends two layers at once
   logic [35:0] entries [ENTRIES];
   logic [5:0]  write_pointer;
-  logic [5:0]  read_pointer;
+  logic [1:0]  read_bank;
+  logic [3:0]  read_row [BANKS];
   logic [6:0]  count;
+  logic [6:0]  visible_count;
+  logic [1:0]  last_writes;
   logic        pop;
   logic        write0;
   logic        write1;
@@ -89,15 +99,42 @@ module ulbf_output_stage #(
     end
   end
 
+  // count holds every written entry and visible_count those that the heads already show
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 6'd0;
-      read_pointer <= 6'd0;
       count <= 7'd0;
+      visible_count <= 7'd0;
+      last_writes <= 2'd0;
     end else begin
       write_pointer <= write_pointer + {5'd0, write0} + {5'd0, write1};
-      read_pointer <= read_pointer + {5'd0, pop};
       count <= count + {6'd0, write0} + {6'd0, write1} - {6'd0, pop};
+      visible_count <= visible_count + {5'd0, last_writes} - {6'd0, pop};
+      last_writes <= {1'b0, write0} + {1'b0, write1};
+    end
+  end
+
+  // Bank heads
+  logic [35:0] heads [BANKS];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!rst_n) begin
+        read_row[b] <= 4'd0;
+      end else if (pop && read_bank == 2'(b)) begin
+        read_row[b] <= read_row[b] + 4'd1;
+      end
+    end
+  end
+
+  // A bank is popped at most once in four cycles, so its head has reloaded by then.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!rst_n) begin
+        heads[b] <= '0;
+      end else begin
+        heads[b] <= entries[{read_row[b], 2'(b)}];
+      end
     end
   end
 
@@ -105,18 +142,20 @@ module ulbf_output_stage #(
   logic        out_valid;
   logic [35:0] out_entry;
 
-  assign pop = (count != 7'd0) & (!out_valid | lyr_tready);
+  assign pop = (visible_count != 7'd0) & (!out_valid | lyr_tready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_bank <= 2'd0;
       out_valid <= 1'b0;
       out_entry <= '0;
       layer_sent <= 1'b0;
     end else begin
       layer_sent <= out_valid & lyr_tready;
       if (pop) begin
+        read_bank <= read_bank + 2'd1;
         out_valid <= 1'b1;
-        out_entry <= entries[read_pointer];
+        out_entry <= heads[read_bank];
       end else if (lyr_tready) begin
         out_valid <= 1'b0;
       end

@@ -8,6 +8,7 @@ export DESIGN_NICKNAME = ulbf
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/ulbf_sizing_pkg.sv \
                        $(filter-out %/ulbf_sizing_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_BLACKBOXES = ulbf_tile
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/common/ulbf_canonicalize.tcl
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/ulbf_func.sdc
 
 # Memories from the platform

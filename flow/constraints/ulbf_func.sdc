@@ -1,0 +1,95 @@
+# ulbf, functional mode with all tiles on (ps, fF)
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
+
+# Test pins held low in functional mode
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM models are typical only, so they get 10%.
+set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Antenna streams, south over their tiles
+set antenna_inputs [get_ports {ant*_tdata* ant*_tvalid ant*_tlast ant*_tuser*}]
+set_input_delay {*}$core -max 450 $antenna_inputs
+set_input_delay {*}$core -min 0 $antenna_inputs
+set_output_delay {*}$core -max 450 [get_ports ant*_tready]
+set_output_delay {*}$core -min 0 [get_ports ant*_tready]
+
+# Channel estimates
+set estimate_inputs [get_ports {est_tdata* est_tvalid est_tlast est_tuser*}]
+set_input_delay {*}$core -max 450 $estimate_inputs
+set_input_delay {*}$core -min 0 $estimate_inputs
+set_output_delay {*}$core -max 450 [get_ports est_tready]
+set_output_delay {*}$core -min 0 [get_ports est_tready]
+
+# Layer stream
+set layer_outputs [get_ports {lyr_tdata* lyr_tvalid lyr_tlast lyr_tuser*}]
+set_output_delay {*}$core -max 400 $layer_outputs
+set_output_delay {*}$core -min 0 $layer_outputs
+set_input_delay {*}$core -max 400 [get_ports lyr_tready]
+set_input_delay {*}$core -min 0 [get_ports lyr_tready]
+
+# Scan data, timed on clk although only shifting uses it
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
+set_input_delay {*}$apb -max 4500 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4500 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# Bridge between pclk and clk
+# The clocks are asynchronous. Requests and acknowledges cross through two-flop
+# synchronizers and the data they qualify is held meanwhile, so every crossing is
+# bounded at one clk period instead of timed against the other clock's edges.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# irq leaves a clk register and the APB host samples it on pclk, so it is
+# bounded at one pclk period less its output budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_ports irq]
+
+# Resets
+# rst_n and presetn are asserted asynchronously and released through reset
+# synchronizers, so they are bounded at one period of their own clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# Power handshake
+# pm_sw_pgood is asynchronous and enters a two-flop synchronizer, and
+# pm_sw_off_req goes to the power manager, which samples it on its own clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports pm_sw_pgood]
+set_false_path -hold -from [get_ports pm_sw_pgood]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports pm_sw_off_req]
+set_false_path -hold -to [get_ports pm_sw_off_req]

@@ -1,0 +1,78 @@
+# ulbf, scan shift (ps, fF)
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
+
+# Shift
+# scan_mode also forces isolation, head mode and the tiles' reset off and
+# holds pm_sw_off_req low, so the chains of tiles 0 to 3 shift through.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM models are typical only, so they get 10%.
+set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Scan data
+set_input_delay {*}$core -max 1000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 1000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Functional ports, which still reach the tiles' abstracts while shifting
+set core_inputs [get_ports {ant*_tdata* ant*_tvalid ant*_tlast ant*_tuser* est_tdata* est_tvalid est_tlast est_tuser* lyr_tready}]
+set core_outputs [get_ports {ant*_tready est_tready lyr_tdata* lyr_tvalid lyr_tlast lyr_tuser*}]
+set_input_delay {*}$core -max 1000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 1000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
+set_input_delay {*}$apb -max 1000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 1000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# Bridge between pclk and clk
+# The clocks are asynchronous and every crossing passes a two-flop
+# synchronizer or is held by one, so each is bounded at one clk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# irq leaves a clk register and the APB host samples it on pclk.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_ports irq]
+
+# Resets
+# While scan_mode is set, rst_n drives the clk domain's resets directly.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# Power handshake
+# pm_sw_pgood is asynchronous and enters a two-flop synchronizer. scan_mode
+# holds pm_sw_off_req low, so it needs no bound here.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports pm_sw_pgood]
+set_false_path -hold -from [get_ports pm_sw_pgood]

@@ -1,0 +1,59 @@
+# Top-level stages of ulbf after synthesis, included by the Makefile
+
+TOP_DIR := build/ulbf
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_FLAVOURS := L R SL
+
+TILE_LEF ?= build/ulbf_tile/ulbf_tile.lef
+TILE_LIB ?= build/ulbf_tile/ulbf_tile_SS.lib
+
+export TOP_OUT := $(TOP_DIR)
+export TOP_PLATFORM_DIR := $(ASAP7_DIR)
+export TOP_TECH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+export TOP_LEFS := $(foreach flavour,$(TOP_FLAVOURS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x128.lef \
+  $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+  $(TILE_LEF)
+export TOP_MACRO_LIBS := $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(TILE_LIB)
+export TOP_NETLIST ?= $(TOP_DIR)/synth.v
+export TOP_UPF := flow/ulbf/ulbf.upf
+export TOP_SDC := flow/constraints/ulbf_func.sdc
+
+TOP_THREADS ?= 6
+TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+
+# Floorplan, grid and placement
+$(TOP_DIR)/floorplan.digest: $(TOP_NETLIST) $(TILE_LEF) FORCE
+	$(call digest,$(TOP_NETLIST) $(TILE_LEF) $(TOP_UPF) flow/ulbf/floorplan.tcl)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.digest
+	$(TOP_OPENROAD) -log $(TOP_DIR)/floorplan.log flow/ulbf/floorplan.tcl
+
+$(TOP_DIR)/pdn.digest: $(TOP_DIR)/floorplan.odb FORCE
+	$(call digest,$< flow/ulbf/pdn.tcl)
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.digest
+	$(TOP_OPENROAD) -log $(TOP_DIR)/pdn.log flow/ulbf/pdn.tcl
+
+$(TOP_DIR)/global_place.digest: $(TOP_DIR)/pdn.odb $(TILE_LIB) FORCE
+	$(call digest,$< $(TILE_LIB) flow/ulbf/global_place.tcl $(COMMON_TCL) $(TOP_SDC))
+
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.digest
+	$(TOP_OPENROAD) -log $(TOP_DIR)/global_place.log flow/ulbf/global_place.tcl
+
+$(TOP_DIR)/place.digest: $(TOP_DIR)/global_place.odb FORCE
+	$(call digest,$< flow/ulbf/place.tcl $(COMMON_TCL) $(TOP_SDC))
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.digest
+	$(TOP_OPENROAD) -log $(TOP_DIR)/place.log flow/ulbf/place.tcl
+
+.PHONY: floorplan-top pdn-top global-place-top place-top early-top
+floorplan-top: $(TOP_DIR)/floorplan.odb
+pdn-top: $(TOP_DIR)/pdn.odb
+global-place-top: $(TOP_DIR)/global_place.odb
+place-top: $(TOP_DIR)/place.odb
+
+early-top: $(TOP_DIR)/place.odb
+	signoff run signoff/ulbf.toml --early $<

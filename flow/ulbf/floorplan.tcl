@@ -1,0 +1,210 @@
+# Floorplan of ulbf: die, tiles, SRAMs, rows and taps, pins
+
+read_lef $::env(TOP_TECH_LEF)
+foreach lef $::env(TOP_LEFS) { read_lef $lef }
+read_verilog $::env(TOP_NETLIST)
+link_design ulbf
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {value} { ord::dbu_to_microns $value }
+proc snap {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
+
+# Outline from the tile abstract
+
+set tile_master [$db findMaster ulbf_tile]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set port_strip 4.32
+set tile_y [expr {$port_strip + 0.54}]
+set tile_pitch [expr {$tile_width + 5.4}]
+set die_height [expr {$tile_y + $tile_height + 0.54}]
+set die_width [expr {8 * $die_height}]
+set switched_east [expr {0.54 + $tile_pitch * 3 + $tile_width}]
+set top_west [expr {0.54 + $tile_pitch * 8}]
+
+# The switched domain must have its area before the rows are made, so that
+# they are cut around it. read_upf knows none of the supply commands, so only
+# the domain lines of the UPF are run here.
+set upf [open $::env(TOP_UPF)]
+foreach line [split [read $upf] "\n"] {
+  if {[string match "create_power_domain *" $line]} { eval $line }
+}
+close $upf
+set_domain_area PD_SW -area [list 0 $tile_y $switched_east [expr {$die_height - 0.27}]]
+
+# The core stops a row short of the south and north edges, where the outer
+# rails would lose their vias.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0.27 $die_width [expr {$die_height - 0.27}]]
+source $::env(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "die %.2f x %.2f um" $die_width $die_height]
+
+# Tiles, west to east
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ulbf_tile"} { lappend tiles [$inst getName] }
+}
+set tiles [lsort -dictionary $tiles]
+if {[llength $tiles] != 8} { error "found [llength $tiles] tiles: $tiles" }
+for {set t 0} {$t < 8} {incr t} {
+  set x [expr {0.54 + $tile_pitch * $t}]
+  place_macro -macro_name [lindex $tiles $t] -location [list $x $tile_y] -orientation R0 -exact
+  puts [format "tile %s at %.2f %.2f" [lindex $tiles $t] $x $tile_y]
+}
+
+# SRAMs by master and name
+
+proc memories {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {![regexp {(est|wgt|ws)_?(\d+)} [$inst getName] -> group index]} {
+      error "[$inst getName]: no memory group in its name"
+    }
+    dict set found $group $index [$inst getName]
+  }
+  return $found
+}
+set rams [dict merge [memories fakeram_256x128] [memories fakeregfile_128x64]]
+foreach group {est wgt ws} count {4 6 2} {
+  if {![dict exists $rams $group] || [dict size [dict get $rams $group]] != $count} {
+    error "expected $count memories of group $group, found [expr {[dict exists $rams $group] ? [dict values [dict get $rams $group]] : {none}}]"
+  }
+  foreach index [lsort -integer [dict keys [dict get $rams $group]]] {
+    puts "memory $group$index: [dict get $rams $group $index]"
+  }
+}
+
+# Every logic channel gets 14 um, and what the SRAM columns leave beyond that
+# is shared out by the cell area of the units in each channel. The last one
+# runs to the east edge.
+set ram_width [um [[$db findMaster fakeram_256x128] getWidth]]
+set ram_height [um [[$db findMaster fakeram_256x128] getHeight]]
+set regfile_width [um [[$db findMaster fakeregfile_128x64] getWidth]]
+set regfile_height [um [[$db findMaster fakeregfile_128x64] getHeight]]
+set shares {output 0.30 weight_a 0.03 weight_b 0.03 former 0.10 engine 0.25 accumulator 0.27 east 0.02}
+set spare [expr {$die_width - $top_west - 10 * $ram_width - $regfile_width - 14.0 * [dict size $shares]}]
+if {$spare < 0} { error [format "the top region is %.2f um short of its channels" [expr {-$spare}]] }
+set channel {}
+dict for {name share} $shares {
+  dict set channel $name [snap_up [expr {14.0 + $spare * $share}] 0.054]
+}
+puts "channels $channel"
+
+# SRAM pairs stand back to back: the west one keeps its pins on its west
+# edge, the east one is mirrored so that its pins face east. Rows snap to
+# 2.16 um so that the M4 pins land on tracks.
+set ram_y [snap [expr {($die_height - $ram_height) / 2}] 2.16]
+proc place_pair {west east x} {
+  global ram_width ram_y
+  set x [snap $x 0.054]
+  place_macro -macro_name $west -location [list $x $ram_y] -orientation R0 -exact
+  place_macro -macro_name $east -location [list [expr {$x + $ram_width}] $ram_y] -orientation MY -exact
+  puts [format "pair %s %s at %.3f" $west $east $x]
+  return [expr {$x + 2 * $ram_width}]
+}
+
+# Pair p holds bits 128p+127:128p of both weight slots, so the slot select
+# sits in the channel beside it.
+set x [expr {$top_west + [dict get $channel output]}]
+set x [place_pair [dict get $rams wgt 0] [dict get $rams wgt 3] $x]
+set x [expr {$x + [dict get $channel weight_a]}]
+set x [place_pair [dict get $rams wgt 1] [dict get $rams wgt 4] $x]
+set x [expr {$x + [dict get $channel weight_b]}]
+set x [place_pair [dict get $rams wgt 2] [dict get $rams wgt 5] $x]
+set x [expr {$x + [dict get $channel former]}]
+
+# Workspaces are mirrored so that their pins face the Givens engine.
+set workspace_gap 4.32
+set ws_y [snap [expr {($die_height - 2 * $regfile_height - $workspace_gap) / 2}] 2.16]
+place_macro -macro_name [dict get $rams ws 0] -location [list $x $ws_y] -orientation MY -exact
+set ws_y [snap_up [expr {$ws_y + $regfile_height + $workspace_gap}] 2.16]
+place_macro -macro_name [dict get $rams ws 1] -location [list $x $ws_y] -orientation MY -exact
+set x [snap [expr {$x + $regfile_width + [dict get $channel engine]}] 0.054]
+set estimate_west $x
+set x [place_pair [dict get $rams est 0] [dict get $rams est 1] $x]
+set x [expr {$x + [dict get $channel accumulator]}]
+set x [place_pair [dict get $rams est 2] [dict get $rams est 3] $x]
+set east_channel [expr {$die_width - $x}]
+puts [format "east channel %.2f um" $east_channel]
+if {$east_channel < 14.0} { error "the east channel is narrower than 14 um" }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Rows and taps
+
+# Tiles 0 to 3 are the only cells on VDD_SW, so their region keeps no rows.
+foreach row [$block getRows] {
+  if {[string match *_PD_SW [$row getName]]} { odb::dbRow_destroy $row }
+}
+tapcell -distance 25 -halo_width_x 0.54 -halo_width_y 0.54 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R
+
+# Pins
+
+set pin_layer M5
+proc pins {pattern} {
+  set found {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$term getName]]} { lappend found [$term getName] }
+  }
+  return $found
+}
+proc span {edge west east} { format "%s:%.3f-%.3f" $edge $west $east }
+
+# Antenna streams and the tiles' scan chains stand over their tiles.
+for {set t 0} {$t < 8} {incr t} {
+  set west [expr {0.54 + $tile_pitch * $t + 1.0}]
+  set east [expr {$west + $tile_width - 2.0}]
+  set names [pins "ant${t}_*"]
+  for {set bit [expr {4 * $t}]} {$bit < 4 * $t + 4} {incr bit} {
+    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names $names -region [span bottom $west $east]
+}
+
+# clk, rst_n and the scan controls enter at the middle of the strip.
+set middle [snap [expr {$die_width / 2}] 0.048]
+set south_middle {clk rst_n scan_en scan_mode}
+for {set i 0} {$i < [llength $south_middle]} {incr i} {
+  place_pin -pin_name [lindex $south_middle $i] -layer $pin_layer -pin_size {0.024 0.384} \
+    -location [list [expr {$middle + 0.48 * ($i - 1.5)}] 0.192] -force_to_die_boundary
+}
+
+# Estimates south below their SRAMs, the top's own chains beside them
+set names [pins est_*]
+for {set bit 32} {$bit < 36} {incr bit} { lappend names "scan_in\[$bit\]" "scan_out\[$bit\]" }
+set_io_pin_constraint -pin_names $names -region [span bottom $estimate_west [expr {$die_width - 1.0}]]
+
+# Layers north above the output stage, APB and handshake above the sequencer
+set_io_pin_constraint -pin_names [pins lyr_*] \
+  -region [span top [expr {$top_west + 0.5}] [expr {$top_west + [dict get $channel output] + 2 * $ram_width}]]
+set_io_pin_constraint -pin_names [concat [pins apb_*] pclk presetn irq pm_sw_off_req pm_sw_pgood] \
+  -region [span top [expr {$estimate_west - [dict get $channel engine] - $regfile_width - [dict get $channel former]}] $estimate_west]
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+
+# The top's own utilization counts its cells and SRAMs over the die less the
+# tile outlines, so the port strip and the channels are part of it.
+set cell_area 0.0
+set ram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq "ulbf_tile"} continue
+  if {[$master isBlock]} {
+    set ram_area [expr {$ram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set own_area [expr {$die_width * $die_height - 8 * $tile_width * $tile_height}]
+puts [format "top utilization %.1f%%: %.0f um2 of cells and %.0f um2 of SRAMs over %.0f um2" \
+  [expr {100 * ($cell_area + $ram_area) / $own_area}] $cell_area $ram_area $own_area]
+
+write_db $::env(TOP_OUT)/floorplan.odb
