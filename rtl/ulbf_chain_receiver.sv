@@ -143,13 +143,17 @@ module ulbf_chain_receiver #(
   logic [383:0] column_row;
   logic [383:0] column_next;
 
+  // Entries are placed at constant offsets to keep a variable +: base off the left side,
+  // because the netlist that Yosys writes back is misread by Verilator.
   always_comb begin
     column_next = column_row;
-    if (merged0_valid) begin
-      column_next[48 * merged0_layer +: 48] = merged0_value;
-    end
-    if (merged1_valid) begin
-      column_next[48 * merged1_layer +: 48] = merged1_value;
+    for (int i = 0; i < 8; i++) begin
+      if (merged0_valid && merged0_layer == 3'(i)) begin
+        column_next[48 * i +: 48] = merged0_value;
+      end
+      if (merged1_valid && merged1_layer == 3'(i)) begin
+        column_next[48 * i +: 48] = merged1_value;
+      end
     end
   end
 

@@ -339,11 +339,18 @@ module ulbf_weight_former (
     end else begin
       wm_write <= 1'b0;
       done <= wm_write && (wm_addr[3:0] == 4'd15);
+      // Each entry is written at a constant offset. A variable +: base on the left is
+      // written back by Yosys as a select that starts below bit 0, which Verilator
+      // misreads in the netlist.
       if (rounded_valid) begin
-        if (masked) begin
-          row_buffer[24 * rounded_antenna +: 24] <= 24'd0;
-        end else begin
-          row_buffer[24 * rounded_antenna +: 24] <= {shift_saturate(rounded_q, shift), shift_saturate(rounded_i, shift)};
+        for (int a = 0; a < 16; a++) begin
+          if (rounded_antenna == 4'(a)) begin
+            if (masked) begin
+              row_buffer[24 * a +: 24] <= 24'd0;
+            end else begin
+              row_buffer[24 * a +: 24] <= {shift_saturate(rounded_q, shift), shift_saturate(rounded_i, shift)};
+            end
+          end
         end
         if (rounded_antenna == 4'd15) begin
           wm_write <= 1'b1;

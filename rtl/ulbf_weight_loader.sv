@@ -235,7 +235,11 @@ module ulbf_weight_loader (
                   set_stale[target_set] <= 1'b0;
                 end
                 set_slot[target_set] <= target_slot;
-                set_subband[4 * target_set +: 4] <= target_subband;
+                if (target_set) begin
+                  set_subband[7:4] <= target_subband;
+                end else begin
+                  set_subband[3:0] <= target_subband;
+                end
                 state <= IDLE;
               end else begin
                 state <= READ;
