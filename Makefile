@@ -118,18 +118,18 @@ $(TOP)/synth.v: $(TOP)/synth.digest
 .PHONY: synth-top
 synth-top: $(TOP)/synth.v
 
-# Testbench, as CI runs it
+# Testbench and mutants, as CI runs them
 .PHONY: bench
 bench:
-	signoff run signoff/ulbf.toml --only lock,design,bench
+	signoff run signoff/ulbf.toml --only lock,design,bench,mutants -j 4
 
 # Landing check. The bench, the checks and the flow run side by side under make -j.
 PYTHON ?= python3
 
 .PHONY: ci ci-tile-bench ci-checks
 ci:
-	$(MAKE) --no-print-directory -j 5 bench ci-tile-bench ci-checks synth-top $(TILE)/place.odb
-	$(MAKE) --no-print-directory ci-flow ci-top-early
+	$(MAKE) --no-print-directory -j 5 NUM_CORES=6 bench ci-tile-bench ci-checks synth-top $(TILE)/place.odb
+	$(MAKE) --no-print-directory NUM_CORES=6 ci-flow ci-top-early
 
 ci-tile-bench:
 	signoff run signoff/ulbf_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ulbf_tile-bench
