@@ -431,6 +431,16 @@ always @(posedge clk) begin : power_up_rules
   pgood_high_cycles = pm_sw_pgood ? pgood_high_cycles + 1 : 0;
 end
 
+// The APB side answers with pready and pslverr high until the second pclk edge after
+// presetn rises, so they must still be high just after the first.
+always @(posedge presetn) begin : presetn_release
+  @(posedge pclk);
+  #(0.5);
+  if (checks_armed && (apb_pready !== 1'b1 || apb_pslverr !== 1'b1 || apb_prdata !== 32'h0))
+    fail($sformatf("first pclk edge after presetn rose: pready %b pslverr %b prdata %h",
+                   apb_pready, apb_pslverr, apb_prdata));
+end
+
 // Resets
 // Shortest low time of either reset: 16 cycles of the slower clock
 function automatic real reset_ns();

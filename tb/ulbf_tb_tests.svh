@@ -233,6 +233,9 @@ task automatic test_apb();
   logic error;
   logic [127:0] word;
   logic [127:0] pattern;
+  longint with_zero;
+  longint with_one;
+  longint with_two;
   watchdog_ns = 100000.0;
   reset_all();
 
@@ -311,6 +314,18 @@ task automatic test_apb();
       fail($sformatf("window memory %0d: wrote %h, read %h", memory, pattern, word));
   end
 
+  // Estimate memories share the window address and data, so one word in all four
+  // catches a write that reaches more than the memory that MEM_ADDR names.
+  slow_clock(1'b1);
+  for (int memory = 0; memory < 4; memory++)
+    window_write(memory, 8'hC3, {4{32'h6B00_0000 | (32'h0011_0000 << memory)}});
+  for (int memory = 0; memory < 4; memory++) begin
+    window_read(memory, 8'hC3, word);
+    if (word !== {4{32'h6B00_0000 | (32'h0011_0000 << memory)}})
+      fail($sformatf("estimate memory %0d word c3 after writes to all four: read %h", memory, word));
+  end
+  slow_clock(1'b0);
+
   // Write-only registers read zero, and malformed window commands fail without effect
   apb_expect(REG_BIST_CTRL, 32'hFFFF_FFFF, 32'h0);
   apb_expect(REG_MEM_CMD, 32'hFFFF_FFFF, 32'h0);
@@ -357,6 +372,34 @@ task automatic test_apb();
   apb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
   if (irq !== 1'b0)
     fail("irq high with nothing pending");
+
+  // PM_PGOOD of 0 acts as 1, and every further count adds one cycle to the power-up
+  power_up_time(1, with_one);
+  power_up_time(0, with_zero);
+  power_up_time(2, with_two);
+  $display("tiles 0 to 3 back %0d, %0d and %0d cycles after rst_n with PM_PGOOD 0, 1 and 2",
+           with_zero, with_one, with_two);
+  if (with_zero != with_one)
+    fail($sformatf("power-up with PM_PGOOD 0 took %0d cycles, with 1 it took %0d", with_zero, with_one));
+  if (with_two != with_one + 1)
+    fail($sformatf("power-up with PM_PGOOD 2 took %0d cycles, with 1 it took %0d", with_two, with_one));
+endtask
+
+// Cycles from the rise of rst_n to ant_tready of tiles 0 to 3, with pm_sw_pgood high throughout.
+// PM_OFF_WAIT is written after PM_PGOOD and must still lie ahead when its write lands, or
+// OFF_WAIT would end with the write and the time would follow the APB instead.
+task automatic power_up_time(int pgood_count, output longint cycles);
+  longint released;
+  rst_n = 1'b0;
+  #(reset_ns());
+  release_resets(1'b1, 1'b0);
+  released = cycle;
+  apb_write_after_reset(REG_PM_PGOOD, pgood_count);
+  apb_write(REG_PM_OFF_WAIT, 500);
+  if (cycle - released >= 500)
+    fail("PM_OFF_WAIT written after its count had run out");
+  wait_tiles_back(2000);
+  cycles = cycle - released;
 endtask
 
 logic [11:0] undefined [6] = '{12'h030, 12'h034, 12'h048, 12'h04C, 12'h060, 12'hFFC};
@@ -374,9 +417,11 @@ endtask
 // March C- on all twelve memories
 task automatic test_bist();
   logic [31:0] status;
+  longint started;
   watchdog_ns = 300000.0;
   reset_all();
   apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_BIST_DONE);
+  started = cycle;
   apb_write(REG_BIST_CTRL, 32'h1);
   read_status(status);
   if (!status[STATUS_BIST_BUSY] && !status[STATUS_BIST_DONE])
@@ -384,6 +429,11 @@ task automatic test_bist();
   if (status[STATUS_ENGINES_IDLE])
     fail("ENGINES_IDLE set while BIST runs");
   wait_irq(250000, "BIST");
+  $display("BIST done %0d cycles after the START write began", cycle - started);
+
+  // March C- makes ten accesses to each of 256 words of a single-port memory
+  if (cycle - started < 2560)
+    fail($sformatf("BIST done after %0d cycles, March C- on 256 words needs 2560", cycle - started));
   read_status(status);
   if (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL])
     fail($sformatf("BIST ended with STATUS %h", status));
