@@ -2,12 +2,20 @@ Runs
 ====
 
 Each run that decided something has a record of its own. Slack is in picoseconds at SS
-unless stated, and hold is the worst of SS and FF. Overflow is the global router's and
-DRC the router's count, both empty until routing.
+with ideal clocks unless stated, and hold is the worst of SS and FF. Overflow is the
+global router's and DRC the router's count, both empty until routing. A figure here
+comes from the run and commit named in its row.
 
-==========================  ==================  =======  =======  =======  ========  =====  ==========
-Record                      Stage reached       WNS      TNS      Hold     Overflow  DRC    Cell area
-==========================  ==================  =======  =======  =======  ========  =====  ==========
-``ulbf_tile_synth.rst``     synthesis                                                        5,416 um2
-``ulbf_tile_place.rst``     detailed placement  -6.1     -6.7     -7.0                       5,810 um2
-==========================  ==================  =======  =======  =======  ========  =====  ==========
+===============================  =======  ==================  =======  ==========  =======  ========  =====  ==========
+Record                           Commit   Stage reached       WNS      TNS         Hold     Overflow  DRC    Cell area
+===============================  =======  ==================  =======  ==========  =======  ========  =====  ==========
+``ulbf_tile_synth.rst``          af81d17  synthesis                                                          5,416 um2
+``ulbf_tile_place.rst``          af81d17  detailed placement  -6.1     -6.7        -7.0                      5,810 um2
+same flow, clean checkout (CI)   0f7aea3  detailed placement  -6.1                                           5,810 um2
+``ulbf_top_place.rst``           761ad86  setup repair        -285.0   -2,407      +24.5                     (54.2%)   
+``ulbf_mutants_baseline.rst``    761ad86  RTL bench on the Yosys netlist, then mutants (no layout)
+===============================  =======  ==================  =======  ==========  =======  ========  =====  ==========
+
+The layout picture ``ulbf_tile_place.png`` is the tile at commit 0f8cafd, made by
+``flow/common/layout_picture.py`` from the placed database (``make
+runs/ulbf_tile_place.png``).

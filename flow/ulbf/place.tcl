@@ -39,6 +39,7 @@ write_report $reports/place.ends.rpt {
   report_checks -path_delay max -group_path_count 300 -format end
 }
 
+set block [ord::get_db_block]
 set cell_area 0.0
 set ram_area 0.0
 set tile_area 0.0
