@@ -138,8 +138,8 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - high
      - Gram jobs of a formation are held until the finished slot has switched in. The
        estimates wait meanwhile behind est_tready.
-     - planned: two estimate sets within one slot, the second formation held until the
-       switch
+     - directed test ``gram_hold`` (a second estimate set completes while the formed
+       slot waits, then the layers on that slot and both slots' rows)
    * - DR-15
      - An unmute cleared isolation together with head mode at the joining job. The
        joining job needs every FIFO head to show a start of symbol, but tiles 0 to 3
@@ -159,8 +159,9 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - high
      - After every reset the sequencer stays isolated for PM_OFF_WAIT, the power
        manager's longest off response, before it starts the power-up path.
-     - power sequencer unit bench (rst_n alone in every state). Planned:
-       ``+test=resets`` with the power manager model
+     - power sequencer unit bench (rst_n alone in every state) and directed test
+       ``reset_off_request`` (rst_n 10 cycles after the off request, power-good falling
+       2 us after it)
    * - DR-17
      - The slot switch was taken at the slot boundary, but the loader fetches subband 0
        of the next symbol while the last subband of the present one runs. Subband 0 of
@@ -171,7 +172,8 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        marked last-of-slot, and the decision holds for the whole slot and for the mute
        that it arms.
      - ``+test=formation`` with formation_flat (a marked symbol, then a whole symbol on
-       the formed slot)
+       the formed slot) and ``+test=mute`` (slot 1 active before the marked symbol's last
+       two subcarriers arrive)
    * - DR-18
      - An unrequested fall of power-good while tiles 0 to 3 are in the chain isolates
        them at once. One or two jobs whose tokens had passed tile 4 on the bus never
@@ -181,7 +183,8 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - high
      - Open. The design has no flush. The specification requires rst_n after
        IRQ_STATUS.PGOOD_LOST, and layers from the fault to the reset are invalid.
-     - planned: ``+test=mute`` with power-good dropped during data
+     - directed test ``pgood_fault``, a known miss: the symbol after the fault comes
+       out wrong
    * - DR-19
      - The func mode's case analysis held isolation off and head mode low. Constants
        remove the clamp gates' control and tile 4's head-mode paths from timing, so the
@@ -189,6 +192,11 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        never timed, although they switch in func whenever the tiles leave or join.
      - medium
      - No case value on isolation or head mode in func. They are timed from their
-       registers.
-     - top func constraints (case values on the scan pins only). Planned: sign-off's
-       timing of the top in func
+       registers. Because the sequencer is up to 1000 um from tile 0, isolation, the
+       clock enable and the reset of tiles 0 to 3 pass three register stages and head
+       mode and the chain clamp two, with the off request delayed to match. A second
+       power-good synchronizer beside the I/O clamps keeps an unrequested loss isolated
+       within three cycles.
+     - top func constraints (case values on the scan pins only), ``+test=mute`` and
+       ``+test=resets`` (power-down order, clamps while VDD_SW is off). Planned:
+       sign-off's timing of the top in func

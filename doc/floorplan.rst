@@ -51,7 +51,10 @@ Regions
 Region                  Place                                          Contents
 ======================  =============================================  ==============================
 port strip              y 0 to 4.32 under the tiles                    antenna port buffers, tready
-                                                                       clamps, clock spine (VDD)
+                                                                       clamps, clock spine, the
+                                                                       sequencer's register stages,
+                                                                       reset copies of tiles 4 to 7
+                                                                       (VDD)
 switched region         x 0 to the east edge of tile 3, y 4.86 up      tiles 0 to 3 only, no rows
 channel 3 to 4          between tiles 3 and 4                          partial-sum and status clamps
                                                                        (VDD rows, 3.24 um wide)

@@ -173,7 +173,8 @@ To mute, set CTRL.MUTE and leave ENABLE and FORM_EN set. The next formation latc
 16-antenna mask, and when its slot switches in, tiles 0 to 3 leave the chain at the end
 of the symbol and VDD_SW is requested off. STATUS.MUTED (bit 0) rises when tile 4 takes
 over as head, and STATUS bits 7:4 read 7 (MUTED) once the power manager has answered.
-CTRL.MUTE must stay set until STATUS.MUTED is set.
+Once the switch has armed the mute, clearing CTRL.MUTE no longer stops it. The block
+completes the mute and then powers tiles 0 to 3 up again at once, as for an unmute.
 
 To unmute, clear CTRL.MUTE. The block requests VDD_SW at once, brings tiles 0 to 3 up and
 joins them at a start of symbol, when STATUS bits 7:4 read 4 (RUN) and STATUS.MUTED

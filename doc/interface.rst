@@ -144,6 +144,26 @@ in two groups. ``iso_chain`` clamps the partial sum that tile 3 passes to tile 4
 outputs. Every sequencer output comes from a register that is loaded in the same edge as
 the state.
 
+The sequencer sits at the east end of the top, up to 1000 um from tile 0, so its outputs
+reach their loads through register stages placed along the way. The state table below
+gives the values at the sequencer, and its loads see them the number of cycles later
+given here.
+
+=================================  ======  ==================================================
+Output                             Cycles  Loads
+=================================  ======  ==================================================
+``iso_io``, clk_en, tiles' rst_n   3       ``ant_tready``, status and scan clamps of tiles 0
+                                           to 3, their clock gate, their reset pins
+``iso_chain``, ``head4``           2       chain clamps, head mode of tile 4, the token gate
+                                           into tile 3
+``pm_sw_off_req``                  3       port
+=================================  ======  ==================================================
+
+Isolation, clock stop, reset and the supply request therefore reach tiles 0 to 3 and the
+power manager in the same cycles relative to one another as the sequencer sets them, and
+the chain clamps and head mode one cycle ahead of them. The scheduler, the weight loader
+and the slot control use the sequencer's own outputs, which lead those at the tiles.
+
 The handshake has four phases. A high ``pm_sw_off_req`` asks the power manager to remove
 VDD_SW, and it answers by pulling ``pm_sw_pgood`` low. A low ``pm_sw_off_req`` asks for
 the supply, and ``pm_sw_pgood`` rises once VDD_SW is good. ``pm_sw_pgood`` passes a
@@ -165,16 +185,23 @@ in head mode and ``iso_chain`` stays on. ``join_wait`` tells the scheduler to is
 joining job.
 
 When ``join_go`` is high in cycle T, the sequencer enters RUN and ``head4`` and
-``iso_chain`` are low from cycle T+1. The joining token reaches tile 4's bus register in
-cycle T+4, so tile 4 leaves head mode three cycles before the token passes it. The token
-before it passed tile 4 in cycle T+4-J or earlier, when tile 4 was still the head.
+``iso_chain`` are low at the sequencer from cycle T+1 and at tile 4 from cycle T+3. The
+joining token reaches tile 4's bus register in cycle T+4, so tile 4 leaves head mode one
+cycle before the token passes it. The token before it passed tile 4 in cycle T+4-J or
+earlier, when tile 4 was still the head.
 
 Mute and unmute
 ~~~~~~~~~~~~~~~
 
 ``mute_go`` is a one-cycle pulse from the slot switch. The sequencer keeps it as a
-pending mute until it can act, and a cleared CTRL.MUTE (``unmute_req``) withdraws it. In
-RUN a pending mute moves to DRAIN, where ``stop_issue`` is high until the top reports
+pending mute until it can act, and a cleared CTRL.MUTE (``unmute_req``) withdraws it,
+except in RUN. A ``mute_go`` in RUN means that the scheduler has already stopped issuing
+at the end of the symbol and waits for the drain, so it is taken even when ``unmute_req``
+is high. A mute armed by the slot switch while tiles 0 to 3 are in the chain therefore
+always completes, and if CTRL.MUTE was cleared meanwhile, MUTED starts the power-up path
+in its first cycle.
+
+In RUN a pending mute moves to DRAIN, where ``stop_issue`` is high until the top reports
 ``drained``. POWER_DOWN then isolates tiles 0 to 3, puts tile 4 in head mode, stops their
 clock, asserts their reset and raises ``pm_sw_off_req``, all in the same cycle. The
 sequencer reaches MUTED when the synchronized ``pm_sw_pgood`` falls. A mute that arrives
@@ -190,6 +217,10 @@ Faults
 
 A fall of the synchronized ``pm_sw_pgood`` in CLOCK_START, JOIN_WAIT, RUN or DRAIN was
 not requested. The sequencer isolates at once, enters FAULT and raises IRQ_STATUS.PGOOD_LOST.
+A second synchronizer of ``pm_sw_pgood`` beside the clamps sets ``iso_io`` by itself, so
+``ant_tready`` and the scan outputs of tiles 0 to 3 are clamped on the second or third clk
+edge after the fall. Head mode and the chain clamp follow the table above, five or six
+edges after the fall.
 POWER_UP and POWER_DOWN each last at most PM_TIMEOUT cycles. At the timeout the sequencer
 enters FAULT and raises IRQ_STATUS.PM_TIMEOUT. FAULT holds tiles 0 to 3 isolated, stopped
 and in reset with ``pm_sw_off_req`` high, and only rst_n leaves it. The block goes on with
@@ -198,7 +229,8 @@ and in reset with ``pm_sw_off_req`` high, and only rst_n leaves it. The block go
 States
 ~~~~~~
 
-The state code is read in STATUS[7:4]. STATUS.MUTED is high while tile 4 is in head mode.
+The state code is read in STATUS[7:4]. STATUS.MUTED is high while the sequencer holds tile
+4 in head mode.
 
 ====  ===========  =========  ======  =====  ======  ======  =======  ====  ====  =====
 Code  State        iso_chain  iso_io  head4  clk_en  rst_n   off_req  stop  join  MUTED
@@ -248,8 +280,9 @@ MUTED        POWER_UP     ``unmute_req``
 
 The counts start in the first cycle of a state, and a count of 0 acts as 1. With the
 reset values the block powers up in 10,000 + 256 + 16 cycles after rst_n plus the
-synchronizer delay, if ``pm_sw_pgood`` is already high, and then waits for the joining
-job. A register write takes effect within two cycles, also in a wait that is running.
+synchronizer delay and the three stages to the tiles, if ``pm_sw_pgood`` is already high,
+and then waits for the joining job. A register write takes effect within two cycles, also
+in a wait that is running.
 
 Resets
 ------
@@ -262,6 +295,16 @@ the third or fourth clk edge after rst_n rises. Every flop behind the synchroniz
 synchronous reset. In scan_mode the synchronizers and the unit registers pass the pins
 straight through.
 
+Every stream port is gated by a synchronizer placed beside it, which closes the port as
+rst_n falls, and by the register of the unit behind it, which keeps it closed until the
+unit has left reset. Tiles 4 to 7, the estimate accumulator and the output stage take
+their reset from these synchronizers, and the other units from the core synchronizer. In
+simulation they all release on the same edge. In silicon, when rst_n rises close to a clk
+edge, a unit behind a port may leave reset one cycle before or after the others, which is
+harmless because none of them takes or sends anything before its stream delivers data.
+The ports of tiles 0 to 3 are also held by ``iso_io`` from the fifth clk edge of the reset
+until the tiles have powered up again.
+
 =======  =========================================================================
 Reset    Minimum low time
 =======  =========================================================================
@@ -269,10 +312,10 @@ rst_n    16 cycles of the slower of clk and pclk (160 ns in func and mute)
 presetn  16 cycles of the slower of clk and pclk (160 ns in func and mute)
 =======  =========================================================================
 
-Both lengths come from the APB bridge, because every other flop needs only one edge of
-its own clock. The bridge holds a request until the clk side acknowledges it, and each
-side sees the other only through a two-flop synchronizer (up to three cycles of its own
-clock).
+Both lengths come from the APB bridge, because every other flop needs at most five edges
+of its own clock (the register stages of the sequencer's outputs, which have no reset).
+The bridge holds a request until the clk side acknowledges it, and each side sees the
+other only through a two-flop synchronizer (up to three cycles of its own clock).
 
 For rst_n, the pclk side needs up to three pclk cycles to see the reset and one more to
 withdraw a pending request. The withdrawn request must then pass the clk side's

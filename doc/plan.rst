@@ -401,6 +401,14 @@ the entry is written, so the read side counts entries one cycle late. The heads 
 copies only, and an entry stays in the FIFO until the stream register takes it, so the
 credits still count FIFO entries.
 
+The control of the storage is kept in registers so that no control net fans out over
+the 2,304 storage flops in the cycle it is used. Each bank holds its read row as a
+one-hot register in two copies, each selecting half of the head's 36 bits, and a pop of
+the bank rotates both. Each entry has its own write-enable register, decoded one cycle
+ahead from the pointer that the write will use. Both are updated in step with the
+pointers, so every write, head load and pop happens in the same cycle as with decoded
+pointers, and the latencies above hold.
+
 Estimates
 ~~~~~~~~~
 
@@ -544,9 +552,11 @@ being armed, although the formed slot keeps its 16-antenna mask. In MUTED it sta
 power-up path at once, and in POWER_DOWN it waits until ``pm_sw_pgood`` has fallen or the
 timeout has expired. A drain that has begun completes the mute first.
 
-Once the switch has armed the mute, CTRL.MUTE must stay set until STATUS.MUTED is set.
-The scheduler stops issuing at the end of the symbol in any case and only the drain lets
-it go on, so a clear in that window leaves the combiner stopped until rst_n.
+Once the switch has armed the mute while tiles 0 to 3 are in the chain, the mute always
+completes. The scheduler stops issuing at the end of the symbol and only the drain lets
+it go on, so the sequencer never withdraws a mute that reaches it in RUN. If CTRL.MUTE
+was cleared after the switch, the sequencer drains, powers tiles 0 to 3 down and starts
+the power-up path as soon as it reaches MUTED.
 
 Tiles 0 to 3 then come back through the power-up path. Their reset is released together
 with ``iso_io``, so they drop beats until a start of symbol, fill their FIFOs and report
@@ -563,8 +573,9 @@ tiles 4 to 7 all mark a start of symbol, the scheduler decides as follows.
 
 * If the heads of tiles 0 to 3 also all hold a subcarrier marked start of symbol and no
   Gram column is being sent, it issues the joining job for all eight tiles. This job
-  clears head mode and ``iso_chain`` (from the cycle after the token register) and
-  reaches tile 4 three cycles after tile 4 has left head mode.
+  clears head mode and ``iso_chain`` at the sequencer from the cycle after the token
+  register, and at tile 4 two cycles later, so the token reaches tile 4 one cycle after
+  tile 4 has left head mode.
 * If tiles 0 to 3 hold no subcarrier while tiles 4 to 7 hold three each, tiles 0 to 3
   came up after that start of symbol, so the symbol runs on tiles 4 to 7 alone and the
   next start of symbol is tried.
@@ -574,8 +585,9 @@ Loss of VDD_SW
 ~~~~~~~~~~~~~~
 
 A fall of ``pm_sw_pgood`` that was not requested isolates tiles 0 to 3 and puts tile 4
-in head mode in the cycle after the sequencer sees it, and the sequencer stays in FAULT
-until rst_n. The scheduler goes on with tiles 4 to 7.
+in head mode, and the sequencer stays in FAULT until rst_n. The scheduler goes on with
+tiles 4 to 7. The cycles at which each clamp acts are given in the power sequencer
+section of the interface document.
 
 Jobs in flight are not flushed. A job whose token had passed tile 4 on the bus (cycle 4)
 but had not come back to tile 4 on the chain (cycle 16) when ``iso_chain`` rose is lost,
@@ -678,8 +690,8 @@ Regions
 ======================  ===================================================================
 Region                  Contents
 ======================  ===================================================================
-port strip              VDD, the antenna port buffers, the ``ant_tready`` clamps and the
-                        clock spine
+port strip              VDD, the antenna port buffers, the ``ant_tready`` clamps, the
+                        clock spine and the register stages of the sequencer's outputs
 tile ``t``              ``u_tile<t>``, R0
 channels among 0 to 3   no cells (VDD_SW tiles on both sides)
 channel 3 to 4          VDD rows for the clamps on the outputs of tile 3

@@ -113,25 +113,75 @@ module ulbf
   );
 
   // Local reset copies
-  // Every unit takes its reset from a register of its own placed beside it, so that the
-  // synchronizer drives only these registers and the port gates. The units all leave reset
-  // together, one cycle after core_rst_n.
+  // Every unit takes its reset from a register of its own placed beside it, so that a
+  // synchronizer drives only these registers and the port gates. The units behind the
+  // stream ports have a synchronizer of their own beside the port, because the core
+  // synchronizer could not reach all of them in a cycle. Every unit leaves reset one
+  // edge after its synchronizer.
   logic apb_rst_n;
   logic sequencer_rst_n;
-  logic tile4_rst_n;
-  logic tile5_rst_n;
-  logic tile6_rst_n;
-  logic tile7_rst_n;
   logic scheduler_rst_n;
   logic bus_driver_rst_n;
   logic loader_rst_n;
   logic slot_control_rst_n;
   logic feeder_rst_n;
   logic receiver_rst_n;
-  logic output_rst_n;
-  logic accumulator_rst_n;
   logic formation_rst_n;
   logic mbist_rst_n;
+  logic tile4_rst_n;
+  logic tile5_rst_n;
+  logic tile6_rst_n;
+  logic tile7_rst_n;
+  logic accumulator_rst_n;
+  logic output_rst_n;
+  logic tile4_sync_rst_n;
+  logic tile5_sync_rst_n;
+  logic tile6_sync_rst_n;
+  logic tile7_sync_rst_n;
+  logic accumulator_sync_rst_n;
+  logic output_sync_rst_n;
+
+  ulbf_reset_sync u_tile4_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (tile4_sync_rst_n)
+  );
+
+  ulbf_reset_sync u_tile5_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (tile5_sync_rst_n)
+  );
+
+  ulbf_reset_sync u_tile6_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (tile6_sync_rst_n)
+  );
+
+  ulbf_reset_sync u_tile7_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (tile7_sync_rst_n)
+  );
+
+  ulbf_reset_sync u_accumulator_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (accumulator_sync_rst_n)
+  );
+
+  ulbf_reset_sync u_output_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (output_sync_rst_n)
+  );
 
   ulbf_reset_stage u_apb_reset_stage (
     .clk         (clk),
@@ -145,34 +195,6 @@ module ulbf
     .rst_n       (core_rst_n),
     .scan_mode   (scan_mode),
     .local_rst_n (sequencer_rst_n)
-  );
-
-  ulbf_reset_stage u_tile4_reset_stage (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_mode   (scan_mode),
-    .local_rst_n (tile4_rst_n)
-  );
-
-  ulbf_reset_stage u_tile5_reset_stage (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_mode   (scan_mode),
-    .local_rst_n (tile5_rst_n)
-  );
-
-  ulbf_reset_stage u_tile6_reset_stage (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_mode   (scan_mode),
-    .local_rst_n (tile6_rst_n)
-  );
-
-  ulbf_reset_stage u_tile7_reset_stage (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_mode   (scan_mode),
-    .local_rst_n (tile7_rst_n)
   );
 
   ulbf_reset_stage u_scheduler_reset_stage (
@@ -217,20 +239,6 @@ module ulbf
     .local_rst_n (receiver_rst_n)
   );
 
-  ulbf_reset_stage u_output_reset_stage (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_mode   (scan_mode),
-    .local_rst_n (output_rst_n)
-  );
-
-  ulbf_reset_stage u_accumulator_reset_stage (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_mode   (scan_mode),
-    .local_rst_n (accumulator_rst_n)
-  );
-
   ulbf_reset_stage u_formation_reset_stage (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -243,6 +251,48 @@ module ulbf
     .rst_n       (core_rst_n),
     .scan_mode   (scan_mode),
     .local_rst_n (mbist_rst_n)
+  );
+
+  ulbf_reset_stage u_tile4_reset_stage (
+    .clk         (clk),
+    .rst_n       (tile4_sync_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (tile4_rst_n)
+  );
+
+  ulbf_reset_stage u_tile5_reset_stage (
+    .clk         (clk),
+    .rst_n       (tile5_sync_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (tile5_rst_n)
+  );
+
+  ulbf_reset_stage u_tile6_reset_stage (
+    .clk         (clk),
+    .rst_n       (tile6_sync_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (tile6_rst_n)
+  );
+
+  ulbf_reset_stage u_tile7_reset_stage (
+    .clk         (clk),
+    .rst_n       (tile7_sync_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (tile7_rst_n)
+  );
+
+  ulbf_reset_stage u_accumulator_reset_stage (
+    .clk         (clk),
+    .rst_n       (accumulator_sync_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (accumulator_rst_n)
+  );
+
+  ulbf_reset_stage u_output_reset_stage (
+    .clk         (clk),
+    .rst_n       (output_sync_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (output_rst_n)
   );
 
   // Registers
@@ -329,11 +379,12 @@ module ulbf
   logic       stop_issue;
   logic       join_go;
   logic       join_wait;
-  logic       tiles_clk_en;
-  logic       tiles_rst_n;
-  logic       iso_chain;
-  logic       iso_io;
-  logic       head4;
+  logic       sequencer_tiles_clk_en;
+  logic       sequencer_tiles_rst_n;
+  logic       sequencer_iso_chain;
+  logic       sequencer_iso_io;
+  logic       sequencer_head4;
+  logic       sequencer_off_req;
   logic       muted;
   logic [3:0] sequencer_state;
   logic       pgood_lost;
@@ -353,23 +404,87 @@ module ulbf
     .join_go          (join_go),
     .join_wait        (join_wait),
     .pm_sw_pgood      (pm_sw_pgood),
-    .pm_sw_off_req    (pm_sw_off_req),
-    .tiles_clk_en     (tiles_clk_en),
-    .tiles_rst_n      (tiles_rst_n),
-    .iso_chain        (iso_chain),
-    .iso_io           (iso_io),
-    .head4            (head4),
+    .pm_sw_off_req    (sequencer_off_req),
+    .tiles_clk_en     (sequencer_tiles_clk_en),
+    .tiles_rst_n      (sequencer_tiles_rst_n),
+    .iso_chain        (sequencer_iso_chain),
+    .iso_io           (sequencer_iso_io),
+    .head4            (sequencer_head4),
     .muted            (muted),
     .state            (sequencer_state),
     .pgood_lost       (pgood_lost),
     .pm_timeout_event (pm_timeout_event)
   );
 
+  // Sequencer outputs at the tiles
+  // The sequencer sits at the east end, up to 1000 um from its loads, so its outputs
+  // reach the clock gate, the reset pins and the I/O clamps of tiles 0 to 3 through three
+  // register stages, and head mode of tile 4 and the chain clamps through two. The
+  // stages have no reset and are flushed within the shortest rst_n. The off request is
+  // delayed by three as well, so isolation, clock stop, reset and the supply request
+  // arrive in the same order and cycles as the sequencer sets them. Head mode of tile 4
+  // falls three cycles after join_go, one cycle ahead of the joining token.
+  localparam int TILE_STAGES = 3;
+  localparam int HEAD_STAGES = 2;
+
+  logic [TILE_STAGES-1:0] tiles_clk_en_stage;
+  logic [TILE_STAGES-1:0] tiles_rst_n_stage;
+  logic [TILE_STAGES-1:0] iso_io_stage;
+  logic [TILE_STAGES-1:0] off_req_stage;
+  logic [HEAD_STAGES-1:0] iso_chain_stage;
+  logic [HEAD_STAGES-1:0] head4_stage;
+  logic                   tiles_rst_n;
+  logic                   iso_chain;
+  logic                   iso_io;
+  logic                   head4;
+
+  always_ff @(posedge clk) begin
+    tiles_clk_en_stage <= {tiles_clk_en_stage[TILE_STAGES-2:0], sequencer_tiles_clk_en};
+    tiles_rst_n_stage <= {tiles_rst_n_stage[TILE_STAGES-2:0], sequencer_tiles_rst_n};
+    iso_io_stage <= {iso_io_stage[TILE_STAGES-2:0], sequencer_iso_io};
+    iso_chain_stage <= {iso_chain_stage[HEAD_STAGES-2:0], sequencer_iso_chain};
+    head4_stage <= {head4_stage[HEAD_STAGES-2:0], sequencer_head4};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sequencer_rst_n) begin
+      off_req_stage <= '0;
+    end else begin
+      off_req_stage <= {off_req_stage[TILE_STAGES-2:0], sequencer_off_req};
+    end
+  end
+
+  // A fall of pm_sw_pgood that nobody requested would reach the I/O clamps through the
+  // sequencer and the stages too late, so a synchronizer of its own beside the clamps
+  // closes them at once. In every requested sequence iso_io is already set by then.
+  logic lower_pgood;
+
+  ulbf_sync u_lower_pgood_sync (
+    .clk (clk),
+    .d   (pm_sw_pgood),
+    .q   (lower_pgood)
+  );
+
+  // The stages are scan flops, so scan_mode overrides them again at the far end.
+  ulbf_sequencer_override u_tiles_override (
+    .scan_mode        (scan_mode),
+    .iso_chain_in     (iso_chain_stage[HEAD_STAGES-1]),
+    .iso_io_in        (iso_io_stage[TILE_STAGES-1] | !lower_pgood),
+    .head4_in         (head4_stage[HEAD_STAGES-1]),
+    .tiles_rst_n_in   (tiles_rst_n_stage[TILE_STAGES-1]),
+    .pm_sw_off_req_in (off_req_stage[TILE_STAGES-1]),
+    .iso_chain        (iso_chain),
+    .iso_io           (iso_io),
+    .head4            (head4),
+    .tiles_rst_n      (tiles_rst_n),
+    .pm_sw_off_req    (pm_sw_off_req)
+  );
+
   logic tiles_clk;
 
   ulbf_clock_gate u_tiles_clock_gate (
     .clk         (clk),
-    .enable      (tiles_clk_en),
+    .enable      (tiles_clk_en_stage[TILE_STAGES-1]),
     .test_enable (scan_mode),
     .gated_clk   (tiles_clk)
   );
@@ -426,24 +541,33 @@ module ulbf
   );
 
   // Stream handshakes in reset
-  // The reset synchronizer asserts at once, but the units clear two edges later through
-  // their local copies, so we gate every tready and lyr_tvalid with both. core_rst_n
-  // closes a port as the reset falls and the unit's own copy keeps it closed until the
-  // unit itself has left reset. Tiles 0 to 3 are held by iso_io from the sequencer.
+  // Every stream port is gated by the synchronizer of the unit behind it, which closes
+  // it as rst_n falls, and by the unit's own copy, which keeps it closed until the unit
+  // has left reset. The ports of tiles 0 to 3 are held by iso_io from a few cycles into
+  // the reset until the tiles join, so their synchronizer only has to close them as
+  // rst_n falls.
   logic [3:0] upper_tready;
   logic       estimate_ready;
   logic       layer_valid;
+  logic       lower_port_rst_n;
 
-  assign ant0_tready = lower_tready_clamped[0] & core_rst_n;
-  assign ant1_tready = lower_tready_clamped[1] & core_rst_n;
-  assign ant2_tready = lower_tready_clamped[2] & core_rst_n;
-  assign ant3_tready = lower_tready_clamped[3] & core_rst_n;
-  assign ant4_tready = upper_tready[0] & core_rst_n & tile4_rst_n;
-  assign ant5_tready = upper_tready[1] & core_rst_n & tile5_rst_n;
-  assign ant6_tready = upper_tready[2] & core_rst_n & tile6_rst_n;
-  assign ant7_tready = upper_tready[3] & core_rst_n & tile7_rst_n;
-  assign est_tready = estimate_ready & core_rst_n & accumulator_rst_n;
-  assign lyr_tvalid = layer_valid & core_rst_n & output_rst_n;
+  ulbf_reset_sync u_lower_port_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (lower_port_rst_n)
+  );
+
+  assign ant0_tready = lower_tready_clamped[0] & lower_port_rst_n;
+  assign ant1_tready = lower_tready_clamped[1] & lower_port_rst_n;
+  assign ant2_tready = lower_tready_clamped[2] & lower_port_rst_n;
+  assign ant3_tready = lower_tready_clamped[3] & lower_port_rst_n;
+  assign ant4_tready = upper_tready[0] & tile4_sync_rst_n & tile4_rst_n;
+  assign ant5_tready = upper_tready[1] & tile5_sync_rst_n & tile5_rst_n;
+  assign ant6_tready = upper_tready[2] & tile6_sync_rst_n & tile6_rst_n;
+  assign ant7_tready = upper_tready[3] & tile7_sync_rst_n & tile7_rst_n;
+  assign est_tready = estimate_ready & accumulator_sync_rst_n & accumulator_rst_n;
+  assign lyr_tvalid = layer_valid & output_sync_rst_n & output_rst_n;
   assign scan_out[15:0] = lower_scan_out_clamped;
   assign scan_out[35:32] = 4'd0;
 
@@ -659,8 +783,8 @@ module ulbf
     .ctrl_enable      (ctrl_enable),
     .subbands_m1      (carrier_subbands_m1),
     .status_vector    (tile7_status_out),
-    .tiles_rst_n      (tiles_rst_n),
-    .head4            (head4),
+    .tiles_rst_n      (sequencer_tiles_rst_n),
+    .head4            (sequencer_head4),
     .join_wait        (join_wait),
     .stop_issue       (stop_issue),
     .mute_arm         (mute_arm),
@@ -771,7 +895,7 @@ module ulbf
     .need_started_in     (need_started),
     .last_set_in         (last_set),
     .set_busy            (set_busy[1:0]),
-    .lower_rst_n         (tiles_rst_n),
+    .lower_rst_n         (sequencer_tiles_rst_n),
     .refresh_need_in     (refresh_need),
     .active_slot         (active_slot),
     .slot_end_pending    (slot_end_pending),
@@ -797,7 +921,7 @@ module ulbf
     .rst_n             (slot_control_rst_n),
     .ctrl_form_en      (ctrl_form_en),
     .ctrl_mute         (ctrl_mute),
-    .head4             (head4),
+    .head4             (sequencer_head4),
     .est_complete      (est_complete),
     .est_beat          (est_beat),
     .gram_all_stored   (gram_all_stored),

@@ -4,7 +4,8 @@
 // Each bank keeps a head register, loaded every cycle from the bank's oldest unread
 // entry through a 16:1 mux, and the stream register takes one of the four heads. A head
 // shows a write one cycle after the entry, so the read side pops against a count that
-// follows the write count by one cycle.
+// follows the write count by one cycle. The write enables and the row selects of the
+// heads are kept one-hot in registers, updated in step with the pointers.
 
 module ulbf_output_stage #(
   parameter int LANES = 4
@@ -71,29 +72,54 @@ module ulbf_output_stage #(
   end
 
   // Layer FIFO, written two entries a cycle when a job ends two layers at once
+  localparam int GROUPS = 2;
+  localparam int GROUP_BITS = 18;
+
   logic [35:0] entries [ENTRIES];
   logic [5:0]  write_pointer;
+  logic [5:0]  next_pointer;
   logic [1:0]  read_bank;
-  logic [3:0]  read_row [BANKS];
   logic [6:0]  count;
   logic [6:0]  visible_count;
   logic [1:0]  last_writes;
   logic        pop;
   logic        write0;
   logic        write1;
+  logic        next_write0;
+  logic        next_write1;
   logic [35:0] write0_entry;
+  logic [ENTRIES-1:0] write0_select;
+  logic [ENTRIES-1:0] write1_select;
 
   assign write0 = round0_valid | round1_valid;
   assign write1 = round0_valid & round1_valid;
   assign write0_entry = (LANES == 4 || round0_valid) ? round0_entry : round1_entry;
+  assign next_pointer = write_pointer + {5'd0, write0} + {5'd0, write1};
+  assign next_write0 = layer0_valid | ((LANES > 4) & layer1_valid);
+  assign next_write1 = layer0_valid & (LANES > 4) & layer1_valid;
+
+  // Write enables
+  // Each entry has its own enable register, decoded a cycle ahead from the pointer that
+  // the write will use, so the pointer never fans out to the storage in the write cycle.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!rst_n) begin
+        write0_select[e] <= 1'b0;
+        write1_select[e] <= 1'b0;
+      end else begin
+        write0_select[e] <= next_write0 && next_pointer == 6'(e);
+        write1_select[e] <= next_write1 && next_pointer + 6'd1 == 6'(e);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (!rst_n) begin
         entries[e] <= '0;
-      end else if (write0 && write_pointer == 6'(e)) begin
+      end else if (write0_select[e]) begin
         entries[e] <= write0_entry;
-      end else if (write1 && write_pointer + 6'd1 == 6'(e)) begin
+      end else if (write1_select[e]) begin
         entries[e] <= round1_entry;
       end
     end
@@ -107,7 +133,7 @@ module ulbf_output_stage #(
       visible_count <= 7'd0;
       last_writes <= 2'd0;
     end else begin
-      write_pointer <= write_pointer + {5'd0, write0} + {5'd0, write1};
+      write_pointer <= next_pointer;
       count <= count + {6'd0, write0} + {6'd0, write1} - {6'd0, pop};
       visible_count <= visible_count + {5'd0, last_writes} - {6'd0, pop};
       last_writes <= {1'b0, write0} + {1'b0, write1};
@@ -115,14 +141,34 @@ module ulbf_output_stage #(
   end
 
   // Bank heads
+  // Every bank keeps its read row as a one-hot register, one copy for each group of 18
+  // head bits, so that no select net drives more than 18 mux inputs. A pop of the bank
+  // rotates every copy.
   logic [35:0] heads [BANKS];
+  logic [15:0] row_select [BANKS][GROUPS];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (!rst_n) begin
-        read_row[b] <= 4'd0;
-      end else if (pop && read_bank == 2'(b)) begin
-        read_row[b] <= read_row[b] + 4'd1;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!rst_n) begin
+          row_select[b][g] <= 16'd1;
+        end else if (pop && read_bank == 2'(b)) begin
+          row_select[b][g] <= {row_select[b][g][14:0], row_select[b][g][15]};
+        end
+      end
+    end
+  end
+
+  logic [35:0] head_next [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      head_next[b] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int r = 0; r < 16; r++) begin
+          head_next[b][g * GROUP_BITS +: GROUP_BITS] = head_next[b][g * GROUP_BITS +: GROUP_BITS]
+              | (entries[4 * r + b][g * GROUP_BITS +: GROUP_BITS] & {GROUP_BITS{row_select[b][g][r]}});
+        end
       end
     end
   end
@@ -133,7 +179,7 @@ module ulbf_output_stage #(
       if (!rst_n) begin
         heads[b] <= '0;
       end else begin
-        heads[b] <= entries[{read_row[b], 2'(b)}];
+        heads[b] <= head_next[b];
       end
     end
   end

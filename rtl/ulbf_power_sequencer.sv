@@ -211,11 +211,15 @@ module ulbf_power_sequencer (
       end
 
       // A mute that arrives before the tiles have joined is kept until it can act,
-      // and a cleared CTRL.MUTE withdraws it.
-      if (unmute_req || next == DRAIN || next == POWER_DOWN) begin
+      // and a cleared CTRL.MUTE withdraws it. A mute that arrives in RUN is never
+      // withdrawn, because the scheduler has already stopped issuing for it and only
+      // the drain lets it go on.
+      if (next == DRAIN || next == POWER_DOWN) begin
         mute_pending <= 1'b0;
-      end else if (mute_go) begin
+      end else if (mute_go && (current == RUN || !unmute_req)) begin
         mute_pending <= 1'b1;
+      end else if (unmute_req) begin
+        mute_pending <= 1'b0;
       end
 
       pgood_lost <= next == FAULT && current != FAULT && current != POWER_UP && current != POWER_DOWN;
