@@ -17,6 +17,7 @@ TOP_UTILIZATION = 0.54
 SLVT_SHARE = 0.35
 
 TOP_LAYER = {"ulbf_tile": "M6", "ulbf": "M7"}
+CHANNEL_WIDTH = 12.0
 
 # Tile pin sides: west name, east partner
 TILE_PAIRS = [("chain_in", "chain_out"), ("status_in", "status_out"), ("bus_out", "bus_in")]
@@ -84,7 +85,8 @@ def check_utilization(check, block, level):
         srams = [i for i in macros if i.getMaster().getName() != "ulbf_tile"]
         sram_area = sum(um(block, i.getMaster().getWidth()) * um(block, i.getMaster().getHeight())
                         for i in srams)
-        own_area = die_area - len(tiles) * TILE_WIDTH * TILE_HEIGHT
+        own_area = die_area - sum(um(block, i.getMaster().getWidth()) * um(block, i.getMaster().getHeight())
+                                  for i in tiles)
         share = (cell_area + sram_area) / own_area
         check.result("utilization", share <= TOP_UTILIZATION,
                      f"{cell_area:.0f} um2 of cells and {sram_area:.0f} um2 of SRAMs over "
@@ -120,6 +122,15 @@ def check_keepouts(check, block, level):
                        and not TAP.match(i.getMaster().getName())]
     check.result("channels 0 to 3", not inside_channels,
                  f"{len(inside_channels)} cells" + (f", such as {inside_channels[0]}" if inside_channels else ""))
+
+
+def check_channels(check, block):
+    tiles = sorted((box_um(block, i.getBBox()) for i in block.getInsts()
+                    if i.getMaster().getName() == "ulbf_tile"), key=lambda box: box[0])
+    widths = [right[0] - left[2] for left, right in zip(tiles, tiles[1:])]
+    check.result("channel widths", len(tiles) == 8 and all(0 < w <= CHANNEL_WIDTH for w in widths),
+                 f"{len(tiles)} tiles, channels of {', '.join(f'{w:.2f}' for w in widths) or 'none'} um "
+                 f"(at most {CHANNEL_WIDTH:.0f} um)")
 
 
 def inside(box, area):
@@ -255,6 +266,7 @@ def check_layers(check, block, level):
     tech = block.getDataBase().getTech()
     top = tech.findLayer(TOP_LAYER[level])
     high = []
+    used = set()
     for term in block.getBTerms():
         supply = term.getSigType() in ("POWER", "GROUND")
         for layer, _ in pin_shapes(block, term):
@@ -267,15 +279,18 @@ def check_layers(check, block, level):
             layers = {box.getTechLayer() for swire in net.getSWires() for box in swire.getWires()}
         else:
             layers = wire_layers(net.getWire()) if net.getWire() else set()
+            used |= {layer.getName() for layer in layers if layer}
         layers = {layer.getName() for layer in layers if layer and layer.getRoutingLevel() > top.getRoutingLevel()}
         if layers:
             high.append(f"{net.getName()} on {sorted(layers)}")
     setting = block.getMaxRoutingLayer()
     if setting > top.getRoutingLevel():
         high.append(f"routing layer setting up to level {setting}")
+    signal_layers = ", ".join(sorted(used, key=lambda name: tech.findLayer(name).getRoutingLevel()))
     check.result("routing layers", not high,
-                 f"nothing above {top.getName()}" if not high else
-                 f"{len(high)} items above {top.getName()}, such as {high[0]}")
+                 (f"nothing above {top.getName()}" if not high else
+                  f"{len(high)} items above {top.getName()}, such as {high[0]}") +
+                 (f", signal wires on {signal_layers}" if used else ", no signal wires yet"))
     if level == "ulbf_tile":
         power_pins = {layer for t in block.getBTerms() if t.getSigType() in ("POWER", "GROUND")
                       for layer, _ in pin_shapes(block, t)}
@@ -293,7 +308,7 @@ def check_flavours(check, block):
     cells = [i for i in std_cells(block) if not TAP.match(i.getMaster().getName())]
     slvt = [i for i in cells if i.getMaster().getName().endswith("_SL")]
     share = len(slvt) / max(len(cells), 1)
-    check.result("SLVT share", share <= SLVT_SHARE,
+    check.result("SLVT share", cells and share <= SLVT_SHARE,
                  f"{len(slvt)} of {len(cells)} cells, {100 * share:.1f}% (at most {100 * SLVT_SHARE:.0f}%)")
 
 
@@ -311,6 +326,8 @@ def main():
     check_keepouts(check, block, args.level)
     if args.level == "ulbf_tile":
         check_tile_pins(check, block)
+    else:
+        check_channels(check, block)
     check_macros(check, block)
     check_scan(check, block, args.level)
     check_layers(check, block, args.level)

@@ -1,0 +1,131 @@
+# Flat timing of ulbf across its tiles in sta, one mode and one corner a run
+# Usage: MODE=func|mute|shift CORNER=SS|FF TILE_NETLIST=v [TOP_NETLIST=v TILE_SPEF=spef TOP_SPEF=spef] sta -no_splash -exit flow/flat_timing.tcl
+
+if {![info exists ::env(PROJECT_ROOT)]} {
+  set ::env(PROJECT_ROOT) [file dirname [file dirname [file normalize [info script]]]]
+}
+source $::env(PROJECT_ROOT)/flow/common/settings.tcl
+
+proc optional {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return ""
+}
+
+set mode [optional MODE]
+set corner [optional CORNER]
+if {$corner ni {SS FF}} {
+  puts "FLAT FAIL: CORNER is '$corner', not SS or FF"
+  exit 1
+}
+
+proc need {file} {
+  if {![file readable $file]} {
+    puts "FLAT FAIL: cannot read $file"
+    exit 1
+  }
+  return $file
+}
+
+set tile_netlist [need [optional TILE_NETLIST]]
+set top_netlist [optional TOP_NETLIST]
+set tile_spef [optional TILE_SPEF]
+set top_spef [optional TOP_SPEF]
+if {$top_netlist eq ""} {
+  set design ulbf_tile
+} else {
+  set design ulbf
+  need $top_netlist
+}
+set sdc [need $project_root/flow/constraints/${design}_$mode.sdc]
+
+# Libraries of one corner
+# The SRAM models are typical only, and the top's SDC derates them.
+foreach file [corner_libraries $corner] {
+  read_liberty [need $file]
+}
+if {$design eq "ulbf"} {
+  foreach macro {fakeram_256x128 fakeregfile_128x64} {
+    read_liberty [need $platform_dir/lib/NLDM/$macro.lib]
+  }
+}
+
+# Netlists
+# The tile's own netlist stands in for its abstract, so every u_tile copy is timed
+# through its cells.
+read_verilog $tile_netlist
+if {$design eq "ulbf"} {
+  read_verilog $top_netlist
+}
+if {![link_design $design]} {
+  puts "FLAT FAIL: $design does not link"
+  exit 1
+}
+set tiles [get_cells -quiet -filter "ref_name == ulbf_tile" *]
+if {$design eq "ulbf" && [llength $tiles] != 8} {
+  puts "FLAT FAIL: [llength $tiles] tile instances in $top_netlist"
+  exit 1
+}
+
+# Parasitics
+# Without SPEF every net is timed with its pin loads only.
+if {$tile_spef ne ""} {
+  need $tile_spef
+  if {$design eq "ulbf"} {
+    foreach tile [get_full_name $tiles] {
+      if {![read_spef -path $tile $tile_spef]} {
+        puts "FLAT FAIL: $tile_spef not read for $tile"
+        exit 1
+      }
+    }
+  } elseif {![read_spef $tile_spef]} {
+    puts "FLAT FAIL: $tile_spef not read"
+    exit 1
+  }
+}
+if {$top_spef ne ""} {
+  if {![read_spef [need $top_spef]]} {
+    puts "FLAT FAIL: $top_spef not read"
+    exit 1
+  }
+}
+
+# Constraints of the mode
+# A netlist without SPEF is taken as placed, before its clock tree, so its clocks
+# stay ideal.
+read_sdc $sdc
+if {$tile_spef eq "" && $top_spef eq ""} {
+  puts "no parasitics read, wires and clock tree are not timed"
+} else {
+  set_propagated_clock [all_clocks]
+}
+
+# Checks
+check_setup -verbose -no_clock -generated_clocks -loops
+set unconstrained [sta::check_timing_cmd 0 0 0 0 1 0 0]
+foreach error $unconstrained {
+  puts [lindex $error 0]
+  foreach endpoint [lrange $error 1 10] {
+    puts "  $endpoint"
+  }
+}
+
+# Results
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+puts [format "%s %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" \
+  $design $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+if {[llength $unconstrained]} {
+  puts "FLAT FAIL: unconstrained endpoints"
+  exit 1
+}
+if {$setup_wns < 0 || $hold_wns < 0} {
+  puts "FLAT FAIL: negative slack"
+  exit 1
+}
+puts "FLAT PASS"
