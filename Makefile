@@ -121,7 +121,7 @@ synth-top: $(TOP)/synth.v
 # Testbench and mutants, as CI runs them
 .PHONY: bench
 bench:
-	signoff run signoff/ulbf.toml --only lock,design,bench,mutants -j 4
+	signoff run signoff/ulbf.toml --only lock,design,bench,mutants,coverage -j 4
 
 # Landing check. The bench, the checks and the flow run side by side under make -j.
 PYTHON ?= python3
@@ -155,6 +155,7 @@ ci-flow: $(TILE)/place.odb
 	signoff run signoff/ulbf_tile.toml --early $(TILE)/place.odb
 
 -include flow/top.mk
+-include flow/tile_route.mk
 
 # Layout pictures for the run records
 runs/ulbf_tile_place.png: $(TILE)/place.odb flow/common/layout_picture.py

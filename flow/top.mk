@@ -57,3 +57,33 @@ place-top: $(TOP_DIR)/place.odb
 
 early-top: $(TOP_DIR)/place.odb
 	signoff run signoff/ulbf.toml --early $<
+
+# Clock tree and repair in every mode, SS and FF
+TOP_SCENES = flow/ulbf/scenes.tcl flow/constraints/ulbf_func.sdc flow/constraints/ulbf_mute.sdc \
+  flow/constraints/ulbf_shift.sdc
+
+$(TOP_DIR)/cts.digest: $(TOP_DIR)/place.odb FORCE
+	$(call digest,$< $(TILE_LIB) flow/ulbf/cts.tcl $(COMMON_TCL) $(TOP_SCENES))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.digest
+	$(TOP_OPENROAD) -log $(TOP_DIR)/cts.log flow/ulbf/cts.tcl
+
+.PHONY: cts-top
+cts-top: $(TOP_DIR)/cts.odb
+
+# Routing, fill and the final database
+$(TOP_DIR)/route.digest: $(TOP_DIR)/cts.odb FORCE
+	$(call digest,$< flow/ulbf/route.tcl $(COMMON_TCL) $(TOP_SCENES))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.digest
+	$(TOP_OPENROAD) -log $(TOP_DIR)/route.log flow/ulbf/route.tcl
+
+$(TOP_DIR)/final.digest: $(TOP_DIR)/route.odb FORCE
+	$(call digest,$< flow/ulbf/final.tcl $(COMMON_TCL) $(TOP_SCENES))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.digest
+	$(TOP_OPENROAD) -log $(TOP_DIR)/final.log flow/ulbf/final.tcl
+
+.PHONY: route-top final-top
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.odb

@@ -22,9 +22,132 @@ if {$switched ne "NULL"} { odb::dbGroup_destroy $switched }
 set switched [$block findRegion PD_SW]
 if {$switched ne "NULL"} { odb::dbRegion_destroy $switched }
 
+# Scan flops
+# scan_replace crashes on asap7, so every DFFHQN is rebuilt as the SDFH of the same
+# drive and flavour under its own name, with its enable on scan_en. The reset
+# synchronizers keep their asynchronous flops, which have no scan twin.
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  lappend scan_flops $scan_flop
+}
+global_connect
+puts "scan flops: [llength $scan_flops]"
+
 # Port buffers, then global placement with the macros fixed
 
+# Routability mode is left off. Its congestion estimate spreads every net that
+# crosses the strip over the tiles, whose abstracts block M1 to M6, and read 64% of
+# the die's bins as overflowing, so it inflated cells in the top region for nothing.
 buffer_ports
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# Scan chains
+# The top's own flops form four chains on scan_in and scan_out 32 to 35: pclk's
+# flops alone on chain 35, and clk's cut into three bands by x, each running east
+# through the south half of its band and back west through the north half. A
+# flop's clock is found by walking up through the clock gates to a port.
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq {}} { error "[$flop getName]: clock net [$net getName] has no driver" }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} { error "[$flop getName]: cannot trace the clock through [$driver getName]" }
+    set net [$input getNet]
+  }
+}
+set domains {clk {} pclk {}}
+foreach flop $scan_flops {
+  set root [clock_root $flop]
+  if {![dict exists $domains $root]} { error "[$flop getName] is clocked from $root" }
+  dict lappend domains $root $flop
+}
+
+proc by_x {a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }
+proc by_y {a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }
+proc loop_order {flops} {
+  set by_height [lsort -command by_y $flops]
+  set half [expr {[llength $by_height] / 2}]
+  return [concat \
+    [lsort -command by_x [lrange $by_height 0 [expr {$half - 1}]]] \
+    [lsort -decreasing -command by_x [lrange $by_height $half end]]]
+}
+
+set chains {}
+set clk_flops [lsort -command by_x [dict get $domains clk]]
+set band_size [expr {int(ceil([llength $clk_flops] / 3.0))}]
+for {set band 0} {$band < 3} {incr band} {
+  set first [expr {$band * $band_size}]
+  dict set chains [expr {32 + $band}] [loop_order [lrange $clk_flops $first [expr {$first + $band_size - 1}]]]
+}
+dict set chains 35 [loop_order [dict get $domains pclk]]
+
+# A chain must not end on the first stage of a synchronizer, whose output would then
+# reach a port as well as its second stage, so such a flop trades places with the one
+# before it.
+dict for {chain order} $chains {
+  set last [expr {[llength $order] - 1}]
+  if {[string match *sync_stage1* [[lindex $order $last] getName]]} {
+    set order [linsert [lreplace $order $last $last] end-1 [lindex $order $last]]
+  }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+
+  # The RTL ties the ports low. Like the tiles' chains, each leaves through a gate
+  # that holds it low outside scan, so no unknown value reaches it after reset. The
+  # tie cells go once no port uses them.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  set out_net [odb::dbNet_create $block "scan_out_chain$chain"]
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  [$gate findITerm Y] connect $out_net
+  $gate setLocation {*}[[lindex $order end] getLocation]
+  $gate setPlacementStatus PLACED
+  $port connect $out_net
+  if {[llength [$old_net getBTerms]] == 0} {
+    foreach iterm [$old_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts "scan chain $chain: [llength $order] flops"
+}
 
 write_db $::env(TOP_OUT)/global_place.odb

@@ -1,0 +1,50 @@
+# Final database of ulbf: netlist, DEF, parasitics and reports
+
+source $::env(PROJECT_ROOT)/flow/common/settings.tcl
+source $::env(PROJECT_ROOT)/flow/ulbf/scenes.tcl
+set out $::env(TOP_OUT)
+set reports $out/reports
+file mkdir $reports
+set ::clock_tree_built 1
+load_scenes $out/route.odb
+global_connect
+
+# Views of the layout
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells [find_physical_only_masters] $out/final.v
+
+# Parasitics
+# M8 and M9 carry no resistance in the platform, so they get the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+foreach name [scene_names] {
+  read_spef -corner $name $out/final.spef
+}
+
+# Reports
+report_scenes $reports/final.slack.rpt
+report_paths $reports/final
+write_report $reports/final.design.rpt {
+  report_clock_skew
+  report_design_area
+  report_cell_usage -verbose
+}
+write_report $reports/final.check.rpt {
+  check_setup -verbose
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  check_antennas
+}
+
+set markers 0
+if {[file exists $reports/route.drc.rpt]} {
+  set channel [open $reports/route.drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" $line]} { incr markers }
+  }
+  close $channel
+}
+puts "router markers: $markers"
