@@ -144,6 +144,7 @@ ci-checks:
 	signoff lock
 	$(PYTHON) tests/test_model.py
 	tests/sequencer/run.sh
+	tests/directed/run.sh
 
 # CI: tile synthesis and placement with their log checks, the floorplan check and the
 # early sign-off run

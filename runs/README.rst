@@ -14,6 +14,7 @@ Record                           Commit   Stage reached       WNS      TNS      
 same flow, clean checkout (CI)   0f7aea3  detailed placement  -6.1                                           5,810 um2
 ``ulbf_top_place.rst``           761ad86  setup repair        -285.0   -2,407      +24.5                     (54.2%)   
 ``ulbf_mutants_baseline.rst``    761ad86  RTL bench on the Yosys netlist, then mutants (no layout)
+``ulbf_mutants_switch.rst``       efa5934  mutants with the scan-reset and switch checks (no layout)
 ===============================  =======  ==================  =======  ==========  =======  ========  =====  ==========
 
 The layout picture ``ulbf_tile_place.png`` is the tile at commit 0f8cafd, made by

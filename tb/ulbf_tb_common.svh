@@ -204,6 +204,31 @@ task automatic mark_slot_end(int symbol);
   end
 endtask
 
+// First layer and first beat of a symbol, counted from 0
+function automatic int symbol_first_layer(int symbol);
+  int found = 0;
+  if (symbol == 0)
+    return 0;
+  for (int n = 0; n < lyr_count; n++)
+    if (lyr_file[n + 1][32]) begin
+      found++;
+      if (found == symbol)
+        return n + 1;
+    end
+  return lyr_count;
+endfunction
+
+function automatic int symbol_first_beat(int t, int symbol);
+  int index = -1;
+  for (int n = 0; n < ant_count[t]; n += 2) begin
+    if (ant_beats[t][n][65])
+      index++;
+    if (index == symbol)
+      return n;
+  end
+  return ant_count[t];
+endfunction
+
 // Antenna sources
 // A beat once offered stays until it is taken, as AXI4-Stream requires.
 int ant_sent [TILES];

@@ -519,7 +519,13 @@ task automatic test_mute();
   ant_follow[3:0] = 4'hF;
   apb_write(REG_CTRL, CTRL_MUTE | CTRL_ENABLE);
   expect_layers(0, lyr_count);
-  restart_antennas(0, ant_count[0]);
+
+  // The switch is decided while the last subband of the marked symbol runs, so slot 1
+  // is active before the symbol's last two subcarriers arrive.
+  restart_antennas(0, symbol_first_beat(4, 1) - 4);
+  wait_status(STATUS_ACTIVE_SLOT, 1'b1, 20000, "switch decided within the marked symbol");
+  for (int t = 0; t < TILES; t++)
+    ant_stop[t] = ant_count[t];
   wait_port(1'b1, 1'b1, 20000, "pm_sw_off_req after the armed mute");
   held = 0;
   for (int t = 0; t < 4; t++)
@@ -664,6 +670,49 @@ task automatic test_resets();
   // presetn in every pclk cycle of a write: done completely or not at all
   for (int offset = 0; offset < 100; offset += 10)
     reset_in_access(1'b0, offset + random_below(10));
+
+  // In scan_mode the synchronizer and the unit registers pass rst_n through, so the
+  // units leave reset three clk edges earlier than in func, and the registers still take
+  // their reset values. Edge 0 is the release itself.
+  reset_release_edges(1'b0, func_tready, func_est);
+  apb_write_after_reset(REG_CARRIER, 32'h0000_0C05);
+  reset_release_edges(1'b1, scan_tready, scan_est);
+  apb_write_after_reset(REG_IRQ_ENABLE, 32'h0);
+  apb_expect(REG_CARRIER, 32'h0000_1F0F, 32'h0000_030F);
+  $display("ant_tready[7:4] back on clk edge %0d after rst_n rose in func, %0d in scan; est_tready on %0d and %0d",
+           func_tready, scan_tready, func_est, scan_est);
+  if (scan_tready < 0 || func_tready - scan_tready != 3)
+    fail($sformatf("ant_tready[7:4] back on edge %0d in scan and %0d in func, expected three edges apart", scan_tready, func_tready));
+  if (scan_est < 0 || func_est - scan_est != 3)
+    fail($sformatf("est_tready back on edge %0d in scan and %0d in func, expected three edges apart", scan_est, func_est));
+endtask
+
+int func_tready;
+int func_est;
+int scan_tready;
+int scan_est;
+
+// Counts clk edges from the rise of rst_n until the stream ports open, with the streams idle
+task automatic reset_release_edges(input bit scan, output int tready_edge, output int est_edge);
+  restart_antennas(0, 0);
+  est_stop = est_sent;
+  clk_cycles(4);
+  scan_mode = scan;
+  rst_n = 1'b0;
+  wait_reset_length();
+  release_resets(1'b1, 1'b0);
+  tready_edge = -1;
+  est_edge = -1;
+  for (int edge_count = 0; edge_count <= 12; edge_count++) begin
+    if (edge_count > 0)
+      @(posedge clk);
+    #(0.1 * clk_period);
+    if (tready_edge < 0 && ant_tready[7:4] === 4'hF)
+      tready_edge = edge_count;
+    if (est_edge < 0 && est_tready === 1'b1)
+      est_edge = edge_count;
+  end
+  scan_mode = 1'b0;
 endtask
 
 task automatic wait_reset_length();
@@ -711,26 +760,3 @@ task automatic reset_in_access(bit core, int offset);
   apb_expect(REG_ID, 32'hFFFF_FFFF, 32'h554C_4246);
   apb_expect(REG_CARRIER, 32'hFFFF_FFFF, 32'h0000_0C05);
 endtask
-
-initial begin
-  int value;
-  if ($value$plusargs("seed=%d", value))
-    seed = 32'(value) * 32'h9E37_79B9 + 32'h1;
-  if ($value$plusargs("test=%s", test_name)) begin end
-  if ($value$plusargs("lanes=%d", value) && value != 4)
-    lanes_suffix = $sformatf(".lanes%0d", value);
-  $display("test %s, seed %0d", test_name, seed);
-  case (test_name)
-    "workload": test_workload(1'b0);
-    "gram_gaps": test_workload(1'b1);
-    "streams": test_streams();
-    "formation": test_formation();
-    "mute": test_mute();
-    "resets": test_resets();
-    "apb": test_apb();
-    "bist": test_bist();
-    default: fail({"no test named ", test_name});
-  endcase
-  clk_cycles(20);
-  finish_test();
-end

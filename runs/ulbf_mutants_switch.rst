@@ -1,0 +1,61 @@
+Mutants: scan-mode reset and the switch decision
+================================================
+
+The mutants run on commit 1fa7967 caught 25 of 30 mutants over all modules (26 needed)
+and 17 of 20 in control logic. Two of the survivors change what the specification says
+is seen at the ports::
+
+    note: survivor 16 (all): rtl/ulbf_reset_stage.sv:17: u_accumulator_reset_stage.rst_n
+          stuck at 1 in 'scan_mode ? rst_n : rst_n_stage', in the logic of
+          u_gram_feeder.u_fifo.rst_n
+    note: survivor 24 (all): rtl/ulbf_weight_loader.sv:59: u_weight_loader.need_started inverted
+
+With the start flag inverted, the loader decides the switch when the next symbol's first
+job is due instead of during the marked symbol. The layers stay right because both slots
+hold the same weights in the mute run, and the only cost is a load at the symbol start.
+The mute run now holds back the marked symbol's last two subcarriers and requires STATUS
+to show slot 1 active before it sends them, since the specification decides the switch
+while the last subband of the marked symbol runs. This catches survivor 24.
+
+No run used ``scan_mode``. The resets run now ends with rst_n at its minimum length once
+in func and once with ``scan_mode`` high and the streams idle. It counts the clk edges
+from the rise of rst_n until ``ant_tready[7:4]`` and ``est_tready`` are high, 4 in func
+and 1 in scan on the RTL, and requires exactly three edges between them (two synchronizer
+flops and the unit register). CARRIER is written before the scan reset and must read its
+reset value after it. These checks fail when the reset stages, or the APB registers'
+stage alone, ignore rst_n in scan, but survivor 16 sits only on the branch that resets
+the Gram feeder's FIFO. That FIFO is empty whenever the run applies rst_n in scan, so the
+mutant still survives. Catching it needs a scan-mode reset in the middle of a
+formation's Gram jobs, which no run does yet.
+
+Each new check was seen to fail on an RTL copy with the change made by hand (the reset
+stage of every unit ignoring rst_n in scan, the APB registers' stage alone, and the
+loader's condition inverted)::
+
+    ERROR 103070.600 ns: est_tready back on edge 0 in scan and 4 in func, expected three edges apart
+    ERROR 103319.300 ns: register 014: expected 0000030f under mask 00001f0f, seen 00000c05
+    ERROR 132399.300 ns: switch decided within the marked symbol: STATUS bit 10 not 1 after 20000 ns
+
+The run was repeated on commit efa5934 (register stages on the sequencer's outputs and
+reset synchronizers by the ports), where the draw holds the same survivors less survivor
+24. One of the 26 there is a hang (an APB register state mutant, ended by the BIST run's
+watchdog), which the check counts as caught.
+
+==========================  ===============  ===============
+Figure                      1fa7967          efa5934
+==========================  ===============  ===============
+mutants over all modules    25 of 30         26 of 30
+mutants in control logic    17 of 20         17 of 20
+bench runs passing          10 of 10         10 of 10
+==========================  ===============  ===============
+
+The ten bench runs take about 16 s of wall time together.
+
+The remaining survivors were judged as follows. The Givens engine's shift count and the
+Gram feeder's busy flag only differ in cycles that nothing reads (the shift is reloaded
+before its first valid word, and the busy flag is masked by the formation flag). The layer
+merge's pending flag needs 5 or 6 lanes, which sign-off's bench cannot build. In control
+logic, the scheduler's start-of-symbol flag of tile 7 only differs while tile 7's FIFO is
+empty, when no job can be issued, and the two divider mutants of the Givens parameters left
+every formed row bit-exact in the four formation runs. None of these was proved, and the
+gate-level runs were not made.

@@ -1,0 +1,33 @@
+#!/bin/sh
+# Directed tests of design review cases, from the project's root, all or those named
+# A listed miss must fail and every other test must pass, so the list stays true.
+out=build/directed
+mkdir -p $out
+files=$(python3 -c "import json; print(' '.join(json.load(open('designs/ulbf.json'))['files']))")
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 3 \
+  --Mdir $out/obj -Itb --top-module ulbf_directed_tb -o directed_tb \
+  tb/models/*.v $files tb/ulbf_tb_power_manager.sv tests/directed/ulbf_directed_tb.sv > $out/build.log 2>&1 || {
+  echo "build failed, see $out/build.log"
+  exit 1
+}
+
+tests=${*:-gram_hold pgood_fault mute_clear_drain mute_clear_armed reset_off_request}
+status=0
+for test in $tests; do
+  log=$out/$test.log
+  timeout 300 $out/obj/directed_tb +test=$test > $log 2>&1
+  if [ "$(grep '^BENCH' $log | tail -n 1)" = "BENCH PASS" ]; then
+    result=PASS
+  else
+    result=FAIL
+  fi
+  listed=$(grep -v '^#' tests/directed/known_misses.txt | awk -v name=$test '$1 == name { print $2 }')
+  if [ -n "$listed" ]; then
+    echo "$test: $result (known miss, $listed)"
+    [ $result = FAIL ] || { echo "$test passes but is listed as a known miss"; status=1; }
+  else
+    echo "$test: $result"
+    [ $result = PASS ] || { grep '^ERROR' $log | head -n 5; status=1; }
+  fi
+done
+exit $status
