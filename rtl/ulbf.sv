@@ -568,7 +568,12 @@ module ulbf
   assign ant7_tready = upper_tready[3] & tile7_sync_rst_n & tile7_rst_n;
   assign est_tready = estimate_ready & accumulator_sync_rst_n & accumulator_rst_n;
   assign lyr_tvalid = layer_valid & output_sync_rst_n & output_rst_n;
-  assign scan_out[15:0] = lower_scan_out_clamped;
+  // Chains end on flops without reset, so the outputs are held low outside scan
+  // and never show an unknown value after reset.
+  logic [15:0] upper_scan_out;
+
+  assign scan_out[15:0] = lower_scan_out_clamped & {16{scan_mode}};
+  assign scan_out[31:16] = upper_scan_out & {16{scan_mode}};
   assign scan_out[35:32] = 4'd0;
 
   ulbf_tile u_tile0 (
@@ -673,7 +678,7 @@ module ulbf
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .scan_in    (scan_in[19:16]),
-    .scan_out   (scan_out[19:16])
+    .scan_out   (upper_scan_out[3:0])
   );
 
   ulbf_tile u_tile5 (
@@ -694,7 +699,7 @@ module ulbf
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .scan_in    (scan_in[23:20]),
-    .scan_out   (scan_out[23:20])
+    .scan_out   (upper_scan_out[7:4])
   );
 
   ulbf_tile u_tile6 (
@@ -715,7 +720,7 @@ module ulbf
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .scan_in    (scan_in[27:24]),
-    .scan_out   (scan_out[27:24])
+    .scan_out   (upper_scan_out[11:8])
   );
 
   ulbf_tile u_tile7 (
@@ -736,7 +741,7 @@ module ulbf
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .scan_in    (scan_in[31:28]),
-    .scan_out   (scan_out[31:28])
+    .scan_out   (upper_scan_out[15:12])
   );
 
   // Scheduler and bus
