@@ -113,11 +113,11 @@ module ulbf_output_stage #(
     end
   end
 
+  // The storage and the heads have no reset, because nothing reads an entry before it
+  // is written and the stream register is cleared. This keeps the reset off 2,448 flops.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!rst_n) begin
-        entries[e] <= '0;
-      end else if (write0_select[e]) begin
+      if (write0_select[e]) begin
         entries[e] <= write0_entry;
       end else if (write1_select[e]) begin
         entries[e] <= round1_entry;
@@ -176,11 +176,7 @@ module ulbf_output_stage #(
   // A bank is popped at most once in four cycles, so its head has reloaded by then.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (!rst_n) begin
-        heads[b] <= '0;
-      end else begin
-        heads[b] <= head_next[b];
-      end
+      heads[b] <= head_next[b];
     end
   end
 

@@ -51,13 +51,39 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan flops: [llength $scan_flops]"
 
-# Port buffers, then global placement with the macros fixed
+# Synchronizers beside the clamps of tiles 0 to 3
+# The pm_sw_pgood and rst_n synchronizers of the lower ports drive the tready clamps
+# under tiles 0 to 3 within the ports' budget, while their own inputs are
+# asynchronous. Left to the placer, the input nets pull them toward their pins, so
+# they are fixed in the port strip under the middle of tiles 0 to 3.
+set lower_middle [expr {0.54 + 2 * 97.20 - 2.70}]
+set slot 0
+set lower_syncs {}
+foreach inst [$block getInsts] {
+  if {![string match {u_lower_pgood_sync/*} [$inst getName]] &&
+      ![string match {u_lower_port_reset_sync/*} [$inst getName]]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  set x [expr {round(($lower_middle + 1.08 * ($slot - 2)) / 0.054) * 0.054}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu 1.08]
+  $inst setPlacementStatus FIRM
+  puts [format "%s fixed at %.3f 1.080" [$inst getName] $x]
+  lappend lower_syncs $inst
+  incr slot
+}
+if {$slot != 4} { error "expected four lower synchronizer flops, found $slot" }
 
+# Port buffers, then global placement with the macros fixed
 # Routability mode is left off. Its congestion estimate spreads every net that
 # crosses the strip over the tiles, whose abstracts block M1 to M6, and read 64% of
 # the die's bins as overflowing, so it inflated cells in the top region for nothing.
+# Timing-driven placement reweights nets once, at 45% overflow. Each reweighting
+# estimates the whole design's repair, which took about 45 minutes a round here.
 buffer_ports
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+global_placement -timing_driven -timing_driven_net_reweight_overflow {45} \
+  -density 0.6 -pad_left 1 -pad_right 1
+
+# Legalization may move the synchronizers to the nearest free sites.
+foreach inst $lower_syncs { $inst setPlacementStatus PLACED }
 
 # Scan chains
 # The top's own flops form four chains on scan_in and scan_out 32 to 35: pclk's
