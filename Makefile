@@ -75,20 +75,22 @@ pdn-tile: $(TILE)/pdn.odb
 place-tile: $(TILE)/place.odb
 tile: place-tile
 
-# Tile abstract for the top: LEF and one Liberty view a corner
+# Early tile views from the placed tile, for the top's checks before the tile is
+# routed (CI). The final views are in flow/tile_route.mk.
 TILE_CORNERS = SS TT FF
+EARLY = $(TILE)/early
 
-$(TILE)/abstract.digest: $(TILE)/place.odb FORCE
+$(EARLY)/views.digest: $(TILE)/place.odb FORCE
 	$(call digest,$< flow/ulbf_tile/abstract.tcl $(COMMON_TCL) $(TILE_SDC))
 
-$(TILE)/ulbf_tile.lef: $(TILE)/abstract.digest
-	$(OPENROAD) -log $(TILE)/abstract_lef.log flow/ulbf_tile/abstract.tcl
+$(EARLY)/ulbf_tile.lef: $(EARLY)/views.digest
+	VIEW_STAGE=place $(OPENROAD) -log $(EARLY)/abstract_lef.log flow/ulbf_tile/abstract.tcl
 
-$(TILE)/ulbf_tile_%.lib: $(TILE)/abstract.digest
-	VIEW_CORNER=$* $(OPENROAD) -log $(TILE)/abstract_$*.log flow/ulbf_tile/abstract.tcl
+$(foreach corner,$(TILE_CORNERS),$(EARLY)/ulbf_tile_$(corner).lib): $(EARLY)/ulbf_tile_%.lib: $(EARLY)/views.digest
+	VIEW_STAGE=place VIEW_CORNER=$* $(OPENROAD) -log $(EARLY)/abstract_$*.log flow/ulbf_tile/abstract.tcl
 
-.PHONY: abstract-tile
-abstract-tile: $(TILE)/ulbf_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/ulbf_tile_$(corner).lib)
+.PHONY: early-views-tile
+early-views-tile: $(EARLY)/ulbf_tile.lef $(foreach corner,$(TILE_CORNERS),$(EARLY)/ulbf_tile_$(corner).lib)
 
 # Checks of the placed tile
 .PHONY: check-tile early-tile
@@ -137,8 +139,8 @@ ci-tile-bench:
 # The top is not placed in CI: its constraints are judged on the synthesized netlist,
 # linked with the tile's views.
 .PHONY: ci-top-early
-ci-top-early: $(TOP)/synth.v abstract-tile
-	signoff run signoff/ulbf.toml --early $(TOP)/synth.v
+ci-top-early: $(TOP)/synth.v early-views-tile
+	signoff run signoff/ulbf.toml --early $(TOP)/synth.v -D tile_views=$(EARLY)
 
 ci-checks:
 	signoff lock

@@ -1,6 +1,10 @@
 include = "signoff/ulbf.limits.toml"
 design = "designs/ulbf.json"
 
+# The tile's views: the routed tile's by default, the placed tile's in CI
+[vars]
+tile_views = "build/ulbf_tile"
+
 [files]
 synth = "build/ulbf/synth.v"
 odb = "build/ulbf/place.odb"
@@ -47,8 +51,8 @@ reason = "scan_mode bypasses the reset synchronizers so that the tester drives t
 # one corner a session.
 [[macro]]
 name = "ulbf_tile"
-lef = "build/ulbf_tile/ulbf_tile.lef"
-lib = { SS = "build/ulbf_tile/ulbf_tile_SS.lib", TT = "build/ulbf_tile/ulbf_tile_TT.lib", FF = "build/ulbf_tile/ulbf_tile_FF.lib" }
+lef = "$tile_views/ulbf_tile.lef"
+lib = { SS = "$tile_views/ulbf_tile_SS.lib", TT = "$tile_views/ulbf_tile_TT.lib", FF = "$tile_views/ulbf_tile_FF.lib" }
 
 # Scan ports and every port while shifting run at 10 ns, timed as a share of the period
 [[timing.port]]
