@@ -24,10 +24,12 @@ if {$switched ne "NULL"} { odb::dbRegion_destroy $switched }
 
 # Scan flops
 # scan_replace crashes on asap7, so every DFFHQN is rebuilt as the SDFH of the same
-# drive and flavour under its own name, with its enable on scan_en. The reset
-# synchronizers keep their asynchronous flops, which have no scan twin.
+# drive and flavour under its own name. The reset synchronizers keep their
+# asynchronous flops, which have no scan twin. The enables join scan_en only after
+# global placement: as one net of 12,000 pins to a port at the middle of the strip,
+# it pulled the output stage and the engines west into the channels between tiles,
+# and each timing-driven round spent most of its time rebuffering it.
 set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -45,7 +47,6 @@ foreach inst [$block getInsts] {
   dict for {pin net} $nets {
     [$scan_flop findITerm $pin] connect $net
   }
-  [$scan_flop findITerm SE] connect $scan_enable
   lappend scan_flops $scan_flop
 }
 global_connect
@@ -84,6 +85,12 @@ global_placement -timing_driven -timing_driven_net_reweight_overflow {45} \
 
 # Legalization may move the synchronizers to the nearest free sites.
 foreach inst $lower_syncs { $inst setPlacementStatus PLACED }
+
+# Scan enables
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach flop $scan_flops {
+  [$flop findITerm SE] connect $scan_enable
+}
 
 # Scan chains
 # The top's own flops form four chains on scan_in and scan_out 32 to 35: pclk's
