@@ -32,7 +32,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
 # Each SRAM clock pin joins the leaf net whose driver is nearest, among the leaves
-# that grew from the pin's old net.
+# that grew from the pin's old net (a port or a clock gate's output).
 proc leaf_nets {root_name} {
   set block [ord::get_db_block]
   set leaves {}
@@ -55,9 +55,9 @@ proc root_of {net} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq {}} { return {} }
+    # A clock gate starts a tree of its own, so only buffers are walked through.
     set input [$driver findITerm A]
-    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
-    if {$input eq "NULL"} { return {} }
+    if {$input eq "NULL"} { return [$net getName] }
     set net [$input getNet]
   }
 }
