@@ -52,39 +52,65 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan flops: [llength $scan_flops]"
 
-# Synchronizers beside the clamps of tiles 0 to 3
-# The pm_sw_pgood and rst_n synchronizers of the lower ports drive the tready clamps
-# under tiles 0 to 3 within the ports' budget, while their own inputs are
-# asynchronous. Left to the placer, the input nets pull them toward their pins, so
-# they are fixed in the port strip under the middle of tiles 0 to 3.
+# Registers beside the clamps of tiles 0 to 3
+# The last stages of the sequencer's outputs, the tiles' clock gate and the
+# pm_sw_pgood and rst_n synchronizers of the lower ports drive the tiles' pins and
+# the clamps under tiles 0 to 3 within one cycle or within the ports' budget, while
+# their inputs have a cycle each (stages) or are asynchronous (synchronizers).
+# Wirelength alone puts them anywhere along the strip, so they are fixed under the
+# middle of tiles 0 to 3, and the head-mode and chain-clamp stages in the channel
+# between tiles 3 and 4.
 set lower_middle [expr {0.54 + 2 * 97.20 - 2.70}]
-set slot 0
-set lower_syncs {}
+set channel_middle [expr {0.54 + 3 * 97.20 + 91.80 + 2.70}]
+set anchors [list \
+  {^u_lower_pgood_sync/} lower \
+  {^u_lower_port_reset_sync/} lower \
+  {^tiles_rst_n_stage\[2\]} lower \
+  {^tiles_clk_en_stage\[2\]} lower \
+  {^iso_io_stage\[2\]} lower \
+  {^u_tiles_clock_gate/} lower \
+  {^head4_stage\[1\]} channel \
+  {^iso_chain_stage\[1\]} channel]
+set anchored {}
+set slot {lower 0 channel 0}
 foreach inst [$block getInsts] {
-  if {![string match {u_lower_pgood_sync/*} [$inst getName]] &&
-      ![string match {u_lower_port_reset_sync/*} [$inst getName]]} continue
-  if {![[$inst getMaster] isSequential]} continue
-  set x [expr {round(($lower_middle + 1.08 * ($slot - 2)) / 0.054) * 0.054}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu 1.08]
-  $inst setPlacementStatus FIRM
-  puts [format "%s fixed at %.3f 1.080" [$inst getName] $x]
-  lappend lower_syncs $inst
-  incr slot
+  foreach {pattern place} $anchors {
+    if {![regexp $pattern [$inst getName]]} continue
+    set index [dict get $slot $place]
+    if {$place eq "lower"} {
+      set x [expr {$lower_middle + 1.08 * ($index - 4)}]
+      set y 1.08
+    } else {
+      set x [expr {$channel_middle - 1.0}]
+      set y [expr {68.04 + 0.54 * $index}]
+    }
+    set x [expr {round($x / 0.054) * 0.054}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    puts [format "%s fixed at %.3f %.3f" [$inst getName] $x $y]
+    lappend anchored $inst
+    dict incr slot $place
+  }
 }
-if {$slot != 4} { error "expected four lower synchronizer flops, found $slot" }
+if {[dict get $slot lower] != 8 || [dict get $slot channel] != 2} {
+  error "expected 8 registers under tiles 0 to 3 and 2 in channel 3 to 4, found $slot"
+}
 
 # Port buffers, then global placement with the macros fixed
-# Routability mode is left off. Its congestion estimate spreads every net that
-# crosses the strip over the tiles, whose abstracts block M1 to M6, and read 64% of
-# the die's bins as overflowing, so it inflated cells in the top region for nothing.
-# Timing-driven placement reweights nets once, at 45% overflow. Each reweighting
-# estimates the whole design's repair, which took about 45 minutes a round here.
+# The top's own area counts the channels and the port strip, but the east region
+# alone holds its cells at about 68%. At a uniform target of 0.6 the placer moved
+# the whole output FIFO and half the BIST into the channels, 300 to 700 um from
+# their SRAMs, so the target is 0.72 and cells get no padding. Routability mode is
+# left off, because its estimate spreads every net that crosses the strip over the
+# tiles' blocked layers and read 64% of the die's bins as overflowing.
+# Timing-driven mode is left off too: each of its rounds took about 45 minutes here,
+# spent rebuffering the clock and scan nets in its repair estimate, and the setup
+# repair after placement closes within 82 ps without it.
 buffer_ports
-global_placement -timing_driven -timing_driven_net_reweight_overflow {45} \
-  -density 0.6 -pad_left 1 -pad_right 1
+global_placement -density 0.72
 
-# Legalization may move the synchronizers to the nearest free sites.
-foreach inst $lower_syncs { $inst setPlacementStatus PLACED }
+# Legalization may move the fixed registers to the nearest free sites.
+foreach inst $anchored { $inst setPlacementStatus PLACED }
 
 # Scan enables
 set scan_enable [[$block findBTerm scan_en] getNet]
