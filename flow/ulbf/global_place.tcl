@@ -65,15 +65,17 @@ set channel_middle [expr {0.54 + 3 * 97.20 + 91.80 + 2.70}]
 set anchors [list \
   {^u_lower_pgood_sync/} lower \
   {^u_lower_port_reset_sync/} lower \
-  {^tiles_rst_n_stage\[2\]} lower \
-  {^tiles_clk_en_stage\[2\]} lower \
-  {^iso_io_stage\[2\]} lower \
+  {^tiles_rst_n_stage\\?\[2\\?\]} lower \
+  {^tiles_clk_en_stage\\?\[2\\?\]} lower \
+  {^iso_io_stage\\?\[2\\?\]} lower \
   {^u_tiles_clock_gate/} lower \
-  {^head4_stage\[1\]} channel \
-  {^iso_chain_stage\[1\]} channel]
+  {^head4_stage\\?\[1\\?\]} channel \
+  {^iso_chain_stage\\?\[1\\?\]} channel]
 set anchored {}
 set slot {lower 0 channel 0}
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![string match ICG* [$master getName]]} continue
   foreach {pattern place} $anchors {
     if {![regexp $pattern [$inst getName]]} continue
     set index [dict get $slot $place]
