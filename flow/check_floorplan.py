@@ -28,6 +28,7 @@ TAP = re.compile(r"^TAPCELL")
 PLAIN_FLOP = re.compile(r"^(DFFHQN|DFFHQx|DFFLQN|DFFLQx)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
+NON_INVERTING = re.compile(r"^(BUF|HB)")
 SYNCHRONIZER = re.compile(r"u_sync|u_reset_sync")
 
 
@@ -193,12 +194,12 @@ def check_macros(check, block):
                  f"{len(macros)} macros" + (f", {len(bad)} wrong: {bad[0]}" if bad else ""))
 
 
-def buffered_nets(net):
+def buffered_nets(net, cells=BUFFER):
     found = [net]
     for current in found:
         for iterm in current.getITerms():
             cell = iterm.getInst().getMaster().getName()
-            if iterm.isInputSignal() and BUFFER.match(cell):
+            if iterm.isInputSignal() and cells.match(cell):
                 for output in iterm.getInst().getITerms():
                     if output.isOutputSignal() and output.getNet() and output.getNet() not in found:
                         found.append(output.getNet())
@@ -213,9 +214,11 @@ def check_scan(check, block, level):
     check.result("scan flops", not plain and scan,
                  f"{len(scan)} scan flops, {len(plain)} plain flops outside synchronizers" +
                  (f", such as {plain[0]}" if plain else ""))
+    # The placement buffers scan_en, so its tree counts, but never through an inverter.
     enable = block.findBTerm("scan_en")
     enable_net = enable.getNet() if enable else None
-    free = [n for n, i in scan.items() if i.findITerm("SE").getNet() != enable_net]
+    enable_nets = set(buffered_nets(enable_net, NON_INVERTING)) if enable_net else set()
+    free = [n for n, i in scan.items() if i.findITerm("SE").getNet() not in enable_nets]
     check.result("scan enable", not free and enable_net is not None,
                  f"{len(free)} scan flops with SE off scan_en")
 

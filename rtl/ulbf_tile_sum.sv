@@ -3,7 +3,7 @@
 // The lane products of one job cycle are summed per slot and shifted right by 7 into
 // a 24-bit part sum. The partial sum from the west is added to it straight into a
 // 25-bit register, and the next stage saturates to 24 bits into the chain output
-// register. A slot that is not valid carries zero, and the western input is taken
+// register. A slot that is not valid carries zero, and the western sum is selected
 // only for a valid slot outside head mode.
 
 module ulbf_tile_sum #(
@@ -108,16 +108,22 @@ module ulbf_tile_sum #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_chain
     logic        take_west;
-    logic [23:0] west_i;
-    logic [23:0] west_q;
+    logic [24:0] own_wide_i;
+    logic [24:0] own_wide_q;
+    logic [24:0] sum_i;
+    logic [24:0] sum_q;
     logic [24:0] add_next_i;
     logic [24:0] add_next_q;
 
+    // Add first and select after, so that head mode only drives the final mux and
+    // stays off the carry path.
     assign take_west = own_valid[slot] && !head_mode;
-    assign west_i = chain_in_i[slot] & {24{take_west}};
-    assign west_q = chain_in_q[slot] & {24{take_west}};
-    assign add_next_i = 25'(signed'(own_i[slot])) + 25'(signed'(west_i));
-    assign add_next_q = 25'(signed'(own_q[slot])) + 25'(signed'(west_q));
+    assign own_wide_i = 25'(signed'(own_i[slot]));
+    assign own_wide_q = 25'(signed'(own_q[slot]));
+    assign sum_i = own_wide_i + 25'(signed'(chain_in_i[slot]));
+    assign sum_q = own_wide_q + 25'(signed'(chain_in_q[slot]));
+    assign add_next_i = take_west ? sum_i : own_wide_i;
+    assign add_next_q = take_west ? sum_q : own_wide_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

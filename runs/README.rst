@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record of its own. Slack is in picoseconds at SS
 with ideal clocks unless stated, and hold is the worst of SS and FF. Overflow is the
 global router's and DRC the router's count, both empty until routing. A figure here
-comes from the run and commit named in its row.
+comes from the run and commit named in its row. The sign-off row is timed with the
+built clock tree and extracted parasitics.
 
 ===============================  =======  ==================  =======  ==========  =======  ========  =====  ==========
 Record                           Commit   Stage reached       WNS      TNS         Hold     Overflow  DRC    Cell area
@@ -14,7 +15,8 @@ Record                           Commit   Stage reached       WNS      TNS      
 same flow, clean checkout (CI)   0f7aea3  detailed placement  -6.1                                           5,810 um2
 ``ulbf_top_place.rst``           761ad86  setup repair        -285.0   -2,407      +24.5                     (54.2%)   
 ``ulbf_mutants_baseline.rst``    761ad86  RTL bench on the Yosys netlist, then mutants (no layout)
-``ulbf_mutants_switch.rst``       efa5934  mutants with the scan-reset and switch checks (no layout)
+``ulbf_mutants_switch.rst``      efa5934  mutants with the scan-reset and switch checks (no layout)
+``ulbf_tile_signoff.rst``        f1112eb  full sign-off       +4.9     0           +2.8     0         0      6,507 um2
 ===============================  =======  ==================  =======  ==========  =======  ========  =====  ==========
 
 The layout picture ``ulbf_tile_place.png`` is the tile at commit 0f8cafd, made by

@@ -1,7 +1,7 @@
 Top placement: scan enables, placement density and the last sequencer stages
 ============================================================================
 
-Three runs of the top's placement decided its settings. Each ran ``make place-top``
+Four runs of the top's placement decided its settings. Each ran ``make place-top``
 on the commit named, the last two with the global placement line edited as the row
 says, with tile views from the placed tile, at SS with ideal clocks, 30 ps of setup
 uncertainty and 5% derates. Slack is in picoseconds. Commit 61eebd7 made the third
@@ -13,6 +13,7 @@ Run                                         Commit   WNS       TNS (ns)     Fail
 timing-driven, two rounds, target 0.6       82ad6b2  -1,026.3  -570.8       over 300   57.0%
 no timing-driven, target 0.6                16154e6  -364.7    -236.6       2,564      58.1%
 no timing-driven, target 0.72, no padding   bb66175  -82.3     -0.10        2          56.0%
+same, last stages fixed under tiles 0 to 3  17d0f5a  -0.39     -0.0004      1          56.1%
 ==========================================  =======  ========  ===========  =========  ===========
 
 The first run placed the scan enables on scan_en before global placement. That net
@@ -37,7 +38,16 @@ only misses were the reset pins of tiles 0 and 1 (-82.3 and -20.4 ps): the last
 register stage of the tiles' reset sat near the middle of the strip, 600 ps of wire
 and buffers from tile 0, while its budget into the tile is 385 ps of setup. The
 last stages, the tiles' clock gate and the lower synchronizers are now fixed under
-tiles 0 to 3 before placement.
+tiles 0 to 3 before placement, and the fourth run (commit 17d0f5a, ``make place-top``
+unedited) read::
+
+    top utilization 56.1%: 15517 um2 of cells and 14607 um2 of SRAMs over 53738 um2
+    worst slack max -0.39
+    tns max -0.39
+    worst slack min 1.81
+
+which meets the goal of -50 ps at placement. Its one failing endpoint is inside the
+estimate accumulator.
 
 Not checked here: the top's utilization target (56.0% of the top's own area against
 54%), which needs a larger strip or a smaller tile outline, and any figure after the

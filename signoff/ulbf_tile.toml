@@ -1,6 +1,9 @@
 include = "signoff/ulbf_tile.limits.toml"
 design = "designs/ulbf_tile.json"
 
+# Tool time-outs scaled for a tile of 43,000 cells
+patience = 3
+
 [files]
 synth = "build/ulbf_tile/synth.v"
 odb = "build/ulbf_tile/final.odb"

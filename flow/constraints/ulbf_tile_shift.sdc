@@ -7,7 +7,13 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Test mode on
 # scan_en is left free, so that this mode times the capture cycle as well as the shift.
-set_case_analysis 1 [get_ports scan_mode]
+# The flow's own view (ulbf_flow_view) leaves scan_mode free too. With the kit's Liberty,
+# OpenSTA passes no clock through an ICG whose SE is held at 1, which left the gated
+# registers and every port budget counted from one of them out of hold repair.
+if {![info exists ::ulbf_flow_view]} {
+  # Scan mode held on while shifting
+  set_case_analysis 1 [get_ports scan_mode]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

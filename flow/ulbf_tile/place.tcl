@@ -8,6 +8,11 @@ load_stage $build/pdn.odb $project_root/flow/constraints/ulbf_tile_func.sdc {SS 
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Test pins free
+# The functional constraints hold both by case analysis, which keeps buffer_ports and
+# repair_design off their nets.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 global_connect
@@ -87,7 +92,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan chain $chain: [llength $order] flops"
 }
 
-# Electrical repair
+# Port buffers and electrical repair
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20 -skip_last_gasp
@@ -103,6 +109,9 @@ check_power_grid -net VSS
 write_db $build/place.odb
 
 # Reports
+# The test pins are held again, so that the reports show the functional mode as
+# sign-off reads it.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 write_report $reports/place.check_setup.rpt {check_setup -verbose}
 foreach corner {ss ff} {

@@ -15,7 +15,11 @@ proc scene_names {} {
 }
 
 # The shift constraints leave scan_en free, so repair sees the enable's fan-out, which
-# the functional mode holds by case analysis.
+# the functional mode holds by case analysis. In the flow they leave scan_mode free as
+# well, so that the clock passes the ICGs while shifting and repair sizes the scan_mode
+# net, which sign-off holds constant in both modes.
+set ulbf_flow_view 1
+
 # SDC commands go to the mode of the command scene, which set_mode leaves as it is.
 # The port budgets' guard against replacing a referenced input delay keeps one list for
 # the session, so it is emptied for each mode, whose delays are its own.
