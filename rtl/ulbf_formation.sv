@@ -240,9 +240,19 @@ module ulbf_formation (
   assign engine_rdata = engine_workspace ? ws1_rdata : ws0_rdata;
   assign former_rdata = former_workspace ? ws1_rdata : ws0_rdata;
 
-  // The two engines never share a workspace, and neither is started twice
+  // The two engines never share a workspace, and neither is started twice.
+  // The checks wait for a first reset, because the local reset is itself a register
+  // and may start released. Only these checks read reset_seen.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge gated_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(engine_running && former_running && engine_workspace == former_workspace));
       assert (!(engine_start && engine_busy));
       assert (!(former_start && former_busy));

@@ -13,6 +13,22 @@ gds = "build/ulbf_tile/final.gds"
 name = "func"
 sdc = ["flow/constraints/ulbf_tile_func.sdc"]
 
+# Each slot's valid and layer bits on the chain (chain_in 7:4 and 59:56) only feed the
+# latency assertions, since a tile takes its slots from its own token. The status
+# chain shifts by four bits a tile, so the west tile's oldest event (status_in 31:28)
+# leaves the chain there.
+[[allow]]
+what = "unread_input"
+names = ["chain_in[4]", "chain_in[5]", "chain_in[6]", "chain_in[7]", "chain_in[56]", "chain_in[57]", "chain_in[58]", "chain_in[59]", "status_in[28]", "status_in[29]", "status_in[30]", "status_in[31]"]
+reason = "chain valid and layer bits are checked by assertions only; the oldest status event leaves the chain at each tile"
+
+# Slot 1 carries lanes 5 and 6, which a LANES = 4 build has not, so its valid is
+# always low here and its layer select has one live arm.
+[[coverage.exclude]]
+module = "ulbf_tile_lanes"
+text = ["assign slot1_layer = slot1_valid ? slot0_layer + 3'd1 : 3'd0;"]
+reason = "slot 1 is used only with 5 or 6 lanes, and the design is built with 4"
+
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/ulbf_tile_shift.sdc"]

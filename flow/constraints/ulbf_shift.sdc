@@ -9,7 +9,11 @@ set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 # Shift
 # scan_mode also forces isolation, head mode and the tiles' reset off and
 # holds pm_sw_off_req low, so the chains of tiles 0 to 3 shift through.
-set_case_analysis 1 [get_ports scan_mode]
+# The flow's own view (ulbf_flow_view) leaves scan_mode free, because OpenSTA passes
+# no clock through an ICG whose SE is held at 1.
+if {![info exists ::ulbf_flow_view]} {
+  set_case_analysis 1 [get_ports scan_mode]
+}
 set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation

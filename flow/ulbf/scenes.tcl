@@ -19,10 +19,22 @@ proc scene_names {} {
   return $names
 }
 
+# In the flow, the shift constraints leave scan_mode free, so that the clock passes the
+# clock gates while shifting: OpenSTA passes no edge through an ICG whose SE is held at
+# 1, which left the gated registers, and every port budget counted from one of them,
+# out of repair. Sign-off reads the constraints without this variable.
+set ulbf_flow_view 1
+
+# SDC commands go to the mode of the command scene, which set_mode leaves as it is.
+# The port budgets' guard against replacing a referenced input delay keeps one list for
+# the session, so it is emptied for each mode, whose delays are its own.
 proc read_modes {} {
   global project_root scene_modes mode_sdc
   foreach mode $scene_modes {
-    set_mode $mode
+    sta::set_cmd_scene [sta::find_scene ${mode}_ss]
+    if {[namespace exists ::clock_arrival]} {
+      set ::clock_arrival::referenced {}
+    }
     foreach file [dict get $mode_sdc $mode] {
       read_sdc $project_root/flow/constraints/$file
     }
