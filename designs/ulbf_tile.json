@@ -68,7 +68,8 @@
     "seconds": 40,
     "instance": "dut.u_tile7",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=streams +case=data_saturation +seed=4"
     ]
   },
   "macros": [],

@@ -114,12 +114,13 @@ def tile_part_sums(weights, samples, lanes):
     return result
 
 
-def chain_job(weights, samples, lanes, head_tile=0):
+def chain_job(weights, samples, lanes, head_tile=0, clamps=None):
     """Layer values (24-bit) leaving the chain for one job.
 
     weights[l][n] and samples[n] cover all 32 antennas. Tiles below head_tile are off
     and their clamped partial sum is zero. The two parts of a split layer are added
-    with saturation, as the output stage and the chain receiver do.
+    with saturation, as the output stage and the chain receiver do. A set passed as
+    clamps collects (tile, "I" or "Q", +1 or -1) for every chain add that saturates.
     """
     chain = None
     for tile in range(head_tile, TILES):
@@ -132,8 +133,12 @@ def chain_job(weights, samples, lanes, head_tile=0):
         for cycle, cycle_parts in enumerate(parts):
             for slot, (layer, value) in enumerate(cycle_parts):
                 total = chain[cycle][slot][1]
-                chain[cycle][slot] = (layer, saturate_complex(
-                    (total[0] + value[0], total[1] + value[1]), CHAIN_BITS))
+                added = (total[0] + value[0], total[1] + value[1])
+                if clamps is not None:
+                    for part, component in zip("IQ", added):
+                        if component != saturate(component, CHAIN_BITS):
+                            clamps.add((tile, part, 1 if component > 0 else -1))
+                chain[cycle][slot] = (layer, saturate_complex(added, CHAIN_BITS))
 
     merged = [None] * LAYERS
     for cycle_parts in chain:

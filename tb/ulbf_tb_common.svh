@@ -355,10 +355,20 @@ function automatic logic [35:0] expected_layer(int index);
   return lyr_file[index + 1];
 endfunction
 
+// Outputs are judged only once a clock edge has seen rst_n low, since the registers'
+// start values stand until then.
+bit reset_acted = 1'b0;
+
+always @(posedge clk) begin
+  if (!rst_n)
+    reset_acted <= 1'b1;
+end
+
 always @(posedge clk) begin : layer_sink
   logic [35:0] word;
   word = {lyr_tuser, lyr_tlast, lyr_tdata};
-  if (rst_n && lyr_waiting && (lyr_tvalid !== 1'b1 || word !== lyr_offered))
+  if (!reset_acted) begin
+  end else if (rst_n && lyr_waiting && (lyr_tvalid !== 1'b1 || word !== lyr_offered))
     fail("lyr changed while lyr_tready was low");
   if (lyr_tvalid === 1'b1 && lyr_tready && lyr_ignore) begin
     layers_ignored++;

@@ -141,9 +141,11 @@ endtask
 
 // Back-pressure, skewed streams, subband swaps and the short last subband
 task automatic test_streams();
+  string names [$];
   watchdog_ns = 300000.0;
-  foreach (stream_cases[index]) begin
-    string name = stream_cases[index];
+  split_cases("data_basic,data_subband_swap", names);
+  foreach (names[index]) begin
+    string name = names[index];
     if (index == 0) begin
       start_case(name, 1'b1);
     end else begin
@@ -168,20 +170,22 @@ task automatic test_streams();
   end
 endtask
 
-string stream_cases [2] = '{"data_basic", "data_subband_swap"};
-
-// Estimates, their mean in the estimate memory, formation and the formed slot
-task automatic test_formation();
-  string list = "formation_2sb";
-  string names [$];
+// Cases named by +case=A,B,... else the given list
+task automatic split_cases(string list, output string names [$]);
   int start = 0;
-  watchdog_ns = 400000.0;
   if ($value$plusargs("case=%s", list)) begin end
   for (int n = 0; n <= list.len(); n++)
     if (n == list.len() || list[n] == ",") begin
       names.push_back(list.substr(start, n - 1));
       start = n + 1;
     end
+endtask
+
+// Estimates, their mean in the estimate memory, formation and the formed slot
+task automatic test_formation();
+  string names [$];
+  watchdog_ns = 400000.0;
+  split_cases("formation_2sb", names);
   foreach (names[index])
     form_case(names[index]);
 endtask

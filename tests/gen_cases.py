@@ -233,6 +233,116 @@ def data_basic():
         ])
 
 
+def rounding_edge(weights, samples, part, layer=4):
+    """Antenna 28's sample that brings a saturated part of the layer back onto the
+    rounding edge that a clamp one step inward would cross."""
+    alone = [row if index == layer else [(0, 0)] * model.ANTENNAS for index, row in enumerate(weights)]
+    trial = list(samples)
+    for magnitude in range(1, 32768):
+        for value in (magnitude, -magnitude):
+            trial[28] = (value, 0) if part == 0 else (0, value)
+            clamps = set()
+            total = model.chain_job(alone, trial, 4, clamps=clamps)[layer][part]
+            signs = {(tile == 7, sign) for tile, name, sign in clamps if name == "IQ"[part]}
+            if signs == {(False, 1)} and total % 256 == 128:
+                return value
+            if signs == {(False, -1)} and total % 256 == 127:
+                return value
+    raise ValueError("no rounding edge")
+
+
+def data_saturation():
+    rng = random.Random(1004)
+    carrier = model.Carrier(1, 18)
+    top = 2047
+    low = -2048
+
+    # Layers 0 to 3 and 6 push the chain one way on every tile, layers 4 and 5 turn back
+    # on tiles 6 and 7, and layer 7 has random weights.
+    weights = []
+    for layer, (near, far) in enumerate([
+            ((low, 0), (low, 0)),
+            ((top, 0), (top, 0)),
+            ((0, low), (0, low)),
+            ((0, top), (0, top)),
+            ((low, 0), (top, 0)),
+            ((0, low), (0, top)),
+            ((low, top), (low, top)),
+            (None, None)]):
+        row = []
+        for n in range(model.ANTENNAS):
+            if near is None:
+                row.append((rng.randint(low, top), rng.randint(low, top)))
+            else:
+                row.append(near if n < 24 else far)
+        weights.append(row)
+
+    def uniform(real, imag):
+        return [(real, imag)] * model.ANTENNAS
+
+    def full_scale():
+        return [(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(model.ANTENNAS)]
+
+    corners = [uniform(-32768, -32768), uniform(32767, 32767), uniform(32767, -32768), uniform(-32768, 32767)]
+    symbol = list(corners)
+    symbol += [full_scale() for _ in range(4)]
+
+    # Tile 7 turns back against a saturated partial sum
+    for samples in corners:
+        symbol.append(samples[:28] + [model.saturate_complex((-real, -imag), 16) for real, imag in samples[28:]])
+
+    # 17,500 saturates only in tile 7 on layers 0 to 3, because seven tiles add 448 times
+    # the sample and eight add 512 times.
+    symbol += [uniform(17500, 17500), uniform(-17500, -17500), uniform(17500, -17500)]
+
+    # Layer 4 saturates by tile 5, tile 6 adds nothing, and antenna 28 brings the sum onto
+    # a rounding edge of the output. A clamp value one off then changes the layer.
+    for real, imag in ((-32768, 32767), (32767, -32768)):
+        samples = [(real, imag)] * 24 + [(0, 0)] * 8
+        samples[28] = (rounding_edge(weights, samples, 0), rounding_edge(weights, samples, 1))
+        symbol.append(samples)
+    symbol.append([(rng.randint(-8000, 8000), rng.randint(-8000, 8000)) for _ in range(model.ANTENNAS)])
+
+    clamps = set()
+    for samples in symbol:
+        model.chain_job(weights, samples, 4, clamps=clamps)
+    last_tile = sorted((part, sign) for tile, part, sign in clamps if tile == model.TILES - 1)
+    assert last_tile == [("I", -1), ("I", 1), ("Q", -1), ("Q", 1)], last_tile
+
+    symbols = [symbol]
+    lyr = data_outputs([weights], symbols)
+    saturated = sum(1 for data, _, _ in lyr[4]
+                    if model.unpack_complex(data, 16)[0] in (32767, -32768)
+                    or model.unpack_complex(data, 16)[1] in (32767, -32768))
+    write_case(
+        "data_saturation",
+        ant=[model.antenna_beats(symbols, t) for t in range(model.TILES)],
+        lyr=lyr,
+        wpre=slot_rows(0, [weights]),
+        regs=[(REG_CARRIER, carrier.register()), (REG_CTRL, CTRL_ENABLE)],
+        info=[
+            "Full-scale samples on full-scale weights in subband 0 of slot 0, so the partial sum",
+            "saturates in both directions in I and in Q, in every tile from tile 2 to tile 7.",
+            "LANES 4 in lyr.hex, LANES 5 and 6 in lyr.lanes5.hex and lyr.lanes6.hex.",
+            "Layout: " + layout(symbols, carrier) + ".",
+            "Layers 0 to 3 and 6 have the same weight on every antenna, (-2048, 0), (2047, 0),",
+            "(0, -2048), (0, 2047) and (-2048, 2047). Layers 4 and 5 take the opposite sign on",
+            "tiles 6 and 7, which must start from the saturated value, and layer 7 is random.",
+            "Subcarriers 0 to 3 have equal samples at the four corners of the sample range, 4 to 7",
+            "random full-scale samples, and 8 to 11 repeat 0 to 3 with tile 7 negated. Subcarriers",
+            "12 to 14 have samples of 17,500, which saturate in tile 7 alone on layers 0 to 3.",
+            "In 15 and 16 layer 4 saturates by tile 5 and tile 7 brings it onto a rounding edge",
+            "of the output, so that a clamp value one off changes the layer. Subcarrier 17 has",
+            "random samples up to 8,000.",
+            "The chain saturates in %d of the 28 combinations of tile 1 to 7, I or Q and direction,"
+            % len(clamps),
+            "all but tile 1, where two tiles cannot exceed 24 bits. %d of %d layers saturate at"
+            % (saturated, len(lyr[4])),
+            "the output.",
+            "Weight rows go in through the memory window first, then the register writes.",
+        ])
+
+
 def data_subband_swap():
     rng = random.Random(1002)
     carrier = model.Carrier(2, 3)
@@ -557,6 +667,7 @@ def workload():
 def main():
     os.makedirs(CASES, exist_ok=True)
     data_basic()
+    data_saturation()
     data_subband_swap()
     mute16()
     formation_1sb()

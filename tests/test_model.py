@@ -253,7 +253,7 @@ def case_inputs(case):
 
 
 def test_data_cases_decode():
-    for case in ("data_basic", "data_subband_swap", "mute16", "workload"):
+    for case in ("data_basic", "data_saturation", "data_subband_swap", "mute16", "workload"):
         if not os.path.isdir(os.path.join(CASES, case)):
             raise AssertionError("missing case " + case)
         streams, weights = case_inputs(case)
@@ -275,6 +275,20 @@ def test_data_cases_decode():
                 words.append((layer << 33) | (tlast << 32) | model.pack_complex(value, 16))
             subcarrier += 1
         assert words == expected, case
+
+
+def test_saturation_case_reaches_last_tile():
+    streams, weights = case_inputs("data_saturation")
+    clamps = set()
+    for beat in range(0, len(streams[0]), 2):
+        samples = []
+        for tile in range(8):
+            for entry in streams[tile][beat:beat + 2]:
+                samples += [model.unpack_complex(entry, 16), model.unpack_complex(entry >> 32, 16)]
+        model.chain_job(weights[0], samples, 4, clamps=clamps)
+    for tile in range(2, 8):
+        assert {(part, sign) for t, part, sign in clamps if t == tile} == \
+            {("I", 1), ("I", -1), ("Q", 1), ("Q", -1)}, tile
 
 
 def test_formation_cases_decode():
