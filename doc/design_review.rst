@@ -198,5 +198,7 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        power-good synchronizer beside the I/O clamps keeps an unrequested loss isolated
        within three cycles.
      - top func constraints (case values on the scan pins only), ``+test=mute`` and
-       ``+test=resets`` (power-down order, clamps while VDD_SW is off). Planned:
-       sign-off's timing of the top in func
+       ``+test=resets`` (power-down order, clamps while VDD_SW is off), and the top's
+       placement, where every path of func meets at SS with ideal clocks (the last
+       stages fixed under tiles 0 to 3). Planned: sign-off's timing of the top in func
+       with the clock tree

@@ -7,17 +7,19 @@ global router's and DRC the router's count, both empty until routing. A figure h
 comes from the run and commit named in its row. The sign-off row is timed with the
 built clock tree and extracted parasitics.
 
-===============================  =======  ==================  =======  ==========  =======  ========  =====  ==========
-Record                           Commit   Stage reached       WNS      TNS         Hold     Overflow  DRC    Cell area
-===============================  =======  ==================  =======  ==========  =======  ========  =====  ==========
-``ulbf_tile_synth.rst``          af81d17  synthesis                                                          5,416 um2
-``ulbf_tile_place.rst``          af81d17  detailed placement  -6.1     -6.7        -7.0                      5,810 um2
-same flow, clean checkout (CI)   0f7aea3  detailed placement  -6.1                                           5,810 um2
-``ulbf_top_place.rst``           761ad86  setup repair        -285.0   -2,407      +24.5                     (54.2%)   
-``ulbf_mutants_baseline.rst``    761ad86  RTL bench on the Yosys netlist, then mutants (no layout)
-``ulbf_mutants_switch.rst``      efa5934  mutants with the scan-reset and switch checks (no layout)
-``ulbf_tile_signoff.rst``        f1112eb  full sign-off       +4.9     0           +2.8     0         0      6,507 um2
-===============================  =======  ==================  =======  ==========  =======  ========  =====  ==========
+==============================  =======  ==================  =======  =======  =======  ========  =======  =========
+Record                          Commit   Stage reached       WNS      TNS      Hold     Overflow  DRC      Cell area
+==============================  =======  ==================  =======  =======  =======  ========  =======  =========
+``ulbf_tile_synth.rst``         af81d17  synthesis                                                         5,416 um2
+``ulbf_tile_place.rst``         af81d17  detailed placement  -6.1     -6.7     -7.0                        5,810 um2
+same flow, clean checkout (CI)  0f7aea3  detailed placement  -6.1                                          5,810 um2
+``ulbf_tile_route.rst``         f1112eb  routed, extracted   -4.1     -4.1     +4.9     0         0        6,528 um2
+``ulbf_tile_signoff.rst``       d5b799e  full sign-off       +4.9     0        +2.8     0         0        6,507 um2
+``ulbf_top_place.rst``          761ad86  setup repair        -285.0   -2,407   +24.5                       (54.2%)
+``ulbf_top_place_density.rst``  17d0f5a  setup repair        -0.4     -0.4     +1.8                        (56.1%)
+``ulbf_mutants_baseline.rst``   761ad86  mutants, 25 of 30
+``ulbf_mutants_switch.rst``     efa5934  mutants, 26 of 30
+==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
 The layout picture ``ulbf_tile_place.png`` is the tile at commit 0f8cafd, made by
 ``flow/common/layout_picture.py`` from the placed database (``make

@@ -367,10 +367,10 @@ end
 always @(posedge clk) begin : layer_sink
   logic [35:0] word;
   word = {lyr_tuser, lyr_tlast, lyr_tdata};
-  if (!reset_acted) begin
-  end else if (rst_n && lyr_waiting && (lyr_tvalid !== 1'b1 || word !== lyr_offered))
+  if (reset_acted && rst_n && lyr_waiting && (lyr_tvalid !== 1'b1 || word !== lyr_offered))
     fail("lyr changed while lyr_tready was low");
-  if (lyr_tvalid === 1'b1 && lyr_tready && lyr_ignore) begin
+  if (!reset_acted) begin
+  end else if (lyr_tvalid === 1'b1 && lyr_tready && lyr_ignore) begin
     layers_ignored++;
   end else if (lyr_tvalid === 1'b1 && lyr_tready) begin
     if (lyr_index >= lyr_expected_end) begin

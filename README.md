@@ -10,35 +10,39 @@ chained along a strip, and a top (`ulbf`) with twelve SRAMs, the weight engine, 
 registers, memory BIST and the power sequencer of tiles 0 to 3, which sit on the
 switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Global placement of the strip](runs/ulbf_global_place.png)
+![Placed strip](runs/ulbf_top_place.png)
 
-The picture is the strip after global placement (commit 761ad86, `make place-top`): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top with its SRAM pairs at the east end. The placed tile is in `runs/ulbf_tile_place.png`.
+The picture is the placed strip (commit b8c9e2b, `make place-top` with the routed tile's views, drawn by `flow/common/layout_picture.py`): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top with its SRAM pairs at the east end. The placed tile is in `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
-**Status: not signed off.** The RTL, the testbench and both levels' flows through placement
-exist. The top misses timing at placement, nothing is routed, and no full `signoff run`
-has been made. Open items are in `signoff/pending` and in the table below.
+**Status: not signed off.** The tile is routed to GDS, and its full `signoff run` passes every
+check but the run record after the fixes listed below. The top is placed within its timing goal, and its clock
+tree and routing are not finished. Open items are in `signoff/pending` and in the table below.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Throughput | 8 cycles a subcarrier or fewer (125 M/s, 91.7 M/s needed) | 8.0 cycles a subcarrier | bench, run test=workload (be2dd4e) | met on RTL |
-| Partial sum, tile port to port | 3 cycles at most | 2 cycles, asserted in every bench run | bench (be2dd4e) | met on RTL |
-| Testbench on RTL | every run passes | 10 of 10 runs (ulbf), 4 of 4 (ulbf_tile) | `signoff run --only lock,design,bench` (be2dd4e) | met |
-| Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 32 of 32 transitions | `tests/sequencer/run.sh` (be2dd4e) | met on the unit bench |
-| LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (be2dd4e) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | `signoff run --only mutants` (be2dd4e) | missed by one, listed in `signoff/pending` |
-| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | WNS -6.1 ps at SS, ideal clocks, after placement | `make tile` (0f7aea3, clean checkout) | open: no clock tree, routing or extraction yet |
-| Core clock, top | 1.0 GHz at SS | WNS -285 ps, TNS -2.4 ns, 25 endpoints, ideal clocks, after setup repair | `make place-top` (761ad86), `runs/ulbf_top_place.rst` | open: output FIFO bank heads and reset paths |
-| Tile utilization | 58% | 48.0% of 91.80 by 131.76 um | `make check-tile` (0f7aea3) | met at placement |
-| Top utilization (die less tile outlines) | 54% | 54.2% at the floorplan | `make place-top` (761ad86) | missed by 0.2 points |
-| Channels between tiles | 12 um at most | 5.4 um (floorplan) | floorplan script | met by construction |
-| SLVT share | 35% of cells at most | tile 18.4%, top not measured | `make check-tile` (0f7aea3) | tile met at placement |
-| Cells, tile | 26,000 planned, locked ceiling 78,000 | 42,830 after synthesis | `make synth-tile` (commit af81d17) | within ceiling |
-| Cells, top's own | 17,000 planned, locked ceiling 51,000 | 117,466 after synthesis | `make synth-top` (commit af81d17) | missed, listed in `signoff/pending` |
-| Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | in the SDCs, not yet judged after routing | `signoff run --early` | open |
-| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| Throughput | 8 cycles a subcarrier or fewer (125 M/s, 91.7 M/s needed) | 8.0 cycles a subcarrier | bench, run test=workload (b8c9e2b) | met on RTL |
+| Partial sum, tile port to port | 3 cycles at most | 2 cycles, asserted in every bench run | bench (b8c9e2b) | met on RTL |
+| Testbench on RTL | every run passes | 11 of 11 runs (ulbf), 2 of 2 (ulbf_tile) | `signoff run --only lock,design,bench,coverage` (saturation run commit) | met |
+| Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | same | met |
+| Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 32 of 32 transitions | `tests/sequencer/run.sh` (efa5934) | met on the unit bench |
+| Review cases with directed tests | pass, or listed as known misses | 4 pass, 1 known miss (DR-18) | `tests/directed/run.sh` (31f3e31) | DR-18 open |
+| LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants` (efa5934) | met |
+| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed and extracted: setup +4.9 ps at SS, hold +2.8 ps at FF (func) and +2.8 ps (shift) | full `signoff run` on the tile (d5b799e), `runs/ulbf_tile_signoff.rst` | met |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | WNS -0.39 ps, TNS -0.4 ps, hold +1.8 ps, ideal clocks, after setup repair | `make place-top` (17d0f5a), `runs/ulbf_top_place_density.rst` | met at placement; clock tree and routing open |
+| Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
+| Top utilization (die less tile outlines) | 54% | 56.1% after placement | `make place-top` (17d0f5a) | missed, listed in `signoff/pending` |
+| Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
+| SLVT share | 35% of cells at most | tile met (sign-off run); top 36.5% of synthesized cells | `flow/check_floorplan.py` on the top's grid database | top open |
+| Cells, tile | 26,000 planned, locked ceiling 78,000 | about 43,600 placed | tile flow (d5b799e) | within ceiling |
+| Cells, top's own | 17,000 planned, locked ceiling 51,000 | 116,152 after synthesis | `make synth-top` (539ccd3) | missed, listed in `signoff/pending` |
+| Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top judged with ideal clocks only | as above | top open |
+| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile 0.27% on VDD and VSS at the workload's 16.8 mW | full `signoff run` on the tile (d5b799e) | tile met; top not run |
+| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS | same | tile met; top not run |
+| Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops | `tests/scan/run.py` on the placed tile (4d48fac) | tile met; top open |
+| Four-state run: no control output unknown after reset | none unknown | failed on scan_out (chains end on flops without reset), fixed in 16154e6, not rerun | `tests/fourstate/run.py` (4d48fac) | open |
 | MBIST and muted symbol on the final netlist | pass | not run (both pass on RTL) | | open |
 
 ## Using the repository
@@ -52,19 +56,26 @@ rest.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing check: see below |
-| `make bench` | `signoff run signoff/ulbf.toml --only lock,design,bench,mutants` |
+| `make bench` | `signoff run signoff/ulbf.toml --only lock,design,bench,mutants,coverage` |
 | `make tile` | tile synthesis, floorplan, grid and placement into `build/ulbf_tile/` |
-| `make abstract-tile check-tile early-tile` | tile LEF and Liberty views, floorplan check, early sign-off |
-| `make synth-top`, `make place-top` | top synthesis with the tiles as black boxes, then its stages into `build/ulbf/` |
+| `make gds-tile abstract-tile` | tile clock tree, routing, final database, GDS, and LEF and Liberty views a corner |
+| `make early-views-tile check-tile early-tile` | tile views from placement, floorplan check, early sign-off |
+| `make synth-top`, `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the top with the tiles as macros, stage by stage into `build/ulbf/` |
+| `signoff run signoff/ulbf_tile.toml` | the tile's full sign-off |
 | `python3 tests/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
 | `python3 tests/test_model.py` | model self-tests |
 | `tests/sequencer/run.sh` | sequencer unit bench and its state and transition coverage |
+| `tests/directed/run.sh` | directed bench of the review cases, with its list of known misses |
+| `python3 tests/scan/run.py NETLIST... --out DIR` | scan shift through every chain of a gate netlist (Icarus) |
+| `python3 tests/fourstate/run.py NETLIST... --out DIR` | four-state run after reset (Icarus) |
+| `sta flow/flat_timing.tcl` | flat timing across the hierarchy (see the file for its variables) |
 | `tb/lanes.sh` | the testbench on builds with LANES 5 and 6 |
 
 The test command is `make ci`. It runs signoff's lock, design and bench checks on both
-levels and the mutants at the top (about 27 minutes in all from a clean checkout), the model self-tests and the sequencer coverage, the tile's flow through
-placement with its log checks, the floorplan check and `signoff run --early` on the
-placed tile, and `signoff run --early` on the top's synthesized netlist.
+levels, with the mutants and coverage at the top, the model self-tests, the sequencer
+coverage and the directed bench, the tile's flow through placement with its log checks,
+the floorplan check and `signoff run --early` on the placed tile, and `signoff run
+--early` on the top's synthesized netlist linked with the placed tile's views.
 
 `build/` is not part of the repository. Make it a link to a scratch folder before a long
 run if the checkout sits on a small disk.
