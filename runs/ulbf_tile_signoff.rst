@@ -135,3 +135,22 @@ whole. The placement's log check, the floorplan check and the early sign-off run
 run on the new ``place.odb`` and passed. In the flow's own final report ``scan_mode`` now shows as an
 input without a delay, and the clock gates' SE pins as unconstrained, because that
 view leaves it free.
+
+Second full run
+---------------
+
+The four misses were then answered: the unread chain and status bits are listed under
+``[[allow]]`` with their reason, a saturation run brought the tile's branch coverage to
+100% (slot 1's layer select, dead with four lanes, is excluded with its reason), the
+formation's assertions wait for a first reset, and the testbench's layer sink judges
+nothing before a clock edge has seen rst_n low. The same routed tile, run whole with
+``--record`` on commit f4d9caf, ended::
+
+    PASS  gatesim      4 of 4 items passed, 568 s
+    PASS  drc          3 of 3 items passed, 734 s
+    PASS  mutants      2 of 2 items passed, 808 s
+    PASS  ir           2 of 2 items passed, 989 s
+    SIGNOFF PASS ulbf_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+with setup +4.9 ps and hold +2.8 ps, 6,458 um2 of cells on 11,617 um2 of core, 16.8 mW
+on the workload at TT, and its figures written to ``runs/signoff.csv``.

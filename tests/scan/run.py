@@ -79,6 +79,8 @@ def main():
     parser.add_argument("netlists", nargs="+", help="gate netlists, the top's first when it has several")
     parser.add_argument("--top", help="top module, found from the hierarchy when not given")
     parser.add_argument("--out", required=True, help="work folder under build/")
+    parser.add_argument("--models", nargs="*", default=[],
+                        help="behavioural models of macros (SRAMs), simulated but not traced")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -112,7 +114,7 @@ def main():
     (out / "scan_dut.svh").write_text(gatesim.port_declarations(modules[top], TESTBENCH_SIGNALS))
     views = gatesim.simulation_views(args.netlists, out)
     plusargs = [f"+length{c}={lengths[c]}" for c in chains] + [f"+invert{c}={parities[c]}" for c in chains]
-    output = gatesim.run_icarus(out, [HERE / "scan_shift_tb.sv", *views, *gatesim.cell_models()],
+    output = gatesim.run_icarus(out, [HERE / "scan_shift_tb.sv", *views, *args.models, *gatesim.cell_models()],
                                 "scan_shift_tb", plusargs, [f"CHAINS={max(chains) + 1}"])
     print(output, end="")
     return 0 if "SCAN PASS" in output.splitlines() else 1

@@ -1,0 +1,16 @@
+name,figure,value
+ulbf_tile,bench_subcarrier_cycles,8
+ulbf_tile,bench_window_end_ns,83912
+ulbf_tile,bench_window_start_ns,73784
+ulbf_tile,cell_area_um2,6457.72
+ulbf_tile,core_area_um2,11617.3
+ulbf_tile,die_area_um2,12095.6
+ulbf_tile,excepted_endpoints,0
+ulbf_tile,exceptions,3
+ulbf_tile,hold_slack_ns,0.002755
+ulbf_tile,period_ns,1
+ulbf_tile,power_mw,16.8427
+ulbf_tile,setup_slack_ns,0.004869
+ulbf_tile,synth_cells,42553
+ulbf_tile,timed_endpoints,28413
+ulbf_tile,wire_length_um,204556
