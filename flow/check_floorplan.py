@@ -231,6 +231,8 @@ def check_scan(check, block, level):
                    key=lambda n: int(n[8:-1]))
     if level == "ulbf":
         ports = [p for p in ports if int(p[8:-1]) >= 32]
+    mode_term = block.findBTerm("scan_mode")
+    mode_nets = set(buffered_nets(mode_term.getNet())) if mode_term and mode_term.getNet() else set()
     for port in ports:
         out_name = "scan_out" + port[7:]
         net = block.findBTerm(port).getNet()
@@ -245,6 +247,19 @@ def check_scan(check, block, level):
             length += 1
             net = loads[0].findITerm("QN").getNet()
         ends = [t.getName() for n in buffered_nets(net) for t in n.getBTerms()]
+        if out_name not in ends and mode_nets:
+            # The top's own chains leave through an AND gate that holds them low outside
+            # scan mode.
+            for n in buffered_nets(net):
+                for it in n.getITerms():
+                    gate = it.getInst()
+                    if not (it.isInputSignal() and gate.getMaster().getName().startswith("AND2")):
+                        continue
+                    others = [t.getNet() for t in gate.getITerms()
+                              if t.isInputSignal() and t.getMTerm().getName() != it.getMTerm().getName()]
+                    outputs = [t.getNet() for t in gate.getITerms() if t.isOutputSignal() and t.getNet()]
+                    if others and others[0] in mode_nets and outputs:
+                        ends += [t.getName() for m in buffered_nets(outputs[0]) for t in m.getBTerms()]
         if out_name not in ends:
             broken.append(f"{port} stops after {length} flops")
         lengths.append(length)
