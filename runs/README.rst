@@ -14,9 +14,10 @@ Record                          Commit   Stage reached       WNS      TNS      H
 ``ulbf_tile_place.rst``         af81d17  detailed placement  -6.1     -6.7     -7.0                        5,810 um2
 same flow, clean checkout (CI)  0f7aea3  detailed placement  -6.1                                          5,810 um2
 ``ulbf_tile_route.rst``         f1112eb  routed, extracted   -4.1     -4.1     +4.9     0         0        6,528 um2
-``ulbf_tile_signoff.rst``       d5b799e  full sign-off       +4.9     0        +2.8     0         0        6,507 um2
+``ulbf_tile_signoff.rst``       f4d9caf  full sign-off PASS  +4.9     0        +2.8     0         0        6,507 um2
 ``ulbf_top_place.rst``          761ad86  setup repair        -285.0   -2,407   +24.5                       (54.2%)
-``ulbf_top_place_density.rst``  17d0f5a  setup repair        -0.4     -0.4     +1.8                        (56.1%)
+``ulbf_top_place_density.rst``  b8c9e2b  setup repair        -0.4     -0.5     +1.8                        (56.0%)
+``ulbf_top_cts_trial.rst``      b8c9e2b  clock tree, failed  -227.1   -13,900  -232.1
 ``ulbf_mutants_baseline.rst``   761ad86  mutants, 25 of 30
 ``ulbf_mutants_switch.rst``     efa5934  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========

@@ -14,6 +14,7 @@ timing-driven, two rounds, target 0.6       82ad6b2  -1,026.3  -570.8       over
 no timing-driven, target 0.6                16154e6  -364.7    -236.6       2,564      58.1%
 no timing-driven, target 0.72, no padding   bb66175  -82.3     -0.10        2          56.0%
 same, last stages fixed under tiles 0 to 3  17d0f5a  -0.39     -0.0004      1          56.1%
+same, with the routed tile's views           b8c9e2b  -0.40     -0.0005      2          56.0%
 ==========================================  =======  ========  ===========  =========  ===========
 
 The first run placed the scan enables on scan_en before global placement. That net
@@ -47,7 +48,10 @@ unedited) read::
     worst slack min 1.81
 
 which meets the goal of -50 ps at placement. Its one failing endpoint is inside the
-estimate accumulator.
+estimate accumulator. The first four runs linked the tile's views from its placed
+database, whose clock pin carries the unbuffered load of every flop (824 fF). With the
+routed tile's views (14 fF, 175 to 230 ps of insertion) the same flow on commit b8c9e2b
+read -0.40 ps, TNS -0.52 ps and hold +1.8 ps.
 
 Not checked here: the top's utilization target (56.0% of the top's own area against
 54%), which needs a larger strip or a smaller tile outline, and any figure after the

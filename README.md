@@ -16,7 +16,8 @@ The picture is the placed strip (commit b8c9e2b, `make place-top` with the route
 
 **Status: not signed off.** The tile (`ulbf_tile`) is routed to GDS and its full `signoff run`
 gives SIGNOFF PASS (commit f4d9caf, `runs/ulbf_tile_signoff.rst`). The top is placed within its
-timing goal, and its clock tree, routing and sign-off are not finished. Open items are in
+timing goal; its first clock tree trial failed on the tree's structure (about 700 ps
+between the register tree and the gated trees), and its routing and sign-off are not done. Open items are in
 `signoff/pending` and in the table below.
 
 ## Targets and measured results
@@ -32,7 +33,7 @@ timing goal, and its clock tree, routing and sign-off are not finished. Open ite
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants` (efa5934) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed and extracted: setup +4.9 ps at SS, hold +2.8 ps | full `signoff run` on the tile (f4d9caf), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | WNS -0.40 ps, TNS -0.52 ps, hold +1.8 ps, ideal clocks, after setup repair, with the routed tile's views | `make place-top` (b8c9e2b), `runs/ulbf_top_place_density.rst` | met at placement; clock tree and routing open |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | WNS -0.40 ps, TNS -0.52 ps, hold +1.8 ps, ideal clocks, after setup repair, with the routed tile's views | `make place-top` (b8c9e2b), `runs/ulbf_top_place_density.rst` | met at placement; the first clock tree failed (`runs/ulbf_top_cts_trial.rst`), routing open |
 | Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
 | Top utilization (die less tile outlines) | 54% | 56.0% after placement | `make place-top` (b8c9e2b) | missed, listed in `signoff/pending` |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
