@@ -14,7 +14,7 @@ timing-driven, two rounds, target 0.6       82ad6b2  -1,026.3  -570.8       over
 no timing-driven, target 0.6                16154e6  -364.7    -236.6       2,564      58.1%
 no timing-driven, target 0.72, no padding   bb66175  -82.3     -0.10        2          56.0%
 same, last stages fixed under tiles 0 to 3  17d0f5a  -0.39     -0.0004      1          56.1%
-same, with the routed tile's views           b8c9e2b  -0.40     -0.0005      2          56.0%
+same, with the routed tile's views          b8c9e2b  -0.40     -0.0005      2          56.0%
 ==========================================  =======  ========  ===========  =========  ===========
 
 The first run placed the scan enables on scan_en before global placement. That net
