@@ -10,39 +10,42 @@ abstract, so a new tile outline moves the whole floorplan with it.
 Outline
 -------
 
-A tile is ``W`` by ``H`` um. Below the tiles runs the port strip (y 0 to 4.32), then a
-gap of two rows, and one row pair stays free above them, so the die is ``H + 5.40`` um
+A tile is ``W`` by ``H`` um. Below the tiles runs the port strip (y 0 to 8.10), then a
+gap of two rows, and one row pair stays free above them, so the die is ``H + 9.18`` um
 tall and eight times that wide. Tile ``t`` sits at x = 0.54 + (``W`` + 5.40) ``t``,
-y = 4.86, so the channels between tiles are 5.40 um wide (the limit is 12 um).
+y = 8.64, so the channels between tiles are 5.40 um wide (the limit is 12 um).
 
 Two targets fix the outline. A tile holds its cells at 58%, and the top's own area (the
 die less the eight tile outlines, so the port strip and the channels count) holds the
 top's cells and SRAMs at 54%. With the tile area ``A_t`` and the top's cells and SRAMs
-``A_top``, the die height ``D`` follows from
+``A_top``, the smallest die height ``D`` follows from
 
 .. math::
 
    8 D^2 = 8 A_t + A_{top} / 0.54
 
-and the tile height is then ``D - 5.40``. For the first synthesis of the top
-(14,430 um2 of cells with taps, 14,607 um2 of SRAMs) and a tile of 91.80 x 131.76 um:
+For the first synthesis this gave a 4.32 um port strip and a die 137.16 um tall, with
+the top at 54.0% at the floorplan. The placed top then read 56.0%, because placement and
+repair add more than they remove, so the strip was raised to put the tiles at y = 8.64.
+That is the least height that is a multiple of both the row pair (0.54 um) and the
+common pitch of the M4 and M6 tracks (0.192 um), so the tiles' edge pins, which stand on
+the tile's own tracks, also land on the top's. For the current synthesis of the top
+(14,395 um2 of cells with taps, 14,607 um2 of SRAMs) and a tile of 91.80 x 131.76 um:
 
 =========================  =====================  ================
 Quantity                   Figure                 Note
 =========================  =====================  ================
 tile outline               91.80 x 131.76 um      488 rows
 tile pitch                 97.20 um               5.40 um channels
-die                        1097.28 x 137.16 um    8:1
-die area                   150,503 um2
+die                        1127.52 x 140.94 um    8:1
+die area                   158,913 um2
 tile outlines              96,765 um2             eight tiles
-top's own area             53,738 um2
-top's cells and SRAMs      29,037 um2
-top utilization            54.0%                  target 54%
+top's own area             62,148 um2
+top's cells and SRAMs      29,002 um2
+top utilization            46.7%                  target 54% at most
 =========================  =====================  ================
 
-Placement adds port buffers and repair buffers but also removes synthesis buffers.
-An earlier netlist read 53.9% at the floorplan and 53.7% once placed, so the outline
-should be checked against the placed area, which the floorplan check measures.
+The floorplan check measures the figure again on the placed and routed databases.
 
 Regions
 -------
@@ -50,12 +53,12 @@ Regions
 ======================  =============================================  ==============================
 Region                  Place                                          Contents
 ======================  =============================================  ==============================
-port strip              y 0 to 4.32 under the tiles                    antenna port buffers, tready
+port strip              y 0 to 8.10 under the tiles                    antenna port buffers, tready
                                                                        clamps, clock spine, the
                                                                        sequencer's register stages,
                                                                        reset copies of tiles 4 to 7
                                                                        (VDD)
-switched region         x 0 to the east edge of tile 3, y 4.86 up      tiles 0 to 3 only, no rows
+switched region         x 0 to the east edge of tile 3, y 8.64 up      tiles 0 to 3 only, no rows
 channel 3 to 4          between tiles 3 and 4                          partial-sum and status clamps
                                                                        (VDD rows, 3.24 um wide)
 channels 4 to 7         between tiles 4 and 7 and the top              repair buffers if needed
@@ -72,7 +75,7 @@ From west to east the top region holds the output logic (chain receiver, schedul
 driver and output stage), three pairs of weight SRAMs, the former channel, the column of
 the two workspaces, the engine channel (Givens engine, APB, BIST and sequencer), a pair
 of estimate SRAMs, the accumulator channel and the second estimate pair. The SRAMs are
-84 um tall and are centred in the 137.16 um height on a 2.16 um grid, where both the
+84 um tall and are centred in the 140.94 um height on a 2.16 um grid, where both the
 rows (0.27 um) and the M4 tracks (0.048 um) repeat, so their pins land on tracks.
 
 The SRAMs of a pair stand back to back. The west one keeps its pins on its west edge
@@ -146,8 +149,8 @@ grid, and the two VSS meshes are joined by M8 bridges across the region's east e
 Bumps
 -----
 
-Bumps stand on a 50 um pitch in two rows, at y = 43.58 and 93.58 um, centred on the
-die, in columns at x = 25 + 50 ``k`` um. VDD and VSS alternate along each row and
+Bumps stand on a 50 um pitch in two rows, at y = 43.58 and 93.58 um (centred on the
+first, 137.16 um die and kept there), in columns at x = 25 + 50 ``k`` um. VDD and VSS alternate along each row and
 between the rows. Each bump feeds the M9 straps of its net under its 16 um pad, three
 straps a bump. Over tiles 0 to 3 (x below 383.94 um) the power bumps are VDD_SW.
 

@@ -16,7 +16,12 @@ proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 set tile_master [$db findMaster ulbf_tile]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
-set port_strip 4.32
+# The port strip under the tiles puts their south edge at 8.64 um, the least
+# multiple of both the row pair (0.54 um) and the common pitch of the M4 and M6
+# tracks (0.192 um), so that the tiles' edge pins land on the top's tracks. The
+# taller strip also widens the strip 8:1, which gives the top's own area the room
+# that the plan's 54% asks for (56% with a 4.32 um strip at placement).
+set port_strip 8.10
 set tile_y [expr {$port_strip + 0.54}]
 set tile_pitch [expr {$tile_width + 5.4}]
 set die_height [expr {$tile_y + $tile_height + 0.54}]
