@@ -62,17 +62,30 @@ early-top: $(TOP_DIR)/place.odb
 TOP_SCENES = flow/ulbf/scenes.tcl flow/constraints/ulbf_func.sdc flow/constraints/ulbf_mute.sdc \
   flow/constraints/ulbf_shift.sdc
 
-$(TOP_DIR)/cts.digest: $(TOP_DIR)/place.odb FORCE
+$(TOP_DIR)/tree.digest: $(TOP_DIR)/place.odb FORCE
+	$(call digest,$< $(TILE_LIB) flow/ulbf/tree.tcl $(COMMON_TCL) $(TOP_SCENES))
+
+$(TOP_DIR)/tree.odb: $(TOP_DIR)/tree.digest
+	$(TOP_OPENROAD) -log $(TOP_DIR)/tree.log flow/ulbf/tree.tcl
+
+$(TOP_DIR)/cts.digest: $(TOP_DIR)/tree.odb FORCE
 	$(call digest,$< $(TILE_LIB) flow/ulbf/cts.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.digest
 	$(TOP_OPENROAD) -log $(TOP_DIR)/cts.log flow/ulbf/cts.tcl
 
-.PHONY: cts-top
+.PHONY: tree-top cts-top
+tree-top: $(TOP_DIR)/tree.odb
 cts-top: $(TOP_DIR)/cts.odb
 
-# Routing, fill and the final database
-$(TOP_DIR)/route.digest: $(TOP_DIR)/cts.odb FORCE
+# Global route with repair and antennas, then detailed route and fill
+$(TOP_DIR)/global_route.digest: $(TOP_DIR)/cts.odb FORCE
+	$(call digest,$< flow/ulbf/global_route.tcl $(COMMON_TCL) $(TOP_SCENES))
+
+$(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.digest
+	$(TOP_OPENROAD) -log $(TOP_DIR)/global_route.log flow/ulbf/global_route.tcl
+
+$(TOP_DIR)/route.digest: $(TOP_DIR)/global_route.odb FORCE
 	$(call digest,$< flow/ulbf/route.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.digest
@@ -84,6 +97,28 @@ $(TOP_DIR)/final.digest: $(TOP_DIR)/route.odb FORCE
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.digest
 	$(TOP_OPENROAD) -log $(TOP_DIR)/final.log flow/ulbf/final.tcl
 
-.PHONY: route-top final-top
+.PHONY: global-route-top route-top final-top
+global-route-top: $(TOP_DIR)/global_route.odb
 route-top: $(TOP_DIR)/route.odb
 final-top: $(TOP_DIR)/final.odb
+
+# GDS
+# The tiles come from their own GDS. The SRAMs have only abstracts in the kit, so
+# their cells stay empty in the stream.
+TOP_CELL_GDS = $(foreach flavour,$(TOP_FLAVOURS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+TILE_GDS ?= build/ulbf_tile/final.gds
+
+$(TOP_DIR)/gds.digest: $(TOP_DIR)/final.odb FORCE
+	$(call digest,$< $(TOP_DIR)/final.def $(ASAP7_DIR)/KLayout/asap7.lyt $(TOP_TECH_LEF) $(TOP_LEFS) $(TOP_CELL_GDS) $(TILE_GDS))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.digest
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(TOP_DIR)/klayout.lyt \
+	  --lef-files $(TOP_TECH_LEF) $(TOP_LEFS) --reference-dir $(TOP_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ulbf -rd in_def=$(realpath $(TOP_DIR))/final.def \
+	  -rd in_files="$(TOP_CELL_GDS) $(realpath $(TILE_GDS))" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/gds.log
+
+.PHONY: gds-top
+gds-top: $(TOP_DIR)/final.gds

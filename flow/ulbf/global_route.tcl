@@ -1,0 +1,35 @@
+# Global routing of ulbf on M2 to M7, repair and antennas
+
+source $::env(PROJECT_ROOT)/flow/common/settings.tcl
+source $::env(PROJECT_ROOT)/flow/ulbf/scenes.tcl
+set out $::env(TOP_OUT)
+set reports $out/reports
+file mkdir $reports
+set ::clock_tree_built 1
+load_scenes $out/cts.odb
+
+# Global route
+# M8 and M9 carry the grid only. The router stops with an error on any overflow
+# left after its congestion iterations.
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/route.congestion.rpt
+estimate_parasitics -global_routing
+report_scenes $reports/route.global.rpt
+
+# Repair on global-route parasitics
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route.congestion_repair.rpt
+estimate_parasitics -global_routing
+report_scenes $reports/route.global_repair.rpt
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+write_db $out/global_route.odb
