@@ -19,8 +19,16 @@ $(TILE)/route.digest: $(TILE)/cts.odb FORCE
 $(TILE)/route.odb: $(TILE)/route.digest
 	$(OPENROAD) -log $(TILE)/route.log flow/ulbf_tile/route.tcl
 
+# Timing ECO on the routed database: parasitics in a session of their own, then swaps
+$(TILE)/eco.digest: $(TILE)/route.odb FORCE
+	$(call digest,$< flow/ulbf_tile/eco.tcl $(TILE_STAGE_TCL) $(TILE_MODE_SDC))
+
+$(TILE)/eco.odb: $(TILE)/eco.digest
+	ECO_STEP=extract $(OPENROAD) -log $(TILE)/eco_extract.log flow/ulbf_tile/eco.tcl
+	ECO_STEP=repair $(OPENROAD) -log $(TILE)/eco.log flow/ulbf_tile/eco.tcl
+
 # Final database, netlist, DEF, parasitics and reports
-$(TILE)/final.digest: $(TILE)/route.odb FORCE
+$(TILE)/final.digest: $(TILE)/eco.odb FORCE
 	$(call digest,$< flow/ulbf_tile/final.tcl $(TILE_STAGE_TCL) $(TILE_MODE_SDC))
 
 $(TILE)/final.odb: $(TILE)/final.digest
@@ -46,9 +54,10 @@ $(TILE)/final.gds: $(TILE)/gds.digest
 	  -rd tech_file=$(TILE)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/gds.log
 
-.PHONY: cts-tile route-tile final-tile gds-tile
+.PHONY: cts-tile route-tile eco-tile final-tile gds-tile
 cts-tile: $(TILE)/cts.odb
 route-tile: $(TILE)/route.odb
+eco-tile: $(TILE)/eco.odb
 final-tile: $(TILE)/final.odb
 gds-tile: $(TILE)/final.gds
 

@@ -6,7 +6,7 @@ set build $::env(TILE_BUILD)
 set reports $build/reports
 file mkdir $reports
 set ::clock_tree_built 1
-load_scenes $build/route.odb
+load_scenes $build/eco.odb
 global_connect
 
 # Views of the layout
