@@ -160,6 +160,21 @@ ci-flow: $(TILE)/place.odb
 -include flow/top.mk
 -include flow/tile_route.mk
 
+# Scan shift through every chain of the top and its tiles
+# It runs on the final netlists, in Verilator because Icarus cannot finish the whole
+# top. SCAN_TOP_ODB=$(TOP)/place.odb runs it on the placed top before routing.
+SCAN_TOP_ODB ?= $(TOP)/final.odb
+SCAN_TOP = $(BUILD)/scan-top-vl
+SRAM_MODELS = tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
+
+.PHONY: scan-shift-top
+scan-shift-top: $(SCAN_TOP_ODB) $(TILE)/final.odb
+	mkdir -p $(SCAN_TOP)
+	echo "read_db $<; write_verilog $(SCAN_TOP)/ulbf.v" > $(SCAN_TOP)/netlist.tcl
+	$(OPENROAD) -log $(SCAN_TOP)/netlist.log $(SCAN_TOP)/netlist.tcl
+	$(PYTHON) tests/scan/run.py $(SCAN_TOP)/ulbf.v $(TILE)/final.v --top ulbf \
+	  --models $(SRAM_MODELS) --simulator verilator --out $(SCAN_TOP)
+
 # Layout pictures for the run records
 runs/ulbf_tile_place.png: $(TILE)/place.odb flow/common/layout_picture.py
 	echo "read_db $<; write_def $(TILE)/place.def" > $(TILE)/picture.tcl

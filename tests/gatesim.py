@@ -1,7 +1,8 @@
-"""Gate netlist reading and Icarus runs shared by the scan and four-state tests."""
+"""Gate netlist reading and simulator runs shared by the scan and four-state tests."""
 
 import os
 import re
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -269,6 +270,118 @@ def cell_models():
     return files
 
 
+# Behavioural stand-ins for the kit's UDPs, with the same pin order
+UDP_MODULES = """
+module altos_dff (output reg q, input v, input clk, input d, input xcr);
+  always @(posedge clk) q <= d;
+endmodule
+
+module altos_dff_r (output reg q, input v, input clk, input d, input r, input xcr);
+  always @(posedge clk or posedge r)
+    if (r) q <= 1'b0;
+    else q <= d;
+endmodule
+
+module altos_dff_s (output reg q, input v, input clk, input d, input s, input xcr);
+  always @(posedge clk or posedge s)
+    if (s) q <= 1'b1;
+    else q <= d;
+endmodule
+
+module altos_dff_sr_0 (output reg q, input v, input clk, input d, input s, input r, input xcr);
+  always @(posedge clk or posedge s or posedge r)
+    if (r) q <= 1'b0;
+    else if (s) q <= 1'b1;
+    else q <= d;
+endmodule
+
+module altos_dff_sr_1 (output reg q, input v, input clk, input d, input s, input r, input xcr);
+  always @(posedge clk or posedge s or posedge r)
+    if (s) q <= 1'b1;
+    else if (r) q <= 1'b0;
+    else q <= d;
+endmodule
+
+module altos_latch (output reg q, input v, input clk, input d);
+  always_latch if (clk) q = d;
+endmodule
+
+module altos_latch_r (output reg q, input v, input clk, input d, input r);
+  always_latch
+    if (r) q = 1'b0;
+    else if (clk) q = d;
+endmodule
+
+module altos_latch_s (output reg q, input v, input clk, input d, input s);
+  always_latch
+    if (s) q = 1'b1;
+    else if (clk) q = d;
+endmodule
+
+module altos_latch_sr_0 (output reg q, input v, input clk, input d, input s, input r);
+  always_latch
+    if (r) q = 1'b0;
+    else if (s) q = 1'b1;
+    else if (clk) q = d;
+endmodule
+
+module altos_latch_sr_1 (output reg q, input v, input clk, input d, input s, input r);
+  always_latch
+    if (s) q = 1'b1;
+    else if (r) q = 1'b0;
+    else if (clk) q = d;
+endmodule
+
+// The X checkers only flag unknown clocks, which a two-state run never has
+module altos_dff_err (output q, input clk, input d);
+  assign q = 1'b0;
+endmodule
+
+module altos_dff_r_err (output q, input clk, input d, input r);
+  assign q = 1'b0;
+endmodule
+
+module altos_dff_s_err (output q, input clk, input d, input s);
+  assign q = 1'b0;
+endmodule
+
+module altos_dff_sr_err (output q, input clk, input d, input s, input r);
+  assign q = 1'b0;
+endmodule
+"""
+
+
+def verilator_cell_models(out):
+    """The kit's cell models rewritten for Verilator, in out/cells.
+
+    Verilator evaluates a sequential UDP as a level-sensitive block, so a flop behind a
+    clock gate can take its neighbour's new value in the same edge. The UDPs are replaced
+    by modules with nonblocking flops, and the specify blocks, which drive the delayed_
+    copies of the pins, by plain assigns.
+    """
+    folder = out / "cells"
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "udp_modules.v").write_text(UDP_MODULES.lstrip())
+    views = [folder / "udp_modules.v"]
+    for model in cell_models():
+        text = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", model.read_text(), flags=re.DOTALL)
+        modules = []
+        for chunk in re.split(r"(?<=\bendmodule)", text):
+            header = re.search(r"\bmodule\s+\w+\s*\(([^)]*)\)", chunk)
+            pins = re.findall(r"\w+", header[1]) if header else []
+            delayed = [pin for pin in pins if re.search(rf"\bdelayed_{pin}\b", chunk)]
+            assigns = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in delayed)
+            chunk = re.sub(r"\bspecify\b.*?\bendspecify\b", lambda _: assigns, chunk, flags=re.DOTALL)
+            count = iter(range(1 << 20))
+            chunk = re.sub(r"^(\s*)(altos_\w+)\s*\(", lambda m: f"{m[1]}{m[2]} udp{next(count)} (",
+                           chunk, flags=re.MULTILINE)
+            modules.append(chunk)
+        view = folder / model.name
+        view.write_text("".join(modules))
+        views.append(view)
+    return views
+
+
 def run_icarus(out, sources, top, plusargs=(), defines=(), timeout=7200):
     """Compile and run with iverilog and vvp, returning the simulation's output."""
     binary = out / f"{top}.vvp"
@@ -285,6 +398,43 @@ def run_icarus(out, sources, top, plusargs=(), defines=(), timeout=7200):
     if ran.returncode != 0:
         raise RuntimeError(f"vvp failed ({ran.returncode}), see {out / 'vvp.log'}")
     return ran.stdout
+
+
+def run_logged(command, log, timeout):
+    """Run a command into a log, killing its whole process group on time-out."""
+    with open(log, "w") as stream:
+        process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise RuntimeError(f"{command[0]} ran past {timeout} s, see {log}")
+
+
+def run_verilator(out, sources, top, plusargs=(), defines=(), timeout=7200, threads=1):
+    """Build a Verilator binary and run it, returning the simulation's output.
+
+    Verilator is two-state, so every flop and memory word starts from a random value
+    (fixed seed) rather than X.
+    """
+    folder = out / "verilator"
+    command = ["verilator", "--binary", "-j", "4", "--timing", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
+               "--threads", str(threads), "--Mdir", str(folder), "--top-module", top, "-o", top,
+               "-I" + str(out)]
+    command += [f"-D{d}" for d in defines] + [str(s) for s in sources]
+    built = run_logged(command, out / "verilator.log", timeout)
+    if built != 0:
+        errors = [line for line in (out / "verilator.log").read_text().splitlines() if "%Error" in line]
+        print("\n".join(errors[:20]), file=sys.stderr)
+        raise RuntimeError(f"verilator failed ({built}), see {out / 'verilator.log'}")
+    ran = run_logged([str(folder / top), "+verilator+rand+reset+2", "+verilator+seed+1", *plusargs],
+                     out / "simulation.log", timeout)
+    output = (out / "simulation.log").read_text()
+    if ran != 0:
+        raise RuntimeError(f"{top} failed ({ran}), see {out / 'simulation.log'}")
+    return output
 
 
 def port_declarations(module, skip):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a gate netlist through every chain (Icarus)."""
+"""Scan shift simulation of a gate netlist through every chain (Icarus or Verilator)."""
 
 import argparse
 import re
@@ -18,6 +18,7 @@ INVERTER = re.compile(r"^INV")
 CLAMP = re.compile(r"^(AND|OR)\dx")
 INVERTING_CLAMP = re.compile(r"^(NAND|NOR)\dx")
 CLAMPS_A_HOP = 2
+CLOCK_CELL = re.compile(r"^(BUF|HB|INV|CKINV|ICG)")
 TESTBENCH_SIGNALS = ("clk", "rst_n", "scan_en", "scan_mode", "scan_in", "scan_out")
 
 
@@ -46,6 +47,29 @@ def stage(flat, net):
                 reached[output] = (parity ^ flip, clamps + through_clamp)
                 queue.append(output)
     return reached
+
+
+def clock_ports(flat, module):
+    """Input ports whose clock tree, through buffers, inverters and clock gates, reaches a scan flop."""
+    found = []
+    for port in module.ports:
+        if module.directions[port] != "input" or port in module.ranges:
+            continue
+        queue = [flat.find(flat.ports[port])]
+        seen = set(queue)
+        while queue and port not in found:
+            for index, pin in flat.loads.get(queue.pop(), []):
+                cell, _, pins = flat.cells[index]
+                if SCAN_FLOP.match(cell) and pin == "CLK":
+                    found.append(port)
+                    break
+                output = pins.get("GCLK" if cell.startswith("ICG") else "Y")
+                if CLOCK_CELL.match(cell) and pin in ("A", "CLK") and output:
+                    net = flat.find(output[0])
+                    if net not in seen:
+                        seen.add(net)
+                        queue.append(net)
+    return found
 
 
 def trace(flat, chain, taken):
@@ -81,6 +105,8 @@ def main():
     parser.add_argument("--out", required=True, help="work folder under build/")
     parser.add_argument("--models", nargs="*", default=[],
                         help="behavioural models of macros (SRAMs), simulated but not traced")
+    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus",
+                        help="Verilator for the full top, which Icarus cannot finish")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -111,11 +137,27 @@ def main():
         return 1
 
     # Shift simulation
-    (out / "scan_dut.svh").write_text(gatesim.port_declarations(modules[top], TESTBENCH_SIGNALS))
+    # Every other clock of the chains (pclk at the top) runs in phase with clk, as the
+    # shift mode's constraints define them.
+    clocks = clock_ports(flat, modules[top])
+    print(f"{top}: scan flops clocked from {', '.join(clocks)}")
+    if "clk" not in clocks:
+        print("SCAN FAIL: no scan flop is clocked from clk")
+        return 1
+    others = [c for c in clocks if c != "clk"]
+    declarations = "".join(f"wire {c} = clk;\n" for c in others)
+    declarations += gatesim.port_declarations(modules[top], TESTBENCH_SIGNALS + tuple(others))
+    (out / "scan_dut.svh").write_text(declarations)
     views = gatesim.simulation_views(args.netlists, out)
     plusargs = [f"+length{c}={lengths[c]}" for c in chains] + [f"+invert{c}={parities[c]}" for c in chains]
-    output = gatesim.run_icarus(out, [HERE / "scan_shift_tb.sv", *views, *args.models, *gatesim.cell_models()],
-                                "scan_shift_tb", plusargs, [f"CHAINS={max(chains) + 1}"])
+    sources = [HERE / "scan_shift_tb.sv", *views, *args.models]
+    defines = [f"CHAINS={max(chains) + 1}"]
+    if args.simulator == "verilator":
+        sources += gatesim.verilator_cell_models(out)
+        output = gatesim.run_verilator(out, sources, "scan_shift_tb", plusargs, defines)
+    else:
+        sources += gatesim.cell_models()
+        output = gatesim.run_icarus(out, sources, "scan_shift_tb", plusargs, defines)
     print(output, end="")
     return 0 if "SCAN PASS" in output.splitlines() else 1
 
