@@ -19,13 +19,14 @@ $(TILE)/route.digest: $(TILE)/cts.odb FORCE
 $(TILE)/route.odb: $(TILE)/route.digest
 	$(OPENROAD) -log $(TILE)/route.log flow/ulbf_tile/route.tcl
 
-# Timing ECO on the routed database: parasitics in a session of their own, then swaps
+# Timing ECO on the routed database: parasitics, the plan of swaps, and the swaps
 $(TILE)/eco.digest: $(TILE)/route.odb FORCE
 	$(call digest,$< flow/ulbf_tile/eco.tcl $(TILE_STAGE_TCL) $(TILE_MODE_SDC))
 
 $(TILE)/eco.odb: $(TILE)/eco.digest
 	ECO_STEP=extract $(OPENROAD) -log $(TILE)/eco_extract.log flow/ulbf_tile/eco.tcl
-	ECO_STEP=repair $(OPENROAD) -log $(TILE)/eco.log flow/ulbf_tile/eco.tcl
+	ECO_STEP=plan $(OPENROAD) -log $(TILE)/eco_plan.log flow/ulbf_tile/eco.tcl
+	ECO_STEP=apply $(OPENROAD) -log $(TILE)/eco.log flow/ulbf_tile/eco.tcl
 
 # Final database, netlist, DEF, parasitics and reports
 $(TILE)/final.digest: $(TILE)/eco.odb FORCE

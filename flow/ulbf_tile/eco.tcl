@@ -1,15 +1,47 @@
 # ulbf_tile timing ECO on the routed database: threshold-voltage swaps only
+#
+# Three sessions, chosen by ECO_STEP. Extraction and the resizer both disturb the
+# routed database (extraction drops the router's patches, and the resizer has the
+# global router drop the wires of every net it touches), so neither writes it:
+#   extract  writes the routed tile's parasitics;
+#   plan     reads them, finds the swaps and writes them to eco.swaps;
+#   apply    makes the swaps on the routed database in a plain session.
 
-source $::env(PROJECT_ROOT)/flow/common/settings.tcl
-source $::env(PROJECT_ROOT)/flow/ulbf_tile/scenes.tcl
 set build $::env(TILE_BUILD)
 set reports $build/reports
 file mkdir $reports
+
+# Swaps
+if {$::env(ECO_STEP) eq "apply"} {
+  read_db $build/route.odb
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set channel [open $build/eco.swaps]
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "ECO: no instance $name" }
+    if {[[$inst getMaster] getName] ne $from} { error "ECO: $name is [[$inst getMaster] getName], not $from" }
+    set master [$db findMaster $to]
+    if {$master eq "NULL"} { error "ECO: no master $to" }
+    if {[$master getWidth] != [[$inst getMaster] getWidth]} { error "ECO: $to and $from differ in width" }
+    $inst swapMaster $master
+    incr count
+  }
+  close $channel
+  puts "ECO: $count swaps made"
+  write_db $build/eco.odb
+  exit
+}
+
+source $::env(PROJECT_ROOT)/flow/common/settings.tcl
+source $::env(PROJECT_ROOT)/flow/ulbf_tile/scenes.tcl
 set ::clock_tree_built 1
 load_scenes $build/route.odb
 
-# Extraction drops the router's patches from the database, so the parasitics are
-# written by a session of their own and read back into a fresh one.
+# Parasitics
 if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -21,11 +53,22 @@ foreach name [scene_names] {
 }
 report_scenes $reports/eco.before.rpt
 
-# A swap keeps the cell's footprint and pins, so the routes stay as they are. The
-# global router watches every master swap and crashes when it holds no routes, so
-# it routes once here first; its guides are not used again.
+# Plan
+# The global router watches every master swap and crashes when it holds no routes,
+# so it routes once here first.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_iterations 50
 repair_timing -setup -sequence vt_swap -setup_margin 5 -verbose
-report_scenes $reports/eco.after.rpt
-write_db $build/eco.odb
+report_scenes $reports/eco.plan.rpt
+set channel [open $build/eco.swaps w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} { error "ECO: the plan added $name" }
+  set from [dict get $before $name]
+  set to [[$inst getMaster] getName]
+  if {$from ne $to} { puts $channel [list $name $from $to] }
+}
+close $channel
