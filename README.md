@@ -68,7 +68,8 @@ rest.
 | `python3 tests/test_model.py` | model self-tests |
 | `tests/sequencer/run.sh` | sequencer unit bench and its state and transition coverage |
 | `tests/directed/run.sh` | directed bench of the review cases, with its list of known misses |
-| `python3 tests/scan/run.py NETLIST... --out DIR` | scan shift through every chain of a gate netlist (Icarus) |
+| `python3 tests/scan/run.py NETLIST... --out DIR` | scan shift through every chain of a gate netlist (Icarus, or Verilator with `--simulator verilator`) |
+| `make scan-shift-top` | the same through every chain of the top and its tiles, in Verilator |
 | `python3 tests/fourstate/run.py NETLIST... --out DIR` | four-state run after reset (Icarus) |
 | `sta flow/flat_timing.tcl` | flat timing across the hierarchy (see the file for its variables) |
 | `tb/lanes.sh` | the testbench on builds with LANES 5 and 6 |
