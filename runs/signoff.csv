@@ -7,10 +7,10 @@ ulbf_tile,core_area_um2,11617.3
 ulbf_tile,die_area_um2,12095.6
 ulbf_tile,excepted_endpoints,0
 ulbf_tile,exceptions,3
-ulbf_tile,hold_slack_ns,0.002755
+ulbf_tile,hold_slack_ns,0.002048
 ulbf_tile,period_ns,1
-ulbf_tile,power_mw,16.8427
-ulbf_tile,setup_slack_ns,0.004869
+ulbf_tile,power_mw,16.8434
+ulbf_tile,setup_slack_ns,0.00662
 ulbf_tile,synth_cells,42553
 ulbf_tile,timed_endpoints,28413
-ulbf_tile,wire_length_um,204556
+ulbf_tile,wire_length_um,204429

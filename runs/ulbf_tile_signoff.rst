@@ -154,3 +154,35 @@ nothing before a clock edge has seen rst_n low. The same routed tile, run whole 
 
 with setup +4.9 ps and hold +2.8 ps, 6,458 um2 of cells on 11,617 um2 of core, 16.8 mW
 on the workload at TT, and its figures written to ``runs/signoff.csv``.
+
+Rebuild and timing ECO
+----------------------
+
+The tile was rebuilt from synthesis on a new machine (``make gds-tile abstract-tile
+NUM_CORES=8``, the same commit's flow). The rebuild routed 204,429 um against 204,556 um
+and its full run failed setup at SS by 3.2 ps on two lane endpoints, which the flow's
+final report also gave::
+
+    fail setup/func/SS: -0.003163 ns (at least 0), u_lanes/g_lane[2].weight[2]$_DFF_P_/QN
+      to u_lanes/g_lane[2].iq_low[18]$_DFF_P_/D; 2 of 11143 endpoints miss
+
+A timing ECO stage now stands between routing and the final database
+(``flow/ulbf_tile/eco.tcl``). It extracts the routed tile, has the resizer plan
+threshold-voltage swaps only (same footprint and pins, so the routes stay), and makes the
+swaps in a session of its own. A first version wrote the resizer's database and failed
+LVS with seven open nets, because the resizer has the global router drop the wires of
+every net it touches, so the plan and the swaps were split. The plan swaps
+``u_lanes/_56767_`` and ``u_lanes/_56796_`` (NOR2x1) and ``u_lanes/place4773``
+(BUFx5) to SLVT.
+
+==================  =========  =========  =============
+Build               Setup SS   Hold       LVS
+==================  =========  =========  =============
+rebuild, no ECO     -3.2 ps    +2.8 ps    pass
+ECO, one session    +6.6 ps    n/a        7 nets open
+ECO, split          +6.6 ps    +2.0 ps    pass
+==================  =========  =========  =============
+
+The full run on commit 3b5fe1b ended with ``SIGNOFF PASS ulbf_tile: 26 passed`` (6,458
+um2 of cells, 204,429 um of wire, 16.8 mW) and wrote its figures to ``runs/signoff.csv``.
+The hold column of the one-session ECO was not run through sign-off.

@@ -15,7 +15,7 @@ switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 The picture is the placed strip (commit b8c9e2b, `make place-top` with the routed tile's views, drawn by `flow/common/layout_picture.py`): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top with its SRAM pairs at the east end. The placed tile is in `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
 **Status: not signed off.** The tile (`ulbf_tile`) is routed to GDS and its full `signoff run`
-gives SIGNOFF PASS (commit f4d9caf, `runs/ulbf_tile_signoff.rst`). The top is placed within its
+gives SIGNOFF PASS (commit 3b5fe1b after a rebuild and a timing ECO, `runs/ulbf_tile_signoff.rst`). The top is placed within its
 timing goal; its first clock tree trial failed on the tree's structure (about 700 ps
 between the register tree and the gated trees), and its routing and sign-off are not done. Open items are in
 `signoff/pending` and in the table below.
@@ -32,16 +32,16 @@ between the register tree and the gated trees), and its routing and sign-off are
 | Review cases with directed tests | pass, or listed as known misses | 4 pass, 1 known miss (DR-18) | `tests/directed/run.sh` (31f3e31) | DR-18 open |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants` (efa5934) | met |
-| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed and extracted: setup +4.9 ps at SS, hold +2.8 ps | full `signoff run` on the tile (f4d9caf), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
+| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +6.6 ps at SS, hold +2.0 ps | full `signoff run` on the tile (3b5fe1b), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
 | Core clock, top | 1.0 GHz at SS; -50 ps at placement | WNS -0.40 ps, TNS -0.52 ps, hold +1.8 ps, ideal clocks, after setup repair, with the routed tile's views | `make place-top` (b8c9e2b), `runs/ulbf_top_place_density.rst` | met at placement; the first clock tree failed (`runs/ulbf_top_cts_trial.rst`), routing open |
 | Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
 | Top utilization (die less tile outlines) | 54% | 56.0% after placement | `make place-top` (b8c9e2b) | missed, listed in `signoff/pending` |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
 | SLVT share | 35% of cells at most | tile 18.4% placed; top 36.5% of synthesized cells, before repair | `flow/check_floorplan.py` (4d48fac) | top open |
-| Cells, tile | 26,000 planned, locked ceiling 78,000 | 42,553 after synthesis | full `signoff run` on the tile (f4d9caf) | within ceiling |
+| Cells, tile | 26,000 planned, locked ceiling 78,000 | 42,553 after synthesis | full `signoff run` on the tile (3b5fe1b) | within ceiling |
 | Cells, top's own | 17,000 planned, locked ceiling 51,000 | 116,152 after synthesis | `make synth-top` (539ccd3) | missed, listed in `signoff/pending` |
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top judged with ideal clocks only | as above | top open |
-| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.8 mW | full `signoff run` on the tile (f4d9caf) | tile met; top not run |
+| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.8 mW | full `signoff run` on the tile (3b5fe1b) | tile met; top not run |
 | DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules) | same | tile met; top not run |
 | Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops | `tests/scan/run.py` on the placed tile (4d48fac) | tile met; top open |
 | Four-state run: no control output unknown after reset | none unknown | none unknown on the synthesized top with the routed tile's netlist (the first run found scan_out unknown, fixed in 16154e6) | `tests/fourstate/run.py` (f4d9caf) | met on the synthesized top; final netlist open |
