@@ -38,7 +38,13 @@ if {$top_netlist eq ""} {
   set design ulbf
   need $top_netlist
 }
-set sdc [need $project_root/flow/constraints/${design}_$mode.sdc]
+# The mute mode is the functional constraints with the tiles 0 to 3 clamps on top.
+if {$mode eq "mute"} {
+  set sdc_files [list [need $project_root/flow/constraints/${design}_func.sdc] \
+    [need $project_root/flow/constraints/${design}_mute.sdc]]
+} else {
+  set sdc_files [list [need $project_root/flow/constraints/${design}_$mode.sdc]]
+}
 
 # Libraries of one corner
 # The SRAM models are typical only, and the top's SDC derates them.
@@ -94,10 +100,28 @@ if {$top_spef ne ""} {
 # Constraints of the mode
 # A netlist without SPEF is taken as placed, before its clock tree, so its clocks
 # stay ideal.
-read_sdc $sdc
+# With parasitics the clocks are propagated before the constraints are read, so that
+# the port budgets count from the registers' mean arrival.
 if {$tile_spef eq "" && $top_spef eq ""} {
   puts "no parasitics read, wires and clock tree are not timed"
 } else {
+  set ::clock_tree_built 1
+}
+# The kit's Liberty passes no clock through a clock gate whose SE is held at 1, so
+# the shift mode is read in the flow's view, with scan_mode free, as sign-off times
+# it with its own copy of the Liberty.
+set ::ulbf_flow_view 1
+foreach file $sdc_files {
+  read_sdc $file
+}
+
+# That view leaves scan_mode without a delay, so the clock gates' SE pins would be
+# unconstrained. scan_mode is static while shifting, so it is timed here for setup
+# only, as an input that changes at the clock edge.
+if {$mode eq "shift"} {
+  set_input_delay -max 0 -clock clk [get_ports scan_mode]
+}
+if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
 

@@ -122,3 +122,23 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.digest
 
 .PHONY: gds-top
 gds-top: $(TOP_DIR)/final.gds
+
+# Flat timing across the hierarchy in sta, from each level's final netlist and SPEF
+FLAT_DIR := build/flat
+FLAT_TILE = TILE_NETLIST=build/ulbf_tile/final.v TILE_SPEF=build/ulbf_tile/final.spef
+FLAT_TOP = $(FLAT_TILE) TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef
+
+.PHONY: flat-timing
+flat-timing: $(TOP_DIR)/final.odb build/ulbf_tile/final.odb
+	mkdir -p $(FLAT_DIR)
+	status=0; \
+	for run in tile:func tile:shift top:func top:mute top:shift; do \
+	  level=$${run%%:*}; mode=$${run##*:}; \
+	  for corner in SS FF; do \
+	    log=$(FLAT_DIR)/$${level}_$${mode}_$${corner}.log; \
+	    if [ $$level = tile ]; then vars="$(FLAT_TILE)"; else vars="$(FLAT_TOP)"; fi; \
+	    env $$vars MODE=$$mode CORNER=$$corner sta -no_splash -exit flow/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -h "setup WNS\|FLAT FAIL\|FLAT PASS" $$log || { echo "$$log: no result"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
