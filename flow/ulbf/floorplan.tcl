@@ -45,6 +45,14 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0.27 $die_width [expr {$die_height - 0.27}]]
 source $::env(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# The tiles stand 0.54 um east of the M5 track grid's origin, so their south pins,
+# which sit on the tile's own M5 tracks, would fall between the top's (no access point
+# for some of them). The top's M5 tracks are moved by half a pitch onto them. Cells
+# and SRAMs have no M5 pins.
+set m5 [[ord::get_db_tech] findLayer M5]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m5]
+make_tracks M5 -x_offset 0.024 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 puts [format "die %.2f x %.2f um" $die_width $die_height]
 
 # Tiles, west to east

@@ -13,9 +13,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(TOP_OUT)/reports
 
 # Electrical repair and legal placement
-
+# scan_en and scan_mode are constant in every mode's constraints, which keeps
+# repair_design off their nets: scan_en reached global routing with 12,330 pins on
+# one net. They are freed for the repair and held again after it.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 detailed_placement
 check_placement -verbose
 
