@@ -10,14 +10,15 @@ chained along a strip, and a top (`ulbf`) with twelve SRAMs, the weight engine, 
 registers, memory BIST and the power sequencer of tiles 0 to 3, which sit on the
 switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Placed strip](runs/ulbf_top_place.png)
+![Strip after its clock tree](runs/ulbf_top_cts.png)
 
-The picture is the placed strip (commit b8c9e2b, `make place-top` with the routed tile's views, drawn by `flow/common/layout_picture.py`): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top with its SRAM pairs at the east end. The placed tile is in `runs/ulbf_tile_place.png` (commit 0f8cafd).
+The picture is the strip after its clock tree and repair (commit 445b905, `make cts-top` with the rebuilt tile's views, drawn by `flow/common/layout_picture.py`): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top with its SRAM pairs at the east end. The placed strip on the earlier, lower die is in `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile in `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
 **Status: not signed off.** The tile (`ulbf_tile`) is routed to GDS and its full `signoff run`
-gives SIGNOFF PASS (commit 3b5fe1b after a rebuild and a timing ECO, `runs/ulbf_tile_signoff.rst`). The top is placed within its
-timing goal; its first clock tree trial failed on the tree's structure (about 700 ps
-between the register tree and the gated trees), and its routing and sign-off are not done. Open items are in
+gives SIGNOFF PASS (commit 3b5fe1b after a rebuild and a timing ECO, `runs/ulbf_tile_signoff.rst`). The top is placed and has a clock
+tree whose taps all meet their targets within 10 ps, but 21 port paths miss setup by up
+to 50.7 ps after it, and its global route had overflow left (`runs/ulbf_top_cts.rst`), so
+the top has no routing, GDS or sign-off run yet. Open items are in
 `signoff/pending` and in the table below.
 
 ## Targets and measured results
@@ -33,9 +34,9 @@ between the register tree and the gated trees), and its routing and sign-off are
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants` (efa5934) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +6.6 ps at SS, hold +2.0 ps | full `signoff run` on the tile (3b5fe1b), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | WNS -0.40 ps, TNS -0.52 ps, hold +1.8 ps, ideal clocks, after setup repair, with the routed tile's views | `make place-top` (b8c9e2b), `runs/ulbf_top_place_density.rst` | met at placement; the first clock tree failed (`runs/ulbf_top_cts_trial.rst`), routing open |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | placement WNS -8.5 ps with ideal clocks; after the clock tree and repair setup -50.7 ps (21 port paths), hold +12.6 ps | `make place-top` and `make cts-top` (445b905), `runs/ulbf_top_cts.rst` | met at placement; missed after the clock tree, routing open |
 | Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
-| Top utilization (die less tile outlines) | 54% | 56.0% after placement | `make place-top` (b8c9e2b) | missed, listed in `signoff/pending` |
+| Top utilization (die less tile outlines) | 54% | 48.5% after placement on the taller strip (15,526 um2 of cells and 14,607 um2 of SRAMs over 62,148 um2) | `make place-top` (6493a1f) | met at placement; routed figure open |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
 | SLVT share | 35% of cells at most | tile 18.4% placed; top 36.5% of synthesized cells, before repair | `flow/check_floorplan.py` (4d48fac) | top open |
 | Cells, tile | 26,000 planned, locked ceiling 78,000 | 42,553 after synthesis | full `signoff run` on the tile (3b5fe1b) | within ceiling |
@@ -43,8 +44,9 @@ between the register tree and the gated trees), and its routing and sign-off are
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top judged with ideal clocks only | as above | top open |
 | Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.8 mW | full `signoff run` on the tile (3b5fe1b) | tile met; top not run |
 | DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules) | same | tile met; top not run |
-| Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops | `tests/scan/run.py` on the placed tile (4d48fac) | tile met; top open |
+| Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,729 flops) on the placed top with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` on the placed top in Verilator (f529779) | met on the placed netlists; routed top open |
 | Four-state run: no control output unknown after reset | none unknown | none unknown on the synthesized top with the routed tile's netlist (the first run found scan_out unknown, fixed in 16154e6) | `tests/fourstate/run.py` (f4d9caf) | met on the synthesized top; final netlist open |
+| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile's final netlist and SPEF: func SS setup +6.6 ps, func FF hold +2.0 ps, shift passes; top not run | `make flat-timing` tile half (cf4253e) | tile met; top open |
 | MBIST and muted symbol on the final netlist | pass | not run (both pass on RTL) | | open |
 
 ## Using the repository
@@ -71,7 +73,7 @@ rest.
 | `python3 tests/scan/run.py NETLIST... --out DIR` | scan shift through every chain of a gate netlist (Icarus, or Verilator with `--simulator verilator`) |
 | `make scan-shift-top` | the same through every chain of the top and its tiles, in Verilator |
 | `python3 tests/fourstate/run.py NETLIST... --out DIR` | four-state run after reset (Icarus) |
-| `sta flow/flat_timing.tcl` | flat timing across the hierarchy (see the file for its variables) |
+| `make flat-timing` | flat timing across the hierarchy in sta, every mode at SS and FF, from each level's final netlist and SPEF (`flow/flat_timing.tcl`) |
 | `tb/lanes.sh` | the testbench on builds with LANES 5 and 6 |
 
 The test command is `make ci`. It runs signoff's lock, design and bench checks on both
