@@ -18,6 +18,8 @@ same flow, clean checkout (CI)  0f7aea3  detailed placement  -6.1               
 ``ulbf_top_place.rst``          761ad86  setup repair        -285.0   -2,407   +24.5                       (54.2%)
 ``ulbf_top_place_density.rst``  b8c9e2b  setup repair        -0.4     -0.5     +1.8                        (56.0%)
 ``ulbf_top_cts_trial.rst``      b8c9e2b  clock tree, failed  -227.1   -13,900  -232.1
+``ulbf_tile_signoff.rst``       3b5fe1b  rebuild, ECO, PASS  +6.6     0        +2.0     0         0        6,458 um2
+``ulbf_top_cts.rst``            445b905  clock tree, repair  -50.7    -414     +12.6    open               (48.5%)
 ``ulbf_mutants_baseline.rst``   761ad86  mutants, 25 of 30
 ``ulbf_mutants_switch.rst``     efa5934  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
@@ -25,3 +27,6 @@ same flow, clean checkout (CI)  0f7aea3  detailed placement  -6.1               
 The layout picture ``ulbf_tile_place.png`` is the tile at commit 0f8cafd, made by
 ``flow/common/layout_picture.py`` from the placed database (``make
 runs/ulbf_tile_place.png``).
+
+``ulbf_top_cts.png`` is the strip after its clock tree and repair at commit 445b905,
+drawn by the same script from a DEF of ``build/ulbf/cts.odb`` with the tile's LEF.
