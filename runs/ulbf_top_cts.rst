@@ -46,12 +46,12 @@ tile 3, so tile 3 arrives last although it is the nearest.
 Repair after the tree
 ---------------------
 
-==========  ===========  ===========  ==========
-Scene       Setup WNS    Setup TNS    Hold WNS
-==========  ===========  ===========  ==========
-before      -50.9        -2,144.6     -67.4
-after       -50.7        -414.1       +12.6
-==========  ===========  ===========  ==========
+==============  ===========  ===========  ==========
+Repair          Setup WNS    Setup TNS    Hold WNS
+==============  ===========  ===========  ==========
+before          -50.9        -2,144.6     -67.4
+after           -50.7        -414.1       +12.6
+==============  ===========  ===========  ==========
 
 Hold closed. The setup misses left are all port paths, whose budgets count from the
 registers' mean arrival, now about 800 ps late at SS with the late derate::
@@ -77,8 +77,9 @@ Pin access first stopped on the tiles' south pins::
 
 and warned that no M5 track crossed any of the 656 south pins. The tiles stand 0.54 um
 east of the M5 track origin, so their pins, on the tile's own tracks, lie half a pitch
-off the top's. The top's M5 tracks now start at 0.024 um (in the floorplan), after which
-pin access found every pin.
+off the top's. For this run the global route stage moved the top's M5 tracks to start at
+0.024 um, after which pin access found every pin; from commit e1c07f3 the floorplan
+makes them so.
 
 The router then listed two nets that no repair had buffered::
 
@@ -88,3 +89,50 @@ The router then listed two nets that no repair had buffered::
 scan_en is constant in every mode's constraints (0 in func and mute, 1 in shift), so
 repair_design never saw its net. The placement now frees scan_en and scan_mode for its
 electrical repair, as the tile's does.
+
+Second run
+----------
+
+The same flow on commit e1c07f3, with the M5 tracks made in the floorplan and scan_en
+and scan_mode freed for the placement's electrical repair, the rebuilt tile's views
+after its ECO, and the same make command, read:
+
+====================  ===========  ===========  ==========  ============
+Stage                 Setup WNS    Setup TNS    Hold WNS    Utilization
+====================  ===========  ===========  ==========  ============
+placement             +0.24        0                        48.7%
+tree, before repair   -63.1        -250.7       -71.5
+after repair          -30.6        -30.6        +10.6
+====================  ===========  ===========  ==========  ============
+
+The placement's repair put 1,172 buffers on 358 nets, the scan enable's tree among
+them. Latency matching stopped at its sixth round with every tap between 16 ps early
+and 7 ps late. The antenna port paths now meet their budgets, and the one miss left
+is the start of the pclk chain::
+
+    -30.56 scan_in[35] -> u_apb/u_slave/u_sync/q[0] (clk to pclk, max_delay 1000)
+
+Global route of the first run
+-----------------------------
+
+With the M5 tracks fixed, the first run's database went through global routing. Its
+maze rounds took about 3.5 minutes each and all 50 congestion iterations ran, and the
+router stopped on the overflow left, as the script asks::
+
+    Layer   Resource   Demand    Usage   Max H / Max V / Total Overflow
+    M2      1270978    434548    34.19%  1 / 0 / 7
+    M4      1235204    361369    29.26%  2 / 0 / 12
+    M6       991730    291703    29.41%  2 / 0 / 57
+    M7      1097569    197873    18.03%  1 / 1 / 2
+    Total   7370518    2367955   32.13%  6 / 1 / 78
+    [INFO GRT-0018] Total wirelength: 1634592 um
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The strip as a whole uses a third of its tracks. Of the 25 congestion regions, 23 stand
+in one column of gcells at x = 946.8 um, y 39 to 73 um, which is the east pin edge of
+the third weight SRAM pair where it faces the former's channel, and the other two are
+beside it (x = 897.2 and 969.0 um). Every region is horizontal, with an overflow of one
+or two tracks, and its nets are weight read data bits from all six weight SRAMs, APB
+register and Givens engine nets. The next floorplan should give that edge room (a wider
+former channel, or the weight read data leaving the pairs on their west edges). No
+detailed routing was started.
