@@ -136,3 +136,14 @@ or two tracks, and its nets are weight read data bits from all six weight SRAMs,
 register and Givens engine nets. The next floorplan should give that edge room (a wider
 former channel, or the weight read data leaving the pairs on their west edges). No
 detailed routing was started.
+
+Weaknesses seen and not yet fixed
+---------------------------------
+
+- The second run's router still lists ``u_mbist/_1572_`` with 1,527 terminals. A query of
+  its clock tree database shows one TIELOx1 in ``u_mbist`` driving 1,526 BUFx2 inputs,
+  and the six buffers read drive nets with no load. Where synthesis made them has not
+  been traced.
+- The registers' mean arrival is about 740 ps at SS, because the gated tiles 0 to 3
+  arrive last over the spine and the east tree's root is padded to meet them.
+- The first run used the tile's views from before its ECO stage, the second those after.
