@@ -147,3 +147,6 @@ Weaknesses seen and not yet fixed
 - The registers' mean arrival is about 740 ps at SS, because the gated tiles 0 to 3
   arrive last over the spine and the east tree's root is padded to meet them.
 - The first run used the tile's views from before its ECO stage, the second those after.
+- The second run's global route (scan_en buffered, so the router no longer lists it) was
+  stopped in its fortieth congestion iteration when the session ended, so it has no
+  overflow figure.
