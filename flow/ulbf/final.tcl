@@ -12,7 +12,15 @@ global_connect
 # Views of the layout
 write_db $out/final.odb
 write_def $out/final.def
-write_verilog -remove_cells [find_physical_only_masters] $out/final.v
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $out/final.v
 
 # Parasitics
 # M8 and M9 carry no resistance in the platform, so they get the extraction rules'.
