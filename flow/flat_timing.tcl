@@ -79,7 +79,7 @@ if {$design eq "ulbf" && [llength $tiles] != 8} {
 if {$tile_spef ne ""} {
   need $tile_spef
   if {$design eq "ulbf"} {
-    foreach tile [get_full_name $tiles] {
+    foreach tile [lmap cell $tiles { get_full_name $cell }] {
       if {![read_spef -path $tile $tile_spef]} {
         puts "FLAT FAIL: $tile_spef not read for $tile"
         exit 1

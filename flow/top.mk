@@ -130,9 +130,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.digest
 .PHONY: gds-top
 gds-top: $(TOP_DIR)/final.gds
 
-# Flat timing across the hierarchy in sta, from each level's final netlist and SPEF
+# Flat timing across the hierarchy in sta, from each level's final netlist and SPEF.
+# The tile's runs clear TOP_NETLIST, which this file exports for the top's stages.
 FLAT_DIR := build/flat
-FLAT_TILE = TILE_NETLIST=build/ulbf_tile/final.v TILE_SPEF=build/ulbf_tile/final.spef
+FLAT_TILE = TOP_NETLIST= TOP_SPEF= TILE_NETLIST=build/ulbf_tile/final.v TILE_SPEF=build/ulbf_tile/final.spef
 FLAT_TOP = $(FLAT_TILE) TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef
 
 .PHONY: flat-timing
