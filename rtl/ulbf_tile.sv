@@ -171,17 +171,26 @@ module ulbf_tile #(
   // Every partial sum from the west leaves east two cycles later with its layer,
   // within the three-cycle port-to-port limit. The check looks back rather than
   // ahead so that Verilator evaluates it.
+  // The checks wait for a first reset, because the tile's reset comes from a register
+  // of the top and may start released. Only these checks read reset_seen.
   logic [1:0] west_valid;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   assign west_valid = {chain_in[56], chain_in[4]} & {2{!head_mode && rst_n}};
 
   slot0_latency: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       !$past(west_valid[0], 2) || !$past(rst_n) || (chain_out[4] && chain_out[7:5] == $past(chain_in[7:5], 2))
   );
 
   slot1_latency: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       !$past(west_valid[1], 2) || !$past(rst_n) || (chain_out[56] && chain_out[59:57] == $past(chain_in[59:57], 2))
   );
 

@@ -176,9 +176,19 @@ module ulbf_tile_control #(
     end
   end
 
-  // Jobs must find their samples and must not overlap
+  // Jobs must find their samples and must not overlap.
+  // The checks wait for a first reset, because the tile's reset comes from a register
+  // of the top and may start released. Only these checks read reset_seen.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       data_token_finds_subcarrier: assert (!(fifo_pop && fifo_empty));
       gram_token_finds_sample: assert (!(gram_pop && gram_empty));
       gram_push_finds_room: assert (!(gram_push && gram_count == 3'd4 && !gram_pop));

@@ -171,9 +171,19 @@ module ulbf_tile_sum #(
     end
   end
 
-  // Slot membership stays within the lanes summed above
+  // Slot membership stays within the lanes summed above.
+  // The check waits for a first reset, because the tile's reset comes from a register
+  // of the top and may start released. Only this check reads reset_seen.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!(in_slot0[lane] && lane > SLOT0_LAST));
         assert (!(in_slot1[lane] && (LANES <= 4 || lane < SLOT1_FIRST)));
