@@ -34,6 +34,17 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the placement script swaps every flop of the top for a scan flop, stitches its four chains to scan ports 32 to 35, and joins the tiles' chains to ports 0 to 31"
+
+[[allow]]
+what = "unread_input"
+names = ["est_tuser[5]", "est_tuser[6]", "est_tuser[7]"]
+reason = "bits 7:5 of the estimate stream's tuser are specified as zero, and the top reads none of them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["pm_sw_pgood"]
