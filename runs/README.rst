@@ -27,6 +27,8 @@ same, scratch stage of a77604c  a77604c  global route trial  +3.5     0        +
 ``ulbf_top_pass2.rst``          944a877  clock tree, repair  -3.9     -19      +12.2                       (50.4%)
 same, global route              944a877  global route        +5.3     0        -22.1    0
 same, hold repair on its own    c3e2ba8  global route        +4.2     0        +5.0     0
+same, detailed route            4b6384a  routed, 64 passes                              0         54
+same, final stage extracted     6dbeb4f  full sign-off FAIL  -79.0    -1,257   -3.0     0         54
 ``ulbf_mutants_baseline.rst``   761ad86  mutants, 25 of 30
 ``ulbf_mutants_switch.rst``     efa5934  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
@@ -44,3 +46,9 @@ drawn by the same script from a DEF of ``build/ulbf/cts.odb`` with the tile's LE
 
 In the rows of the top's route record, WNS, TNS and hold are the global route stage's
 figures after repair; the DRC column is the router's count after the pass named.
+
+``ulbf_top_final.png`` is the routed strip of the second pass (commit 4b6384a's
+databases with the final stage of commit 6dbeb4f), drawn by the same script from
+``build/ulbf/final.def`` (``make runs/ulbf_top_final.png``). In the last row of the
+second pass, WNS, TNS and hold are the top's full sign-off run's (hold the worst of SS,
+TT and FF) and DRC is the router's count after its last pass.

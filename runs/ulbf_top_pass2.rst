@@ -134,3 +134,157 @@ Setup and hold are met in every mode and corner at global route. This database i
 one in ``build/ulbf/global_route.odb`` for detailed routing; the layout picture above
 is of the previous run's database, whose placement differs only by the hold buffers.
 
+
+Detailed route
+--------------
+
+``make route-top TOP_THREADS=12`` on that database (the stage of commit ab2ca17, run
+at commit 4b6384a) took 2 h 59 min and peaked at 36.4 GB. The router's count after
+each of its 64 passes fell from 53,959 to 10,495, 8,904, 945 and 109 by the eleventh,
+and then stayed between 54 and 97 to the end::
+
+    [INFO DRT-0199]   Number of violations = 54.
+    [INFO DRT-0267] cpu time = 28:36:09, elapsed time = 02:59:36, memory = 29537.47 (MB), peak = 36363.83 (MB)
+    Total wire length = 1158215 um.
+    Total number of vias = 1639157.
+
+The first pass of the top's first database had left 21,667 after its second pass,
+against 10,495 here. Antennas: 0 net and 0 pin violations. All 54 that remain are
+metal spacing, on the west edges of tiles 4 to 7 (x = 389.3, 486.5, 583.7 and
+680.9 um), 13 or 14 at each: 44 on M4 between a net that reaches a tile's M4 pin and
+the tile's obstruction, and 10 on M6 between a net that reaches a tile's M6 pin and a
+VDD strap, such as::
+
+    violation type: Metal Spacing
+      srcs: net:tile3_chain_clamped\[41\] net:VDD
+      bbox = ( 389.1090, 52.7670 ) - ( 389.1600, 52.8000 ) on Layer M6
+
+The tiles' pins are the same on every copy. Tiles 0 to 3 have none of these, and
+their channels have no M5 or M6 straps: the core grid is built with the switched
+region blocked on M5 to M9 (``flow/ulbf/pdn.tcl``). In the channels west of tiles
+4 to 7 the core grid's M5 straps (2.16 um pitch) and M6 straps (4.32 um pitch) run up
+to the tiles' edges and leave the pins there too little room to be reached cleanly.
+The grid is to keep its M5 and M6 straps clear of the tiles' pin edges, as it is in
+the switched region; that changes the grid stage and so everything after it.
+
+Final stage
+-----------
+
+The final stage stopped at first on a command that this OpenROAD does not have
+(``find_physical_only_masters``, fixed in commit 6dbeb4f). Then, with extracted
+parasitics in every scene (``final.slack.rpt``)::
+
+    scene       setup_wns  setup_tns   hold_wns   hold_tns
+    func_ss         -79.0    -1257.4        4.2        0.0
+    func_ff         234.6        0.0        0.4        0.0
+    mute_ss         -79.0    -1257.4        4.2        0.0
+    mute_ff         234.6        0.0        0.4        0.0
+    shift_ss       8102.8        0.0        4.2        0.0
+    shift_ff       8276.9        0.0        0.4        0.0
+
+Global route had read +4.2 ps. The worst path runs from
+``u_slot_control/active_slot`` through the weight port multiplexer's buffers into
+``u_formation/u_givens/load2_data[41]``, and loses most of its time on one AO21x1 in
+the Givens engine that drives 18.5 fF with a 288 ps slew (162 ps of delay): the
+routed wire is longer than the global route's estimate in the crowded former and
+engine channels. ``make gds-top`` then wrote ``build/ulbf/final.gds``, and
+``make runs/ulbf_top_final.png`` the picture of the routed top.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/ulbf.toml`` ran at commit 6dbeb4f on these databases, after the
+tile's own full run had passed again at commit 4b6384a (``build/signoff/ulbf_tile``;
+an earlier attempt beside the router was stopped by the kernel for memory). The top's
+verdict lines, as the command printed them::
+
+    OPEN  size         1 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        15 of 15 items passed
+    FAIL  structure    4 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  equiv        4 of 6 items passed
+    FAIL  gatesim      0 of 22 items passed
+    FAIL  rtl          3 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  grid         9 of 9 items passed
+    PASS  power        4 of 4 items passed
+    FAIL  lvs          6 of 7 items passed
+    FAIL  electrical   9 of 19 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        52 of 63 items passed
+    PASS  corners      14 of 14 items passed
+    FAIL  ir           1 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+
+What each failure is, and what follows:
+
+* structure: ``scan_out[32]`` to ``[35]`` have two drivers in the netlist. Synthesis
+  buffered each of these constant ports from one tie cell; the placement script
+  connects the ports to the top's four chains and removes a tie cell only where it
+  drove the port itself, so the buffers stayed, driving nets that keep the ports'
+  names. The same four buffers, driven by one tie cell across the strip, give the
+  worst slews (2.55 ns). Commit 7454fe9 removes buffers and tie cells that drive
+  nothing at the final stage: a scratch run of that stage on this routed database
+  removed 294 cells and placed 771 fillers, left every scene's slack as it was, and
+  wrote a netlist in which each of those ports has one driver. ``est_tuser[7:5]``,
+  which the interface specifies as zero, is declared unread in commit 7df86d5.
+* equiv and rtl: the configuration did not declare the scan that the placement
+  script inserts. With it declared (commit 7df86d5), ``signoff run --only
+  equiv,rtl,structure`` on the same netlists passes equiv (6 of 6). rtl still fails:
+  917 of 12,310 registers' next states and 14 of 4,578 macro inputs differ from the
+  RTL over random cycles, and 527 RTL registers have no partner in the netlist. This is
+  not yet explained; the bench passes on both netlists (below).
+* gatesim: every run stopped at the first clock edge on the tile's slot assertion
+  (``ulbf_tile_sum.sv`` line 179). The tile's reset comes from a register of the top,
+  which starts at a random value in these runs and may start released, while the
+  assertion checked only that reset was high. Commit 17aad03 makes the tile's checks
+  wait for a first reset, as the weight formation's already did; ``signoff run
+  --only design,bench,gatesim`` then passes all 22 runs on the synthesized and final
+  netlists, ``test=bist`` and ``test=mute`` among them. A scratch synthesis of the tile
+  from that RTL gives 42,584 cells against 42,553, so the tile is to be rebuilt.
+* lvs: 1,920 n-wells reach no tap, the first at x = 726.84 um, y = 107.19 to
+  112.05 um; not yet located.
+* electrical: 300 pins over the 320 ps slew limit at SS (7 at TT, 4 at FF): the four
+  buffers above, then routed nets in the former, the weight port multiplexer and the
+  bus driver up to 414 ps. 36 ``scan_out`` ports meet an AND gate with no port
+  buffer.
+* slack: setup -79.0 ps at SS in func and mute on the path above (93 endpoints, TNS
+  -1,257 ps); hold -3.0 ps at SS, -2.2 ps at TT and -1.5 ps at FF on inputs that go
+  straight to a tile (``ant5_tdata[16]``, ``scan_in[29]``, ``ant7_tdata[9]``). These
+  call for a timing ECO on the routed database.
+* ir: 2.62% on VDD and 2.52% on VSS at the workload's power, against 2%, with the
+  SRAMs' power an estimate.
+
+The project's own checks on the routed top
+------------------------------------------
+
+At commit a9704a4, on ``build/ulbf/final.v`` and ``final.spef`` with the routed tile's:
+
+* ``make scan-shift-top``: all 36 chains (56,729 scan flops, none off a chain) shift
+  alternating data through unchanged in Verilator (``SCAN PASS``).
+* ``tests/fourstate/run.py``: 2,000 cycles after resets of 160 ns, no unknown control
+  bit (``FOURSTATE PASS``).
+* ``make flat-timing``: the tile passes in func and shift at SS and FF (setup +6.6 ps,
+  hold +2.0 ps). The top fails in every mode. Setup is -79.0 ps at SS, as in sign-off.
+  Hold is -11.5 ps at FF on ``lyr_tready`` into the output stage's counters, because
+  the flat view counts that port's budget from the mean arrival of all registers, the
+  tiles' included (370 ps, against 456 ps at those flops). Two endpoints are counted
+  as unconstrained: the first stages of the two ``pm_sw_pgood`` synchronizers, which
+  the SDC bounds by ``set_max_delay`` with hold cut; ``pm_sw_off_req`` is a third in
+  shift mode. The make target's first run had stopped with no result, since top.mk
+  exports ``TOP_NETLIST`` into the tile's runs and the top's runs failed on
+  ``get_full_name`` of a list. Commit a9704a4 fixes both.
+
+What follows
+------------
+
+* The grid: keep the core grid's M5 and M6 straps clear of the tiles' pin edges, as in
+  the switched region, so that detailed routing can close at the tiles.
+* The tile rebuilt from the RTL of commit 17aad03 and signed off again, then the top
+  on the new tile's views, with the final stage of commit 7454fe9.
+* Port buffers on the scan outputs, and a timing ECO on the routed database for the
+  setup paths through the former's channel, the slews, and the hold misses at the
+  tiles' inputs.
+* The rtl check's register mismatches, the n-wells without taps, and the IR drop.

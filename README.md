@@ -10,26 +10,24 @@ chained along a strip, and a top (`ulbf`) with twelve SRAMs, the weight engine, 
 registers, memory BIST and the power sequencer of tiles 0 to 3, which sit on the
 switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Strip after global route](runs/ulbf_top_global_route.png)
+![Routed strip](runs/ulbf_top_final.png)
 
-The picture is the strip after global route in the top's second pass (commit 944a877 with the stage of a77604c, `make runs/ulbf_top_global_route.png`, drawn by `flow/common/layout_picture.py`): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top with its SRAM pairs at the east end. The strip after its clock tree in the first pass is in `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die in `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile in `runs/ulbf_tile_place.png` (commit 0f8cafd).
+The picture is the routed strip of the top's second pass (commit 4b6384a's databases with the final stage of commit 6dbeb4f, `make runs/ulbf_top_final.png`, drawn by `flow/common/layout_picture.py` from the final DEF): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top's logic, filled to the rows' ends, with its SRAM pairs at the east end. The same strip after global route is in `runs/ulbf_top_global_route.png` (commit 944a877 with the stage of a77604c), after its clock tree in the first pass in `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die in `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile in `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
 **Status: not signed off.** The tile (`ulbf_tile`) is routed to GDS and its full `signoff run`
-gives SIGNOFF PASS (commit 3b5fe1b after a rebuild and a timing ECO, `runs/ulbf_tile_signoff.rst`).
-The top is not routed yet. In its first pass, global route on commit 76c2862 read setup
--271.3 ps and hold -73.4 ps, from nets that crossed the strip on the lower layers, and
-detailed routing left 21,667 violations after two passes, half of them in the weight
-former's and the Givens engine's crowded channels (`runs/ulbf_top_route.rst`). With
-resistance-aware layer assignment and hold repair at global route (commit a77604c), the
-same clock-tree database reads setup +3.5 ps and hold +4.0 ps in every mode. The second
-pass (commit 944a877: the BIST's replicated outputs narrowed, the sequencer's stages
-fixed along the strip, the former's channel widened) ends its clock tree stage at
-setup -3.9 ps. Its global route, with hold repaired in a round of its own (commit
-c3e2ba8), meets setup (+4.2 ps) and hold (+5.0 ps) in every mode and corner
-(`runs/ulbf_top_pass2.rst`). The top has no detailed routing, GDS or
-sign-off run yet, and RTL freeze is not declared: its candidate is commit 5f9de42, to be
-declared once the top's full sign-off run calls for no RTL change. Open items are in
-`signoff/pending` and in the table below.
+gives SIGNOFF PASS on its database of commit 3b5fe1b, again at commit 4b6384a
+(`runs/ulbf_tile_signoff.rst`). Commit 17aad03 then changed the tile's RTL: its checks
+wait for a first reset, which the top's gate-level runs called for. A scratch synthesis
+of that RTL gives 42,584 cells against 42,553, so the tile is to be rebuilt and signed
+off again. The top's second pass is routed to GDS (commit 4b6384a with the final stage of
+commit 6dbeb4f). Detailed routing leaves 54 spacing violations at the west edges of
+tiles 4 to 7, where the core grid's straps reach the tiles' pins. Extracted setup is
+-79.0 ps at SS. The top's first full `signoff run` ends in SIGNOFF FAIL, and every failed
+check is listed in `signoff/pending` with its figure (`runs/ulbf_top_pass2.rst`). Fixes
+for several of them are committed and wait for the next pass: the final stage removes
+cells that drive nothing, inserted scan and reserved inputs are declared, and the tile's
+checks wait for reset. RTL freeze is not declared. Open items are in `signoff/pending`
+and in the table below.
 
 ## Targets and measured results
 
@@ -43,8 +41,8 @@ declared once the top's full sign-off run calls for no RTL change. Open items ar
 | Review cases with directed tests | pass, or listed as known misses | 4 pass, 1 known miss (DR-18) | `tests/directed/run.sh` (31f3e31) | DR-18 open |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (again at 5f9de42) | `signoff run --only mutants` (efa5934, 5f9de42) | met |
-| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +6.6 ps at SS, hold +2.0 ps | full `signoff run` on the tile (3b5fe1b), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | first pass: after global route and repair -271.3 ps (TNS -5,635 ps), hold -73.4 ps at FF (76c2862); the same clock tree with resistance-aware global route and hold repair +3.5 ps, hold +4.0 ps; second pass: placement -1.3 ps, clock tree -3.9 ps (TNS -19 ps), hold +12.2 ps; global route +5.3 ps, hold -22.1 ps at FF with the a77604c stage, and +4.2 ps, hold +5.0 ps with the c3e2ba8 stage | `make global-route-top` (76c2862), scratch runs of the a77604c stage, `make cts-top` (944a877), `make global-route-top` (944a877 and c3e2ba8); `runs/ulbf_top_route.rst`, `runs/ulbf_top_pass2.rst` | met at global route; not detail-routed; sign-off open |
+| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +6.6 ps at SS, hold +2.0 ps | full `signoff run` on the tile (3b5fe1b, and again at 4b6384a), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS on the RTL before commit 17aad03; rebuild due |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | first pass: after global route -271.3 ps (76c2862); second pass: placement -1.3 ps, clock tree -3.9 ps, global route +4.2 ps and hold +5.0 ps (c3e2ba8 stage); routed and extracted: setup -79.0 ps at SS (93 endpoints, TNS -1,257 ps), hold -3.0 ps at SS, -1.5 ps at FF on tile inputs | full `signoff run` on the routed second pass (4b6384a databases, final stage 6dbeb4f); `runs/ulbf_top_route.rst`, `runs/ulbf_top_pass2.rst` | missed, in `signoff/pending` |
 | Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
 | Top utilization (die less tile outlines) | 54% | 48.6% after placement in the second pass (15,585 um2 of cells and 14,607 um2 of SRAMs over 62,148 um2) | `make place-top` (944a877) | met at placement; routed figure open |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
@@ -52,12 +50,12 @@ declared once the top's full sign-off run calls for no RTL change. Open items ar
 | Cells, tile | 26,000 planned, locked ceiling 78,000 | 42,553 after synthesis | full `signoff run` on the tile (3b5fe1b) | within ceiling |
 | Cells, top's own | 17,000 planned, locked ceiling 51,000 | 114,504 after synthesis (116,152 before the BIST change) | `make synth-top` (944a877) | missed, listed in `signoff/pending` |
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top judged with ideal clocks only | as above | top open |
-| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.8 mW | full `signoff run` on the tile (3b5fe1b) | tile met; top not run |
-| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules) | same | tile met; top not run |
-| Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,729 flops) on the placed top with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` on the placed top in Verilator (f529779) | met on the placed netlists; routed top open |
-| Four-state run: no control output unknown after reset | none unknown | none unknown on the synthesized top with the routed tile's netlist (the first run found scan_out unknown, fixed in 16154e6) | `tests/fourstate/run.py` (f4d9caf) | met on the synthesized top; final netlist open |
-| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile's final netlist and SPEF: func SS setup +6.6 ps, func FF hold +2.0 ps, shift passes; top not run | `make flat-timing` tile half (cf4253e) | tile met; top open |
-| MBIST and muted symbol on the final netlist | pass | not run (both pass on RTL) | | open |
+| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.8 mW; top 2.62% on VDD, 2.52% on VSS at the workload's power (SRAM power an estimate) | full `signoff run` on each level (tile 3b5fe1b; top 4b6384a databases) | tile met; top missed, in `signoff/pending` |
+| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top passes DRC on 339 of 1,695 windows and fails LVS on 1,920 n-wells without a tap; the router leaves 54 spacing violations at tiles 4 to 7 | same | tile met; top open |
+| Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,729 flops) on the routed top with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` on the routed top in Verilator (a9704a4) | met |
+| Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the routed top's final netlist with the routed tile's netlist | `tests/fourstate/run.py` on `build/ulbf/final.v` (a9704a4) | met |
+| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes in func and shift; top: setup -79.0 ps at SS, hold -11.5 ps at FF on a port path, and the pgood synchronizers' first stages counted as unconstrained | `make flat-timing` (a9704a4) | tile met; top missed, in `signoff/pending` |
+| MBIST and muted symbol on the final netlist | pass | the top's full run failed gatesim in all 22 runs on a tile assertion at the first edge; with the tile's checks waiting for reset (17aad03) all 22 runs pass on the synthesized and final netlists, `test=bist` and `test=mute` among them | `signoff run --only design,bench,gatesim` (17aad03) | met on the routed top's netlists; tile rebuild due |
 
 ## Using the repository
 
