@@ -217,6 +217,15 @@ verdict lines, as the command printed them::
     FAIL  ir           1 of 3 items passed
     PASS  placement    4 of 4 items passed
     PASS  drc          3 of 3 items passed
+    FAIL  crossings    5 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    FAIL  clocks       21 of 24 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  exceptions   3 of 3 items passed
+    FAIL  sdc          28 of 30 items passed
+
+The run was stopped at the session's end, two hours in, before its routing, levels,
+goals and record checks reported.
 
 What each failure is, and what follows:
 
@@ -254,6 +263,18 @@ What each failure is, and what follows:
   -1,257 ps); hold -3.0 ps at SS, -2.2 ps at TT and -1.5 ps at FF on inputs that go
   straight to a tile (``ant5_tdata[16]``, ``scan_in[29]``, ``ant7_tdata[9]``). These
   call for a timing ECO on the routed database.
+* crossings: 86 crossings between clk and pclk in func and mute have no entry: the
+  APB bridge's request and acknowledge toggles, the APB reset stage, the request's
+  address, data, strobe and write bits, the response's data and error, and irq to its
+  port. Sign-off wrote drafts, which are to be checked against the bridge's RTL and
+  listed with their reasons.
+* clocks: clock slew 74.9 ps at TT, against 60 ps, at 7 of 12,339 clock pins (the
+  worst at ``u_estimate_accumulator/stage3_addr[6]``).
+* sdc: ``scan_in[35]``, timed on pclk, has an input delay of 0 to 0.1 ns in func and
+  mute, where sign-off asks for at least 1 ns.
+* constrained passes: sign-off accepts the pgood synchronizers' first stages, bounded
+  by ``set_max_delay`` alone, which the project's flat timing script counts as
+  unconstrained (below).
 * ir: 2.62% on VDD and 2.52% on VSS at the workload's power, against 2%, with the
   SRAMs' power an estimate.
 

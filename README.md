@@ -22,8 +22,10 @@ of that RTL gives 42,584 cells against 42,553, so the tile is to be rebuilt and 
 off again. The top's second pass is routed to GDS (commit 4b6384a with the final stage of
 commit 6dbeb4f). Detailed routing leaves 54 spacing violations at the west edges of
 tiles 4 to 7, where the core grid's straps reach the tiles' pins. Extracted setup is
--79.0 ps at SS. The top's first full `signoff run` ends in SIGNOFF FAIL, and every failed
-check is listed in `signoff/pending` with its figure (`runs/ulbf_top_pass2.rst`). Fixes
+-79.0 ps at SS. The top's first full `signoff run` fails structure, equiv, gatesim, rtl, crossings,
+lvs, electrical, slack, clocks, sdc and ir, and was stopped at the session's end before
+its routing, levels, goals and record checks reported. Every failed check is listed in
+`signoff/pending` with its figure (`runs/ulbf_top_pass2.rst`). Fixes
 for several of them are committed and wait for the next pass: the final stage removes
 cells that drive nothing, inserted scan and reserved inputs are declared, and the tile's
 checks wait for reset. RTL freeze is not declared. Open items are in `signoff/pending`
