@@ -1,5 +1,5 @@
 # Flat timing of ulbf across its tiles in sta, one mode and one corner a run
-# Usage: MODE=func|mute|shift CORNER=SS|FF TILE_NETLIST=v [TOP_NETLIST=v TILE_SPEF=spef TOP_SPEF=spef] sta -no_splash -exit flow/flat_timing.tcl
+# Usage: MODE=func|mute|shift CORNER=SS|FF TILE_NETLIST=v [TOP_NETLIST=v TILE_SPEF=spef TOP_SPEF=spef EXTRA_SDC=sdc] sta -no_splash -exit flow/flat_timing.tcl
 
 if {![info exists ::env(PROJECT_ROOT)]} {
   set ::env(PROJECT_ROOT) [file dirname [file dirname [file normalize [info script]]]]
@@ -111,8 +111,49 @@ if {$tile_spef eq "" && $top_spef eq ""} {
 # the shift mode is read in the flow's view, with scan_mode free, as sign-off times
 # it with its own copy of the Liberty.
 set ::ulbf_flow_view 1
+
+# The port budgets count from the mean clock arrival at the level's own registers
+# (the SDC's at_mean_arrival). Sign-off times the tiles as hardened macros, whose
+# registers that mean leaves out; here their cells are flat, so each time the SDC
+# loads the arrival procedures, their register list is cut to the top's own, or the
+# reference would move by the tiles' insertion delay. The budget is then the same
+# in both views.
+if {$design eq "ulbf"} {
+  rename ::source ::flat_source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::flat_source {*}$args]]
+    if {[file normalize [lindex $args end]] eq "/opt/signoff/sdc.tcl"} {
+      set body [info body ::clock_arrival::latencies]
+      set anchor "foreach pin \[sta::all_registers -clock_pins\] \{"
+      set index [string first $anchor $body]
+      if {$index < 0} {
+        puts "FLAT FAIL: the mean arrival's register loop was not found in /opt/signoff/sdc.tcl"
+        exit 1
+      }
+      set at [expr {$index + [string length $anchor]}]
+      set body "[string range $body 0 [expr {$at - 1}]]\n            if {\[string match {u_tile*/*} \[sta::get_full_name \$pin\]\]} continue[string range $body $at end]"
+      proc ::clock_arrival::latencies {{skip {}}} $body
+      incr ::flat_mean_restricted
+    }
+    return $result
+  }
+  set ::flat_mean_restricted 0
+}
 foreach file $sdc_files {
   read_sdc $file
+}
+foreach file [split [optional EXTRA_SDC]] {
+  # A further SDC for the script's own negative test.
+  read_sdc [need $file]
+}
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "port budget reference: [string map {, { at }} $key]"
+  }
+}
+if {$design eq "ulbf" && !$::flat_mean_restricted} {
+  puts "FLAT FAIL: no SDC of mode $mode loaded the mean arrival procedures"
+  exit 1
 }
 
 # That view leaves scan_mode without a delay, so the clock gates' SE pins would be
@@ -127,10 +168,25 @@ if {[info exists ::clock_tree_built]} {
 
 # Checks
 check_setup -verbose -no_clock -generated_clocks -loops
-set unconstrained [sta::check_timing_cmd 0 0 0 0 1 0 0]
-foreach error $unconstrained {
-  puts [lindex $error 0]
-  foreach endpoint [lrange $error 1 10] {
+# An endpoint that the SDC bounds by set_max_delay alone, with its hold check false
+# (the asynchronous inputs' synchronizers, pm_sw_off_req), has a timed path of the
+# path delay group and is constrained; any other is not.
+set unconstrained {}
+foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  foreach endpoint [lrange $error 1 end] {
+    set object [get_pins -quiet $endpoint]
+    if {![llength $object]} { set object [get_ports -quiet $endpoint] }
+    if {[llength $object]
+        && [llength [find_timing_paths -to $object -path_delay max -group_path_count 1]]} {
+      puts "bounded by set_max_delay only: $endpoint"
+    } else {
+      lappend unconstrained $endpoint
+    }
+  }
+}
+if {[llength $unconstrained]} {
+  puts "[llength $unconstrained] unconstrained endpoints:"
+  foreach endpoint [lrange $unconstrained 0 9] {
     puts "  $endpoint"
   }
 }
