@@ -97,8 +97,26 @@ $(TOP_DIR)/eco.digest: $(TOP_DIR)/route.odb FORCE
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.digest
 	ECO_STEP=extract $(TOP_OPENROAD) -log $(TOP_DIR)/eco_extract.log flow/ulbf/eco.tcl
+	rm -f $(TOP_DIR)/eco.reroute.txt
 	ECO_STEP=repair $(TOP_OPENROAD) -log $(TOP_DIR)/eco_repair.log flow/ulbf/eco.tcl
-	ECO_STEP=route $(TOP_OPENROAD) -log $(TOP_DIR)/eco.log flow/ulbf/eco.tcl
+	$(ECO_ROUTE)
+
+# The ECO's detailed route, retried with the nets of pins that the router found
+# without an access point (DRT-1231) routed again. eco-route-top restarts the stage
+# from its repair's database, with the pins found so far.
+define ECO_ROUTE
+for attempt in 1 2 3 4; do \
+  ECO_STEP=route $(TOP_OPENROAD) -log $(TOP_DIR)/eco.log flow/ulbf/eco.tcl && exit 0; \
+  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_DIR)/eco.log); \
+  [ -n "$$pins" ] || exit 1; \
+  printf "%s\n" "$$pins" >> $(TOP_DIR)/eco.reroute.txt; \
+  echo "eco: DRT-1231 on $$pins, attempt $$((attempt + 1))"; \
+done; exit 1
+endef
+
+.PHONY: eco-route-top
+eco-route-top:
+	$(ECO_ROUTE)
 
 $(TOP_DIR)/final.digest: $(TOP_DIR)/eco.odb FORCE
 	$(call digest,$< flow/ulbf/final.tcl $(COMMON_TCL) $(TOP_SCENES))

@@ -30,8 +30,27 @@ if {$::env(ECO_STEP) eq "extract"} {
 
 # Detailed route of the changed nets
 # The router keeps every net that still has its wires and routes the rest.
+# It can stop with DRT-1231 (a pin without an access point) on a net that the repair
+# did not touch. The make recipe then adds that pin to eco.reroute.txt and starts this
+# step again, and the nets of the pins listed there lose their wires too.
 if {$::env(ECO_STEP) eq "route"} {
   load_scenes $out/eco_repair.odb
+  set block [ord::get_db_block]
+  if {[file exists $out/eco.reroute.txt]} {
+    set channel [open $out/eco.reroute.txt]
+    set pins [lsort -unique [split [string trim [read $channel]] \n]]
+    close $channel
+    foreach pin $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} { error "eco.reroute.txt: no instance for $pin" }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco.reroute.txt: no net on $pin" }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "ECO: [$net getName] routed again for $pin"
+    }
+  }
   detailed_route -output_drc $reports/eco.drc.rpt -output_maze $out/eco.maze.log -verbose 1
   check_antennas -report_file $reports/eco.antenna.rpt
   filler_placement $fillers
