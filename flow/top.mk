@@ -21,8 +21,11 @@ export TOP_NETLIST ?= $(TOP_DIR)/synth.v
 export TOP_UPF := flow/ulbf/ulbf.upf
 export TOP_SDC := flow/constraints/ulbf_func.sdc
 
-TOP_THREADS ?= 6
-TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+# Thread counts are pinned, since a stage repeats exactly only at the same count:
+# 8 for the placement stages and the final stage, 12 for routing and the ECO rounds,
+# which then need the machine alone.
+TOP_OPENROAD = openroad -no_init -no_splash -exit -threads 8
+TOP_OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads 12
 
 # Floorplan, grid and placement
 $(TOP_DIR)/floorplan.digest: $(TOP_NETLIST) $(TILE_LEF) FORCE
@@ -83,42 +86,57 @@ $(TOP_DIR)/global_route.digest: $(TOP_DIR)/cts.odb FORCE
 	$(call digest,$< flow/ulbf/global_route.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.digest
-	$(TOP_OPENROAD) -log $(TOP_DIR)/global_route.log flow/ulbf/global_route.tcl
+	$(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/global_route.log flow/ulbf/global_route.tcl
 
 $(TOP_DIR)/route.digest: $(TOP_DIR)/global_route.odb FORCE
 	$(call digest,$< flow/ulbf/route.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.digest
-	$(TOP_OPENROAD) -log $(TOP_DIR)/route.log flow/ulbf/route.tcl
+	$(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/route.log flow/ulbf/route.tcl
 
-# Timing ECO on the routed database: parasitics, repair, and a route of the changed nets
+# Timing ECO on the routed database: parasitics, repair, and a route of the changed nets.
+# Two rounds: eco from the routed database, eco2 from eco's with a wider setup margin.
+# $(call ECO_RUN,name,input,setup margin,hold margin)
+define ECO_RUN
+ECO_STEP=extract $(call ECO_ENV,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_extract.log flow/ulbf/eco.tcl
+rm -f $(TOP_DIR)/$(1).reroute.txt
+ECO_STEP=repair $(call ECO_ENV,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_repair.log flow/ulbf/eco.tcl
+$(call ECO_ROUTE,$(1))
+endef
+ECO_ENV = ECO_NAME=$(1) ECO_INPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_HOLD_MARGIN=$(4)
+
+# The ECO's detailed route, retried with the nets of pins that the router found
+# without an access point (DRT-1231) routed again. eco-route-top and eco2-route-top
+# restart the route from the round's repair database, with the pins found so far.
+define ECO_ROUTE
+for attempt in 1 2 3 4; do \
+  ECO_STEP=route ECO_NAME=$(1) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1).log flow/ulbf/eco.tcl && exit 0; \
+  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_DIR)/$(1).log); \
+  [ -n "$$pins" ] || exit 1; \
+  printf "%s\n" "$$pins" >> $(TOP_DIR)/$(1).reroute.txt; \
+  echo "$(1): DRT-1231 on $$pins, attempt $$((attempt + 1))"; \
+done; exit 1
+endef
+
 $(TOP_DIR)/eco.digest: $(TOP_DIR)/route.odb FORCE
 	$(call digest,$< flow/ulbf/eco.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.digest
-	ECO_STEP=extract $(TOP_OPENROAD) -log $(TOP_DIR)/eco_extract.log flow/ulbf/eco.tcl
-	rm -f $(TOP_DIR)/eco.reroute.txt
-	ECO_STEP=repair $(TOP_OPENROAD) -log $(TOP_DIR)/eco_repair.log flow/ulbf/eco.tcl
-	$(ECO_ROUTE)
+	$(call ECO_RUN,eco,route.odb,10,5)
 
-# The ECO's detailed route, retried with the nets of pins that the router found
-# without an access point (DRT-1231) routed again. eco-route-top restarts the stage
-# from its repair's database, with the pins found so far.
-define ECO_ROUTE
-for attempt in 1 2 3 4; do \
-  ECO_STEP=route $(TOP_OPENROAD) -log $(TOP_DIR)/eco.log flow/ulbf/eco.tcl && exit 0; \
-  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_DIR)/eco.log); \
-  [ -n "$$pins" ] || exit 1; \
-  printf "%s\n" "$$pins" >> $(TOP_DIR)/eco.reroute.txt; \
-  echo "eco: DRT-1231 on $$pins, attempt $$((attempt + 1))"; \
-done; exit 1
-endef
+$(TOP_DIR)/eco2.digest: $(TOP_DIR)/eco.odb FORCE
+	$(call digest,$< flow/ulbf/eco.tcl $(COMMON_TCL) $(TOP_SCENES),eco2 30 5)
 
-.PHONY: eco-route-top
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.digest
+	$(call ECO_RUN,eco2,eco.odb,30,5)
+
+.PHONY: eco-route-top eco2-route-top
 eco-route-top:
-	$(ECO_ROUTE)
+	$(call ECO_ROUTE,eco)
+eco2-route-top:
+	$(call ECO_ROUTE,eco2)
 
-$(TOP_DIR)/final.digest: $(TOP_DIR)/eco.odb FORCE
+$(TOP_DIR)/final.digest: $(TOP_DIR)/eco2.odb FORCE
 	$(call digest,$< flow/ulbf/final.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.digest
@@ -131,10 +149,11 @@ runs/ulbf_top_global_route.png: $(TOP_DIR)/global_route.odb flow/common/layout_p
 	klayout -zz -r flow/common/layout_picture.py -rd def=$(TOP_DIR)/global_route.def -rd out=$@ \
 	  -rd lefs="$(abspath $(TILE_LEF))" -rd width=1200
 
-.PHONY: global-route-top route-top eco-top final-top
+.PHONY: global-route-top route-top eco-top eco2-top final-top
 global-route-top: $(TOP_DIR)/global_route.odb
 route-top: $(TOP_DIR)/route.odb
 eco-top: $(TOP_DIR)/eco.odb
+eco2-top: $(TOP_DIR)/eco2.odb
 final-top: $(TOP_DIR)/final.odb
 
 # GDS

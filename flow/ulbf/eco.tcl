@@ -2,6 +2,9 @@
 #
 # Three sessions, chosen by ECO_STEP. Extraction changes the routed database, so it
 # runs in a session that writes only the parasitics.
+# ECO_NAME names the round (eco, then eco2) and its files, ECO_INPUT the routed
+# database that it starts from, and ECO_SETUP_MARGIN and ECO_HOLD_MARGIN the
+# repair's margins in ps. The defaults are the first round's.
 #   extract  parasitics of the routed top, as the final stage extracts them
 #   repair   repair on those parasitics, legalization of the changed cells only, and
 #            a global route of the nets they touch
@@ -13,50 +16,58 @@ set out $::env(TOP_OUT)
 set reports $out/reports
 file mkdir $reports
 set ::clock_tree_built 1
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set eco [eco_setting ECO_NAME eco]
+set input [eco_setting ECO_INPUT route.odb]
+set setup_margin [eco_setting ECO_SETUP_MARGIN 10]
+set hold_margin [eco_setting ECO_HOLD_MARGIN 5]
 set fillers [concat {*}[lmap flavour {L R SL} {
   list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }]]
 
 # Parasitics
 if {$::env(ECO_STEP) eq "extract"} {
-  load_scenes $out/route.odb
+  load_scenes $out/$input
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/eco.spef
+  write_spef $out/$eco.spef
   exit
 }
 
 # Detailed route of the changed nets
 # The router keeps every net that still has its wires and routes the rest.
 # It can stop with DRT-1231 (a pin without an access point) on a net that the repair
-# did not touch. The make recipe then adds that pin to eco.reroute.txt and starts this
+# did not touch. The make recipe then adds that pin to ECO_NAME.reroute.txt and starts this
 # step again, and the nets of the pins listed there lose their wires too.
 if {$::env(ECO_STEP) eq "route"} {
-  load_scenes $out/eco_repair.odb
+  load_scenes $out/${eco}_repair.odb
   set block [ord::get_db_block]
-  if {[file exists $out/eco.reroute.txt]} {
-    set channel [open $out/eco.reroute.txt]
+  if {[file exists $out/$eco.reroute.txt]} {
+    set channel [open $out/$eco.reroute.txt]
     set pins [lsort -unique [split [string trim [read $channel]] \n]]
     close $channel
     foreach pin $pins {
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} { error "eco.reroute.txt: no instance for $pin" }
+      if {$inst eq "NULL"} { error "$eco.reroute.txt: no instance for $pin" }
       set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco.reroute.txt: no net on $pin" }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$eco.reroute.txt: no net on $pin" }
       set net [$iterm getNet]
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       puts "ECO: [$net getName] routed again for $pin"
     }
   }
-  detailed_route -output_drc $reports/eco.drc.rpt -output_maze $out/eco.maze.log -verbose 1
-  check_antennas -report_file $reports/eco.antenna.rpt
+  detailed_route -output_drc $reports/$eco.drc.rpt -output_maze $out/$eco.maze.log -verbose 1
+  check_antennas -report_file $reports/$eco.antenna.rpt
   filler_placement $fillers
   check_placement -verbose
   global_connect
-  write_db $out/eco.odb
+  write_db $out/$eco.odb
   exit
 }
 
@@ -67,18 +78,18 @@ if {$::env(ECO_STEP) eq "route"} {
 # replace them on every other net.
 # Fillers go first: a change to the database between the estimate and the repair
 # leaves the estimator's state inconsistent, and the repair stops (EST-0104).
-load_scenes $out/route.odb
+load_scenes $out/$input
 remove_fillers
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_iterations 50 -resistance_aware
 estimate_parasitics -global_routing
 foreach name [scene_names] {
-  read_spef -corner $name $out/eco.spef
+  read_spef -corner $name $out/$eco.spef
 }
-report_scenes $reports/eco.before.rpt
-report_paths $reports/eco.before
-write_report $reports/eco.before.check.rpt {
+report_scenes $reports/$eco.before.rpt
+report_paths $reports/$eco.before
+write_report $reports/$eco.before.check.rpt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
@@ -98,11 +109,12 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-# Slew, capacitance and setup on the routed parasitics, then hold. The margins are those
-# of the global route stage.
+# Slew, capacitance and setup on the routed parasitics, then hold. A changed net is timed
+# with the global router's estimate, which the first round found up to 65 ps optimistic
+# on a path once routed, so the second round repairs to a wider setup margin.
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -144,11 +156,11 @@ dict for {name state} $before {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 puts "ECO: [llength $changed] cells new, resized or moved, $removed removed, [llength $nets] nets to route"
-set channel [open $reports/eco.changes.rpt w]
+set channel [open $reports/$eco.changes.rpt w]
 puts $channel [join $changed \n]
 close $channel
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/eco.congestion.rpt
-report_scenes $reports/eco.repair.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/$eco.congestion.rpt
+report_scenes $reports/$eco.repair.rpt
 check_placement -verbose
 
-write_db $out/eco_repair.odb
+write_db $out/${eco}_repair.odb

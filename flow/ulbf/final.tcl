@@ -6,7 +6,7 @@ set out $::env(TOP_OUT)
 set reports $out/reports
 file mkdir $reports
 set ::clock_tree_built 1
-load_scenes $out/eco.odb
+load_scenes $out/eco2.odb
 
 # Cells that drive nothing
 # Synthesis buffers each constant output port from a tie cell. Where the placement
@@ -112,16 +112,16 @@ write_report $reports/final.check.rpt {
   check_antennas
 }
 
-# The router's count comes from the ECO's route, the last; without its report there is
+# The router's count comes from the second ECO round's route, the last; without its report there is
 # no count.
-if {[file exists $reports/eco.drc.rpt]} {
+if {[file exists $reports/eco2.drc.rpt]} {
   set markers 0
-  set channel [open $reports/eco.drc.rpt]
+  set channel [open $reports/eco2.drc.rpt]
   foreach line [split [read $channel] \n] {
     if {[string match "violation type:*" $line]} { incr markers }
   }
   close $channel
   puts "router markers: $markers"
 } else {
-  puts "router markers: not counted, $reports/eco.drc.rpt is missing"
+  puts "router markers: not counted, $reports/eco2.drc.rpt is missing"
 }
