@@ -95,15 +95,16 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.digest
 	$(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/route.log flow/ulbf/route.tcl
 
 # Timing ECO on the routed database: parasitics, repair, and a route of the changed nets.
-# Two rounds: eco from the routed database, eco2 from eco's with a wider setup margin.
-# $(call ECO_RUN,name,input,setup margin,hold margin)
+# Two rounds: eco from the routed database, eco2 from eco's with a wider setup margin,
+# which first removes cells that drive nothing (flow/ulbf/sweep.tcl).
+# $(call ECO_RUN,name,input,setup margin,hold margin,sweep)
 define ECO_RUN
-ECO_STEP=extract $(call ECO_ENV,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_extract.log flow/ulbf/eco.tcl
+ECO_STEP=extract $(call ECO_ENV,$(1),$(2),$(3),$(4),$(5)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_extract.log flow/ulbf/eco.tcl
 rm -f $(TOP_DIR)/$(1).reroute.txt
-ECO_STEP=repair $(call ECO_ENV,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_repair.log flow/ulbf/eco.tcl
+ECO_STEP=repair $(call ECO_ENV,$(1),$(2),$(3),$(4),$(5)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_repair.log flow/ulbf/eco.tcl
 $(call ECO_ROUTE,$(1))
 endef
-ECO_ENV = ECO_NAME=$(1) ECO_INPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_HOLD_MARGIN=$(4)
+ECO_ENV = ECO_NAME=$(1) ECO_INPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_HOLD_MARGIN=$(4) ECO_SWEEP=$(5)
 
 # The ECO's detailed route, retried with the nets of pins that the router found
 # without an access point (DRT-1231) routed again. eco-route-top and eco2-route-top
@@ -122,13 +123,13 @@ $(TOP_DIR)/eco.digest: $(TOP_DIR)/route.odb FORCE
 	$(call digest,$< flow/ulbf/eco.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.digest
-	$(call ECO_RUN,eco,route.odb,10,5)
+	$(call ECO_RUN,eco,route.odb,10,5,0)
 
 $(TOP_DIR)/eco2.digest: $(TOP_DIR)/eco.odb FORCE
-	$(call digest,$< flow/ulbf/eco.tcl $(COMMON_TCL) $(TOP_SCENES),eco2 30 5)
+	$(call digest,$< flow/ulbf/eco.tcl flow/ulbf/sweep.tcl $(COMMON_TCL) $(TOP_SCENES),eco2 30 5 1)
 
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.digest
-	$(call ECO_RUN,eco2,eco.odb,30,5)
+	$(call ECO_RUN,eco2,eco.odb,30,5,1)
 
 .PHONY: eco-route-top eco2-route-top
 eco-route-top:
@@ -137,7 +138,7 @@ eco2-route-top:
 	$(call ECO_ROUTE,eco2)
 
 $(TOP_DIR)/final.digest: $(TOP_DIR)/eco2.odb FORCE
-	$(call digest,$< flow/ulbf/final.tcl $(COMMON_TCL) $(TOP_SCENES))
+	$(call digest,$< flow/ulbf/final.tcl flow/ulbf/sweep.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.digest
 	$(TOP_OPENROAD) -log $(TOP_DIR)/final.log flow/ulbf/final.tcl

@@ -4,7 +4,8 @@
 # runs in a session that writes only the parasitics.
 # ECO_NAME names the round (eco, then eco2) and its files, ECO_INPUT the routed
 # database that it starts from, and ECO_SETUP_MARGIN and ECO_HOLD_MARGIN the
-# repair's margins in ps. The defaults are the first round's.
+# repair's margins in ps, and ECO_SWEEP=1 removes cells that drive nothing. The
+# defaults are the first round's.
 #   extract  parasitics of the routed top, as the final stage extracts them
 #   repair   repair on those parasitics, legalization of the changed cells only, and
 #            a global route of the nets they touch
@@ -108,6 +109,17 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL"} { dict set before_nets [$net getName] [net_pins $net] }
 }
 global_route -start_incremental
+
+# With ECO_SWEEP=1 (the last round), cells that drive nothing go before the repair, and
+# their input nets, whose pins change, are routed again below.
+if {[eco_setting ECO_SWEEP 0]} {
+  source $::env(PROJECT_ROOT)/flow/ulbf/sweep.tcl
+  set swept [ulbf_sweep_unloaded $block]
+  puts "ECO: removed [llength $swept] cells that drive nothing"
+  set channel [open $reports/$eco.swept.rpt w]
+  puts $channel [join $swept \n]
+  close $channel
+}
 
 # Slew, capacitance and setup on the routed parasitics, then hold. A changed net is timed
 # with the global router's estimate, which the first round found up to 65 ps optimistic

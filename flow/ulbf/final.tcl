@@ -8,61 +8,11 @@ file mkdir $reports
 set ::clock_tree_built 1
 load_scenes $out/eco2.odb
 
-# Cells that drive nothing
-# Synthesis buffers each constant output port from a tie cell. Where the placement
-# script rewires such a port to a scan chain, the buffer is left driving a net that
-# keeps the port's name and reaches nothing, and the netlist would show two drivers
-# on the port. Buffers and tie cells whose outputs reach no load and no port are
-# removed here, as are tie cells that fed only those, and their sites are filled.
-# The clock tree's dummy loads (clkload*) drive nothing by design and stay.
+# Cells that drive nothing (flow/ulbf/sweep.tcl); after the second ECO round there
+# should be none, and any found here leave wire stubs on their input nets.
+source $::env(PROJECT_ROOT)/flow/ulbf/sweep.tcl
 set block [ord::get_db_block]
-proc ulbf_unloaded {inst} {
-  if {[string match clkload* [$inst getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 0
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
-      return 0
-    }
-  }
-  return 1
-}
-set removed {}
-set candidates [$block getInsts]
-while {[llength $candidates]} {
-  set inputs {}
-  foreach inst $candidates {
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match TIE* $master]} continue
-    if {![ulbf_unloaded $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      $iterm disconnect
-      if {[$iterm isOutputSignal]} {
-        odb::dbNet_destroy $net
-      } else {
-        lappend inputs $net
-      }
-    }
-    lappend removed "[$inst getName] ($master)"
-    odb::dbInst_destroy $inst
-  }
-  set candidates {}
-  foreach net [lsort -unique $inputs] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { lappend candidates [$iterm getInst] }
-    }
-  }
-}
+set removed [ulbf_sweep_unloaded $block]
 puts "removed [llength $removed] cells that drive nothing, listed in final.removed.rpt"
 set channel [open $reports/final.removed.rpt w]
 puts $channel [join $removed \n]
