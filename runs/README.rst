@@ -34,6 +34,10 @@ same, final stage extracted     6dbeb4f  full sign-off FAIL  -79.0    -1,257   -
 same, third pass                2e6c0c6  detailed placement  -29.9    -42      +25.8                       (48.7%)
 same, clock tree and repair     2e6c0c6  clock tree, repair  +5.3     0        +6.9                        (50.6%)
 same, global route              2e6c0c6  global route        +10.9    0        +4.9     0
+same, detailed route            8d1f366  routed, 12 passes                              0         0
+same, routed and extracted      ef9d2f4  ECO before repair   -79.0    -5,763   -15.6
+same, first ECO round, final    eee26cb  final, extracted    -58.1    -1,547   +2.7     0         0        16,706 um2
+same, sign-off in four parts    eee26cb  sign-off, partial   -58.1    -1,547   +2.7
 ``ulbf_mutants_baseline.rst``   761ad86  mutants, 25 of 30
 ``ulbf_mutants_switch.rst``     efa5934  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
@@ -52,8 +56,10 @@ drawn by the same script from a DEF of ``build/ulbf/cts.odb`` with the tile's LE
 In the rows of the top's route record, WNS, TNS and hold are the global route stage's
 figures after repair; the DRC column is the router's count after the pass named.
 
-``ulbf_top_final.png`` is the routed strip of the second pass (commit 4b6384a's
-databases with the final stage of commit 6dbeb4f), drawn by the same script from
-``build/ulbf/final.def`` (``make runs/ulbf_top_final.png``). In the last row of the
-second pass, WNS, TNS and hold are the top's full sign-off run's (hold the worst of SS,
-TT and FF) and DRC is the router's count after its last pass.
+``ulbf_top_final.png`` is the routed strip of the third pass (the routed and first-ECO
+databases of commit eee26cb's flow with its final stage), drawn by the same script from
+``build/ulbf/final.def``. In the third pass's last rows, WNS, TNS and hold are the final
+stage's extraction (hold the worst of SS and FF), equal to sign-off's slack check for
+setup; DRC is the router's count after its last pass, and cell area sign-off's. In the
+last row of the second pass, WNS, TNS and hold are that pass's full sign-off run's (hold
+the worst of SS, TT and FF) and DRC is the router's count after its last pass.

@@ -151,3 +151,104 @@ session that could not see them end.
 ``signoff run --early`` on the third pass's global-route database passes sdc (30 of
 30 items), constrained and exceptions in every mode, so chain 35's port budget of 1 ns
 meets the sdc check that the second pass failed.
+
+Third pass, detailed route, ECO and final stage
+-----------------------------------------------
+
+Detailed routing (``make route-top``, 12 threads, the flow of commit 8d1f366) ended
+after 12 iterations with no violation, in 1 h 35 min of routing and a peak of 37 GB:
+55,679 violations after the first iteration, 9,873, 9,226, 1,037, 271, then 14 and 0.
+The second pass had needed 64 iterations and kept 54. The antenna check found nothing.
+
+The first ECO round (commit ef9d2f4's repair, commit eee26cb's route) read the routed
+top's own extraction before repair:
+
+==========  =========  ===========  =========
+Scene       Setup      Setup TNS    Hold
+==========  =========  ===========  =========
+func SS     -79.0      -5,762.6     -8.1
+func FF     +229.2     0            -15.6
+shift SS    +8,155.2   0            -8.1
+shift FF    +8,340.6   0            -15.6
+==========  =========  ===========  =========
+
+(``reports/eco.before.rpt``; mute as func). The worst setup path ran from
+``u_weight_loader/word[1]`` into ``u_bus_driver/item_data[76]``, launched 211 ps later
+than it was captured: its leaf buffer ``clkbuf_leaf_39_clk_regs`` hangs on a 60.7 fF
+net of 14 leaf buffers whose routed wire adds about 130 ps. The repair inserted 162
+buffers on 110 slew violations, resized 24 cells for 257 setup endpoints and inserted
+243 hold buffers (507 cells new, resized or moved, 967 nets to route), and read setup
++6.9 ps and hold +3.5 ps at FF with the changed nets estimated.
+
+Its detailed route stopped ten minutes in with DRT-1231, no access point for the SE
+pin of ``u_estimate_accumulator/product_part[3][10]``, on a scan-enable net that the
+repair had not touched. The route step now routes again the nets of such pins and the
+recipe retries (commit eee26cb); the second attempt ended after 8 iterations with no
+violation (53 min, peak 38.5 GB).
+
+The final stage (commit eee26cb) removed 294 cells that drive nothing and extracted:
+
+==========  =========  ===========  =========
+Scene       Setup      Setup TNS    Hold
+==========  =========  ===========  =========
+func SS     -58.1      -1,547.0     +7.7
+func FF     +229.1     0            +2.7
+shift SS    +8,154.3   0            +7.7
+shift FF    +8,338.1   0            +2.7
+==========  =========  ===========  =========
+
+(``reports/final.slack.rpt``; mute as func; router markers 0). The repair's estimate
+was 65 ps optimistic: the worst path now runs from ``u_formation_reset_stage/rst_n_stage``
+through the reset fan-out into ``u_formation/u_givens/load2_data[36]``, where the
+resized ``u_givens/_19294_`` (AND3x2) drives a routed 24.6 fF net at a slew of 204 ps.
+A second ECO round from this round's database, at a setup margin of 30 ps, is in the
+flow since commit b79c5cf and has not run.
+
+Sign-off on the third pass's final database
+-------------------------------------------
+
+The final database and GDS were judged in four ``signoff run --only ... --record`` runs
+side by side (commit eee26cb's configuration and constraints, each with its own
+``--out``), since a whole run takes over two hours. The whole run is still to come, on
+the second ECO round's database.
+
+==============  ==========  =====================================================
+Check           Result      Figure
+==============  ==========  =====================================================
+design          PASS        14 of 14
+bench           PASS        15 of 15; 8.0 cycles a subcarrier
+coverage        PASS        98.2% of lines, 96.7% of branches
+mutants         PASS        86.7% (at least 85), control 85.0% (at least 70)
+gatesim         PASS        22 of 22 on the synthesized and final netlists
+equiv           PASS        6 of 6
+crossings       PASS        13 of 13 items, 106 crossings
+structure       pending     every item passes; the pending row is to be removed
+size            open        102,270 cells against 51,000 (pending row)
+rtl             open        259 of 12,480 registers and 6 macro inputs, all from
+                            merged or renamed registers ('tool:' row)
+grid            PASS        9 of 9
+placement       PASS        4 of 4
+power           PASS        245.6 mW at the workload
+ir              pending     every item passes: VDD 11.5 mV (1.64%), VDD_SW 7.1 mV
+                            (1.01%), VSS 10.6 mV (1.51%), at most 2%
+macros          PASS        15 of 15
+routing         FAIL        11 M1 minimum-area violations on _086_ and two
+                            multiplier nets, the input nets of cells that the
+                            final stage removed from the routed database
+antenna         N/A         the kit has no antenna rules
+lvs             open        1,920 untapped n-wells, all the tiles' ('tool:' row)
+parasitics      PASS        3 of 3
+corners         PASS        14 of 14
+slack           open        setup -58.1 ps at SS in func and mute, 93 of 28,762
+                            endpoints, 1.547 ns in all; every hold item passes
+electrical      open        slew over 320 ps at 16 to 18 pins in each mode and
+                            corner, worst 609 ps at SS (644 ps at FF) on the SE
+                            pins of 15 u_estimate_accumulator flops
+==============  ==========  =====================================================
+
+The slew misses sit on one scan-enable net (``net1901``, 17 pins, 30.6 fF, driven by
+``wire1901``, a BUFx16f 40 um west of its loads), whose extracted segments add up to
+8.7 kOhm. The net was over the limit before the ECO (645 ps), and the first round's
+repair_design left it unchanged for a reason not yet found. The M1 minimum-area
+violations come from the final stage's removal of 294 unloaded buffers and tie cells
+after routing; since commit b605c87 the second ECO round removes them before its route.
