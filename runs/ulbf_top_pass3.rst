@@ -248,7 +248,10 @@ electrical      open        slew over 320 ps at 16 to 18 pins in each mode and
 
 The slew misses sit on one scan-enable net (``net1901``, 17 pins, 30.6 fF, driven by
 ``wire1901``, a BUFx16f 40 um west of its loads), whose extracted segments add up to
-8.7 kOhm. The net was over the limit before the ECO (645 ps), and the first round's
-repair_design left it unchanged for a reason not yet found. The M1 minimum-area
+8.7 kOhm. The net was over the limit before the ECO (645 ps). repair_design leaves it
+alone: OpenROAD's repair loop skips every net whose driver is constant, and scan_en is
+held by case analysis in every scene of the flow (0 in func and mute, 1 in shift), so
+the whole scan-enable tree is constant to it. The second ECO round does not yet repair
+such nets. The M1 minimum-area
 violations come from the final stage's removal of 294 unloaded buffers and tie cells
 after routing; since commit b605c87 the second ECO round removes them before its route.

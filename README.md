@@ -21,7 +21,8 @@ PASS at commit ba1fbfa (`runs/ulbf_tile_signoff.rst`). The top's third pass
 round, to its final database and GDS (commit eee26cb's flow). Its checks were run in
 four `signoff run --only` runs side by side, not yet as one whole run. What fails there:
 setup -58.1 ps at SS (93 endpoints), on a reset fan-out where the ECO's estimate was
-65 ps optimistic; slew up to 609 ps on one scan-enable net; 11 M1 minimum-area
+65 ps optimistic; slew up to 609 ps on one scan-enable net, which repair_design skips as constant under
+case analysis; 11 M1 minimum-area
 violations on the input nets of cells that the final stage removed after routing; and
 the size, rtl and lvs items listed before. Hold, IR (1.64% at most), power, grid,
 crossings, equiv, gatesim, bench, coverage and mutants pass. A second ECO round at a
@@ -64,7 +65,7 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top, third pass: router and antenna check clean, sign-off's routing check finds 11 M1 minimum-area violations (the final stage's removal of unloaded cells after routing), LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passed on the second pass: 4,073 n-wells, all tapped); DRC see `runs/ulbf_top_pass3.rst` | full `signoff run` on the tile; top: `signoff run --only layout` and `--only decks,levels` (eee26cb, b79c5cf) | tile met; top open |
 | Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,729 flops) on the routed top with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` on the second pass's routed top in Verilator (a9704a4) | met on the second pass; third pass not run |
 | Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the routed top's final netlist with the routed tile's netlist | `tests/fourstate/run.py` on the second pass's `build/ulbf/final.v` (a9704a4) | met on the second pass; third pass not run |
-| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes in func and shift; top: setup -79.0 ps at SS, hold -11.5 ps at FF on a port path, and the pgood synchronizers' first stages counted as unconstrained | `make flat-timing` (a9704a4) | tile met; top missed, in `signoff/pending` |
+| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | third pass: tile passes func and shift at SS and FF; top func FF passes (setup +200.5 ps, hold +2.7 ps), func SS fails on setup -58.1 ps (hold +13.9 ps), shift FF fails on pm_sw_off_req, an output held constant that the script counts as unconstrained; mute and shift SS not run | `flow/flat_timing.tcl` by hand on the final netlists (flow of eee26cb, script of 5bd572c) | tile met; top missed, in `signoff/pending` |
 | MBIST and muted symbol on the final netlist | pass | all 22 gatesim runs pass on the third pass's synthesized and final netlists, `test=bist` and `test=mute` among them; the tile's own gatesim passes at ba1fbfa | `signoff run --only logic,function` (eee26cb); tile full run (ba1fbfa) | met |
 
 ## Using the repository
