@@ -244,6 +244,12 @@ slack           open        setup -58.1 ps at SS in func and mute, 93 of 28,762
 electrical      open        slew over 320 ps at 16 to 18 pins in each mode and
                             corner, worst 609 ps at SS (644 ps at FF) on the SE
                             pins of 15 u_estimate_accumulator flops
+clocks          open        clock slew 66.7 ps at TT (at most 60) at 23 of 12,311
+                            clock pins, worst u_estimate_accumulator/beat[1]; 21 of
+                            24 items pass
+sdc             PASS        30 of 30
+constrained     PASS        26 of 26
+exceptions      PASS        3 of 3
 ==============  ==========  =====================================================
 
 The slew misses sit on one scan-enable net (``net1901``, 17 pins, 30.6 fF, driven by

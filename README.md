@@ -22,9 +22,9 @@ round, to its final database and GDS (commit eee26cb's flow). Its checks were ru
 four `signoff run --only` runs side by side, not yet as one whole run. What fails there:
 setup -58.1 ps at SS (93 endpoints), on a reset fan-out where the ECO's estimate was
 65 ps optimistic; slew up to 609 ps on one scan-enable net, which repair_design skips as constant under
-case analysis; 11 M1 minimum-area
+case analysis; clock slew 66.7 ps at TT (at most 60) at 23 clock pins; 11 M1 minimum-area
 violations on the input nets of cells that the final stage removed after routing; and
-the size, rtl and lvs items listed before. Hold, IR (1.64% at most), power, grid,
+the size, rtl and lvs items listed before. Hold, IR (1.64% at most), port budgets, power, grid,
 crossings, equiv, gatesim, bench, coverage and mutants pass. A second ECO round at a
 30 ps setup margin, which also removes the unloaded cells before its route, is in the
 flow (commits b79c5cf, b605c87) and has not run. Every failure is in `signoff/pending`.
@@ -60,7 +60,7 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | SLVT share | 35% of cells at most | tile 18.4% placed; top 32.8% after the clock tree and repair in the third pass (43,090 of 131,427 cells) | `flow/check_floorplan.py` (4d48fac; top on 2e6c0c6's `cts.odb`) | met up to the clock tree; routed figure open |
 | Cells, tile | 26,000 planned, locked ceiling 78,000 | 42,584 after synthesis | full `signoff run` on the tile (ba1fbfa) | within ceiling |
 | Cells, top's own | 17,000 planned, locked ceiling 51,000 | 115,565 after synthesis (114,504 before flop arrays were mapped a word at a time) | `make synth-top` (4d57d50) | missed, listed in `signoff/pending` |
-| Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc, constrained and exceptions pass on the third pass's global-route database with ideal clocks (`signoff run --early`) | full `signoff run` on the tile (ba1fbfa); top early run (a85c549) | tile met; top open until routed |
+| Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained and exceptions pass on the third pass's final database with its built tree | full `signoff run` on the tile (ba1fbfa); top `signoff run --only timing` (eee26cb) | met |
 | Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.9 mW; top, third pass at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.51% (SRAM power an estimate) | full `signoff run` on the tile (ba1fbfa); top: `signoff run --only layout` on the third pass's final database (eee26cb) | met |
 | DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top, third pass: router and antenna check clean, sign-off's routing check finds 11 M1 minimum-area violations (the final stage's removal of unloaded cells after routing), LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passed on the second pass: 4,073 n-wells, all tapped); DRC see `runs/ulbf_top_pass3.rst` | full `signoff run` on the tile; top: `signoff run --only layout` and `--only decks,levels` (eee26cb, b79c5cf) | tile met; top open |
 | Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,729 flops) on the routed top with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` on the second pass's routed top in Verilator (a9704a4) | met on the second pass; third pass not run |
