@@ -250,7 +250,13 @@ clocks          open        clock slew 66.7 ps at TT (at most 60) at 23 of 12,31
 sdc             PASS        30 of 30
 constrained     PASS        26 of 26
 exceptions      PASS        3 of 3
+drc             stopped     its windows were still running when the session's runs
+                            were stopped, after about an hour beside the others
+levels          stopped     not reported before the stop
 ==============  ==========  =====================================================
+
+A four-state run of the final netlist with the routed tile's (``tests/fourstate/run.py``)
+passes: no control output unknown in 2,000 cycles after reset.
 
 The slew misses sit on one scan-enable net (``net1901``, 17 pins, 30.6 fF, driven by
 ``wire1901``, a BUFx16f 40 um west of its loads), whose extracted segments add up to

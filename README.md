@@ -62,9 +62,9 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | Cells, top's own | 17,000 planned, locked ceiling 51,000 | 115,565 after synthesis (114,504 before flop arrays were mapped a word at a time) | `make synth-top` (4d57d50) | missed, listed in `signoff/pending` |
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained and exceptions pass on the third pass's final database with its built tree | full `signoff run` on the tile (ba1fbfa); top `signoff run --only timing` (eee26cb) | met |
 | Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.9 mW; top, third pass at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.51% (SRAM power an estimate) | full `signoff run` on the tile (ba1fbfa); top: `signoff run --only layout` on the third pass's final database (eee26cb) | met |
-| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top, third pass: router and antenna check clean, sign-off's routing check finds 11 M1 minimum-area violations (the final stage's removal of unloaded cells after routing), LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passed on the second pass: 4,073 n-wells, all tapped); DRC see `runs/ulbf_top_pass3.rst` | full `signoff run` on the tile; top: `signoff run --only layout` and `--only decks,levels` (eee26cb, b79c5cf) | tile met; top open |
+| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top, third pass: router and antenna check clean, sign-off's routing check finds 11 M1 minimum-area violations (the final stage's removal of unloaded cells after routing), LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passed on the second pass: 4,073 n-wells, all tapped); sign-off's DRC was stopped unfinished | full `signoff run` on the tile; top: `signoff run --only layout` and `--only decks,levels` (eee26cb, b79c5cf) | tile met; top open |
 | Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,729 flops) on the routed top with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` on the second pass's routed top in Verilator (a9704a4) | met on the second pass; third pass not run |
-| Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the routed top's final netlist with the routed tile's netlist | `tests/fourstate/run.py` on the second pass's `build/ulbf/final.v` (a9704a4) | met on the second pass; third pass not run |
+| Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the third pass's final netlist with the routed tile's netlist | `tests/fourstate/run.py` on `build/ulbf/final.v` (flow of eee26cb, run at 352c031) | met |
 | Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | third pass: tile passes func and shift at SS and FF; top func FF passes (setup +200.5 ps, hold +2.7 ps), func SS fails on setup -58.1 ps (hold +13.9 ps), shift FF fails on pm_sw_off_req, an output held constant that the script counts as unconstrained; mute and shift SS not run | `flow/flat_timing.tcl` by hand on the final netlists (flow of eee26cb, script of 5bd572c) | tile met; top missed, in `signoff/pending` |
 | MBIST and muted symbol on the final netlist | pass | all 22 gatesim runs pass on the third pass's synthesized and final netlists, `test=bist` and `test=mute` among them; the tile's own gatesim passes at ba1fbfa | `signoff run --only logic,function` (eee26cb); tile full run (ba1fbfa) | met |
 
