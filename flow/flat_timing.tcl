@@ -184,6 +184,27 @@ foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
     }
   }
 }
+# The flow's view leaves scan_mode free, so an output that scan_mode holds while
+# shifting (pm_sw_off_req, held low) has no timed path here, while sign-off's view
+# holds it constant. Each unconstrained output of the shift mode is looked at again
+# with scan_mode at 1: one held at 0 or 1 is not counted, any other still is.
+if {$mode eq "shift" && [llength $unconstrained]} {
+  set_case_analysis 1 [get_ports scan_mode]
+  set counted {}
+  foreach endpoint $unconstrained {
+    set port [get_ports -quiet $endpoint]
+    if {[llength $port] && [get_property $port direction] eq "output"} {
+      set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+      if {$value eq "0" || $value eq "1"} {
+        puts "held at $value by scan_mode: $endpoint"
+        continue
+      }
+    }
+    lappend counted $endpoint
+  }
+  set unconstrained $counted
+  unset_case_analysis [get_ports scan_mode]
+}
 if {[llength $unconstrained]} {
   puts "[llength $unconstrained] unconstrained endpoints:"
   foreach endpoint [lrange $unconstrained 0 9] {

@@ -4,8 +4,10 @@
 # runs in a session that writes only the parasitics.
 # ECO_NAME names the round (eco, then eco2) and its files, ECO_INPUT the routed
 # database that it starts from, and ECO_SETUP_MARGIN and ECO_HOLD_MARGIN the
-# repair's margins in ps, and ECO_SWEEP=1 removes cells that drive nothing. The
-# defaults are the first round's.
+# repair's margins in ps, and ECO_SWEEP=1 removes cells that drive nothing.
+# ECO_FIX_SLEW=1 splits the loads of nets that repair_design leaves over the slew
+# limit, and ECO_CLOCK_SLEW (ps, slow corner; 0 for none) upsizes the clock leaves
+# above it (flow/ulbf/eco_fixes.tcl). The defaults are the first round's.
 #   extract  parasitics of the routed top, as the final stage extracts them
 #   repair   repair on those parasitics, legalization of the changed cells only, and
 #            a global route of the nets they touch
@@ -124,7 +126,23 @@ if {[eco_setting ECO_SWEEP 0]} {
 # Slew, capacitance and setup on the routed parasitics, then hold. A changed net is timed
 # with the global router's estimate, which the first round found up to 65 ps optimistic
 # on a path once routed, so the second round repairs to a wider setup margin.
+if {[eco_setting ECO_FIX_SLEW 0] || [eco_setting ECO_CLOCK_SLEW 0] > 0} {
+  source $::env(PROJECT_ROOT)/flow/ulbf/eco_fixes.tcl
+}
 repair_design
+if {[eco_setting ECO_FIX_SLEW 0]} {
+  set splits [eco_split_violator_nets $block 6 BUFx4_ASAP7_75t_R]
+  set channel [open $reports/$eco.split.rpt w]
+  puts $channel [join $splits \n]
+  close $channel
+  puts "ECO: [llength [eco_slew_violators]] pins over the slew limit after the splits"
+}
+if {[eco_setting ECO_CLOCK_SLEW 0] > 0} {
+  set changes [eco_clock_leaf_slew $block [eco_setting ECO_CLOCK_SLEW 0]]
+  set channel [open $reports/$eco.clock_leaves.rpt w]
+  puts $channel [join $changes \n]
+  close $channel
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
