@@ -83,19 +83,6 @@ if {$::env(ECO_STEP) eq "route"} {
 # leaves the estimator's state inconsistent, and the repair stops (EST-0104).
 load_scenes $out/$input
 remove_fillers
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
-global_route -congestion_iterations 50 -resistance_aware
-estimate_parasitics -global_routing
-foreach name [scene_names] {
-  read_spef -corner $name $out/$eco.spef
-}
-report_scenes $reports/$eco.before.rpt
-report_paths $reports/$eco.before
-write_report $reports/$eco.before.check.rpt {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
 set block [ord::get_db_block]
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
@@ -110,9 +97,8 @@ set before_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL"} { dict set before_nets [$net getName] [net_pins $net] }
 }
-global_route -start_incremental
-
-# With ECO_SWEEP=1 (the last round), cells that drive nothing go before the repair, and
+# With ECO_SWEEP=1 (the last round), cells that drive nothing go first, before the
+# estimate (a change between the estimate and the repair stops it with EST-0104), and
 # their input nets, whose pins change, are routed again below.
 if {[eco_setting ECO_SWEEP 0]} {
   source $::env(PROJECT_ROOT)/flow/ulbf/sweep.tcl
@@ -122,27 +108,50 @@ if {[eco_setting ECO_SWEEP 0]} {
   puts $channel [join $swept \n]
   close $channel
 }
+# With ECO_FIX_SLEW or ECO_CLOCK_SLEW (the last round), the slew fixes of
+# flow/ulbf/eco_fixes.tcl go before the estimate too, timed on the extracted
+# parasitics alone: they make their buffers and nets in the database, which the
+# estimator does not follow. The global route below then routes their nets; the
+# extracted parasitics, read again after it, still describe the nets that they
+# changed as they were, and the split scan-enable nets are constant in every scene.
+if {[eco_setting ECO_FIX_SLEW 0] || [eco_setting ECO_CLOCK_SLEW 0] > 0} {
+  source $::env(PROJECT_ROOT)/flow/ulbf/eco_fixes.tcl
+  foreach name [scene_names] {
+    read_spef -corner $name $out/$eco.spef
+  }
+  if {[eco_setting ECO_FIX_SLEW 0]} {
+    set splits [eco_split_violator_nets $block 6 BUFx4_ASAP7_75t_R]
+    set channel [open $reports/$eco.split.rpt w]
+    puts $channel [join $splits \n]
+    close $channel
+    puts "ECO: [llength [eco_slew_violators]] pins over the slew limit after the splits"
+  }
+  if {[eco_setting ECO_CLOCK_SLEW 0] > 0} {
+    set changes [eco_clock_leaf_slew $block [eco_setting ECO_CLOCK_SLEW 0]]
+    set channel [open $reports/$eco.clock_leaves.rpt w]
+    puts $channel [join $changes \n]
+    close $channel
+  }
+}
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -congestion_iterations 50 -resistance_aware
+estimate_parasitics -global_routing
+foreach name [scene_names] {
+  read_spef -corner $name $out/$eco.spef
+}
+report_scenes $reports/$eco.before.rpt
+report_paths $reports/$eco.before
+write_report $reports/$eco.before.check.rpt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+global_route -start_incremental
 
 # Slew, capacitance and setup on the routed parasitics, then hold. A changed net is timed
 # with the global router's estimate, which the first round found up to 65 ps optimistic
 # on a path once routed, so the second round repairs to a wider setup margin.
-if {[eco_setting ECO_FIX_SLEW 0] || [eco_setting ECO_CLOCK_SLEW 0] > 0} {
-  source $::env(PROJECT_ROOT)/flow/ulbf/eco_fixes.tcl
-}
 repair_design
-if {[eco_setting ECO_FIX_SLEW 0]} {
-  set splits [eco_split_violator_nets $block 6 BUFx4_ASAP7_75t_R]
-  set channel [open $reports/$eco.split.rpt w]
-  puts $channel [join $splits \n]
-  close $channel
-  puts "ECO: [llength [eco_slew_violators]] pins over the slew limit after the splits"
-}
-if {[eco_setting ECO_CLOCK_SLEW 0] > 0} {
-  set changes [eco_clock_leaf_slew $block [eco_setting ECO_CLOCK_SLEW 0]]
-  set channel [open $reports/$eco.clock_leaves.rpt w]
-  puts $channel [join $changes \n]
-  close $channel
-}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
