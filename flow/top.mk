@@ -99,15 +99,15 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.digest
 # which first removes cells that drive nothing (flow/ulbf/sweep.tcl), and repairs the
 # nets that repair_design leaves over the slew limit and the clock leaves over a slow
 # corner's clock slew (flow/ulbf/eco_fixes.tcl).
-# $(call ECO_RUN,name,input,setup margin,hold margin,sweep,slew fixes,clock slew ps)
+# $(call ECO_RUN,name,input,setup margin,hold margin,sweep,slew fixes,clock slew ps,estimate)
 define ECO_RUN
-ECO_STEP=extract $(call ECO_ENV,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_extract.log flow/ulbf/eco.tcl
+ECO_STEP=extract $(call ECO_ENV,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_extract.log flow/ulbf/eco.tcl
 rm -f $(TOP_DIR)/$(1).reroute.txt
-ECO_STEP=repair $(call ECO_ENV,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_repair.log flow/ulbf/eco.tcl
+ECO_STEP=repair $(call ECO_ENV,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_repair.log flow/ulbf/eco.tcl
 $(call ECO_ROUTE,$(1))
 endef
 ECO_ENV = ECO_NAME=$(1) ECO_INPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_HOLD_MARGIN=$(4) ECO_SWEEP=$(5) \
-  ECO_FIX_SLEW=$(6) ECO_CLOCK_SLEW=$(7)
+  ECO_FIX_SLEW=$(6) ECO_CLOCK_SLEW=$(7) ECO_ESTIMATE=$(8)
 
 # The ECO's detailed route, retried with the nets of pins that the router found
 # without an access point (DRT-1231) routed again. eco-route-top and eco2-route-top
@@ -126,13 +126,13 @@ $(TOP_DIR)/eco.digest: $(TOP_DIR)/route.odb FORCE
 	$(call digest,$< flow/ulbf/eco.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.digest
-	$(call ECO_RUN,eco,route.odb,10,5,0,0,0)
+	$(call ECO_RUN,eco,route.odb,10,5,0,0,0,global_routing)
 
 $(TOP_DIR)/eco2.digest: $(TOP_DIR)/eco.odb FORCE
-	$(call digest,$< flow/ulbf/eco.tcl flow/ulbf/sweep.tcl flow/ulbf/eco_fixes.tcl $(COMMON_TCL) $(TOP_SCENES),eco2 30 5 1 1 85)
+	$(call digest,$< flow/ulbf/eco.tcl flow/ulbf/sweep.tcl flow/ulbf/eco_fixes.tcl $(COMMON_TCL) $(TOP_SCENES),eco2 30 5 1 1 85 placement)
 
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.digest
-	$(call ECO_RUN,eco2,eco.odb,30,5,1,1,85)
+	$(call ECO_RUN,eco2,eco.odb,30,5,1,1,85,placement)
 
 .PHONY: eco-route-top eco2-route-top
 eco-route-top:

@@ -38,6 +38,7 @@ same, detailed route            8d1f366  routed, 12 passes                      
 same, routed and extracted      ef9d2f4  ECO before repair   -79.0    -5,763   -15.6
 same, first ECO round, final    eee26cb  final, extracted    -58.1    -1,547   +2.7     0         0        16,706 um2
 same, sign-off in four parts    eee26cb  sign-off, partial   -58.1    -1,547   +2.7
+same, whole sign-off run        7796b56  full sign-off FAIL  -58.1    -1,547   +2.7     0         0        16,706 um2
 ``ulbf_mutants_baseline.rst``   761ad86  mutants, 25 of 30
 ``ulbf_mutants_switch.rst``     efa5934  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========

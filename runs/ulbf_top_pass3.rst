@@ -207,10 +207,14 @@ flow since commit b79c5cf and has not run.
 Sign-off on the third pass's final database
 -------------------------------------------
 
-The final database and GDS were judged in four ``signoff run --only ... --record`` runs
-side by side (commit eee26cb's configuration and constraints, each with its own
-``--out``), since a whole run takes over two hours. The whole run is still to come, on
-the second ECO round's database.
+The final database and GDS were first judged in four ``signoff run --only ... --record``
+runs side by side (commit eee26cb's configuration and constraints, each with its own
+``--out``), and then in the top's first whole run, ``signoff run signoff/ulbf.toml
+--record -j 14`` at commit 7796b56 (2 h 10 min; the routing check's strips took the last
+hour). The whole run gave the same figures as the partial runs where both ran, and ended
+SIGNOFF FAIL on two items that the pending list did not yet hold: drc (11 M1.A.1 markers)
+and levels, which passed and so had to lose its pending row. Both are fixed in
+``signoff/pending`` since commit 4d9ab3d. The table gives the whole run's results.
 
 ==============  ==========  =====================================================
 Check           Result      Figure
@@ -222,17 +226,17 @@ mutants         PASS        86.7% (at least 85), control 85.0% (at least 70)
 gatesim         PASS        22 of 22 on the synthesized and final netlists
 equiv           PASS        6 of 6
 crossings       PASS        13 of 13 items, 106 crossings
-structure       pending     every item passes; the pending row is to be removed
+structure       PASS        7 of 7
 size            open        102,270 cells against 51,000 (pending row)
 rtl             open        259 of 12,480 registers and 6 macro inputs, all from
                             merged or renamed registers ('tool:' row)
 grid            PASS        9 of 9
 placement       PASS        4 of 4
 power           PASS        245.6 mW at the workload
-ir              pending     every item passes: VDD 11.5 mV (1.64%), VDD_SW 7.1 mV
+ir              PASS        3 of 3: VDD 11.5 mV (1.64%), VDD_SW 7.1 mV
                             (1.01%), VSS 10.6 mV (1.51%), at most 2%
 macros          PASS        15 of 15
-routing         FAIL        11 M1 minimum-area violations on _086_ and two
+routing         open        11 M1 minimum-area violations on _086_ and two
                             multiplier nets, the input nets of cells that the
                             final stage removed from the routed database
 antenna         N/A         the kit has no antenna rules
@@ -250,9 +254,12 @@ clocks          open        clock slew 66.7 ps at TT (at most 60) at 23 of 12,31
 sdc             PASS        30 of 30
 constrained     PASS        26 of 26
 exceptions      PASS        3 of 3
-drc             stopped     its windows were still running when the session's runs
-                            were stopped, after about an hour beside the others
-levels          stopped     not reported before the stop
+drc             FAIL        11 M1.A.1 minimum-area markers at the same stubs as
+                            routing's, in 339 of 1,695 windows (row added since)
+levels          FAIL        its item passes (the tile's whole run passes on this
+                            GDS and RTL), but the pending row was stale (removed)
+goals           PASS        8 cycles a subcarrier
+faults          N/A         no [[fault]] is listed
 ==============  ==========  =====================================================
 
 A four-state run of the final netlist with the routed tile's (``tests/fourstate/run.py``)

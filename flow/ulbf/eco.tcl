@@ -7,7 +7,9 @@
 # repair's margins in ps, and ECO_SWEEP=1 removes cells that drive nothing.
 # ECO_FIX_SLEW=1 splits the loads of nets that repair_design leaves over the slew
 # limit, and ECO_CLOCK_SLEW (ps, slow corner; 0 for none) upsizes the clock leaves
-# above it (flow/ulbf/eco_fixes.tcl). The defaults are the first round's.
+# above it (flow/ulbf/eco_fixes.tcl). ECO_ESTIMATE is the estimate of the nets that
+# the repair changes: global_routing, or placement (Steiner trees). The defaults are
+# the first round's.
 #   extract  parasitics of the routed top, as the final stage extracts them
 #   repair   repair on those parasitics, legalization of the changed cells only, and
 #            a global route of the nets they touch
@@ -136,7 +138,10 @@ if {[eco_setting ECO_FIX_SLEW 0] || [eco_setting ECO_CLOCK_SLEW 0] > 0} {
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_iterations 50 -resistance_aware
-estimate_parasitics -global_routing
+# The second round's repair_design stopped with RSZ-0074 (a net's global route reaches
+# 1 of its 5 pins) on nets of u_estimate_accumulator in eco.odb, so it estimates from
+# Steiner trees; the global route still guides the changed nets' detailed route.
+estimate_parasitics -[eco_setting ECO_ESTIMATE global_routing]
 foreach name [scene_names] {
   read_spef -corner $name $out/$eco.spef
 }
