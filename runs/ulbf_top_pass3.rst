@@ -274,3 +274,58 @@ the whole scan-enable tree is constant to it. The second ECO round does not yet 
 such nets. The M1 minimum-area
 violations come from the final stage's removal of 294 unloaded buffers and tie cells
 after routing; since commit b605c87 the second ECO round removes them before its route.
+
+Second ECO round and its final stage
+------------------------------------
+
+The second round (``make eco2-top``, flow of commit dd46917) starts from the first
+round's database with a 30 ps setup margin. Two of its first starts stopped and were
+fixed in the flow before the run recorded here:
+
+* the removal of unloaded cells sat between the estimate and repair_design, which
+  stopped with EST-0104 (inconsistent parasitics state); it now comes before the
+  global route and the estimate (commit 4d9ab3d);
+* repair_design stopped with RSZ-0074 (a net's global route reaching 1 of its 5 pins)
+  on a net of ``u_estimate_accumulator``, as it had on another net of that block in a
+  scratch session on the final database; the round now estimates the nets that it
+  changes from Steiner trees (``ECO_ESTIMATE=placement``, commit dd46917), and the
+  global route still guides their detailed route.
+
+Before its repair the round makes the fixes of ``flow/ulbf/eco_fixes.tcl``, timed on
+the extracted SPEF (``reports/eco2.split.rpt``, ``reports/eco2.clock_leaves.rpt``):
+
+* 294 unloaded buffers and tie cells removed, their input nets routed again;
+* ``net1901``, the scan-enable net that repair_design skips as constant, split: its 16
+  loads under three BUFx4 buffers; ``bus_word[95]``, whose INVx1 driver's own output was
+  over the limit, driven by an INVx4;
+* the three clock leaves that hold SRAM clock pins and passed 85 ps in the flow's
+  scenes given larger buffers: ``clkbuf_leaf_414`` and ``clkbuf_leaf_430`` BUFx12 to
+  BUFx24 (114.4 and 115.7 ps to 99.5 and 101.1 ps at their worst sink, the SRAM pin),
+  ``clkbuf_leaf_408`` to BUFx12f (86.0 to 84.0 ps).
+
+``rsz::repair_net_cmd`` (one net, without repair_design's exception for constant
+drivers) and ``insert_buffer -location`` were tried first in scratch sessions and both
+stopped on a floating-point exception in OpenROAD 26Q2, so the split's buffers are made
+in the database. With those fixes no pin was over its slew limit on the SPEF. The repair
+then read setup -58.1 ps at SS and reached +20.0 ps on its estimate (66 cells resized,
+11 buffers, 4 pin swaps; 6 endpoints within the margin), hold +0.4 ps at FF (one hold
+buffer): 70 cells new, resized or moved, 294 removed, 160 nets to route.
+
+Its detailed route (``make eco2-route-top``) finished on the first attempt: 1,570
+violations after the first pass, then 107, 48, 2, 2 and 0, in 34 min at a peak of
+39.6 GB; antenna check clean. The final stage found no unloaded cell left to remove.
+
+=======================  ==============================================================
+Figure                   Final stage after the second round (flow of commit dd46917)
+=======================  ==============================================================
+setup, SS, func and mute -6.4 ps, 2 endpoints, TNS -12.2 ps (first round: -58.1 ps)
+hold                     +8.5 ps SS, +1.1 ps FF
+router markers           0
+utilization              50.9% outside the tiles (``flow/check_floorplan.py``)
+=======================  ==============================================================
+
+The repair's estimate was 26 ps optimistic. Both failing paths run from
+``u_estimate_accumulator/stage2_factor[8]`` through a chain of eleven buffers in series,
+each with a fan-out of ten (``_23400_`` to ``_23452_``, about 500 ps), into
+``product_part[7][41]`` and ``product_part[6][41]``; the chain wants a tree, which no
+ECO round builds yet.
