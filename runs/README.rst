@@ -39,6 +39,7 @@ same, routed and extracted      ef9d2f4  ECO before repair   -79.0    -5,763   -
 same, first ECO round, final    eee26cb  final, extracted    -58.1    -1,547   +2.7     0         0        16,706 um2
 same, sign-off in four parts    eee26cb  sign-off, partial   -58.1    -1,547   +2.7
 same, whole sign-off run        7796b56  full sign-off FAIL  -58.1    -1,547   +2.7     0         0        16,706 um2
+same, second ECO round, final   dd46917  final, extracted    -6.4     -12      +1.1     0         0        (50.9%)
 ``ulbf_mutants_baseline.rst``   761ad86  mutants, 25 of 30
 ``ulbf_mutants_switch.rst``     efa5934  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
@@ -57,9 +58,8 @@ drawn by the same script from a DEF of ``build/ulbf/cts.odb`` with the tile's LE
 In the rows of the top's route record, WNS, TNS and hold are the global route stage's
 figures after repair; the DRC column is the router's count after the pass named.
 
-``ulbf_top_final.png`` is the routed strip of the third pass (the routed and first-ECO
-databases of commit eee26cb's flow with its final stage), drawn by the same script from
-``build/ulbf/final.def``. In the third pass's last rows, WNS, TNS and hold are the final
+``ulbf_top_final.png`` is the routed strip of the third pass after its second ECO round
+(flow of commit dd46917), drawn by the same script from ``build/ulbf/final.def``. In the third pass's last rows, WNS, TNS and hold are the final
 stage's extraction (hold the worst of SS and FF), equal to sign-off's slack check for
 setup; DRC is the router's count after its last pass, and cell area sign-off's. In the
 last row of the second pass, WNS, TNS and hold are that pass's full sign-off run's (hold

@@ -315,17 +315,60 @@ Its detailed route (``make eco2-route-top``) finished on the first attempt: 1,57
 violations after the first pass, then 107, 48, 2, 2 and 0, in 34 min at a peak of
 39.6 GB; antenna check clean. The final stage found no unloaded cell left to remove.
 
-=======================  ==============================================================
-Figure                   Final stage after the second round (flow of commit dd46917)
-=======================  ==============================================================
-setup, SS, func and mute -6.4 ps, 2 endpoints, TNS -12.2 ps (first round: -58.1 ps)
-hold                     +8.5 ps SS, +1.1 ps FF
-router markers           0
-utilization              50.9% outside the tiles (``flow/check_floorplan.py``)
-=======================  ==============================================================
+==========================  ==============================================================
+Figure                      Final stage after the second round (flow of commit dd46917)
+==========================  ==============================================================
+setup, SS, func and mute    -6.4 ps, 2 endpoints, TNS -12.2 ps (first round: -58.1 ps)
+hold                        +8.5 ps SS, +1.1 ps FF
+router markers              0
+utilization                 50.9% outside the tiles (``flow/check_floorplan.py``)
+==========================  ==============================================================
 
 The repair's estimate was 26 ps optimistic. Both failing paths run from
 ``u_estimate_accumulator/stage2_factor[8]`` through a chain of eleven buffers in series,
 each with a fan-out of ten (``_23400_`` to ``_23452_``, about 500 ps), into
 ``product_part[7][41]`` and ``product_part[6][41]``; the chain wants a tree, which no
 ECO round builds yet.
+
+Sign-off on the second round's final database
+---------------------------------------------
+
+One ``signoff run signoff/ulbf.toml --only timing,drc,equiv,structure,placement,power,ir
+--record -j 8 --out build/signoff/ulbf_eco2`` at commit dd46917 (1 h 19 min). Its
+verdict was SIGNOFF FAIL only because two pending rows had nothing left under them
+(electrical, drc); both rows are removed since.
+
+=============  ==========  =====================================================
+Check          Result      Figure
+=============  ==========  =====================================================
+structure      PASS        7 of 7
+equiv          PASS        6 of 6
+placement      PASS        4 of 4
+parasitics     PASS        3 of 3
+corners        PASS        14 of 14
+electrical     PASS        every slew, capacitance and port item (the row was
+                            stale)
+slack          open        setup -6.4 ps at SS in func and mute, 2 of 28,762
+                            endpoints, 12.2 ps in all; hold +2.1 ps at FF, every
+                            hold item passes
+clocks         open        clock slew 73.6 ps at TT (at most 60) at 6 of 12,311
+                            pins, worst u_mbist/address[2]; 21 of 24 items pass
+constrained    PASS        26 of 26
+exceptions     PASS        3 of 3
+sdc            PASS        30 of 30
+power          PASS        245.6 mW at the workload
+ir             PASS        VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (at most 2%)
+drc            PASS        no marker in 339 of 1,695 windows (the row was stale)
+=============  ==========  =====================================================
+
+The own checks on the same database and GDS: ``make scan-shift-top`` passes (36 chains,
+56,695 scan flops, none off a chain); ``tests/fourstate/run.py`` passes (no control bit
+unknown in 2,000 cycles after reset); ``make check-wells-top`` passes (4,073 n-wells,
+all tapped); ``flow/check_floorplan.py`` passes (utilization 50.9%, SLVT 32.5%, channels
+5.4 um, routing layers up to M7). ``flow/flat_timing.tcl`` by hand on the final
+netlists and SPEF: func at FF passes (setup +203.4 ps, hold +2.6 ps), shift at FF and
+SS pass, func and mute at SS fail on setup -37.9 ps (TNS -694.9 ps) from
+``ant2_tuser[0]`` into the enable of ``u_tile2/u_input/g_entry[13].u_clock_gate``: the
+port's budget counts from the top registers' mean clock arrival (730.9 ps) and the clock
+gate's clock arrives at 528.8 ps; sign-off leaves that path to the tile's abstract.
+mute at FF was not run.

@@ -12,27 +12,29 @@ switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Routed strip](runs/ulbf_top_final.png)
 
-The picture is the routed strip of the top's third pass (the routed and first-ECO databases of commit eee26cb's flow, final stage of the same commit; drawn by `flow/common/layout_picture.py` from `build/ulbf/final.def`, as `make runs/ulbf_top_final.png` does): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top's logic, filled to the rows' ends, with its SRAM pairs at the east end. The third pass's strip after global route is in `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass in `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die in `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile in `runs/ulbf_tile_place.png` (commit 0f8cafd).
+The picture is the routed strip of the top's third pass after its second ECO round (flow of commit dd46917; drawn by `flow/common/layout_picture.py` from `build/ulbf/final.def`, as `make runs/ulbf_top_final.png` does): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top's logic, filled to the rows' ends, with its SRAM pairs at the east end. The third pass's strip after global route is in `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass in `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die in `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile in `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
 **Status: not signed off.** The tile (`ulbf_tile`) was rebuilt on the RTL of commit
 17aad03, whose checks wait for a first reset, and its full `signoff run` gives SIGNOFF
 PASS at commit ba1fbfa (`runs/ulbf_tile_signoff.rst`). The top's third pass
-(`runs/ulbf_top_pass3.rst`) is routed with no router violation, through a first ECO
-round, to its final database and GDS (commit eee26cb's flow). Its checks were run in
-four `signoff run --only` runs side by side, not yet as one whole run. What fails there:
-setup -58.1 ps at SS (93 endpoints), on a reset fan-out where the ECO's estimate was
-65 ps optimistic; slew up to 609 ps on one scan-enable net, which repair_design skips as constant under
-case analysis; clock slew 66.7 ps at TT (at most 60) at 23 clock pins; 11 M1 minimum-area
-violations on the input nets of cells that the final stage removed after routing; and
-the size, rtl and lvs items listed before. Hold, IR (1.64% at most), port budgets, power, grid,
-crossings, equiv, gatesim, bench, coverage and mutants pass. A second ECO round at a
-30 ps setup margin, which also removes the unloaded cells before its route, is in the
-flow (commits b79c5cf, b605c87) and has not run. Every failure is in `signoff/pending`.
-Two items are listed as faults of the sign-off command, each with a check of the
-project's own standing in: the rtl check does not pair registers that synthesis merged
-(`tests/merged/run.py` proves each merge on the RTL), and the lvs check counts the tiles'
-n-wells without their taps (`make check-wells-top` stands in). Both were tried again on
-signoff 1.6d on the third pass and fail as before.
+(`runs/ulbf_top_pass3.rst`) is routed with no router violation and taken through two ECO
+rounds to its final database and GDS (flow of commit dd46917). The top's first whole
+`signoff run`, at commit 7796b56 on the first round's final database, ended SIGNOFF FAIL
+only on two items that the pending list did not yet hold (drc, and a stale levels row);
+both rows are in order since. The second round's final database was judged in one
+`signoff run --only` run (timing, drc, equiv, structure, placement, power and ir), not
+yet in a whole run. What fails there: setup -6.4 ps at SS on 2 endpoints, behind a
+series chain of fan-out buffers in the estimate accumulator, and clock slew 73.6 ps at
+TT (at most 60) at 6 clock pins; in the whole run before, the size, rtl and lvs items
+listed before. Slew and capacitance (the scan-enable net that repair_design skipped is
+split), DRC in the windows run, hold, IR (1.64% at most), port budgets, power (245.6 mW),
+equiv and structure pass there, and grid, crossings, gatesim, bench, coverage, mutants
+and levels passed in the whole run. Every failure is in `signoff/pending`. Two items are listed as faults of the sign-off command, each with a
+check of the project's own standing in: the rtl check does not pair registers that
+synthesis merged (`tests/merged/run.py` proves each merge on the RTL), and the lvs check
+counts the tiles' n-wells without their taps (`make check-wells-top` stands in, and
+passes on the final GDS: 4,073 n-wells, all tapped). Both were tried again in the whole
+run on signoff 1.6d and fail as before.
 
 **RTL freeze** is declared at commit 24bb000, whose irq synchronizer was the last RTL
 change that the second pass's sign-off run called for. From here an RTL change needs a
@@ -53,20 +55,20 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (again at 24bb000) | `signoff run --only mutants` (efa5934), `make bench` (24bb000) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +13.9 ps at SS, hold +1.2 ps | full `signoff run` on the tile (ba1fbfa), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; after the first ECO round and the final stage -58.1 ps at SS in func and mute (93 endpoints, TNS -1,547 ps), hold +7.7 ps SS, +2.7 ps FF; sign-off's slack check gives the same setup and passes every hold item | third pass `make route-top`, `make eco-top`, `make final-top` (flow of eee26cb); `signoff run --only timing` (eee26cb); `runs/ulbf_top_pass3.rst` | missed, in `signoff/pending` |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; first ECO round and final stage -58.1 ps; second ECO round and final stage -6.4 ps at SS in func and mute (2 endpoints, TNS -12.2 ps, on a series chain of fan-out buffers in the estimate accumulator), hold +8.5 ps SS, +1.1 ps FF; sign-off's slack check gives the same setup and passes every hold item | `make eco2-top`, `make final-top` (flow of dd46917); `signoff run --only` (dd46917); `runs/ulbf_top_pass3.rst` | missed by 6.4 ps, in `signoff/pending` |
 | Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
-| Top utilization (die less tile outlines) | 54% | 50.6% after the clock tree and repair in the third pass | `flow/check_floorplan.py` on the third pass's `cts.odb` (2e6c0c6) | met up to the clock tree; routed figure open |
+| Top utilization (die less tile outlines) | 54% | 50.9% on the final database after the second ECO round (17,035 um2 of cells and 14,607 um2 of SRAMs over 62,148 um2) | `flow/check_floorplan.py` on `build/ulbf/final.odb` (flow of dd46917) | met |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
-| SLVT share | 35% of cells at most | tile 18.4% placed; top 32.8% after the clock tree and repair in the third pass (43,090 of 131,427 cells) | `flow/check_floorplan.py` (4d48fac; top on 2e6c0c6's `cts.odb`) | met up to the clock tree; routed figure open |
+| SLVT share | 35% of cells at most | tile 18.4% placed; top 32.5% on the final database after the second ECO round (43,145 of 132,646 cells) | `flow/check_floorplan.py` (4d48fac; top on the final database of dd46917's flow) | met |
 | Cells, tile | 26,000 planned, locked ceiling 78,000 | 42,584 after synthesis | full `signoff run` on the tile (ba1fbfa) | within ceiling |
 | Cells, top's own | 17,000 planned, locked ceiling 51,000 | 115,565 after synthesis (114,504 before flop arrays were mapped a word at a time) | `make synth-top` (4d57d50) | missed, listed in `signoff/pending` |
-| Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained and exceptions pass on the third pass's final database with its built tree | full `signoff run` on the tile (ba1fbfa); top `signoff run --only timing` (eee26cb) | met |
-| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.9 mW; top, third pass at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.51% (SRAM power an estimate) | full `signoff run` on the tile (ba1fbfa); top: `signoff run --only layout` on the third pass's final database (eee26cb) | met |
-| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top, third pass: router and antenna check clean, sign-off's routing check finds 11 M1 minimum-area violations (the final stage's removal of unloaded cells after routing), LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passed on the second pass: 4,073 n-wells, all tapped); sign-off's DRC was stopped unfinished | full `signoff run` on the tile; top: `signoff run --only layout` and `--only decks,levels` (eee26cb, b79c5cf) | tile met; top open |
-| Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,729 flops) on the routed top with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` on the second pass's routed top in Verilator (a9704a4) | met on the second pass; third pass not run |
-| Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the third pass's final netlist with the routed tile's netlist | `tests/fourstate/run.py` on `build/ulbf/final.v` (flow of eee26cb, run at 352c031) | met |
-| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | third pass: tile passes func and shift at SS and FF; top func FF passes (setup +200.5 ps, hold +2.7 ps), func SS fails on setup -58.1 ps (hold +13.9 ps), shift FF fails on pm_sw_off_req, an output held constant that the script counts as unconstrained; mute and shift SS not run | `flow/flat_timing.tcl` by hand on the final netlists (flow of eee26cb, script of 5bd572c) | tile met; top missed, in `signoff/pending` |
-| MBIST and muted symbol on the final netlist | pass | all 22 gatesim runs pass on the third pass's synthesized and final netlists, `test=bist` and `test=mute` among them; the tile's own gatesim passes at ba1fbfa | `signoff run --only logic,function` (eee26cb); tile full run (ba1fbfa) | met |
+| Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained (26 of 26) and exceptions (3 of 3) pass on the final databases of both ECO rounds with the built tree | full `signoff run` on the tile (ba1fbfa); top: whole run (7796b56), `signoff run --only` (dd46917) | met |
+| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.9 mW; top after the second ECO round, at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (SRAM power an estimate) | full `signoff run` on the tile (ba1fbfa); top: `signoff run --only` on the final database (dd46917) | met |
+| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after both ECO rounds; on the first round's GDS the whole run's drc and routing checks found 11 M1 minimum-area markers (stubs left by the final stage's removal of unloaded cells), and on the second round's GDS, whose round removes those cells before its route, drc finds none (339 of 1,695 windows; the routing check not run on it); LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the second round's GDS: 4,073 n-wells, all tapped) | full `signoff run` on the tile; top: whole run (7796b56), `signoff run --only` (dd46917), `make check-wells-top` | tile met; top DRC met in the windows run, routing check and LVS wells open |
+| Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,695 flops) on the final top after the second ECO round with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` in Verilator on the final database of dd46917's flow | met |
+| Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the final netlist after the second ECO round, with the routed tile's netlist | `tests/fourstate/run.py` on `build/ulbf/final.v` (flow of dd46917) | met |
+| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the second ECO round: func FF passes (setup +203.4 ps, hold +2.6 ps), shift FF and SS pass (pm_sw_off_req now set aside as held by scan_mode), func and mute SS fail on setup -37.9 ps (TNS -694.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that the tile's abstract leaves to the tile; mute FF not run | `flow/flat_timing.tcl` (a66877f) by hand on the final netlists and SPEF (flow of dd46917) | tile met; top missed, in `signoff/pending` |
+| MBIST and muted symbol on the final netlist | pass | all 22 gatesim runs pass on the synthesized netlist and the first ECO round's final netlist, `test=bist` and `test=mute` among them; not yet run on the second round's final netlist (equiv proves it equal to the synthesized one); the tile's own gatesim passes at ba1fbfa | whole `signoff run` (7796b56); `signoff run --only` equiv (dd46917); tile full run (ba1fbfa) | met on the first round's netlist |
 
 ## Using the repository
 
