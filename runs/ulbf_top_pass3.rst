@@ -372,3 +372,35 @@ SS pass, func and mute at SS fail on setup -37.9 ps (TNS -694.9 ps) from
 port's budget counts from the top registers' mean clock arrival (730.9 ps) and the clock
 gate's clock arrives at 528.8 ps; sign-off leaves that path to the tile's abstract.
 mute at FF was not run.
+
+Whole sign-off run on the second round's final database
+--------------------------------------------------------
+
+``signoff run signoff/ulbf.toml --record -j 10`` at commit b24457e on the final database
+and GDS of the second round (flow of commit dd46917): 1 h 45 min, 19.4 GB at most. It
+ended SIGNOFF FAIL ulbf with 23 items passed, size, rtl, lvs, slack and clocks open under
+their rows, and routing failed only because its row (the first round's M1 minimum-area
+stubs) had nothing left under it; that row is removed. The routing check itself passed
+on this database, as drc, levels, crossings, macros, grid, gatesim, bench, coverage and
+mutants did.
+
+=============  ==========  =====================================================
+Check          Result      Figure
+=============  ==========  =====================================================
+size           open        102,270 cells of the top's own (at most 51,000)
+rtl            open        259 of 12,480 registers and 6 of 4,578 macro inputs
+                            unpaired after merges ('tool:' row)
+lvs            open        1,920 n-wells of the tiles counted untapped ('tool:'
+                            row); 6 of 7 items pass
+slack          open        setup -6.4 ps at SS in func and mute, 2 endpoints;
+                            hold +2.1 ps
+clocks         open        clock slew 73.6 ps at TT at 6 of 12,311 pins
+routing        FAIL        only on the stale row; 6 of 7 items pass
+power          PASS        245.6 mW
+ir             PASS        3 of 3 (VDD, VDD_SW, VSS)
+=============  ==========  =====================================================
+
+The two 'tool:' items were tried again in this run (signoff 1.6d) and fail as before.
+``flow/flat_timing.tcl`` in mute at FF on the same netlists passes (setup +203.4 ps,
+hold +2.6 ps), and in shift at FF with ``tests/cases/flat_unbounded_output.sdc`` fails
+as it should, counting apb_prdata[0].
