@@ -95,10 +95,12 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.digest
 	$(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/route.log flow/ulbf/route.tcl
 
 # Timing ECO on the routed database: parasitics, repair, and a route of the changed nets.
-# Two rounds: eco from the routed database, eco2 from eco's with a wider setup margin,
+# Three rounds: eco from the routed database, eco2 from eco's with a wider setup margin,
 # which first removes cells that drive nothing (flow/ulbf/sweep.tcl), and repairs the
 # nets that repair_design leaves over the slew limit and the clock leaves over a slow
-# corner's clock slew (flow/ulbf/eco_fixes.tcl).
+# corner's clock slew (flow/ulbf/eco_fixes.tcl), and eco3 from eco2's, whose repair
+# session (flow/ulbf/eco_tree.tcl) rebuilds fan-out chains on setup paths as trees and
+# resizes every clock leaf over a slow corner's clock slew.
 # $(call ECO_RUN,name,input,setup margin,hold margin,sweep,slew fixes,clock slew ps,estimate)
 define ECO_RUN
 ECO_STEP=extract $(call ECO_ENV,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_extract.log flow/ulbf/eco.tcl
@@ -134,13 +136,29 @@ $(TOP_DIR)/eco2.digest: $(TOP_DIR)/eco.odb FORCE
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.digest
 	$(call ECO_RUN,eco2,eco.odb,30,5,1,1,85,placement)
 
-.PHONY: eco-route-top eco2-route-top
+# eco3: setup margin, hold margin, clock slew (ps), shortest chain rebuilt, tree fan-out,
+# most loads of a tree rebuilt
+ECO3_SETTINGS = ECO_NAME=eco3 ECO_INPUT=eco2.odb ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 \
+  ECO_CLOCK_SLEW=72 ECO_CHAIN_LENGTH=4 ECO_TREE_FANOUT=8 ECO_TREE_MAX_LOADS=512
+
+$(TOP_DIR)/eco3.digest: $(TOP_DIR)/eco2.odb FORCE
+	$(call digest,$< flow/ulbf/eco.tcl flow/ulbf/eco_tree.tcl flow/ulbf/eco_fixes.tcl $(COMMON_TCL) $(TOP_SCENES),$(ECO3_SETTINGS))
+
+$(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.digest
+	ECO_STEP=extract $(ECO3_SETTINGS) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/eco3_extract.log flow/ulbf/eco.tcl
+	rm -f $(TOP_DIR)/eco3.reroute.txt
+	ECO_STEP=repair $(ECO3_SETTINGS) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/eco3_repair.log flow/ulbf/eco_tree.tcl
+	$(call ECO_ROUTE,eco3)
+
+.PHONY: eco-route-top eco2-route-top eco3-route-top
 eco-route-top:
 	$(call ECO_ROUTE,eco)
 eco2-route-top:
 	$(call ECO_ROUTE,eco2)
+eco3-route-top:
+	$(call ECO_ROUTE,eco3)
 
-$(TOP_DIR)/final.digest: $(TOP_DIR)/eco2.odb FORCE
+$(TOP_DIR)/final.digest: $(TOP_DIR)/eco3.odb FORCE
 	$(call digest,$< flow/ulbf/final.tcl flow/ulbf/sweep.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.digest
@@ -153,11 +171,12 @@ runs/ulbf_top_global_route.png: $(TOP_DIR)/global_route.odb flow/common/layout_p
 	klayout -zz -r flow/common/layout_picture.py -rd def=$(TOP_DIR)/global_route.def -rd out=$@ \
 	  -rd lefs="$(abspath $(TILE_LEF))" -rd width=1200
 
-.PHONY: global-route-top route-top eco-top eco2-top final-top
+.PHONY: global-route-top route-top eco-top eco2-top eco3-top final-top
 global-route-top: $(TOP_DIR)/global_route.odb
 route-top: $(TOP_DIR)/route.odb
 eco-top: $(TOP_DIR)/eco.odb
 eco2-top: $(TOP_DIR)/eco2.odb
+eco3-top: $(TOP_DIR)/eco3.odb
 final-top: $(TOP_DIR)/final.odb
 
 # GDS
