@@ -150,15 +150,32 @@ $(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.digest
 	ECO_STEP=repair $(ECO3_SETTINGS) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/eco3_repair.log flow/ulbf/eco_tree.tcl
 	$(call ECO_ROUTE,eco3)
 
-.PHONY: eco-route-top eco2-route-top eco3-route-top
+# eco4 from eco3's, the same repair session without rebuilding a tree: eco3's trees,
+# estimated from Steiner trees, routed 130 ps slower at their roots (a flop driving
+# the branch buffers), which the repair now sees in extracted parasitics.
+ECO4_SETTINGS = ECO_NAME=eco4 ECO_INPUT=eco3.odb ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 \
+  ECO_CLOCK_SLEW=72 ECO_CHAIN_LENGTH=4 ECO_TREE_FANOUT=8 ECO_TREE_MAX_LOADS=0
+
+$(TOP_DIR)/eco4.digest: $(TOP_DIR)/eco3.odb FORCE
+	$(call digest,$< flow/ulbf/eco.tcl flow/ulbf/eco_tree.tcl flow/ulbf/eco_fixes.tcl $(COMMON_TCL) $(TOP_SCENES),$(ECO4_SETTINGS))
+
+$(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.digest
+	ECO_STEP=extract $(ECO4_SETTINGS) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/eco4_extract.log flow/ulbf/eco.tcl
+	rm -f $(TOP_DIR)/eco4.reroute.txt
+	ECO_STEP=repair $(ECO4_SETTINGS) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/eco4_repair.log flow/ulbf/eco_tree.tcl
+	$(call ECO_ROUTE,eco4)
+
+.PHONY: eco-route-top eco2-route-top eco3-route-top eco4-route-top
 eco-route-top:
 	$(call ECO_ROUTE,eco)
 eco2-route-top:
 	$(call ECO_ROUTE,eco2)
 eco3-route-top:
 	$(call ECO_ROUTE,eco3)
+eco4-route-top:
+	$(call ECO_ROUTE,eco4)
 
-$(TOP_DIR)/final.digest: $(TOP_DIR)/eco3.odb FORCE
+$(TOP_DIR)/final.digest: $(TOP_DIR)/eco4.odb FORCE
 	$(call digest,$< flow/ulbf/final.tcl flow/ulbf/sweep.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.digest
@@ -171,12 +188,13 @@ runs/ulbf_top_global_route.png: $(TOP_DIR)/global_route.odb flow/common/layout_p
 	klayout -zz -r flow/common/layout_picture.py -rd def=$(TOP_DIR)/global_route.def -rd out=$@ \
 	  -rd lefs="$(abspath $(TILE_LEF))" -rd width=1200
 
-.PHONY: global-route-top route-top eco-top eco2-top eco3-top final-top
+.PHONY: global-route-top route-top eco-top eco2-top eco3-top eco4-top final-top
 global-route-top: $(TOP_DIR)/global_route.odb
 route-top: $(TOP_DIR)/route.odb
 eco-top: $(TOP_DIR)/eco.odb
 eco2-top: $(TOP_DIR)/eco2.odb
 eco3-top: $(TOP_DIR)/eco3.odb
+eco4-top: $(TOP_DIR)/eco4.odb
 final-top: $(TOP_DIR)/final.odb
 
 # GDS

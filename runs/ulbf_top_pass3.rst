@@ -404,3 +404,40 @@ The two 'tool:' items were tried again in this run (signoff 1.6d) and fail as be
 ``flow/flat_timing.tcl`` in mute at FF on the same netlists passes (setup +203.4 ps,
 hold +2.6 ps), and in shift at FF with ``tests/cases/flat_unbounded_output.sdc`` fails
 as it should, counting apb_prdata[0].
+
+Third ECO round: fan-out chains rebuilt as trees
+------------------------------------------------
+
+``make eco3-top`` (flow of commit 68776b8; its extraction and repair first run by hand
+with the same settings, then ``make eco3-route-top``). The repair session
+(``flow/ulbf/eco_tree.tcl``) looks for series runs of four or more buffers on setup
+paths under 30 ps in every scene, takes out the buffer tree above each (up to 512
+loads), and hangs its loads on new BUFx4f buffers, eight loads each, under BUFx8
+branches, placed at their loads' centres; it then resizes or splits register clock
+leaves over 72 ps in the flow's slow scenes.
+
+A first start read the paths of the command scene only (shift at SS) and picked the
+formation's reset tree (3,460 loads, 395 buffers); it was stopped before its global
+route, and the round now reads every scene and leaves trees over 512 loads alone. The
+second start rebuilt six trees in the estimate accumulator, all below stage2_factor
+bits: 146 buffers out, 191 in (166 leaf, 24 branch and one clock buffer), 1,297 loads
+moved. The u_mbist leaf (93.6 ps in the flow's slow scenes) went from BUFx12f to BUFx24
+and was split, seven sinks to a second buffer. After repair the Steiner estimate read
++19.2 ps at SS and hold +8.5/+1.1 ps; 214 cells changed, 244 nets routed again, in 3
+optimization passes to 0 violations (36.5 min, 38.9 GB), antenna check clean.
+
+=========================  ==============================================================
+Figure                     Final stage after the third round (flow of commit 68776b8)
+=========================  ==============================================================
+setup, SS, func and mute   -109.3 ps, TNS -2,233.1 ps (second round: -6.4 ps)
+hold                       +8.1 ps SS, +0.7 ps FF
+router markers             0
+=========================  ==============================================================
+
+The round made setup worse. The worst path starts at
+``u_estimate_accumulator/stage2_factor[3]``, whose QN pin (SDFHx1; scan flops are kept
+out of resizing) now drives five BUFx8 branches spread over the accumulator: 22.6 fF
+routed, 290 ps of slew and 174 ps of delay at the flop, against the estimate's +19.2 ps
+slack. The Steiner estimate of a long new net that a weak flop drives was about 130 ps
+optimistic, against 26 ps in the second round and 65 ps in the first. The trees want a
+strong buffer beside the flop, sized on the routed net.
