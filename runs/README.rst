@@ -41,6 +41,9 @@ same, sign-off in four parts    eee26cb  sign-off, partial   -58.1    -1,547   +
 same, whole sign-off run        7796b56  full sign-off FAIL  -58.1    -1,547   +2.7     0         0        16,706 um2
 same, second ECO round, final   dd46917  final, extracted    -6.4     -12      +1.1     0         0        (50.9%)
 same, whole sign-off run        b24457e  full sign-off FAIL  -6.4     -12      +2.1     0         0        16,708 um2
+same, third ECO round, final    68776b8  final, extracted    -109.3   -2,233   +0.7     0         0        (50.9%)
+same, fourth ECO round, final   d893bc5  final, extracted    +19.9    0        +0.6     0         0        (50.9%)
+same, sign-off --only           d893bc5  sign-off, partial   +13.7    0        +2.3     0         0        16,720 um2
 ``ulbf_mutants_baseline.rst``   761ad86  mutants, 25 of 30
 ``ulbf_mutants_switch.rst``     efa5934  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========

@@ -3,16 +3,16 @@ ulbf,bench_subcarrier_cycles,8
 ulbf,bench_switch_subcarrier_cycles,8
 ulbf,bench_window_end_ns,83912
 ulbf,bench_window_start_ns,73784
-ulbf,cell_area_um2,16708
+ulbf,cell_area_um2,16720.4
 ulbf,core_area_um2,158304
 ulbf,die_area_um2,158913
 ulbf,excepted_endpoints,20410
 ulbf,exceptions,27
-ulbf,hold_slack_ns,0.002139
+ulbf,hold_slack_ns,0.002297
 ulbf,max_delays_ns,11
 ulbf,period_ns,1
-ulbf,power_mw,245.574
-ulbf,setup_slack_ns,-0.006352
+ulbf,power_mw,245.594
+ulbf,setup_slack_ns,0.013725
 ulbf,synth_cells,115545
 ulbf,timed_endpoints,86469
 ulbf,wire_length_um,1.16539e+06

@@ -441,3 +441,76 @@ routed, 290 ps of slew and 174 ps of delay at the flop, against the estimate's +
 slack. The Steiner estimate of a long new net that a weak flop drives was about 130 ps
 optimistic, against 26 ps in the second round and 65 ps in the first. The trees want a
 strong buffer beside the flop, sized on the routed net.
+
+Fourth ECO round: repair on the routed trees
+--------------------------------------------
+
+``make eco4-top final-top gds-top`` (flow of commit d893bc5), 1 h 7 min in all at a
+peak of 38.7 GB: the same repair session on the third round's routed and extracted
+database, with no tree rebuilt (its chain search found only the formation's reset tree
+and one tree of 186 loads, both left alone). Before repair it read -109.3 ps at SS, as
+the third round's final stage did; repair_timing resized 66 cells (the third round's
+tree buffers on the worst paths among them, BUFx8 and BUFx4f to BUFx10 and BUFx12f),
+inserted 6 buffers and swapped pins on 27, for +19.7 ps on the estimate, short of its 30 ps margin (RSZ-0062), and hold
++8.1/+0.6 ps with 4 endpoints under the 5 ps margin (RSZ-0064). 50 cells changed and
+172 nets were routed again: 516 violations after the first pass, then 39, 36, 4, 4 and
+0, in 38.8 min; antenna check clean.
+
+=========================  ==============================================================
+Figure                     Final stage after the fourth round (flow of commit d893bc5)
+=========================  ==============================================================
+setup, SS, func and mute   +19.9 ps, TNS 0 (second round: -6.4 ps; third: -109.3 ps)
+hold                       +7.9 ps SS, +0.6 ps FF
+router markers             0
+utilization                50.9% outside the tiles, SLVT 32.6% of cells
+                           (``flow/check_floorplan.py``: PASS, channels 5.4 um,
+                           nothing above M7)
+=========================  ==============================================================
+
+Here the repair's estimate was within 0.2 ps of the routed result (pessimistic); the
+round mostly resized cells (66) and added few nets (6 buffers), where the third round
+had built 191 new nets on Steiner estimates.
+
+Sign-off on the fourth round's final database
+---------------------------------------------
+
+Two runs at commit d893bc5 on the fourth round's final database and GDS, side by side:
+``signoff run signoff/ulbf.toml --only timing,drc,equiv,structure,placement,power,ir
+--record -j 12 --out build/signoff/ulbf_eco4`` and ``signoff run signoff/ulbf.toml
+--only routing,lvs -j 2 --out build/signoff/ulbf_eco4_routing`` (30 min). The first took
+1 h 18 min and ended SIGNOFF FAIL on slack and clocks, each only because its pending row
+had nothing left under it; both rows are removed.
+
+=============  ==========  =====================================================
+Check          Result      Figure
+=============  ==========  =====================================================
+structure      PASS        7 of 7
+equiv          PASS        6 of 6
+placement      PASS        4 of 4
+parasitics     PASS        3 of 3
+corners        PASS        14 of 14
+electrical     PASS        19 of 19
+slack          FAIL        only on its row, now stale: every one of the 63
+                            timing items passes; setup +13.7 ps at SS, hold
+                            +2.3 ps at FF (worst of func, mute and shift)
+power          PASS        4 of 4
+drc            PASS        no marker in 339 of 1,695 windows
+routing        PASS        6 of 6
+lvs            open        6 of 7; the wells item ('tool:' row) as before
+clocks         FAIL        only on its row, now stale: all 24 clock items pass,
+                            the clock slew at TT among them
+constrained    PASS        26 of 26
+exceptions     PASS        3 of 3
+sdc            PASS        30 of 30
+ir             PASS        VDD 1.64%, VDD_SW 1.01%, VSS 1.52%
+=============  ==========  =====================================================
+
+The own checks on the same database and GDS: ``make scan-shift-top`` passes (36 chains,
+56,695 scan flops, none off a chain); ``tests/fourstate/run.py`` passes (no control bit
+unknown in 2,000 cycles after reset); ``make check-wells-top`` passes (4,073 n-wells,
+all tapped); ``flow/check_floorplan.py`` passes (utilization 50.9%, SLVT 32.6%, channels
+5.4 um, routing layers up to M7). ``flow/flat_timing.tcl`` by hand on the final
+netlists and SPEF: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at
+FF (hold +2.4 ps) and at SS (hold +13.8 ps) pass, and func and mute at SS fail on setup
+-35.8 ps (TNS -550.9 ps), from ``ant2_tuser[0]`` into the enable of
+``u_tile2/u_input/g_entry[13].u_clock_gate`` as before.
