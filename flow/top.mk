@@ -95,12 +95,13 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.digest
 	$(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/route.log flow/ulbf/route.tcl
 
 # Timing ECO on the routed database: parasitics, repair, and a route of the changed nets.
-# Three rounds: eco from the routed database, eco2 from eco's with a wider setup margin,
+# Four rounds: eco from the routed database, eco2 from eco's with a wider setup margin,
 # which first removes cells that drive nothing (flow/ulbf/sweep.tcl), and repairs the
 # nets that repair_design leaves over the slew limit and the clock leaves over a slow
 # corner's clock slew (flow/ulbf/eco_fixes.tcl), and eco3 from eco2's, whose repair
 # session (flow/ulbf/eco_tree.tcl) rebuilds fan-out chains on setup paths as trees and
-# resizes every clock leaf over a slow corner's clock slew.
+# resizes every clock leaf over a slow corner's clock slew, and eco4 from eco3's, the same
+# session without rebuilding a tree.
 # $(call ECO_RUN,name,input,setup margin,hold margin,sweep,slew fixes,clock slew ps,estimate)
 define ECO_RUN
 ECO_STEP=extract $(call ECO_ENV,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_extract.log flow/ulbf/eco.tcl
