@@ -1,5 +1,10 @@
 # Flat timing of ulbf across its tiles in sta, one mode and one corner a run
 # Usage: MODE=func|mute|shift CORNER=SS|FF TILE_NETLIST=v [TOP_NETLIST=v TILE_SPEF=spef TOP_SPEF=spef EXTRA_SDC=sdc] sta -no_splash -exit flow/flat_timing.tcl
+# Options for looking into one path, which change no result:
+#   REPORT_TO=pins    also report the worst setup path to each pin with its clock
+#                     paths expanded, and the worst hold path from its startpoint;
+#   VIEW_CONDITIONS=1 with the tile alone, read its SDC as the abstract's session
+#                     does (no driving cells), so the path is timed as the view is.
 
 if {![info exists ::env(PROJECT_ROOT)]} {
   set ::env(PROJECT_ROOT) [file dirname [file dirname [file normalize [info script]]]]
@@ -44,6 +49,13 @@ if {$mode eq "mute"} {
     [need $project_root/flow/constraints/${design}_mute.sdc]]
 } else {
   set sdc_files [list [need $project_root/flow/constraints/${design}_$mode.sdc]]
+}
+if {[optional VIEW_CONDITIONS] ne ""} {
+  if {$design ne "ulbf_tile"} {
+    puts "FLAT FAIL: VIEW_CONDITIONS is for the tile alone"
+    exit 1
+  }
+  set ::ulbf_view 1
 }
 
 # Libraries of one corner
@@ -209,6 +221,23 @@ if {[llength $unconstrained]} {
   puts "[llength $unconstrained] unconstrained endpoints:"
   foreach endpoint [lrange $unconstrained 0 9] {
     puts "  $endpoint"
+  }
+}
+
+# Paths asked for by REPORT_TO
+foreach name [split [optional REPORT_TO]] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    puts "FLAT FAIL: REPORT_TO pin $name not found"
+    exit 1
+  }
+  puts "=== worst setup path to $name"
+  report_checks -to $pin -path_delay max -format full_clock_expanded -fields {cap slew} -digits 1
+  set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+  if {[llength $paths]} {
+    set start [get_property [lindex $paths 0] startpoint]
+    puts "=== worst hold path from [get_full_name $start]"
+    report_checks -from $start -path_delay min -format full_clock_expanded -digits 1
   }
 }
 

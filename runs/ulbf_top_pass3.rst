@@ -514,3 +514,52 @@ netlists and SPEF: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shi
 FF (hold +2.4 ps) and at SS (hold +13.8 ps) pass, and func and mute at SS fail on setup
 -35.8 ps (TNS -550.9 ps), from ``ant2_tuser[0]`` into the enable of
 ``u_tile2/u_input/g_entry[13].u_clock_gate`` as before.
+
+Flat timing at SS: the antenna-port miss traced
+-----------------------------------------------
+
+``flow/flat_timing.tcl`` with ``REPORT_TO`` (commit of this section), func at SS, on the
+fourth round's final netlists and SPEF, once flat
+(``REPORT_TO=u_tile2/u_input/g_entry[13].u_clock_gate/u_icg/ENA``: -35.8 ps, as before)
+and once on the tile alone as its abstract's session times it (``VIEW_CONDITIONS=1``,
+``REPORT_TO=u_input/g_entry[13].u_clock_gate/u_icg/ENA``: +44.4 ps, the tile's worst
+setup +16.2 ps elsewhere). Both read the same path: the port's input buffer in the tile,
+NOR2, AND4, a BUFx2 (65.0 ps into 17.3 fF) and an AND3x1 in RVT (91.8 ps) into the
+gate's enable, 241.4 ps alone and 243.5 ps flat, with a setup time of 77.3 ps. The gate
+sits on a short branch of the tile's tree: alone, its clock arrives early at 105.5 ps,
+106.9 ps before the register that the tile's budget counts from (212.4 ps, late). The
+80.2 ps between the two:
+
+==========  ================================================================
+ps          Part
+==========  ================================================================
+-61.3       the top's clock path to tile 2's pin: at capture it is early
+            (tap_27 at 437.5 ps), against 498.8 ps late: the early and late
+            derates (0.95, 1.05) on that tree and the slews they carry, with
+            no common path to credit, since the launch is the port's budget
+-17.6       tile 2's pin clocked late at 498.8 ps, against 516.4 ps (the top
+            registers' mean, 728.8 ps, less the tile's own reference
+            latency, 212.4 ps in the view's session)
+-14.2       the gate's branch inside the tile: 91.3 ps early flat, 105.5 ps
+            alone
+-2.1        the data path inside the tile (input slew)
++15.0       the top's port path: 35.0 ps (a hold buffer and the input
+            buffer) of the 50 ps that the tile's budget allows
+==========  ================================================================
+
+Sign-off's timing of the top reads this pin through the tile's abstract, at +13.7 ps
+(``timing/func/SS/setup.rpt`` of the run at commit d893bc5), 49.5 ps over flat. The
+view's setup arc for a falling ant_tuser[0], 196.1 ps, is the tile's path at nominal
+delay (229.9 ps of data, 77.3 ps of setup, less 111.1 ps of clock), so
+``write_timing_model`` leaves out the tile's own derate: 13.6 ps on the data and 5.6 ps
+on the clock. Sign-off then lumps the tile's clock net on tap_27 as the pin's 14.5 fF
+(40.5 ps, against 24.2 ps flat) and adds the view's internal clock from an ideal pin,
+which puts the gate's clock 33.0 ps later than flat. The top's port path reads 2.7 ps
+slower there. The tile's abstract is thus optimistic at its input pins by the tile's
+derate and by its clock pin's model, and flat timing is the check that sees it.
+
+What would close the miss: about 80 ps of margin on the tile's antenna inputs, for the
+top's clock derate and the tile's placement on the top's tree, in the tile's timing
+repair (this path has an RVT AND3x1 and two BUFx2 to swap or size), and views written
+with the tile's derate. Either changes the tile's Liberty, which every top stage from
+global placement reads, so the top runs again from there. Neither was started.
