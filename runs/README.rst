@@ -44,6 +44,7 @@ same, whole sign-off run        b24457e  full sign-off FAIL  -6.4     -12      +
 same, third ECO round, final    68776b8  final, extracted    -109.3   -2,233   +0.7     0         0        (50.9%)
 same, fourth ECO round, final   d893bc5  final, extracted    +19.9    0        +0.6     0         0        (50.9%)
 same, sign-off --only           d893bc5  sign-off, partial   +13.7    0        +2.3     0         0        16,720 um2
+same, whole sign-off run        f8496d7  full sign-off OPEN  +13.7    0        +2.3     0         0        16,720 um2
 ``ulbf_mutants_baseline.rst``   761ad86  mutants, 25 of 30
 ``ulbf_mutants_switch.rst``     efa5934  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
@@ -63,7 +64,8 @@ In the rows of the top's route record, WNS, TNS and hold are the global route st
 figures after repair; the DRC column is the router's count after the pass named.
 
 ``ulbf_top_final.png`` is the routed strip of the third pass after its second ECO round
-(flow of commit dd46917), drawn by the same script from ``build/ulbf/final.def``. In the third pass's last rows, WNS, TNS and hold are the final
+(flow of commit dd46917), drawn by the same script from ``build/ulbf/final.def``; drawn
+again from the fourth round's (flow of commit d893bc5), it came out the same. In the third pass's last rows, WNS, TNS and hold are the final
 stage's extraction (hold the worst of SS and FF), equal to sign-off's slack check for
 setup; DRC is the router's count after its last pass, and cell area sign-off's. In the
 last row of the second pass, WNS, TNS and hold are that pass's full sign-off run's (hold

@@ -15,7 +15,7 @@ ulbf,power_mw,245.594
 ulbf,setup_slack_ns,0.013725
 ulbf,synth_cells,115545
 ulbf,timed_endpoints,86469
-ulbf,wire_length_um,1.16539e+06
+ulbf,wire_length_um,1.16003e+06
 ulbf_tile,bench_subcarrier_cycles,8
 ulbf_tile,bench_window_end_ns,83912
 ulbf_tile,bench_window_start_ns,73784

@@ -515,6 +515,49 @@ FF (hold +2.4 ps) and at SS (hold +13.8 ps) pass, and func and mute at SS fail o
 -35.8 ps (TNS -550.9 ps), from ``ant2_tuser[0]`` into the enable of
 ``u_tile2/u_input/g_entry[13].u_clock_gate`` as before.
 
+Whole sign-off run on the fourth round's final database
+-------------------------------------------------------
+
+``signoff run signoff/ulbf.toml --record -j 10 --out build/signoff/ulbf_whole5`` at
+commit f8496d7 (flow and design as at commit d893bc5) on the fourth round's final
+database and GDS: about 1 h 40 min, signoff 1.6d. It ended SIGNOFF OPEN ulbf (not
+signed off) with 26 checks passed and size, rtl and lvs open, each failing item under its
+row in ``signoff/pending``; nothing failed outside a row. The pending row that stood for
+this missing run (top_signoff) is removed.
+
+=============  ==========  =====================================================
+Check          Result      Figure
+=============  ==========  =====================================================
+size           open        102,270 cells of the top's own (at most 51,000)
+rtl            open        260 of 12,476 registers and 6 of 4,578 macro inputs
+                            unpaired or differing ('tool:' row); ports, outputs
+                            (82 of 82) and clocks pass
+lvs            open        1,920 n-wells of the tiles counted untapped ('tool:'
+                            row); 6 of 7 items pass
+bench          PASS        15 of 15
+coverage       PASS        lines 98.2%, branches 96.7%
+mutants        PASS        26 of 30, 17 of 20 in control
+gatesim        PASS        22 of 22 on the final netlist
+equiv          PASS        6 of 6 (12,312 registers equal to the synthesized
+                            netlist's)
+slack          PASS        63 of 63; setup +13.7 ps at SS, hold +2.3 ps at FF
+clocks         PASS        24 of 24
+drc            PASS        no marker in 339 of 1,695 windows
+routing        PASS        6 of 6
+crossings      PASS        13 of 13
+macros, grid   PASS        15 of 15, 9 of 9
+ir             PASS        3 of 3 (VDD, VDD_SW, VSS)
+power          PASS        245.6 mW
+=============  ==========  =====================================================
+
+The other checks that ran passed too: structure, design, placement, parasitics,
+electrical, corners, constrained, exceptions, sdc, levels and goals. The 'tool:' items
+were tried again here and fail as before. The rtl check differs from the whole run at
+commit b24457e by one group, u_formation.u_givens.stage1_shift, which it left unpaired
+this time although the RTL and the final netlist both carry the name; it also leaves 89
+registers undecided (multiplier partial products and squares), which the gate-level runs
+check against the model and no proof covers.
+
 Flat timing at SS: the antenna-port miss traced
 -----------------------------------------------
 

@@ -19,32 +19,28 @@ The picture is the routed strip of the top's third pass after its fourth ECO rou
 PASS at commit ba1fbfa (`runs/ulbf_tile_signoff.rst`). The top's third pass
 (`runs/ulbf_top_pass3.rst`) is routed with no router violation and taken through four
 ECO rounds to its final database and GDS (flow of commit d893bc5). The top's whole
-`signoff run`, at commit b24457e on the second round's final database, ended SIGNOFF
-FAIL with every failing item under its row in `signoff/pending` (size, rtl, lvs wells,
-slack -6.4 ps, clocks 73.6 ps), apart from one row with nothing left under it (routing),
-removed since. The third round rebuilt the fan-out chains behind that slack as trees and
-routed 130 ps slower than its estimate (-109.3 ps); the fourth repaired on the routed
-trees. On the fourth round's final database, `signoff run --only
-timing,drc,equiv,structure,placement,power,ir` and `--only routing,lvs` (commit d893bc5's
-flow) give: setup +13.7 ps at SS and hold +2.3 ps at FF, every slack item passing (its row
-is removed); routing 6 of 6; drc with no marker in its 339 windows; equiv, structure,
-placement, parasitics, electrical, corners and power (245.6 mW) pass; clocks passes every
-item (the u_mbist leaf, split in the third round, is under the typical corner's slew
-bound; its row is removed); constrained, exceptions and sdc pass; ir passes (VDD 1.64%,
-VDD_SW 1.01%, VSS 1.52%). The first run ended SIGNOFF FAIL only on the two rows that it
-found stale (slack, clocks), the second SIGNOFF PARTIAL with lvs open on its 'tool:'
-row. What stays open: the top's own cell count (102,270 against the locked 51,000), the
-two 'tool:' items below, flat timing at SS (-35.8 ps from an antenna port into a clock
-gate inside tile 2, a path that sign-off leaves to the tile's abstract), DR-18, and a
-whole run on this database. Items not run on that database, whose last figures are the whole run's on the second round's: size and rtl
-(the synthesized netlist is unchanged), crossings, macros, grid, gatesim, bench,
-coverage, mutants and levels. Two items are listed as faults of the sign-off command,
-each with a check of the project's own standing in: the rtl check does not pair
-registers that synthesis merged (`tests/merged/run.py` proves each merge on the RTL),
-and the lvs check counts the tiles' n-wells without their taps (`make check-wells-top`
-stands in, and passes on the fourth round's GDS: 4,073 n-wells, all tapped). Both were
-tried again in the whole run on signoff 1.6d and fail as before, and lvs again on the
-fourth round's GDS.
+`signoff run` on that database, at commit f8496d7, ends SIGNOFF OPEN: 26 checks pass
+(setup +13.7 ps at SS and hold +2.3 ps at FF with every slack item passing, clocks,
+routing, drc with no marker in its 339 windows, equiv, gatesim 22 of 22 on the final
+netlist, bench, coverage, mutants, crossings, macros, grid, power at 245.6 mW and ir at
+1.64% at most among them), and size, rtl and lvs stay open, each failing item under its
+row in `signoff/pending`. What stays open: the top's own cell count (102,270 against the
+locked 51,000); the two 'tool:' items below; flat timing at SS, -35.8 ps from an antenna
+port into a clock gate inside tile 2; and DR-18. Two items are listed as faults of the
+sign-off command, each with a check of the project's own standing in: the rtl check
+does not pair registers that synthesis merged (`tests/merged/run.py` proves each merge
+on the RTL; the check also leaves 89 arithmetic registers undecided, which only the
+gate-level runs check), and the lvs check counts the tiles' n-wells without their taps
+(`make check-wells-top` stands in, and passes on the final GDS: 4,073 n-wells, all
+tapped). Both were tried again in the whole run on signoff 1.6d and fail as before.
+
+**A weakness of the tile's abstract.** Sign-off times the top through the tile's
+Liberty views, which `write_timing_model` writes at nominal delay: they leave out the
+tile's own derate, and sign-off lumps the tile's clock net on the top's driver as a pin
+load and adds the view's internal latency on top. At the worst antenna pin this puts
+sign-off 49.5 ps above flat timing (+13.7 against -35.8 ps). Flat timing
+(`flow/flat_timing.tcl`) is the check that sees such paths; the trace is in
+`runs/ulbf_top_pass3.rst` and in `signoff/pending`.
 
 **RTL freeze** is declared at commit 24bb000, whose irq synchronizer was the last RTL
 change that the second pass's sign-off run called for. From here an RTL change needs a
@@ -58,27 +54,27 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 |---|---|---|---|---|
 | Throughput | 8 cycles a subcarrier or fewer (125 M/s, 91.7 M/s needed) | 8.0 cycles a subcarrier | bench, run test=workload (b8c9e2b) | met on RTL |
 | Partial sum, tile port to port | 3 cycles at most | 2 cycles, asserted in every bench run | bench (b8c9e2b) | met on RTL |
-| Testbench on RTL | every run passes | 15 of 15 runs (ulbf), 2 of 2 (ulbf_tile) | `make bench` (24bb000); tile: full `signoff run` (ba1fbfa) | met |
-| Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | `make bench` (24bb000); tile: full `signoff run` (ba1fbfa) | met |
+| Testbench on RTL | every run passes | 15 of 15 runs (ulbf), 2 of 2 (ulbf_tile) | `make bench` (24bb000), whole `signoff run` (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
+| Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | `make bench` (24bb000), whole `signoff run` (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 32 of 32 transitions | `tests/sequencer/run.sh` (efa5934) | met on the unit bench |
 | Review cases with directed tests | pass, or listed as known misses | 4 pass, 1 known miss (DR-18) | `tests/directed/run.sh` (31f3e31) | DR-18 open |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (again at 24bb000) | `signoff run --only mutants` (efa5934), `make bench` (24bb000) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (again at 24bb000 and f8496d7) | `signoff run --only mutants` (efa5934), `make bench` (24bb000), whole `signoff run` (f8496d7) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +13.9 ps at SS, hold +1.2 ps | full `signoff run` on the tile (ba1fbfa), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; final stage after the first ECO round -58.1 ps, the second -6.4 ps, the third -109.3 ps (its trees, on Steiner estimates, routed 130 ps slow), the fourth +19.9 ps at SS, hold +7.9 ps SS, +0.6 ps FF; sign-off on the fourth round's final database: setup +13.7 ps at SS, hold +2.3 ps at FF, every slack item passes | `make eco4-top final-top` (flow of d893bc5); `signoff run --only` (d893bc5); `runs/ulbf_top_pass3.rst` | met in sign-off's slack check |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; final stage after the first ECO round -58.1 ps, the second -6.4 ps, the third -109.3 ps (its trees, on Steiner estimates, routed 130 ps slow), the fourth +19.9 ps at SS, hold +7.9 ps SS, +0.6 ps FF; sign-off on the fourth round's final database: setup +13.7 ps at SS, hold +2.3 ps at FF, every slack item passes (flat timing: -35.8 ps at SS, see below) | `make eco4-top final-top` (flow of d893bc5); `signoff run --only` (d893bc5), whole `signoff run` (f8496d7); `runs/ulbf_top_pass3.rst` | met in sign-off's slack check |
 | Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
 | Top utilization (die less tile outlines) | 54% | 50.9% on the final database after the fourth ECO round (17,047 um2 of cells and 14,607 um2 of SRAMs over 62,148 um2) | `flow/check_floorplan.py` on `build/ulbf/final.odb` (flow of d893bc5) | met |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
 | SLVT share | 35% of cells at most | tile 18.4% placed; top 32.6% on the final database after the fourth ECO round (43,225 of 132,700 cells) | `flow/check_floorplan.py` (4d48fac; top on the final database of d893bc5's flow) | met |
 | Cells, tile | 26,000 planned, locked ceiling 78,000 | 42,584 after synthesis | full `signoff run` on the tile (ba1fbfa) | within ceiling |
 | Cells, top's own | 17,000 planned, locked ceiling 51,000 | 115,565 after synthesis (114,504 before flop arrays were mapped a word at a time) | `make synth-top` (4d57d50) | missed, listed in `signoff/pending` |
-| Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained (26 of 26) and exceptions (3 of 3) pass on the final databases of the first two ECO rounds with the built tree; on the fourth round's final database the same three pass | full `signoff run` on the tile (ba1fbfa); top: whole runs (7796b56, b24457e), `signoff run --only` (d893bc5) | met |
-| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.9 mW; top after the fourth ECO round, at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (SRAM power an estimate) | full `signoff run` on the tile (ba1fbfa); top: whole run (b24457e), `signoff run --only` (d893bc5) | met |
-| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after every ECO round; on the fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6, as both did in the whole run on the second round's; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | full `signoff run` on the tile; top: whole run (b24457e), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile met; top DRC and routing met, LVS wells open ('tool:') |
+| Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained (26 of 26) and exceptions (3 of 3) pass on the final databases of the first two ECO rounds with the built tree; on the fourth round's final database the same three pass | full `signoff run` on the tile (ba1fbfa); top: whole runs (7796b56, b24457e, f8496d7), `signoff run --only` (d893bc5) | met |
+| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.9 mW; top after the fourth ECO round, at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (SRAM power an estimate) | full `signoff run` on the tile (ba1fbfa); top: whole run (f8496d7), `signoff run --only` (d893bc5) | met |
+| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after every ECO round; on the fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6, in `--only` runs and again in the whole run; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | full `signoff run` on the tile; top: whole run (f8496d7), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile met; top DRC and routing met, LVS wells open ('tool:') |
 | Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,695 flops) on the final top after the fourth ECO round with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` in Verilator on the final database of d893bc5's flow | met |
 | Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the final netlist after the fourth ECO round, with the routed tile's netlist | `tests/fourstate/run.py` on `build/ulbf/final.v` (flow of d893bc5) | met |
-| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the fourth ECO round: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at FF (hold +2.4 ps) and SS (hold +13.8 ps) pass, func and mute at SS fail on setup -35.8 ps (TNS -550.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that sign-off leaves to the tile's abstract (the tile's budget carries no margin for the top's clock derate) | `flow/flat_timing.tcl` (a66877f) by hand on the final netlists and SPEF (flow of d893bc5) | tile met; top missed, in `signoff/pending` |
-| MBIST and muted symbol on the final netlist | pass | all 22 gatesim runs pass on the synthesized netlist and on the first and second ECO rounds' final netlists (whole runs 7796b56, b24457e), `test=bist` and `test=mute` among them; not run on the fourth round's final netlist, which equiv proves equal to the synthesized one; the tile's own gatesim passes at ba1fbfa | whole `signoff run` (b24457e); `signoff run --only` equiv (d893bc5); tile full run (ba1fbfa) | met on the second round's netlist |
+| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the fourth ECO round: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at FF (hold +2.4 ps) and SS (hold +13.8 ps) pass, func and mute at SS fail on setup -35.8 ps (TNS -550.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that sign-off reads through the tile's abstract at +13.7 ps; traced: 61.3 ps of it is the top's clock derate at the tile's pin, which neither budget carries | `flow/flat_timing.tcl` (a66877f) by hand on the final netlists and SPEF (flow of d893bc5); the trace with its `REPORT_TO` (583deee) | tile met; top missed, in `signoff/pending` |
+| MBIST and muted symbol on the final netlist | pass | all 22 gatesim runs pass on the fourth ECO round's final netlist, as on the synthesized netlist and the first and second rounds' final netlists, `test=bist` and `test=mute` among them; the tile's own gatesim passes at ba1fbfa | whole `signoff run` (f8496d7; earlier 7796b56, b24457e); tile full run (ba1fbfa) | met |
 
 ## Using the repository
 
@@ -107,7 +103,7 @@ rest.
 | `python3 tests/scan/run.py NETLIST... --out DIR` | scan shift through every chain of a gate netlist (Icarus, or Verilator with `--simulator verilator`) |
 | `make scan-shift-top` | the same through every chain of the top and its tiles, in Verilator |
 | `python3 tests/fourstate/run.py NETLIST... --out DIR` | four-state run after reset (Icarus) |
-| `make flat-timing` | flat timing across the hierarchy in sta, every mode at SS and FF, from each level's final netlist and SPEF (`flow/flat_timing.tcl`) |
+| `make flat-timing` | flat timing across the hierarchy in sta, every mode at SS and FF, from each level's final netlist and SPEF (`flow/flat_timing.tcl`; run by hand, `REPORT_TO=pins` expands one path, and `VIEW_CONDITIONS=1` times the tile alone as its abstract's session does) |
 | `tb/lanes.sh` | the testbench on builds with LANES 5 and 6 |
 
 The test command is `make ci`. It runs signoff's lock, design and bench checks on both
