@@ -148,6 +148,7 @@ ci-checks:
 	tests/sequencer/run.sh
 	tests/directed/run.sh
 	$(PYTHON) tests/merged/run.py --out $(BUILD)/merged
+	tests/merge_mutant/run.sh
 
 # CI: tile synthesis and placement with their log checks, the floorplan check and the
 # early sign-off run

@@ -59,3 +59,25 @@ logic, the scheduler's start-of-symbol flag of tile 7 only differs while tile 7'
 empty, when no job can be issued, and the two divider mutants of the Givens parameters left
 every formed row bit-exact in the four formation runs. None of these was proved, and the
 gate-level runs were not made.
+
+Survivors of the whole run on the final database
+------------------------------------------------
+
+The whole sign-off run at commit f8496d7 drew the same mutants and caught 26 of 30, 17
+of 20 in control logic. Its survivors are 1, 5, 16 and 30 over all modules and 92, 93
+and 95 in control logic.
+
+Survivor 30 inverts the layer merge's pending flag where it is read. With four lanes the
+second slot is tied off and the pending part stays zero, so the flag changes nothing that
+the sign-off bench, which builds the design as shipped, can see. ``tests/merge_mutant/run.sh``
+builds the bench at LANES 5 with the flag inverted and requires a run to fail, and it
+runs in ``make ci``:
+
+======================================  ===========================================
+Build                                   Result
+======================================  ===========================================
+LANES 5, mutant                         workload: 8,916 errors; formation_2sb and
+                                        formation_fullscale: 192 errors (caught)
+LANES 5, no mutant (``--unchanged``)    both runs pass
+LANES 4, mutant (``LANES=4``)           both runs pass, so the check fails
+======================================  ===========================================

@@ -105,10 +105,11 @@ rest.
 | `python3 tests/fourstate/run.py NETLIST... --out DIR` | four-state run after reset (Icarus) |
 | `make flat-timing` | flat timing across the hierarchy in sta, every mode at SS and FF, from each level's final netlist and SPEF (`flow/flat_timing.tcl`; run by hand, `REPORT_TO=pins` expands one path, and `VIEW_CONDITIONS=1` times the tile alone as its abstract's session does) |
 | `tb/lanes.sh` | the testbench on builds with LANES 5 and 6 |
+| `tests/merge_mutant/run.sh` | the layer merge's surviving mutant, caught by the bench at LANES 5 (fails with `LANES=4`, where the mutant cannot show) |
 
 The test command is `make ci`. It runs signoff's lock, design and bench checks on both
 levels, with the mutants and coverage at the top, the model self-tests, the sequencer
-coverage, the directed bench, the proofs of the merged flops, the tile's flow through placement with its log checks,
+coverage, the directed bench, the proofs of the merged flops, the layer merge's mutant at LANES 5, the tile's flow through placement with its log checks,
 the floorplan check and `signoff run --early` on the placed tile, and `signoff run
 --early` on the top's synthesized netlist linked with the placed tile's views.
 
