@@ -90,7 +90,8 @@
       "+test=mute +seed=2",
       "+test=resets +seed=3",
       "+test=apb",
-      "+test=bist"
+      "+test=bist",
+      "+test=scan_reset +seed=5"
     ]
   },
   "macros": [

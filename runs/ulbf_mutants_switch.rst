@@ -81,3 +81,45 @@ LANES 5, mutant                         workload: 8,916 errors; formation_2sb an
 LANES 5, no mutant (``--unchanged``)    both runs pass
 LANES 4, mutant (``LANES=4``)           both runs pass, so the check fails
 ======================================  ===========================================
+
+Survivor 16 is the reset stage ignoring rst_n in ``scan_mode``, in the cone of the
+Gram feeder. The new run ``+test=scan_reset +seed=5`` applies rst_n in ``scan_mode``
+while a formation's Gram jobs are in flight (40 and 133 cycles after the last estimate
+beat), requires the registers' reset values with ENGINES_IDLE set and no layer, and then
+runs a whole formation against the model. On a copy of the RTL with the feeder's reset
+stage mutated, an RTL assertion in tile 4 stops the run at 1,478 ns, and with assertions
+off the bench fails with 221 errors (the feeder keeps working through the reset, and the
+next formation forms zero rows). A copy that leaves only the feeder's FIFO without the
+reset passes: the FIFO drains during any reset longer than about four cycles, because
+its reader and the bus driver are in reset, so only its equal pointers are left, which
+no port shows. The bench's reset pulses last 159.3 to 160.3 ns, so they can fall short
+of the 160 ns minimum by up to 0.7 ns.
+
+Survivors 92 and 95 are in the Givens parameter unit. The unit testbench
+``tests/givens_params/run.sh`` checks the module's outputs against the weight formation
+chapter's arithmetic (4,000 random operations and the edge operands, with resets and
+starts back to back). It fails on survivor 95 (372 errors, the first a reciprocal of 257
+that overwrites ``d``), which the top cannot see, because the Givens engine reads ``d``
+only in the ``done`` cycle of a rotation, which writes it afresh. Survivor 92 passes it, and
+``tests/givens_params/prove_mutant92.sh`` proves by k-induction that it changes no
+output of the module (the mutant as read: the ROOT state's load of the dividers' feed
+taken in every other state, where DIVIDE and RECIP_ALIGN still win). The same script
+with ``--first-match``, where that load overrides DIVIDE, fails as it should.
+
+``signoff run signoff/ulbf.toml --only bench,mutants,coverage -j 8 --out
+build/signoff/ulbf_mut6`` on the tree of the commit that adds these tests:
+
+==========================  ===============  ===============
+Figure                      f8496d7 (whole)  with scan_reset
+==========================  ===============  ===============
+bench runs passing          15 of 15         16 of 16
+mutants over all modules    26 of 30         27 of 30
+mutants in control logic    17 of 20         17 of 20
+lines, branches covered     98.2%, 96.7%     98.2%, 96.7%
+==========================  ===============  ===============
+
+Left without a test or a proof: survivor 1 (the reset value of the Givens engine's shift
+count, reloaded before its first use), survivor 5 (the Gram feeder's busy flag, masked by
+the formation flag where it is read) and survivor 93 (tile 7's start-of-symbol flag in
+the scheduler, which only differs while tile 7's FIFO is empty). These were judged by
+reading the RTL only.

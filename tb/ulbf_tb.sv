@@ -24,6 +24,7 @@ module ulbf_tb;
       "formation": test_formation();
       "mute": test_mute();
       "resets": test_resets();
+      "scan_reset": test_scan_reset();
       "apb": test_apb();
       "bist": test_bist();
       default: fail({"no test named ", test_name});

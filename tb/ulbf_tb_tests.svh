@@ -4,6 +4,10 @@
 task automatic start_case(string name, bit with_ctrl);
   load_case(name);
   reset_all();
+  bring_up(with_ctrl);
+endtask
+
+task automatic bring_up(bit with_ctrl);
   program_power_counts(pgood_cycles, timeout_cycles, off_wait_cycles);
   wait_tiles_back(20000);
   join_tiles();
@@ -191,9 +195,13 @@ task automatic test_formation();
 endtask
 
 task automatic form_case(string name);
-  bit with_data;
   $display("formation case %s", name);
   start_case(name, 1'b0);
+  form_loaded_case(name);
+endtask
+
+task automatic form_loaded_case(string name);
+  bit with_data;
   with_data = ant_count[0] > 0 && lyr_count > 0;
   build_estimate_reference(case_carrier());
   apb_write(REG_IRQ_ENABLE, (32'h1 << IRQ_FORMED) | (32'h1 << IRQ_SWITCHED));
@@ -763,4 +771,52 @@ task automatic reset_in_access(bit core, int offset);
   end
   apb_expect(REG_ID, 32'hFFFF_FFFF, 32'h554C_4246);
   apb_expect(REG_CARRIER, 32'hFFFF_FFFF, 32'h0000_0C05);
+endtask
+
+// rst_n in scan_mode while a formation's Gram jobs run, then a whole formation
+task automatic test_scan_reset();
+  watchdog_ns = 400000.0;
+  foreach (scan_reset_offsets[round]) begin
+    int offset = scan_reset_offsets[round];
+    $display("round %0d: rst_n in scan_mode %0d cycles after the last estimate beat", round, offset);
+
+    // Gram jobs of formation_singular under way
+    load_case("formation_singular");
+    reset_all();
+    bring_up(1'b0);
+    apb_write(REG_CTRL, case_ctrl());
+    stream_estimates(20000);
+    if (cycle > est_last_cycle + offset)
+      fail($sformatf("round %0d: already %0d cycles past the last estimate beat", round, cycle - est_last_cycle));
+    while (cycle < est_last_cycle + offset)
+      clk_cycles(1);
+    scan_reset();
+
+    // Reset state: nothing forming or formed, engines idle, no interrupt and no layer
+    apb_write_after_reset(REG_PM_OFF_WAIT, off_wait_cycles);
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(REG_CARRIER, 32'h0000_1F0F, 32'h0000_030F);
+    apb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(REG_STATUS, 32'h0001_FF00, 32'h1 << STATUS_ENGINES_IDLE);
+
+    // The next formation starts clean and forms bit-exact weights
+    load_case("formation_1sb");
+    bring_up(1'b0);
+    form_loaded_case("formation_1sb");
+  end
+endtask
+
+// Cycles after the last estimate beat: during the load of the Gram weights, and while
+// columns are in flight with the next column's samples leaving the feeder
+int scan_reset_offsets [2] = '{40, 133};
+
+// rst_n at its shortest with scan_mode high, so that every unit takes the pin directly.
+// scan_mode falls only once the synchronizers and unit registers have seen the release.
+task automatic scan_reset();
+  scan_mode = 1'b1;
+  rst_n = 1'b0;
+  wait_reset_length();
+  release_resets(1'b1, 1'b0);
+  clk_cycles(4);
+  scan_mode = 1'b0;
 endtask
