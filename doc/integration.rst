@@ -203,27 +203,29 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout and the installed tools.
 
-==========  =====================================================  ==================
-View        Contents                                               State
-==========  =====================================================  ==================
-GDS         ``ulbf`` with the tiles, and ``ulbf_tile``             planned
-LEF         ``ulbf_tile`` abstract (``make abstract-tile``)        exists, from the
-                                                                   placed tile
-LEF         ``ulbf`` abstract for the SoC                          planned
-Liberty     ``ulbf_tile`` at SS, TT and FF (``make                 exists, from the
-            abstract-tile``)                                       placed tile
-Liberty     ``ulbf`` timing model for the SoC                      planned
-netlist     synthesized ``ulbf_tile`` and ``ulbf`` (``make         exists
-            synth-tile``, ``make synth-top``)
-netlist     final netlists after routing and ECOs                  planned
-SPEF        extracted parasitics of both levels                    planned
-SDC         ``ulbf_tile`` in func and shift                        exists
-SDC         ``ulbf`` in func, mute and shift                       exists
-UPF         ``ulbf``, domains                                      exists, supplies
-                                                                   and isolation
-                                                                   planned
-==========  =====================================================  ==================
+=======  ======================================================================  =============================
+View     Contents                                                                Make target
+=======  ======================================================================  =============================
+GDS      ``ulbf`` with the tiles merged in, and ``ulbf_tile``                    ``gds-top``, ``gds-tile``
+LEF      ``ulbf`` abstract for the SoC (``build/ulbf/ulbf.lef``)                 ``abstract-top``
+LEF      ``ulbf_tile`` abstract for the top                                      ``abstract-tile``
+Liberty  ``ulbf`` at SS, TT and FF, functional mode (``ulbf_SS.lib`` and so on)  ``abstract-top``
+Liberty  ``ulbf_tile`` at SS, TT and FF                                          ``abstract-tile``
+netlist  synthesized ``ulbf_tile`` and ``ulbf``                                  ``synth-tile``, ``synth-top``
+netlist  final netlists after routing and ECOs (``final.v`` of each level)       ``gds-tile``, ``final-top``
+SPEF     extracted parasitics of each level (``final.spef``)                     ``gds-tile``, ``final-top``
+SDC      ``ulbf`` in func, mute and shift, ``ulbf_tile`` in func and shift       ``flow/constraints``
+UPF      ``ulbf``, its domains                                                   ``flow/ulbf``
+=======  ======================================================================  =============================
 
-The figures in the tile's Liberty views rest on the placed tile until it has been routed,
-and every view that contains the SRAMs rests on their typical-only abstracts, so their
-timing is an estimate.
+Each Liberty view is written in a session of its own corner, from the final database and
+its extracted parasitics, with the inputs driven ideally. The models are at nominal delay:
+``write_timing_model`` leaves out the 5% on-chip-variation derate of the constraints, so
+the SoC's own derate must cover the arcs. The clock pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` give the spread of the insertion delay over the registers inside
+(about 436 to 865 ps at SS). Inside the top, the tiles are timed through their own views,
+which have the same limits. At the tiles' antenna pins, flat timing of both levels reads
+up to 49.5 ps less slack than the views do, and the top misses setup there at SS by
+35.8 ps (run record "Top, third pass", section "Flat timing at SS: the antenna-port miss
+traced"). Every view that contains the SRAMs rests on their
+typical-only abstracts, so their timing is an estimate.

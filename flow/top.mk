@@ -227,6 +227,23 @@ check-wells-top: $(TOP_DIR)/final.gds
 .PHONY: gds-top check-wells-top
 gds-top: $(TOP_DIR)/final.gds
 
+# Views for the SoC from the final database: LEF and one Liberty model a corner, in the
+# functional mode. The tile inside is timed through its own views.
+TOP_VIEW_CORNERS := SS TT FF
+
+$(TOP_DIR)/views.digest: $(TOP_DIR)/final.odb FORCE
+	$(call digest,$< $(TOP_DIR)/final.spef flow/ulbf/abstract.tcl $(COMMON_TCL) $(TOP_SCENES) \
+	  $(foreach corner,$(TOP_VIEW_CORNERS),build/ulbf_tile/ulbf_tile_$(corner).lib))
+
+$(TOP_DIR)/ulbf.lef: $(TOP_DIR)/views.digest
+	$(TOP_OPENROAD) -log $(TOP_DIR)/abstract_lef.log flow/ulbf/abstract.tcl
+
+$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/ulbf_$(corner).lib): $(TOP_DIR)/ulbf_%.lib: $(TOP_DIR)/views.digest
+	VIEW_CORNER=$* $(TOP_OPENROAD) -log $(TOP_DIR)/abstract_$*.log flow/ulbf/abstract.tcl
+
+.PHONY: abstract-top
+abstract-top: $(TOP_DIR)/ulbf.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/ulbf_$(corner).lib)
+
 # Flat timing across the hierarchy in sta, from each level's final netlist and SPEF.
 # The tile's runs clear TOP_NETLIST, which this file exports for the top's stages.
 FLAT_DIR := build/flat

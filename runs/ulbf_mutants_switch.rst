@@ -107,7 +107,7 @@ taken in every other state, where DIVIDE and RECIP_ALIGN still win). The same sc
 with ``--first-match``, where that load overrides DIVIDE, fails as it should.
 
 ``signoff run signoff/ulbf.toml --only bench,mutants,coverage -j 8 --out
-build/signoff/ulbf_mut6`` on the tree of the commit that adds these tests:
+build/signoff/ulbf_mut6`` on the tree of commit 13da240, which adds these tests:
 
 ==========================  ===============  ===============
 Figure                      f8496d7 (whole)  with scan_reset

@@ -54,12 +54,12 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 |---|---|---|---|---|
 | Throughput | 8 cycles a subcarrier or fewer (125 M/s, 91.7 M/s needed) | 8.0 cycles a subcarrier | bench, run test=workload (b8c9e2b) | met on RTL |
 | Partial sum, tile port to port | 3 cycles at most | 2 cycles, asserted in every bench run | bench (b8c9e2b) | met on RTL |
-| Testbench on RTL | every run passes | 16 of 16 runs (ulbf, with `+test=scan_reset`), 2 of 2 (ulbf_tile) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut6, tree of the commit that adds scan_reset), 15 of 15 in the whole run (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
+| Testbench on RTL | every run passes | 16 of 16 runs (ulbf, with `+test=scan_reset`), 2 of 2 (ulbf_tile) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut6, on the tree of 13da240), 15 of 15 in the whole run (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
 | Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | `make bench` (24bb000), whole `signoff run` (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 32 of 32 transitions | `tests/sequencer/run.sh` (efa5934) | met on the unit bench |
 | Review cases with directed tests | pass, or listed as known misses | 4 pass, 1 known miss (DR-18) | `tests/directed/run.sh` (31f3e31) | DR-18 open |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 with `+test=scan_reset` (26 of 30 before, at 24bb000 and f8496d7); of the survivors, 30 is caught at LANES 5 (`tests/merge_mutant/run.sh`), 95 by the unit bench `tests/givens_params/run.sh`, 92 proved to change no output (`tests/givens_params/prove_mutant92.sh`), and 1, 5 and 93 judged unobservable by reading only | `signoff run --only bench,mutants,coverage` (ulbf_mut6, tree of the commit that adds scan_reset); whole `signoff run` (f8496d7); `runs/ulbf_mutants_switch.rst` | met; 3 survivors without a test or proof |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 with `+test=scan_reset` (26 of 30 before, at 24bb000 and f8496d7); of the survivors, 30 is caught at LANES 5 (`tests/merge_mutant/run.sh`), 95 by the unit bench `tests/givens_params/run.sh`, 92 proved to change no output (`tests/givens_params/prove_mutant92.sh`), and 1, 5 and 93 judged unobservable by reading only | `signoff run --only bench,mutants,coverage` (ulbf_mut6, on the tree of 13da240); whole `signoff run` (f8496d7); `runs/ulbf_mutants_switch.rst` | met; 3 survivors without a test or proof |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +13.9 ps at SS, hold +1.2 ps | full `signoff run` on the tile (ba1fbfa), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
 | Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; final stage after the first ECO round -58.1 ps, the second -6.4 ps, the third -109.3 ps (its trees, on Steiner estimates, routed 130 ps slow), the fourth +19.9 ps at SS, hold +7.9 ps SS, +0.6 ps FF; sign-off on the fourth round's final database: setup +13.7 ps at SS, hold +2.3 ps at FF, every slack item passes (flat timing: -35.8 ps at SS, see below) | `make eco4-top final-top` (flow of d893bc5); `signoff run --only` (d893bc5), whole `signoff run` (f8496d7); `runs/ulbf_top_pass3.rst` | met in sign-off's slack check |
 | Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
@@ -74,6 +74,7 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,695 flops) on the final top after the fourth ECO round with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` in Verilator on the final database of d893bc5's flow | met |
 | Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the final netlist after the fourth ECO round, with the routed tile's netlist | `tests/fourstate/run.py` on `build/ulbf/final.v` (flow of d893bc5) | met |
 | Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the fourth ECO round: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at FF (hold +2.4 ps) and SS (hold +13.8 ps) pass, func and mute at SS fail on setup -35.8 ps (TNS -550.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that sign-off reads through the tile's abstract at +13.7 ps; traced: 61.3 ps of it is the top's clock derate at the tile's pin, which neither budget carries | `flow/flat_timing.tcl` (a66877f) by hand on the final netlists and SPEF (flow of d893bc5); the trace with its `REPORT_TO` (583deee) | tile met; top missed, in `signoff/pending` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from the Makefile | all built: the top's abstract LEF and Liberty models at SS, TT and FF (functional mode, nominal delay, inputs driven ideally) from the fourth round's final database; final netlists, SPEF and GDS of both levels; the tile's views | `make abstract-top` (flow of the commit that adds it), `make final-top gds-top`, tile flow (ba1fbfa) | met; the Liberty models carry no on-chip-variation derate (`doc/integration.rst`) |
 | MBIST and muted symbol on the final netlist | pass | all 22 gatesim runs pass on the fourth ECO round's final netlist, as on the synthesized netlist and the first and second rounds' final netlists, `test=bist` and `test=mute` among them; the tile's own gatesim passes at ba1fbfa | whole `signoff run` (f8496d7; earlier 7796b56, b24457e); tile full run (ba1fbfa) | met |
 
 ## Using the repository
@@ -90,6 +91,7 @@ rest.
 | `make bench` | `signoff run signoff/ulbf.toml --only lock,design,bench,mutants,coverage` |
 | `make tile` | tile synthesis, floorplan, grid and placement into `build/ulbf_tile/` |
 | `make gds-tile abstract-tile` | tile clock tree, routing, final database, GDS, and LEF and Liberty views a corner |
+| `make abstract-top` | the top's hand-off views for the SoC: abstract LEF and a Liberty model at SS, TT and FF in the functional mode, one corner a session (`flow/ulbf/abstract.tcl`) |
 | `make early-views-tile check-tile early-tile` | tile views from placement, floorplan check, early sign-off |
 | `make synth-top`, `make place-top`, `make cts-top`, `make global-route-top`, `make route-top`, `make eco-top`, `make eco2-top`, `make eco3-top`, `make eco4-top`, `make final-top`, `make gds-top` | the top with the tiles as macros, stage by stage into `build/ulbf/`, at fixed thread counts (8, and 12 for routing and the ECO rounds); detailed routing and each ECO round's route need about 38 GB and the machine alone. A target that depends on the final database (pictures, `flat-timing`, `scan-shift-top`, `check-wells-top`) first brings every stage before it up to date |
 | `python3 tests/merged/run.py` | proves on the RTL that each group of flops that synthesis merges always holds one value (stands in for sign-off's rtl check on those registers) |
