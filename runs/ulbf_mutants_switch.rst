@@ -118,8 +118,29 @@ mutants in control logic    17 of 20         17 of 20
 lines, branches covered     98.2%, 96.7%     98.2%, 96.7%
 ==========================  ===============  ===============
 
-Left without a test or a proof: survivor 1 (the reset value of the Givens engine's shift
-count, reloaded before its first use), survivor 5 (the Gram feeder's busy flag, masked by
-the formation flag where it is read) and survivor 93 (tile 7's start-of-symbol flag in
-the scheduler, which only differs while tile 7's FIFO is empty). These were judged by
-reading the RTL only.
+Survivor 93 takes tile 7's head start-of-symbol mark without its count. The reading
+above, that it only differs while tile 7's FIFO is empty and so changes nothing, is wrong
+at the scheduler's ports. ``tests/scheduler/prove_mutant93.sh`` tries a k-induction proof
+on a port miter of the scheduler and the mutant, which is undecided, and then replays a
+legal sequence (a 16-cycle reset, eight subcarriers of a symbol into every tile, all
+issued, then none): at step 75 tile 7's count is zero with its read pointer back on the
+symbol's first entry, and ``need_new_symbol`` and ``need_started`` differ. The script
+therefore ends ``MUTANT93 PROOF FAIL``, and with ``--unmutated`` (the RTL against itself)
+the proof passes. Those two outputs go to the weight loader, where the difference most
+likely shifts when the next subband's weights are fetched rather than which data leaves,
+which would explain why no bench run sees it. This was read from the loader's RTL and not
+run; no bench run catches survivor 93 yet, and it stays a listed miss.
+
+Survivor 1 resets the Givens engine's total_shift to 4 instead of zero.
+``tests/givens/prove_mutant1.sh`` proves by k-induction that it changes no output of
+``ulbf_givens`` (3 min 29 s). The reading above was wrong here too: the reset value is
+not reloaded before use, but passes through low_shift and rounded_shift into the write
+data's shift in the first cycles after reset, while the data that travels with it is
+still zero, and zero shifted by any amount stays zero; these are the miter's invariants.
+The parameter unit and the multiplier are cut out of both copies and driven from shared
+free inputs, which is sound because the miter also asserts that both copies give them
+equal inputs in every cycle. With ``--stuck`` (total_shift held at 4) the proof fails,
+on the induction step only; a port difference for that variant was not searched out.
+
+Left without a test or a proof: survivor 5 (the Gram feeder's busy flag, masked by the
+formation flag where it is read), judged by reading the RTL only.

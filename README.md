@@ -59,7 +59,7 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 32 of 32 transitions | `tests/sequencer/run.sh` (efa5934) | met on the unit bench |
 | Review cases with directed tests | pass, or listed as known misses | 4 pass, 1 known miss (DR-18) | `tests/directed/run.sh` (31f3e31) | DR-18 open |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 with `+test=scan_reset` (26 of 30 before, at 24bb000 and f8496d7); of the survivors, 30 is caught at LANES 5 (`tests/merge_mutant/run.sh`), 95 by the unit bench `tests/givens_params/run.sh`, 92 proved to change no output (`tests/givens_params/prove_mutant92.sh`), and 1, 5 and 93 judged unobservable by reading only | `signoff run --only bench,mutants,coverage` (ulbf_mut6, on the tree of 13da240); whole `signoff run` (f8496d7); `runs/ulbf_mutants_switch.rst` | met; 3 survivors without a test or proof |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 with `+test=scan_reset` (26 of 30 before, at 24bb000 and f8496d7); of the survivors, 30 is caught at LANES 5 (`tests/merge_mutant/run.sh`), 95 by the unit bench `tests/givens_params/run.sh`, 92 and 1 proved to change no output of their modules (`tests/givens_params/prove_mutant92.sh`, `tests/givens/prove_mutant1.sh`), 93 shown to change the scheduler's outputs on a legal sequence (`tests/scheduler/prove_mutant93.sh`, a listed miss: no bench run catches it), and 5 judged by reading only | `signoff run --only bench,mutants,coverage` (ulbf_mut6, on the tree of 13da240); whole `signoff run` (f8496d7); `runs/ulbf_mutants_switch.rst` | met; survivor 93 caught by no bench run, survivor 5 without a test or proof |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +13.9 ps at SS, hold +1.2 ps | full `signoff run` on the tile (ba1fbfa), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
 | Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; final stage after the first ECO round -58.1 ps, the second -6.4 ps, the third -109.3 ps (its trees, on Steiner estimates, routed 130 ps slow), the fourth +19.9 ps at SS, hold +7.9 ps SS, +0.6 ps FF; sign-off on the fourth round's final database: setup +13.7 ps at SS, hold +2.3 ps at FF, every slack item passes (flat timing: -35.8 ps at SS, see below) | `make eco4-top final-top` (flow of d893bc5); `signoff run --only` (d893bc5), whole `signoff run` (f8496d7); `runs/ulbf_top_pass3.rst` | met in sign-off's slack check |
 | Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
@@ -74,7 +74,7 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,695 flops) on the final top after the fourth ECO round with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` in Verilator on the final database of d893bc5's flow | met |
 | Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the final netlist after the fourth ECO round, with the routed tile's netlist | `tests/fourstate/run.py` on `build/ulbf/final.v` (flow of d893bc5) | met |
 | Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the fourth ECO round: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at FF (hold +2.4 ps) and SS (hold +13.8 ps) pass, func and mute at SS fail on setup -35.8 ps (TNS -550.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that sign-off reads through the tile's abstract at +13.7 ps; traced: 61.3 ps of it is the top's clock derate at the tile's pin, which neither budget carries | `flow/flat_timing.tcl` (a66877f) by hand on the final netlists and SPEF (flow of d893bc5); the trace with its `REPORT_TO` (583deee) | tile met; top missed, in `signoff/pending` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from the Makefile | all built: the top's abstract LEF and Liberty models at SS, TT and FF (functional mode, nominal delay, inputs driven ideally) from the fourth round's final database; final netlists, SPEF and GDS of both levels; the tile's views | `make abstract-top` (flow of the commit that adds it), `make final-top gds-top`, tile flow (ba1fbfa) | met; the Liberty models carry no on-chip-variation derate (`doc/integration.rst`) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from the Makefile | all built: the top's abstract LEF and Liberty models at SS, TT and FF (functional mode, nominal delay, inputs driven ideally) from the fourth round's final database; final netlists, SPEF and GDS of both levels; the tile's views | `make abstract-top` (1e34f4b), `make final-top gds-top`, tile flow (ba1fbfa) | met; the Liberty models carry no on-chip-variation derate (`doc/integration.rst`) |
 | MBIST and muted symbol on the final netlist | pass | all 22 gatesim runs pass on the fourth ECO round's final netlist, as on the synthesized netlist and the first and second rounds' final netlists, `test=bist` and `test=mute` among them; the tile's own gatesim passes at ba1fbfa | whole `signoff run` (f8496d7; earlier 7796b56, b24457e); tile full run (ba1fbfa) | met |
 
 ## Using the repository
@@ -108,6 +108,7 @@ rest.
 | `make flat-timing` | flat timing across the hierarchy in sta, every mode at SS and FF, from each level's final netlist and SPEF (`flow/flat_timing.tcl`; run by hand, `REPORT_TO=pins` expands one path, and `VIEW_CONDITIONS=1` times the tile alone as its abstract's session does) |
 | `tb/lanes.sh` | the testbench on builds with LANES 5 and 6 |
 | `tests/givens_params/run.sh`, `tests/givens_params/prove_mutant92.sh` | the Givens parameter unit's testbench (in `make ci`), and the k-induction proof (SymbiYosys, about 7 minutes, by hand) that sign-off's mutant 92 changes no output |
+| `tests/givens/prove_mutant1.sh`, `tests/scheduler/prove_mutant93.sh` | k-induction on port miters of sign-off's survivors 1 (proved, about 4 minutes) and 93 (not equivalent: the script fails and names the step of a legal replay where the scheduler's outputs differ), by hand |
 | `tests/merge_mutant/run.sh` | the layer merge's surviving mutant, caught by the bench at LANES 5 (fails with `LANES=4`, where the mutant cannot show) |
 
 The test command is `make ci`. It runs signoff's lock, design and bench checks on both
