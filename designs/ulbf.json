@@ -84,9 +84,9 @@
       "+test=gram_gaps",
       "+test=streams +seed=1",
       "+test=streams +case=data_saturation +seed=4",
-      "+test=formation +case=formation_flat",
-      "+test=formation +case=formation_2sb,formation_fullscale",
+      "+test=formation +case=formation_flat,formation_2sb,formation_fullscale",
       "+test=formation +case=formation_1sb,formation_singular,formation_mask16",
+      "+test=enable_pause",
       "+test=mute +seed=2",
       "+test=resets +seed=3",
       "+test=apb",

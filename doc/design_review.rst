@@ -202,3 +202,15 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        placement, where every path of func meets at SS with ideal clocks (the last
        stages fixed under tiles 0 to 3). Planned: sign-off's timing of the top in func
        with the clock tree
+   * - DR-20
+     - CTRL.ENABLE is cleared and set again in the last subband of a last-of-slot
+       symbol, after the switch to a formed slot has been decided. The pause clears
+       both set tags, so the loader loads that subband again under the old slot's tag,
+       but the weight port reads the active slot, which is already the new one. The
+       rest of the marked symbol leaves with the new slot's weights.
+     - medium
+     - Open. The loader must read the slot that its target tag names, and the
+       specification's weight loader section must say so where it names the active
+       slot. Found after the RTL freeze; the fix needs a new synthesis of the top.
+     - directed test ``pause_after_switch``, a known miss: subcarriers 224 to 251 of
+       the marked symbol come out with slot 1's weights

@@ -128,8 +128,22 @@ symbol's first entry, and ``need_new_symbol`` and ``need_started`` differ. The s
 therefore ends ``MUTANT93 PROOF FAIL``, and with ``--unmutated`` (the RTL against itself)
 the proof passes. Those two outputs go to the weight loader, where the difference most
 likely shifts when the next subband's weights are fetched rather than which data leaves,
-which would explain why no bench run sees it. This was read from the loader's RTL and not
-run; no bench run catches survivor 93 yet, and it stays a listed miss.
+which would explain why no bench run sees it. Port traces of 45 bench runs, with tile 7's
+source slowed to reach that window, matched the RTL's line for line. It shows only when
+CTRL.ENABLE is cleared and set again inside a symbol: the pause clears the weight sets'
+tags, and on the restart the mutant's loader sees a new symbol with the slot end marked,
+decides the switch during the marked symbol's first subband and reloads it from the new
+slot. The new run ``+test=enable_pause`` (``formation_flat``, tile 7 stopped after eight
+subcarriers of the marked symbol, ENABLE paused) requires the model's layers, slot 0
+still active with SWITCHED clear 400 cycles after the restart, and the switch at the
+end. It passes on the RTL and fails on the mutant with 1,954 errors.
+
+The same pause after the switch has been decided, in the marked symbol's last subband,
+fails on the RTL itself: the loader reloads that subband under the old slot's tag, but
+the weight port reads the active slot, which is already the new one, so subcarriers 224
+to 251 leave with the new slot's weights (224 errors, the directed test
+``pause_after_switch``). It is design review row DR-20 and a known miss of the directed
+bench; the fix needs a new synthesis of the top.
 
 Survivor 1 resets the Givens engine's total_shift to 4 instead of zero.
 ``tests/givens/prove_mutant1.sh`` proves by k-induction that it changes no output of
@@ -142,5 +156,22 @@ free inputs, which is sound because the miter also asserts that both copies give
 equal inputs in every cycle. With ``--stuck`` (total_shift held at 4) the proof fails,
 on the induction step only; a port difference for that variant was not searched out.
 
-Left without a test or a proof: survivor 5 (the Gram feeder's busy flag, masked by the
-formation flag where it is read), judged by reading the RTL only.
+Survivor 5 reads bit 1 of the Gram feeder's state as 0 in its busy flag, which changes
+busy in the WEIGHTS state only. busy is read at the top only in ENGINES_IDLE, next to
+``!forming``, and the feeder runs only while forming is set.
+``tests/gram_feeder/prove_mutant5.sh`` proves by k-induction that ENGINES_IDLE is the same
+with either flag, on a miter of the slot control, the feeder, the formation unit, the
+Givens engine's control block and the weight former's busy logic, whose done is bounded
+by a second proof on the weight former. It takes about 3 s; with ``--stuck-high`` (the
+bit read as 1) it fails just after reset. Its limits: power-up before the first reset is
+not covered, and the clock gate cell is modelled as an enable from reading its
+description.
+
+Sign-off's bench takes twelve runs at most, so ``formation_flat`` now shares a run with
+``formation_2sb`` and ``formation_fullscale``, and the formation test's watchdog is
+300 us a case. ``signoff run signoff/ulbf.toml --only lock,design,bench,mutants,coverage
+-j 8 --out build/signoff/ulbf_mut8`` with ``+test=enable_pause`` as well: design 14 of
+14, bench 16 of 16 items (12 runs), mutants 27 of 30 over all modules and 18 of 20 in
+control logic, coverage unchanged (98.2% of lines, 96.7% of branches). Each of its five survivors now has a test or a proof: 1, 5
+and 92 are proved to change nothing that is seen, 30 is caught at LANES 5, and 95 by
+the unit testbench of the Givens parameters.

@@ -22,6 +22,7 @@ module ulbf_tb;
       "gram_gaps": test_workload(1'b1);
       "streams": test_streams();
       "formation": test_formation();
+      "enable_pause": test_enable_pause();
       "mute": test_mute();
       "resets": test_resets();
       "scan_reset": test_scan_reset();

@@ -188,8 +188,8 @@ endtask
 // Estimates, their mean in the estimate memory, formation and the formed slot
 task automatic test_formation();
   string names [$];
-  watchdog_ns = 400000.0;
   split_cases("formation_2sb", names);
+  watchdog_ns = 300000.0 * names.size();
   foreach (names[index])
     form_case(names[index]);
 endtask
@@ -237,6 +237,46 @@ task automatic form_loaded_case(string name);
   wait_status(STATUS_ENGINES_IDLE, 1'b1, 10000, "idle before readback");
   check_estimate_model(name);
   check_weight_rows(1);
+endtask
+
+// CTRL.ENABLE cleared and set again in subband 0 of a last-of-slot symbol while tile 7's
+// FIFO is empty and a formed slot waits for its switch
+task automatic test_enable_pause();
+  logic [31:0] ctrl;
+  watchdog_ns = 200000.0;
+  start_case("formation_flat", 1'b0);
+  ctrl = case_ctrl();
+  apb_write(REG_IRQ_ENABLE, (32'h1 << IRQ_FORMED) | (32'h1 << IRQ_SWITCHED));
+
+  // Slot 1 formed while slot 0 is active
+  apb_write(REG_CTRL, ctrl);
+  stream_estimates(40000);
+  wait_irq(200000, "formation");
+  apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+  apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_FORMED);
+
+  // Eight subcarriers of the marked symbol, then tile 7 stops
+  expect_layers(0, lyr_count);
+  restart_antennas(0, ant_count[0]);
+  ant_stop[7] = 16;
+  for (int waited = 0; lyr_index < 64 && waited < 4000; waited++)
+    clk_cycles(1);
+  clk_cycles(40);
+  if (lyr_index != 64)
+    fail($sformatf("%0d layers before the pause, expected 64", lyr_index));
+
+  // Pause while tile 7 is empty, then give the loader time to act on the restart
+  apb_write(REG_CTRL, ctrl & ~CTRL_ENABLE);
+  apb_write(REG_CTRL, ctrl);
+  clk_cycles(400);
+  apb_expect(REG_STATUS, 32'h1 << STATUS_ACTIVE_SLOT, 32'h0);
+  apb_expect(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCHED, 32'h0);
+
+  // The marked symbol ends on slot 0 and the next one runs on slot 1
+  ant_stop[7] = ant_count[7];
+  wait_layers(40000);
+  apb_expect(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCHED, 32'h1 << IRQ_SWITCHED);
+  apb_expect(REG_STATUS, 32'h1 << STATUS_ACTIVE_SLOT, 32'h1 << STATUS_ACTIVE_SLOT);
 endtask
 
 // Every register, byte strobes, undefined addresses and the memory window

@@ -231,6 +231,59 @@ module ulbf_directed_tb;
       fail($sformatf("sequencer state %0d after the power-up", status[7:4]));
   endtask
 
+  // CTRL.ENABLE cleared and set again in the last subband of the marked symbol, after the
+  // switch to the formed slot 1. The rest of the marked symbol still belongs to slot 0.
+  task automatic test_pause_after_switch();
+    localparam int PAUSE_SUBCARRIER = 224;
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    watchdog_ns = 200000.0;
+    start_case("formation_flat", 1'b0);
+    ctrl = case_ctrl();
+    apb_write(REG_IRQ_ENABLE, (32'h1 << IRQ_FORMED) | (32'h1 << IRQ_SWITCHED));
+
+    // Slot 1 formed while slot 0 is active
+    apb_write(REG_CTRL, ctrl);
+    stream_estimates(40000);
+    wait_irq(200000, "formation");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_FORMED);
+
+    // Tile 7 stops eight subcarriers into the last subband of the marked symbol
+    expect_layers(0, lyr_count);
+    restart_antennas(0, ant_count[0]);
+    ant_stop[7] = 2 * PAUSE_SUBCARRIER;
+    for (int waited = 0; lyr_index < 8 * PAUSE_SUBCARRIER && waited < 8000; waited++)
+      clk_cycles(1);
+    clk_cycles(40);
+    if (lyr_index != 8 * PAUSE_SUBCARRIER)
+      fail($sformatf("%0d layers before the pause, expected %0d", lyr_index, 8 * PAUSE_SUBCARRIER));
+
+    // The switch has been decided, and the loader has had time to fetch subband 0
+    wait_status(STATUS_ACTIVE_SLOT, 1'b1, 4000, "switch before the pause");
+    clk_cycles(400);
+    apb_expect(REG_STATUS, (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT), 32'h1 << STATUS_ACTIVE_SLOT);
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_SWITCHED);
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_STATUS.SWITCHED pending");
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCHED);
+
+    // The pause clears both set tags, so the loader must load subband 1 of slot 0 again
+    apb_write(REG_CTRL, ctrl & ~CTRL_ENABLE);
+    apb_write(REG_CTRL, ctrl);
+    clk_cycles(400);
+    apb_expect(REG_STATUS, (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT), 32'h1 << STATUS_ACTIVE_SLOT);
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h0);
+    if (irq !== 1'b0)
+      fail("irq high after the pause, the switch must not be decided again");
+
+    // Zero layers to the end of the marked symbol, then the next symbol on slot 1
+    ant_stop[7] = ant_count[7];
+    wait_layers(40000);
+    apb_expect(REG_STATUS, (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT), 32'h1 << STATUS_ACTIVE_SLOT);
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h0);
+  endtask
+
   // Test selection
   initial begin
     int value;
@@ -244,6 +297,7 @@ module ulbf_directed_tb;
       "mute_clear_drain": test_mute_clear(1'b1);
       "mute_clear_armed": test_mute_clear(1'b0);
       "reset_off_request": test_reset_off_request();
+      "pause_after_switch": test_pause_after_switch();
       default: fail({"no test named ", test_name});
     endcase
     clk_cycles(20);

@@ -26,7 +26,8 @@ netlist, bench, coverage, mutants, crossings, macros, grid, power at 245.6 mW an
 1.64% at most among them), and size, rtl and lvs stay open, each failing item under its
 row in `signoff/pending`. What stays open: the top's own cell count (102,270 against the
 locked 51,000); the two 'tool:' items below; flat timing at SS, -35.8 ps from an antenna
-port into a clock gate inside tile 2; and DR-18. Two items are listed as faults of the
+port into a clock gate inside tile 2; and DR-18 and DR-20, design misses found by directed
+tests after the RTL freeze, whose fixes need a new synthesis of the top. Two items are listed as faults of the
 sign-off command, each with a check of the project's own standing in: the rtl check
 does not pair registers that synthesis merged (`tests/merged/run.py` proves each merge
 on the RTL; the check also leaves 89 arithmetic registers undecided, which only the
@@ -54,12 +55,12 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 |---|---|---|---|---|
 | Throughput | 8 cycles a subcarrier or fewer (125 M/s, 91.7 M/s needed) | 8.0 cycles a subcarrier | bench, run test=workload (b8c9e2b) | met on RTL |
 | Partial sum, tile port to port | 3 cycles at most | 2 cycles, asserted in every bench run | bench (b8c9e2b) | met on RTL |
-| Testbench on RTL | every run passes | 16 of 16 runs (ulbf, with `+test=scan_reset`), 2 of 2 (ulbf_tile) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut6, on the tree of 13da240), 15 of 15 in the whole run (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
+| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf, with `+test=scan_reset` and `+test=enable_pause`; the formation cases share fewer runs, since the bench takes twelve at most), 2 of 2 (ulbf_tile) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut8, on the tree of the commit that adds enable_pause), 15 of 15 items in the whole run (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
 | Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | `make bench` (24bb000), whole `signoff run` (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 32 of 32 transitions | `tests/sequencer/run.sh` (efa5934) | met on the unit bench |
-| Review cases with directed tests | pass, or listed as known misses | 4 pass, 1 known miss (DR-18) | `tests/directed/run.sh` (31f3e31) | DR-18 open |
+| Review cases with directed tests | pass, or listed as known misses | 4 pass, 2 known misses (DR-18, and DR-20: a CTRL.ENABLE pause after the slot switch reloads the marked symbol's last subband with the new slot's weights) | `tests/directed/run.sh` (31f3e31; `pause_after_switch` added in the commit that records DR-20) | DR-18 and DR-20 open |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 with `+test=scan_reset` (26 of 30 before, at 24bb000 and f8496d7); of the survivors, 30 is caught at LANES 5 (`tests/merge_mutant/run.sh`), 95 by the unit bench `tests/givens_params/run.sh`, 92 and 1 proved to change no output of their modules (`tests/givens_params/prove_mutant92.sh`, `tests/givens/prove_mutant1.sh`), 93 shown to change the scheduler's outputs on a legal sequence (`tests/scheduler/prove_mutant93.sh`, a listed miss: no bench run catches it), and 5 judged by reading only | `signoff run --only bench,mutants,coverage` (ulbf_mut6, on the tree of 13da240); whole `signoff run` (f8496d7); `runs/ulbf_mutants_switch.rst` | met; survivor 93 caught by no bench run, survivor 5 without a test or proof |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 with `+test=scan_reset` and `+test=enable_pause` (26 of 30 and 17 of 20 at f8496d7); every survivor has a test or a proof: 30 is caught at LANES 5 (`tests/merge_mutant/run.sh`), 95 by the unit testbench `tests/givens_params/run.sh`, and 1, 5 and 92 are proved by k-induction to change nothing that is seen (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh`) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut8, on the tree of the commit that adds enable_pause); whole `signoff run` (f8496d7); `runs/ulbf_mutants_switch.rst` | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +13.9 ps at SS, hold +1.2 ps | full `signoff run` on the tile (ba1fbfa), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
 | Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; final stage after the first ECO round -58.1 ps, the second -6.4 ps, the third -109.3 ps (its trees, on Steiner estimates, routed 130 ps slow), the fourth +19.9 ps at SS, hold +7.9 ps SS, +0.6 ps FF; sign-off on the fourth round's final database: setup +13.7 ps at SS, hold +2.3 ps at FF, every slack item passes (flat timing: -35.8 ps at SS, see below) | `make eco4-top final-top` (flow of d893bc5); `signoff run --only` (d893bc5), whole `signoff run` (f8496d7); `runs/ulbf_top_pass3.rst` | met in sign-off's slack check |
 | Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
@@ -108,7 +109,7 @@ rest.
 | `make flat-timing` | flat timing across the hierarchy in sta, every mode at SS and FF, from each level's final netlist and SPEF (`flow/flat_timing.tcl`; run by hand, `REPORT_TO=pins` expands one path, and `VIEW_CONDITIONS=1` times the tile alone as its abstract's session does) |
 | `tb/lanes.sh` | the testbench on builds with LANES 5 and 6 |
 | `tests/givens_params/run.sh`, `tests/givens_params/prove_mutant92.sh` | the Givens parameter unit's testbench (in `make ci`), and the k-induction proof (SymbiYosys, about 7 minutes, by hand) that sign-off's mutant 92 changes no output |
-| `tests/givens/prove_mutant1.sh`, `tests/scheduler/prove_mutant93.sh` | k-induction on port miters of sign-off's survivors 1 (proved, about 4 minutes) and 93 (not equivalent: the script fails and names the step of a legal replay where the scheduler's outputs differ), by hand |
+| `tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/scheduler/prove_mutant93.sh` | k-induction on miters of sign-off's survivors 1 (proved, about 4 minutes), 5 (proved, seconds) and 93 (not equivalent: the script fails and names the step of a legal replay where the scheduler's outputs differ; `+test=enable_pause` catches it), by hand |
 | `tests/merge_mutant/run.sh` | the layer merge's surviving mutant, caught by the bench at LANES 5 (fails with `LANES=4`, where the mutant cannot show) |
 
 The test command is `make ci`. It runs signoff's lock, design and bench checks on both
