@@ -55,12 +55,12 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 |---|---|---|---|---|
 | Throughput | 8 cycles a subcarrier or fewer (125 M/s, 91.7 M/s needed) | 8.0 cycles a subcarrier | bench, run test=workload (b8c9e2b) | met on RTL |
 | Partial sum, tile port to port | 3 cycles at most | 2 cycles, asserted in every bench run | bench (b8c9e2b) | met on RTL |
-| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf, with `+test=scan_reset` and `+test=enable_pause`; the formation cases share fewer runs, since the bench takes twelve at most), 2 of 2 (ulbf_tile) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut8, on the tree of the commit that adds enable_pause), 15 of 15 items in the whole run (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
+| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf, with `+test=scan_reset` and `+test=enable_pause`; the formation cases share fewer runs, since the bench takes twelve at most), 2 of 2 (ulbf_tile) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut8, on the tree of 60fb9ec), 15 of 15 items in the whole run (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
 | Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | `make bench` (24bb000), whole `signoff run` (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 32 of 32 transitions | `tests/sequencer/run.sh` (efa5934) | met on the unit bench |
-| Review cases with directed tests | pass, or listed as known misses | 4 pass, 2 known misses (DR-18, and DR-20: a CTRL.ENABLE pause after the slot switch reloads the marked symbol's last subband with the new slot's weights) | `tests/directed/run.sh` (31f3e31; `pause_after_switch` added in the commit that records DR-20) | DR-18 and DR-20 open |
+| Review cases with directed tests | pass, or listed as known misses | 4 pass, 2 known misses (DR-18, and DR-20: a CTRL.ENABLE pause after the slot switch reloads the marked symbol's last subband with the new slot's weights) | `tests/directed/run.sh` (31f3e31; `pause_after_switch` added at 60fb9ec) | DR-18 and DR-20 open |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 with `+test=scan_reset` and `+test=enable_pause` (26 of 30 and 17 of 20 at f8496d7); every survivor has a test or a proof: 30 is caught at LANES 5 (`tests/merge_mutant/run.sh`), 95 by the unit testbench `tests/givens_params/run.sh`, and 1, 5 and 92 are proved by k-induction to change nothing that is seen (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh`) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut8, on the tree of the commit that adds enable_pause); whole `signoff run` (f8496d7); `runs/ulbf_mutants_switch.rst` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 with `+test=scan_reset` and `+test=enable_pause` (26 of 30 and 17 of 20 at f8496d7); every survivor has a test or a proof: 30 is caught at LANES 5 (`tests/merge_mutant/run.sh`), 95 by the unit testbench `tests/givens_params/run.sh`, and 1, 5 and 92 are proved by k-induction to change nothing that is seen (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh`) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut8, on the tree of 60fb9ec); whole `signoff run` (f8496d7); `runs/ulbf_mutants_switch.rst` | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +13.9 ps at SS, hold +1.2 ps | full `signoff run` on the tile (ba1fbfa), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
 | Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; final stage after the first ECO round -58.1 ps, the second -6.4 ps, the third -109.3 ps (its trees, on Steiner estimates, routed 130 ps slow), the fourth +19.9 ps at SS, hold +7.9 ps SS, +0.6 ps FF; sign-off on the fourth round's final database: setup +13.7 ps at SS, hold +2.3 ps at FF, every slack item passes (flat timing: -35.8 ps at SS, see below) | `make eco4-top final-top` (flow of d893bc5); `signoff run --only` (d893bc5), whole `signoff run` (f8496d7); `runs/ulbf_top_pass3.rst` | met in sign-off's slack check |
 | Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
