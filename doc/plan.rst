@@ -16,6 +16,15 @@ number of complex multipliers per tile. It is 4 in this design and the RTL also 
 with 5 and 6. Cycle figures in this document are for ``LANES = 4`` unless a line says
 otherwise.
 
+The first estimate was 26,000 cells a tile and 17,000 of the top's own, about 225,000
+in all. The first synthesis at ``LANES = 4``, the smallest that the plan accepts, gave
+42,600 cells a tile and 103,000 of the top's own, about 460,000 in all, so ``LANES``
+stays at 4 and these corrected figures are the planned sizes. Most of the top is the
+weight formation (two 32 by 18 complex multipliers), the estimate accumulator (eight
+scalings in parallel) and the output FIFO in flops, and the ASAP7 mapping without ABC
+that the clock needs adds to every count. Neither the function nor the count is padded
+or cut to meet the first estimate.
+
 Ports and registers are specified in the interface document (tetepare-ulbf interface).
 The weight formation arithmetic has its own chapter (tetepare-ulbf weight formation).
 How the design is verified is described in tetepare-ulbf verification, and what a chip

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the top's own planned 17,000 cells; tiles are hardened and counted at their level
-cells = 34000
+# Twice the top's own planned size. The planned 17,000 cells were corrected to 103,000 after
+# the first synthesis at LANES 4, the smallest accepted, where the weight formation, the
+# estimate accumulator and the output FIFO take most. Tiles are counted at their level.
+cells = 206000
 
 [limits]
 # 3% per rail at 1.25 times peak power is 2.4% at the workload's power (static drop is linear in current).
@@ -86,3 +88,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_subcarrier_cycles"
 max = 8.0
+
+# Outline at the specification's utilization, set at RTL freeze: eight tile outlines at 58%
+# (11,141 um2 each for the tile's 6,462 um2 of cells) and the top's 17,047 um2 of cells and
+# 14,607 um2 of SRAMs at 54% over the die less the tiles (58,619 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 148000

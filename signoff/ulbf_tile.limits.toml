@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at the specification's 58% utilization, set at RTL freeze: 6,462 um2 of cells
+# in the routed tile give 11,141 um2
+[[goal]]
+figure = "die_area_um2"
+max = 11200

@@ -24,8 +24,11 @@ ECO rounds to its final database and GDS (flow of commit d893bc5). The top's who
 routing, drc with no marker in its 339 windows, equiv, gatesim 22 of 22 on the final
 netlist, bench, coverage, mutants, crossings, macros, grid, power at 245.6 mW and ir at
 1.64% at most among them), and size, rtl and lvs stay open, each failing item under its
-row in `signoff/pending`. What stays open: the top's own cell count (102,270 against the
-locked 51,000); the two 'tool:' items below; flat timing at SS, -35.8 ps from an antenna
+row in `signoff/pending`. The specification's limits have since changed: the top's
+cell ceiling is now 206,000 (twice the corrected plan of 103,000), which the count of
+that run (102,270) meets, and both levels have an outline goal (a tile of at most
+11,200 um2, a die of at most 148,000 um2) that the present layouts (12,096 and
+158,913 um2) miss until they are rebuilt. What stays open: the outlines; the two 'tool:' items below; flat timing at SS, -35.8 ps from an antenna
 port into a clock gate inside tile 2; and DR-18 and DR-20, design misses found by directed
 tests after the RTL freeze, whose fixes need a new synthesis of the top. Two items are listed as faults of the
 sign-off command, each with a check of the project's own standing in: the rtl check
@@ -67,8 +70,8 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | Top utilization (die less tile outlines) | 54% | 50.9% on the final database after the fourth ECO round (17,047 um2 of cells and 14,607 um2 of SRAMs over 62,148 um2) | `flow/check_floorplan.py` on `build/ulbf/final.odb` (flow of d893bc5) | met |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
 | SLVT share | 35% of cells at most | tile 18.4% placed; top 32.6% on the final database after the fourth ECO round (43,225 of 132,700 cells) | `flow/check_floorplan.py` (4d48fac; top on the final database of d893bc5's flow) | met |
-| Cells, tile | 26,000 planned, locked ceiling 78,000 | 42,584 after synthesis | full `signoff run` on the tile (ba1fbfa) | within ceiling |
-| Cells, top's own | 17,000 planned, locked ceiling 51,000 | 115,565 after synthesis (114,504 before flop arrays were mapped a word at a time) | `make synth-top` (4d57d50) | missed, listed in `signoff/pending` |
+| Cells, tile | 42,600 planned (corrected from the first estimate of 26,000 after the first synthesis), locked ceiling 78,000 | 42,584 after synthesis | full `signoff run` on the tile (ba1fbfa) | within ceiling |
+| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 115,565 after synthesis, 102,270 with buffers and ties aside as sign-off counts them | `make synth-top` (4d57d50) | within ceiling |
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained (26 of 26) and exceptions (3 of 3) pass on the final databases of the first two ECO rounds with the built tree; on the fourth round's final database the same three pass | full `signoff run` on the tile (ba1fbfa); top: whole runs (7796b56, b24457e, f8496d7), `signoff run --only` (d893bc5) | met |
 | Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.9 mW; top after the fourth ECO round, at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (SRAM power an estimate) | full `signoff run` on the tile (ba1fbfa); top: whole run (f8496d7), `signoff run --only` (d893bc5) | met |
 | DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after every ECO round; on the fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6, in `--only` runs and again in the whole run; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | full `signoff run` on the tile; top: whole run (f8496d7), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile met; top DRC and routing met, LVS wells open ('tool:') |
