@@ -160,6 +160,13 @@ ci-flow: $(TILE)/place.odb
 	$(OPENROAD) -python flow/check_floorplan.py --level ulbf_tile --odb $(TILE)/place.odb
 	signoff run signoff/ulbf_tile.toml --early $(TILE)/place.odb
 
+# Sign-off from a clean checkout: both levels to GDS (the top's ECO stage included), the
+# sign-off command on each, and the project's own checks on the final databases, one line
+# an item. It takes many hours and stays out of CI.
+.PHONY: signoff
+signoff:
+	$(PYTHON) flow/signoff_all.py
+
 -include flow/top.mk
 -include flow/tile_route.mk
 
