@@ -94,27 +94,14 @@ $(TOP_DIR)/route.digest: $(TOP_DIR)/global_route.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.digest
 	$(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/route.log flow/ulbf/route.tcl
 
-# Timing ECO on the routed database: parasitics, repair, and a route of the changed nets.
-# Four rounds: eco from the routed database, eco2 from eco's with a wider setup margin,
-# which first removes cells that drive nothing (flow/ulbf/sweep.tcl), and repairs the
-# nets that repair_design leaves over the slew limit and the clock leaves over a slow
-# corner's clock slew (flow/ulbf/eco_fixes.tcl), and eco3 from eco2's, whose repair
-# session (flow/ulbf/eco_tree.tcl) rebuilds fan-out chains on setup paths as trees and
-# resizes every clock leaf over a slow corner's clock slew, and eco4 from eco3's, the same
-# session without rebuilding a tree.
-# $(call ECO_RUN,name,input,setup margin,hold margin,sweep,slew fixes,clock slew ps,estimate)
-define ECO_RUN
-ECO_STEP=extract $(call ECO_ENV,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_extract.log flow/ulbf/eco.tcl
-rm -f $(TOP_DIR)/$(1).reroute.txt
-ECO_STEP=repair $(call ECO_ENV,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1)_repair.log flow/ulbf/eco.tcl
-$(call ECO_ROUTE,$(1))
-endef
-ECO_ENV = ECO_NAME=$(1) ECO_INPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_HOLD_MARGIN=$(4) ECO_SWEEP=$(5) \
-  ECO_FIX_SLEW=$(6) ECO_CLOCK_SLEW=$(7) ECO_ESTIMATE=$(8)
+# ECO stage on the routed database: at most ECO_PASSES passes of extraction, repair and a
+# route of the changed nets, each from the last pass's database, at the routing stages'
+# thread count. A pass that finds every scene within its margins ends the stage.
+ECO_PASSES := 2
 
-# The ECO's detailed route, retried with the nets of pins that the router found
-# without an access point (DRT-1231) routed again. eco-route-top and eco2-route-top
-# restart the route from the round's repair database, with the pins found so far.
+# The detailed route of a pass, retried with the nets of pins that the router found
+# without an access point (DRT-1231) routed again. eco-route-top restarts the route of
+# pass ECO_PASS from its repair database, with the pins found so far.
 define ECO_ROUTE
 for attempt in 1 2 3 4; do \
   ECO_STEP=route ECO_NAME=$(1) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$(1).log flow/ulbf/eco.tcl && exit 0; \
@@ -126,57 +113,29 @@ done; exit 1
 endef
 
 $(TOP_DIR)/eco.digest: $(TOP_DIR)/route.odb FORCE
-	$(call digest,$< flow/ulbf/eco.tcl $(COMMON_TCL) $(TOP_SCENES))
+	$(call digest,$< flow/ulbf/eco.tcl flow/ulbf/sweep.tcl $(COMMON_TCL) $(TOP_SCENES),$(ECO_PASSES))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.digest
-	$(call ECO_RUN,eco,route.odb,10,5,0,0,0,global_routing)
+	input=route.odb; \
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  eco=eco_p$$pass; \
+	  rm -f $(TOP_DIR)/$$eco.met $(TOP_DIR)/$$eco.reroute.txt; \
+	  ECO_STEP=extract ECO_NAME=$$eco ECO_INPUT=$$input $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$${eco}_extract.log flow/ulbf/eco.tcl; \
+	  ECO_STEP=repair ECO_NAME=$$eco ECO_INPUT=$$input $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/$${eco}_repair.log flow/ulbf/eco.tcl; \
+	  if [ -e $(TOP_DIR)/$$eco.met ]; then echo "$$eco: $$(cat $(TOP_DIR)/$$eco.met), nothing to repair"; break; fi; \
+	  ( $(call ECO_ROUTE,$$eco) ); \
+	  input=$$eco.odb; \
+	done; \
+	cp $(TOP_DIR)/reports/$${input%.odb}.drc.rpt $(TOP_DIR)/reports/eco.drc.rpt; \
+	cp $(TOP_DIR)/$$input $@
 
-$(TOP_DIR)/eco2.digest: $(TOP_DIR)/eco.odb FORCE
-	$(call digest,$< flow/ulbf/eco.tcl flow/ulbf/sweep.tcl flow/ulbf/eco_fixes.tcl $(COMMON_TCL) $(TOP_SCENES),eco2 30 5 1 1 85 placement)
-
-$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.digest
-	$(call ECO_RUN,eco2,eco.odb,30,5,1,1,85,placement)
-
-# eco3: setup margin, hold margin, clock slew (ps), shortest chain rebuilt, tree fan-out,
-# most loads of a tree rebuilt
-ECO3_SETTINGS = ECO_NAME=eco3 ECO_INPUT=eco2.odb ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 \
-  ECO_CLOCK_SLEW=72 ECO_CHAIN_LENGTH=4 ECO_TREE_FANOUT=8 ECO_TREE_MAX_LOADS=512
-
-$(TOP_DIR)/eco3.digest: $(TOP_DIR)/eco2.odb FORCE
-	$(call digest,$< flow/ulbf/eco.tcl flow/ulbf/eco_tree.tcl flow/ulbf/eco_fixes.tcl $(COMMON_TCL) $(TOP_SCENES),$(ECO3_SETTINGS))
-
-$(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.digest
-	ECO_STEP=extract $(ECO3_SETTINGS) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/eco3_extract.log flow/ulbf/eco.tcl
-	rm -f $(TOP_DIR)/eco3.reroute.txt
-	ECO_STEP=repair $(ECO3_SETTINGS) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/eco3_repair.log flow/ulbf/eco_tree.tcl
-	$(call ECO_ROUTE,eco3)
-
-# eco4 from eco3's, the same repair session without rebuilding a tree: eco3's trees,
-# estimated from Steiner trees, routed 130 ps slower at their roots (a flop driving
-# the branch buffers), which the repair now sees in extracted parasitics.
-ECO4_SETTINGS = ECO_NAME=eco4 ECO_INPUT=eco3.odb ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 \
-  ECO_CLOCK_SLEW=72 ECO_CHAIN_LENGTH=4 ECO_TREE_FANOUT=8 ECO_TREE_MAX_LOADS=0
-
-$(TOP_DIR)/eco4.digest: $(TOP_DIR)/eco3.odb FORCE
-	$(call digest,$< flow/ulbf/eco.tcl flow/ulbf/eco_tree.tcl flow/ulbf/eco_fixes.tcl $(COMMON_TCL) $(TOP_SCENES),$(ECO4_SETTINGS))
-
-$(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.digest
-	ECO_STEP=extract $(ECO4_SETTINGS) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/eco4_extract.log flow/ulbf/eco.tcl
-	rm -f $(TOP_DIR)/eco4.reroute.txt
-	ECO_STEP=repair $(ECO4_SETTINGS) $(TOP_OPENROAD_ROUTE) -log $(TOP_DIR)/eco4_repair.log flow/ulbf/eco_tree.tcl
-	$(call ECO_ROUTE,eco4)
-
-.PHONY: eco-route-top eco2-route-top eco3-route-top eco4-route-top
+ECO_PASS ?= 1
+.PHONY: eco-top eco-route-top
+eco-top: $(TOP_DIR)/eco.odb
 eco-route-top:
-	$(call ECO_ROUTE,eco)
-eco2-route-top:
-	$(call ECO_ROUTE,eco2)
-eco3-route-top:
-	$(call ECO_ROUTE,eco3)
-eco4-route-top:
-	$(call ECO_ROUTE,eco4)
+	$(call ECO_ROUTE,eco_p$(ECO_PASS))
 
-$(TOP_DIR)/final.digest: $(TOP_DIR)/eco4.odb FORCE
+$(TOP_DIR)/final.digest: $(TOP_DIR)/eco.odb FORCE
 	$(call digest,$< flow/ulbf/final.tcl flow/ulbf/sweep.tcl $(COMMON_TCL) $(TOP_SCENES))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.digest
@@ -189,13 +148,9 @@ runs/ulbf_top_global_route.png: $(TOP_DIR)/global_route.odb flow/common/layout_p
 	klayout -zz -r flow/common/layout_picture.py -rd def=$(TOP_DIR)/global_route.def -rd out=$@ \
 	  -rd lefs="$(abspath $(TILE_LEF))" -rd width=1200
 
-.PHONY: global-route-top route-top eco-top eco2-top eco3-top eco4-top final-top
+.PHONY: global-route-top route-top final-top
 global-route-top: $(TOP_DIR)/global_route.odb
 route-top: $(TOP_DIR)/route.odb
-eco-top: $(TOP_DIR)/eco.odb
-eco2-top: $(TOP_DIR)/eco2.odb
-eco3-top: $(TOP_DIR)/eco3.odb
-eco4-top: $(TOP_DIR)/eco4.odb
 final-top: $(TOP_DIR)/final.odb
 
 # GDS

@@ -1,19 +1,12 @@
-# Timing and electrical ECO of ulbf on the routed database
+# ECO stage of ulbf on the routed database
 #
-# Three sessions, chosen by ECO_STEP. Extraction changes the routed database, so it
-# runs in a session that writes only the parasitics.
-# ECO_NAME names the round (eco, then eco2) and its files, ECO_INPUT the routed
-# database that it starts from, and ECO_SETUP_MARGIN and ECO_HOLD_MARGIN the
-# repair's margins in ps, and ECO_SWEEP=1 removes cells that drive nothing.
-# ECO_FIX_SLEW=1 splits the loads of nets that repair_design leaves over the slew
-# limit, and ECO_CLOCK_SLEW (ps, slow corner; 0 for none) upsizes the clock leaves
-# above it (flow/ulbf/eco_fixes.tcl). ECO_ESTIMATE is the estimate of the nets that
-# the repair changes: global_routing, or placement (Steiner trees). The defaults are
-# the first round's.
-#   extract  parasitics of the routed top, as the final stage extracts them
-#   repair   repair on those parasitics, legalization of the changed cells only, and
-#            a global route of the nets they touch
-#   route    detailed route of those nets, fill
+# One stage of at most ECO_PASSES passes, each in three sessions chosen by ECO_STEP:
+#   extract  parasitics of the pass's input, as the final stage extracts them
+#   repair   slew, setup and hold repair on those parasitics; only new and resized cells
+#            move, and the nets they touch are routed globally again. When every scene
+#            already meets its margins the session writes ECO_NAME.met and changes nothing.
+#   route    detailed route of the changed nets, fill
+# ECO_NAME names the pass (eco_p1, eco_p2) and its files, ECO_INPUT its input database.
 
 source $::env(PROJECT_ROOT)/flow/common/settings.tcl
 source $::env(PROJECT_ROOT)/flow/ulbf/scenes.tcl
@@ -25,10 +18,10 @@ proc eco_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
 }
-set eco [eco_setting ECO_NAME eco]
+set eco [eco_setting ECO_NAME eco_p1]
 set input [eco_setting ECO_INPUT route.odb]
-set setup_margin [eco_setting ECO_SETUP_MARGIN 10]
-set hold_margin [eco_setting ECO_HOLD_MARGIN 5]
+set setup_margin 10
+set hold_margin 5
 set fillers [concat {*}[lmap flavour {L R SL} {
   list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }]]
@@ -99,49 +92,35 @@ set before_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL"} { dict set before_nets [$net getName] [net_pins $net] }
 }
-# With ECO_SWEEP=1 (the last round), cells that drive nothing go first, before the
-# estimate (a change between the estimate and the repair stops it with EST-0104), and
-# their input nets, whose pins change, are routed again below.
-if {[eco_setting ECO_SWEEP 0]} {
-  source $::env(PROJECT_ROOT)/flow/ulbf/sweep.tcl
-  set swept [ulbf_sweep_unloaded $block]
-  puts "ECO: removed [llength $swept] cells that drive nothing"
-  set channel [open $reports/$eco.swept.rpt w]
-  puts $channel [join $swept \n]
+# Cells that drive nothing go first, before the estimate (a change between the estimate
+# and the repair stops it with EST-0104), and their input nets, whose pins change, are
+# routed again below.
+source $::env(PROJECT_ROOT)/flow/ulbf/sweep.tcl
+set swept [ulbf_sweep_unloaded $block]
+puts "ECO: removed [llength $swept] cells that drive nothing"
+set channel [open $reports/$eco.swept.rpt w]
+puts $channel [join $swept \n]
+close $channel
+
+# A pass with nothing to repair ends the stage, timed on the extracted parasitics alone.
+foreach name [scene_names] {
+  read_spef -corner $name $out/$eco.spef
+}
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ECO: before repair setup %.1f ps, hold %.1f ps, %d slew and capacitance violators" $worst_setup $worst_hold $violators]
+if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $violators == 0} {
+  set channel [open $out/$eco.met w]
+  puts $channel [format "setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
   close $channel
+  exit
 }
-# With ECO_FIX_SLEW or ECO_CLOCK_SLEW (the last round), the slew fixes of
-# flow/ulbf/eco_fixes.tcl go before the estimate too, timed on the extracted
-# parasitics alone: they make their buffers and nets in the database, which the
-# estimator does not follow. The global route below then routes their nets; the
-# extracted parasitics, read again after it, still describe the nets that they
-# changed as they were, and the split scan-enable nets are constant in every scene.
-if {[eco_setting ECO_FIX_SLEW 0] || [eco_setting ECO_CLOCK_SLEW 0] > 0} {
-  source $::env(PROJECT_ROOT)/flow/ulbf/eco_fixes.tcl
-  foreach name [scene_names] {
-    read_spef -corner $name $out/$eco.spef
-  }
-  if {[eco_setting ECO_FIX_SLEW 0]} {
-    set splits [eco_split_violator_nets $block 6 BUFx4_ASAP7_75t_R]
-    set channel [open $reports/$eco.split.rpt w]
-    puts $channel [join $splits \n]
-    close $channel
-    puts "ECO: [llength [eco_slew_violators]] pins over the slew limit after the splits"
-  }
-  if {[eco_setting ECO_CLOCK_SLEW 0] > 0} {
-    set changes [eco_clock_leaf_slew $block [eco_setting ECO_CLOCK_SLEW 0]]
-    set channel [open $reports/$eco.clock_leaves.rpt w]
-    puts $channel [join $changes \n]
-    close $channel
-  }
-}
+
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_iterations 50 -resistance_aware
-# The second round's repair_design stopped with RSZ-0074 (a net's global route reaches
-# 1 of its 5 pins) on nets of u_estimate_accumulator in eco.odb, so it estimates from
-# Steiner trees; the global route still guides the changed nets' detailed route.
-estimate_parasitics -[eco_setting ECO_ESTIMATE global_routing]
+estimate_parasitics -global_routing
 foreach name [scene_names] {
   read_spef -corner $name $out/$eco.spef
 }
@@ -153,9 +132,7 @@ write_report $reports/$eco.before.check.rpt {
 
 global_route -start_incremental
 
-# Slew, capacitance and setup on the routed parasitics, then hold. A changed net is timed
-# with the global router's estimate, which the first round found up to 65 ps optimistic
-# on a path once routed, so the second round repairs to a wider setup margin.
+# Slew, capacitance and setup on the routed parasitics, then hold
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

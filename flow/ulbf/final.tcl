@@ -6,7 +6,7 @@ set out $::env(TOP_OUT)
 set reports $out/reports
 file mkdir $reports
 set ::clock_tree_built 1
-load_scenes $out/eco4.odb
+load_scenes $out/eco.odb
 
 # Cells that drive nothing (flow/ulbf/sweep.tcl); after the last ECO round there
 # should be none, and any found here leave wire stubs on their input nets.
@@ -62,16 +62,16 @@ write_report $reports/final.check.rpt {
   check_antennas
 }
 
-# The router's count comes from the fourth ECO round's route, the last; without its report there is
+# The router's count comes from the last route, the ECO stage's; without its report there is
 # no count.
-if {[file exists $reports/eco4.drc.rpt]} {
+if {[file exists $reports/eco.drc.rpt]} {
   set markers 0
-  set channel [open $reports/eco4.drc.rpt]
+  set channel [open $reports/eco.drc.rpt]
   foreach line [split [read $channel] \n] {
     if {[string match "violation type:*" $line]} { incr markers }
   }
   close $channel
   puts "router markers: $markers"
 } else {
-  puts "router markers: not counted, $reports/eco4.drc.rpt is missing"
+  puts "router markers: not counted, $reports/eco.drc.rpt is missing"
 }

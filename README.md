@@ -97,9 +97,10 @@ rest.
 | `make gds-tile abstract-tile` | tile clock tree, routing, final database, GDS, and LEF and Liberty views a corner |
 | `make abstract-top` | the top's hand-off views for the SoC: abstract LEF and a Liberty model at SS, TT and FF in the functional mode, one corner a session (`flow/ulbf/abstract.tcl`) |
 | `make early-views-tile check-tile early-tile` | tile views from placement, floorplan check, early sign-off |
-| `make synth-top`, `make place-top`, `make cts-top`, `make global-route-top`, `make route-top`, `make eco-top`, `make eco2-top`, `make eco3-top`, `make eco4-top`, `make final-top`, `make gds-top` | the top with the tiles as macros, stage by stage into `build/ulbf/`, at fixed thread counts (8, and 12 for routing and the ECO rounds); detailed routing and each ECO round's route need about 38 GB and the machine alone. A target that depends on the final database (pictures, `flat-timing`, `scan-shift-top`, `check-wells-top`) first brings every stage before it up to date |
+| `make synth-top`, `make place-top`, `make cts-top`, `make global-route-top`, `make route-top`, `make eco-top`, `make final-top`, `make gds-top` | the top with the tiles as macros, stage by stage into `build/ulbf/`, at fixed thread counts (8, and 12 for routing and the ECO stage); detailed routing and each ECO pass's route need about 38 GB and the machine alone. A target that depends on the final database (pictures, `flat-timing`, `scan-shift-top`, `check-wells-top`) first brings every stage before it up to date |
 | `python3 tests/merged/run.py` | proves on the RTL that each group of flops that synthesis merges always holds one value (stands in for sign-off's rtl check on those registers) |
-| `make eco-route-top`, `make eco2-route-top`, `make eco3-route-top`, `make eco4-route-top` | restart an ECO round's detailed route from its repair database |
+| `make eco-route-top ECO_PASS=N` | restart pass N of the ECO stage's detailed route from its repair database |
+| `make signoff` | both levels from the checkout to GDS, the sign-off command on each and the project's own checks on the final databases, one line an item (many hours; not in CI) |
 | `make check-wells-top` | every n-well of the top's GDS holds a tap, at any level (stands in for sign-off's wells item) |
 | `signoff run signoff/ulbf_tile.toml` | the tile's full sign-off |
 | `python3 tests/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
