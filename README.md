@@ -79,7 +79,8 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the final netlist after the fourth ECO round, with the routed tile's netlist | `tests/fourstate/run.py` on `build/ulbf/final.v` (flow of d893bc5) | met |
 | Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the fourth ECO round: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at FF (hold +2.4 ps) and SS (hold +13.8 ps) pass, func and mute at SS fail on setup -35.8 ps (TNS -550.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that sign-off reads through the tile's abstract at +13.7 ps; traced: 61.3 ps of it is the top's clock derate at the tile's pin, which neither budget carries | `flow/flat_timing.tcl` (a66877f) by hand on the final netlists and SPEF (flow of d893bc5); the trace with its `REPORT_TO` (583deee) | tile met; top missed, in `signoff/pending` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from the Makefile | all built: the top's abstract LEF and Liberty models at SS, TT and FF (functional mode, nominal delay, inputs driven ideally) from the fourth round's final database; final netlists, SPEF and GDS of both levels; the tile's views | `make abstract-top` (1e34f4b), `make final-top gds-top`, tile flow (ba1fbfa) | met; the Liberty models carry no on-chip-variation derate (`doc/integration.rst`) |
-| MBIST and muted symbol on the final netlist | pass | all 22 gatesim runs pass on the fourth ECO round's final netlist, as on the synthesized netlist and the first and second rounds' final netlists, `test=bist` and `test=mute` among them; the tile's own gatesim passes at ba1fbfa | whole `signoff run` (f8496d7; earlier 7796b56, b24457e); tile full run (ba1fbfa) | met |
+| MBIST on the final netlist | pass | all 22 gatesim runs pass on the fourth ECO round's final netlist, as on the synthesized netlist and the first and second rounds' final netlists, `test=bist` among them; the tile's own gatesim passes at ba1fbfa | whole `signoff run` (f8496d7; earlier 7796b56, b24457e); tile full run (ba1fbfa) | met |
+| Muted symbol on the final netlist | with tiles 0 to 3 off and their outputs unknown, one 16-antenna symbol matches the model with no unknown in always-on flops; power-up restores 32 antennas | not shown yet: gatesim's `test=mute` passes on the final netlist, but it runs with tiles 0 to 3 powered and their flops known, so it does not show this; the four-state run that does is being written | gatesim in the whole `signoff run` (f8496d7) | open |
 
 ## Using the repository
 
