@@ -181,10 +181,16 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        Later layers are attributed to the wrong job, and the loader never releases the
        set, so the combiner stops at the next subband.
      - high
-     - Open. The design has no flush. The specification requires rst_n after
-       IRQ_STATUS.PGOOD_LOST, and layers from the fault to the reset are invalid.
-     - directed test ``pgood_fault``, a known miss: the symbol after the fault comes
-       out wrong
+     - Specified, not yet in the RTL. The fall starts a flush of 16 cycles that resets
+       tiles 4 to 7, the scheduler, the bus driver, the chain receiver, the weight loader
+       and the Gram feeder, empties the output FIFO and restarts a formation that is in
+       its Gram phase, which then latches the 16-antenna mask. The block starts again on
+       tiles 4 to 7 at the next start of symbol, and ``lyr_tuser[3]`` marks the first
+       layer after the cut symbol. A second flush realigns tiles 4 to 7 when a start of
+       symbol falls between them. Setting and clearing CTRL.MUTE brings tiles 0 to 3
+       back without rst_n.
+     - directed test ``pgood_fault``, to be brought to the new specification (a known
+       miss until the RTL has the flush)
    * - DR-19
      - The func mode's case analysis held isolation off and head mode low. Constants
        remove the clamp gates' control and tile 4's head-mode paths from timing, so the
@@ -209,8 +215,10 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        but the weight port reads the active slot, which is already the new one. The
        rest of the marked symbol leaves with the new slot's weights.
      - medium
-     - Open. The loader must read the slot that its target tag names, and the
-       specification's weight loader section must say so where it names the active
-       slot. Found after the RTL freeze; the fix needs a new synthesis of the top.
-     - directed test ``pause_after_switch``, a known miss: subcarriers 224 to 251 of
-       the marked symbol come out with slot 1's weights
+     - The loader reads the slot that its tag names, through the weight port
+       multiplexer. The next formation writes that old slot, so it starts only once the
+       scheduler has left the marked symbol and no load reads the old slot. Found after
+       the RTL freeze, so the top needs a new synthesis.
+     - directed test ``pause_after_switch`` (subcarriers 224 to 251 of the marked symbol
+       on slot 0's weights). Planned: the same pause while the next estimates wait for
+       their formation

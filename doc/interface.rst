@@ -27,7 +27,7 @@ est_tready             out    1
 lyr_tdata              out    32      I in 15:0, Q in 31:16
 lyr_tvalid             out    1
 lyr_tlast              out    1       layer 7 of a symbol's last subcarrier
-lyr_tuser              out    3       layer
+lyr_tuser              out    4       2:0 layer, 3 restart
 lyr_tready             in     1
 pclk                   in     1       APB clock
 presetn                in     1       APB reset, active low
@@ -55,6 +55,17 @@ Antenna beat
 A subcarrier is two beats. Beat 0 carries antennas 0 and 1 of the tile and beat 1
 antennas 2 and 3: ``tdata[15:0]`` is I and ``tdata[31:16]`` Q of the first antenna of
 the beat, ``tdata[47:32]`` and ``tdata[63:48]`` those of the second.
+
+Layer stream
+~~~~~~~~~~~~
+
+The eight layers of a subcarrier leave in order, with the layer index on
+``lyr_tuser[2:0]`` and ``lyr_tlast`` on layer 7 of the last subcarrier of a symbol.
+``lyr_tuser[3]`` (restart) is set on the first layer after rst_n and on the first layer
+after a flush (section Faults), and on no other layer. A symbol that was being sent when
+the block was reset or flushed ends without ``lyr_tlast``, so the consumer must take a
+layer with the restart bit as the end of any symbol whose ``lyr_tlast`` it has not seen,
+and drop that symbol.
 
 Ports of ulbf_tile
 ------------------
@@ -157,12 +168,16 @@ Output                             Cycles  Loads
 ``iso_chain``, ``head4``           2       chain clamps, head mode of tile 4, the token gate
                                            into tile 3
 ``pm_sw_off_req``                  3       port
+flush                              2       reset stages of tiles 4 to 7 and of the flushed
+                                           units of the top, output stage, slot control
 =================================  ======  ==================================================
 
 Isolation, clock stop, reset and the supply request therefore reach tiles 0 to 3 and the
 power manager in the same cycles relative to one another as the sequencer sets them, and
-the chain clamps and head mode one cycle ahead of them. The scheduler, the weight loader
-and the slot control use the sequencer's own outputs, which lead those at the tiles.
+the chain clamps and head mode one cycle ahead of them. Every unit that the flush resets
+leaves reset in the same cycle, one cycle after the flush reaches its reset stage. The
+scheduler, the weight loader and the slot control use the sequencer's other outputs
+directly, which lead those at the tiles.
 
 The handshake has four phases. A high ``pm_sw_off_req`` asks the power manager to remove
 VDD_SW, and it answers by pulling ``pm_sw_pgood`` low. A low ``pm_sw_off_req`` asks for
@@ -221,10 +236,38 @@ A second synchronizer of ``pm_sw_pgood`` beside the clamps sets ``iso_io`` by it
 ``ant_tready`` and the scan outputs of tiles 0 to 3 are clamped on the second or third clk
 edge after the fall. Head mode and the chain clamp follow the table above, five or six
 edges after the fall.
+
+A fall in JOIN_WAIT, RUN or DRAIN also starts a flush, because jobs may be passing through
+tiles 0 to 3. The flush output is high for 16 cycles from the first cycle in FAULT. It
+resets tiles 4 to 7, the scheduler, the bus driver, the chain receiver, the weight loader
+and the Gram feeder, empties the output FIFO and restarts a formation that is still in
+its Gram phase. The specification gives what each unit loses and the order in cycles
+(tetepare-ulbf specification, section Loss of VDD_SW). At the ports the flush is seen as
+follows.
+
+* ``ant_tready`` of tiles 4 to 7 is low while the tiles are flushed. The tiles then drop
+  beats until a start of symbol, and the block goes on with 16 antennas from that symbol.
+* A layer that the layer stream offers when the flush reaches the output stage stays on
+  the stream until it is taken. The layers of the cut symbol that have not reached the
+  stream are dropped, the symbol ends without ``lyr_tlast``, and the first layer after the
+  flush carries the restart bit ``lyr_tuser[3]``.
+* The registers, the memories, the estimate stream and the APB are not affected. STATUS
+  shows FORMING low for the few cycles in which a formation is restarted.
+
+If the four tiles turn out to have taken different starts of symbol, the scheduler asks
+for one more flush, the realignment, under the rule of the specification's section Loss of
+VDD_SW. It acts like the first flush without an interrupt. In JOIN_WAIT it also sends the
+sequencer back to CLOCK_START, so that tiles 0 to 3 are reset again.
+
 POWER_UP and POWER_DOWN each last at most PM_TIMEOUT cycles. At the timeout the sequencer
-enters FAULT and raises IRQ_STATUS.PM_TIMEOUT. FAULT holds tiles 0 to 3 isolated, stopped
-and in reset with ``pm_sw_off_req`` high, and only rst_n leaves it. The block goes on with
-16 antennas meanwhile.
+enters FAULT and raises IRQ_STATUS.PM_TIMEOUT. A timeout starts no flush.
+
+FAULT holds tiles 0 to 3 isolated, stopped and in reset with ``pm_sw_off_req`` high, and
+the block goes on with 16 antennas meanwhile. FAULT moves to MUTED when CTRL.MUTE is set,
+no flush is running and the synchronized ``pm_sw_pgood`` is low. Clearing CTRL.MUTE then
+starts the power-up path as from any mute. If CTRL.MUTE is still set at the fall, as
+during the drain of a mute, FAULT moves to MUTED as soon as the flush is over. rst_n leaves
+FAULT as it leaves every state.
 
 States
 ~~~~~~
@@ -248,14 +291,16 @@ Code  State        iso_chain  iso_io  head4  clk_en  rst_n   off_req  stop  join
 
 In the table clk_en is the clock gate enable of tiles 0 to 3, rst_n their reset, off_req
 ``pm_sw_off_req``, stop ``stop_issue`` and join ``join_wait``. Codes 9 to 15 are never
-entered.
+entered. The flush is not a state. It runs beside FAULT after a fall, and beside any state
+for a realignment.
 
 Transitions
 ~~~~~~~~~~~
 
 In each state the conditions are tested in the order given, so a lost power-good wins
 over everything else and ``join_go`` wins over a pending mute. "pgood" is the
-synchronized ``pm_sw_pgood``.
+synchronized ``pm_sw_pgood``, and "realign" is the scheduler's request for a realignment
+flush.
 
 ===========  ===========  ===================================================  ===========
 From         To           Condition                                            Event
@@ -266,16 +311,21 @@ POWER_UP     CLOCK_START  pgood high for PM_PGOOD consecutive cycles
 POWER_UP     FAULT        PM_TIMEOUT cycles in the state                       PM_TIMEOUT
 CLOCK_START  FAULT        pgood low                                            PGOOD_LOST
 CLOCK_START  JOIN_WAIT    16 cycles in the state
-JOIN_WAIT    FAULT        pgood low                                            PGOOD_LOST
+JOIN_WAIT    FAULT        pgood low                                            PGOOD_LOST,
+                                                                               flush
+JOIN_WAIT    CLOCK_START  realign
 JOIN_WAIT    RUN          ``join_go``
 JOIN_WAIT    POWER_DOWN   pending mute
-RUN          FAULT        pgood low                                            PGOOD_LOST
+RUN          FAULT        pgood low                                            PGOOD_LOST,
+                                                                               flush
 RUN          DRAIN        pending mute
-DRAIN        FAULT        pgood low                                            PGOOD_LOST
+DRAIN        FAULT        pgood low                                            PGOOD_LOST,
+                                                                               flush
 DRAIN        POWER_DOWN   ``drained``
 POWER_DOWN   MUTED        pgood low
 POWER_DOWN   FAULT        PM_TIMEOUT cycles in the state                       PM_TIMEOUT
 MUTED        POWER_UP     ``unmute_req``
+FAULT        MUTED        CTRL.MUTE set, no flush running, pgood low
 ===========  ===========  ===================================================  ===========
 
 The counts start in the first cycle of a state, and a count of 0 acts as 1. With the
@@ -334,6 +384,13 @@ Tiles 0 to 3 are not reset by rst_n directly. rst_n puts the sequencer in OFF_WA
 their clock stopped and their reset asserted, and their flops are cleared in CLOCK_START
 before the reset is released.
 
+A flush (section Faults) is a reset of part of the clk domain from inside, through the
+reset stages of the units that it clears. It lasts 16 cycles, as the reset of tiles 0 to 3
+in CLOCK_START does, which covers the deepest pipeline that it clears (a tile's own).
+The port rules above hold for it. The antenna ports of tiles 4 to 7 are closed while the
+tiles are flushed. The layer stream's register is not flushed, so a transfer that it has
+offered completes. The estimate stream and the APB are not affected.
+
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -344,7 +401,8 @@ rst_n     The clk domain returns to its reset state. The registers take their re
           values, so CTRL.ENABLE is cleared and no job is issued. The sequencer enters
           OFF_WAIT with tiles 0 to 3 isolated and ``pm_sw_off_req`` low. BIST stops and
           its results are cleared. The stream ports hold tready low. The pclk side
-          answers every access with ``apb_pslverr``.
+          answers every access with ``apb_pslverr``. The first layer after the reset
+          carries the restart bit.
 presetn   The APB slave and its side of the bridge are reset. The registers live in the
           clk domain and keep their values. ``apb_pready`` and ``apb_pslverr`` are high
           and ``apb_prdata`` zero from the fall of presetn until the second pclk edge

@@ -360,10 +360,18 @@ Weight loader and set release
 The loader works one subband ahead. Each data set carries a tag of slot and subband.
 When the first data job of subband ``n`` has been issued, the loader claims the other data
 set for subband ``n + 1`` (or subband 0 of the next symbol, after the last subband) and
-copies it from the active weight slot, 64 bus words (16 rows, each giving one layer to
-four tiles). The first job of the next subband names that set, so the swap costs no
-cycle. A subband that no set holds is loaded at once. Both tags are cleared while
-CTRL.ENABLE is clear.
+copies it from the weight memory, 64 bus words (16 rows, each giving one layer to four
+tiles). The first job of the next subband names that set, so the swap costs no cycle. A
+subband that no set holds is loaded at once. Both tags are cleared while CTRL.ENABLE is
+clear.
+
+A load always reads the slot that the new tag names. That is the slot of the symbol the
+subband belongs to: the active slot for subband 0 of a new symbol, and for every other
+subband the slot that was active at the symbol's first job. The two differ only in the
+marked symbol, once the switch has been decided in its last subband. For example, if
+CTRL.ENABLE is cleared and set again there, both tags are cleared, and the loader loads
+the last subband again from the old slot and then subband 0 of the next symbol from the
+new one.
 
 A weight write to a set waits until every issued job that names the set has left tile 7,
 because the write moves west and would otherwise reach a tile before a job that still
@@ -504,6 +512,13 @@ holds for every subband of the next slot and for a mute that it arms. Gram jobs 
 next formation are held until the finished slot has been switched in, so they never
 overwrite finished weights.
 
+The next formation writes the old slot, which the rest of the marked symbol still reads
+after the decision (section Weight loader and set release). It therefore starts only
+once the scheduler has left the marked symbol and no load from the old slot is running.
+This delays it by at most the length of the last subband (288 cycles for 3 PRBs at full
+rate). A pause of CTRL.ENABLE inside the marked symbol delays it until the symbol has been
+combined.
+
 Formation timeline
 ~~~~~~~~~~~~~~~~~~
 
@@ -593,23 +608,116 @@ tiles 4 to 7 all mark a start of symbol, the scheduler decides as follows.
 Loss of VDD_SW
 ~~~~~~~~~~~~~~
 
-A fall of ``pm_sw_pgood`` that was not requested isolates tiles 0 to 3 and puts tile 4
-in head mode, and the sequencer stays in FAULT until rst_n. The scheduler goes on with
-tiles 4 to 7. The cycles at which each clamp acts are given in the power sequencer
-section of the interface document.
+A fall of ``pm_sw_pgood`` that was not requested takes tiles 0 to 3 out of the chain at
+once, with no drain. When it comes in JOIN_WAIT, RUN or DRAIN, jobs may be passing
+through those tiles. A job whose token had passed tile 4 on the bus (cycle 4 of its
+timeline) but had not come back to tile 4 on the chain (cycle 16) when the chain clamp
+rose is lost, which is one or two jobs at full rate, and jobs that tile 4 had started add
+a zero partial sum from tile 3. A lost job would keep its entry in the chain receiver's
+queue, its count of jobs using its weight set and its eight output credits, and it would
+leave in each FIFO of tiles 4 to 7 a subcarrier that the scheduler has already counted
+as taken. Tile 3's outputs are not trusted either between the fall and the clamp.
 
-Jobs in flight are not flushed. A job whose token had passed tile 4 on the bus (cycle 4)
-but had not come back to tile 4 on the chain (cycle 16) when ``iso_chain`` rose is lost,
-which is one or two jobs at full rate. Jobs that tile 4 had already started add a zero
-partial sum from tile 3 and give wrong layers. A lost job still holds its entry in the
-chain receiver's queue, its count of jobs using its weight set and its eight output
-credits, and it leaves in each FIFO of tiles 4 to 7 a subcarrier that the scheduler has
-already counted as taken. Later layers are then attributed to the
-wrong job, and the loader waits forever to release that set, so data jobs stop at the
-next subband that needs it and the antenna streams are held.
+We therefore flush the data path and start again on tiles 4 to 7 at the next start of
+symbol, as after a reset of those tiles. The flush resets the units below for 16 cycles.
+Everything else keeps its state: the registers, the estimate accumulator, every memory,
+the slot control (active slot, formed slot, held estimates and a pending slot end), the
+Givens engine and weight former, and the BIST. No rst_n and no new programming are
+needed. A fall in CLOCK_START needs no flush, because tiles 0 to 3 are still in reset
+and outside the chain, and a fall in POWER_DOWN was requested.
 
-The design therefore needs this rule: after IRQ_STATUS.PGOOD_LOST the system must assert
-rst_n and program the block again. Layers from the fault until the reset are invalid.
+==================  =====================================================================
+Unit                Flush
+==================  =====================================================================
+tiles 4 to 7        reset: input FIFOs, Gram sample FIFOs, weight sets (zero), pipelines,
+                    bus and status registers
+scheduler           reset: sample counts and marks of every tile, position (the next job
+                    starts a symbol), 64 output credits, counts of jobs per set, token,
+                    pending mute and join
+bus driver          reset: waiting items and token dropped
+chain receiver      reset: job queue, job cycle count, merge registers, Gram column
+weight loader       reset: both tags cleared, a load in progress dropped
+Gram feeder         reset
+output stage        rounding registers and layer FIFO emptied. The stream register keeps
+                    a layer that it offers until ``lyr_tready`` takes it, and that layer
+                    returns no output credit.
+slot control        a formation in its Gram phase is restarted (below)
+==================  =====================================================================
+
+The sequencer drives the flush for 16 cycles and it passes two register stages, like head
+mode, and then each unit's reset stage. The cycles below count from cycle 0, the first
+cycle in FAULT, which begins on the third or fourth clk edge after the fall.
+
+=====  ======================================================================================
+Cycle  Event
+=====  ======================================================================================
+< 0    ``ant_tready``, status and scan of tiles 0 to 3 clamped by the second synchronizer
+0      sequencer in FAULT, flush high at the sequencer in cycles 0 to 15, PGOOD_LOST event
+2      chain clamp and head mode at tile 4, IRQ_STATUS.PGOOD_LOST set
+3      tiles 0 to 3 stopped and in reset, ``pm_sw_off_req`` high. Flushed units in reset,
+       ``ant_tready`` of tiles 4 to 7 low, output FIFO empty
+19     flushed units out of reset. The loader starts on subband 0 of the next symbol, after
+       deciding a pending slot switch
+20     ``ant_tready`` of tiles 4 to 7 high again, each tile dropping beats until a start of
+       symbol
+=====  ======================================================================================
+
+Every flushed unit has therefore left reset by the 23rd clk edge after the fall. The load
+of subband 0 then takes about 100 cycles, as after CTRL.ENABLE is set, and the first job
+waits until each of tiles 4 to 7 holds the first subcarrier of the next symbol. From there
+the block combines 16 antennas with tile 4 as the head, using the active slot's weights.
+Tiles 0 to 3 contribute zero, so a slot formed for 32 antennas gives the layers of its
+weights on antennas 16 to 31 only, until a slot formed with the 16-antenna mask switches
+in.
+
+On the layer stream the cut symbol keeps the layers that had left the output stage before
+cycle 3 and the layer in the stream register. They left tile 3 at least seven cycles
+before the fall, so they are exact 32-antenna layers. The rest of the cut symbol is
+dropped, and it ends without ``lyr_tlast``. The next layer is layer 0 of the first
+subcarrier of the restarted symbol, and it carries ``lyr_tuser[3]``. The consumer takes
+that bit as the end of any symbol whose ``lyr_tlast`` it has not seen. The bit is set on
+the first layer after rst_n as well.
+
+The slot control keeps a slot end that the cut symbol had marked, so the switch is decided
+at the first symbol after the restart. A last-of-slot symbol that is cut before its first
+job has left no mark, and the formed slot then switches in one slot later.
+
+Fall during a formation
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A formation whose Gram rows are not all stored when the flush reaches the slot control
+(cycle 3) has lost its Gram columns in flight and the Gram sets of tiles 4 to 7. The slot
+control clears FORMING, and the formation starts again from the held estimates in cycle
+19 or later. The restart latches the mask again, which is the 16-antenna mask because tile
+4 is in head mode, and every Gram row of the forming slot is written again. A formation
+whose Gram rows were all stored before cycle 3 needs no tile. It completes with the mask
+that it latched, and its slot switches in at the next marked symbol like any other.
+
+Alignment of tiles 4 to 7
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The streams of tiles 4 to 7 may be up to 32 cycles apart (section Input FIFO). If a start of
+symbol reaches them around the flush, some of them can take it before cycle 3 and lose it
+with their FIFO, while the others take it after cycle 20. The first ones then skip to the
+following symbol and the four tiles would combine different symbols. After a flush that a
+fall caused, the scheduler checks this once. From the first cycle in which one of tiles 4
+to 7 holds a subcarrier, every other one must hold one within 256 cycles. If not, it asks
+for a second flush, the realignment. That flush acts exactly like the first but raises no
+interrupt and is not checked again. It comes at least 256 cycles after the start of
+symbol that split them, so all four streams are inside that symbol and the tiles drop to
+the same next start of symbol. A realignment while tiles 0 to 3 wait to join sends the
+sequencer back to CLOCK_START, so that they drop to that start of symbol too.
+
+Way back to 32 antennas
+^^^^^^^^^^^^^^^^^^^^^^^
+
+FAULT holds tiles 0 to 3 isolated, stopped and in reset with ``pm_sw_off_req`` high. The
+software brings them back without rst_n. It sets CTRL.MUTE, which moves the sequencer to
+MUTED once the flush is over and the synchronized ``pm_sw_pgood`` is low, and then clears
+CTRL.MUTE, which starts the power-up path as an unmute does. If CTRL.MUTE is still set
+when the supply falls, for example during the drain of a mute, FAULT moves to MUTED as
+soon as the flush is over. rst_n still acts as before: it returns the clk domain to its
+reset state, and the sequencer powers tiles 0 to 3 up by itself.
 
 Clocks and resets
 -----------------

@@ -310,15 +310,57 @@ def antenna_beats(symbols, tile, last_slot_symbols=()):
     return beats
 
 
-def layer_words(symbol_layers):
-    """Layer stream words (tdata, tuser, tlast) for a list of symbols' layers."""
+RESTART = 1 << 3
+
+
+def layer_words(symbol_layers, restart=False):
+    """Layer stream words (tdata, tuser, tlast) for a list of symbols' layers.
+
+    With restart the first word carries the restart bit of tuser, as the first layer
+    after rst_n or a flush does.
+    """
     words = []
     for layers in symbol_layers:
         for n, subcarrier in enumerate(layers):
             for layer, value in enumerate(subcarrier):
                 last = 1 if (n == len(layers) - 1 and layer == LAYERS - 1) else 0
                 words.append((pack_complex(value, SAMPLE_BITS), layer, last))
+    if restart and words:
+        data, user, last = words[0]
+        words[0] = (data, user | RESTART, last)
     return words
+
+
+def flushed_words(cut_layers, sent, symbol_layers):
+    """Layer stream across a flush after a loss of VDD_SW.
+
+    cut_layers are the 32-antenna layers of the symbol that the flush cuts, of which the
+    first sent words had left the block. The rest of that symbol is dropped, so it ends
+    without tlast unless it was sent whole. The symbols of symbol_layers follow, combined
+    on tiles 4 to 7 (muted), the first word with the restart bit.
+    """
+    cut = layer_words([cut_layers])
+    if not 0 <= sent <= len(cut):
+        raise ValueError("sent must lie between 0 and the words of the cut symbol")
+    return cut[:sent] + layer_words(symbol_layers, restart=True)
+
+
+def received_symbols(words):
+    """Whole symbols that the consumer keeps from a layer stream.
+
+    A word with the restart bit ends a symbol that has not seen tlast, and that symbol
+    is dropped.
+    """
+    symbols = []
+    current = []
+    for word in words:
+        if word[1] & RESTART:
+            current = []
+        current.append(word)
+        if word[2]:
+            symbols.append(current)
+            current = []
+    return symbols
 
 
 # Weight formation

@@ -869,7 +869,9 @@ module ulbf
   // Weight loader and slot control
   logic         decide;
   logic         slot_end_pending;
+  logic         forming_slot_busy;
   logic         loader_ce;
+  logic         loader_slot;
   logic [7:0]   loader_addr;
   logic [383:0] loader_rdata;
   logic         loader_idle;
@@ -905,7 +907,9 @@ module ulbf
     .active_slot         (active_slot),
     .slot_end_pending    (slot_end_pending),
     .decide              (decide),
+    .other_slot_busy     (forming_slot_busy),
     .read_ce             (loader_ce),
+    .read_slot           (loader_slot),
     .read_addr           (loader_addr),
     .read_data           (loader_rdata),
     .item_valid          (load_valid),
@@ -934,6 +938,7 @@ module ulbf
     .est_released      (est_released),
     .decide            (decide),
     .slot_end          (slot_end),
+    .forming_slot_busy (forming_slot_busy),
     .active_slot       (active_slot),
     .active_mask16     (active_mask16),
     .form_mask16       (form_mask16),
@@ -1169,6 +1174,7 @@ module ulbf
     .window_addr  (win_wgt_addr),
     .window_wdata (win_wgt_wdata),
     .loader_ce    (loader_ce),
+    .loader_slot  (loader_slot),
     .loader_addr  (loader_addr),
     .loader_rdata (loader_rdata),
     .form_ce      (wm_ce),

@@ -1,9 +1,10 @@
 // Weight slot control: formation start, the formed slot and the slot switch
 //
-// A formation starts once a slot's estimates are complete, FORM_EN is set and the
-// previous formed slot has switched in. It writes the slot that is not active, first
-// the Gram rows from the chain and then the weights. The switch is decided once per
-// last-of-slot symbol, when the weight loader asks for it.
+// A formation starts once a slot's estimates are complete, FORM_EN is set, the
+// previous formed slot has switched in and the weight loader no longer needs the old
+// slot. It writes the slot that is not active, first the Gram rows from the chain and
+// then the weights. The switch is decided once per last-of-slot symbol, when the weight
+// loader asks for it.
 
 module ulbf_slot_control (
   input  logic clk,
@@ -20,6 +21,7 @@ module ulbf_slot_control (
   input  logic est_released,
   input  logic decide,
   input  logic slot_end,
+  input  logic forming_slot_busy,
 
   output logic active_slot,
   output logic active_mask16,
@@ -65,7 +67,7 @@ module ulbf_slot_control (
     end else begin
       gram_start <= 1'b0;
       form_start <= gram_all_stored;
-      if (est_hold && ctrl_form_en && !formed && !forming && !gram_start) begin
+      if (est_hold && ctrl_form_en && !formed && !forming && !gram_start && !forming_slot_busy) begin
         gram_start <= 1'b1;
         forming <= 1'b1;
         form_mask16 <= ctrl_mute | head4;

@@ -1,10 +1,11 @@
-// Weight loader: active weight slot to the idle data set of every tile
+// Weight loader: weight memory to the idle data set of every tile
 //
-// Each data set carries a tag (slot and subband). When the set in use holds the
-// subband of the next job and a job of that subband has been issued, we load the
-// following subband into the other set, after the last job that used it has left
-// tile 7. A subband that no set holds is loaded at once. The slot switch is decided
-// here, when the fetch of subband 0 for a new symbol comes after a last-of-slot symbol.
+// Each data set carries a tag (slot and subband), and a load reads the slot that its
+// tag names. When the set in use holds the subband of the next job and a job of that
+// subband has been issued, we load the following subband into the other set, after the
+// last job that used it has left tile 7. A subband that no set holds is loaded at once.
+// The slot switch is decided here, when the fetch of subband 0 for a new symbol comes
+// after a last-of-slot symbol.
 // A reset of tiles 0 to 3 clears their sets, so both sets count as stale until loaded
 // again after that reset ends.
 
@@ -28,7 +29,10 @@ module ulbf_weight_loader (
   input  logic         slot_end_pending,
   output logic         decide,
 
+  output logic         other_slot_busy,
+
   output logic         read_ce,
+  output logic         read_slot,
   output logic [7:0]   read_addr,
   input  logic [383:0] read_data,
 
@@ -264,8 +268,14 @@ module ulbf_weight_loader (
   end
 
   assign read_ce = (state == READ);
+  assign read_slot = target_slot;
   assign read_addr = {target_subband, row};
   assign idle = (state == IDLE);
+
+  // After the switch the rest of the marked symbol still belongs to the old slot, and a
+  // CTRL.ENABLE pause makes us load its subband again from there. The next formation
+  // writes that slot, so it must wait until neither the scheduler nor a load needs it.
+  assign other_slot_busy = (need_slot != active_slot) | (!idle & (target_slot != active_slot));
 
   // Row 2l + t/4 holds layer l of tiles t, four tiles side by side
   logic [2:0] tile;

@@ -1,5 +1,5 @@
-// Functional ports of the six weight memories: the active slot to the weight loader,
-// the other slot to the Gram store and the weight former
+// Functional ports of the six weight memories: the slot that the weight loader names to
+// the loader, the slot that is not active to the Gram store and the weight former
 
 module ulbf_weight_port_mux (
   input  logic         active_slot,
@@ -10,6 +10,7 @@ module ulbf_weight_port_mux (
   input  logic [127:0] window_wdata,
 
   input  logic         loader_ce,
+  input  logic         loader_slot,
   input  logic [7:0]   loader_addr,
   output logic [383:0] loader_rdata,
 
@@ -37,8 +38,13 @@ module ulbf_weight_port_mux (
         mem_we[w] = window_we;
         mem_addr[8 * w +: 8] = window_addr;
         mem_wdata[128 * w +: 128] = window_wdata;
+      end else if ((w / 3) == int'(loader_slot) && loader_ce) begin
+        mem_ce[w] = 1'b1;
+        mem_we[w] = 1'b0;
+        mem_addr[8 * w +: 8] = loader_addr;
+        mem_wdata[128 * w +: 128] = form_wdata[128 * (w % 3) +: 128];
       end else if ((w / 3) == int'(active_slot)) begin
-        mem_ce[w] = loader_ce;
+        mem_ce[w] = 1'b0;
         mem_we[w] = 1'b0;
         mem_addr[8 * w +: 8] = loader_addr;
         mem_wdata[128 * w +: 128] = form_wdata[128 * (w % 3) +: 128];
@@ -56,7 +62,8 @@ module ulbf_weight_port_mux (
     end
   end
 
-  assign loader_rdata = active_slot ? mem_rdata[767:384] : mem_rdata[383:0];
+  // The loader's slot holds still from its read to the capture of the data
+  assign loader_rdata = loader_slot ? mem_rdata[767:384] : mem_rdata[383:0];
   assign form_rdata = active_slot ? mem_rdata[383:0] : mem_rdata[767:384];
 
 endmodule

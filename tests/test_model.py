@@ -101,6 +101,44 @@ def test_muted_equals_zero_weights():
         assert model.combine(weights, samples, lanes, muted=True) == model.combine(zeroed, samples, lanes)
 
 
+def test_flush_stream():
+    rng = random.Random(8)
+    weights = [[(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(32)] for _ in range(8)]
+
+    def symbol(count):
+        return [[(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(32)]
+                for _ in range(count)]
+
+    # After the restart tiles 0 to 3 add nothing, as if their weights were zero
+    cut = model.combine_symbol([weights], symbol(5))
+    later = [symbol(3), symbol(2)]
+    after = [model.combine_symbol([weights], samples, muted=True) for samples in later]
+    zeroed = [[(0, 0)] * 16 + row[16:] for row in weights]
+    assert after == [model.combine_symbol([zeroed], samples) for samples in later]
+
+    # Cut in the middle of subcarrier 1: no tlast, the next word restarts
+    words = model.flushed_words(cut, 13, after)
+    assert words[:13] == model.layer_words([cut])[:13]
+    assert not any(last for _, _, last in words[:13])
+    assert words[13][1] == model.RESTART and words[13][0] == model.layer_words(after)[0][0]
+    assert [word for word in words if word[1] & model.RESTART] == [words[13]]
+    assert len(words) == 13 + 8 * 5
+    assert model.received_symbols(words) == [model.layer_words([after[0]], restart=True),
+                                             model.layer_words([after[1]])]
+
+    # A symbol sent whole before the flush is kept, and nothing sent loses nothing else
+    whole = model.flushed_words(cut, 40, after)
+    assert model.received_symbols(whole)[0] == model.layer_words([cut])
+    assert len(model.received_symbols(whole)) == 3
+    assert model.flushed_words(cut, 0, after) == model.layer_words(after, restart=True)
+    try:
+        model.flushed_words(cut, 41, after)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("41 words of a 40-word symbol accepted")
+
+
 # Estimates and Gram
 
 def test_reciprocals():
