@@ -50,8 +50,9 @@ asynchronous wires.
 The power manager must meet these rules.
 
 * ``pm_sw_pgood`` changes only in answer to a change of ``pm_sw_off_req``, and never
-  glitches. A fall that was not requested puts the sequencer in FAULT, and the block then
-  needs rst_n (see the specification, section Loss of VDD_SW).
+  glitches. A fall that was not requested puts the sequencer in FAULT and flushes the
+  data path, and the block goes on with 16 antennas (see the specification, section Loss
+  of VDD_SW).
 * Every answer comes within PM_TIMEOUT clk cycles (reset 100,000, 100 us), or the
   sequencer enters FAULT and raises IRQ_STATUS.PM_TIMEOUT.
 * Its longest response to an off request, including one that the block withdraws
@@ -182,10 +183,14 @@ joins them at a start of symbol, when STATUS bits 7:4 read 4 (RUN) and STATUS.MU
 falls. Tiles 0 to 3 carry zero weights until a slot formed after the join switches in,
 which STATUS bit 11 shows by falling.
 
-FAULT (STATUS bits 7:4 read 8) is left only by rst_n. After IRQ_STATUS.PM_TIMEOUT the
-block goes on with 16 antennas and the software may reset it when convenient. After
-IRQ_STATUS.PGOOD_LOST the software must assert rst_n and program the block again, because
-jobs that were in flight are lost and the combiner can stop.
+FAULT (STATUS bits 7:4 read 8) is left by rst_n, or towards MUTED once CTRL.MUTE is set
+while ``pm_sw_pgood`` is low. After IRQ_STATUS.PM_TIMEOUT the block goes on with 16
+antennas and the software may reset it when convenient. After IRQ_STATUS.PGOOD_LOST the
+block has flushed its data path by itself: the symbol that was being sent ends without
+``lyr_tlast``, the next layer carries the restart bit ``lyr_tuser[3]``, and the block goes
+on with 16 antennas from the next start of symbol. The packetizer must drop a symbol that
+a restart bit ends. To bring tiles 0 to 3 back, set CTRL.MUTE and clear it once the power
+manager has had time to restore VDD_SW.
 
 Memory test
 ~~~~~~~~~~~
