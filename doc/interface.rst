@@ -237,11 +237,12 @@ A second synchronizer of ``pm_sw_pgood`` beside the clamps sets ``iso_io`` by it
 edge after the fall. Head mode and the chain clamp follow the table above, five or six
 edges after the fall.
 
-A fall in JOIN_WAIT, RUN or DRAIN also starts a flush, because jobs may be passing through
-tiles 0 to 3. The flush output is high for 16 cycles from the first cycle in FAULT. It
+A fall in RUN or DRAIN also starts a flush, because jobs may be passing through tiles 0
+to 3. The flush output is high for 16 cycles from the first cycle in FAULT. It
 resets tiles 4 to 7, the scheduler, the bus driver, the chain receiver, the weight loader
 and the Gram feeder, empties the output FIFO and restarts a formation that is still in
-its Gram phase. The specification gives what each unit loses and the order in cycles
+its Gram phase. In ``scan_mode`` the flush and the second synchronizer's clamps are forced
+off. The specification gives what each unit loses and the order in cycles
 (tetepare-ulbf specification, section Loss of VDD_SW). At the ports the flush is seen as
 follows.
 
@@ -251,23 +252,23 @@ follows.
   the stream until it is taken. The layers of the cut symbol that have not reached the
   stream are dropped, the symbol ends without ``lyr_tlast``, and the first layer after the
   flush carries the restart bit ``lyr_tuser[3]``.
-* The registers, the memories, the estimate stream and the APB are not affected. STATUS
-  shows FORMING low for the few cycles in which a formation is restarted.
+* The registers, the memories, the estimate stream and the APB are not affected. A
+  formation that restarts keeps STATUS.FORMING set throughout.
 
-If the four tiles turn out to have taken different starts of symbol, the scheduler asks
-for one more flush, the realignment, under the rule of the specification's section Loss of
-VDD_SW. It acts like the first flush without an interrupt. In JOIN_WAIT it also sends the
+If the four tiles turn out to have taken different starts of symbol, after a flush or
+after rst_n, the scheduler asks for one more flush, the realignment, under the rule of the
+specification's section Loss of VDD_SW. It acts like the first flush without an interrupt. In JOIN_WAIT it also sends the
 sequencer back to CLOCK_START, so that tiles 0 to 3 are reset again.
 
 POWER_UP and POWER_DOWN each last at most PM_TIMEOUT cycles. At the timeout the sequencer
 enters FAULT and raises IRQ_STATUS.PM_TIMEOUT. A timeout starts no flush.
 
 FAULT holds tiles 0 to 3 isolated, stopped and in reset with ``pm_sw_off_req`` high, and
-the block goes on with 16 antennas meanwhile. FAULT moves to MUTED when CTRL.MUTE is set,
-no flush is running and the synchronized ``pm_sw_pgood`` is low. Clearing CTRL.MUTE then
-starts the power-up path as from any mute. If CTRL.MUTE is still set at the fall, as
-during the drain of a mute, FAULT moves to MUTED as soon as the flush is over. rst_n leaves
-FAULT as it leaves every state.
+the block goes on with 16 antennas meanwhile. FAULT moves to MUTED when it has lasted
+PM_OFF_WAIT cycles, CTRL.MUTE is set and the synchronized ``pm_sw_pgood`` is low, so
+that the power manager has finished the off request before the supply is asked for
+again. Clearing CTRL.MUTE then starts the power-up path as from any mute. A mute or an
+unmute pending at the fault is dropped. rst_n leaves FAULT as it leaves every state.
 
 States
 ~~~~~~
@@ -311,8 +312,7 @@ POWER_UP     CLOCK_START  pgood high for PM_PGOOD consecutive cycles
 POWER_UP     FAULT        PM_TIMEOUT cycles in the state                       PM_TIMEOUT
 CLOCK_START  FAULT        pgood low                                            PGOOD_LOST
 CLOCK_START  JOIN_WAIT    16 cycles in the state
-JOIN_WAIT    FAULT        pgood low                                            PGOOD_LOST,
-                                                                               flush
+JOIN_WAIT    FAULT        pgood low                                            PGOOD_LOST
 JOIN_WAIT    CLOCK_START  realign
 JOIN_WAIT    RUN          ``join_go``
 JOIN_WAIT    POWER_DOWN   pending mute
@@ -325,7 +325,8 @@ DRAIN        POWER_DOWN   ``drained``
 POWER_DOWN   MUTED        pgood low
 POWER_DOWN   FAULT        PM_TIMEOUT cycles in the state                       PM_TIMEOUT
 MUTED        POWER_UP     ``unmute_req``
-FAULT        MUTED        CTRL.MUTE set, no flush running, pgood low
+FAULT        MUTED        PM_OFF_WAIT cycles in the state, CTRL.MUTE set,
+                          pgood low
 ===========  ===========  ===================================================  ===========
 
 The counts start in the first cycle of a state, and a count of 0 acts as 1. With the
@@ -387,7 +388,7 @@ before the reset is released.
 A flush (section Faults) is a reset of part of the clk domain from inside, through the
 reset stages of the units that it clears. It lasts 16 cycles, as the reset of tiles 0 to 3
 in CLOCK_START does, which covers the deepest pipeline that it clears (a tile's own).
-The port rules above hold for it. The antenna ports of tiles 4 to 7 are closed while the
+Its port rules are these. The antenna ports of tiles 4 to 7 are closed while the
 tiles are flushed. The layer stream's register is not flushed, so a transfer that it has
 offered completes. The estimate stream and the APB are not affected.
 

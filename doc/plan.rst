@@ -609,8 +609,8 @@ Loss of VDD_SW
 ~~~~~~~~~~~~~~
 
 A fall of ``pm_sw_pgood`` that was not requested takes tiles 0 to 3 out of the chain at
-once, with no drain. When it comes in JOIN_WAIT, RUN or DRAIN, jobs may be passing
-through those tiles. A job whose token had passed tile 4 on the bus (cycle 4 of its
+once, with no drain. When it comes in RUN or DRAIN, jobs may be passing through those
+tiles. A job whose token had passed tile 4 on the bus (cycle 4 of its
 timeline) but had not come back to tile 4 on the chain (cycle 16) when the chain clamp
 rose is lost, which is one or two jobs at full rate, and jobs that tile 4 had started add
 a zero partial sum from tile 3. A lost job would keep its entry in the chain receiver's
@@ -623,8 +623,9 @@ symbol, as after a reset of those tiles. The flush resets the units below for 16
 Everything else keeps its state: the registers, the estimate accumulator, every memory,
 the slot control (active slot, formed slot, held estimates and a pending slot end), the
 Givens engine and weight former, and the BIST. No rst_n and no new programming are
-needed. A fall in CLOCK_START needs no flush, because tiles 0 to 3 are still in reset
-and outside the chain, and a fall in POWER_DOWN was requested.
+needed. A fall in CLOCK_START or JOIN_WAIT needs no flush, because tile 4 is still the
+head and no job passes tiles 0 to 3 (a joining token issued in the cycle of the fall is
+taken by tile 4 as the head), and a fall in POWER_DOWN was requested.
 
 ==================  =====================================================================
 Unit                Flush
@@ -642,6 +643,8 @@ output stage        rounding registers and layer FIFO emptied. The stream regist
                     a layer that it offers until ``lyr_tready`` takes it, and that layer
                     returns no output credit.
 slot control        a formation in its Gram phase is restarted (below)
+sequencer outputs   the second synchronizer's clamps and the flush are forced off in
+                    ``scan_mode``
 ==================  =====================================================================
 
 The sequencer drives the flush for 16 cycles and it passes two register stages, like head
@@ -655,9 +658,11 @@ Cycle  Event
 0      sequencer in FAULT, flush high at the sequencer in cycles 0 to 15, PGOOD_LOST event
 2      chain clamp and head mode at tile 4, IRQ_STATUS.PGOOD_LOST set
 3      tiles 0 to 3 stopped and in reset, ``pm_sw_off_req`` high. Flushed units in reset,
-       ``ant_tready`` of tiles 4 to 7 low, output FIFO empty
+       ``ant_tready`` of tiles 4 to 7 low, output FIFO empty. A layer that the stream
+       register offers in this cycle stays there until it is taken
 19     flushed units out of reset. The loader starts on subband 0 of the next symbol, after
-       deciding a pending slot switch
+       deciding a pending slot switch, under its usual rules (so only while CTRL.ENABLE
+       is set)
 20     ``ant_tready`` of tiles 4 to 7 high again, each tile dropping beats until a start of
        symbol
 =====  ======================================================================================
@@ -676,7 +681,12 @@ before the fall, so they are exact 32-antenna layers. The rest of the cut symbol
 dropped, and it ends without ``lyr_tlast``. The next layer is layer 0 of the first
 subcarrier of the restarted symbol, and it carries ``lyr_tuser[3]``. The consumer takes
 that bit as the end of any symbol whose ``lyr_tlast`` it has not seen. The bit is set on
-the first layer after rst_n as well.
+the first layer after rst_n as well. It is not held in the output FIFO. The output stage
+keeps a restart flag, set by rst_n and by the flush and cleared when a layer that carries
+it is taken, and puts it on the layer in the stream register. A fall can cost the cut
+symbol and at most two more: the next symbol, whose start the flushed FIFOs may have held,
+and one more after a realignment (below). The consumer sees one restart bit for all of
+them.
 
 The slot control keeps a slot end that the cut symbol had marked, so the switch is decided
 at the first symbol after the restart. A last-of-slot symbol that is cut before its first
@@ -687,11 +697,15 @@ Fall during a formation
 
 A formation whose Gram rows are not all stored when the flush reaches the slot control
 (cycle 3) has lost its Gram columns in flight and the Gram sets of tiles 4 to 7. The slot
-control clears FORMING, and the formation starts again from the held estimates in cycle
-19 or later. The restart latches the mask again, which is the 16-antenna mask because tile
+control keeps FORMING set and starts the formation again from the held estimates in cycle
+19, whether or not FORM_EN is still set, so the estimates stay held, ENGINES_IDLE stays
+low and no BIST or memory window access can reach them meanwhile. The restart latches the mask again, which is the 16-antenna mask because tile
 4 is in head mode, and every Gram row of the forming slot is written again. A formation
 whose Gram rows were all stored before cycle 3 needs no tile. It completes with the mask
-that it latched, and its slot switches in at the next marked symbol like any other.
+that it latched, and its slot switches in at the next marked symbol like any other. If
+that was the 32-antenna mask, its weights are not zero-forcing for the 16 antennas that
+remain, exactly like an active slot formed for 32 antennas, until the next slot's
+formation, which latches the 16-antenna mask, switches in.
 
 Alignment of tiles 4 to 7
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -699,11 +713,13 @@ Alignment of tiles 4 to 7
 The streams of tiles 4 to 7 may be up to 32 cycles apart (section Input FIFO). If a start of
 symbol reaches them around the flush, some of them can take it before cycle 3 and lose it
 with their FIFO, while the others take it after cycle 20. The first ones then skip to the
-following symbol and the four tiles would combine different symbols. After a flush that a
-fall caused, the scheduler checks this once. From the first cycle in which one of tiles 4
-to 7 holds a subcarrier, every other one must hold one within 256 cycles. If not, it asks
-for a second flush, the realignment. That flush acts exactly like the first but raises no
-interrupt and is not checked again. It comes at least 256 cycles after the start of
+following symbol and the four tiles would combine different symbols. A rst_n in mid-traffic
+splits them the same way. After every reset of the scheduler except a realignment (after
+rst_n and after a flush that a fall caused) the scheduler therefore checks this once. From
+the first cycle in which the scheduler counts a subcarrier of one of tiles 4 to 7, it must
+count one of every other within 256 cycles. If not, it asks for a second flush, the
+realignment. That flush acts exactly like the first but raises no interrupt and is not
+checked again. It comes at least 256 cycles after the start of
 symbol that split them, so all four streams are inside that symbol and the tiles drop to
 the same next start of symbol. A realignment while tiles 0 to 3 wait to join sends the
 sequencer back to CLOCK_START, so that they drop to that start of symbol too.
@@ -713,11 +729,15 @@ Way back to 32 antennas
 
 FAULT holds tiles 0 to 3 isolated, stopped and in reset with ``pm_sw_off_req`` high. The
 software brings them back without rst_n. It sets CTRL.MUTE, which moves the sequencer to
-MUTED once the flush is over and the synchronized ``pm_sw_pgood`` is low, and then clears
-CTRL.MUTE, which starts the power-up path as an unmute does. If CTRL.MUTE is still set
-when the supply falls, for example during the drain of a mute, FAULT moves to MUTED as
-soon as the flush is over. rst_n still acts as before: it returns the clk domain to its
-reset state, and the sequencer powers tiles 0 to 3 up by itself.
+MUTED once it has been in FAULT for PM_OFF_WAIT cycles and the synchronized
+``pm_sw_pgood`` is low, and then clears CTRL.MUTE, which starts the power-up path as an
+unmute does. The wait lets the power manager finish the off request that FAULT raised
+before the supply is asked for again, as OFF_WAIT does after rst_n, and it also covers a
+FAULT entered from a timeout. A mute or an unmute that was pending at the fault is
+dropped, so after a fall during a drain the software also sets and clears CTRL.MUTE. If
+CTRL.MUTE is set when the wait ends, FAULT moves to MUTED at once. rst_n still acts as
+before: it returns the clk domain to its reset state, and the sequencer powers tiles 0 to
+3 up by itself.
 
 Clocks and resets
 -----------------
@@ -861,12 +881,12 @@ south  ``ant<t>_*`` (69) and ``scan_in``, ``scan_out`` bits         616
 south  ``est_*`` and top scan bits 35 to 32, below the estimate     147
        SRAMs
 south  clk, rst_n, scan_en, scan_mode, middle of the strip         4
-north  ``lyr_*`` above the output stage                            38
+north  ``lyr_*`` above the output stage                            39
 north  APB, irq, pclk, presetn, ``pm_sw_off_req``,                 90
        ``pm_sw_pgood`` above the sequencer
 =====  ==========================================================  ======
 
-That is 767 pins south and 128 north, 895 in all, on M5 and M4.
+That is 767 pins south and 129 north, 896 in all, on M5 and M4.
 
 Power grid
 ~~~~~~~~~~
