@@ -69,7 +69,7 @@ module ulbf
   output logic [31:0]  lyr_tdata,
   output logic         lyr_tvalid,
   output logic         lyr_tlast,
-  output logic [2:0]   lyr_tuser,
+  output logic [3:0]   lyr_tuser,
   input  logic         lyr_tready,
 
   input  logic         pclk,
@@ -117,7 +117,10 @@ module ulbf
   // synchronizer drives only these registers and the port gates. The units behind the
   // stream ports have a synchronizer of their own beside the port, because the core
   // synchronizer could not reach all of them in a cycle. Every unit leaves reset one
-  // edge after its synchronizer.
+  // edge after its synchronizer. The flush after a loss of VDD_SW enters the same
+  // registers of the units that it clears, so they all leave it in the same cycle.
+  logic flush;
+  logic data_path_rst_n;
   logic apb_rst_n;
   logic sequencer_rst_n;
   logic scheduler_rst_n;
@@ -140,6 +143,10 @@ module ulbf
   logic tile7_sync_rst_n;
   logic accumulator_sync_rst_n;
   logic output_sync_rst_n;
+  logic output_flush_n;
+  logic slot_control_flush_n;
+
+  assign data_path_rst_n = core_rst_n & !flush;
 
   ulbf_reset_sync u_tile4_reset_sync (
     .clk         (clk),
@@ -199,21 +206,21 @@ module ulbf
 
   ulbf_reset_stage u_scheduler_reset_stage (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (data_path_rst_n),
     .scan_mode   (scan_mode),
     .local_rst_n (scheduler_rst_n)
   );
 
   ulbf_reset_stage u_bus_driver_reset_stage (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (data_path_rst_n),
     .scan_mode   (scan_mode),
     .local_rst_n (bus_driver_rst_n)
   );
 
   ulbf_reset_stage u_loader_reset_stage (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (data_path_rst_n),
     .scan_mode   (scan_mode),
     .local_rst_n (loader_rst_n)
   );
@@ -227,14 +234,14 @@ module ulbf
 
   ulbf_reset_stage u_feeder_reset_stage (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (data_path_rst_n),
     .scan_mode   (scan_mode),
     .local_rst_n (feeder_rst_n)
   );
 
   ulbf_reset_stage u_receiver_reset_stage (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (data_path_rst_n),
     .scan_mode   (scan_mode),
     .local_rst_n (receiver_rst_n)
   );
@@ -255,28 +262,28 @@ module ulbf
 
   ulbf_reset_stage u_tile4_reset_stage (
     .clk         (clk),
-    .rst_n       (tile4_sync_rst_n),
+    .rst_n       (tile4_sync_rst_n & !flush),
     .scan_mode   (scan_mode),
     .local_rst_n (tile4_rst_n)
   );
 
   ulbf_reset_stage u_tile5_reset_stage (
     .clk         (clk),
-    .rst_n       (tile5_sync_rst_n),
+    .rst_n       (tile5_sync_rst_n & !flush),
     .scan_mode   (scan_mode),
     .local_rst_n (tile5_rst_n)
   );
 
   ulbf_reset_stage u_tile6_reset_stage (
     .clk         (clk),
-    .rst_n       (tile6_sync_rst_n),
+    .rst_n       (tile6_sync_rst_n & !flush),
     .scan_mode   (scan_mode),
     .local_rst_n (tile6_rst_n)
   );
 
   ulbf_reset_stage u_tile7_reset_stage (
     .clk         (clk),
-    .rst_n       (tile7_sync_rst_n),
+    .rst_n       (tile7_sync_rst_n & !flush),
     .scan_mode   (scan_mode),
     .local_rst_n (tile7_rst_n)
   );
@@ -293,6 +300,22 @@ module ulbf
     .rst_n       (output_sync_rst_n),
     .scan_mode   (scan_mode),
     .local_rst_n (output_rst_n)
+  );
+
+  // The output stage and the slot control keep most of their state through a flush, so
+  // each takes it as an input of its own, through a stage like a reset's.
+  ulbf_reset_stage u_output_flush_stage (
+    .clk         (clk),
+    .rst_n       (!flush),
+    .scan_mode   (scan_mode),
+    .local_rst_n (output_flush_n)
+  );
+
+  ulbf_reset_stage u_slot_control_flush_stage (
+    .clk         (clk),
+    .rst_n       (!flush),
+    .scan_mode   (scan_mode),
+    .local_rst_n (slot_control_flush_n)
   );
 
   // Registers
@@ -379,6 +402,9 @@ module ulbf
   logic       stop_issue;
   logic       join_go;
   logic       join_wait;
+  logic       realign;
+  logic       sequencer_flush;
+  logic       align_check;
   logic       sequencer_tiles_clk_en;
   logic       sequencer_tiles_rst_n;
   logic       sequencer_iso_chain;
@@ -403,6 +429,9 @@ module ulbf
     .stop_issue       (stop_issue),
     .join_go          (join_go),
     .join_wait        (join_wait),
+    .realign          (realign),
+    .flush            (sequencer_flush),
+    .align_check      (align_check),
     .pm_sw_pgood      (pm_sw_pgood),
     .pm_sw_off_req    (sequencer_off_req),
     .tiles_clk_en     (sequencer_tiles_clk_en),
@@ -419,8 +448,8 @@ module ulbf
   // Sequencer outputs at the tiles
   // The sequencer sits at the east end, up to 1000 um from its loads, so its outputs
   // reach the clock gate, the reset pins and the I/O clamps of tiles 0 to 3 through three
-  // register stages, and head mode of tile 4 and the chain clamps through two. The
-  // stages have no reset and are flushed within the shortest rst_n. The off request is
+  // register stages, and head mode of tile 4, the chain clamps and the flush through two.
+  // The stages have no reset and are flushed within the shortest rst_n. The off request is
   // delayed by three as well, so isolation, clock stop, reset and the supply request
   // arrive in the same order and cycles as the sequencer sets them. Head mode of tile 4
   // falls three cycles after join_go, one cycle ahead of the joining token.
@@ -433,6 +462,7 @@ module ulbf
   logic [TILE_STAGES-1:0] off_req_stage;
   logic [HEAD_STAGES-1:0] iso_chain_stage;
   logic [HEAD_STAGES-1:0] head4_stage;
+  logic [HEAD_STAGES-1:0] flush_stage;
   logic                   tiles_rst_n;
   logic                   iso_chain;
   logic                   iso_io;
@@ -444,6 +474,7 @@ module ulbf
     iso_io_stage <= {iso_io_stage[TILE_STAGES-2:0], sequencer_iso_io};
     iso_chain_stage <= {iso_chain_stage[HEAD_STAGES-2:0], sequencer_iso_chain};
     head4_stage <= {head4_stage[HEAD_STAGES-2:0], sequencer_head4};
+    flush_stage <= {flush_stage[HEAD_STAGES-2:0], sequencer_flush};
   end
 
   always_ff @(posedge clk) begin
@@ -465,7 +496,8 @@ module ulbf
     .q   (lower_pgood)
   );
 
-  // The stages are scan flops, so scan_mode overrides them again at the far end.
+  // The stages and the second synchronizer are scan flops, so scan_mode overrides them
+  // again at the far end, the flush and the clamp that the synchronizer sets included.
   ulbf_sequencer_override u_tiles_override (
     .scan_mode        (scan_mode),
     .iso_chain_in     (iso_chain_stage[HEAD_STAGES-1]),
@@ -473,11 +505,13 @@ module ulbf
     .head4_in         (head4_stage[HEAD_STAGES-1]),
     .tiles_rst_n_in   (tiles_rst_n_stage[TILE_STAGES-1]),
     .pm_sw_off_req_in (off_req_stage[TILE_STAGES-1]),
+    .flush_in         (flush_stage[HEAD_STAGES-1]),
     .iso_chain        (iso_chain),
     .iso_io           (iso_io),
     .head4            (head4),
     .tiles_rst_n      (tiles_rst_n),
-    .pm_sw_off_req    (pm_sw_off_req)
+    .pm_sw_off_req    (pm_sw_off_req),
+    .flush            (flush)
   );
 
   logic tiles_clk;
@@ -792,6 +826,8 @@ module ulbf
     .head4            (sequencer_head4),
     .join_wait        (join_wait),
     .stop_issue       (stop_issue),
+    .align_check      (align_check),
+    .realign          (realign),
     .mute_arm         (mute_arm),
     .mute_go          (mute_go),
     .join_go          (join_go),
@@ -928,6 +964,7 @@ module ulbf
   ulbf_slot_control u_slot_control (
     .clk               (clk),
     .rst_n             (slot_control_rst_n),
+    .flush             (!slot_control_flush_n),
     .ctrl_form_en      (ctrl_form_en),
     .ctrl_mute         (ctrl_mute),
     .head4             (sequencer_head4),
@@ -1037,6 +1074,7 @@ module ulbf
   ) u_output_stage (
     .clk          (clk),
     .rst_n        (output_rst_n),
+    .flush        (!output_flush_n),
     .layer0_valid (layer0_valid),
     .layer0_index (layer0_index),
     .layer0_value (layer0_value),

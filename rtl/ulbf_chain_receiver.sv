@@ -55,7 +55,9 @@ module ulbf_chain_receiver #(
   end
 
   // Issued jobs in order
-  logic [10:0] queue_head;
+  // Gram jobs use set 2 and data jobs set 0 or 1, so an entry keeps the Gram flag and bit 0
+  // of the set, and the flag stands for bit 1.
+  logic [9:0]  queue_head;
   logic        queue_full;
   logic [4:0]  queue_count;
   logic        cycle_valid;
@@ -63,13 +65,13 @@ module ulbf_chain_receiver #(
   logic [2:0]  job_cycle;
 
   ulbf_fifo #(
-    .WIDTH (11),
+    .WIDTH (10),
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (job_push),
-    .push_data ({job_push_gram, job_push_set, job_push_eos, job_push_subband, job_push_column}),
+    .push_data ({job_push_gram, job_push_set[0], job_push_eos, job_push_subband, job_push_column}),
     .pop       (job_end),
     .head_data (queue_head),
     .empty     (queue_empty),
@@ -94,7 +96,7 @@ module ulbf_chain_receiver #(
       end
       job_done <= job_end;
       job_done_set <= queue_head[9:8];
-      gram_job_done <= job_end & queue_head[10];
+      gram_job_done <= job_end & queue_head[9];
     end
   end
 
@@ -118,7 +120,7 @@ module ulbf_chain_receiver #(
     .clk        (clk),
     .rst_n      (rst_n),
     .chain      (chain_q),
-    .tag        ({queue_head[10], queue_head[7:0], job_end}),
+    .tag        ({queue_head[9], queue_head[7:0], job_end}),
     .out0_valid (merged0_valid),
     .out0_layer (merged0_layer),
     .out0_value (merged0_value),
@@ -182,6 +184,7 @@ module ulbf_chain_receiver #(
     if (rst_n) begin
       queue_holds_job: assert (!(job_push && queue_full && !job_end));
       job_ends_in_queue: assert (!(job_end && queue_empty));
+      gram_set_only: assert (!(job_push && job_push_set[1] != job_push_gram));
     end
   end
 

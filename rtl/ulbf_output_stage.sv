@@ -12,6 +12,7 @@ module ulbf_output_stage #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        flush,
 
   input  logic        layer0_valid,
   input  logic [2:0]  layer0_index,
@@ -25,7 +26,7 @@ module ulbf_output_stage #(
   output logic [31:0] lyr_tdata,
   output logic        lyr_tvalid,
   output logic        lyr_tlast,
-  output logic [2:0]  lyr_tuser,
+  output logic [3:0]  lyr_tuser,
   input  logic        lyr_tready,
 
   output logic        layer_sent,
@@ -56,7 +57,7 @@ module ulbf_output_stage #(
   logic [35:0] round1_entry;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       round0_valid <= 1'b0;
       round0_entry <= '0;
       round1_valid <= 1'b0;
@@ -103,7 +104,7 @@ module ulbf_output_stage #(
   // the write will use, so the pointer never fans out to the storage in the write cycle.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!rst_n) begin
+      if (!rst_n || flush) begin
         write0_select[e] <= 1'b0;
         write1_select[e] <= 1'b0;
       end else begin
@@ -127,7 +128,7 @@ module ulbf_output_stage #(
 
   // count holds every written entry and visible_count those that the heads already show
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       write_pointer <= 6'd0;
       count <= 7'd0;
       visible_count <= 7'd0;
@@ -150,7 +151,7 @@ module ulbf_output_stage #(
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (!rst_n) begin
+        if (!rst_n || flush) begin
           row_select[b][g] <= 16'd1;
         end else if (pop && read_bank == 2'(b)) begin
           row_select[b][g] <= {row_select[b][g][14:0], row_select[b][g][15]};
@@ -181,32 +182,50 @@ module ulbf_output_stage #(
   end
 
   // Stream register
+  // A flush empties the FIFO but not this register, which keeps a layer that it offers
+  // until the layer is taken. restart marks the next layer from the FIFO as the first
+  // after a reset or a flush. While it is set, a layer in the register is one from before
+  // the flush, and it returns no credit because the flush has restored them all.
   logic        out_valid;
   logic [35:0] out_entry;
+  logic        out_restart;
+  logic        restart;
 
-  assign pop = (visible_count != 7'd0) & (!out_valid | lyr_tready);
+  assign pop = (visible_count != 7'd0) & (!out_valid | lyr_tready) & !flush;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_bank <= 2'd0;
       out_valid <= 1'b0;
       out_entry <= '0;
+      out_restart <= 1'b0;
+      restart <= 1'b1;
       layer_sent <= 1'b0;
     end else begin
-      layer_sent <= out_valid & lyr_tready;
-      if (pop) begin
+      layer_sent <= out_valid & lyr_tready & !restart;
+      if (flush) begin
+        read_bank <= 2'd0;
+      end else if (pop) begin
         read_bank <= read_bank + 2'd1;
+      end
+      if (pop) begin
         out_valid <= 1'b1;
         out_entry <= heads[read_bank];
+        out_restart <= restart;
       end else if (lyr_tready) begin
         out_valid <= 1'b0;
+      end
+      if (flush) begin
+        restart <= 1'b1;
+      end else if (pop) begin
+        restart <= 1'b0;
       end
     end
   end
 
   assign lyr_tvalid = out_valid;
   assign lyr_tdata = out_entry[31:0];
-  assign lyr_tuser = out_entry[34:32];
+  assign lyr_tuser = {out_restart, out_entry[34:32]};
   assign lyr_tlast = out_entry[35];
   assign empty = !round0_valid & !round1_valid & (count == 7'd0) & !out_valid;
 

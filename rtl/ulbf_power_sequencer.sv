@@ -2,7 +2,9 @@
 // The reset state is isolated. From there, and after every unmute, the sequencer waits
 // for a stable power-good, starts the tiles' clock under reset, releases the reset and
 // rejoins the tiles to the chain with the scheduler's joining job. A mute drains the chain,
-// isolates the tiles and requests the supply off. All outputs come from registers.
+// isolates the tiles and requests the supply off. An unrequested fall of power-good
+// isolates at once and, while the tiles carry jobs in RUN or DRAIN, also flushes the data
+// path. All outputs come from registers.
 
 module ulbf_power_sequencer (
   input  logic        clk,
@@ -17,6 +19,9 @@ module ulbf_power_sequencer (
   output logic        stop_issue,
   input  logic        join_go,
   output logic        join_wait,
+  input  logic        realign,
+  output logic        flush,
+  output logic        align_check,
   input  logic        pm_sw_pgood,
   output logic        pm_sw_off_req,
   output logic        tiles_clk_en,
@@ -43,6 +48,7 @@ module ulbf_power_sequencer (
   } sequencer_state_t;
 
   localparam int TILE_RESET_CYCLES = 16;
+  localparam int FLUSH_CYCLES = 16;
 
   sequencer_state_t current;
   sequencer_state_t next;
@@ -66,6 +72,9 @@ module ulbf_power_sequencer (
   logic        iso_io_q;
   logic        tiles_rst_n_q;
   logic        off_req_q;
+  logic        fall_flush;
+  logic        flush_q;
+  logic [3:0]  flush_left;
 
   ulbf_sync u_pgood_sync (
     .clk (clk),
@@ -135,6 +144,8 @@ module ulbf_power_sequencer (
       JOIN_WAIT: begin
         if (lost) begin
           next = FAULT;
+        end else if (realign) begin
+          next = CLOCK_START;
         end else if (join_go) begin
           next = RUN;
         end else if (mute_pending) begin
@@ -172,8 +183,12 @@ module ulbf_power_sequencer (
         end
       end
 
+      // unmute_req is a cleared CTRL.MUTE, so software sets CTRL.MUTE to leave FAULT. The
+      // wait is OFF_WAIT's, so that the power manager has finished the off request first.
       FAULT: begin
-        next = FAULT;
+        if (off_wait_over && !unmute_req && lost) begin
+          next = MUTED;
+        end
       end
 
       default: begin
@@ -213,8 +228,8 @@ module ulbf_power_sequencer (
       // A mute that arrives before the tiles have joined is kept until it can act,
       // and a cleared CTRL.MUTE withdraws it. A mute that arrives in RUN is never
       // withdrawn, because the scheduler has already stopped issuing for it and only
-      // the drain lets it go on.
-      if (next == DRAIN || next == POWER_DOWN) begin
+      // the drain lets it go on. A fault drops it.
+      if (next == DRAIN || next == POWER_DOWN || next == FAULT) begin
         mute_pending <= 1'b0;
       end else if (mute_go && (current == RUN || !unmute_req)) begin
         mute_pending <= 1'b1;
@@ -224,6 +239,32 @@ module ulbf_power_sequencer (
 
       pgood_lost <= next == FAULT && current != FAULT && current != POWER_UP && current != POWER_DOWN;
       pm_timeout_event <= next == FAULT && (current == POWER_UP || current == POWER_DOWN);
+    end
+  end
+
+  // Flush
+  // A fall while tiles 0 to 3 carry jobs flushes the data path. In CLOCK_START and
+  // JOIN_WAIT tile 4 is still the head, so no job passes them. align_check asks the
+  // scheduler to check the alignment of tiles 4 to 7 after rst_n and after this flush.
+  // It holds until the next flush, so the realignment that the scheduler may ask for
+  // flushes the same way and is not checked again.
+  assign fall_flush = lost && (current == RUN || current == DRAIN);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_q <= 1'b0;
+      flush_left <= 4'd0;
+      align_check <= 1'b1;
+    end else begin
+      if (fall_flush || realign) begin
+        flush_q <= 1'b1;
+        flush_left <= 4'(FLUSH_CYCLES - 1);
+        align_check <= fall_flush;
+      end else if (flush_left != 4'd0) begin
+        flush_left <= flush_left - 4'd1;
+      end else begin
+        flush_q <= 1'b0;
+      end
     end
   end
 
@@ -258,11 +299,13 @@ module ulbf_power_sequencer (
     .head4_in         (isolate_q),
     .tiles_rst_n_in   (tiles_rst_n_q),
     .pm_sw_off_req_in (off_req_q),
+    .flush_in         (flush_q),
     .iso_chain        (iso_chain),
     .iso_io           (iso_io),
     .head4            (head4),
     .tiles_rst_n      (tiles_rst_n),
-    .pm_sw_off_req    (pm_sw_off_req)
+    .pm_sw_off_req    (pm_sw_off_req),
+    .flush            (flush)
   );
 
 endmodule

@@ -5,6 +5,8 @@
 // every active tile holds a subcarrier, its subband's weights sit in a tile set and the
 // output FIFO has room for eight layers, else a Gram column that the feeder has
 // prepared. Tokens leave from a register that forms the token field of the bus word.
+// After rst_n and after a flush that a fall of power-good caused, we check once that
+// tiles 4 to 7 took the same start of symbol, and ask for a second flush if not.
 
 module ulbf_scheduler #(
   parameter int LANES = 4
@@ -20,6 +22,8 @@ module ulbf_scheduler #(
   input  logic        head4,
   input  logic        join_wait,
   input  logic        stop_issue,
+  input  logic        align_check,
+  output logic        realign,
   input  logic        mute_arm,
   output logic        mute_go,
   output logic        join_go,
@@ -74,6 +78,7 @@ module ulbf_scheduler #(
   logic        head4_q;
   logic        join_wait_q;
   logic        stop_q;
+  logic        align_check_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,12 +87,14 @@ module ulbf_scheduler #(
       head4_q <= 1'b1;
       join_wait_q <= 1'b0;
       stop_q <= 1'b1;
+      align_check_q <= 1'b0;
     end else begin
       status_q <= status_vector;
       tiles_rst_q <= tiles_rst_n;
       head4_q <= head4;
       join_wait_q <= join_wait;
       stop_q <= stop_issue;
+      align_check_q <= align_check;
     end
   end
 
@@ -310,9 +317,10 @@ module ulbf_scheduler #(
       // Tiles 0 to 3 outside the chain need no drain, so their mute starts at once
       mute_go <= (mute_due & !hold) | (mute_arm & !lower_on);
       join_go <= data_issue & joining;
+      // A pending mute waits for the drain of tiles 0 to 3, so it ends when they leave
       if (mute_arm && lower_on) begin
         mute_pending <= 1'b1;
-      end else if (mute_due) begin
+      end else if (mute_due || !lower_on) begin
         mute_pending <= 1'b0;
       end
       if (mute_due) begin
@@ -320,42 +328,46 @@ module ulbf_scheduler #(
       end else if (stop_q) begin
         hold <= 1'b0;
       end
+      // A fall in the cycle of the joining job ends JOIN_WAIT with tile 4 still the head
+      // and no flush, so join_sent also ends with join_wait.
       if (data_issue && joining) begin
         join_sent <= 1'b1;
-      end else if (!head4_q) begin
+      end else if (!head4_q || !join_wait_q) begin
         join_sent <= 1'b0;
       end
     end
   end
 
   // Token and job record
+  logic tok_data_set;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tok_valid <= 1'b0;
       tok_gram <= 1'b0;
-      tok_set <= 2'd0;
-      job_push <= 1'b0;
-      job_push_gram <= 1'b0;
-      job_push_set <= 2'd0;
+      tok_data_set <= 1'b0;
       job_push_eos <= 1'b0;
       job_push_subband <= 4'd0;
       job_push_column <= 3'd0;
-      gram_ack <= 1'b0;
       slot_end <= 1'b0;
     end else begin
       tok_valid <= data_issue | gram_issue;
       tok_gram <= gram_issue;
-      tok_set <= gram_issue ? 2'd2 : (data_issue ? data_set : 2'd0);
-      job_push <= data_issue | gram_issue;
-      job_push_gram <= gram_issue;
-      job_push_set <= gram_issue ? 2'd2 : data_set;
+      tok_data_set <= data_issue & data_set[0];
       job_push_eos <= data_issue & job_marks[2];
       job_push_subband <= gram_subband;
       job_push_column <= gram_column;
-      gram_ack <= gram_issue;
       slot_end <= data_issue & job_marks[1];
     end
   end
+
+  // The token is the queue push and the Gram acknowledgement. Gram jobs use set 2, so bit 1
+  // of the set is the Gram flag.
+  assign tok_set = {tok_gram, tok_data_set};
+  assign job_push = tok_valid;
+  assign job_push_gram = tok_gram;
+  assign job_push_set = tok_set;
+  assign gram_ack = tok_gram;
 
   // Jobs per set that have not left tile 7
   logic [5:0] set_jobs [3];
@@ -378,6 +390,51 @@ module ulbf_scheduler #(
     end
   end
 
-  assign drained = !tok_valid & !job_push & ~|set_busy & output_empty;
+  assign drained = !tok_valid & ~|set_busy & output_empty;
+
+  // Alignment of tiles 4 to 7
+  // A tile that took the start of symbol before a flush or rst_n lost it with its FIFO and
+  // drops beats until the next one, while the others take this one. So once one of tiles
+  // 4 to 7 holds a subcarrier, each other one must hold one within 256 cycles, or we ask
+  // for a realignment flush. The check runs once after every reset but a realignment.
+  localparam int ALIGN_CYCLES = 256;
+
+  typedef enum logic [1:0] {
+    ALIGN_IDLE,
+    ALIGN_WINDOW,
+    ALIGN_DONE
+  } align_state_t;
+
+  align_state_t align_state;
+  logic [7:0]   align_count;
+  logic [7:4]   align_seen;
+  logic [7:4]   align_held;
+
+  assign align_held = align_seen | have[7:4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      align_state <= ALIGN_IDLE;
+      align_count <= 8'd0;
+      align_seen <= 4'd0;
+      realign <= 1'b0;
+    end else begin
+      realign <= 1'b0;
+      if (align_state == ALIGN_IDLE && align_check_q && (|have[7:4])) begin
+        align_count <= 8'd1;
+        align_seen <= have[7:4];
+        align_state <= ALIGN_WINDOW;
+      end else if (align_state == ALIGN_WINDOW) begin
+        align_count <= align_count + 8'd1;
+        align_seen <= align_held;
+        if (&align_held) begin
+          align_state <= ALIGN_DONE;
+        end else if (align_count == 8'(ALIGN_CYCLES - 1)) begin
+          realign <= 1'b1;
+          align_state <= ALIGN_DONE;
+        end
+      end
+    end
+  end
 
 endmodule

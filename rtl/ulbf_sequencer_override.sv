@@ -7,11 +7,13 @@ module ulbf_sequencer_override (
   input  logic head4_in,
   input  logic tiles_rst_n_in,
   input  logic pm_sw_off_req_in,
+  input  logic flush_in,
   output logic iso_chain,
   output logic iso_io,
   output logic head4,
   output logic tiles_rst_n,
-  output logic pm_sw_off_req
+  output logic pm_sw_off_req,
+  output logic flush
 );
 
   assign iso_chain = iso_chain_in & ~scan_mode;
@@ -19,5 +21,6 @@ module ulbf_sequencer_override (
   assign head4 = head4_in & ~scan_mode;
   assign tiles_rst_n = tiles_rst_n_in | scan_mode;
   assign pm_sw_off_req = pm_sw_off_req_in & ~scan_mode;
+  assign flush = flush_in & ~scan_mode;
 
 endmodule

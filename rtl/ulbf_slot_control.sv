@@ -9,6 +9,7 @@
 module ulbf_slot_control (
   input  logic clk,
   input  logic rst_n,
+  input  logic flush,
 
   input  logic ctrl_form_en,
   input  logic ctrl_mute,
@@ -57,6 +58,14 @@ module ulbf_slot_control (
   end
 
   // Formation
+  // A flush in the Gram phase loses the Gram columns in flight and the tiles' Gram sets,
+  // so the formation starts again from the held estimates, whatever FORM_EN, and forming
+  // stays set. We hold the start high through the flush, which holds the feeder in reset
+  // up to the same edge, so the feeder takes it in its first cycle out of reset. A
+  // gram_all_stored in the flush's first cycle ends the Gram phase as well, because the
+  // formation unit starts on it.
+  logic gram_stored;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gram_start <= 1'b0;
@@ -64,15 +73,23 @@ module ulbf_slot_control (
       forming <= 1'b0;
       formed <= 1'b0;
       form_mask16 <= 1'b0;
+      gram_stored <= 1'b0;
     end else begin
       gram_start <= 1'b0;
       form_start <= gram_all_stored;
-      if (est_hold && ctrl_form_en && !formed && !forming && !gram_start && !forming_slot_busy) begin
+      if (flush && forming && !gram_stored && !gram_all_stored) begin
+        gram_start <= 1'b1;
+        form_mask16 <= ctrl_mute | head4;
+      end else if (est_hold && ctrl_form_en && !formed && !forming && !gram_start && !forming_slot_busy) begin
         gram_start <= 1'b1;
         forming <= 1'b1;
         form_mask16 <= ctrl_mute | head4;
+        gram_stored <= 1'b0;
       end else if (form_done) begin
         forming <= 1'b0;
+      end
+      if (gram_all_stored) begin
+        gram_stored <= 1'b1;
       end
       if (form_done) begin
         formed <= 1'b1;

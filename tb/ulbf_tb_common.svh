@@ -15,8 +15,8 @@ task automatic finish_test();
   errors += power_manager.protocol_errors;
   if (reset_transfers > 0)
     $display("ERROR: %0d clk edges with a stream transfer while rst_n was low", reset_transfers);
-  $display("test %s: %0d errors, %0d layers checked, %0d clk cycles, %0d APB accesses with %0d wait cycles",
-           test_name, errors, layers_checked, cycle, apb_accesses, apb_wait_cycles);
+  $display("test %s: %0d errors, %0d layers checked, %0d restart bits, %0d clk cycles, %0d APB accesses with %0d wait cycles",
+           test_name, errors, layers_checked, restarts_seen, cycle, apb_accesses, apb_wait_cycles);
   if (errors == 0)
     $display("BENCH PASS");
   else
@@ -345,9 +345,22 @@ int layers_ignored = 0;
 longint lyr_first_cycle = -1;
 longint lyr_last_cycle = -1;
 bit lyr_waiting = 1'b0;
-logic [35:0] lyr_offered;
+logic [36:0] lyr_offered;
 bit lyr_zero = 1'b0;
 bit lyr_ignore = 1'b0;
+
+// Restart bit
+// lyr_tuser[3] is due on the first layer after rst_n and on the first layer after a flush.
+// After a flush, up to lyr_restart_grace layers of the cut symbol may still come first.
+bit lyr_restart_checked = 1'b1;
+bit lyr_restart_due = 1'b1;
+int lyr_restart_grace = 0;
+int restarts_seen = 0;
+
+task automatic expect_flush_restart(int grace);
+  lyr_restart_due = 1'b1;
+  lyr_restart_grace = grace;
+endtask
 
 function automatic logic [35:0] expected_layer(int index);
   if (lyr_zero)
@@ -366,9 +379,27 @@ end
 
 always @(posedge clk) begin : layer_sink
   logic [35:0] word;
-  word = {lyr_tuser, lyr_tlast, lyr_tdata};
-  if (reset_acted && rst_n && lyr_waiting && (lyr_tvalid !== 1'b1 || word !== lyr_offered))
+  word = {lyr_tuser[2:0], lyr_tlast, lyr_tdata};
+  if (reset_acted && rst_n && lyr_waiting && (lyr_tvalid !== 1'b1 || {lyr_tuser[3], word} !== lyr_offered))
     fail("lyr changed while lyr_tready was low");
+
+  // Restart bit on every transfer, ignored layers included
+  if (!rst_n) begin
+    lyr_restart_due = 1'b1;
+    lyr_restart_grace = 0;
+  end else if (reset_acted && lyr_tvalid === 1'b1 && lyr_tready) begin
+    if (lyr_tuser[3] === 1'b1)
+      restarts_seen++;
+    if (lyr_restart_checked && lyr_tuser[3] !== lyr_restart_due && !(lyr_restart_due && lyr_restart_grace > 0))
+      fail($sformatf("layer %h: restart bit lyr_tuser[3] is %b, expected %b", word, lyr_tuser[3], lyr_restart_due));
+    if (lyr_restart_due && lyr_tuser[3] !== 1'b1 && lyr_restart_grace > 0) begin
+      lyr_restart_grace--;
+    end else begin
+      lyr_restart_due = 1'b0;
+      lyr_restart_grace = 0;
+    end
+  end
+
   if (!reset_acted) begin
   end else if (lyr_tvalid === 1'b1 && lyr_tready && lyr_ignore) begin
     layers_ignored++;
@@ -386,7 +417,7 @@ always @(posedge clk) begin : layer_sink
     lyr_last_cycle = cycle;
   end
   lyr_waiting = rst_n && lyr_tvalid === 1'b1 && !lyr_tready;
-  lyr_offered = word;
+  lyr_offered = {lyr_tuser[3], word};
   #(clk_period * 0.2);
   lyr_tready = random_below(100) >= lyr_stall;
 end
@@ -482,14 +513,38 @@ function automatic real reset_ns();
   return 16.0 * (clk_period > pclk_period ? clk_period : pclk_period);
 endfunction
 
+// Every pulse lasts exactly reset_ns() from its fall. A caller that wants the release off
+// the clock edges places the fall off them, since the length is a whole number of cycles.
+realtime core_reset_fell = 0.0;
+realtime apb_reset_fell = 0.0;
+
+task automatic assert_resets(bit core, bit apb);
+  if (core) begin
+    rst_n = 1'b0;
+    core_reset_fell = $realtime;
+  end
+  if (apb) begin
+    presetn = 1'b0;
+    apb_reset_fell = $realtime;
+  end
+endtask
+
+task automatic release_resets(bit core, bit apb);
+  realtime fell = core ? core_reset_fell : apb_reset_fell;
+  if (core && apb && core_reset_fell != apb_reset_fell)
+    fail("rst_n and presetn released together after falling apart");
+  if ($realtime > fell + reset_ns())
+    fail($sformatf("reset released %0.3f ns after its fall, longer than %0.3f ns", $realtime - fell, reset_ns()));
+  else
+    #(fell + reset_ns() - $realtime);
+  if (core) rst_n = 1'b1;
+  if (apb) presetn = 1'b1;
+endtask
+
+// Both resets low from time zero or from now
 task automatic reset_all();
-  rst_n = 1'b0;
-  presetn = 1'b0;
-  #(reset_ns());
-  #(0.37);
-  rst_n = 1'b1;
-  #(1.9);
-  presetn = 1'b1;
+  assert_resets(1'b1, 1'b1);
+  release_resets(1'b1, 1'b1);
   clk_cycles(4);
   pclk_cycles(3);
   checks_armed = 1'b1;

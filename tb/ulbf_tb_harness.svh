@@ -84,7 +84,7 @@ wire est_tready;
 wire [31:0] lyr_tdata;
 wire lyr_tvalid;
 wire lyr_tlast;
-wire [2:0] lyr_tuser;
+wire [3:0] lyr_tuser;
 logic lyr_tready = 1'b1;
 
 logic apb_psel = 1'b0;

@@ -442,8 +442,7 @@ endtask
 // OFF_WAIT would end with the write and the time would follow the APB instead.
 task automatic power_up_time(int pgood_count, output longint cycles);
   longint released;
-  rst_n = 1'b0;
-  #(reset_ns());
+  assert_resets(1'b1, 1'b0);
   release_resets(1'b1, 1'b0);
   released = cycle;
   apb_write_after_reset(REG_PM_PGOOD, pgood_count);
@@ -610,8 +609,9 @@ task automatic test_mute();
   wait_layers(20000);
   expect_state(SEQ_RUN, 1'b0, "after the 32-antenna case");
 
-  // Unrequested loss of VDD_SW isolates at once and raises PGOOD_LOST
+  // Unrequested loss of VDD_SW isolates at once, raises PGOOD_LOST and flushes the data path
   power_manager.drop_supply();
+  expect_flush_restart(0);
   clk_cycles(6);
   if (ant_tready[3:0] !== 4'h0)
     fail($sformatf("ant_tready[3:0] %b six cycles after pgood fell", ant_tready[3:0]));
@@ -622,9 +622,8 @@ task automatic test_mute();
     fail("pm_sw_off_req low in FAULT");
 
   // rst_n alone while the supply is off, and a power-up that times out
-  rst_n = 1'b0;
-  #(reset_ns());
-  rst_n = 1'b1;
+  assert_resets(1'b1, 1'b0);
+  release_resets(1'b1, 1'b0);
   apb_write_after_reset(REG_PM_OFF_WAIT, off_wait_cycles);
   apb_write(REG_PM_PGOOD, pgood_cycles);
   apb_write(REG_PM_TIMEOUT, 600);
@@ -635,9 +634,8 @@ task automatic test_mute();
 
   // rst_n with the supply back: the power-up path waits for a stable pgood
   power_manager.restore_supply();
-  rst_n = 1'b0;
-  #(reset_ns());
-  rst_n = 1'b1;
+  assert_resets(1'b1, 1'b0);
+  release_resets(1'b1, 1'b0);
   apb_write_after_reset(REG_PM_OFF_WAIT, off_wait_cycles);
   apb_write(REG_PM_PGOOD, pgood_cycles);
   apb_write(REG_PM_TIMEOUT, timeout_cycles);
@@ -666,9 +664,8 @@ task automatic test_resets();
     fork
       apb_access(1'b0, REG_ID, 32'h0, 4'h0, data, error);
       begin
-        #(random_below(40) + 0.1 * random_below(10));
-        if (core) rst_n = 1'b0;
-        if (apb) presetn = 1'b0;
+        #(random_below(40) + 0.1 * random_below(10) + 0.05);
+        assert_resets(core, apb);
       end
     join
     if (!error && data !== 32'h554C_4246)
@@ -680,7 +677,6 @@ task automatic test_resets();
     apb_access(1'b0, REG_ID, 32'h0, 4'h0, data, error);
     if (error !== 1'b1 || data !== 32'h0)
       fail($sformatf("access during reset: pslverr %b, prdata %h", error, data));
-    wait_reset_length();
 
     // A new symbol and an APB access right after the release
     first_beat = core ? 0 : ant_sent[4];
@@ -749,9 +745,9 @@ task automatic reset_release_edges(input bit scan, output int tready_edge, outpu
   restart_antennas(0, 0);
   est_stop = est_sent;
   clk_cycles(4);
+  #(0.2 * clk_period);
   scan_mode = scan;
-  rst_n = 1'b0;
-  wait_reset_length();
+  assert_resets(1'b1, 1'b0);
   release_resets(1'b1, 1'b0);
   tready_edge = -1;
   est_edge = -1;
@@ -767,17 +763,6 @@ task automatic reset_release_edges(input bit scan, output int tready_edge, outpu
   scan_mode = 1'b0;
 endtask
 
-task automatic wait_reset_length();
-  #(reset_ns() - 1.0);
-endtask
-
-task automatic release_resets(bit core, bit apb);
-  @(posedge clk);
-  #(0.3);
-  if (core) rst_n = 1'b1;
-  if (apb) presetn = 1'b1;
-endtask
-
 task automatic reset_in_access(bit core, int offset);
   logic [31:0] data;
   logic [31:0] old_word;
@@ -791,15 +776,13 @@ task automatic reset_in_access(bit core, int offset);
       apb_access(1'b1, REG_MEM_DATA0, value, 4'hF, data, error);
     begin
       #(offset + 0.37);
-      if (core) rst_n = 1'b0;
-      else presetn = 1'b0;
+      assert_resets(core, !core);
     end
   join
   if (core && !error && data !== 32'h0000_0C05)
     fail($sformatf("read meeting rst_n %0d ns into the access returned %h", offset, data));
   if (core && error && data !== 32'h0)
     fail($sformatf("failed read meeting rst_n returned %h", data));
-  wait_reset_length();
   release_resets(core, !core);
   if (core) begin
     apb_write_after_reset(REG_CARRIER, 32'h0000_0C05);
@@ -853,9 +836,9 @@ int scan_reset_offsets [2] = '{40, 133};
 // rst_n at its shortest with scan_mode high, so that every unit takes the pin directly.
 // scan_mode falls only once the synchronizers and unit registers have seen the release.
 task automatic scan_reset();
+  #(0.2 * clk_period);
   scan_mode = 1'b1;
-  rst_n = 1'b0;
-  wait_reset_length();
+  assert_resets(1'b1, 1'b0);
   release_resets(1'b1, 1'b0);
   clk_cycles(4);
   scan_mode = 1'b0;

@@ -74,37 +74,302 @@ module ulbf_directed_tb;
     check_weight_rows(0);
   endtask
 
-  // DR-18: power-good lost with jobs in the chain, then the next symbol on 16 antennas
-  task automatic test_pgood_fault();
-    int second_layer;
-    int second_beat;
-    watchdog_ns = 300000.0;
-    start_case("mute16", 1'b1);
-    apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_PGOOD_LOST);
+  // Reference layers with weights on all 32 antennas
+  // mute16 has zero weights on tiles 0 to 3, so its layers cannot tell a lost partial sum of
+  // tile 3 from an exact one. The fault tests give tiles 0 to 3 the weights of data_basic
+  // (the even rows of slot 0) and compute the 32-antenna layers here, from a reference
+  // that must first reproduce the model's layers of both cases.
+  logic signed [11:0] weight_i [8][32];
+  logic signed [11:0] weight_q [8][32];
+  logic [392:0] west_rows [8];
+  logic [35:0] model_layers [0:LYR_DEPTH-1];
+  logic [35:0] full_layers [0:LYR_DEPTH-1];
 
-    // Drop the supply once layers flow, so that tokens are between tile 4 and tile 7
-    expect_layers(0, lyr_count);
-    restart_antennas(0, symbol_first_beat(4, 1));
-    while (lyr_index < 24)
-      clk_cycles(1);
-    lyr_ignore = 1'b1;
-    power_manager.drop_supply();
-    wait_irq(2000, "pgood lost");
-    apb_expect(REG_IRQ_STATUS, 32'h1 << IRQ_PGOOD_LOST, 32'h1 << IRQ_PGOOD_LOST);
-    wait_streams(4, 5000, "symbol 0 after the fault");
-    clk_cycles(500);
-
-    // Symbol 1 on tiles 4 to 7 against the model
-    second_layer = symbol_first_layer(1);
-    lyr_ignore = 1'b0;
-    expect_layers(second_layer, lyr_count);
-    for (int t = 4; t < TILES; t++) begin
-      second_beat = symbol_first_beat(t, 1);
-      ant_sent[t] = second_beat;
-      ant_stop[t] = ant_count[t];
+  // A row of slot 0 subband 0 into the weights above
+  task automatic take_row(logic [392:0] row);
+    int address = int'(row[391:384]);
+    if (row[392:384] >= 16)
+      return;
+    for (int j = 0; j < 16; j++) begin
+      int k = 16 * address + j;
+      weight_i[k / 32][k % 32] = row[24 * j +: 12];
+      weight_q[k / 32][k % 32] = row[24 * j + 12 +: 12];
     end
+  endtask
+
+  function automatic longint saturated(longint value, int bits);
+    longint high = (longint'(1) <<< (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  // Layer of subcarrier n of the loaded streams, tiles below head_tile off
+  function automatic logic [31:0] combined_layer(int n, int layer, int head_tile);
+    longint chain_i = 0;
+    longint chain_q = 0;
+    for (int t = head_tile; t < TILES; t++) begin
+      longint part_i = 0;
+      longint part_q = 0;
+      for (int a = 0; a < 4; a++) begin
+        logic [63:0] beat = ant_beats[t][2 * n + a / 2][63:0];
+        longint x_i = longint'($signed(beat[32 * (a % 2) +: 16]));
+        longint x_q = longint'($signed(beat[32 * (a % 2) + 16 +: 16]));
+        longint w_i = longint'(weight_i[layer][4 * t + a]);
+        longint w_q = longint'(weight_q[layer][4 * t + a]);
+        part_i += w_i * x_i - w_q * x_q;
+        part_q += w_i * x_q + w_q * x_i;
+      end
+      part_i = part_i >>> 7;
+      part_q = part_q >>> 7;
+      chain_i = t == head_tile ? part_i : saturated(chain_i + part_i, 24);
+      chain_q = t == head_tile ? part_q : saturated(chain_q + part_q, 24);
+    end
+    return {16'(saturated((chain_q + 128) >>> 8, 16)), 16'(saturated((chain_i + 128) >>> 8, 16))};
+  endfunction
+
+  task automatic check_reference(int head_tile);
+    int mismatches = 0;
+    for (int index = 0; index < lyr_count; index++)
+      if (combined_layer(index / 8, index % 8, head_tile) !== lyr_file[index + 1][31:0])
+        mismatches++;
+    $display("reference on case %s with tile %0d as head: %0d of %0d layers differ from the model",
+             case_name, head_tile, mismatches, lyr_count);
+    if (mismatches > 0 || lyr_count == 0)
+      fail($sformatf("reference differs from the model on case %s", case_name));
+  endtask
+
+  // mute16 in slot 0 with data_basic's weights on tiles 0 to 3, tiles joined, CTRL clear
+  task automatic prepare_fault_case();
+    int west_count = 0;
+    int differ = 0;
+    load_case("data_basic");
+    for (int n = 1; n <= wpre_count; n++)
+      take_row(wpre_file[n]);
+    check_reference(0);
+    for (int n = 1; n <= wpre_count; n++)
+      if (wpre_file[n][392:384] < 16 && wpre_file[n][384] == 1'b0) begin
+        west_rows[wpre_file[n][387:385]] = wpre_file[n];
+        west_count++;
+      end
+    if (west_count != 8)
+      fail($sformatf("data_basic holds %0d of the 8 even rows of slot 0 subband 0", west_count));
+
+    start_case("mute16", 1'b0);
+    for (int n = 1; n <= wpre_count; n++)
+      take_row(wpre_file[n]);
+    check_reference(0);
+    check_reference(4);
+
+    slow_clock(1'b1);
+    foreach (west_rows[index]) begin
+      for (int part = 0; part < 3; part++)
+        window_write(4 + part, int'(west_rows[index][391:384]), west_rows[index][128 * part +: 128]);
+      take_row(west_rows[index]);
+    end
+    slow_clock(1'b0);
+
+    for (int index = 0; index < lyr_count; index++) begin
+      model_layers[index] = lyr_file[index + 1];
+      full_layers[index] = {lyr_file[index + 1][35:32], combined_layer(index / 8, index % 8, 0)};
+      differ += full_layers[index] !== model_layers[index];
+    end
+    $display("%0d of %0d layers change when tiles 0 to 3 take part", differ, lyr_count);
+    if (differ < lyr_count / 2)
+      fail("tiles 0 to 3 change too few layers for the case to show their partial sum");
+  endtask
+
+  // Layer stream transfers, for tests that judge the order themselves
+  bit recording = 1'b0;
+  logic [36:0] recorded [$];
+  realtime recorded_at [$];
+  int first_restart = -1;
+
+  always @(posedge clk) begin : layer_recorder
+    if (recording && rst_n && lyr_tvalid === 1'b1 && lyr_tready) begin
+      if (lyr_tuser[3] === 1'b1 && first_restart < 0)
+        first_restart = recorded.size();
+      recorded.push_back({lyr_tuser, lyr_tlast, lyr_tdata});
+      recorded_at.push_back($realtime);
+    end
+  end
+
+  // ant_tready of tiles 4 to 7 is closed from cycle 3 of FAULT to cycle 19, and cycle n
+  // begins on edge n + 3 or n + 4 after the fall
+  task automatic check_flush_ports();
+    for (int edge_count = 1; edge_count <= 26; edge_count++) begin
+      clk_cycles(1);
+      if (edge_count >= 7 && edge_count <= 22 && ant_tready[7:4] !== 4'h0)
+        fail($sformatf("ant_tready[7:4] %b on edge %0d after the fall, the tiles are flushed", ant_tready[7:4], edge_count));
+      if (edge_count >= 24 && ant_tready[7:4] !== 4'hF)
+        fail($sformatf("ant_tready[7:4] %b on edge %0d after the fall, the flush is over", ant_tready[7:4], edge_count));
+    end
+  endtask
+
+  // DR-18: power-good lost in RUN at full rate in the middle of a symbol, with lyr_tready
+  // high or, with stall, low since a few cycles before the fall. Each round takes the
+  // fall one cycle later in the job spacing and ends on 32 antennas again.
+  task automatic test_pgood_fault(bit stall);
+    watchdog_ns = 1000000.0;
+    prepare_fault_case();
+    apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_PGOOD_LOST);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    ant_follow[3:0] = 4'hF;
+    for (int round = 0; round < 8; round++)
+      fault_round(round, stall);
+  endtask
+
+  task automatic fault_round(int round, bit stall);
+    realtime fell_at;
+    int symbol_layers = symbol_first_layer(1);
+    int restart_layers = 2 * lyr_count - symbol_layers;
+    int after_fall = 0;
+    int last_edge = 0;
+    $display("round %0d: fall %0d cycles after the 80th layer", round, round);
+
+    // Symbol 0 on 32 antennas until ten subcarriers have left
+    lyr_ignore = 1'b1;
+    recording = 1'b1;
+    recorded.delete();
+    recorded_at.delete();
+    first_restart = -1;
+    restart_antennas(0, ant_count[0]);
+    for (int waited = 0; recorded.size() < 80 && waited < 4000; waited++)
+      clk_cycles(1);
+    repeat (round)
+      clk_cycles(1);
+    if (stall) begin
+      $display("lyr_tready low from four cycles before the fall");
+      lyr_stall = 100;
+      clk_cycles(4);
+      if (lyr_tvalid !== 1'b1)
+        fail("no layer held on the stream at the fall");
+    end
+
+    // The fall, half a cycle after an edge
+    power_manager.drop_supply();
+    fell_at = $realtime;
+    expect_flush_restart(stall ? 1 : 12);
+    check_flush_ports();
+    if (stall) begin
+      clk_cycles(200);
+      lyr_stall = 0;
+    end
+    wait_irq(2000, "pgood lost");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_PGOOD_LOST);
+    expect_state(SEQ_FAULT, 1'b1, "after pgood was lost");
+    if (pm_sw_off_req !== 1'b1)
+      fail("pm_sw_off_req low in FAULT");
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_PGOOD_LOST);
+    clk_cycles(10);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS.PGOOD_LOST was cleared");
+
+    // Symbol 1 restarts on tiles 4 to 7, then symbols 0 and 1 follow on 16 antennas
+    wait_streams(4, 20000, "symbol 1 after the fall");
+    restart_antennas(0, ant_count[0]);
+    for (int waited = 0; waited < 20000; waited++) begin
+      if (first_restart >= 0 && recorded.size() >= first_restart + restart_layers)
+        break;
+      clk_cycles(1);
+    end
+    clk_cycles(200);
+    recording = 1'b0;
+
+    // The cut symbol: exact 32-antenna layers, no tlast, none later than the flush allows
+    if (first_restart < 0) begin
+      fail($sformatf("no layer with the restart bit among %0d after the fall", recorded.size()));
+      first_restart = recorded.size();
+    end
+    for (int n = 0; n < first_restart; n++) begin
+      if (recorded[n] !== {1'b0, full_layers[n]})
+        fail($sformatf("cut symbol layer %0d: expected %h, seen %h", n, {1'b0, full_layers[n]}, recorded[n]));
+      if (recorded_at[n] > fell_at) begin
+        after_fall++;
+        last_edge = int'((recorded_at[n] - fell_at) / clk_period + 0.5);
+      end
+    end
+    $display("cut symbol: %0d layers sent, %0d of them after the fall, the last on edge %0d after it",
+             first_restart, after_fall, last_edge);
+    if (first_restart >= symbol_layers)
+      fail("symbol 0 was sent whole, so the fall cut nothing");
+    if (stall && after_fall != 1)
+      fail($sformatf("%0d layers of the cut symbol after the fall with lyr_tready low, expected the held one", after_fall));
+    if (!stall && last_edge > 8)
+      fail($sformatf("a layer of the cut symbol on edge %0d after the fall, after the flush emptied the output FIFO", last_edge));
+
+    // After the restart bit every layer is the model's 16-antenna layer, in order
+    for (int n = 0; n < restart_layers && first_restart + n < recorded.size(); n++) begin
+      int index = n < lyr_count - symbol_layers ? symbol_layers + n : n - (lyr_count - symbol_layers);
+      logic [36:0] wanted = {n == 0, model_layers[index]};
+      if (recorded[first_restart + n] !== wanted)
+        fail($sformatf("layer %0d after the restart (case layer %0d): expected %h, seen %h",
+                       n, index, wanted, recorded[first_restart + n]));
+    end
+    if (recorded.size() != first_restart + restart_layers)
+      fail($sformatf("%0d layers after the restart, expected %0d", recorded.size() - first_restart, restart_layers));
+
+    // Way back: CTRL.MUTE moves FAULT to MUTED, and clearing it powers tiles 0 to 3 up
+    for (int t = 0; t < TILES; t++)
+      ant_stop[t] = ant_sent[t];
+    lyr_ignore = 1'b0;
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_MUTE);
+    wait_state(SEQ_MUTED, 4000, "CTRL.MUTE set in FAULT");
+    expect_state(SEQ_MUTED, 1'b1, "after CTRL.MUTE in FAULT");
+    power_manager.restore_supply();
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    wait_tiles_back(20000);
+    expect_state(SEQ_JOIN_WAIT, 1'b1, "after the power-up");
+    join_tiles();
+
+    // Every tile loads its weights again, and both symbols run on 32 antennas
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    for (int index = 0; index < lyr_count; index++)
+      lyr_file[index + 1] = full_layers[index];
+    expect_layers(0, lyr_count);
+    restart_antennas(0, ant_count[0]);
     wait_layers(20000);
-    $display("%0d layers ignored around the fault, symbol 1 checked from layer %0d", layers_ignored, second_layer);
+    expect_state(SEQ_RUN, 1'b0, "after the 32-antenna symbols");
+  endtask
+
+  // DR-18: power-good lost while a formation's Gram columns are in flight. The formation
+  // starts again with tile 4 as head, so it forms the 16-antenna weights of its estimates,
+  // and it does so with CTRL.FORM_EN cleared after it started.
+  task automatic test_pgood_gram();
+    localparam int FALL_CYCLES = 150;
+    longint cleared;
+    watchdog_ns = 400000.0;
+    start_case("formation_mask16", 1'b0);
+    apb_write(REG_IRQ_ENABLE, (32'h1 << IRQ_PGOOD_LOST) | (32'h1 << IRQ_FORMED));
+
+    // CTRL.MUTE clear, so the formation latches the 32-antenna mask first
+    apb_write(REG_CTRL, CTRL_FORM_EN);
+    stream_estimates(20000);
+    apb_write(REG_CTRL, 32'h0);
+    cleared = cycle - est_last_cycle;
+    if (cleared > FALL_CYCLES)
+      fail($sformatf("FORM_EN cleared %0d cycles after the last estimate beat, later than the fall", cleared));
+    while (cycle < est_last_cycle + FALL_CYCLES)
+      clk_cycles(1);
+    power_manager.drop_supply();
+    expect_flush_restart(0);
+    wait_irq(2000, "pgood lost");
+    $display("FORM_EN cleared %0d and pgood dropped %0d cycles after the last estimate beat", cleared, FALL_CYCLES);
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_PGOOD_LOST);
+    apb_expect(REG_STATUS, (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_ENGINES_IDLE), 32'h1 << STATUS_FORMING);
+    expect_state(SEQ_FAULT, 1'b1, "after pgood was lost");
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_PGOOD_LOST);
+
+    // The restarted formation completes with the 16-antenna mask
+    wait_irq(200000, "formation after the restart");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+    apb_expect(REG_STATUS, (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT),
+               32'h1 << STATUS_FORMED);
+    wait_status(STATUS_ENGINES_IDLE, 1'b1, 20000, "idle before readback");
+    check_weight_rows(1);
   endtask
 
   // Slot 1 formed with the 16-antenna mask, then given the 16-antenna weights of mute16,
@@ -194,9 +459,8 @@ module ulbf_directed_tb;
     fork
       begin
         clk_cycles(10);
-        rst_n = 1'b0;
-        #(reset_ns());
-        rst_n = 1'b1;
+        assert_resets(1'b1, 1'b0);
+        release_resets(1'b1, 1'b0);
       end
       begin
         #(2000.0);
@@ -284,6 +548,71 @@ module ulbf_directed_tb;
     apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h0);
   endtask
 
+  // DR-20: CTRL.ENABLE cleared and set again after the switch, while the estimates of the next
+  // formation wait for it. That formation writes slot 0, which the rest of the marked symbol
+  // still reads, so it must not start before the symbol has been combined.
+  task automatic test_pause_pending();
+    localparam int PAUSE_SUBCARRIER = 224;
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    watchdog_ns = 400000.0;
+    start_case("formation_flat", 1'b0);
+    ctrl = case_ctrl();
+    apb_write(REG_IRQ_ENABLE, (32'h1 << IRQ_FORMED) | (32'h1 << IRQ_SWITCHED));
+
+    // Formation A into slot 1, then estimate set B complete and held
+    apb_write(REG_CTRL, ctrl);
+    stream_estimates(40000);
+    wait_irq(200000, "formation A");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_FORMED);
+    load_estimates("formation_2sb");
+    stream_estimates(40000);
+    clk_cycles(4000);
+    apb_expect(REG_STATUS, (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT),
+               32'h1 << STATUS_FORMED);
+
+    // Tile 7 stops eight subcarriers into the last subband of the marked symbol
+    expect_layers(0, lyr_count);
+    restart_antennas(0, ant_count[0]);
+    ant_stop[7] = 2 * PAUSE_SUBCARRIER;
+    for (int waited = 0; lyr_index < 8 * PAUSE_SUBCARRIER && waited < 8000; waited++)
+      clk_cycles(1);
+    clk_cycles(40);
+    if (lyr_index != 8 * PAUSE_SUBCARRIER)
+      fail($sformatf("%0d layers before the pause, expected %0d", lyr_index, 8 * PAUSE_SUBCARRIER));
+
+    // After the switch B stays held for longer than the Gram jobs of both its subbands take
+    wait_status(STATUS_ACTIVE_SLOT, 1'b1, 4000, "switch before the pause");
+    clk_cycles(2000);
+    read_status(status);
+    if (status[STATUS_FORMING] || status[STATUS_FORMED] || !status[STATUS_ACTIVE_SLOT])
+      fail($sformatf("STATUS %h after the switch: expected slot 1 active and formation B held", status));
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_SWITCHED);
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCHED);
+
+    // The pause makes the loader read subband 1 of slot 0 again
+    apb_write(REG_CTRL, ctrl & ~CTRL_ENABLE);
+    apb_write(REG_CTRL, ctrl);
+    clk_cycles(400);
+    apb_expect(REG_STATUS, (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT),
+               32'h1 << STATUS_ACTIVE_SLOT);
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h0);
+
+    // Zero layers to the end of the marked symbol, then the next symbol on A's weights
+    ant_stop[7] = ant_count[7];
+    wait_layers(40000);
+
+    // B forms into slot 0 once the marked symbol is done, and A stays in slot 1
+    wait_irq(300000, "formation B after the marked symbol");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+    apb_write(REG_CTRL, 32'h0);
+    wait_status(STATUS_ENGINES_IDLE, 1'b1, 20000, "idle before readback");
+    check_weight_rows(1);
+    load_rows("formation_2sb");
+    check_weight_rows(0);
+  endtask
+
   // Test selection
   initial begin
     int value;
@@ -291,13 +620,19 @@ module ulbf_directed_tb;
       seed = 32'(value) * 32'h9E37_79B9 + 32'h1;
     if ($value$plusargs("test=%s", test_name)) begin end
     $display("test %s, seed %0d", test_name, seed);
+
+    // Tests of other design review rows leave the restart bit to the top testbench
+    lyr_restart_checked = test_name == "pgood_fault" || test_name == "pgood_stall" || test_name == "pgood_gram";
     case (test_name)
       "gram_hold": test_gram_hold();
-      "pgood_fault": test_pgood_fault();
+      "pgood_fault": test_pgood_fault(1'b0);
+      "pgood_stall": test_pgood_fault(1'b1);
+      "pgood_gram": test_pgood_gram();
       "mute_clear_drain": test_mute_clear(1'b1);
       "mute_clear_armed": test_mute_clear(1'b0);
       "reset_off_request": test_reset_off_request();
       "pause_after_switch": test_pause_after_switch();
+      "pause_pending": test_pause_pending();
       default: fail({"no test named ", test_name});
     endcase
     clk_cycles(20);

@@ -15,6 +15,10 @@ Transitions are grouped by current and next state. The sequencer's outputs are
 registered functions of the next state, so two transitions with the same pair also
 drive the same outputs.
 
+The extracted machine must also take exactly the transitions of the table in
+tetepare-ulbf interface, section Transitions. A transition that the RTL lacks would
+otherwise leave the reachable set, and the coverage, without notice.
+
 The trace holds one line "STATE <code>" per clock cycle, the state before the edge.
 """
 
@@ -259,6 +263,33 @@ def evaluate(condition, scope):
     return bool(value)
 
 
+def specified_transitions(path, states):
+    """(state, next) pairs of the interface document's transition table, "any" expanded."""
+    lines = open(path).read().splitlines()
+    heading = next((n for n in range(len(lines) - 1)
+                    if lines[n].strip() == "Transitions" and re.fullmatch(r"~+", lines[n + 1].strip())), None)
+    if heading is None:
+        raise ValueError("no section Transitions in %s" % path)
+    rules = [n for n in range(heading + 2, len(lines)) if re.fullmatch(r"=+( +=+)+\s*", lines[n])][:3]
+    if len(rules) < 3:
+        raise ValueError("no table in section Transitions of %s" % path)
+    columns = [match.span() for match in re.finditer(r"=+", lines[rules[0]])]
+    found = set()
+    for line in lines[rules[1] + 1:rules[2]]:
+        source = line[slice(*columns[0])].strip()
+        target = line[slice(*columns[1])].strip()
+        if not source:
+            continue
+        if target not in states or (source != "any" and source not in states):
+            raise ValueError("unknown state in the transition table: %r" % line)
+        for state in (states if source == "any" else [source]):
+            if state != target:
+                found.add((state, target))
+    if not found:
+        raise ValueError("empty transition table in %s" % path)
+    return found
+
+
 def read_trace(path, machine):
     visited = []
     for line in open(path):
@@ -272,11 +303,14 @@ def read_trace(path, machine):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--rtl", default="rtl/ulbf_power_sequencer.sv")
+    parser.add_argument("--spec", default="doc/interface.rst")
     parser.add_argument("trace")
     arguments = parser.parse_args()
 
     machine = Machine(arguments.rtl)
     states, transitions = machine.reachable()
+    specified = specified_transitions(arguments.spec, list(machine.states))
+    extracted = {(source, target) for source, target in machine.transitions() if source != target}
     trace = read_trace(arguments.trace, machine)
     if not trace:
         print("FAIL: the trace %s holds no STATE lines" % arguments.trace)
@@ -292,6 +326,11 @@ def main():
 
     print("machine: %d states, %d reachable from %s; %d reachable transitions"
           % (len(machine.states), len(states), machine.reset, len(transitions)))
+    print("specification: %d transitions between states, RTL: %d" % (len(specified), len(extracted)))
+    for source, target in sorted(specified - extracted):
+        print("transition of the specification missing from the RTL: %s -> %s" % (source, target))
+    for source, target in sorted(extracted - specified):
+        print("transition of the RTL missing from the specification: %s -> %s" % (source, target))
     print("trace: %d cycles" % len(trace))
     print("SCM %.1f%% (%d of %d states)" % (scm, len(covered_states), len(states)))
     print("TCM %.1f%% (%d of %d transitions)" % (tcm, len(covered), len(transitions)))
@@ -302,7 +341,7 @@ def main():
     for source, target in strange:
         print("transition outside the extracted machine: %s -> %s" % (source, target))
 
-    if scm < 100.0 or tcm < 100.0 or strange:
+    if scm < 100.0 or tcm < 100.0 or strange or specified != extracted:
         print("FAIL")
         return 1
     print("PASS")

@@ -10,4 +10,4 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $out/obj
 $out/obj/sequencer_tb > $out/trace.log
 grep '^ERROR\|^BENCH' $out/trace.log
 grep -q '^BENCH PASS$' $out/trace.log
-python3 tests/sequencer/coverage.py --rtl rtl/ulbf_power_sequencer.sv $out/trace.log
+python3 tests/sequencer/coverage.py --rtl rtl/ulbf_power_sequencer.sv --spec doc/interface.rst $out/trace.log

@@ -29,10 +29,12 @@ module ulbf_power_sequencer_tb;
   logic unmute_req = 1'b0;
   logic drained = 1'b0;
   logic join_go = 1'b0;
+  logic realign = 1'b0;
   logic pm_sw_pgood = 1'b1;
 
   wire stop_issue;
   wire join_wait;
+  wire flush;
   wire pm_sw_off_req;
   wire tiles_clk_en;
   wire tiles_rst_n;
@@ -61,6 +63,8 @@ module ulbf_power_sequencer_tb;
     .stop_issue(stop_issue),
     .join_go(join_go),
     .join_wait(join_wait),
+    .realign(realign),
+    .flush(flush),
     .pm_sw_pgood(pm_sw_pgood),
     .pm_sw_off_req(pm_sw_off_req),
     .tiles_clk_en(tiles_clk_en),
@@ -85,6 +89,13 @@ module ulbf_power_sequencer_tb;
   int state_cycles = 0;
   logic [3:0] left_state = OFF_WAIT;
   int left_after = 0;
+
+  // Flush cycles still due: 16 from the first cycle in FAULT after a fall in RUN or DRAIN,
+  // and 16 from the cycle after a realignment request
+  localparam int FLUSH_CYCLES = 16;
+  int flush_left = 0;
+  bit realign_taken = 1'b0;
+  int flushes = 0;
 
   // Length of the state just left, against the register that sets it
   // A register takes effect within two cycles, so the first wait after reset may run two longer.
@@ -119,6 +130,23 @@ module ulbf_power_sequencer_tb;
       if (stop_issue !== (state == DRAIN) || join_wait !== (state == JOIN_WAIT))
         fail($sformatf("state %0d: stop_issue %b join_wait %b", state, stop_issue, join_wait));
     end
+
+    // Flush beside the state, forced off in scan_mode
+    if (!rst_n) begin
+      flush_left = 0;
+    end else begin
+      if (state == FAULT && previous != FAULT && (previous == RUN || previous == DRAIN))
+        flush_left = FLUSH_CYCLES;
+      if (realign_taken)
+        flush_left = FLUSH_CYCLES;
+      if (flush !== (flush_left > 0 && !scan_mode))
+        fail($sformatf("state %0d: flush %b, expected %b (%0d flush cycles left)", state, flush, flush_left > 0 && !scan_mode, flush_left));
+      if (flush === 1'b1 && flush_left == FLUSH_CYCLES)
+        flushes++;
+      if (flush_left > 0)
+        flush_left--;
+    end
+    realign_taken = rst_n && realign;
 
     // Interrupt events mark the entry into FAULT, by cause
     if (state == FAULT && previous != FAULT) begin
@@ -212,6 +240,12 @@ module ulbf_power_sequencer_tb;
     join_go = 1'b0;
   endtask
 
+  task automatic pulse_realign();
+    realign = 1'b1;
+    cycles(1);
+    realign = 1'b0;
+  endtask
+
   task automatic pulse_mute();
     mute_go = 1'b1;
     cycles(1);
@@ -252,13 +286,19 @@ module ulbf_power_sequencer_tb;
     if (pm_sw_off_req !== 1'b0 || iso_chain !== 1'b1 || tiles_rst_n !== 1'b0)
       fail("rst_n while muted: tiles not held isolated in reset");
 
-    // Power-up timeout with no power-good
+    // Power-up timeout with no power-good, CTRL.MUTE clear so that FAULT holds
+    unmute_req = 1'b1;
     wait_state(POWER_UP, OFF_WAIT_CYCLES + 4, "power up with pgood low");
     wait_state(FAULT, TIMEOUT_CYCLES + 4, "power-up timeout");
     cycles(1);
     expect_length(POWER_UP, TIMEOUT_CYCLES, 0, "PM_TIMEOUT in power-up");
-    cycles(10);
-    expect_state(FAULT, "fault holds");
+    cycles(OFF_WAIT_CYCLES + 10);
+    expect_state(FAULT, "fault holds with CTRL.MUTE clear");
+
+    // CTRL.MUTE set once FAULT has lasted PM_OFF_WAIT cycles moves it to MUTED at once
+    unmute_req = 1'b0;
+    cycles(1);
+    expect_state(MUTED, "CTRL.MUTE set in FAULT after a timeout");
 
     // Power-down timeout with pgood stuck high
     power_up_to(POWER_DOWN);
@@ -283,13 +323,54 @@ module ulbf_power_sequencer_tb;
     expect_state(POWER_UP, "power up after the held unmute");
     unmute_req = 1'b0;
 
-    // Unrequested fall of pgood in every powered state
+    // Unrequested fall of pgood in every powered state, with CTRL.MUTE set, so that FAULT
+    // moves to MUTED after PM_OFF_WAIT cycles
     foreach (powered_states[index]) begin
       power_up_to(powered_states[index]);
       cycles(2);
       pm_sw_pgood = 1'b0;
       wait_state(FAULT, 6, "pgood lost");
+      wait_state(MUTED, OFF_WAIT_CYCLES + 2, "CTRL.MUTE set at the fall");
+      cycles(1);
+      expect_length(FAULT, OFF_WAIT_CYCLES, 0, "PM_OFF_WAIT in FAULT");
     end
+
+    // A fall in RUN with CTRL.MUTE clear: FAULT holds, scan_mode masks the flush, and a
+    // realignment flushes again beside FAULT
+    power_up_to(RUN);
+    unmute_req = 1'b1;
+    cycles(2);
+    pm_sw_pgood = 1'b0;
+    wait_state(FAULT, 6, "pgood lost in RUN");
+    cycles(4);
+    scan_mode = 1'b1;
+    cycles(3);
+    scan_mode = 1'b0;
+    cycles(OFF_WAIT_CYCLES + 20);
+    expect_state(FAULT, "fault holds with CTRL.MUTE clear");
+    pulse_realign();
+    cycles(FLUSH_CYCLES + 4);
+    expect_state(FAULT, "realignment beside FAULT");
+    unmute_req = 1'b0;
+    cycles(1);
+    expect_state(MUTED, "CTRL.MUTE set in FAULT");
+    cycles(4);
+    unmute_req = 1'b1;
+    cycles(1);
+    expect_state(POWER_UP, "power up after the fault");
+    unmute_req = 1'b0;
+    pm_sw_pgood = 1'b1;
+    wait_state(JOIN_WAIT, PGOOD_CYCLES + TILE_RESET_CYCLES + 8, "join wait after the fault");
+
+    // A realignment while tiles 0 to 3 wait to join resets them again
+    cycles(3);
+    pulse_realign();
+    expect_state(CLOCK_START, "realignment in JOIN_WAIT");
+    wait_state(JOIN_WAIT, TILE_RESET_CYCLES + 2, "join wait after the realignment");
+    cycles(1);
+    expect_length(CLOCK_START, TILE_RESET_CYCLES, 0, "tile reset after the realignment");
+    pulse_join();
+    expect_state(RUN, "run after the realignment");
 
     // rst_n alone in every state
     foreach (all_states[index]) begin
@@ -321,7 +402,10 @@ module ulbf_power_sequencer_tb;
     scan_mode = 1'b0;
     cycles(2);
 
-    $display("sequencer bench: %0d errors", errors);
+    // Three falls in RUN or DRAIN and two realignments each started a flush
+    if (flushes != 5)
+      fail($sformatf("%0d flushes seen, expected 5", flushes));
+    $display("sequencer bench: %0d errors, %0d flushes", errors, flushes);
     if (errors == 0)
       $display("BENCH PASS");
     else
