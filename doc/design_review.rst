@@ -181,7 +181,7 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        Later layers are attributed to the wrong job, and the loader never releases the
        set, so the combiner stops at the next subband.
      - high
-     - Specified, not yet in the RTL. The fall starts a flush of 16 cycles that resets
+     - The fall starts a flush of 16 cycles that resets
        tiles 4 to 7, the scheduler, the bus driver, the chain receiver, the weight loader
        and the Gram feeder, empties the output FIFO and restarts a formation that is in
        its Gram phase, which then latches the 16-antenna mask. The block starts again on
@@ -189,8 +189,10 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        layer after the cut symbol. A second flush realigns tiles 4 to 7 when a start of
        symbol falls between them. Setting and clearing CTRL.MUTE brings tiles 0 to 3
        back without rst_n.
-     - directed test ``pgood_fault``, to be brought to the new specification (a known
-       miss until the RTL has the flush)
+     - directed tests ``pgood_fault`` (a fall in each of the eight cycles of the job
+       spacing, the cut symbol, the restart bit, a whole 16-antenna symbol after it and
+       the way back to 32 antennas) and ``pgood_stall`` (the same with ``lyr_tready``
+       low), and the bench's restart-bit check
    * - DR-19
      - The func mode's case analysis held isolation off and head mode low. Constants
        remove the clamp gates' control and tile 4's head-mode paths from timing, so the
@@ -219,6 +221,48 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        multiplexer. The next formation writes that old slot, so it starts only once the
        scheduler has left the marked symbol and no load reads the old slot. Found after
        the RTL freeze, so the top needs a new synthesis.
-     - directed test ``pause_after_switch`` (subcarriers 224 to 251 of the marked symbol
-       on slot 0's weights). Planned: the same pause while the next estimates wait for
-       their formation
+     - directed tests ``pause_after_switch`` (subcarriers 224 to 251 of the marked symbol
+       on slot 0's weights) and ``pause_pending`` (the same pause while the next
+       estimates wait for their formation, which must not start)
+   * - DR-21
+     - Review of the DR-18 flush. A fault moves to MUTED 16 cycles after it raised
+       ``pm_sw_off_req``, and an unmute then withdraws the off request long before the
+       power manager's longest response, the case that OFF_WAIT exists for. The same
+       holds after a timeout.
+     - medium
+     - FAULT leads to MUTED only after PM_OFF_WAIT cycles in the state, with CTRL.MUTE
+       set and power-good low. A mute or unmute pending at the fault is dropped.
+     - sequencer unit bench (FAULT lasts PM_OFF_WAIT cycles before MUTED; FAULT holds
+       while CTRL.MUTE is clear), ``pgood_fault`` (the way back to 32 antennas)
+   * - DR-22
+     - Review of the DR-18 flush. The restart of a formation cleared FORMING for a few
+       cycles, which let ENGINES_IDLE read true (a BIST start or a memory window write
+       could destroy the held estimates) and, with FORM_EN cleared, let ``est_tready``
+       rise over them.
+     - medium
+     - A restarted formation keeps FORMING set and restarts from the held estimates
+       whatever FORM_EN.
+     - directed test ``pgood_gram`` (fall in the Gram phase with FORM_EN cleared:
+       FORMING stays set, and the formed rows equal the model's 16-antenna rows)
+   * - DR-23
+     - Review of the DR-18 flush. A rst_n in mid-traffic can leave tiles 4 to 7 on
+       different starts of symbol, exactly as a flush can, but the alignment check ran
+       only after a fall.
+     - medium
+     - The scheduler checks the alignment after every reset except a realignment, so
+       after rst_n too.
+     - the RTL author's own scratch benches only (split after rst_n gives one
+       realignment); no test of the project causes a realignment at the top. Planned: a
+       directed test with skewed antenna streams around rst_n
+   * - DR-24
+     - Review of the DR-18 flush, lesser cases. A fall in JOIN_WAIT flushed although no
+       job passes tiles 0 to 3. The second power-good synchronizer and the flush were
+       not overridden in ``scan_mode``. The restart bit's place and the number of
+       symbols that a fall can cost were not stated, and the pin counts missed the
+       fourth ``lyr_tuser`` bit.
+     - low
+     - No flush for a fall in JOIN_WAIT (the scheduler drops its joining state).
+       ``scan_mode`` forces the flush and that synchronizer's clamps off. The restart
+       flag is held in the output stage, at most three symbols are lost behind one
+       restart bit, and the north edge has 129 pins.
+     - sequencer unit bench (no flush in JOIN_WAIT, flush forced off in scan_mode)
