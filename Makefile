@@ -147,7 +147,6 @@ ci-checks:
 	$(PYTHON) tests/test_model.py
 	tests/sequencer/run.sh
 	tests/directed/run.sh
-	$(PYTHON) tests/merged/run.py --out $(BUILD)/merged
 	tests/merge_mutant/run.sh
 	tests/givens_params/run.sh
 

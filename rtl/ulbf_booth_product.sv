@@ -1,24 +1,41 @@
-// Signed 32 x 18 product as a carry-save pair, radix-4 Booth rows and a Dadda tree
+// Signed product of a 32-bit a and a B_WIDTH-bit b as a carry-save pair, radix-4 Booth
+// rows and a Dadda tree
 //
-// The nine Booth rows carry their sign bit inverted, which adds 2^32 to each row. A
-// tenth row holds the +1 of every negated row and the constant that removes those
-// offsets, plus OFFSET_EXTRA for the caller. The columns are then reduced to two bits
-// by the Dadda schedule 10, 9, 6, 4, 3, 2, so sum + carry equals a * b + OFFSET_EXTRA
-// modulo 2^W.
+// The Booth rows, one for every two bits of b (DIGITS), carry their sign bit inverted,
+// which adds 2^32 to each row, and one more row holds the +1 of every negated row and
+// the constant that removes those offsets, plus OFFSET_EXTRA. The columns are reduced
+// to two bits by the Dadda schedule 10, 9, 6, 4, 3, 2, so sum + carry equals
+// a * b + OFFSET_EXTRA modulo 2^W. Above the last Booth row (column 2 DIGITS + 30) every
+// column holds a one of the constant and receives no carry, so W = 2 DIGITS + 31 is
+// enough: a caller that needs the pair wider extends the sum with ones and the carry
+// with zeros.
 
 module ulbf_booth_product #(
-  parameter int W = 51,
+  parameter int W = 49,
+  parameter int B_WIDTH = 18,
   parameter logic [W-1:0] OFFSET_EXTRA = '0
 ) (
-  input  logic [31:0]  a,
-  input  logic [17:0]  b,
-  output logic [W-1:0] sum,
-  output logic [W-1:0] carry
+  input  logic [31:0]        a,
+  input  logic [B_WIDTH-1:0] b,
+  output logic [W-1:0]       sum,
+  output logic [W-1:0]       carry
 );
 
-  localparam int ROWS = 10;
+  localparam int DIGITS = (B_WIDTH + 1) / 2;
+  localparam int ROWS = DIGITS + 1;
   localparam int LEVELS = 5;
-  localparam logic [W-1:0] CONSTANT = OFFSET_EXTRA - W'(64'h1_5555_0000_0000);
+
+  // The 2^32 of every Booth row at the row's weight
+  function automatic logic [63:0] row_offsets();
+    logic [63:0] total;
+    total = '0;
+    for (int d = 0; d < DIGITS; d++) begin
+      total = total + (64'd1 << (32 + 2 * d));
+    end
+    return total;
+  endfunction
+
+  localparam logic [W-1:0] CONSTANT = OFFSET_EXTRA - W'(row_offsets());
 
   typedef logic [4*(LEVELS+1)*W-1:0] schedule_t;
 
@@ -38,9 +55,9 @@ module ulbf_booth_product #(
   endfunction
 
   function automatic bit live(input int row, input int column);
-    if (row < 9) begin
+    if (row < DIGITS) begin
       return column >= 2 * row && column <= 2 * row + 32;
-    end else if (column <= 16 && column % 2 == 0) begin
+    end else if (column <= 2 * DIGITS - 2 && column % 2 == 0) begin
       return 1'b1;
     end else begin
       return CONSTANT[column];
@@ -139,13 +156,13 @@ module ulbf_booth_product #(
   localparam schedule_t HALVES = half_adders();
 
   // Booth rows
-  logic [18:0]   b_ext;
-  logic [8:0]    negative;
-  logic [32:0]   row_bits [9];
+  logic [2*DIGITS:0]   b_ext;
+  logic [DIGITS-1:0]   negative;
+  logic [32:0]         row_bits [DIGITS];
 
-  assign b_ext = {b, 1'b0};
+  assign b_ext = {(2 * DIGITS)'(signed'(b)), 1'b0};
 
-  for (genvar d = 0; d < 9; d++) begin : g_row
+  for (genvar d = 0; d < DIGITS; d++) begin : g_row
     logic [2:0]  digit;
     logic        one;
     logic        two;
@@ -167,9 +184,9 @@ module ulbf_booth_product #(
   for (genvar c = 0; c < W; c++) begin : g_column
     for (genvar r = 0; r < ROWS; r++) begin : g_entry
       if (live(r, c)) begin : g_live
-        if (r < 9) begin : g_booth
+        if (r < DIGITS) begin : g_booth
           assign initial_bits[c][position(r, c)] = row_bits[r][c - 2 * r];
-        end else if (c <= 16 && c % 2 == 0) begin : g_negative
+        end else if (c <= 2 * DIGITS - 2 && c % 2 == 0) begin : g_negative
           assign initial_bits[c][position(r, c)] = negative[c / 2];
         end else begin : g_constant
           assign initial_bits[c][position(r, c)] = 1'b1;

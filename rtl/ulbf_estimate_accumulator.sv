@@ -81,10 +81,8 @@ module ulbf_estimate_accumulator (
       draining <= 1'b0;
       complete_delayed <= 1'b0;
       beat <= 6'd0;
-      beat_accepted <= 1'b0;
     end else begin
       complete_delayed <= complete;
-      beat_accepted <= accept;
       if (accept && est_tlast) begin
         draining <= 1'b1;
       end else if (complete_delayed) begin
@@ -99,9 +97,8 @@ module ulbf_estimate_accumulator (
   end
 
   // Beat position: layer beat[5:3], group beat[2:0], memory group % 4
-  logic         stage1_valid;
+  // The output beat_accepted is stage 1's valid flag, and stage1_addr[7:4] its subband.
   logic [127:0] stage1_data;
-  logic [3:0]   stage1_subband;
   logic         stage1_first;
   logic         stage1_last;
   logic [1:0]   stage1_memory;
@@ -109,18 +106,16 @@ module ulbf_estimate_accumulator (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
+      beat_accepted <= 1'b0;
       stage1_data <= '0;
-      stage1_subband <= 4'd0;
       stage1_first <= 1'b0;
       stage1_last <= 1'b0;
       stage1_memory <= 2'd0;
       stage1_addr <= 8'd0;
     end else begin
-      stage1_valid <= accept;
+      beat_accepted <= accept;
       if (accept) begin
         stage1_data <= est_tdata;
-        stage1_subband <= est_tuser[3:0];
         stage1_first <= est_tuser[4];
         stage1_last <= est_tlast;
         stage1_memory <= beat[1:0];
@@ -148,13 +143,13 @@ module ulbf_estimate_accumulator (
       stage2_addr <= 8'd0;
       stage2_factor <= 15'd0;
     end else begin
-      stage2_valid <= stage1_valid;
+      stage2_valid <= beat_accepted;
       stage2_data <= stage1_data;
       stage2_first <= stage1_first;
       stage2_last <= stage1_last;
       stage2_memory <= stage1_memory;
       stage2_addr <= stage1_addr;
-      stage2_factor <= reciprocal((stage1_subband == subbands_m1) ? last_prbs : 5'd18);
+      stage2_factor <= reciprocal((stage1_addr[7:4] == subbands_m1) ? last_prbs : 5'd18);
     end
   end
 
@@ -282,6 +277,6 @@ module ulbf_estimate_accumulator (
   end
 
   assign mem_wdata = stage5_word;
-  assign idle = !stage1_valid & !stage2_valid & !stage3_valid & !stage4_valid & !stage5_valid & !draining;
+  assign idle = !beat_accepted & !stage2_valid & !stage3_valid & !stage4_valid & !stage5_valid & !draining;
 
 endmodule

@@ -106,7 +106,9 @@ module ulbf_givens (
   logic [5:0]  load1_index;
   logic        load2_valid;
   logic [6:0]  load2_addr;
-  logic [63:0] load2_data;
+  // Gram entries are held unextended, and the identity as one bit.
+  logic [47:0] load2_data;
+  logic        load2_unit;
   logic [47:0] gram_entry;
 
   assign wm_request = (state == LOAD) && !load_count[7] && !load_count[6];
@@ -122,6 +124,7 @@ module ulbf_givens (
       load2_valid <= 1'b0;
       load2_addr <= '0;
       load2_data <= '0;
+      load2_unit <= 1'b0;
     end else begin
       load1_valid <= load_advance;
       load1_gram <= !load_count[6];
@@ -129,11 +132,12 @@ module ulbf_givens (
       load2_valid <= load1_valid;
       if (load1_gram) begin
         load2_addr <= {load1_index[2:0], 1'b0, load1_index[5:3]};
-        load2_data[63:32] <= {{4{gram_entry[47]}}, gram_entry[47:24], 4'd0};
-        load2_data[31:0] <= {{4{gram_entry[23]}}, gram_entry[23:0], 4'd0};
+        load2_data <= gram_entry;
+        load2_unit <= 1'b0;
       end else begin
         load2_addr <= {load1_index[5:3], 1'b1, load1_index[2:0]};
-        load2_data <= (load1_index[5:3] == load1_index[2:0]) ? 64'h0000_0000_2000_0000 : 64'd0;
+        load2_data <= '0;
+        load2_unit <= (load1_index[5:3] == load1_index[2:0]);
       end
     end
   end
@@ -192,10 +196,11 @@ module ulbf_givens (
 
   logic [35:0] next_coef [4];
   logic [4:0]  next_shift_r;
-  logic [4:0]  next_shift_q;
+  // The Q shift is the R shift or the R shift less 2, so bit 0 is the R shift's own.
+  logic [4:1]  next_shift_q;
   logic [35:0] current_coef [4];
   logic [4:0]  current_shift_r;
-  logic [4:0]  current_shift_q;
+  logic [4:1]  current_shift_q;
 
   operation_t prep_following;
   logic       prep_last;
@@ -347,10 +352,10 @@ module ulbf_givens (
               next_coef[0] <= {18'd0, params_recip};
               if (params_recip == '0) begin
                 next_shift_r <= 5'd16;
-                next_shift_q <= 5'd16;
+                next_shift_q <= 4'd8;
               end else begin
                 next_shift_r <= params_length;
-                next_shift_q <= params_length - 5'd2;
+                next_shift_q <= params_length[4:1] - 4'd1;
               end
             end else begin
               next_coef[0] <= {18'(-params_ca_q), params_ca_i};
@@ -358,7 +363,7 @@ module ulbf_givens (
               next_coef[2] <= {18'(-params_cb_q), 18'(-params_cb_i)};
               next_coef[3] <= {params_ca_q, params_ca_i};
               next_shift_r <= 5'd16;
-              next_shift_q <= 5'd16;
+              next_shift_q <= 4'd8;
               previous_d <= params_d;
               diagonal[prep_op.row_x] <= params_d;
             end
@@ -386,7 +391,7 @@ module ulbf_givens (
           next_coef[0] <= {18'd0, 18'd65536};
           next_coef[1] <= {negate_saturate(prep_b_q), negate_saturate(prep_b_i)};
           next_shift_r <= 5'd16;
-          next_shift_q <= 5'd16;
+          next_shift_q <= 4'd8;
           next_op <= prep_op;
           next_ready <= 1'b1;
           prep_op <= prep_following;
@@ -547,7 +552,7 @@ module ulbf_givens (
       NORMALIZE: begin
         step_read = 1'b1;
         step_counted = 1'b1;
-        step_shift = column[3] ? current_shift_q : current_shift_r;
+        step_shift = column[3] ? {current_shift_q, current_shift_r[0]} : current_shift_r;
       end
       default: begin
         step_read = 1'b1;
@@ -726,10 +731,15 @@ module ulbf_givens (
   endfunction
 
   // Both products of an output and the rounding constant 2^(n-1), in carry-save form
-  logic [W-1:0]   held_i_sum;
-  logic [W-1:0]   held_i_carry;
-  logic [W-1:0]   held_q_sum;
-  logic [W-1:0]   held_q_carry;
+  // From bit PAIR up the multiplier's pairs are constants, ones in the real part's carry
+  // and the imaginary part's sum and zeros in the other two words, so the first product
+  // is held without those bits.
+  localparam int PAIR = 50;
+
+  logic [PAIR-1:0] held_i_sum;
+  logic [PAIR-1:0] held_i_carry;
+  logic [PAIR-1:0] held_q_sum;
+  logic [PAIR-1:0] held_q_carry;
   logic [W-1:0]   round_row;
   logic [2*W-1:0] merged_i;
   logic [2*W-1:0] merged_q;
@@ -741,14 +751,14 @@ module ulbf_givens (
     logic [W-1:0]   other_carry;
     logic [2*W-1:0] level;
 
-    other_sum = tag_first[2] ? '0 : held_i_sum;
-    other_carry = tag_first[2] ? '0 : held_i_carry;
+    other_sum = tag_first[2] ? '0 : W'(held_i_sum);
+    other_carry = tag_first[2] ? '0 : {{(W-PAIR){1'b1}}, held_i_carry};
     level = full_add(product_i_sum, product_i_carry, other_sum);
     level = full_add(level[W-1:0], level[2*W-1:W], other_carry);
     merged_i = full_add(level[W-1:0], level[2*W-1:W], round_row);
 
-    other_sum = tag_first[2] ? '0 : held_q_sum;
-    other_carry = tag_first[2] ? '0 : held_q_carry;
+    other_sum = tag_first[2] ? '0 : {{(W-PAIR){1'b1}}, held_q_sum};
+    other_carry = tag_first[2] ? '0 : W'(held_q_carry);
     level = full_add(product_q_sum, product_q_carry, other_sum);
     level = full_add(level[W-1:0], level[2*W-1:W], other_carry);
     merged_q = full_add(level[W-1:0], level[2*W-1:W], round_row);
@@ -776,10 +786,10 @@ module ulbf_givens (
       total_addr <= tag_addr[2];
       total_shift <= tag_shift[2];
       if (tag_valid[2] && tag_first[2] && !tag_last[2]) begin
-        held_i_sum <= product_i_sum;
-        held_i_carry <= product_i_carry;
-        held_q_sum <= product_q_sum;
-        held_q_carry <= product_q_carry;
+        held_i_sum <= product_i_sum[PAIR-1:0];
+        held_i_carry <= product_i_carry[PAIR-1:0];
+        held_q_sum <= product_q_sum[PAIR-1:0];
+        held_q_carry <= product_q_carry[PAIR-1:0];
       end
       if (tag_valid[2] && tag_last[2]) begin
         total_i <= merged_i;
@@ -870,7 +880,8 @@ module ulbf_givens (
     end else if (state == LOAD) begin
       ws_wen <= load2_valid;
       ws_waddr <= load2_addr;
-      ws_wdata <= load2_data;
+      ws_wdata <= {{4{load2_data[47]}}, load2_data[47:24], 4'd0,
+                   {2{load2_data[23]}}, load2_data[23] | load2_unit, load2_data[23], load2_data[23:0], 4'd0};
     end else begin
       ws_wen <= rounded_valid;
       ws_waddr <= rounded_addr;

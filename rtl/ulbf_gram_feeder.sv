@@ -74,7 +74,6 @@ module ulbf_gram_feeder (
   logic       request_valid;
   logic [1:0] request_memory;
   logic       request_kind;
-  logic [2:0] request_index;
   logic [2:0] request_hop;
   logic       request_zero;
 
@@ -126,7 +125,6 @@ module ulbf_gram_feeder (
       request_valid <= 1'b0;
       request_memory <= 2'd0;
       request_kind <= 1'b0;
-      request_index <= 3'd0;
       request_hop <= 3'd0;
       request_zero <= 1'b0;
       read_addr <= 8'd0;
@@ -135,7 +133,6 @@ module ulbf_gram_feeder (
       if (issue) begin
         request_memory <= issue_tile[1:0];
         request_kind <= issue_kind;
-        request_index <= issue_layer;
         request_hop <= 3'd7 - issue_tile;
         request_zero <= !issue_kind & mask_q & !issue_tile[2];
         read_addr <= {subband, issue_layer, issue_tile[2]};
@@ -149,7 +146,7 @@ module ulbf_gram_feeder (
     end
   end
 
-  // The memory word arrives the cycle after the request
+  // The memory word arrives the cycle after the request, whose layer is read_addr[3:1].
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
@@ -162,7 +159,7 @@ module ulbf_gram_feeder (
       response_valid <= request_valid;
       response_memory <= request_memory;
       response_kind <= request_kind;
-      response_index <= request_index;
+      response_index <= read_addr[3:1];
       response_hop <= request_hop;
       response_zero <= request_zero;
     end

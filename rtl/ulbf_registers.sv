@@ -338,7 +338,6 @@ module ulbf_registers (
       win_est_we <= 1'b0;
       win_wgt_sel <= 1'b0;
       win_wgt_ce <= 6'd0;
-      win_wgt_we <= 1'b0;
     end else if (state == ACCESS && mem_command && !mem_command_bad) begin
       win_est_sel <= mem_select < 4'd4;
       win_wgt_sel <= mem_select >= 4'd4;
@@ -349,17 +348,17 @@ module ulbf_registers (
         win_wgt_ce[m] <= mem_select == 4'(m + 4);
       end
       win_est_we <= access_wdata[1];
-      win_wgt_we <= access_wdata[1];
     end else begin
       win_est_sel <= 1'b0;
       win_est_ce <= 4'd0;
       win_est_we <= 1'b0;
       win_wgt_sel <= 1'b0;
       win_wgt_ce <= 6'd0;
-      win_wgt_we <= 1'b0;
     end
   end
 
+  // Window ports, one write enable for both
+  assign win_wgt_we = win_est_we;
   assign win_est_addr = mem_word;
   assign win_wgt_addr = mem_word;
   assign win_est_wdata = mem_data;

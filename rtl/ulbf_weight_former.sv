@@ -81,8 +81,6 @@ module ulbf_weight_former (
   logic        read_first;
   logic        read_last;
   logic        read_final;
-  logic [1:0]  read_memory;
-  logic [1:0]  read_lane;
   logic [3:0]  read_antenna;
   logic [3:0]  read_row;
   logic        operand_valid;
@@ -94,7 +92,8 @@ module ulbf_weight_former (
   logic [31:0] operand_h;
   logic [31:0] estimate;
 
-  assign estimate = em_rdata[128 * read_memory + 32 * read_lane +: 32];
+  // Antenna a is word a % 4 of memory a / 4
+  assign estimate = em_rdata[32 * read_antenna +: 32];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,8 +101,6 @@ module ulbf_weight_former (
       read_first <= 1'b0;
       read_last <= 1'b0;
       read_final <= 1'b0;
-      read_memory <= '0;
-      read_lane <= '0;
       read_antenna <= '0;
       read_row <= '0;
       operand_valid <= 1'b0;
@@ -119,8 +116,6 @@ module ulbf_weight_former (
       read_first <= (term == 3'd0);
       read_last <= (term == 3'd7);
       read_final <= issuing && (count == 11'h7ff);
-      read_memory <= antenna[3:2];
-      read_lane <= antenna[1:0];
       read_antenna <= antenna;
       read_row <= row;
       operand_valid <= read_valid;
@@ -139,17 +134,18 @@ module ulbf_weight_former (
   // X[l][m] times conj(H[a][m])
   localparam int W = 52;
 
-  logic [17:0]  conj_h_i;
-  logic [17:0]  conj_h_q;
+  logic [15:0]  conj_h_i;
+  logic [16:0]  conj_h_q;
   logic [W-1:0] product_i_sum;
   logic [W-1:0] product_i_carry;
   logic [W-1:0] product_q_sum;
   logic [W-1:0] product_q_carry;
 
-  assign conj_h_i = 18'(signed'(operand_h[15:0]));
-  assign conj_h_q = -18'(signed'(operand_h[31:16]));
+  // The negated Q needs 17 bits, for -(-2^15)
+  assign conj_h_i = operand_h[15:0];
+  assign conj_h_q = -17'(signed'(operand_h[31:16]));
 
-  ulbf_complex_multiplier #(.W(W)) u_multiplier (
+  ulbf_complex_multiplier #(.W(W), .B_I_WIDTH(16), .B_Q_WIDTH(17)) u_multiplier (
     .clk             (clk),
     .rst_n           (rst_n),
     .a_i             (operand_x[31:0]),

@@ -122,7 +122,7 @@ multiplier_free = """  assign product_i_sum = free_product_i_sum;
 # Every register but the three shifts, 1,921 bits
 probes = """
   assign probe_common = 2048'({state, subband_q, load_count, busy, done,
-    load1_valid, load1_gram, load1_index, load2_valid, load2_addr, load2_data,
+    load1_valid, load1_gram, load1_index, load2_valid, load2_addr, load2_data, load2_unit,
     prep_state, prep_op, prep_valid, next_op, next_ready, prep_a_i, prep_a_q, prep_b_i, prep_b_q,
     params_start, params_reciprocal, previous_d, next_shift_r, next_shift_q,
     next_coef[0], next_coef[1], next_coef[2], next_coef[3],

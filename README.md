@@ -99,7 +99,7 @@ rest.
 | `make abstract-top` | the top's hand-off views for the SoC: abstract LEF and a Liberty model at SS, TT and FF in the functional mode, one corner a session (`flow/ulbf/abstract.tcl`) |
 | `make early-views-tile check-tile early-tile` | tile views from placement, floorplan check, early sign-off |
 | `make synth-top`, `make place-top`, `make cts-top`, `make global-route-top`, `make route-top`, `make eco-top`, `make final-top`, `make gds-top` | the top with the tiles as macros, stage by stage into `build/ulbf/`, at fixed thread counts (8, and 12 for routing and the ECO stage); detailed routing and each ECO pass's route need about 38 GB and the machine alone. A target that depends on the final database (pictures, `flat-timing`, `scan-shift-top`, `check-wells-top`) first brings every stage before it up to date |
-| `python3 tests/merged/run.py` | proves on the RTL that each group of flops that synthesis merges always holds one value (stands in for sign-off's rtl check on those registers) |
+| `python3 tests/merged/run.py` | proves on the RTL that each group of flops listed in `tests/merged/groups.txt` always holds one value; the list is empty since the RTL writes every such copy once, and the script fails on an empty list, so it is not in `make ci` |
 | `make eco-route-top ECO_PASS=N` | restart pass N of the ECO stage's detailed route from its repair database |
 | `make signoff` | both levels from the checkout to GDS, the sign-off command on each and the project's own checks on the final databases, one line an item (many hours; not in CI) |
 | `make check-wells-top` | every n-well of the top's GDS holds a tap, at any level (stands in for sign-off's wells item) |
@@ -119,7 +119,7 @@ rest.
 
 The test command is `make ci`. It runs signoff's lock, design and bench checks on both
 levels, with the mutants and coverage at the top, the model self-tests, the sequencer
-coverage, the directed bench, the proofs of the merged flops, the layer merge's mutant at LANES 5, the Givens parameter unit's testbench, the tile's flow through placement with its log checks,
+coverage, the directed bench, the layer merge's mutant at LANES 5, the Givens parameter unit's testbench, the tile's flow through placement with its log checks,
 the floorplan check and `signoff run --early` on the placed tile, and `signoff run
 --early` on the top's synthesized netlist linked with the placed tile's views.
 
