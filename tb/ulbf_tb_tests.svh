@@ -200,6 +200,29 @@ task automatic form_case(string name);
   form_loaded_case(name);
 endtask
 
+// A running formation keeps ENGINES_IDLE low, so window commands and BIST_CTRL.START fail
+// and do nothing. The write aims at an estimate word that the formation still reads.
+task automatic check_refused_while_forming();
+  logic [31:0] data;
+  logic error;
+  apb_expect(REG_STATUS, (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_ENGINES_IDLE), 32'h1 << STATUS_FORMING);
+  apb_write(REG_MEM_ADDR, 32'h0);
+  for (int k = 0; k < 4; k++)
+    apb_write(REG_MEM_DATA0 + 12'(4 * k), 32'h5A5A_0000 | k);
+  apb_access(1'b1, REG_MEM_CMD, 32'h2, 4'hF, data, error);
+  if (error !== 1'b1)
+    fail("window write accepted while a formation runs");
+  apb_access(1'b1, REG_MEM_CMD, 32'h1, 4'hF, data, error);
+  if (error !== 1'b1)
+    fail("window read accepted while a formation runs");
+  apb_expect(REG_MEM_DATA0, 32'hFFFF_FFFF, 32'h5A5A_0000);
+  apb_access(1'b1, REG_BIST_CTRL, 32'h1, 4'hF, data, error);
+  if (error !== 1'b1)
+    fail("BIST start accepted while a formation runs");
+  apb_expect(REG_STATUS, (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_BIST_BUSY) | (32'h1 << STATUS_BIST_DONE),
+             32'h1 << STATUS_FORMING);
+endtask
+
 task automatic form_loaded_case(string name);
   bit with_data;
   with_data = ant_count[0] > 0 && lyr_count > 0;
@@ -210,6 +233,7 @@ task automatic form_loaded_case(string name);
   apb_write(REG_CTRL, case_ctrl());
   stream_estimates(40000);
   wait_status(STATUS_FORMING, 1'b1, 2000, "formation start");
+  check_refused_while_forming();
   wait_irq(200000, "formation");
   apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
   apb_expect(REG_STATUS, (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT), 32'h1 << STATUS_FORMED);
@@ -239,11 +263,14 @@ task automatic form_loaded_case(string name);
   check_weight_rows(1);
 endtask
 
-// CTRL.ENABLE cleared and set again in subband 0 of a last-of-slot symbol while tile 7's
-// FIFO is empty and a formed slot waits for its switch
+// CTRL.ENABLE cleared and set again twice in a last-of-slot symbol while the next estimates
+// wait for their formation: in subband 0 while tile 7's FIFO is empty and the formed slot
+// waits for its switch, and in the last subband after the switch
 task automatic test_enable_pause();
+  localparam int LATE_SUBCARRIER = 224;
   logic [31:0] ctrl;
-  watchdog_ns = 200000.0;
+  logic [31:0] status;
+  watchdog_ns = 400000.0;
   start_case("formation_flat", 1'b0);
   ctrl = case_ctrl();
   apb_write(REG_IRQ_ENABLE, (32'h1 << IRQ_FORMED) | (32'h1 << IRQ_SWITCHED));
@@ -254,6 +281,13 @@ task automatic test_enable_pause();
   wait_irq(200000, "formation");
   apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
   apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_FORMED);
+
+  // The next estimates are complete and held until slot 1 has switched in
+  load_estimates("formation_2sb");
+  stream_estimates(40000);
+  clk_cycles(4000);
+  apb_expect(REG_STATUS, (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT),
+             32'h1 << STATUS_FORMED);
 
   // Eight subcarriers of the marked symbol, then tile 7 stops
   expect_layers(0, lyr_count);
@@ -272,11 +306,46 @@ task automatic test_enable_pause();
   apb_expect(REG_STATUS, 32'h1 << STATUS_ACTIVE_SLOT, 32'h0);
   apb_expect(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCHED, 32'h0);
 
+  // Tile 7 goes on to eight subcarriers into the last subband, where the switch is decided
+  ant_stop[7] = 2 * LATE_SUBCARRIER;
+  for (int waited = 0; lyr_index < 8 * LATE_SUBCARRIER && waited < 8000; waited++)
+    clk_cycles(1);
+  clk_cycles(40);
+  if (lyr_index != 8 * LATE_SUBCARRIER)
+    fail($sformatf("%0d layers before the second pause, expected %0d", lyr_index, 8 * LATE_SUBCARRIER));
+  wait_status(STATUS_ACTIVE_SLOT, 1'b1, 4000, "switch in the last subband");
+
+  // The held estimates must not form into slot 0 while the marked symbol still reads it,
+  // even after longer than their Gram jobs would take
+  clk_cycles(2000);
+  read_status(status);
+  if (status[STATUS_FORMING] || status[STATUS_FORMED] || !status[STATUS_ACTIVE_SLOT])
+    fail($sformatf("STATUS %h after the switch: expected slot 1 active and the next formation held", status));
+  apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_SWITCHED);
+  apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCHED);
+
+  // A pause after the switch makes the loader read the last subband from slot 0 again
+  apb_write(REG_CTRL, ctrl & ~CTRL_ENABLE);
+  apb_write(REG_CTRL, ctrl);
+  clk_cycles(400);
+  apb_expect(REG_STATUS, (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT),
+             32'h1 << STATUS_ACTIVE_SLOT);
+  apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h0);
+
   // The marked symbol ends on slot 0 and the next one runs on slot 1
   ant_stop[7] = ant_count[7];
   wait_layers(40000);
-  apb_expect(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCHED, 32'h1 << IRQ_SWITCHED);
-  apb_expect(REG_STATUS, 32'h1 << STATUS_ACTIVE_SLOT, 32'h1 << STATUS_ACTIVE_SLOT);
+
+  // Only then do the held estimates form into slot 0, and slot 1 keeps its weights
+  wait_irq(300000, "formation after the marked symbol");
+  apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+  apb_write(REG_CTRL, 32'h0);
+  wait_status(STATUS_ENGINES_IDLE, 1'b1, 20000, "idle before readback");
+  apb_expect(REG_STATUS, (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT),
+             (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT));
+  check_weight_rows(1);
+  load_rows("formation_2sb");
+  check_weight_rows(0);
 endtask
 
 // Every register, byte strobes, undefined addresses and the memory window
@@ -609,6 +678,22 @@ task automatic test_mute();
   wait_layers(20000);
   expect_state(SEQ_RUN, 1'b0, "after the 32-antenna case");
 
+  // A formation with the 32-antenna mask, its Gram jobs under way and FORM_EN cleared
+  apb_write(REG_CTRL, 32'h0);
+  wait_status(STATUS_ENGINES_IDLE, 1'b1, 10000, "idle before the formation");
+  load_estimates("formation_mask16");
+  load_rows("formation_mask16");
+  load_registers("formation_mask16");
+  apply_registers(1'b0);
+  apb_write(REG_IRQ_STATUS, 32'h1F);
+  apb_write(REG_CTRL, CTRL_FORM_EN);
+  stream_estimates(20000);
+  apb_write(REG_CTRL, 32'h0);
+  if (cycle > est_last_cycle + gram_fall_cycles)
+    fail($sformatf("FORM_EN cleared %0d cycles after the last estimate beat, later than the fall", cycle - est_last_cycle));
+  while (cycle < est_last_cycle + gram_fall_cycles)
+    clk_cycles(1);
+
   // Unrequested loss of VDD_SW isolates at once, raises PGOOD_LOST and flushes the data path
   power_manager.drop_supply();
   expect_flush_restart(0);
@@ -616,10 +701,50 @@ task automatic test_mute();
   if (ant_tready[3:0] !== 4'h0)
     fail($sformatf("ant_tready[3:0] %b six cycles after pgood fell", ant_tready[3:0]));
   wait_irq(2000, "pgood lost");
-  apb_expect(REG_IRQ_STATUS, 32'h3, 32'h1 << IRQ_PGOOD_LOST);
+  apb_expect(REG_IRQ_STATUS, 32'h7, 32'h1 << IRQ_PGOOD_LOST);
   expect_state(SEQ_FAULT, 1'b1, "after pgood was lost");
   if (pm_sw_off_req !== 1'b1)
     fail("pm_sw_off_req low in FAULT");
+  apb_expect(REG_STATUS, (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_ENGINES_IDLE), 32'h1 << STATUS_FORMING);
+  apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_PGOOD_LOST);
+
+  // The formation starts again on tiles 4 to 7 and forms slot 0 with the 16-antenna mask
+  wait_irq(200000, "formation after the restart");
+  apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+  apb_expect(REG_STATUS, (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT),
+             (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT));
+  apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_FORMED);
+  wait_status(STATUS_ENGINES_IDLE, 1'b1, 20000, "idle after the restarted formation");
+  check_weight_rows(0);
+
+  // Way back without rst_n: CTRL.MUTE moves FAULT to MUTED, and clearing it powers up.
+  // The zero symbol of the join is the first layer since the flush, so it carries the restart bit.
+  apb_write(REG_CTRL, CTRL_MUTE);
+  wait_sequencer(SEQ_MUTED, 4000, "CTRL.MUTE set in FAULT");
+  expect_state(SEQ_MUTED, 1'b1, "after CTRL.MUTE in FAULT");
+  power_manager.restore_supply();
+  apb_write(REG_CTRL, 32'h0);
+  wait_tiles_back(20000);
+  expect_state(SEQ_JOIN_WAIT, 1'b1, "after the power-up from FAULT");
+  join_tiles();
+
+  // 32 antennas again on slot 1, while slot 0 waits for its switch
+  load_case("data_basic");
+  apply_registers(1'b1);
+  expect_layers(0, lyr_count);
+  restart_antennas(0, ant_count[0]);
+  wait_layers(20000);
+  expect_state(SEQ_RUN, 1'b0, "after the way back");
+  apb_expect(REG_STATUS, (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT),
+             (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT));
+  apb_expect(REG_IRQ_STATUS, 32'h3, 32'h0);
+
+  // A second loss in RUN, with the data path idle
+  power_manager.drop_supply();
+  expect_flush_restart(0);
+  wait_irq(2000, "second pgood loss");
+  apb_expect(REG_IRQ_STATUS, 32'h3, 32'h1 << IRQ_PGOOD_LOST);
+  expect_state(SEQ_FAULT, 1'b1, "after the second loss");
 
   // rst_n alone while the supply is off, and a power-up that times out
   assert_resets(1'b1, 1'b0);
@@ -641,6 +766,19 @@ task automatic test_mute();
   apb_write(REG_PM_TIMEOUT, timeout_cycles);
   wait_tiles_back(20000);
   expect_state(SEQ_JOIN_WAIT, 1'b1, "after power-up");
+endtask
+
+// Cycles from the last estimate beat to the fall, while the formation's Gram columns are in flight
+int gram_fall_cycles = 150;
+
+task automatic wait_sequencer(logic [3:0] state, int timeout_ns, string what);
+  logic [31:0] status;
+  realtime limit = $realtime + timeout_ns;
+  do begin
+    read_status(status);
+  end while (status[7:4] !== state && $realtime < limit);
+  if (status[7:4] !== state)
+    fail($sformatf("%s: sequencer state %0d, expected %0d", what, status[7:4], state));
 endtask
 
 // Resets alone and together, at their shortest length
