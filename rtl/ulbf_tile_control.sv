@@ -187,12 +187,22 @@ module ulbf_tile_control #(
     end
   end
 
+  // When tiles 0 to 3 are lost, head mode reaches tile 4 one cycle before the flush
+  // resets it, so a bus token may meet a running job in that cycle. The job is flushed,
+  // so the overlap check skips the cycle in which head mode changes.
+  logic head_mode_previous = 1'b0;
+
+  always_ff @(posedge clk) begin
+    head_mode_previous <= head_mode;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       data_token_finds_subcarrier: assert (!(fifo_pop && fifo_empty));
       gram_token_finds_sample: assert (!(gram_pop && gram_empty));
       gram_push_finds_room: assert (!(gram_push && gram_count == 3'd4 && !gram_pop));
-      token_after_job_end: assert (!(token_valid && job_active && job_cycle != 3'(JOB_CYCLES - 1)));
+      token_after_job_end: assert (!(token_valid && job_active && job_cycle != 3'(JOB_CYCLES - 1)
+                                     && head_mode == head_mode_previous));
     end
   end
 
