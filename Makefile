@@ -190,7 +190,17 @@ runs/ulbf_tile_place.png: $(TILE)/place.odb flow/common/layout_picture.py
 	$(OPENROAD) $(TILE)/picture.tcl
 	klayout -zz -r flow/common/layout_picture.py -rd def=$(TILE)/place.def -rd out=$@ -rd width=240
 
+# The routed tile, from the final stage's DEF
+runs/ulbf_tile_final.png: $(TILE)/final.odb flow/common/layout_picture.py
+	klayout -zz -r flow/common/layout_picture.py -rd def=$(TILE)/final.def -rd out=$@ -rd width=240
+
 # The routed top, from the final stage's DEF
 runs/ulbf_top_final.png: $(TOP)/final.odb flow/common/layout_picture.py
 	klayout -zz -r flow/common/layout_picture.py -rd def=$(TOP)/final.def -rd out=$@ \
 	  -rd lefs="$(abspath $(TILE_LEF))" -rd width=1200
+
+# One muted symbol on the final netlists, four-state in Icarus, with tiles 0 to 3
+# unknown while their supply is off. It takes about an hour.
+.PHONY: muted-symbol
+muted-symbol: $(TOP)/final.odb $(TILE)/final.odb
+	$(PYTHON) tests/muted_symbol/run.py $(TOP)/final.v $(TILE)/final.v --out $(BUILD)/muted_symbol

@@ -1,19 +1,28 @@
 """Floorplan and scan targets of a placed level, run in openroad -python."""
 
 import argparse
+import math
 import re
 import sys
 
 import odb
 
 # Utilization as the specification defines it
-TILE_WIDTH = 91.8
-TILE_HEIGHT = 131.76
-TILE_PITCH = 97.2
-TILE_X0 = 0.54
-TILE_Y0 = 8.64
+TILE_WIDTH = 88.56
+TILE_HEIGHT = 126.36
 TILE_UTILIZATION = 0.58
-TOP_UTILIZATION = 0.54
+# The tile's band about its target: the placed tile leaves room for the clock tree and
+# hold repair, which added 6 to 10% of cell area in the last builds.
+TILE_BANDS = {"placed": (0.50, 0.54), "routed": (0.55, TILE_UTILIZATION)}
+# The top's band below its target of 54%, by the same stages (tetepare-ulbf floorplan,
+# section Outline)
+TOP_BANDS = {"placed": (0.50, 0.54), "routed": (0.52, 0.54)}
+# Tiles stand from x = 0.54 um at y = 8.64 um, at least 5.40 um apart, on a pitch that is a
+# multiple of the site and M5 track pitches (0.432 um).
+TOP_TILE_X0 = 0.54
+TOP_TILE_Y0 = 8.64
+TOP_TILE_CHANNEL = 5.40
+TOP_TILE_GRID = 0.432
 SLVT_SHARE = 0.35
 
 TOP_LAYER = {"ulbf_tile": "M6", "ulbf": "M7"}
@@ -73,14 +82,18 @@ def check_utilization(check, block, level):
     cell_area = sum(um(block, i.getMaster().getWidth()) * um(block, i.getMaster().getHeight())
                     for i in std_cells(block))
     if level == "ulbf_tile":
-        outline = TILE_WIDTH * TILE_HEIGHT
+        outline = die_area
         share = cell_area / outline
         check.result("outline", abs(die[2] - die[0] - TILE_WIDTH) < 1e-3
                      and abs(die[3] - die[1] - TILE_HEIGHT) < 1e-3,
                      f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
-        check.result("utilization", share <= TILE_UTILIZATION,
+        # A database with signal wires is routed, one without is taken as placed.
+        stage = "routed" if any(net.getWire() for net in block.getNets()
+                                if net.getSigType() not in ("POWER", "GROUND")) else "placed"
+        low, high = TILE_BANDS[stage]
+        check.result("utilization", low <= share <= high,
                      f"{cell_area:.0f} um2 of cells over {outline:.0f} um2, "
-                     f"{100 * share:.1f}% (at most {100 * TILE_UTILIZATION:.0f}%)")
+                     f"{100 * share:.1f}% ({stage}: {100 * low:.0f}% to {100 * high:.0f}%)")
     else:
         macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
         tiles = [i for i in macros if i.getMaster().getName() == "ulbf_tile"]
@@ -90,10 +103,13 @@ def check_utilization(check, block, level):
         own_area = die_area - sum(um(block, i.getMaster().getWidth()) * um(block, i.getMaster().getHeight())
                                   for i in tiles)
         share = (cell_area + sram_area) / own_area
-        check.result("utilization", share <= TOP_UTILIZATION,
+        stage = "routed" if any(net.getWire() for net in block.getNets()
+                                if net.getSigType() not in ("POWER", "GROUND")) else "placed"
+        low, high = TOP_BANDS[stage]
+        check.result("utilization", low <= share <= high,
                      f"{cell_area:.0f} um2 of cells and {sram_area:.0f} um2 of SRAMs over "
                      f"{own_area:.0f} um2 outside the tiles, {100 * share:.1f}% "
-                     f"(at most {100 * TOP_UTILIZATION:.0f}%)")
+                     f"({stage}: {100 * low:.0f}% to {100 * high:.0f}%)")
 
 
 def check_keepouts(check, block, level):
@@ -106,9 +122,15 @@ def check_keepouts(check, block, level):
                      (f", such as {outside[0]}" if outside else ""))
         return
     tiles = {i.getName(): i for i in block.getInsts() if i.getMaster().getName() == "ulbf_tile"}
+    if not tiles:
+        check.result("tiles", False, "no ulbf_tile instance")
+        return
+    master = next(iter(tiles.values())).getMaster()
+    tile_width, tile_height = um(block, master.getWidth()), um(block, master.getHeight())
+    pitch = math.ceil((tile_width + TOP_TILE_CHANNEL) / TOP_TILE_GRID - 1e-6) * TOP_TILE_GRID
     for index in range(8):
         name = f"u_tile{index}"
-        expected = (TILE_X0 + TILE_PITCH * index, TILE_Y0)
+        expected = (TOP_TILE_X0 + pitch * index, TOP_TILE_Y0)
         inst = tiles.get(name)
         if inst is None:
             check.result(f"{name} place", False, "missing")
@@ -117,8 +139,8 @@ def check_keepouts(check, block, level):
         check.result(f"{name} place", abs(box[0] - expected[0]) < 1e-3 and abs(box[1] - expected[1]) < 1e-3,
                      f"at ({box[0]:.2f}, {box[1]:.2f}), planned ({expected[0]:.2f}, {expected[1]:.2f})")
     # Channels between tiles 0 to 3 stay empty; channel 3 to 4 holds only the clamps.
-    channels = [(TILE_X0 + TILE_PITCH * t + TILE_WIDTH, TILE_Y0, TILE_X0 + TILE_PITCH * (t + 1),
-                 TILE_Y0 + TILE_HEIGHT) for t in range(3)]
+    channels = [(TOP_TILE_X0 + pitch * t + tile_width, TOP_TILE_Y0, TOP_TILE_X0 + pitch * (t + 1),
+                 TOP_TILE_Y0 + tile_height) for t in range(3)]
     inside_channels = [i.getName() for i in std_cells(block)
                        if any(overlaps(box_um(block, i.getBBox()), c) for c in channels)
                        and not TAP.match(i.getMaster().getName())]

@@ -28,35 +28,42 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Neighbour tiles
-# A hop from a register in one tile to a register in the next takes one cycle:
-# 200 ps for clock-to-output and the wire to the sending tile's pin, 60 ps for the
-# channel wire and the clamp between tiles 3 and 4, and 740 ps inside the receiving
-# tile for the 24-bit partial-sum add or the bus decode. A hold budget of zero at both
-# ends leaves the sender's clock-to-output to cover the 30 ps of clock skew allowed
-# between port registers along the strip.
+# A hop from a register in one tile to a register in the next is timed once, with one
+# uncertainty, so the two budgets must add up to the period less 30 ps of uncertainty
+# plus 60 ps for the channel wire and the clamp between tiles 3 and 4, 27 ps between
+# the clock pins of neighbours with their derate, and 10 ps that the tile's views cannot
+# show: 1067 ps. The 1080 ps here also cover the bus from the top into tile 7 and the
+# chain and status from tile 7 into the top. A hold budget of zero at both ends leaves
+# the top to hold its own paths through the views.
 set west_east_inputs [get_ports {chain_in* status_in* bus_in*}]
 set west_east_outputs [get_ports {chain_out* status_out* bus_out*}]
-set_input_delay {*}$outside -max 260 $west_east_inputs
+set_input_delay {*}$outside -max 280 $west_east_inputs
 set_input_delay {*}$outside -min 0 $west_east_inputs
 set_output_delay {*}$outside -max 800 $west_east_outputs
 set_output_delay {*}$outside -min 0 $west_east_outputs
 
 # Antenna stream
-# The top's 450 ps budget at its port plus 50 ps for the port buffer and the wire up
-# to the tile, and 60 ps for the tready clamp and buffer on the way out.
+# The top's 450 ps at its port and 50 ps for the port buffer and the wire up to the
+# tile, 20 ps for the skew of the tile's registers against the top's, 20 ps of derate
+# on the top's clock, since the source shares no clock path with the tile, and 10 ps
+# that the views cannot show. ant_tready leaves through the clamp and the port buffer
+# (60 ps) and pays 40 ps of derate, because the top's registers capture early.
 set antenna_inputs [get_ports {ant_tdata* ant_tvalid ant_tlast ant_tuser*}]
-set_input_delay {*}$outside -max 500 $antenna_inputs
+set_input_delay {*}$outside -max 550 $antenna_inputs
 set_input_delay {*}$outside -min 0 $antenna_inputs
-set_output_delay {*}$outside -max 510 [get_ports ant_tready]
+set_output_delay {*}$outside -max 580 [get_ports ant_tready]
 set_output_delay {*}$outside -min 0 [get_ports ant_tready]
 
 # Reset and head mode from the top
-# Both come from registers in the top's east end, up to 500 um away.
+# Both come from register stages in the port strip below the tile. The top needs about
+# 180 ps of the 500, and the rest is kept for the reset's fan-out in the tile.
 set control_inputs [get_ports {rst_n head_mode}]
 set_input_delay {*}$outside -max 500 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
 # Scan data
+# Timed at the core clock although only shifting uses it. The top's ports leave the
+# chains 100 ps, so 500 ps holds with room to spare.
 set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]

@@ -46,15 +46,15 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # outside the tile are the same.
 set west_east_inputs [get_ports {chain_in* status_in* bus_in*}]
 set west_east_outputs [get_ports {chain_out* status_out* bus_out*}]
-set_input_delay {*}$outside -max 260 $west_east_inputs
+set_input_delay {*}$outside -max 280 $west_east_inputs
 set_input_delay {*}$outside -min 0 $west_east_inputs
 set_output_delay {*}$outside -max 800 $west_east_outputs
 set_output_delay {*}$outside -min 0 $west_east_outputs
 
 set antenna_inputs [get_ports {ant_tdata* ant_tvalid ant_tlast ant_tuser*}]
-set_input_delay {*}$outside -max 500 $antenna_inputs
+set_input_delay {*}$outside -max 550 $antenna_inputs
 set_input_delay {*}$outside -min 0 $antenna_inputs
-set_output_delay {*}$outside -max 510 [get_ports ant_tready]
+set_output_delay {*}$outside -max 580 [get_ports ant_tready]
 set_output_delay {*}$outside -min 0 [get_ports ant_tready]
 
 set control_inputs [get_ports {rst_n head_mode}]

@@ -31,5 +31,41 @@ if {![info exists ::env(VIEW_CORNER)]} {
   } else {
     estimate_parasitics -placement
   }
-  write_timing_model -library_name ulbf_tile_$corner -cell_name ulbf_tile $views/ulbf_tile_$corner.lib
+  set view $views/ulbf_tile_$corner
+  write_timing_model -library_name ulbf_tile_$corner -cell_name ulbf_tile $view.nominal.lib
+
+  # Derated delays
+  # write_timing_model sets the constraints' derates aside, so the view is written once
+  # more with every delay annotated at 0.95 (early) and 1.05 (late) of its own. The
+  # setup and hold arcs of the inputs then carry the tile's derate, data and clock
+  # alike, and the top, which derates a macro's delay arcs itself but never its check
+  # arcs, takes the delay arcs from the nominal view.
+  set channel [open $view.modules w]
+  foreach module [[ord::get_db_block] getModInsts] {
+    puts $channel [$module getHierarchicalName]
+  }
+  close $channel
+  write_sdf -digits 4 $view.sdf
+  exec python3 $project_root/flow/ulbf_tile/derated_views.py scale $view.sdf $view.derated.sdf \
+    --modules $view.modules --early 0.95 --late 1.05
+  # write_sdf also gives some cells' arcs a second time under a condition, which
+  # read_sdf cannot match to the libraries' arcs, so those entries are not reported.
+  # The check below counts the arcs that took no delay.
+  suppress_message STA 191
+  read_sdf $view.derated.sdf
+
+  # Every cell arc must take its derated delay.
+  sta::redirect_file_begin $view.annotation.rpt
+  report_annotated_delay -cell
+  sta::redirect_file_end
+  set channel [open $view.annotation.rpt]
+  set annotation [read $channel]
+  close $channel
+  if {![regexp {cell arcs\s+(\d+)\s+(\d+)\s+(\d+)} $annotation -> arcs annotated missing] || $missing != 0} {
+    error "derated delays reach only part of the cell arcs:\n$annotation"
+  }
+  write_timing_model -library_name ulbf_tile_$corner -cell_name ulbf_tile $view.derated.lib
+  exec python3 $project_root/flow/ulbf_tile/derated_views.py merge \
+    $view.nominal.lib $view.derated.lib $view.lib
+  file delete $view.sdf $view.derated.sdf $view.modules $view.nominal.lib $view.derated.lib
 }

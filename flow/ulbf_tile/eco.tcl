@@ -48,6 +48,13 @@ if {$::env(ECO_STEP) eq "extract"} {
   write_spef $build/eco.spef
   exit
 }
+# The constraints are read again once the parasitics are in, so that the port budgets
+# count from the register that sign-off takes, and the parasitics again after them,
+# since the constraints' loads come later.
+foreach name [scene_names] {
+  read_spef -corner $name $build/eco.spef
+}
+read_modes
 foreach name [scene_names] {
   read_spef -corner $name $build/eco.spef
 }

@@ -32,6 +32,10 @@ write_spef $build/final.spef
 foreach name [scene_names] {
   read_spef -corner $name $build/final.spef
 }
+read_modes
+foreach name [scene_names] {
+  read_spef -corner $name $build/final.spef
+}
 
 # Reports
 report_scenes $reports/final.slack.rpt

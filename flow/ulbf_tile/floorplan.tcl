@@ -5,11 +5,12 @@ set build $::env(TILE_BUILD)
 load_stage $build/synth.odb $project_root/flow/constraints/ulbf_tile_func.sdc {SS FF}
 
 # Outline
-# The first synthesis gave 5,416 um2 of cells and 6,240 um2 after scan and placement.
-# With 10% more for the clock tree and hold repair they fill 58% of 91.8 by 131.76 um.
+# The routed tile held 6,462 um2 of cells, which need 11,141 um2 at 58%. The
+# outline is 1640 sites by 468 rows (11,190 um2), and its height gives the die its
+# 8:1 shape within the die's area goal.
 # The core keeps 1.08 um clear at every edge for the pins and the ends of the straps.
-set tile_width 91.8
-set tile_height 131.76
+set tile_width 88.56
+set tile_height 126.36
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $tile_width $tile_height] \

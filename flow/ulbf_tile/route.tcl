@@ -15,13 +15,37 @@ set_global_routing_layer_adjustment M2-M6 0.25
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/route.congestion.rpt
+
+# The constraints are read again on the routes' parasitics, so that the port budgets
+# count from the register that sign-off takes, and the parasitics again after them.
+estimate_parasitics -global_routing
+read_modes
 estimate_parasitics -global_routing
 report_scenes $reports/route.global.rpt
 
 # Repair on global-route parasitics
+# Port paths get 15 ps more hold margin than the rest. Their capture registers sit on
+# late leaves of the tree, and between this estimate and extraction the bus registers
+# behind bus_in lost 15 ps of hold at FF, ending at -3.3 ps with no cell left that the
+# swaps after routing could slow. The constraints are read again afterwards.
+proc port_hold_budget {delay} {
+  foreach mode {func shift} {
+    sta::set_cmd_scene [sta::find_scene ${mode}_ss]
+    set ::clock_arrival::referenced {}
+    set inputs [get_ports {chain_in* status_in* bus_in* ant_tdata* ant_tvalid ant_tlast
+      ant_tuser* rst_n head_mode scan_in*}]
+    if {$mode eq "shift"} {
+      lappend inputs {*}[get_ports scan_en]
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min $delay $inputs
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
+port_hold_budget -15
 repair_timing -hold -hold_margin 10
+read_modes
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route.congestion_repair.rpt
