@@ -778,11 +778,132 @@ every flop of their pipelines and FIFOs is cleared.
 Clocking
 ~~~~~~~~
 
-clk enters on the south edge at the middle of the strip and runs east and west in the
-port strip, from where each tile takes it at its south edge. The clock of tiles 0 to 3
-passes a clock gate in the top, enabled by the sequencer. Skew between port
-registers of neighbouring tiles, and across the strip, must stay within 30 ps, because
-every hop between tiles is a single-cycle path.
+clk enters on the south edge in the channel between tiles 4 and 5 (x = 468 um). A buffer
+beside the pin drives three parts, laid along the port strip.
+
+* An H-tree to the eight tile pins. Its root stands midway between the clock pins of
+  tiles 3 and 4, its halves midway between those of tiles 1 and 2 and of tiles 5 and 6,
+  its pairs midway between neighbouring pins, and each pin has a buffer of its own
+  beside it. Every pin is reached over the same buffers and 395 um of wire, so the pins
+  are balanced by construction. The node of tiles 0 to 3 is their clock gate, enabled by
+  the sequencer, and the node of tiles 4 to 7 is a buffer of the gate's delay.
+* An arm, 434 um east and 68 um north, to the root of the east region's tree. The tree
+  builder makes that tree for the top's registers, in clusters of at most 12 sinks within
+  40 um, and clocks the formation's clock gate early by the latency of the gate's own
+  subtree. Each SRAM clock pin has a buffer of its own beside it, fed at the depth of
+  the register leaves nearby.
+* Taps for the registers in the port strip (the sequencer's last stages, the clamps'
+  stages and the reset synchronizers of tiles 4 to 7), each delayed to the east
+  registers' mean arrival.
+
+Skew between port registers of neighbouring tiles, and across the strip, must stay
+within 30 ps, because every hop between tiles is a single-cycle path. The tiles'
+registers and the top's are therefore balanced at their means, and the clock pin stands
+where its two paths take equal time.
+
+The arrival follows from the strip's length and from two trees. At SS, with clock wires
+estimated on M5, a spine stage (a BUFx16f driving 90 um of wire) takes 40 to 43 ps, about
+0.46 ps a micron. The tile pins are seven stages and 395 um from the clock pin, about
+285 ps, and the tile's own tree adds 226 ps (its view's early and late 196 and 256 ps),
+so its registers see about 510 ps. The east root is seven stages and 502 um from the pin,
+about 265 ps, and the east region's tree below it is eight levels deep for 12,000 sinks,
+about 250 ps, so the top's registers see about 515 ps. Moving the pin one tile pitch east
+takes two stages off the arm and adds two to the H-tree, which is how the pin's place was
+chosen.
+
+About 400 ps at every register is not within reach of these wires. The farthest tile pin
+(x = 74 um) and the east root (x = 920 um, 65 um up) are 911 um of spine apart, about
+430 ps, and the trees below them add 226 and 250 ps, so with the pin placed to balance
+the two sides, each comes to about 455 ps before the buffer at the pin, the clock gate
+and the H-tree's branching, which add about 50 ps. A straight spine would save only the
+branching, since it must delay its near taps to its far one. The routed spine, which the
+router can lay on M6 and M7 at about 60% of the estimate's resistance, is expected to take
+part of the difference back. The targets are therefore about 285 ps at the tile pins
+(the eight within 10 ps) and about 515 ps at every register of the die, the tiles' and
+the top's means within 20 ps of each other.
+
+On-chip variation is timed with 5% derates, late at the launch and early at the capture.
+Each picosecond of clock that a path's two registers do not share therefore costs
+0.05 ps of setup margin at each end where it stands, and as much of hold margin. A port
+path shares no clock with the logic outside the die, so the whole insertion of its
+register counts: 25.8 ps of a port budget at 515 ps, against 36.6 ps at the 732 ps of
+the previous tree, where the port into tile 2 lost 61.3 ps between the early and late
+arrivals at its pin. Between neighbouring tiles the H-tree shares all but the pin
+buffers of tiles 0 and 1 (and of each other pair), all but about 70 ps on each side of
+tiles 1 and 2, and all but about 190 ps on each side of tiles 3 and 4, whose halves part
+at the root.
+
+Budgets between tile and top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile port is timed twice: inside the tile against the budget of the tile's constraints,
+and at the top through the tile's views. The budgets are derived from the top's side, so
+that a tile that meets them and a top that meets its own limits also meet timing when
+the die is timed flat. Figures are at SS in picoseconds, and a budget counts from the
+mean clock arrival at the tile's own registers, as every port budget does.
+
+The clock plan fixes the terms. clk reaches every tile pin 200 ps after the port, the
+eight pins within 20 ps of each other, the tile's tree adds about 200 ps, and the top's
+registers sit at a mean of about 400 ps. We allow 20 ps of skew between the mean of a
+tile's registers and that of the top's. The spine from the port to each tap is shared by
+all its branches, and the branch from the spine to a tile pin (the tap buffer, and for
+tiles 0 to 3 the clock gate, about 50 ps in all) is not. A path pays 5% on the part of
+its clock that its two ends do not share, late at the launch and early at the capture.
+A port that the top times from the mean of its own registers shares no clock with the
+tile, since logic outside the die launches or captures it. The tile's own timing already
+counts one term: it times its inputs from the late arrival at its reference register and
+its outputs against the same late arrival, 10 ps over the mean.
+
+With ``D`` the part of the path outside the tile, ``S`` the skew allowance, ``U`` the
+clock not shared at each end and ``L`` the tile's tree of 200 ps, a budget needs
+
+* input: ``D + S + 0.05 U(launch) + 0.05 U(pin) - 0.05 L``
+* output: ``D + S + 0.05 U(pin) + 0.05 L + 0.05 U(capture)``
+* hop between neighbours: ``T - u + D + S + 0.05 (U(launch) + U(capture))`` for both
+  budgets together, since the hop is timed once, with one uncertainty ``u`` of 30 ps,
+  and the reference terms of the two tiles cancel
+
+=====================================  =========  =====  ======  =====  ======  ======
+Ports                                  ``D``      ``S``  Derate  Need   Budget  Margin
+=====================================  =========  =====  ======  =====  ======  ======
+antenna stream into the tile           500        20     20      540    550     10
+``ant_tready`` out                     510        20     40      570    580     10
+hop between tiles: chain, status, bus  60         20     7       1,057  1,080   23
+bus from the top into tile 7           150        20     4       174    280     106
+chain, status from tile 7 to the top   150        20     24      194    800     606
+``rst_n``, ``head_mode``               150        20     4       174    500     326
+``scan_in`` in func                    150        20     20      190    500     310
+``scan_out`` in func                   160        20     40      220    500     280
+``scan_in``, ``scan_out`` in shift     1,060      20     40      1,120  5,000   3,880
+=====================================  =========  =====  ======  =====  ======  ======
+
+The parts outside the tile are these. The antenna stream has the top's 450 ps port limit
+and 50 ps for the port buffer, a hold buffer and the wire up to the tile, and
+``ant_tready`` 60 ps for its clamp, the port buffer and the wire. A hop has the channel
+wire, a repair buffer and, between tiles 3 and 4, the clamp. The bus driver, the chain
+receiver and the register stages of ``rst_n`` and ``head_mode`` are registers of the top
+about 100 um from the tile pin at most, which we take as 150 ps of clock-to-output, wire
+and setup. The scan ports have the top's limit of a tenth of the period, 100 ps in func
+and 1 ns in shift.
+
+The derate column follows from the clock. A port that the chip launches or captures pays
+5% of the top's 400 ps and of the pin's 200 ps, and the tile's 10 ps is added at an output
+and taken off at an input (20 ps in, 40 ps out). A hop pays 5% on two branches and one
+spine segment between taps, 125 ps in all (6.3 ps, taken as 7). A path between a top register and a
+tile pays 5% on the top register's 230 ps below the spine and on the 50 ps branch, with
+the tile's 10 ps taken off at an input and added at an output (4 ps in, 24 ps out).
+
+Every margin keeps at least 10 ps for what the tile's views cannot show. The views carry
+the tile's own derate in their setup and hold arcs, but their arcs are single numbers
+timed from an ideal clock pin and ideal input slews, so the top cannot see how its tap
+and its drivers load and slow the tile's first cells (tetepare-ulbf integration notes,
+section Hand-off views). The tile's clock pin drives one buffer beside it to keep that
+error small. Of the hop's 23 ps, the other 13 ps allow the top's tree up to 250 ps more
+unshared clock between two neighbours than the tap branches above.
+
+Hold budgets are zero. A tile repairs hold at its ports against an input that changes
+right at its registers' mean, and the top holds its own paths into the tiles through the
+views, whose hold arcs carry the tile's derate.
 
 Floorplan
 ---------
@@ -792,27 +913,27 @@ south and the fronthaul packetizer to the north. Tile 0 is at the west end and t
 the east end. From south to north come a port strip, the row of tiles, and a half-row
 margin.
 
-The outline follows from the first synthesis of the tile, which gave 5,416 um2 of cells.
-The tile is placed at 91.8 by 118.8 um (10,906 um2), so the synthesized cells fill 49.7%
-of it and the growth from scan flops, repair and the clock tree may reach the 58% target.
+The outline follows from the routed tile, which held 6,462 um2 of cells and so needs
+11,141 um2 at the 58% target. The tile is placed at 88.56 by 126.36 um (11,190 um2, 1640
+sites by 468 rows).
 The figures below follow from that outline. Those that rest on the top's cell area or on
 the SRAM abstracts are estimates until the top has been synthesized and placed.
 
 =========================================  ==========================================
 Quantity                                   Value
 =========================================  ==========================================
-tile outline                               91.8 x 118.8 um (440 rows of 0.27 um)
-tile pitch                                 97.2 um (channels of 5.4 um)
-port strip                                 y 0 to 4.32 um, tiles at y = 4.86 um
-die height                                 4.86 + 118.8 + 0.54 = 124.2 um
-die width (8:1)                            993.6 um
-tile ``t`` lower left corner               x = 0.54 + 97.2 t, y = 4.86
-top region                                 x from 778.14 um to the east edge
-die area                                   123,405 um2
-tile outlines, eight                       87,247 um2
-top's own area (die less tile outlines)    36,158 um2
-SRAMs, ten 16.72 x 84.0, two 8.36 x 33.6   14,607 um2 (40.4% of the top's own area)
-top cells allowed at 54%                   4,919 um2 (estimate)
+tile outline                               88.56 x 126.36 um (468 rows of 0.27 um)
+tile pitch                                 94.176 um (channels of 5.616 um)
+port strip                                 y 0 to 8.10 um, tiles at y = 8.64 um
+die height                                 8.64 + 126.36 + 0.54 = 135.54 um
+die width (8:1)                            1084.32 um
+tile ``t`` lower left corner               x = 0.54 + 94.176 t, y = 8.64
+top region                                 x from 753.95 um to the east edge
+die area                                   146,969 um2
+tile outlines, eight                       89,524 um2
+top's own area (die less tile outlines)    57,445 um2
+SRAMs, ten 16.72 x 84.0, two 8.36 x 33.6   14,607 um2 (25.4% of the top's own area)
+top cells allowed at 54%                   16,414 um2
 =========================================  ==========================================
 
 Utilization is defined by the project, because sign-off's figure counts the tiles as
@@ -847,9 +968,8 @@ channel in the top is at least 14 um wide.
 The top region must be wide enough for its SRAM columns and seven logic channels, which
 is ``10 x 16.72 + 8.36 + 7 x 14 = 273.6`` um. With a tile of width ``w`` and height
 ``h`` the top region is ``8 (h - w) + 3.78`` um wide, so the tile must be at least 33.7 um
-taller than it is wide. The present outline (``h - w = 27`` um) gives 215.5 um and does
-not meet this, and the tile outline must be recomputed with the same area and a taller
-aspect before the top is placed.
+taller than it is wide. The outline of 88.56 by 126.36 um is 37.8 um taller than it is
+wide, which meets this.
 
 Pins
 ~~~~
@@ -880,7 +1000,7 @@ south  ``ant<t>_*`` (69) and ``scan_in``, ``scan_out`` bits         616
        ``4t`` to ``4t + 3`` over each tile ``t``
 south  ``est_*`` and top scan bits 35 to 32, below the estimate     147
        SRAMs
-south  clk, rst_n, scan_en, scan_mode, middle of the strip         4
+south  clk, rst_n, scan_en, scan_mode, channel of tiles 4 and 5    4
 north  ``lyr_*`` above the output stage                            39
 north  APB, irq, pclk, presetn, ``pm_sw_off_req``,                 90
        ``pm_sw_pgood`` above the sequencer

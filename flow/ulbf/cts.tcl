@@ -33,6 +33,12 @@ write_db $out/cts.odb
 # Reports
 estimate_parasitics -placement
 report_scenes $reports/cts.slack.rpt
+report_clock_arrivals $reports/cts.clock.rpt
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+puts "hold buffers: $hold_buffers"
 report_paths $reports/cts
 write_report $reports/cts.design.rpt {
   report_clock_skew

@@ -23,7 +23,11 @@ set tile_height [um [$tile_master getHeight]]
 # that the plan's 54% asks for (56% with a 4.32 um strip at placement).
 set port_strip 8.10
 set tile_y [expr {$port_strip + 0.54}]
-set tile_pitch [expr {$tile_width + 5.4}]
+# The channels between tiles are at least 5.4 um, and the pitch is a multiple of both the
+# site (0.054 um) and the M5 track pitch (0.048 um), so that every tile's south pins land
+# on the top's tracks as tile 0's do: with 88.56 um tiles and 5.4 um channels, the odd
+# tiles' pins fell between tracks and pin access stopped (DRT-0073).
+set tile_pitch [snap_up [expr {$tile_width + 5.4}] 0.432]
 set die_height [expr {$tile_y + $tile_height + 0.54}]
 set die_width [expr {8 * $die_height}]
 set switched_east [expr {0.54 + $tile_pitch * 3 + $tile_width}]
@@ -188,12 +192,13 @@ for {set t 0} {$t < 8} {incr t} {
   set_io_pin_constraint -pin_names $names -region [span bottom $west $east]
 }
 
-# clk, rst_n and the scan controls enter at the middle of the strip.
-set middle [snap [expr {$die_width / 2}] 0.048]
-set south_middle {clk rst_n scan_en scan_mode}
-for {set i 0} {$i < [llength $south_middle]} {incr i} {
-  place_pin -pin_name [lindex $south_middle $i] -layer $pin_layer -pin_size {0.024 0.384} \
-    -location [list [expr {$middle + 0.48 * ($i - 1.5)}] 0.192] -force_to_die_boundary
+# clk, rst_n and the scan controls enter in the channel between tiles 4 and 5, where the
+# clock's spine to the tile pins and its arm to the east region's tree take equal time.
+set clock_entry [snap [expr {0.54 + 4 * $tile_pitch + $tile_width + ($tile_pitch - $tile_width) / 2}] 0.048]
+set entry_pins {clk rst_n scan_en scan_mode}
+for {set i 0} {$i < [llength $entry_pins]} {incr i} {
+  place_pin -pin_name [lindex $entry_pins $i] -layer $pin_layer -pin_size {0.024 0.384} \
+    -location [list [expr {$clock_entry + 0.48 * ($i - 1.5)}] 0.192] -force_to_die_boundary
 }
 
 # Estimates south below their SRAMs, the top's own chains beside them

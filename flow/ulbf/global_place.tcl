@@ -22,15 +22,32 @@ if {$switched ne "NULL"} { odb::dbGroup_destroy $switched }
 set switched [$block findRegion PD_SW]
 if {$switched ne "NULL"} { odb::dbRegion_destroy $switched }
 
+# Synthesis buffers
+# Synthesis leaves its fan-out buffering as series chains, each buffer with ten loads
+# and the next buffer: on the third pass a chain of eleven from
+# u_estimate_accumulator/stage2_factor[8] took about 500 ps, and the ECO that rebuilt it
+# as a tree on Steiner estimates lost 130 ps once routed. Every buffer goes before
+# global placement, and the placement's repair_design builds each net's tree on placed
+# loads. No clock tree exists yet, so the command's sweep of all buffers is meant.
+proc buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^BUFx} [[$inst getMaster] getName]]} { incr count }
+  }
+  return $count
+}
+set buffers [buffer_count]
+remove_buffers
+puts "synthesis buffers removed: [expr {$buffers - [buffer_count]}] of $buffers"
+
 # Scan flops
 # scan_replace crashes on asap7, so every DFFHQN is rebuilt as the SDFH of the same
 # drive and flavour under its own name. The reset synchronizers keep their
 # asynchronous flops, which have no scan twin, and the two-flop synchronizers stay
 # out of scan as the plan has it, so that no scan multiplexer delays their second
-# stage. The enables join scan_en only after
-# global placement: as one net of 12,000 pins to a port at the middle of the strip,
-# it pulled the output stage and the engines west into the channels between tiles,
-# and each timing-driven round spent most of its time rebuffering it.
+# stage. The enables join scan_en only at placement: as one net of 12,000 pins to a port
+# on the south edge, it pulled the output stage and the engines west into the channels
+# between tiles, and each timing-driven round spent most of its time rebuffering it.
 set db [ord::get_db]
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -61,16 +78,37 @@ puts "scan flops: [llength $scan_flops]"
 # the clamps under tiles 0 to 3 within one cycle or within the ports' budget, while
 # their inputs have a cycle each (stages) or are asynchronous (synchronizers).
 # Wirelength alone puts them anywhere along the strip, so they are fixed under the
-# middle of tiles 0 to 3, and the head-mode and chain-clamp stages in the channel
-# between tiles 3 and 4.
+# middle of tiles 0 to 3, where the clock tree's node for those tiles stands (midway
+# between the clock pins of tiles 1 and 2), and the head-mode and chain-clamp stages
+# in the channel between tiles 3 and 4.
 # The earlier stages were left to the placer, which put them beside the sequencer or
 # beside the last stage, so that one stage spanned 580 to 660 um in a cycle: at global
 # route on commit 76c2862 the sequencer's mute state missed the first chain-clamp
 # stage by 447 ps. They are fixed in the port strip at even steps between the
-# sequencer (about x = 967 um) and the last stage.
-set lower_middle [expr {0.54 + 2 * 97.20 - 2.70}]
-set channel_middle [expr {0.54 + 3 * 97.20 + 91.80 + 2.70}]
-set sequencer_x 967.0
+# sequencer, in the channel east of the workspaces, and the last stage.
+proc clock_pin_x {tile} {
+  lassign [[[[ord::get_db_block] findInst $tile] findITerm clk] getAvgXY] found x y
+  return [ord::dbu_to_microns $x]
+}
+set lower_middle [expr {([clock_pin_x u_tile1] + [clock_pin_x u_tile2]) / 2}]
+set channel_middle [expr {([ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] xMax]] + \
+  [ord::dbu_to_microns [[[$block findInst u_tile4] getBBox] xMin]]) / 2}]
+set workspace_east 0
+set estimate_west 1e9
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    fakeregfile_128x64 { set workspace_east [expr {max($workspace_east, [ord::dbu_to_microns [$box xMax]])}] }
+    fakeram_256x128 {
+      if {[regexp {^u_est} [$inst getName]]} {
+        set estimate_west [expr {min($estimate_west, [ord::dbu_to_microns [$box xMin]])}]
+      }
+    }
+  }
+}
+set sequencer_x [expr {($workspace_east + $estimate_west) / 2}]
+puts [format "anchors: tiles 0 to 3 at %.2f, channel 3 to 4 at %.2f, sequencer at %.2f um" \
+  $lower_middle $channel_middle $sequencer_x]
 proc between {from to step steps} { expr {$from + ($to - $from) * $step / double($steps)} }
 set anchors [list \
   {^u_lower_pgood_sync/} lower \
@@ -139,11 +177,6 @@ global_placement -density 0.72
 # Legalization may move the fixed registers to the nearest free sites.
 foreach inst $anchored { $inst setPlacementStatus PLACED }
 
-# Scan enables
-set scan_enable [[$block findBTerm scan_en] getNet]
-foreach flop $scan_flops {
-  [$flop findITerm SE] connect $scan_enable
-}
 
 # Scan chains
 # The top's own flops form four chains on scan_in and scan_out 32 to 35: pclk's

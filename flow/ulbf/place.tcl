@@ -11,6 +11,60 @@ set_estimates
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set reports $::env(TOP_OUT)/reports
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Fan-out trees
+# Groups of at most size items {x y payload} close together, split in halves across the
+# wider spread
+proc nearby_groups {items size} {
+  if {[llength $items] <= $size} { return [list $items] }
+  set xs [lsort -integer [lmap item $items { lindex $item 0 }]]
+  set ys [lsort -integer [lmap item $items { lindex $item 1 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set items [lsort -integer -index $axis $items]
+  # halves of whole groups, so that no group is left small
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set cut [expr {(($groups + 1) / 2) * [llength $items] / $groups}]
+  return [concat [nearby_groups [lrange $items 0 [expr {$cut - 1}]] $size] \
+    [nearby_groups [lrange $items $cut end] $size]]
+}
+
+# A buffer of master at the centre of items, driving their pins; returns {x y input}
+set tree_serial 0
+proc group_buffer {master items prefix} {
+  global block tree_serial
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 0 }]] / [llength $items]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / [llength $items]}]
+  while {[$block findInst ${prefix}_$tree_serial] ne "NULL"} { incr tree_serial }
+  set buffer [odb::dbInst_create $block $master ${prefix}_$tree_serial]
+  set output [odb::dbNet_create $block ${prefix}_net_$tree_serial]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $output
+  foreach item $items {
+    [lindex $item 2] disconnect
+    [lindex $item 2] connect $output
+  }
+  return [list $x $y [$buffer findITerm A]]
+}
+
+# Scan enables
+# The scan enable is constant in every mode, so no repair after placement sees its
+# nets: on the third pass a leaf of 17 flops spread over 40 um routed at 609 ps of
+# slew. Its leaves are made here, a buffer at the centre of each group of at most 16
+# flops close together, and the repair below builds the tree above them.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set items {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  lappend items [list {*}[$inst getLocation] [$inst findITerm SE]]
+}
+set leaves [nearby_groups $items 16]
+foreach group $leaves {
+  [lindex [group_buffer [$db findMaster BUFx4_ASAP7_75t_R] $group scan_enable_leaf] 2] connect $scan_enable
+}
+puts "scan enable leaves: [llength $leaves] for [llength $items] flops"
 
 # Electrical repair and legal placement
 # scan_en and scan_mode are constant in every mode's constraints, which keeps
@@ -22,6 +76,99 @@ repair_design
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 detailed_placement
 check_placement -verbose
+
+# Fan-out chains
+# repair_design buffers a net of many loads as a series run of buffers, each taking some
+# of the loads and the next buffer: u_estimate_accumulator/stage2_factor[13] reached its
+# far loads over six in series (about 230 ps at placement), and on the third pass such a
+# chain cost the routed top its last setup miss. Each buffer tree that holds a series run
+# of at least four buffers on a setup path within 20 ps of failing is taken out, and its
+# loads are hung on a tree of at most two levels: leaf buffers of at most eight loads
+# close together, under branch buffers of at most eight. A tree of more than 512 loads
+# (the formation's reset) stays. The repair that follows sizes the new nets.
+proc is_buffer {inst} {
+  return [regexp {^BUFx[0-9]+f?_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName]]
+}
+proc chain_roots {margin length} {
+  set roots {}
+  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+  foreach path_end $paths {
+    set run {}
+    set runs {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && [is_buffer $inst]} {
+        lappend run $inst
+        continue
+      }
+      if {[llength $run] >= $length} { lappend runs $run }
+      set run {}
+    }
+    if {[llength $run] >= $length} { lappend runs $run }
+    foreach run $runs {
+      # up through buffers to the net of the tree's driver; a port's buffer stays
+      set net [[[lindex $run 0] findITerm A] getNet]
+      if {[llength [$net getBTerms]]} { set net [[[lindex $run 0] findITerm Y] getNet] }
+      while {[$net getFirstOutput] ne "NULL" && [is_buffer [[$net getFirstOutput] getInst]]} {
+        set above [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        if {[llength [$above getBTerms]]} break
+        set net $above
+      }
+      if {[$net getSigType] eq "SIGNAL"} { dict set roots [$net getName] 1 }
+    }
+  }
+  return [dict keys $roots]
+}
+# The buffers under net, and the pins that they and net feed; a buffer that drives a port
+# stays as a load.
+proc tree_under {net buffers_var loads_var} {
+  upvar $buffers_var buffers
+  upvar $loads_var loads
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [expr {[is_buffer $inst] ? [[$inst findITerm Y] getNet] : "NULL"}]
+    if {$output ne "NULL" && ![llength [$output getBTerms]]} {
+      lappend buffers $inst
+      tree_under $output buffers loads
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+estimate_parasitics -placement
+set rebuilt 0
+foreach name [chain_roots 20 4] {
+  set root [$block findNet $name]
+  set buffers {}
+  set loads {}
+  tree_under $root buffers loads
+  if {[llength $loads] > 512} {
+    puts "fan-out tree under $name: [llength $loads] loads, left as it is"
+    continue
+  }
+  set items [lmap iterm $loads { list {*}[lrange [$iterm getAvgXY] 1 2] $iterm }]
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set inputs [lmap group [nearby_groups $items 8] { group_buffer [$db findMaster BUFx4f_ASAP7_75t_SL] $group fanout_leaf }]
+  set leaf_count [llength $inputs]
+  if {$leaf_count > 8} {
+    set inputs [lmap group [nearby_groups $inputs 8] { group_buffer [$db findMaster BUFx8_ASAP7_75t_SL] $group fanout_branch }]
+  }
+  foreach item $inputs { [lindex $item 2] connect $root }
+  puts "fan-out tree under $name: [llength $buffers] buffers out, [llength $loads] loads on $leaf_count leaves"
+  incr rebuilt
+}
+if {$rebuilt} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  check_placement -verbose
+}
 
 # Setup repair with ideal clocks
 

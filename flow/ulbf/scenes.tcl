@@ -102,3 +102,98 @@ proc report_paths {prefix} {
     }
   }
 }
+
+# The tile's own clock latency at SS from its view, midway between the early and late
+# clock tree paths, as the mean arrival counts a register, in seconds
+proc tile_insertion {} {
+  set lib {}
+  foreach file $::env(TOP_MACRO_LIBS) {
+    if {[string match *ulbf_tile_*.lib $file]} { set lib [regsub {_[A-Z]+\.lib$} $file _SS.lib] }
+  }
+  if {$lib eq ""} { error "no tile view among TOP_MACRO_LIBS" }
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $type;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\""
+    if {![regexp $pattern $text -> value]} { error "no $type rise value in $lib" }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2 * 1e-12}]
+}
+
+# Rising clock arrival at a pin in the slow functional scene, midway between early and
+# late, in seconds
+proc slow_arrival {name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { error "no timing pin $name" }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  foreach clock [dict keys $times] {
+    dict for {corner time} [dict get $times $clock] {
+      if {[string tolower $corner] eq "func_ss"} { return $time }
+    }
+  }
+  error "no slow arrival at $name: $times"
+}
+
+proc arrival_summary {label values} {
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [format "%-30s %6d %8.1f %8.1f %8.1f" $label [llength $values] [expr {$mean * 1e12}] \
+    [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+}
+
+# Clock arrivals of clk at SS in the functional mode, in ps: the top's registers, the
+# tiles' clock pins, the tiles' registers (pin plus the view's own latency) and the top's
+# registers on port paths
+proc report_clock_arrivals {file} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set registers {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      if {[string tolower $corner] eq "func_ss"} { dict set registers [sta::get_full_name $pin] $time }
+    }
+  }
+  if {![dict size $registers]} { error "no slow arrival at any register of clk" }
+  set times [dict values $registers]
+  set lines {}
+  lappend lines [format "%-30s %6s %8s %8s %8s" group count mean min max]
+  lappend lines [arrival_summary "top registers" $times]
+
+  set tile_pins {}
+  foreach inst [lsort -dictionary [lmap i [[ord::get_db_block] getInsts] {
+      if {[[$i getMaster] getName] eq "ulbf_tile"} { $i getName } else continue }]] {
+    lappend tile_pins [slow_arrival $inst/clk]
+  }
+  lappend lines [arrival_summary "tile clock pins" $tile_pins]
+  set insertion [tile_insertion]
+  lappend lines [arrival_summary [format "tile registers (+%.1f)" [expr {$insertion * 1e12}]] \
+    [lmap time $tile_pins { expr {$time + $insertion} }]]
+
+  # Registers on the data ports of clk
+  set inputs [get_ports {ant*_tdata* ant*_tvalid ant*_tlast ant*_tuser* est_tdata* est_tvalid est_tlast est_tuser* lyr_tready}]
+  set outputs [get_ports {ant*_tready est_tready lyr_tdata* lyr_tvalid lyr_tlast lyr_tuser*}]
+  set ends {}
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+    lappend ends [get_full_name $cell]
+  }
+  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
+    lappend ends [get_full_name $cell]
+  }
+  set port_times {}
+  foreach cell [lsort -unique $ends] {
+    foreach clock_pin [list $cell/CLK $cell/clk] {
+      if {[dict exists $registers $clock_pin]} { lappend port_times [dict get $registers $clock_pin] }
+    }
+  }
+  if {[llength $port_times]} { lappend lines [arrival_summary "top port registers" $port_times] }
+  lappend lines [format "tile pins spread %.1f ps, every register of the die %.1f to %.1f ps" \
+    [expr {([tcl::mathfunc::max {*}$tile_pins] - [tcl::mathfunc::min {*}$tile_pins]) * 1e12}] \
+    [expr {min([tcl::mathfunc::min {*}$times], [tcl::mathfunc::min {*}$tile_pins] + $insertion) * 1e12}] \
+    [expr {max([tcl::mathfunc::max {*}$times], [tcl::mathfunc::max {*}$tile_pins] + $insertion) * 1e12}]]
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
