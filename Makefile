@@ -200,7 +200,7 @@ runs/ulbf_top_final.png: $(TOP)/final.odb flow/common/layout_picture.py
 	  -rd lefs="$(abspath $(TILE_LEF))" -rd width=1200
 
 # One muted symbol on the final netlists, four-state in Icarus, with tiles 0 to 3
-# unknown while their supply is off. It takes about an hour.
+# unknown while their supply is off. It takes about 35 minutes and 8 GB.
 .PHONY: muted-symbol
 muted-symbol: $(TOP)/final.odb $(TILE)/final.odb
 	$(PYTHON) tests/muted_symbol/run.py $(TOP)/final.v $(TILE)/final.v --out $(BUILD)/muted_symbol

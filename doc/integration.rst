@@ -228,9 +228,27 @@ its extracted parasitics, with the inputs driven ideally. The models are at nomi
 ``write_timing_model`` leaves out the 5% on-chip-variation derate of the constraints, so
 the SoC's own derate must cover the arcs. The clock pin's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` give the spread of the insertion delay over the registers inside
-(about 436 to 865 ps at SS). Inside the top, the tiles are timed through their own views,
-which have the same limits. At the tiles' antenna pins, flat timing of both levels reads
-up to 49.5 ps less slack than the views do, and the top misses setup there at SS by
-35.8 ps (run record "Top, third pass", section "Flat timing at SS: the antenna-port miss
-traced"). Every view that contains the SRAMs rests on their
+(about 436 to 865 ps at SS). Every view that contains the SRAMs rests on their
 typical-only abstracts, so their timing is an estimate.
+
+Inside the top, the tiles are timed through their own views, which are written the same
+way, a corner a session, but carry the tile's own derate in their setup and hold arcs.
+``write_timing_model`` sets the constraints' derates aside (a view written with them
+and one written without were the same to the byte), so the session writes the view a
+second time with every cell and net delay annotated at 0.95 of its early and 1.05 of its
+late value, and takes the setup and hold arcs from that one. A setup arc then holds the
+late data path and the early clock inside the tile, and a hold arc the early data path
+and the late clock, so both sides of the derate are there. The clock-to-output arcs stay
+nominal, because the top derates a macro's delay arcs itself (never its check arcs).
+They hold a single, late value, so an output's earliest change reads as that value less
+5% at the top.
+
+What the tile's views cannot show is how the top's clock tap and port drivers load and
+slow the tile's first cells, because each arc is a single number timed from an ideal
+clock pin and ideal input slews. Every port budget of the tile keeps 10 ps of its margin
+for that (tetepare-ulbf specification, section Budgets between tile and top), and the
+tile's clock pin drives one buffer beside it, so the pin is a small load. On the earlier
+tile, whose pin net held about 100 um of wire, the views read 49.5 ps more slack than
+flat timing at an antenna pin (run record "Top, third pass", section "Flat timing at SS:
+the antenna-port miss traced"): 19.2 ps of it was the tile's derate, which the views now
+carry, and 33.0 ps the model of the clock pin.

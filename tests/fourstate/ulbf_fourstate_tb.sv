@@ -142,8 +142,8 @@ module ulbf_fourstate_tb;
   initial begin
     $timeformat(-9, 1, " ns", 0);
     #(ResetLength);
-    @(negedge clk) rst_n = 1'b1;
-    @(negedge pclk) presetn = 1'b1;
+    rst_n = 1'b1;
+    presetn = 1'b1;
 
     repeat (RunCycles) begin
       @(negedge clk);
