@@ -14,37 +14,43 @@ switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
 The picture is the routed strip of the top's third pass after its fourth ECO round (flow of commit d893bc5; drawn by `flow/common/layout_picture.py` from `build/ulbf/final.def`, as `make runs/ulbf_top_final.png` does): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top's logic, filled to the rows' ends, with its SRAM pairs at the east end. The third pass's strip after global route is in `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass in `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die in `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile in `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
-**Status: not signed off.** The tile (`ulbf_tile`) was rebuilt on the RTL of commit
-17aad03, whose checks wait for a first reset, and its full `signoff run` gives SIGNOFF
-PASS at commit ba1fbfa (`runs/ulbf_tile_signoff.rst`). The top's third pass
-(`runs/ulbf_top_pass3.rst`) is routed with no router violation and taken through four
-ECO rounds to its final database and GDS (flow of commit d893bc5). The top's whole
-`signoff run` on that database, at commit f8496d7, ends SIGNOFF OPEN: 26 checks pass
-(setup +13.7 ps at SS and hold +2.3 ps at FF with every slack item passing, clocks,
-routing, drc with no marker in its 339 windows, equiv, gatesim 22 of 22 on the final
-netlist, bench, coverage, mutants, crossings, macros, grid, power at 245.6 mW and ir at
-1.64% at most among them), and size, rtl and lvs stay open, each failing item under its
-row in `signoff/pending`. The specification's limits have since changed: the top's
-cell ceiling is now 206,000 (twice the corrected plan of 103,000), which the count of
-that run (102,270) meets, and both levels have an outline goal (a tile of at most
-11,200 um2, a die of at most 148,000 um2) that the present layouts (12,096 and
-158,913 um2) miss until they are rebuilt. What stays open: the outlines; the two 'tool:' items below; flat timing at SS, -35.8 ps from an antenna
-port into a clock gate inside tile 2; and DR-18 and DR-20, design misses found by directed
-tests after the RTL freeze, whose fixes need a new synthesis of the top. Two items are listed as faults of the
-sign-off command, each with a check of the project's own standing in: the rtl check
-does not pair registers that synthesis merged (`tests/merged/run.py` proves each merge
-on the RTL; the check also leaves 89 arithmetic registers undecided, which only the
-gate-level runs check), and the lvs check counts the tiles' n-wells without their taps
-(`make check-wells-top` stands in, and passes on the final GDS: 4,073 n-wells, all
-tapped). Both were tried again in the whole run on signoff 1.6d and fail as before.
+**Status: not signed off; a rebuild of both levels is under way.** The specification's
+limits changed: the top's cell ceiling is now 206,000 (twice the corrected plan of
+103,000), and both levels have an outline goal (a tile of at most 11,200 um2, a die of
+at most 148,000 um2 as a strip 8:1). The RTL changed after its freeze, each change for a
+failing test or a review finding: DR-18 (a flush and restart after an unrequested fall
+of power-good, with a restart bit on `lyr_tuser[3]`), DR-20 (the loader reads the slot
+that its tag names), the review of the DR-18 flush (DR-21 to DR-24), and registers that
+only copied another are written once. Every directed test passes, and the bench and
+mutants pass in a clean-checkout `make ci` at commit 77d00ec. Synthesis of the new RTL
+gives 115,029 cells of the top's own (build/synth_s13) and keeps every former merged group
+as registers of their own.
 
-**A weakness of the tile's abstract.** Sign-off times the top through the tile's
-Liberty views, which `write_timing_model` writes at nominal delay: they leave out the
-tile's own derate, and sign-off lumps the tile's clock net on the top's driver as a pin
-load and adds the view's internal latency on top. At the worst antenna pin this puts
-sign-off 49.5 ps above flat timing (+13.7 against -35.8 ps). Flat timing
-(`flow/flat_timing.tcl`) is the check that sees such paths; the trace is in
-`runs/ulbf_top_pass3.rst` and in `signoff/pending`.
+- Tile at its new outline, 88.56 x 126.36 um (11,190 um2), with port budgets derived
+  from the top's side and timing views that carry the tile's derate: its whole sign-off
+  run (`build/signoff/ulbf_tile_s13`, flow of commit 77d00ec before its grid change)
+  passes every check but ir, at 0.499% against the tile's 0.4% share on the east edge's
+  output buffers, with setup +2.4 ps at SS and hold +7.1 ps at FF (`runs/ulbf_tile_s13.rst`).
+  The grid's M5 straps now stand mid-pitch for that, and the tile has not yet been run
+  through sign-off with it.
+- Top at its new die, 1084.32 x 135.54 um (146,969 um2), with a new clock distribution
+  (an H-tree to the tile pins, the tiles' clock gate at the node of tiles 0 to 3, no
+  padded root), on the previous netlist: register mean 515 ps against 732, tile pins
+  284 ps against 528, 3,443 hold buffers against 9,461, and global route with no
+  overflow, whose repair then stopped in the router (GRT-0183)
+  (`runs/ulbf_top_s13_clock.rst`, commit 73648c9). Not reached: the new synthesis through
+  the flow, detailed routing, the new ECO stage (one stage of at most two passes, commit
+  a38dc49), a final database, `make signoff`, and flat timing at the new clock.
+- The last routed top is the third pass (flow of commit d893bc5, old RTL and old die),
+  whose whole `signoff run` at commit f8496d7 ended SIGNOFF OPEN with 26 checks passing
+  (`runs/ulbf_top_pass3.rst`). It serves as the reference for the figures below that
+  name it. On its final netlists the new muted-symbol run passes (`tests/muted_symbol`).
+
+Two items are listed as faults of the sign-off command: the rtl check did not pair
+registers that synthesis merged (the copies are now written once, and the check runs
+again on the next final netlist; it also left 89 arithmetic registers undecided), and
+the lvs check counts the tiles' n-wells without their taps (`make check-wells-top`
+stands in, and passes on the third pass's GDS: 4,073 n-wells, all tapped).
 
 **RTL freeze** is declared at commit 24bb000, whose irq synchronizer was the last RTL
 change that the second pass's sign-off run called for. From here an RTL change needs a
@@ -58,20 +64,22 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 |---|---|---|---|---|
 | Throughput | 8 cycles a subcarrier or fewer (125 M/s, 91.7 M/s needed) | 8.0 cycles a subcarrier | bench, run test=workload (b8c9e2b) | met on RTL |
 | Partial sum, tile port to port | 3 cycles at most | 2 cycles, asserted in every bench run | bench (b8c9e2b) | met on RTL |
-| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf, with `+test=scan_reset` and `+test=enable_pause`; the formation cases share fewer runs, since the bench takes twelve at most), 2 of 2 (ulbf_tile) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut8, on the tree of 60fb9ec), 15 of 15 items in the whole run (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
+| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf; `+test=mute` now also loses power-good in a formation and comes back, `+test=enable_pause` holds the next formation), 2 of 2 (ulbf_tile) | `make ci` on a clean checkout (77d00ec); tile: its sign-off run at the new outline (build/signoff/ulbf_tile_s13) | met on RTL |
 | Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | `make bench` (24bb000), whole `signoff run` (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
-| Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 32 of 32 transitions | `tests/sequencer/run.sh` (efa5934) | met on the unit bench |
-| Review cases with directed tests | pass, or listed as known misses | 4 pass, 2 known misses (DR-18, and DR-20: a CTRL.ENABLE pause after the slot switch reloads the marked symbol's last subband with the new slot's weights) | `tests/directed/run.sh` (31f3e31; `pause_after_switch` added at 60fb9ec) | DR-18 and DR-20 open |
+| Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 34 of 34 transitions (FAULT to MUTED and the realignment added), and the RTL's transitions equal the interface's table | `tests/sequencer/run.sh` (e704116) | met on the unit bench |
+| Review cases with directed tests | pass, or listed as known misses | 9 of 9 pass, none listed (DR-18: `pgood_fault`, `pgood_stall`, `pgood_gram`; DR-20: `pause_after_switch`, `pause_pending`) | `tests/directed/run.sh` in `make ci` (77d00ec) | met on RTL |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 with `+test=scan_reset` and `+test=enable_pause` (26 of 30 and 17 of 20 at f8496d7); every survivor has a test or a proof: 30 is caught at LANES 5 (`tests/merge_mutant/run.sh`), 95 by the unit testbench `tests/givens_params/run.sh`, and 1, 5 and 92 are proved by k-induction to change nothing that is seen (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh`) | `signoff run --only bench,mutants,coverage` (build/signoff/ulbf_mut8, on the tree of 60fb9ec); whole `signoff run` (f8496d7); `runs/ulbf_mutants_switch.rst` | met |
-| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | routed, ECO and extracted: setup +13.9 ps at SS, hold +1.2 ps | full `signoff run` on the tile (ba1fbfa), `runs/ulbf_tile_signoff.rst` | met, SIGNOFF PASS |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the new RTL (25 and 17 before the bench was extended); survivors 1 (proved unobservable, `tests/givens/prove_mutant1.sh`), 30 (caught at LANES 5, `tests/merge_mutant/run.sh`), 4, 7, 93 and 96 (judged unobservable or contrived from the RTL, not proved) | `make ci` on a clean checkout (77d00ec) | met |
+| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the new outline, routed, ECO and extracted: setup +2.4 ps at SS, hold +7.1 ps at FF (the previous outline: +13.9 and +1.2 ps, ba1fbfa) | tile sign-off run build/signoff/ulbf_tile_s13 (flow of 77d00ec before its grid change), `runs/ulbf_tile_s13.rst` | met in that run |
 | Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; final stage after the first ECO round -58.1 ps, the second -6.4 ps, the third -109.3 ps (its trees, on Steiner estimates, routed 130 ps slow), the fourth +19.9 ps at SS, hold +7.9 ps SS, +0.6 ps FF; sign-off on the fourth round's final database: setup +13.7 ps at SS, hold +2.3 ps at FF, every slack item passes (flat timing: -35.8 ps at SS, see below) | `make eco4-top final-top` (flow of d893bc5); `signoff run --only` (d893bc5), whole `signoff run` (f8496d7); `runs/ulbf_top_pass3.rst` | met in sign-off's slack check |
-| Tile utilization | 58% | 48.9% placed, 53.8% routed (6,507 um2 of 12,096 um2) | tile flow (d5b799e) | below target: the outline is larger than the cells need |
-| Top utilization (die less tile outlines) | 54% | 50.9% on the final database after the fourth ECO round (17,047 um2 of cells and 14,607 um2 of SRAMs over 62,148 um2) | `flow/check_floorplan.py` on `build/ulbf/final.odb` (flow of d893bc5) | met |
+| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | new tree, previous netlist: top's registers 515 ps mean, tile pins 284 ps, tiles' registers 510 ps (pin plus the view's latency); third pass 732, 528 and 730 ps; hold buffers 3,443 against 9,461 | tree stage (73648c9), `runs/ulbf_top_s13_clock.rst` | met on the previous netlist at the tree stage |
+| Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 53.0% placed, 55.5% routed (6,206 um2 of 11,190 um2) | `flow/check_floorplan.py` in `make ci` (77d00ec); routed: build/signoff/ulbf_tile_s13 | met |
+| Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s13); die: floorplan of 73648c9, not yet signed off | tile met; die open |
+| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | new die, previous netlist: 52.1% placed, 53.5% after the clock tree (57,445 um2 of own area); third pass final 50.9% on the old die, which the band now fails | `flow/check_floorplan.py` (73648c9, `runs/ulbf_top_s13_clock.rst`) | not yet routed |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
 | SLVT share | 35% of cells at most | tile 18.4% placed; top 32.6% on the final database after the fourth ECO round (43,225 of 132,700 cells) | `flow/check_floorplan.py` (4d48fac; top on the final database of d893bc5's flow) | met |
 | Cells, tile | 42,600 planned (corrected from the first estimate of 26,000 after the first synthesis), locked ceiling 78,000 | 42,584 after synthesis | full `signoff run` on the tile (ba1fbfa) | within ceiling |
-| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 115,565 after synthesis, 102,270 with buffers and ties aside as sign-off counts them | `make synth-top` (4d57d50) | within ceiling |
+| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 115,029 after synthesis of the new RTL (115,565 at 4d57d50, 102,270 with buffers and ties aside as sign-off counted them) | `make synth-top` into build/synth_s13 (8e82a9f) | within ceiling |
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained (26 of 26) and exceptions (3 of 3) pass on the final databases of the first two ECO rounds with the built tree; on the fourth round's final database the same three pass | full `signoff run` on the tile (ba1fbfa); top: whole runs (7796b56, b24457e, f8496d7), `signoff run --only` (d893bc5) | met |
 | Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.9 mW; top after the fourth ECO round, at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (SRAM power an estimate) | full `signoff run` on the tile (ba1fbfa); top: whole run (f8496d7), `signoff run --only` (d893bc5) | met |
 | DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after every ECO round; on the fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6, in `--only` runs and again in the whole run; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | full `signoff run` on the tile; top: whole run (f8496d7), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile met; top DRC and routing met, LVS wells open ('tool:') |
@@ -80,7 +88,7 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the fourth ECO round: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at FF (hold +2.4 ps) and SS (hold +13.8 ps) pass, func and mute at SS fail on setup -35.8 ps (TNS -550.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that sign-off reads through the tile's abstract at +13.7 ps; traced: 61.3 ps of it is the top's clock derate at the tile's pin, which neither budget carries | `flow/flat_timing.tcl` (a66877f) by hand on the final netlists and SPEF (flow of d893bc5); the trace with its `REPORT_TO` (583deee) | tile met; top missed, in `signoff/pending` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from the Makefile | all built: the top's abstract LEF and Liberty models at SS, TT and FF (functional mode, nominal delay, inputs driven ideally) from the fourth round's final database; final netlists, SPEF and GDS of both levels; the tile's views | `make abstract-top` (1e34f4b), `make final-top gds-top`, tile flow (ba1fbfa) | met; the Liberty models carry no on-chip-variation derate (`doc/integration.rst`) |
 | MBIST on the final netlist | pass | all 22 gatesim runs pass on the fourth ECO round's final netlist, as on the synthesized netlist and the first and second rounds' final netlists, `test=bist` among them; the tile's own gatesim passes at ba1fbfa | whole `signoff run` (f8496d7; earlier 7796b56, b24457e); tile full run (ba1fbfa) | met |
-| Muted symbol on the final netlist | with tiles 0 to 3 off and their outputs unknown, one 16-antenna symbol matches the model with no unknown in always-on flops; power-up restores 32 antennas | not shown yet: gatesim's `test=mute` passes on the final netlist, but it runs with tiles 0 to 3 powered and their flops known, so it does not show this; the four-state run that does is being written | gatesim in the whole `signoff run` (f8496d7) | open |
+| Muted symbol on the final netlist | with tiles 0 to 3 off and their outputs unknown, one 16-antenna symbol matches the model with no unknown in always-on flops; power-up restores 32 antennas | passes on the third pass's final netlists: 872 layers checked, no unknown port bit or flop outside tiles 0 to 3, tile 4's clamped inputs zero throughout, then 32 antennas; a copy with one partial-sum clamp bypassed fails | `make muted-symbol` (`tests/muted_symbol/run.py`, 5837746) on build/ulbf_pass3 and the tile of ba1fbfa | met on the old netlist; the new one is not built |
 
 ## Using the repository
 
