@@ -47,7 +47,18 @@ same, sign-off --only           d893bc5  sign-off, partial   +13.7    0        +
 same, whole sign-off run        f8496d7  full sign-off OPEN  +13.7    0        +2.3     0         0        16,720 um2
 ``ulbf_mutants_baseline.rst``   761ad86  mutants, 25 of 30
 ``ulbf_mutants_switch.rst``     efa5934  mutants, 26 of 30
+``ulbf_tile_s13.rst``           77d00ec  full sign-off FAIL  +2.4     0        +7.1     0         0        6,206 um2
+``ulbf_top_s13_clock.rst``      73648c9  clock tree, repair  +11.6    0        +13.4                       (53.5%)
+same, global route              73648c9  global route, stop  -86.7    -10,467  +1.0     0
+mutants on the new RTL          8e82a9f  mutants, 25 of 30
+same, bench extended (CI)       77d00ec  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
+
+The tile's run of commit 77d00ec failed only on ir (0.499% against 0.4%), before that
+commit's grid change, which has not been through sign-off. The top's global route on the
+new die had no overflow; its repair then stopped in the router (GRT-0183). The mutant
+run on the new RTL was made on commit 8e82a9f with the tile's assertion change of
+commit 117fb5d applied, before the bench was extended.
 
 The layout picture ``ulbf_tile_place.png`` is the tile at commit 0f8cafd, made by
 ``flow/common/layout_picture.py`` from the placed database (``make
