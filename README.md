@@ -122,7 +122,7 @@ rest.
 | `make flat-timing` | flat timing across the hierarchy in sta, every mode at SS and FF, from each level's final netlist and SPEF (`flow/flat_timing.tcl`; run by hand, `REPORT_TO=pins` expands one path, and `VIEW_CONDITIONS=1` times the tile alone as its abstract's session does) |
 | `tb/lanes.sh` | the testbench on builds with LANES 5 and 6 |
 | `tests/givens_params/run.sh`, `tests/givens_params/prove_mutant92.sh` | the Givens parameter unit's testbench (in `make ci`), and the k-induction proof (SymbiYosys, about 7 minutes, by hand) that sign-off's mutant 92 changes no output |
-| `tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/scheduler/prove_mutant93.sh` | k-induction on miters of sign-off's survivors 1 (proved, about 4 minutes), 5 (proved, seconds) and 93 (not equivalent: the script fails and names the step of a legal replay where the scheduler's outputs differ; `+test=enable_pause` catches it), by hand |
+| `tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/scheduler/prove_mutant93.sh` | k-induction on miters of sign-off's survivors 1 (proved, about 4 minutes), 5 (proved at commit 60fb9ec; since DR-18 the script fails before its proof, because its miter does not model the flush of the Gram feeder and the slot control, a listed miss; the same mutant is survivor 7 of the draw on the new RTL) and 93 (not equivalent: the script fails and names the step of a legal replay where the scheduler's outputs differ; `+test=enable_pause` catches it), by hand |
 | `tests/merge_mutant/run.sh` | the layer merge's surviving mutant, caught by the bench at LANES 5 (fails with `LANES=4`, where the mutant cannot show) |
 
 The test command is `make ci`. It runs signoff's lock, design and bench checks on both
