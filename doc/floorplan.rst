@@ -53,9 +53,9 @@ top's cells at 54%         16,414 um2
 The top's own area is 4,703 um2 smaller than on the previous die (1127.52 x 140.94 um),
 so the cells of the last routed database would fill it to 55.1%. The top's cells must
 therefore come down by about 630 um2 from that database. On the same synthesized
-netlist, the placement now holds 15,338 um2 of cells (52.1%), as it builds the fan-out
-trees that synthesis left as buffer chains, and the clock tree stage 16,100 um2 (53.5%),
-with 3,113 hold buffers (227 um2) where the long tree of the third pass needed 9,461
+netlist, the placement now holds 15,339 um2 of cells (52.1%), as it builds the fan-out
+trees that synthesis left as buffer chains, and the clock tree stage 16,131 um2 (53.5%),
+with 3,443 hold buffers (251 um2) where the long tree of the third pass needed 9,461
 (690 um2). These figures rest on the tile's views and typical-only SRAM models.
 
 The floorplan check (``flow/check_floorplan.py``) holds the top to a band below its
@@ -63,7 +63,7 @@ target, because a top well under 54% stands in a larger die than it needs. One r
 of tile height (0.54 um) moves the die by 16 ``D`` x 0.54 = 1,171 um2 of the top's own
 area, 2.0%, which is 1.1 points of utilization at 54%. The flow adds cells after
 placement: 1.4 points at the clock tree on the new outline (52.1% placed, 53.5% after the
-tree's repair and 3,113 hold buffers) and 0.4 points from the clock tree to the final
+tree's repair and 3,443 hold buffers) and 0.4 points from the clock tree to the final
 database on the third pass. The specification's 54% binds at every stage, so the bands
 are:
 

@@ -808,14 +808,14 @@ estimated on M5, a spine stage (a BUFx16f driving 90 um of wire) takes 40 to 43 
 so its registers see about 510 ps. The east root is seven stages and 502 um from the pin,
 about 265 ps, and the east region's tree below it is eight levels deep for 12,000 sinks,
 about 250 ps, so the top's registers see about 515 ps. Moving the pin one tile pitch east
-takes two stages off the arm and adds two to the H-tree, which is how the pin's place was
-chosen.
+takes a stage off the arm and adds one to the H-tree's trunk, which is how the pin's place
+was chosen.
 
 About 400 ps at every register is not within reach of these wires. The farthest tile pin
-(x = 74 um) and the east root (x = 920 um, 65 um up) are 911 um of spine apart, about
-430 ps, and the trees below them add 226 and 250 ps, so with the pin placed to balance
-the two sides, each comes to about 455 ps before the buffer at the pin, the clock gate
-and the H-tree's branching, which add about 50 ps. A straight spine would save only the
+(x = 74 um) and the east root (x = 902 um, 68 um up) are 896 um of spine apart, about
+410 ps, and the trees below them add 226 and 250 ps, so with the pin placed to balance
+the two sides, each comes to about 445 ps before the buffer at the pin, the clock gate
+and the H-tree's branching, which add about 50 ps more. A straight spine would save only the
 branching, since it must delay its near taps to its far one. The routed spine, which the
 router can lay on M6 and M7 at about 60% of the estimate's resistance, is expected to take
 part of the difference back. The targets are therefore about 285 ps at the tile pins

@@ -136,19 +136,18 @@ no overflow::
     [INFO GRT-0303] Global routing runtime = 00:13:45
 
 against 1,409,980 um and 14 iterations on the third pass. Before repair it read setup
--82.8 ps at SS (TNS -10,467 ps), hold +1.0 ps at SS and +4.5 ps at FF (the third pass:
--13.5, -13.5 and -1.5 ps). The repair's incremental route then stopped::
+-82.8 ps at SS (TNS -10,467 ps) and +181.9 ps at FF, hold +1.0 ps at SS and +4.5 ps at FF
+(the third pass: setup -13.5 ps, hold -13.5 and -1.5 ps). The setup paths were not read.
+The repair then stopped in repair_design, which routes the nets that it makes::
 
     [ERROR GRT-0183] Net net10985: heap underflow during 3D maze routing.
 
-on a net that it had just made. With the tree builder's non-default rules (12 root nets)
-taken off, the workaround that served this error on a clock net before, the route gave
-the same figures (1,085,910 um, no overflow, setup -86.7 ps) and the repair stopped the
-same way on ``net10993``. The rules stay, and the stage now opens its incremental round
-before the repair, as its hold round already did, so that the changed nets are routed
-once, after legalization.
-
-GR3_PLACEHOLDER
+Two more runs of the stage, with its script changed, stopped the same way: with the tree
+builder's non-default rules (12 root nets) taken off, the workaround that served this
+error on a clock net elsewhere (on ``net10993``, after the same route), and with the
+incremental round opened before the repair. Neither is kept, the stage script is as it
+was, and the stage has no database. The route itself took 13 to 16 minutes on 8 threads
+and the stage at most 7.0 GB.
 
 Fixes moved from the ECO rounds
 -------------------------------
@@ -168,11 +167,11 @@ The fixes of the last pass's ECO scripts now stand where their causes lie:
 * Clock leaves. The tree stage sizes up, or splits, every clock leaf whose worst sink is
   over 72 ps of slew at SS (8 leaves), and each SRAM clock pin gets a buffer of its own.
 
-Placement without the chains of synthesis read setup -0.96 ps (TNS -1.8 ps) and 52.1%,
-against -39.6 ps with repair_design's own chains (89 endpoints, first trial at the new
-outline). Gain-based buffering
-(``repair_design -buffer_gain 4``) was tried on the same database: 20,067 buffers, 55.6%
-and -20.2 ps, so it was not taken.
+With the chains rebuilt, placement read setup -0.96 ps (TNS -1.8 ps) at 52.1%. The first
+trial at the new outline, with the buffers of synthesis removed but repair_design's own
+chains left, read -39.6 ps at 89 endpoints. Gain-based buffering (``repair_design
+-buffer_gain 4``) was tried on that trial's database: 20,067 buffers, 55.6% and -20.2 ps,
+so it was not taken.
 
 Utilization
 -----------
@@ -188,13 +187,17 @@ Wall times and memory
 ---------------------
 
 On 8 threads: floorplan 1 min, grid 36 s, global placement 3 min, placement 4 min, the
-tree stage 15 min and its repair 11 min, at most 5.0 GB.
+tree stage 15 min and its repair 11 min, at most 5.0 GB; global route 30 minutes to its
+stop, at most 7.0 GB.
 
 Not done
 --------
 
 * The port skew: the top's port registers span 50.3 ps (475.4 to 525.7 ps) around a mean
   of 515.4 ps, inside sign-off's 5% of the period but not the plan's 30 ps.
-* The shift mode's figures, the clock slew at TT and flat timing were not run.
+* Global route's repair stopped (GRT-0183, above); its setup of -82.8 ps and the
+  -1,009.5 ps before the clock tree's repair were not traced. Detailed routing was not
+  started.
+* The clock slew at TT, sign-off's checks and flat timing were not run.
 * A placement stage was lost when its script was edited while it ran: openroad reads the
   script as it goes, and went on in the edited text.

@@ -138,6 +138,6 @@ from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 # Bump feed points: two rows of 16 um pads on a 50 um pitch, three M9 straps under each
 # pad, VDD_SW over tiles 0 to 3 only, as the floorplan document's Bumps section plans them
-sources.VDD = [["M9", 433.000, 43.58], ["M9", 427.600, 43.58], ["M9", 422.200, 43.58], ["M9", 481.600, 93.58], ["M9", 476.200, 93.58], ["M9", 470.800, 93.58], ["M9", 530.200, 43.58], ["M9", 524.800, 43.58], ["M9", 519.400, 43.58], ["M9", 578.800, 93.58], ["M9", 573.400, 93.58], ["M9", 568.000, 93.58], ["M9", 632.800, 43.58], ["M9", 627.400, 43.58], ["M9", 622.000, 43.58], ["M9", 681.400, 93.58], ["M9", 676.000, 93.58], ["M9", 670.600, 93.58], ["M9", 730.000, 43.58], ["M9", 724.600, 43.58], ["M9", 719.200, 43.58], ["M9", 778.600, 93.58], ["M9", 773.200, 93.58], ["M9", 767.800, 93.58], ["M9", 832.600, 43.58], ["M9", 827.200, 43.58], ["M9", 821.800, 43.58], ["M9", 881.200, 93.58], ["M9", 875.800, 93.58], ["M9", 870.400, 93.58], ["M9", 929.800, 43.58], ["M9", 924.400, 43.58], ["M9", 919.000, 43.58], ["M9", 978.400, 93.58], ["M9", 973.000, 93.58], ["M9", 967.600, 93.58], ["M9", 1032.400, 43.58], ["M9", 1027.000, 43.58], ["M9", 1021.600, 43.58], ["M9", 1081.000, 93.58], ["M9", 1075.600, 93.58], ["M9", 1070.200, 93.58]]
-sources.VDD_SW = [["M9", 28.000, 43.58], ["M9", 22.600, 43.58], ["M9", 17.200, 43.58], ["M9", 82.000, 93.58], ["M9", 76.600, 93.58], ["M9", 71.200, 93.58], ["M9", 130.600, 43.58], ["M9", 125.200, 43.58], ["M9", 119.800, 43.58], ["M9", 179.200, 93.58], ["M9", 173.800, 93.58], ["M9", 168.400, 93.58], ["M9", 227.800, 43.58], ["M9", 222.400, 43.58], ["M9", 217.000, 43.58], ["M9", 281.800, 93.58], ["M9", 276.400, 93.58], ["M9", 271.000, 93.58], ["M9", 330.400, 43.58], ["M9", 325.000, 43.58], ["M9", 319.600, 43.58], ["M9", 379.000, 93.58], ["M9", 373.600, 93.58], ["M9", 368.200, 93.58]]
-sources.VSS = [["M9", 30.600, 93.58], ["M9", 25.200, 93.58], ["M9", 19.800, 93.58], ["M9", 79.200, 43.58], ["M9", 73.800, 43.58], ["M9", 68.400, 43.58], ["M9", 127.800, 93.58], ["M9", 122.400, 93.58], ["M9", 117.000, 93.58], ["M9", 181.800, 43.58], ["M9", 176.400, 43.58], ["M9", 171.000, 43.58], ["M9", 230.400, 93.58], ["M9", 225.000, 93.58], ["M9", 219.600, 93.58], ["M9", 279.000, 43.58], ["M9", 273.600, 43.58], ["M9", 268.200, 43.58], ["M9", 333.000, 93.58], ["M9", 327.600, 93.58], ["M9", 322.200, 93.58], ["M9", 381.600, 43.58], ["M9", 376.200, 43.58], ["M9", 370.800, 43.58], ["M9", 430.200, 93.58], ["M9", 424.800, 93.58], ["M9", 419.400, 93.58], ["M9", 478.800, 43.58], ["M9", 473.400, 43.58], ["M9", 468.000, 43.58], ["M9", 532.800, 93.58], ["M9", 527.400, 93.58], ["M9", 522.000, 93.58], ["M9", 581.400, 43.58], ["M9", 576.000, 43.58], ["M9", 570.600, 43.58], ["M9", 630.000, 93.58], ["M9", 624.600, 93.58], ["M9", 619.200, 93.58], ["M9", 678.600, 43.58], ["M9", 673.200, 43.58], ["M9", 667.800, 43.58], ["M9", 732.600, 93.58], ["M9", 727.200, 93.58], ["M9", 721.800, 93.58], ["M9", 781.200, 43.58], ["M9", 775.800, 43.58], ["M9", 770.400, 43.58], ["M9", 829.800, 93.58], ["M9", 824.400, 93.58], ["M9", 819.000, 93.58], ["M9", 878.400, 43.58], ["M9", 873.000, 43.58], ["M9", 867.600, 43.58], ["M9", 932.400, 93.58], ["M9", 927.000, 93.58], ["M9", 921.600, 93.58], ["M9", 981.000, 43.58], ["M9", 975.600, 43.58], ["M9", 970.200, 43.58], ["M9", 1029.600, 93.58], ["M9", 1024.200, 93.58], ["M9", 1018.800, 93.58], ["M9", 1078.200, 43.58], ["M9", 1072.800, 43.58], ["M9", 1067.400, 43.58]]
+sources.VDD = [["M9", 433.000, 43.58], ["M9", 427.600, 43.58], ["M9", 422.200, 43.58], ["M9", 481.600, 93.58], ["M9", 476.200, 93.58], ["M9", 470.800, 93.58], ["M9", 530.200, 43.58], ["M9", 524.800, 43.58], ["M9", 519.400, 43.58], ["M9", 578.800, 93.58], ["M9", 573.400, 93.58], ["M9", 568.000, 93.58], ["M9", 632.800, 43.58], ["M9", 627.400, 43.58], ["M9", 622.000, 43.58], ["M9", 681.400, 93.58], ["M9", 676.000, 93.58], ["M9", 670.600, 93.58], ["M9", 730.000, 43.58], ["M9", 724.600, 43.58], ["M9", 719.200, 43.58], ["M9", 778.600, 93.58], ["M9", 773.200, 93.58], ["M9", 767.800, 93.58], ["M9", 832.600, 43.58], ["M9", 827.200, 43.58], ["M9", 821.800, 43.58], ["M9", 881.200, 93.58], ["M9", 875.800, 93.58], ["M9", 870.400, 93.58], ["M9", 929.800, 43.58], ["M9", 924.400, 43.58], ["M9", 919.000, 43.58], ["M9", 978.400, 93.58], ["M9", 973.000, 93.58], ["M9", 967.600, 93.58], ["M9", 1032.400, 43.58], ["M9", 1027.000, 43.58], ["M9", 1021.600, 43.58], ["M9", 1081.000, 93.58], ["M9", 1075.600, 93.58], ["M9", 1070.200, 93.58], ["M9", 373.600, 93.58], ["M9", 379.000, 93.58]]
+sources.VDD_SW = [["M9", 28.000, 43.58], ["M9", 22.600, 43.58], ["M9", 17.200, 43.58], ["M9", 82.000, 93.58], ["M9", 76.600, 93.58], ["M9", 71.200, 93.58], ["M9", 130.600, 43.58], ["M9", 125.200, 43.58], ["M9", 119.800, 43.58], ["M9", 179.200, 93.58], ["M9", 173.800, 93.58], ["M9", 168.400, 93.58], ["M9", 227.800, 43.58], ["M9", 222.400, 43.58], ["M9", 217.000, 43.58], ["M9", 281.800, 93.58], ["M9", 276.400, 93.58], ["M9", 271.000, 93.58], ["M9", 330.400, 43.58], ["M9", 325.000, 43.58], ["M9", 319.600, 43.58]]
+sources.VSS = [["M9", 30.600, 93.58], ["M9", 25.200, 93.58], ["M9", 19.800, 93.58], ["M9", 79.200, 43.58], ["M9", 73.800, 43.58], ["M9", 68.400, 43.58], ["M9", 127.800, 93.58], ["M9", 122.400, 93.58], ["M9", 117.000, 93.58], ["M9", 181.800, 43.58], ["M9", 176.400, 43.58], ["M9", 171.000, 43.58], ["M9", 230.400, 93.58], ["M9", 225.000, 93.58], ["M9", 219.600, 93.58], ["M9", 279.000, 43.58], ["M9", 273.600, 43.58], ["M9", 268.200, 43.58], ["M9", 327.600, 93.58], ["M9", 322.200, 93.58], ["M9", 381.600, 43.58], ["M9", 376.200, 43.58], ["M9", 430.200, 93.58], ["M9", 424.800, 93.58], ["M9", 419.400, 93.58], ["M9", 478.800, 43.58], ["M9", 473.400, 43.58], ["M9", 468.000, 43.58], ["M9", 532.800, 93.58], ["M9", 527.400, 93.58], ["M9", 522.000, 93.58], ["M9", 581.400, 43.58], ["M9", 576.000, 43.58], ["M9", 570.600, 43.58], ["M9", 630.000, 93.58], ["M9", 624.600, 93.58], ["M9", 619.200, 93.58], ["M9", 678.600, 43.58], ["M9", 673.200, 43.58], ["M9", 667.800, 43.58], ["M9", 732.600, 93.58], ["M9", 727.200, 93.58], ["M9", 721.800, 93.58], ["M9", 781.200, 43.58], ["M9", 775.800, 43.58], ["M9", 770.400, 43.58], ["M9", 829.800, 93.58], ["M9", 824.400, 93.58], ["M9", 819.000, 93.58], ["M9", 878.400, 43.58], ["M9", 873.000, 43.58], ["M9", 867.600, 43.58], ["M9", 932.400, 93.58], ["M9", 927.000, 93.58], ["M9", 921.600, 93.58], ["M9", 981.000, 43.58], ["M9", 975.600, 43.58], ["M9", 970.200, 43.58], ["M9", 1029.600, 93.58], ["M9", 1024.200, 93.58], ["M9", 1018.800, 93.58], ["M9", 1078.200, 43.58], ["M9", 1072.800, 43.58], ["M9", 1067.400, 43.58]]

@@ -36,12 +36,9 @@ report_scenes $reports/route.global.rpt
 # The second pass (commit 4b6384a) read +4.2 ps here and -79.0 ps once extracted, on a
 # path whose AO21x1 and INVx2 drove routed nets at 288 and 177 ps of slew. Setup is
 # therefore repaired to a margin of 30 ps, and the routed top's ECO takes the rest.
-# The incremental round opens before the repair: at the new outline, repair_design routed
-# its new nets as it made them and stopped with GRT-0183 (heap underflow during 3D maze
-# routing) on one of them, with and without the tree's non-default rules.
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 30 -repair_tns 100
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $reports/route.congestion_repair.rpt
