@@ -192,7 +192,7 @@ runs/ulbf_tile_place.png: $(TILE)/place.odb flow/common/layout_picture.py
 
 # The routed tile, from the final stage's DEF
 runs/ulbf_tile_final.png: $(TILE)/final.odb flow/common/layout_picture.py
-	klayout -zz -r flow/common/layout_picture.py -rd def=$(TILE)/final.def -rd out=$@ -rd width=240
+	klayout -zz -r flow/common/layout_picture.py -rd def=$(TILE)/final.def -rd out=$@ -rd width=360 -rd layers="M2 M3 M4 M5"
 
 # The routed top, from the final stage's DEF
 runs/ulbf_top_final.png: $(TOP)/final.odb flow/common/layout_picture.py

@@ -6,7 +6,8 @@ by 468 rows, 11,190 um2, under the specification's goal of 11,200 um2), with por
 derived from the top's side and views that carry the tile's own derate. The RTL did not
 change. It took three passes through routing: the first missed hold at FF on the bus
 inputs, the second missed the tile's share of the static drop along the east edge, and
-the third @@RESULT@@.
+the third, with the grid's M5 pairs moved to the middle of their pitch, passed every
+check of sign-off (commit 72fb26b's flow, run build/signoff/ulbf_tile_s14).
 
 Commands, all on 4 threads::
 
@@ -14,6 +15,7 @@ Commands, all on 4 threads::
     make early-views-tile NUM_CORES=4
     make gds-tile abstract-tile NUM_CORES=4
     signoff run signoff/ulbf_tile.toml --record -j 4 --out build/signoff/ulbf_tile_s13
+    signoff run signoff/ulbf_tile.toml --record -j 4 --out build/signoff/ulbf_tile_s14
     make runs/ulbf_tile_final.png
 
 Budgets
@@ -99,11 +101,11 @@ Stage (flow's figures, ps)              First             Second            Thir
 placement, ideal clocks, SS             +18.7             same database     +18.7
 tree and repair, setup SS               -33.7 (TNS -925)  same database     -38.3 (TNS -1240)
 tree and repair, hold FF                +5.8              same database     +5.8
-global route, after repair, setup SS    +3.7              -9.0              @@
-detailed route iterations               5                 7                 @@
-extracted, setup SS                     +2.8              +2.8              @@
-extracted, hold FF                      -5.3              +6.5              @@
-after the ECO's swaps, hold FF          -3.3 (23 swaps)   +6.5 (2 swaps)    @@
+global route, after repair, setup SS    +3.7              -9.0              +2.3
+detailed route iterations               5                 7                 4
+extracted, setup SS                     +2.8              +2.8              +10.2
+extracted, hold FF                      -5.3              +6.5              +4.6
+after the ECO's swaps, hold FF          -3.3 (23 swaps)   +6.5 (2 swaps)    +4.6 (0 swaps)
 ======================================  ================  ================  ================
 
 In the first pass three bus registers missed hold at FF (``bus_in[10]`` into
@@ -139,12 +141,32 @@ their estimates.
 Sign-off
 --------
 
-@@SIGNOFF@@
+The third pass, ``signoff run signoff/ulbf_tile.toml --record -j 4 --out
+build/signoff/ulbf_tile_s14`` on the final database of commit 72fb26b's flow::
+
+    PASS  rtl          5 of 5 items passed, 771 s
+    PASS  ir           2 of 2 items passed, 1134 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ulbf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The drop is now 0.282% on VDD and 0.291% on VSS, both at the tree buffer
+``clkbuf_4_12_0_clk_regs`` in the middle of the tile, where it was 0.499% and 0.449% at
+the east edge. The rtl check proves all 5,722 registers' next states equal to the RTL.
 
 Old tile and new
 ----------------
 
-@@TABLE@@
+======================  ====================  ====================
+Figure (sign-off)       Old tile (ba1fbfa)    New tile (s14 run)
+======================  ====================  ====================
+die area                12,096 um2            11,190 um2
+cell area               6,458 um2             6,204 um2
+synthesized cells       42,553                42,584
+setup slack, SS         +6.6 ps               +10.3 ps
+hold slack              +2.0 ps               +4.6 ps
+wire length             204,429 um            210,103 um
+power (workload, TT)    16.84 mW              16.68 mW
+======================  ====================  ====================
 
 Floorplan check
 ---------------
@@ -158,7 +180,7 @@ the database's own outline. On the old tile's databases it fails::
 
     FAIL  utilization: 5933 um2 of cells over 12096 um2, 49.0% (placed: 50% to 54%)
 
-and on the new ones it passes (53.0% placed, @@ROUTED@@ routed).
+and on the new ones it passes (53.0% placed, 55.9% routed).
 
 Wall times
 ----------
@@ -172,11 +194,14 @@ tree to views, first pass               90 min 45 s
 ECO to views again, first pass          2 min 12 s
 route to views, second pass             91 min 13 s
 sign-off, second pass                   21 min 4 s
-grid to views, third pass               @@
-sign-off, third pass                    @@
+grid to views, third pass               not measured (the run spanned two sessions)
+sign-off, third pass                    20 min 19 s
 ======================================  ==========
 
 Not run or not checked
 ----------------------
 
-@@NOTRUN@@
+* The tile's flat timing in func and shift at SS and FF is run with the top's, on the
+  final netlists (runs/README.rst).
+* The ECO stage planned no swap, so its database is the routed one, and the final
+  stage's figures above (+10.2 ps, +4.6 ps) are read on it.

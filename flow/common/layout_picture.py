@@ -1,7 +1,7 @@
 """Small PNG of a placed or routed block, for the run records and the README.
 
 Usage: klayout -zz -r flow/common/layout_picture.py -rd def=BLOCK.def -rd out=PICTURE.png
-       [-rd lefs="a.lef b.lef"] [-rd width=800]
+       [-rd lefs="a.lef b.lef"] [-rd width=800] [-rd layers="OUTLINE M2 M3"]
 """
 import os
 
@@ -30,6 +30,19 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(globals()["def"], options, True)
 view.max_hier()
+
+# Only the named layers, so that the grid's straps do not hide the cells and signal wires
+shown = globals().get("layers", "").split()
+if shown:
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        properties = iterator.current()
+        name = properties.source_name or properties.source.split("@")[0].split(" ")[0]
+        properties.visible = name.split(".")[0] in shown and "." not in name
+        # cell outlines as frames, which would otherwise cover the wires
+        if name == "OUTLINE":
+            properties.dither_pattern = 1
+        iterator.next()
 
 width = int(globals().get("width", "800"))
 box = view.active_cellview().cell.dbbox()
