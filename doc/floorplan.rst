@@ -93,12 +93,18 @@ port strip              y 0 to 8.10 under the tiles                    antenna p
 switched region         x 0 to the east edge of tile 3, y 8.64 up      tiles 0 to 3 only, no rows
 channel 3 to 4          between tiles 3 and 4                          partial-sum and status clamps
                                                                        (VDD rows, 3.46 um wide)
-channels 4 to 7         between tiles 4 and 7 and the top              repair buffers if needed
+channels 4 to 7         between tiles 4 and 7 and the top              no rows above the port strip
 top region              x 753.95 to the east edge, full height         top logic and the SRAMs
 ======================  =============================================  ==============================
 
 Channels 0 to 3 lie inside the switched region, which keeps no rows, so no cell can be
-placed there.
+placed there. Channels 4 to 7 keep no rows above the port strip either. The tiles block
+M2 to M6, and M7 runs north and south only, so a net from one channel to the next has to
+run down to the port strip and back up. The placer does not know this and had put
+long-wire buffers and a scan flop at mid-height in these channels, where the repair after
+global routing stopped in the router (GRT-0183) on such a net. Every cell east of tile 3
+now stands in the port strip, in channel 3 to 4 or in the top region, and the floorplan
+check fails a database with a cell in channels 0 to 3 or 4 to 7.
 
 Top region
 ----------

@@ -138,14 +138,16 @@ def check_keepouts(check, block, level):
         box = box_um(block, inst.getBBox())
         check.result(f"{name} place", abs(box[0] - expected[0]) < 1e-3 and abs(box[1] - expected[1]) < 1e-3,
                      f"at ({box[0]:.2f}, {box[1]:.2f}), planned ({expected[0]:.2f}, {expected[1]:.2f})")
-    # Channels between tiles 0 to 3 stay empty; channel 3 to 4 holds only the clamps.
-    channels = [(TOP_TILE_X0 + pitch * t + tile_width, TOP_TILE_Y0, TOP_TILE_X0 + pitch * (t + 1),
-                 TOP_TILE_Y0 + tile_height) for t in range(3)]
-    inside_channels = [i.getName() for i in std_cells(block)
-                       if any(overlaps(box_um(block, i.getBBox()), c) for c in channels)
-                       and not TAP.match(i.getMaster().getName())]
-    check.result("channels 0 to 3", not inside_channels,
-                 f"{len(inside_channels)} cells" + (f", such as {inside_channels[0]}" if inside_channels else ""))
+    # Channels between tiles stay empty above the port strip, but for channel 3 to 4,
+    # which holds the clamps.
+    for name, indices in (("channels 0 to 3", range(3)), ("channels 4 to 7", range(4, 8))):
+        channels = [(TOP_TILE_X0 + pitch * t + tile_width, TOP_TILE_Y0, TOP_TILE_X0 + pitch * (t + 1),
+                     TOP_TILE_Y0 + tile_height) for t in indices]
+        inside_channels = [i.getName() for i in std_cells(block)
+                           if any(overlaps(box_um(block, i.getBBox()), c) for c in channels)
+                           and not TAP.match(i.getMaster().getName())]
+        check.result(name, not inside_channels,
+                     f"{len(inside_channels)} cells" + (f", such as {inside_channels[0]}" if inside_channels else ""))
 
 
 def check_channels(check, block):

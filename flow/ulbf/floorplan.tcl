@@ -165,6 +165,39 @@ foreach inst [$block getInsts] {
 foreach row [$block getRows] {
   if {[string match *_PD_SW [$row getName]]} { odb::dbRow_destroy $row }
 }
+
+# Channels 4 to 7 keep no rows above the port strip either. The tiles block M2 to M6, so a
+# net between two channels runs down to the port strip and back up: on the first trial
+# at this die the placer had put long-wire buffers and a scan-chain flop at mid-height
+# in channels 3 and 4, and the repair after global routing stopped in the router on
+# such a net (GRT-0183). Channel 3 to 4 keeps its rows for the clamps.
+set rows_west [ord::microns_to_dbu [expr {0.54 + 4 * $tile_pitch}]]
+set rows_east [ord::microns_to_dbu $top_west]
+set strip_top [ord::microns_to_dbu $tile_y]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $strip_top || [$box xMax] <= $rows_west || [$box xMin] >= $rows_east} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set row_west [$box xMin]
+  set row_east [$box xMax]
+  odb::dbRow_destroy $row
+  set part 0
+  foreach {west east} [list $row_west $rows_west $rows_east $row_east] {
+    set west [expr {$row_west + (($west - $row_west + $site_width - 1) / $site_width) * $site_width}]
+    set sites [expr {($east - $west) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$part $site $west $y $orient HORIZONTAL $sites $site_width
+    }
+    incr part
+  }
+  incr cut_rows
+}
+puts "rows cut at channels 4 to 7: $cut_rows"
 tapcell -distance 25 -halo_width_x 0.54 -halo_width_y 0.54 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R

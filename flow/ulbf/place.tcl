@@ -81,44 +81,44 @@ check_placement -verbose
 # repair_design buffers a net of many loads as a series run of buffers, each taking some
 # of the loads and the next buffer: u_estimate_accumulator/stage2_factor[13] reached its
 # far loads over six in series (about 230 ps at placement), and on the third pass such a
-# chain cost the routed top its last setup miss. Each buffer tree that holds a series run
-# of at least four buffers on a setup path within 20 ps of failing is taken out, and its
-# loads are hung on a tree of at most two levels: leaf buffers of at most eight loads
-# close together, under branch buffers of at most eight. A tree of more than 512 loads
-# (the formation's reset) stays. The repair that follows sizes the new nets.
+# chain cost the routed top its last setup miss. At the new die, active_slot reached the
+# weight SRAMs' data muxes over seven buffers of about 100 loads each, 670 ps after global
+# routing (-82.8 ps) while placement read it within its margin, so chains are found by
+# their shape, not their slack. Each buffer tree with a run of four or more buffers in
+# series is taken out, and its loads are hung on a balanced tree: leaf buffers of at most
+# eight loads close together, under levels of branch buffers of at most eight. The scan
+# enable's tree, built above its own leaves, stays. The repair that follows sizes the new
+# nets.
 proc is_buffer {inst} {
   return [regexp {^BUFx[0-9]+f?_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName]]
 }
-proc chain_roots {margin length} {
-  set roots {}
-  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
-  foreach path_end $paths {
-    set run {}
-    set runs {}
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} continue
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst ne "NULL" && [is_buffer $inst]} {
-        lappend run $inst
-        continue
-      }
-      if {[llength $run] >= $length} { lappend runs $run }
-      set run {}
-    }
-    if {[llength $run] >= $length} { lappend runs $run }
-    foreach run $runs {
-      # up through buffers to the net of the tree's driver; a port's buffer stays
-      set net [[[lindex $run 0] findITerm A] getNet]
-      if {[llength [$net getBTerms]]} { set net [[[lindex $run 0] findITerm Y] getNet] }
-      while {[$net getFirstOutput] ne "NULL" && [is_buffer [[$net getFirstOutput] getInst]]} {
-        set above [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-        if {[llength [$above getBTerms]]} break
-        set net $above
-      }
-      if {[$net getSigType] eq "SIGNAL"} { dict set roots [$net getName] 1 }
-    }
+# The longest run of buffers below net; a buffer that drives a port ends the tree
+proc tree_depth {net} {
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    set depth [expr {max($depth, 1 + [tree_depth $output])}]
   }
-  return [dict keys $roots]
+  return $depth
+}
+# Nets driven by a cell other than a buffer, or by a port's buffer, whose tree holds a run
+# of at least length buffers
+proc chain_roots {length} {
+  global block
+  set roots {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[is_buffer $inst] && ![llength [[[$inst findITerm A] getNet] getBTerms]]} continue
+    if {[tree_depth $net] >= $length} { lappend roots [$net getName] }
+  }
+  return $roots
 }
 # The buffers under net, and the pins that they and net feed; a buffer that drives a port
 # stays as a load.
@@ -139,15 +139,12 @@ proc tree_under {net buffers_var loads_var} {
 }
 estimate_parasitics -placement
 set rebuilt 0
-foreach name [chain_roots 20 4] {
+foreach name [chain_roots 4] {
   set root [$block findNet $name]
   set buffers {}
   set loads {}
   tree_under $root buffers loads
-  if {[llength $loads] > 512} {
-    puts "fan-out tree under $name: [llength $loads] loads, left as it is"
-    continue
-  }
+  if {[lsearch -glob [lmap inst $buffers { $inst getName }] scan_enable_leaf_*] >= 0} continue
   set items [lmap iterm $loads { list {*}[lrange [$iterm getAvgXY] 1 2] $iterm }]
   foreach inst $buffers {
     set output [[$inst findITerm Y] getNet]
@@ -156,13 +153,16 @@ foreach name [chain_roots 20 4] {
   }
   set inputs [lmap group [nearby_groups $items 8] { group_buffer [$db findMaster BUFx4f_ASAP7_75t_SL] $group fanout_leaf }]
   set leaf_count [llength $inputs]
-  if {$leaf_count > 8} {
+  set levels 1
+  while {[llength $inputs] > 8} {
     set inputs [lmap group [nearby_groups $inputs 8] { group_buffer [$db findMaster BUFx8_ASAP7_75t_SL] $group fanout_branch }]
+    incr levels
   }
   foreach item $inputs { [lindex $item 2] connect $root }
-  puts "fan-out tree under $name: [llength $buffers] buffers out, [llength $loads] loads on $leaf_count leaves"
+  puts "fan-out tree under $name: [llength $buffers] buffers out, [llength $loads] loads on $leaf_count leaves, $levels levels"
   incr rebuilt
 }
+puts "fan-out trees rebuilt: $rebuilt"
 if {$rebuilt} {
   estimate_parasitics -placement
   repair_design
