@@ -116,7 +116,24 @@ puts "tree buffers moved beside their loads: [centre_buffers], then [centre_buff
 set net $port_net
 set trunk {}
 while {1} {
-  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  # The builder's latency balancing can put delay buffers ahead of one root. The spine
+  # balances the roots itself, so they go with the repair buffers.
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set delays [lmap iterm $loads { if {![string match delaybuf_* [[$iterm getInst] getName]]} continue; set iterm }]
+    if {![llength $delays]} break
+    foreach iterm $delays {
+      set inst [$iterm getInst]
+      lappend trunk $inst
+      set below [[$inst findITerm Y] getNet]
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal]} { $load disconnect; $load connect $net }
+      }
+      $iterm disconnect
+      odb::dbNet_destroy $below
+      puts "delay buffer [$inst getName] ahead of the roots removed"
+    }
+  }
   set roots [lmap iterm $loads { if {![string match clkbuf_* [[$iterm getInst] getName]]} continue; set iterm }]
   if {[llength $roots] && [llength $roots] == [llength $loads]} break
   if {[llength $loads] != 1} { error "net [$net getName] has [llength $loads] loads on the way to the east roots" }
