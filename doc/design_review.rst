@@ -251,9 +251,9 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - medium
      - The scheduler checks the alignment after every reset except a realignment, so
        after rst_n too.
-     - the RTL author's own scratch benches only (split after rst_n gives one
-       realignment); no test of the project causes a realignment at the top. Planned: a
-       directed test with skewed antenna streams around rst_n
+     - directed test ``realign_reset`` (rst_n after the start of a symbol reached tiles 4
+       to 6 but not tile 7, with the alignment window ending once in OFF_WAIT and once in
+       JOIN_WAIT: one flush of 17 cycles, then all 32 antennas against the model)
    * - DR-24
      - Review of the DR-18 flush, lesser cases. A fall in JOIN_WAIT flushed although no
        job passes tiles 0 to 3. The second power-good synchronizer and the flush were
@@ -266,3 +266,13 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        flag is held in the output stage, at most three symbols are lost behind one
        restart bit, and the north edge has 129 pins.
      - sequencer unit bench (no flush in JOIN_WAIT, flush forced off in scan_mode)
+   * - DR-25
+     - A formation started while tiles 0 to 3 wait to join, with CTRL.ENABLE clear,
+       never ends (STATUS stays 0x00010131). Gram jobs need no CTRL.ENABLE and go to
+       tiles 4 to 7 alone while tile 4 is the head, but the Gram feeder holds every
+       column until the join, and the join is a data job that needs CTRL.ENABLE.
+     - medium
+     - Planned: the Gram feeder stops waiting for the join while tile 4 is the head, so
+       the formation completes with the 16-antenna mask. Not yet in the RTL, since the
+       top's netlist of this rebuild was already in layout when the test found it.
+     - directed test ``join_wait_formation``, a listed known miss until the fix

@@ -8,6 +8,7 @@ module ulbf_directed_tb;
   `include "ulbf_tb_common.svh"
   `include "ulbf_tb_tests.svh"
 
+  localparam logic [3:0] SEQ_OFF_WAIT = 4'd0;
   localparam logic [3:0] SEQ_DRAIN = 4'd5;
 
   int off_requests = 0;
@@ -613,6 +614,192 @@ module ulbf_directed_tb;
     check_weight_rows(0);
   endtask
 
+  // Flushes and tile resets seen at the antenna ports
+  // Tiles 4 to 6 drop beats or sit empty in these tests, so their ant_tready is low only
+  // while they are flushed, and tiles 0 to 3 hold fewer than eight subcarriers, so theirs
+  // is low only while they are isolated. Runs shorter than 8 cycles are a reset release.
+  bit port_watch = 1'b0;
+  longint low_start [2] = '{-1, -1};
+  longint run_start [2][$];
+  int run_length [2][$];
+  longint start_taken [TILES];
+
+  always @(posedge clk) begin : port_runs
+    bit low [2];
+    low[0] = ant_tready[6:4] === 3'b000;
+    low[1] = ant_tready[3:0] === 4'b0000;
+    for (int group = 0; group < 2; group++) begin
+      if (port_watch && rst_n && low[group] && low_start[group] < 0)
+        low_start[group] = cycle;
+      if (low_start[group] >= 0 && (!low[group] || !port_watch)) begin
+        if (cycle - low_start[group] >= 8) begin
+          run_start[group].push_back(low_start[group]);
+          run_length[group].push_back(int'(cycle - low_start[group]));
+        end
+        low_start[group] = -1;
+      end
+    end
+    for (int t = 0; t < TILES; t++)
+      if (rst_n && ant_tvalid[t] && ant_tready[t] === 1'b1 && ant_tuser[t][0])
+        start_taken[t] = cycle;
+  end
+
+  task automatic watch_ports();
+    for (int group = 0; group < 2; group++) begin
+      run_start[group].delete();
+      run_length[group].delete();
+      low_start[group] = -1;
+    end
+    for (int t = 0; t < TILES; t++)
+      start_taken[t] = -1;
+    port_watch = 1'b1;
+  endtask
+
+  task automatic wait_sources(string what);
+    int waited = 0;
+    bit done;
+    do begin
+      clk_cycles(1);
+      waited++;
+      done = 1'b1;
+      for (int t = 0; t < TILES; t++)
+        done &= ant_sent[t] >= ant_stop[t];
+    end while (!done && waited < 4000);
+    for (int t = 0; t < TILES; t++)
+      if (ant_sent[t] < ant_stop[t])
+        fail($sformatf("%s: stream %0d held at beat %0d of %0d", what, t, ant_sent[t], ant_stop[t]));
+  endtask
+
+  // The realignment flush: one closing of ant_tready[7:4] from cycle 3 to cycle 19 of the
+  // flush, at least 256 cycles after tile 7 took the start of symbol that split the tiles
+  task automatic check_realignment(string what, longint split_cycle);
+    $display("%s: tile 7 took the start of symbol on cycle %0d, %0d closings of ant_tready[6:4]",
+             what, split_cycle, run_start[0].size());
+    foreach (run_start[0][index])
+      $display("%s: ant_tready[6:4] low from cycle %0d for %0d cycles, %0d cycles after the split",
+               what, run_start[0][index], run_length[0][index], run_start[0][index] - split_cycle);
+    if (split_cycle < 0)
+      fail($sformatf("%s: tile 7 took no start of symbol after rst_n", what));
+    else if (run_start[0].size() != 1)
+      fail($sformatf("%s: %0d flushes of tiles 4 to 7 after rst_n, expected one realignment", what, run_start[0].size()));
+    else if (run_start[0][0] - split_cycle < 256)
+      fail($sformatf("%s: realignment %0d cycles after the split start of symbol, expected at least 256",
+                     what, run_start[0][0] - split_cycle));
+    else if (run_length[0][0] != 17)
+      fail($sformatf("%s: ant_tready[6:4] low for %0d cycles in the realignment, expected 17", what, run_length[0][0]));
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h0);
+  endtask
+
+  // DR-23: rst_n in mid-traffic after the start of symbol 1 has reached tiles 4 to 6 but not
+  // tile 7, so that after the reset tile 7 takes that start and the others drop to the next.
+  // The first round ends the 256-cycle window in OFF_WAIT. In the second tiles 0 to 3 also
+  // take the split start in JOIN_WAIT, where the realignment must send them back through
+  // CLOCK_START. Each round then restarts the streams, joins tiles 0 to 3 on symbol 0 and
+  // must give every layer of data_basic, the first with the restart bit.
+  task automatic test_realign_reset();
+    watchdog_ns = 400000.0;
+    start_case("data_basic", 1'b1);
+    apb_write(REG_IRQ_ENABLE, 32'h1F);
+    split_reset(1'b0);
+    split_reset(1'b1);
+  endtask
+
+  task automatic split_reset(bit in_join_wait);
+    int split_beat = symbol_first_beat(4, 1);
+    int requests = off_requests;
+    string what = in_join_wait ? "split in JOIN_WAIT" : "split in OFF_WAIT";
+
+    // Symbol 0 on all tiles, and the first subcarrier of symbol 1 in tiles 4 to 6
+    expect_layers(0, symbol_first_layer(1));
+    restart_antennas(0, split_beat + 2);
+    ant_stop[7] = split_beat;
+    if (in_join_wait)
+      for (int t = 0; t < 4; t++)
+        ant_stop[t] = split_beat;
+    wait_layers(20000);
+    wait_sources({what, ", before rst_n"});
+    clk_cycles(20);
+
+    // rst_n, then every register written again
+    assert_resets(1'b1, 1'b0);
+    release_resets(1'b1, 1'b0);
+    watch_ports();
+    if (in_join_wait) begin
+      apb_write_after_reset(REG_PM_OFF_WAIT, off_wait_cycles);
+      program_power_counts(pgood_cycles, timeout_cycles, off_wait_cycles);
+      apply_registers(1'b1);
+      apb_write(REG_IRQ_ENABLE, 32'h1F);
+      wait_tiles_back(20000);
+      expect_state(SEQ_JOIN_WAIT, 1'b1, {what, ", tiles 0 to 3 back"});
+      run_start[1].delete();
+      run_length[1].delete();
+      for (int t = 0; t < 4; t++)
+        ant_stop[t] = split_beat + 8;
+    end else begin
+      apb_write_after_reset(REG_IRQ_ENABLE, 32'h1F);
+      apply_registers(1'b1);
+    end
+    for (int t = 4; t < TILES; t++)
+      ant_stop[t] = ant_count[t];
+
+    // One realignment, without an interrupt, and in JOIN_WAIT a new reset of tiles 0 to 3
+    clk_cycles(1500);
+    check_realignment(what, start_taken[7]);
+    if (in_join_wait) begin
+      foreach (run_start[1][index])
+        $display("%s: ant_tready[3:0] low from cycle %0d for %0d cycles", what, run_start[1][index], run_length[1][index]);
+      if (run_start[1].size() != 1 || run_start[0].size() != 1)
+        fail($sformatf("%s: %0d closings of ant_tready[3:0] after the join wait began, expected one with the realignment",
+                       what, run_start[1].size()));
+      else if (run_length[1][0] < 16 || run_start[1][0] < run_start[0][0] - 2 || run_start[1][0] > run_start[0][0] + 2)
+        fail($sformatf("%s: tiles 0 to 3 isolated from cycle %0d for %0d cycles, the realignment closed tiles 4 to 7 on cycle %0d",
+                       what, run_start[1][0], run_length[1][0], run_start[0][0]));
+      if (start_taken[0] < 0)
+        fail($sformatf("%s: tile 0 took no start of symbol in JOIN_WAIT", what));
+      expect_state(SEQ_JOIN_WAIT, 1'b1, {what, ", after the realignment"});
+    end else begin
+      expect_state(SEQ_OFF_WAIT, 1'b1, {what, ", after the realignment"});
+      program_power_counts(pgood_cycles, timeout_cycles, off_wait_cycles);
+      wait_tiles_back(20000);
+      expect_state(SEQ_JOIN_WAIT, 1'b1, {what, ", tiles 0 to 3 back"});
+    end
+    port_watch = 1'b0;
+    if (off_requests != requests)
+      fail($sformatf("%s: pm_sw_off_req rose", what));
+
+    // Every tile on symbol 0, joined, and all 32 antennas bit-exact
+    wait_sources({what, ", after the realignment"});
+    expect_layers(0, lyr_count);
+    restart_antennas(0, ant_count[0]);
+    wait_layers(20000);
+    expect_state(SEQ_RUN, 1'b0, {what, ", after the restarted symbols"});
+  endtask
+
+  // A formation while tiles 0 to 3 wait to join with CTRL.ENABLE clear. Gram jobs need no
+  // CTRL.ENABLE and, with tile 4 the head, go to tiles 4 to 7 only, so the formation must
+  // complete with the 16-antenna mask that head mode latches.
+  task automatic test_join_wait_formation();
+    watchdog_ns = 400000.0;
+    load_case("formation_mask16");
+    reset_all();
+    program_power_counts(pgood_cycles, timeout_cycles, off_wait_cycles);
+    wait_tiles_back(20000);
+    expect_state(SEQ_JOIN_WAIT, 1'b1, "before the formation");
+    apply_registers(1'b0);
+    apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_FORMED);
+
+    // CTRL.MUTE clear, so only head mode can give the mask
+    apb_write(REG_CTRL, CTRL_FORM_EN);
+    stream_estimates(20000);
+    wait_status(STATUS_FORMING, 1'b1, 2000, "formation start in JOIN_WAIT");
+    wait_irq(200000, "formation in JOIN_WAIT");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+    apb_expect(REG_STATUS, 32'h0000_0FF1, (32'h1 << STATUS_FORMED) | (32'(SEQ_JOIN_WAIT) << 4) | (32'h1 << STATUS_MUTED));
+    apb_write(REG_CTRL, 32'h0);
+    wait_status(STATUS_ENGINES_IDLE, 1'b1, 20000, "idle before readback");
+    check_weight_rows(1);
+  endtask
+
   // Test selection
   initial begin
     int value;
@@ -622,7 +809,8 @@ module ulbf_directed_tb;
     $display("test %s, seed %0d", test_name, seed);
 
     // Tests of other design review rows leave the restart bit to the top testbench
-    lyr_restart_checked = test_name == "pgood_fault" || test_name == "pgood_stall" || test_name == "pgood_gram";
+    lyr_restart_checked = test_name == "pgood_fault" || test_name == "pgood_stall" || test_name == "pgood_gram"
+                          || test_name == "realign_reset";
     case (test_name)
       "gram_hold": test_gram_hold();
       "pgood_fault": test_pgood_fault(1'b0);
@@ -633,6 +821,8 @@ module ulbf_directed_tb;
       "reset_off_request": test_reset_off_request();
       "pause_after_switch": test_pause_after_switch();
       "pause_pending": test_pause_pending();
+      "realign_reset": test_realign_reset();
+      "join_wait_formation": test_join_wait_formation();
       default: fail({"no test named ", test_name});
     endcase
     clk_cycles(20);

@@ -2,6 +2,7 @@
 module miter5_induct (
   input logic         clk,
   input logic         rst_n,
+  input logic         flush,
   input logic         scan_mode,
 
   input logic         ctrl_form_en,
@@ -11,6 +12,7 @@ module miter5_induct (
   input logic         est_beat,
   input logic         decide,
   input logic         slot_end,
+  input logic         forming_slot_busy,
   input logic [3:0]   subbands_m1,
   input logic [4:0]   weight_shift,
 
@@ -46,11 +48,14 @@ module miter5_induct (
   logic [2:0] feeder_state;
   logic [4:0] form_control;
   logic [30:0] form_counts;
+  logic       gram_stored;
 
-  // Every unit here takes the same core reset through its own reset stage
-  ulbf_slot_control u_slot_control (
+  // Every unit here takes the same core reset through its own reset stage, and the
+  // feeder and the slot control take the flush through one more in the same cycle.
+  slot_control_probed u_slot_control (
     .clk               (clk),
     .rst_n             (rst_n),
+    .flush             (flush),
     .ctrl_form_en      (ctrl_form_en),
     .ctrl_mute         (ctrl_mute),
     .head4             (head4),
@@ -61,6 +66,7 @@ module miter5_induct (
     .est_released      (est_released),
     .decide            (decide),
     .slot_end          (slot_end),
+    .forming_slot_busy (forming_slot_busy),
     .active_slot       (),
     .active_mask16     (),
     .form_mask16       (form_mask16),
@@ -72,12 +78,13 @@ module miter5_induct (
     .formed            (),
     .slot_end_pending  (),
     .switched          (),
-    .mute_arm          ()
+    .mute_arm          (),
+    .probe_gram_stored (gram_stored)
   );
 
   feeder_probed u_gram_feeder (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n & !flush),
     .start         (gram_start),
     .mask16        (form_mask16),
     .subbands_m1   (subbands_m1),
@@ -197,13 +204,17 @@ module miter5_induct (
 
       // Invariants
       // The feeder runs only inside a formation and before the formation unit starts,
-      // so the formation flag is set whenever the two busy flags can differ.
+      // so the formation flag is set whenever the two busy flags can differ. A flush
+      // restarts the feeder only while the Gram rows are not all stored, which is
+      // before the formation unit starts.
       if (feeder_state != IDLE)
-        assert (forming && !form_active);
-      if (gram_start || gram_all_stored || form_start)
-        assert (forming && !form_active && feeder_state == IDLE);
+        assert (forming && !form_active && !gram_stored);
+      if (gram_start || gram_all_stored)
+        assert (forming && !form_active && feeder_state == IDLE && !gram_stored);
+      if (form_start)
+        assert (forming && !form_active && feeder_state == IDLE && gram_stored);
       if (form_active)
-        assert (forming && feeder_state == IDLE);
+        assert (forming && feeder_state == IDLE && gram_stored);
       if (form_done_q)
         assert (form_active && !former_busy);
       if (former_busy)
@@ -227,4 +238,24 @@ module miter5_induct (
         assert (former_finished == subbands_q);
     end
   end
+
+`ifdef COVER
+  // A flush restart that brings the feeder back to WEIGHTS while every other unit is idle,
+  // where only the formation flag keeps the two idle terms equal
+  logic restarted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!first && flush && forming && !gram_stored) begin
+      restarted <= 1'b1;
+    end
+  end
+
+  localparam logic [2:0] WEIGHTS = 3'd2;
+
+  always_comb begin
+    if (!first) begin
+      cover (restarted && !flush && feeder_state == WEIGHTS && other_units_idle && !feeder_busy_mutant);
+    end
+  end
+`endif
 endmodule

@@ -7,6 +7,14 @@
 # unit, and registers ENGINES_IDLE once with each flag. Everything else the top feeds in
 # is a free input, which only adds behaviour.
 #
+# The flush after a loss of VDD_SW resets the feeder and restarts a formation in its
+# Gram phase through the slot control. Both take it through one register, as the
+# formation unit and the status register take the core reset, so the miter has a free
+# flush input timed like its reset. The feeder is reset while either is active, and the
+# slot control reads the flush itself. The flush is free in every cycle, not only in the
+# sequencer's 16-cycle pulses, which again only adds behaviour. A cover run then shows
+# that a flush can restart the feeder into WEIGHTS while every other unit is idle.
+#
 # The formation unit's gated clock becomes a flop enable with the same condition. Of the
 # Givens engine only its control block is kept, copied from the RTL, with the conditions
 # that it reads from the rest of the engine made free. The weight former is cut out too,
@@ -38,7 +46,7 @@ out=build/tb/gram_feeder_proof/proof_$variant
 rm -rf "$out"
 mkdir -p "$out" || verdict FAIL "cannot make $out"
 
-# Probed copies of the feeder, the formation unit and the weight former
+# Probed copies of the slot control, the feeder, the formation unit and the weight former
 python3 - "$out" "$variant" <<'PYTHON' || verdict FAIL "the RTL no longer matches the copies' edits"
 import sys
 out, variant = sys.argv[1], sys.argv[2]
@@ -52,23 +60,30 @@ def require(text, old, times=1):
     if text.count(old) != times:
         sys.exit(f"found {text.count(old)} times, not {times}: {old.strip()}")
 
-# The top as the miter models it: busy read only in ENGINES_IDLE, one reset for all
+# The top as the miter models it: busy read only in ENGINES_IDLE, one reset stage for
+# every unit, and the flush through one stage into the feeder's reset and the slot control
 top = open("rtl/ulbf.sv").read()
 require(top, "feeder_busy", 3)
 require(top, "engines_idle <=", 2)
 require(top, "    if (!apb_rst_n) begin\n      engines_idle <= 1'b0;\n")
 require(top, "      engines_idle <= !ctrl_enable & !forming & !feeder_busy & !form_busy & acc_idle & loader_idle\n"
              "                    & queue_empty & !bist_busy;\n")
-for unit in ("apb", "slot_control", "feeder", "formation"):
-    require(top, f"  ulbf_reset_stage u_{unit}_reset_stage (\n    .clk         (clk),\n"
-                 f"    .rst_n       (core_rst_n),\n    .scan_mode   (scan_mode),\n"
-                 f"    .local_rst_n ({unit}_rst_n)\n  );\n")
+for unit, source in (("apb", "core_rst_n"), ("slot_control", "core_rst_n"), ("formation", "core_rst_n"),
+                     ("feeder", "data_path_rst_n"), ("slot_control_flush", "!flush")):
+    stage = unit.replace("_flush", "") + ("_flush_stage" if unit.endswith("_flush") else "_reset_stage")
+    local = unit + ("_n" if unit.endswith("_flush") else "_rst_n")
+    require(top, f"  ulbf_reset_stage u_{stage} (\n    .clk         (clk),\n"
+                 f"    .rst_n       ({source}),\n    .scan_mode   (scan_mode),\n"
+                 f"    .local_rst_n ({local})\n  );\n")
+require(top, "  assign data_path_rst_n = core_rst_n & !flush;\n")
+require(top, "slot_control_flush_n", 3)
+require(top, "    .flush             (!slot_control_flush_n),\n")
 require(top, "  ulbf_gram_feeder u_gram_feeder (\n    .clk           (clk),\n    .rst_n         (feeder_rst_n),\n"
              "    .start         (gram_start),\n    .mask16        (form_mask16),\n"
              "    .subbands_m1   (carrier_subbands_m1),\n")
 require(top, "    .busy          (feeder_busy),\n    .all_stored    (gram_all_stored)\n  );\n")
 require(top, "  ulbf_slot_control u_slot_control (\n    .clk               (clk),\n"
-             "    .rst_n             (slot_control_rst_n),\n")
+             "    .rst_n             (slot_control_rst_n),\n    .flush             (!slot_control_flush_n),\n")
 require(top, "    .gram_all_stored   (gram_all_stored),\n    .form_done         (form_done),\n"
              "    .est_released      (est_released),\n")
 require(top, "    .form_mask16       (form_mask16),\n")
@@ -78,6 +93,12 @@ require(top, "  ulbf_formation u_formation (\n    .clk          (clk),\n    .rst
              "    .scan_mode    (scan_mode),\n    .start        (form_start),\n    .mask16       (form_mask16),\n"
              "    .num_subbands ({1'b0, carrier_subbands_m1} + 5'd1),\n    .weight_shift (weight_shift),\n"
              "    .busy         (form_busy),\n    .done         (form_done),\n    .est_released (est_released),\n")
+
+# Slot control with its Gram phase flag as a probe
+slot = open("rtl/ulbf_slot_control.sv").read()
+slot = edit(slot, "module ulbf_slot_control (\n", "module slot_control_probed (\n  output logic         probe_gram_stored,\n")
+slot = edit(slot, "\nendmodule\n", "\n  assign probe_gram_stored = gram_stored;\n\nendmodule\n")
+open(f"{out}/slot_control_probed.sv", "w").write(slot)
 
 # Feeder with the mutant's busy beside the RTL's
 feeder = open("rtl/ulbf_gram_feeder.sv").read()
@@ -347,7 +368,7 @@ endmodule
 open(f"{out}/former_probed.sv", "w").write(former)
 PYTHON
 
-for file in ulbf_slot_control.sv ulbf_fifo.sv ulbf_complex_multiplier.sv ulbf_booth_product.sv; do
+for file in ulbf_fifo.sv ulbf_complex_multiplier.sv ulbf_booth_product.sv; do
   cp "rtl/$file" "$out/" || verdict FAIL "cannot copy rtl/$file"
 done
 cp tests/gram_feeder/miter5_induct.sv tests/gram_feeder/former_done_induct.sv "$out/" ||
@@ -386,11 +407,11 @@ depth 4
 smtbmc yices
 
 [script]
-read_slang -D FORMAL ulbf_slot_control.sv ulbf_fifo.sv feeder_probed.sv givens_control.sv formation_cut.sv miter5_induct.sv
+read_slang -D FORMAL slot_control_probed.sv ulbf_fifo.sv feeder_probed.sv givens_control.sv formation_cut.sv miter5_induct.sv
 prep -top miter5_induct
 
 [files]
-ulbf_slot_control.sv
+slot_control_probed.sv
 ulbf_fifo.sv
 feeder_probed.sv
 givens_control.sv
@@ -400,5 +421,14 @@ SBY
 
 (cd "$out" && timeout 1200 sby -f miter5.sby > miter5.log 2>&1)
 result=$(grep -o 'DONE ([A-Z]*' "$out/miter5.log" | tail -n 1 | sed 's/DONE (//')
-[ "$result" = PASS ] && verdict PASS "$variant: $(grep -o 'successful proof by k-induction' "$out/miter5.log" | head -n 1), former's done assumption proved"
-verdict FAIL "$variant: sby ${result:-gave no result}, see $out/miter5.log"
+[ "$result" = PASS ] || verdict FAIL "$variant: sby ${result:-gave no result}, see $out/miter5.log"
+
+# The proof is empty unless a flush can restart the feeder into the mutant's state
+sed -e 's/^mode prove$/mode cover/' -e 's/^depth 4$/depth 24/' -e 's/read_slang -D FORMAL/read_slang -D FORMAL -D COVER/' \
+  "$out/miter5.sby" > "$out/miter5_cover.sby"
+grep -q '^mode cover$' "$out/miter5_cover.sby" && grep -q -- '-D COVER' "$out/miter5_cover.sby" ||
+  verdict FAIL "$variant: cannot write the cover run"
+(cd "$out" && timeout 1200 sby -f miter5_cover.sby > miter5_cover.log 2>&1)
+result=$(grep -o 'DONE ([A-Z]*' "$out/miter5_cover.log" | tail -n 1 | sed 's/DONE (//')
+[ "$result" = PASS ] || verdict FAIL "$variant: flush restart not reached, cover ${result:-gave no result}, see $out/miter5_cover.log"
+verdict PASS "$variant: $(grep -o 'successful proof by k-induction' "$out/miter5.log" | head -n 1), former's done assumption proved, flush restart into WEIGHTS covered"
