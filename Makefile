@@ -168,6 +168,7 @@ signoff:
 
 -include flow/top.mk
 -include flow/tile_route.mk
+-include flow/handoff.mk
 
 # Scan shift through every chain of the top and its tiles
 # It runs on the final netlists, in Verilator because Icarus cannot finish the whole

@@ -1,120 +1,233 @@
 tetepare-ulbf integration notes
 ===============================
 
-``ulbf`` is a hard macro, a strip eight times as long as it is tall (about 994 by
-124 um with the present tile outline), that combines 32 antenna streams into
-eight layers with zero-forcing weights it forms itself. The SoC places one per 100 MHz
-carrier, with the antenna front end along its south edge and the fronthaul packetizer to
-the north. Tiles 0 to 3, the four western tiles, sit on their own supply so that the
-chip's power manager can remove it when the unit mutes to 16 antennas. These notes list
-what the chip must provide. The ports and registers are specified in the interface
-document (tetepare-ulbf interface) and the function in the specification (tetepare-ulbf
-specification).
+``ulbf`` is a hard macro that combines 32 antenna streams into eight layers with
+zero-forcing weights that it forms itself. It is a strip of 1084.32 by 135.54 um, eight
+times as long as it is tall, and the SoC places one per 100 MHz carrier with the antenna
+front end along its south edge and the fronthaul packetizer to the north. Tiles 0 to 3,
+the four western tiles, sit on their own supply (VDD_SW), which the chip's power manager
+removes when the unit mutes to 16 antennas. These notes give what the chip must provide
+and what the hand-off views contain. The ports and registers are specified in the
+interface document (tetepare-ulbf interface) and the function in the specification
+(tetepare-ulbf specification).
 
-Supplies and power intent
--------------------------
+Pins
+----
 
-========  ==========================================================================
-Supply    Use
-========  ==========================================================================
-VDD       the top region, tiles 4 to 7, the port strip and the clamps between tiles
-          3 and 4, always on while the block is used
-VDD_SW    tiles 0 to 3 (``u_tile0`` to ``u_tile3``), switched by the chip's power
-          manager
-VSS       common ground of both domains
-========  ==========================================================================
+Every signal pin is on the south or the north edge, on M5. The abstract gives each pin's
+shape and place.
 
-VDD_SW has the same voltage as VDD, so the block needs no level shifters. The power
-switch belongs to the chip and is not part of the macro. Each supply has its own mesh on
-M8 and M9 and its own bumps on the 50 um grid, VDD_SW only over tiles 0 to 3. Every output
-of tiles 0 to 3 that reaches VDD logic passes an AND clamp on the VDD side, controlled by
-the power sequencer, so the chip must not add isolation cells of its own at these
-boundaries.
+=====  =================================================================  =====
+Edge   Pins                                                               Count
+=====  =================================================================  =====
+south  ``ant<t>_*`` (69) and ``scan_in``, ``scan_out`` bits ``4t`` to      616
+       ``4t + 3``, over tile ``t`` (77 pins over each tile)
+south  ``est_*`` and ``scan_in``, ``scan_out`` bits 32 to 35, below the    147
+       estimate SRAMs at the east end
+south  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, in the channel      4
+       between tiles 4 and 5 (x = 467.9 to 469.3 um)
+north  ``lyr_*`` above the output stage                                   39
+north  APB, ``irq``, ``pclk``, ``presetn``, ``pm_sw_off_req``,            90
+       ``pm_sw_pgood``, further east
+=====  =================================================================  =====
 
-The power intent is written in UPF. It defines the domains ``PD_TOP`` (the whole block)
-and ``PD_SW`` (``u_tile0`` to ``u_tile3``). The supply nets and ports, the power states
-(both on, VDD_SW off) and the description of the existing clamps as the isolation of
-``PD_SW`` are planned.
+That is 767 pins on the south edge and 129 on the north edge. The east and west edges
+have none. clk enters where its paths to the tiles and to the top's registers take equal
+time, so the SoC's clock must arrive at that pin.
+
+Clocks, modes and port budgets
+------------------------------
+
+The block is timed in three modes, each with its own SDC in the hand-off.
+
+=====  ===========================  ========  ========  =====================================
+Mode   Case analysis                clk       pclk      Use
+=====  ===========================  ========  ========  =====================================
+func   ``scan_mode = 0``,           1.0 GHz   100 MHz   all 32 antennas, and every change
+       ``scan_en = 0``                                  between 32 and 16 antennas
+mute   as func, isolation on and    1.0 GHz   100 MHz   tiles 0 to 3 off, 16 antennas
+       tile 4 in head mode
+shift  ``scan_mode = 1``,           100 MHz   100 MHz   scan shift
+       ``scan_en = 1``
+=====  ===========================  ========  ========  =====================================
+
+clk and pclk are asynchronous. The setup uncertainty is 3% of each period
+(30 ps on clk and 300 ps on pclk in function, 300 ps on both in shift), the hold
+uncertainty 10 ps, and every cell and net is derated by 5% (late 1.05, early 0.95).
+
+A budget is the part of the clock period that belongs to the logic outside the block. An
+input may arrive that long after the clock edge, and an output must be there that long
+before the next edge. The edge is the clock as it reaches the block's own registers, not
+the clk pin. Every budget counts from the register nearest the mean insertion delay
+(about 515 ps at SS in the clock plan), which the SDC names as the reference pin of its
+delays. The Liberty views carry the insertion delay in their arcs, so a SoC timed with
+them needs no correction for it. Hold budgets are zero at every port. The block's own
+timing assumes a BUFx4 driver (RVT) on every input and 5 fF on every output.
+
+===================================  ======  ==============  =============
+Ports                                Clock   func and mute   shift
+===================================  ======  ==============  =============
+``ant*_tdata``, ``_tvalid``,         clk     450 ps in       1 ns in
+``_tlast``, ``_tuser``
+``ant*_tready``                      clk     450 ps out      1 ns out
+``est_*`` in, ``est_tready`` out     clk     450 ps          1 ns
+``lyr_*`` out, ``lyr_tready`` in     clk     400 ps          1 ns
+``apb_*`` in, ``apb_prdata``,        pclk    4.5 ns          1 ns
+``apb_pready``, ``apb_pslverr``,
+``irq`` out
+``scan_in``, ``scan_out`` 0 to 34    clk     100 ps          1 ns
+``scan_in``, ``scan_out`` 35         pclk    1 ns            1 ns
+``pm_sw_pgood``, ``pm_sw_off_req``   none    asynchronous    asynchronous
+``rst_n``, ``presetn``               none    asynchronous    asynchronous
+===================================  ======  ==============  =============
+
+Chain 35 holds the flops of the pclk domain alone, so its scan ports are timed on pclk.
+In mute, ``ant0_tready`` to ``ant3_tready`` are clamped low and the block takes nothing
+from antenna streams 0 to 3. The streams are
+AXI4-Stream and may be held by ``tready`` at any time. The antenna streams are held for
+about 100 cycles after CTRL.ENABLE and during the drain of a mute, and ``est_tready`` is
+low from the end of a slot's estimates until the weight former has read them (about
+49,000 cycles or more, see the specification, section Formation timeline).
+
+Resets
+------
+
+=======  ======  =================================================  ==========================
+Reset    Clock   Minimum low time                                   Released
+=======  ======  =================================================  ==========================
+rst_n    clk     16 cycles of the slower of clk and pclk (160 ns)   third or fourth clk edge
+                                                                    after the rise
+presetn  pclk    16 cycles of the slower of clk and pclk (160 ns)   second or third pclk edge
+                                                                    after the rise
+=======  ======  =================================================  ==========================
+
+Both resets are active low, asserted asynchronously and released through two-flop
+synchronizers inside the block, so they may rise at any time. The flops behind them have
+synchronous resets, so clk and pclk must run during a reset. The length comes from the
+APB bridge, whose request and acknowledge must settle through both synchronizers before
+the reset ends. What each reset does when it is asserted alone is given in the interface
+document, section Resets. In ``scan_mode`` the synchronizers pass both pins straight
+through, so the tester drives the resets directly.
+
+rst_n does not reset tiles 0 to 3 directly. It puts the power sequencer in OFF_WAIT with
+those tiles isolated, stopped and in reset, and the sequencer powers them up by itself
+afterwards (next section). Until they join, the block combines 16 antennas.
 
 Power manager
 -------------
 
 The block and the chip's power manager talk through a four-phase handshake on two
-asynchronous wires.
+asynchronous wires. ``pm_sw_off_req`` comes from a register on clk and never glitches,
+and ``pm_sw_pgood`` passes a two-flop synchronizer, so the block sees a change of it two
+to three clk cycles late.
 
 #. The block raises ``pm_sw_off_req`` when it has isolated tiles 0 to 3 and wants VDD_SW
    removed. The power manager removes VDD_SW and then pulls ``pm_sw_pgood`` low.
 #. The block lowers ``pm_sw_off_req`` when it wants VDD_SW back. The power manager
    restores VDD_SW and raises ``pm_sw_pgood`` once the supply is good.
 
-The power manager must meet these rules.
+The block never raises ``pm_sw_off_req`` again before ``pm_sw_pgood`` has answered the
+last change. The waits are registers in clk cycles (interface document, section
+Registers), and the reset values are these.
 
-* ``pm_sw_pgood`` changes only in answer to a change of ``pm_sw_off_req``, and never
-  glitches. A fall that was not requested puts the sequencer in FAULT and flushes the
-  data path, and the block goes on with 16 antennas (see the specification, section Loss
-  of VDD_SW).
-* Every answer comes within PM_TIMEOUT clk cycles (reset 100,000, 100 us), or the
-  sequencer enters FAULT and raises IRQ_STATUS.PM_TIMEOUT.
-* Its longest response to an off request, including one that the block withdraws
-  halfway, must not exceed PM_OFF_WAIT clk cycles (reset 10,000, 10 us). After every
-  rst_n the block drops ``pm_sw_off_req`` and waits that long before it starts to power
-  up, so that a request withdrawn by the reset has run its course first. PM_OFF_WAIT
-  must be set to the power manager's figure if the reset value is too short.
-* ``pm_sw_pgood`` must stay high for PM_PGOOD clk cycles (reset 256) before the block
-  starts the clock of tiles 0 to 3. A supply that needs longer to settle after
-  ``pm_sw_pgood`` rises needs a larger PM_PGOOD.
+===========  ============  =============  ===================================================
+Register     Reset value   At 1.0 GHz     Rule for the power manager
+===========  ============  =============  ===================================================
+PM_TIMEOUT   100,000       100 us         every answer comes within this time, or the
+                                          sequencer enters FAULT and raises
+                                          IRQ_STATUS.PM_TIMEOUT
+PM_OFF_WAIT  10,000        10 us          the longest response to an off request, one that
+                                          the block withdraws halfway included
+PM_PGOOD     256           256 ns         ``pm_sw_pgood`` stays high this long before the
+                                          block starts the clock of tiles 0 to 3
+===========  ============  =============  ===================================================
 
-``pm_sw_off_req`` comes from a register on clk and never glitches. ``pm_sw_pgood`` passes
-a two-flop synchronizer inside the block. In ``scan_mode`` the block holds
-``pm_sw_off_req`` low, so VDD_SW must be on during scan test.
+A supply that needs longer to settle after ``pm_sw_pgood`` rises needs a larger PM_PGOOD,
+and a power manager that answers an off request more slowly needs a larger PM_OFF_WAIT.
+A write to these registers takes effect within two cycles, also in a wait that is
+running.
 
-Clocks and resets
------------------
+Once the sequencer has drained the chain for a mute, it isolates tiles 0 to 3, puts tile
+4 in head mode, stops their clock, asserts their reset and raises ``pm_sw_off_req``, all
+in one cycle. Isolation, clock stop, reset and the request reach the tiles and the pin
+three cycles later, together, and the chain clamp and tile 4's head mode one cycle ahead
+of them. The sequencer reaches MUTED when it sees ``pm_sw_pgood`` low. An unmute lowers ``pm_sw_off_req`` and waits until the synchronized
+``pm_sw_pgood`` has been high for PM_PGOOD consecutive cycles. It then runs the clock of
+tiles 0 to 3 for 16 cycles with their reset asserted, releases the reset and the
+isolation of their outputs, and joins them at the next start of symbol.
 
-=========  ===========================  ===================================================
-Port       Requirement                  Notes
-=========  ===========================  ===================================================
-clk        1.0 GHz, 100 MHz in shift    enters at the middle of the south edge
-pclk       100 MHz                      asynchronous to clk
-rst_n      active low, asynchronous     resets the clk domain
-presetn    active low, asynchronous     resets the APB slave, asynchronous to rst_n
-=========  ===========================  ===================================================
+A reset withdraws a request. When rst_n falls while ``pm_sw_off_req`` is high,
+``pm_sw_off_req`` is low from the fifth clk edge of the reset (the request passes the
+same three register stages as the isolation). The power manager may be anywhere in its
+answer at that moment, so after every rst_n the block keeps ``pm_sw_off_req`` low and
+waits PM_OFF_WAIT cycles in OFF_WAIT before it waits for ``pm_sw_pgood``. The power
+manager must have finished its answer to the withdrawn request by then, and it must
+restore VDD_SW and raise ``pm_sw_pgood`` within PM_TIMEOUT after that. The power-up then takes PM_OFF_WAIT plus PM_PGOOD plus 16 clk cycles from the release, plus
+the synchronizer and the three stages to the tiles, if ``pm_sw_pgood`` is already high
+(about 10.3 us with the reset values).
 
-Both resets are released through synchronizers inside the block, so they may rise at any
-time. Their minimum low times, and what each does when it is asserted alone, are given in
-the interface document, section Resets. After rst_n the block powers tiles 0 to 3 up by
-itself, which takes PM_OFF_WAIT plus PM_PGOOD plus 16 clk cycles once ``pm_sw_pgood`` is
-high (about 10.3 us with the reset values). Until then it combines 16 antennas.
+``pm_sw_pgood`` must change only in answer to a change of ``pm_sw_off_req``, and it must
+never glitch. A fall that was not requested is taken as a loss of VDD_SW. The block
+isolates tiles 0 to 3 at once, enters FAULT, raises IRQ_STATUS.PGOOD_LOST, flushes its
+data path and goes on with 16 antennas (specification, section Loss of VDD_SW). In
+``scan_mode`` the block holds ``pm_sw_off_req`` low, so VDD_SW must be on during scan
+test.
 
-Port timing
------------
+Supplies, bumps and isolation
+-----------------------------
 
-The budgets below are the specification's port limits. A budget is the part of the clock
-period that belongs to the logic outside the block: an input may arrive that long after
-the clock edge, and an output must be there that long before the next edge. Hold budgets
-are zero at every port. The block's own timing assumes a BUFx4 driver (RVT) on every
-input and a 5 fF load on every output.
+========  ====================================================================  =====
+Supply    Use                                                                   Bumps
+========  ====================================================================  =====
+VDD       the top region, tiles 4 to 7, the port strip and the clamps between   15
+          tiles 3 and 4, always on while the block is used
+VDD_SW    tiles 0 to 3 (``u_tile0`` to ``u_tile3``), switched by the chip's     7
+          power manager
+VSS       common ground of both domains                                         22
+========  ====================================================================  =====
 
-===================================  ======  ==============  ==============
-Ports                                Clock   Input budget    Output budget
-===================================  ======  ==============  ==============
-``ant*`` (eight antenna streams)     clk     450 ps          450 ps
-``est_*``                            clk     450 ps          450 ps
-``lyr_*``                            clk     400 ps          400 ps
-``apb_*``                            pclk    4.5 ns          4.5 ns
-``irq``                              pclk                    4.5 ns
-``pm_sw_pgood``                      none    asynchronous
-``pm_sw_off_req``                    none                    asynchronous
-``rst_n``, ``presetn``               none    asynchronous
-===================================  ======  ==============  ==============
+VDD_SW has the same voltage as VDD, so the block needs no level shifters. The power
+switch belongs to the chip and is not part of the macro. The bumps stand on a 50 um
+pitch in two rows, at y = 43.58 and 93.58 um, in 22 columns at x = 25 + 50 ``k`` um, with
+VDD and VSS alternating along each row and between the rows. Over tiles 0 to 3 (x below
+371.63 um) the power bumps are VDD_SW, and the column at x = 375 um, over the channel
+between tiles 3 and 4, is VDD. Each supply has its own mesh on M8 and M9 under its
+bumps, and these layers carry nothing but power.
 
-The antenna ports stand over their tiles on the south edge, and the estimate ports south
-below the estimate memories at the east end. The layer ports leave north above the output
-stage, and the APB, interrupt and handshake ports north further east. The streams are
-AXI4-Stream and may be held by ``tready`` at any time. The antenna streams are held for
-about 100 cycles after CTRL.ENABLE and during the drain of a mute, and ``est_tready`` is
-low from the end of a slot's estimates until the weight former has read them (about
-49,000 cycles or more, see the specification, section Formation timeline).
+The specification allows 3% of static drop per rail at 1.25 times the peak power, which
+is 2.4% at the workload's power. The drops of the two levels add, so the limit is shared
+between them:
+
+=====================================  ==============  ===================
+Level                                  Share of 2.4%   Rails
+=====================================  ==============  ===================
+top, from the bumps to the tile pins   2.0%            VDD, VDD_SW, VSS
+inside a tile                          0.4%            VDD or VDD_SW, VSS
+=====================================  ==============  ===================
+
+Both shares start at the bumps. The drop in the package and in the chip's power switch
+on VDD_SW is the chip's to budget.
+
+Every output of tiles 0 to 3 that reaches VDD logic passes an AND clamp on the VDD side,
+controlled by the power sequencer, so the chip must not add isolation cells of its own
+at these boundaries. Every clamp holds zero.
+
+=============  =========================================================  =====
+Clamp group    Outputs of tiles 0 to 3                                    Value
+=============  =========================================================  =====
+``iso_chain``  tile 3's ``chain_out`` (partial sums and token) into       0
+               tile 4
+``iso_io``     tile 3's ``status_out`` into tile 4, ``ant_tready`` of     0
+               tiles 0 to 3 (ports ``ant0_tready`` to ``ant3_tready``),
+               ``scan_out`` of tiles 0 to 3 (``scan_out[15:0]``)
+=============  =========================================================  =====
+
+While tiles 0 to 3 are isolated in function, ``ant0_tready`` to ``ant3_tready`` and
+``scan_out[15:0]`` read 0. The power intent is in the hand-off's UPF. It defines the
+domains ``PD_TOP`` (the whole block) and ``PD_SW`` (``u_tile0`` to ``u_tile3``), the
+supply ports and nets, the two clamp groups as the isolation of ``PD_SW`` at its parent
+with clamp value 0 (the cells are already in the netlist, so nothing is to be mapped),
+and the power states ``all_on`` and ``muted`` (VDD_SW off).
 
 Scan
 ----
@@ -131,8 +244,7 @@ scan_out      36     chain outputs, same order
 
 The chains shift at 100 MHz. ``scan_mode`` takes tiles 0 to 3 out of isolation and reset,
 makes every clock gate transparent and passes the resets straight through (see the
-specification, section Scan). The scan outputs of tiles 0 to 3 read zero while those tiles
-are isolated in function.
+specification, section Scan).
 
 Programming
 -----------
@@ -140,15 +252,14 @@ Programming
 Start-up
 ~~~~~~~~
 
-#. Apply both supplies and hold rst_n and presetn low for at least their minimum lengths,
-   then release them.
+#. Apply both supplies and hold rst_n and presetn low for at least their minimum lengths
+   with both clocks running, then release them.
 #. If memory test is wanted, run BIST now (see below), because it destroys the memory
    contents.
 #. Write CARRIER (subbands minus one and PRBs of the last subband) and WEIGHT_SHIFT. For
    a 100 MHz carrier the reset values apply: CARRIER = 0x0000030F (16 subbands, 3 PRBs in
    the last) and WEIGHT_SHIFT = 12. Set PM_PGOOD, PM_TIMEOUT and PM_OFF_WAIT if the power
-   manager needs other values. A write to them takes effect within two cycles, also in a
-   wait that is running.
+   manager needs other values.
 #. Write the weights of slot 0 through the memory window (memories 4 to 6), if data must
    give meaningful layers before the first formed slot switches in. Slot 0 is active
    after reset and the first formation writes slot 1.
@@ -183,72 +294,124 @@ joins them at a start of symbol, when STATUS bits 7:4 read 4 (RUN) and STATUS.MU
 falls. Tiles 0 to 3 carry zero weights until a slot formed after the join switches in,
 which STATUS bit 11 shows by falling.
 
-FAULT (STATUS bits 7:4 read 8) is left by rst_n, or towards MUTED once CTRL.MUTE is set
-while ``pm_sw_pgood`` is low. After IRQ_STATUS.PM_TIMEOUT the block goes on with 16
-antennas and the software may reset it when convenient. After IRQ_STATUS.PGOOD_LOST the
-block has flushed its data path by itself: the symbol that was being sent ends without
-``lyr_tlast``, the next layer carries the restart bit ``lyr_tuser[3]``, and the block goes
-on with 16 antennas from the next start of symbol. The packetizer must drop a symbol that
-a restart bit ends. To bring tiles 0 to 3 back, set CTRL.MUTE and clear it once the power
-manager has had time to restore VDD_SW.
+FAULT (STATUS bits 7:4 read 8) is left by rst_n, or towards MUTED once CTRL.MUTE is set,
+the sequencer has been in FAULT for PM_OFF_WAIT cycles and ``pm_sw_pgood`` is low. After
+IRQ_STATUS.PM_TIMEOUT the block goes on with 16 antennas and the software may reset it
+when convenient. After IRQ_STATUS.PGOOD_LOST the block has flushed its data path by
+itself: the symbol that was being sent ends without ``lyr_tlast``, the next layer carries
+the restart bit ``lyr_tuser[3]``, and the block goes on with 16 antennas from the next
+start of symbol. The packetizer must drop a symbol that a restart bit ends. To bring
+tiles 0 to 3 back, set CTRL.MUTE and clear it once the power manager has had time to
+restore VDD_SW.
 
 Memory test
 ~~~~~~~~~~~
 
-BIST runs March C- on all twelve memories through their wrappers. It starts with a write
-of 1 to BIST_CTRL while STATUS.ENGINES_IDLE is set (CTRL.ENABLE clear, no formation, the
-estimate accumulator idle). STATUS.BIST_BUSY is set while it runs, during which
-``est_tready`` is low. At the end STATUS.BIST_DONE is set, IRQ_STATUS.BIST_DONE is
-raised, and BIST_RESULT has a fail flag for each memory (0 to 3 estimate, 4 to 9 weight,
-10 and 11 workspace), also summarized in STATUS.BIST_FAIL. The memory contents are lost,
-so the weights of slot 0 must be written again afterwards.
+BIST runs March C- on all twelve memories at once through their wrappers. It starts with
+a write of 1 to BIST_CTRL while STATUS.ENGINES_IDLE is set (CTRL.ENABLE clear, no
+formation, the estimate accumulator idle). STATUS.BIST_BUSY is set while it runs, during
+which ``est_tready`` is low. At the end STATUS.BIST_DONE is set, IRQ_STATUS.BIST_DONE is
+raised, and BIST_RESULT has a fail flag for each memory, also summarized in
+STATUS.BIST_FAIL.
+
+====  ==========  ===================  ======
+Bit   Memory      Macro                Words
+====  ==========  ===================  ======
+0-3   estimate    fakeram_256x128      256
+4-9   weight      fakeram_256x128      256
+10    workspace   fakeregfile_128x64   128
+11    workspace   fakeregfile_128x64   128
+====  ==========  ===================  ======
+
+A 256-word memory takes 2,560 cycles of March C- (five reads and five writes of every
+word), and the workspaces run the same sequence on their 128 words. The memory contents
+are lost, so the weights of slot 0 must be written again afterwards.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed tools.
+``make handoff`` writes the views of both levels into ``build/handoff`` from their final
+databases, and ``make mbist`` runs the memory test on the final netlists. The folder
+holds one subfolder a level and a manifest.
 
-=======  ======================================================================  =============================
-View     Contents                                                                Make target
-=======  ======================================================================  =============================
-GDS      ``ulbf`` with the tiles merged in, and ``ulbf_tile``                    ``gds-top``, ``gds-tile``
-LEF      ``ulbf`` abstract for the SoC (``build/ulbf/ulbf.lef``)                 ``abstract-top``
-LEF      ``ulbf_tile`` abstract for the top                                      ``abstract-tile``
-Liberty  ``ulbf`` at SS, TT and FF, functional mode (``ulbf_SS.lib`` and so on)  ``abstract-top``
-Liberty  ``ulbf_tile`` at SS, TT and FF                                          ``abstract-tile``
-netlist  synthesized ``ulbf_tile`` and ``ulbf``                                  ``synth-tile``, ``synth-top``
-netlist  final netlists after routing and ECOs (``final.v`` of each level)       ``gds-tile``, ``final-top``
-SPEF     extracted parasitics of each level (``final.spef``)                     ``gds-tile``, ``final-top``
-SDC      ``ulbf`` in func, mute and shift, ``ulbf_tile`` in func and shift       ``flow/constraints``
-UPF      ``ulbf``, its domains                                                   ``flow/ulbf``
-=======  ======================================================================  =============================
+========================================  ====================================================
+File                                      Contents
+========================================  ====================================================
+``ulbf/ulbf.gds``                         layout of the block with the tiles merged in. The
+                                          SRAM cells are empty, because the kit has only
+                                          their abstracts
+``ulbf/ulbf.lef``                         abstract for the SoC
+``ulbf/ulbf_SS.lib``, ``_TT``, ``_FF``    timing model at each corner, functional mode
+``ulbf/ulbf.v``                           final netlist after routing and ECOs
+``ulbf/ulbf.spef``                        extracted parasitics of the top level
+``ulbf/ulbf_func.sdc``, ``_mute``,        constraints of each mode
+``_shift``
+``ulbf/ulbf.upf``                         power intent
+``ulbf_tile/``                            the same views of the tile (GDS, LEF, Liberty,
+                                          netlist, SPEF), and its SDC in func and shift
+``MANIFEST``                              sha256 and size of every file, the commit and the
+                                          database folders they came from
+``logs/``                                 the SDC measurements and checks
+========================================  ====================================================
 
-Each Liberty view is written in a session of its own corner, from the final database and
-its extracted parasitics, with the inputs driven ideally. The models are at nominal delay:
-``write_timing_model`` leaves out the 5% on-chip-variation derate of the constraints, so
-the SoC's own derate must cover the arcs. The clock pin's ``min_clock_tree_path`` and
-``max_clock_tree_path`` give the spread of the insertion delay over the registers inside
-(about 436 to 865 ps at SS). Every view that contains the SRAMs rests on their
-typical-only abstracts, so their timing is an estimate.
+The tile's views are for reading the top's netlist. The tile has no mute mode of its
+own, because it is either on or off. The kit's extraction rules hold a single corner, so
+one SPEF a level serves SS, TT and FF. The top's SPEF covers its own nets, and the tiles'
+nets are in the tile's SPEF, to be read once for each instance ``u_tile0`` to
+``u_tile7``. The manifest's commit reads "modified" when the checkout differed from it.
+
+Each SDC is self-contained. The project's constraints find the reference register of the
+port budgets with a procedure of the sign-off installation, so the hand-off's copy is
+generated by a script that measures that register on the final database and writes its
+pin into the delays. ``make handoff`` reads every copy in plain sta with the hand-off's
+Liberty, netlist and SPEF, and fails on any error or warning. Times are in ps and
+capacitances in fF, the units of the kit's Liberty. Note that in shift OpenSTA with the
+kit's Liberty passes no clock through a clock gate whose test enable is held at 1, so
+the registers behind the clock gates lose their clock in that mode unless the Liberty is
+corrected.
+
+What the Liberty views leave out
+--------------------------------
+
+Each Liberty view of the top is written in a session of its own corner, from the final
+database and its extracted parasitics, with the functional constraints and ideal inputs
+(no driving cell, since the model would otherwise add the driver's delay to every arc).
+Several things are therefore not in it.
+
+* The models are at nominal delay. The 5% on-chip-variation derate of the constraints,
+  and the 10% that they put on the typical-only SRAM models, are left out, so the SoC's
+  own derate must cover the arcs.
+* The SRAMs have only typical abstracts in the kit, so every arc through an SRAM is an
+  estimate at every corner.
+* The mute and shift modes have no views. The arcs are those of the functional mode.
+* The insertion delay sits in the arcs, and the clock pin's ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` give its spread over the registers inside.
+* The views carry no power figures.
 
 Inside the top, the tiles are timed through their own views, which are written the same
-way, a corner a session, but carry the tile's own derate in their setup and hold arcs.
-``write_timing_model`` sets the constraints' derates aside (a view written with them
-and one written without were the same to the byte), so the session writes the view a
-second time with every cell and net delay annotated at 0.95 of its early and 1.05 of its
-late value, and takes the setup and hold arcs from that one. A setup arc then holds the
-late data path and the early clock inside the tile, and a hold arc the early data path
-and the late clock, so both sides of the derate are there. The clock-to-output arcs stay
-nominal, because the top derates a macro's delay arcs itself (never its check arcs).
-They hold a single, late value, so an output's earliest change reads as that value less
-5% at the top.
+way but carry the tile's own derate in their setup and hold arcs. The tile's session
+writes each view twice, once at nominal delay and once with every cell and net delay
+annotated at 0.95 of its early and 1.05 of its late value, and takes the setup and hold
+arcs from the second. A setup arc then holds the late data path and the early clock
+inside the tile, and a hold arc the early data path and the late clock. The
+clock-to-output arcs stay nominal, because the top derates a macro's delay arcs itself
+and never its check arcs. They hold a single, late value, so an output's earliest change
+reads as that value less 5% at the top.
 
-What the tile's views cannot show is how the top's clock tap and port drivers load and
-slow the tile's first cells, because each arc is a single number timed from an ideal
-clock pin and ideal input slews. Every port budget of the tile keeps 10 ps of its margin
-for that (tetepare-ulbf specification, section Budgets between tile and top), and the
-tile's clock pin drives one buffer beside it, so the pin is a small load. On the earlier
-tile, whose pin net held about 100 um of wire, the views read 49.5 ps more slack than
-flat timing at an antenna pin (run record "Top, third pass", section "Flat timing at SS:
-the antenna-port miss traced"): 19.2 ps of it was the tile's derate, which the views now
-carry, and 33.0 ps the model of the clock pin.
+What a tile's view cannot show is how the top's clock tap and port drivers load and slow
+the tile's first cells, because each arc is a single number timed from an ideal clock pin
+and ideal input slews. Every port budget of the tile keeps 10 ps of its margin for that
+(specification, section Budgets between tile and top), and the tile's clock pin drives
+one buffer beside it, so the pin is a small load.
+
+Open items
+----------
+
+* The hand-off was last made from the third pass of the top and the tile of the same
+  pass, not from the databases of the rebuild at the present die.
+* The block is not signed off. The open sign-off items stand in the README.
+* Static drop of each rail on the present die, against the shares above.
+* The memory test on the final netlists of the rebuild.
+* A formation started while tiles 0 to 3 wait to join, with CTRL.ENABLE clear, does not
+  end while CTRL.ENABLE stays clear (design review DR-25). The directed test
+  ``join_wait_formation`` fails on the present RTL and is listed as a known miss.

@@ -123,6 +123,7 @@ def main():
          ["python3", "tests/fourstate/run.py", "build/ulbf/final.v", "build/ulbf_tile/final.v",
           "--out", "build/fourstate-final"], "FOURSTATE")
     step(summary, "muted symbol", make + ["muted-symbol"], "MUTED")
+    step(summary, "memory BIST", make + ["mbist"], "MBIST")
 
     # Floorplan and targets on the final databases
     for level, odb in (("ulbf_tile", "build/ulbf_tile/final.odb"), ("ulbf", "build/ulbf/final.odb")):
