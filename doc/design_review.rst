@@ -272,7 +272,12 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        tiles 4 to 7 alone while tile 4 is the head, but the Gram feeder holds every
        column until the join, and the join is a data job that needs CTRL.ENABLE.
      - medium
-     - Planned: the Gram feeder stops waiting for the join while tile 4 is the head, so
-       the formation completes with the 16-antenna mask. Not yet in the RTL, since the
-       top's netlist of this rebuild was already in layout when the test found it.
+     - Planned: the Gram feeder no longer waits for the join, and the scheduler's
+       test of an open Gram column also covers the cycle in which the feeder starts
+       one. The feeder waited because it decides in that cycle whether tiles 0 to 3 get
+       the column's samples, and a join issued in the same cycle sent the column's token
+       to tiles 0 to 3 with no samples. A trial of the change passes every directed test
+       (11 of 11), the sequencer bench and the top's bench, and a join swept across a
+       column's start. Not yet in the RTL, since the top's netlist of this rebuild was
+       already in layout when the test found it.
      - directed test ``join_wait_formation``, a listed known miss until the fix

@@ -67,14 +67,14 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf; `+test=mute` now also loses power-good in a formation and comes back, `+test=enable_pause` holds the next formation), 2 of 2 (ulbf_tile) | `make ci` on a clean checkout (77d00ec); tile: its sign-off run at the new outline (build/signoff/ulbf_tile_s13) | met on RTL |
 | Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | `make bench` (24bb000), whole `signoff run` (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 34 of 34 transitions (FAULT to MUTED and the realignment added), and the RTL's transitions equal the interface's table | `tests/sequencer/run.sh` (e704116) | met on the unit bench |
-| Review cases with directed tests | pass, or listed as known misses | 9 of 9 pass, none listed (DR-18: `pgood_fault`, `pgood_stall`, `pgood_gram`; DR-20: `pause_after_switch`, `pause_pending`) | `tests/directed/run.sh` in `make ci` (77d00ec) | met on RTL |
+| Review cases with directed tests | pass, or listed as known misses | 11 of 12 pass (DR-18: `pgood_fault`, `pgood_stall`, `pgood_gram`; DR-20: `pause_after_switch`, `pause_pending`; DR-23: `realign_reset`); `join_wait_formation` fails and is listed (DR-25: a formation started in JOIN_WAIT with CTRL.ENABLE clear never ends; the fix waits for the next synthesis of the top) | `tests/directed/run.sh` (f463926) | met on RTL, with one listed miss |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the new RTL (25 and 17 before the bench was extended); survivors 1 (proved unobservable, `tests/givens/prove_mutant1.sh`), 30 (caught at LANES 5, `tests/merge_mutant/run.sh`), 4, 7, 93 and 96 (judged unobservable or contrived from the RTL, not proved) | `make ci` on a clean checkout (77d00ec) | met |
-| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the new outline, routed, ECO and extracted: setup +2.4 ps at SS, hold +7.1 ps at FF (the previous outline: +13.9 and +1.2 ps, ba1fbfa) | tile sign-off run build/signoff/ulbf_tile_s13 (flow of 77d00ec before its grid change), `runs/ulbf_tile_s13.rst` | met in that run |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the new RTL (25 and 17 before the bench was extended); survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved | `make ci` on a clean checkout (77d00ec) | met |
+| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the new outline, routed and extracted: setup +10.3 ps at SS, hold +4.6 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s14 (SIGNOFF PASS, flow of 72fb26b), `runs/ulbf_tile_s13.rst`; `flow/flat_timing.tcl` on its final netlist | met |
 | Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; final stage after the first ECO round -58.1 ps, the second -6.4 ps, the third -109.3 ps (its trees, on Steiner estimates, routed 130 ps slow), the fourth +19.9 ps at SS, hold +7.9 ps SS, +0.6 ps FF; sign-off on the fourth round's final database: setup +13.7 ps at SS, hold +2.3 ps at FF, every slack item passes (flat timing: -35.8 ps at SS, see below) | `make eco4-top final-top` (flow of d893bc5); `signoff run --only` (d893bc5), whole `signoff run` (f8496d7); `runs/ulbf_top_pass3.rst` | met in sign-off's slack check |
 | Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | new tree, previous netlist: top's registers 515 ps mean, tile pins 284 ps, tiles' registers 510 ps (pin plus the view's latency); third pass 732, 528 and 730 ps; hold buffers 3,443 against 9,461 | tree stage (73648c9), `runs/ulbf_top_s13_clock.rst` | met on the previous netlist at the tree stage |
-| Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 53.0% placed, 55.5% routed (6,206 um2 of 11,190 um2) | `flow/check_floorplan.py` in `make ci` (77d00ec); routed: build/signoff/ulbf_tile_s13 | met |
-| Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s13); die: floorplan of 73648c9, not yet signed off | tile met; die open |
+| Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 53.0% placed, 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` in `make ci` (77d00ec); routed: on the final database of the s14 sign-off run | met |
+| Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s14); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
 | Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | new die, previous netlist: 52.1% placed, 53.5% after the clock tree (57,445 um2 of own area); third pass final 50.9% on the old die, which the band now fails | `flow/check_floorplan.py` (73648c9, `runs/ulbf_top_s13_clock.rst`) | not yet routed |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
 | SLVT share | 35% of cells at most | tile 18.4% placed; top 32.6% on the final database after the fourth ECO round (43,225 of 132,700 cells) | `flow/check_floorplan.py` (4d48fac; top on the final database of d893bc5's flow) | met |
@@ -110,6 +110,8 @@ rest.
 | `python3 tests/merged/run.py` | proves on the RTL that each group of flops listed in `tests/merged/groups.txt` always holds one value; the list is empty since the RTL writes every such copy once, and the script fails on an empty list, so it is not in `make ci` |
 | `make eco-route-top ECO_PASS=N` | restart pass N of the ECO stage's detailed route from its repair database |
 | `make signoff` | both levels from the checkout to GDS, the sign-off command on each and the project's own checks on the final databases, one line an item (many hours; not in CI) |
+| `make mbist` | March C- on all twelve memories through APB on the final netlists, four-state in Icarus (`MBIST_STUCK=MEMORY:ADDRESS:BIT` makes one bit stuck, and the run must fail) |
+| `make handoff` | the hand-off set of both levels into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, a self-contained SDC a mode checked in plain sta, the UPF and a manifest with checksums and the commit |
 | `make check-wells-top` | every n-well of the top's GDS holds a tap, at any level (stands in for sign-off's wells item) |
 | `signoff run signoff/ulbf_tile.toml` | the tile's full sign-off |
 | `python3 tests/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
@@ -122,7 +124,7 @@ rest.
 | `make flat-timing` | flat timing across the hierarchy in sta, every mode at SS and FF, from each level's final netlist and SPEF (`flow/flat_timing.tcl`; run by hand, `REPORT_TO=pins` expands one path, and `VIEW_CONDITIONS=1` times the tile alone as its abstract's session does) |
 | `tb/lanes.sh` | the testbench on builds with LANES 5 and 6 |
 | `tests/givens_params/run.sh`, `tests/givens_params/prove_mutant92.sh` | the Givens parameter unit's testbench (in `make ci`), and the k-induction proof (SymbiYosys, about 7 minutes, by hand) that sign-off's mutant 92 changes no output |
-| `tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/scheduler/prove_mutant93.sh` | k-induction on miters of sign-off's survivors 1 (proved, about 4 minutes), 5 (proved at commit 60fb9ec; since DR-18 the script fails before its proof, because its miter does not model the flush of the Gram feeder and the slot control, a listed miss; the same mutant is survivor 7 of the draw on the new RTL) and 93 (not equivalent: the script fails and names the step of a legal replay where the scheduler's outputs differ; `+test=enable_pause` catches it), by hand |
+| `tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant96.sh`, `tests/scheduler/prove_mutant93.sh` | k-induction on miters of sign-off's survivors 1 (proved, about 4 minutes), 5 (proved again with the DR-18 flush modelled, about 4 s; survivor 7 of the draw on the new RTL), 96 (proved, about 30 s) and the older draw's 93 (not equivalent: the script fails and names the step of a legal replay where the scheduler's outputs differ; `+test=enable_pause` catches it), by hand |
 | `tests/merge_mutant/run.sh` | the layer merge's surviving mutant, caught by the bench at LANES 5 (fails with `LANES=4`, where the mutant cannot show) |
 
 The test command is `make ci`. It runs signoff's lock, design and bench checks on both
