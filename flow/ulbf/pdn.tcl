@@ -111,6 +111,16 @@ foreach name $other_tiles {
       [expr {[$box xMin] - $pin_clearance}] [$box yMin] [$box xMin] [$box yMax]]
   }
 }
+# Tile 3's east edge faces the core grid across the switched region's edge, with no
+# macro halo between. At the tile pitch of 94.176 um a VDD strap on M5, and the ends of
+# the M6 straps, stood 0.13 um from it, and detailed routing left 27 to 35 spacing
+# violations at tile 3's chain, bus and status pins there after 30 iterations. The
+# other tiles' east edges, 0.56 um and more from a strap, routed clean. That edge keeps
+# the same clearance as the west edges.
+foreach layer {M5 M6} {
+  lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [$region_box xMax] [$region_box yMin] [expr {[$region_box xMax] + $pin_clearance}] [$region_box yMax]]
+}
 pdngen
 foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 
