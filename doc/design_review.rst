@@ -272,12 +272,11 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        tiles 4 to 7 alone while tile 4 is the head, but the Gram feeder holds every
        column until the join, and the join is a data job that needs CTRL.ENABLE.
      - medium
-     - Planned: the Gram feeder no longer waits for the join, and the scheduler's
-       test of an open Gram column also covers the cycle in which the feeder starts
-       one. The feeder waited because it decides in that cycle whether tiles 0 to 3 get
-       the column's samples, and a join issued in the same cycle sent the column's token
-       to tiles 0 to 3 with no samples. A trial of the change passes every directed test
-       (11 of 11), the sequencer bench and the top's bench, and a join swept across a
-       column's start. Not yet in the RTL, since the top's netlist of this rebuild was
-       already in layout when the test found it.
-     - directed test ``join_wait_formation``, a listed known miss until the fix
+     - The Gram feeder no longer waits for the join. Its columns go to tiles 4 to 7
+       alone while tile 4 is the head, so the formation completes with the 16-antenna
+       mask. A column counts as being sent from the cycle in which the feeder could start
+       it, because that cycle decides whether tiles 0 to 3 get its samples, and the
+       joining job waits for it. The feeder had waited for the join because a join
+       issued in that cycle sent the column's token to tiles 0 to 3 with no samples.
+     - directed test ``join_wait_formation`` (FORMED set in JOIN_WAIT, and the 16 formed
+       rows equal the model's 16-antenna rows)

@@ -412,6 +412,3 @@ Open items
 * The block is not signed off. The open sign-off items stand in the README.
 * Static drop of each rail on the present die, against the shares above.
 * The memory test on the final netlists of the rebuild.
-* A formation started while tiles 0 to 3 wait to join, with CTRL.ENABLE clear, does not
-  end while CTRL.ENABLE stays clear (design review DR-25). The directed test
-  ``join_wait_formation`` fails on the present RTL and is listed as a known miss.

@@ -605,6 +605,14 @@ tiles 4 to 7 all mark a start of symbol, the scheduler decides as follows.
   next start of symbol is tried.
 * Otherwise it waits.
 
+Gram columns do not wait for the join. Before it they go to tiles 4 to 7 alone, so a
+formation that starts in JOIN_WAIT completes with the 16-antenna mask even while
+CTRL.ENABLE is clear. The Gram feeder decides whether tiles 0 to 3 get a column's samples
+in the cycle in which it starts the column, so a column is being sent from the first cycle
+in which the feeder could start it (fewer than four columns in flight) until its token is
+in the scheduler's register. The joining job can therefore wait for the rest of a
+subband's columns.
+
 Loss of VDD_SW
 ~~~~~~~~~~~~~~
 

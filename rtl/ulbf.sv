@@ -1003,7 +1003,6 @@ module ulbf
     .mask16        (form_mask16),
     .subbands_m1   (carrier_subbands_m1),
     .lower_on      (lower_on),
-    .join_wait     (join_wait),
     .gram_set_busy (set_busy[2]),
     .gram_ack      (gram_ack),
     .gram_job_done (gram_job_done),

@@ -14,7 +14,6 @@ module ulbf_gram_feeder (
   input  logic [3:0]   subbands_m1,
 
   input  logic         lower_on,
-  input  logic         join_wait,
   input  logic         gram_set_busy,
   input  logic         gram_ack,
   input  logic         gram_job_done,
@@ -63,7 +62,6 @@ module ulbf_gram_feeder (
   logic [2:0] columns_in_flight;
   logic [7:0] rows;
   logic [1:0] drain_count;
-  logic       join_wait_q;
 
   // Read pipeline: request, memory word, formatted word into the FIFO
   logic       issue;
@@ -254,10 +252,8 @@ module ulbf_gram_feeder (
       lower <= 1'b1;
       drain_count <= 2'd0;
       all_stored <= 1'b0;
-      join_wait_q <= 1'b0;
     end else begin
       all_stored <= 1'b0;
-      join_wait_q <= join_wait;
       case (state)
         IDLE: begin
           if (start) begin
@@ -287,7 +283,7 @@ module ulbf_gram_feeder (
 
         // Tiles 0 to 3 get samples only when they will see the token
         COLUMN_WAIT: begin
-          if (columns_in_flight < 3'd4 && !join_wait_q) begin
+          if (columns_in_flight < 3'd4) begin
             lower <= lower_on;
             word <= 6'd7;
             state <= SAMPLES;
@@ -360,7 +356,10 @@ module ulbf_gram_feeder (
   assign gram_request = (state == REQUEST) & !gram_ack;
   assign gram_subband = subband;
   assign gram_column = column;
-  assign gram_open = (state == SAMPLES) | (state == SAMPLE_DRAIN) | (state == REQUEST);
+  // A column is open from the cycle that latches lower_on. A joining job in that cycle
+  // would send its token to tiles 0 to 3, which got none of its samples.
+  assign gram_open = (state == SAMPLES) | (state == SAMPLE_DRAIN) | (state == REQUEST)
+                   | (state == COLUMN_WAIT && columns_in_flight < 3'd4);
   assign busy = (state != IDLE);
 
   always_ff @(posedge clk) begin

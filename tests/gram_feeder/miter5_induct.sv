@@ -17,7 +17,6 @@ module miter5_induct (
   input logic [4:0]   weight_shift,
 
   input logic         lower_on,
-  input logic         join_wait,
   input logic         gram_set_busy,
   input logic         gram_ack,
   input logic         gram_job_done,
@@ -89,7 +88,6 @@ module miter5_induct (
     .mask16        (form_mask16),
     .subbands_m1   (subbands_m1),
     .lower_on      (lower_on),
-    .join_wait     (join_wait),
     .gram_set_busy (gram_set_busy),
     .gram_ack      (gram_ack),
     .gram_job_done (gram_job_done),
