@@ -84,29 +84,46 @@ check_placement -verbose
 # chain cost the routed top its last setup miss. At the new die, active_slot reached the
 # weight SRAMs' data muxes over seven buffers of about 100 loads each, 670 ps after global
 # routing (-82.8 ps) while placement read it within its margin, so chains are found by
-# their shape, not their slack. Each buffer tree with a run of four or more buffers in
-# series is taken out, and its loads are hung on a balanced tree: leaf buffers of at most
-# eight loads close together, under levels of branch buffers of at most eight. The scan
-# enable's tree, built above its own leaves, stays. The repair that follows sizes the new
-# nets.
+# their shape, not their slack. Once those were rebuilt, the extracted top's worst path
+# (-77.5 ps) ran through three buffers of 86, 84 and 88 loads under an inverter in the
+# weight port mux, a run too short for the first test. Each buffer tree with a run of
+# four or more buffers in series, or with a net that drives a buffer beside eight or more
+# loads of its own in a tree of 24 loads or more, is taken out, and its loads are hung
+# on a balanced tree: leaf buffers of at most eight loads close together, under levels
+# of branch buffers of at most eight. The scan enable's tree, built above its own leaves,
+# stays. The repair that follows sizes the new nets.
 proc is_buffer {inst} {
   return [regexp {^BUFx[0-9]+f?_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName]]
 }
-# The longest run of buffers below net; a buffer that drives a port ends the tree
-proc tree_depth {net} {
+# The shape of the tree below net: its longest run of buffers, its loads, and whether
+# some net in it drives a buffer beside eight or more loads of its own, the mark of a
+# series run that taps its loads along the way. A buffer that drives a port ends the tree.
+proc tree_shape {net} {
   set depth 0
+  set loads 0
+  set mixed 0
+  set buffers 0
+  set own 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![is_buffer $inst]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
-    set depth [expr {max($depth, 1 + [tree_depth $output])}]
+    set output [expr {[is_buffer $inst] ? [[$inst findITerm Y] getNet] : "NULL"}]
+    if {$output ne "NULL" && ![llength [$output getBTerms]]} {
+      incr buffers
+      lassign [tree_shape $output] below_depth below_loads below_mixed
+      set depth [expr {max($depth, 1 + $below_depth)}]
+      incr loads $below_loads
+      set mixed [expr {$mixed || $below_mixed}]
+    } else {
+      incr own
+    }
   }
-  return $depth
+  incr loads $own
+  if {$buffers && $own >= 8} { set mixed 1 }
+  return [list $depth $loads $mixed]
 }
 # Nets driven by a cell other than a buffer, or by a port's buffer, whose tree holds a run
-# of at least length buffers
+# of at least length buffers, or a tapped series run in a tree of 24 loads or more
 proc chain_roots {length} {
   global block
   set roots {}
@@ -116,7 +133,8 @@ proc chain_roots {length} {
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     if {[is_buffer $inst] && ![llength [[[$inst findITerm A] getNet] getBTerms]]} continue
-    if {[tree_depth $net] >= $length} { lappend roots [$net getName] }
+    lassign [tree_shape $net] depth loads mixed
+    if {$depth >= $length || ($mixed && $loads >= 24)} { lappend roots [$net getName] }
   }
   return $roots
 }
