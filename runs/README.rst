@@ -52,6 +52,14 @@ same, whole sign-off run        f8496d7  full sign-off OPEN  +13.7    0        +
 same, global route              73648c9  global route, stop  -86.7    -10,467  +1.0     0
 mutants on the new RTL          8e82a9f  mutants, 25 of 30
 same, bench extended (CI)       77d00ec  mutants, 26 of 30
+``ulbf_tile_s13.rst``, s14 run  72fb26b  full sign-off PASS  +10.3    0        +4.6     0         0        6,204 um2
+``ulbf_top_s14.rst``            4b286a9  clock tree, repair  +13.3    0        +11.8                       (52.3%)
+same, global route              bf0d31e  global route        +29.9    0        +10.1    0                  (53.7%)
+same, detailed route            bf0d31e  routed, 55 passes                              0         17
+same, extracted, no ECO         bf0d31e  final, scratch      -77.5    -6,646   -2.5     0         17
+same, DR-25 fix, rebuild        2a4900f  clock tree, repair  -5.6     -12      +1.8                        (52.7%)
+same, global route              2a4900f  global route        +32.1    0        +10.3    0                  (54.0%)
+mutants, DR-25 fix (CI)         2a4900f  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
 The tile's run of commit 77d00ec failed only on ir (0.499% against 0.4%), before that
@@ -59,6 +67,18 @@ commit's grid change, which has not been through sign-off. The top's global rout
 new die had no overflow; its repair then stopped in the router (GRT-0183). The mutant
 run on the new RTL was made on commit 8e82a9f with the tile's assertion change of
 commit 117fb5d applied, before the bench was extended.
+
+The tile's run with the grid change (build/signoff/ulbf_tile_s14) passed every check.
+The top's rows of ``ulbf_top_s14.rst`` name the commit of the flow each stage ran; the
+route of commit bf0d31e's flow left 17 violations at tile 3's east edge, since fixed in
+the grid stage (18cc8e6), and its extracted figures come from the final stage's script
+run on a scratch copy of the routed database, without the ECO stage. The rebuild's
+detailed route had not ended when these rows were written.
+
+``ulbf_tile_final.png`` is the routed tile of the s14 sign-off run, drawn with its M2 to
+M5 wiring (``make runs/ulbf_tile_final.png``). ``ulbf_top_s14_route.png`` is the strip
+after the detailed route of commit bf0d31e's flow (the scratch final database before
+DR-25), drawn with M2 to M7, so the tiles show the top's M7 straps over them.
 
 The layout picture ``ulbf_tile_place.png`` is the tile at commit 0f8cafd, made by
 ``flow/common/layout_picture.py`` from the placed database (``make

@@ -10,53 +10,51 @@ chained along a strip, and a top (`ulbf`) with twelve SRAMs, the weight engine, 
 registers, memory BIST and the power sequencer of tiles 0 to 3, which sit on the
 switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Routed strip](runs/ulbf_top_final.png)
+![Routed strip](runs/ulbf_top_s14_route.png)
 
-The picture is the routed strip of the top's third pass after its fourth ECO round (flow of commit d893bc5; drawn by `flow/common/layout_picture.py` from `build/ulbf/final.def`, as `make runs/ulbf_top_final.png` does): the eight tiles from the west, tiles 0 to 3 in the switched region, and the top's logic, filled to the rows' ends, with its SRAM pairs at the east end. The third pass's strip after global route is in `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass in `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die in `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile in `runs/ulbf_tile_place.png` (commit 0f8cafd).
+The picture is the routed strip at the new die, on the RTL before DR-25 and without its ECO stage (flow of commit bf0d31e, 17 router violations left at tile 3's east edge; drawn by `flow/common/layout_picture.py` with M2 to M7 from the final stage's DEF of a scratch copy, `runs/ulbf_top_s14.rst`): the eight tiles from the west under the top's M7 straps, and the top's logic and SRAM pairs at the east end. The routed tile is `runs/ulbf_tile_final.png` (its s14 sign-off run). The third pass's routed strip on the old die is in `runs/ulbf_top_final.png` (flow of commit d893bc5). The third pass's strip after global route is in `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass in `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die in `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile in `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
-**Status: not signed off; a rebuild of both levels is under way.** The specification's
-limits changed: the top's cell ceiling is now 206,000 (twice the corrected plan of
-103,000), and both levels have an outline goal (a tile of at most 11,200 um2, a die of
-at most 148,000 um2 as a strip 8:1). The RTL changed after its freeze, each change for a
-failing test or a review finding: DR-18 (a flush and restart after an unrequested fall
-of power-good, with a restart bit on `lyr_tuser[3]`), DR-20 (the loader reads the slot
-that its tag names), the review of the DR-18 flush (DR-21 to DR-24), and registers that
-only copied another are written once. Every directed test passes, and the bench and
-mutants pass in a clean-checkout `make ci` at commit 77d00ec. Synthesis of the new RTL
-gives 115,029 cells of the top's own (build/synth_s13) and keeps every former merged group
-as registers of their own.
+**Status: not signed off.** The tile is signed off at its new outline; the top is being
+rebuilt at its new die and has not reached a final database on the present RTL.
 
-- Tile at its new outline, 88.56 x 126.36 um (11,190 um2), with port budgets derived
-  from the top's side and timing views that carry the tile's derate: its whole sign-off
-  run (`build/signoff/ulbf_tile_s13`, flow of commit 77d00ec before its grid change)
-  passes every check but ir, at 0.499% against the tile's 0.4% share on the east edge's
-  output buffers, with setup +2.4 ps at SS and hold +7.1 ps at FF (`runs/ulbf_tile_s13.rst`).
-  The grid's M5 straps now stand mid-pitch for that, and the tile has not yet been run
-  through sign-off with it.
-- Top at its new die, 1084.32 x 135.54 um (146,969 um2), with a new clock distribution
-  (an H-tree to the tile pins, the tiles' clock gate at the node of tiles 0 to 3, no
-  padded root), on the previous netlist: register mean 515 ps against 732, tile pins
-  284 ps against 528, 3,443 hold buffers against 9,461, and global route with no
-  overflow, whose repair then stopped in the router (GRT-0183)
-  (`runs/ulbf_top_s13_clock.rst`, commit 73648c9). Not reached: the new synthesis through
-  the flow, detailed routing, the new ECO stage (one stage of at most two passes, commit
-  a38dc49), a final database, `make signoff`, and flat timing at the new clock.
-- The last routed top is the third pass (flow of commit d893bc5, old RTL and old die),
-  whose whole `signoff run` at commit f8496d7 ended SIGNOFF OPEN with 26 checks passing
-  (`runs/ulbf_top_pass3.rst`). It serves as the reference for the figures below that
-  name it. On its final netlists the new muted-symbol run passes (`tests/muted_symbol`).
+- Tile, 88.56 x 126.36 um (11,190 um2, goal 11,200): `signoff run signoff/ulbf_tile.toml
+  --record` gives SIGNOFF PASS (27 checks, rtl among them) with setup +10.3 ps, hold
+  +4.6 ps and a drop of 0.282% on VDD against its 0.4% share (build/signoff/ulbf_tile_s14,
+  flow of 72fb26b, `runs/ulbf_tile_s13.rst`). Its flat timing alone passes func and shift
+  at SS and FF, and scan shift passes through its four chains.
+- Top, 1084.32 x 135.54 um (146,969 um2, goal 148,000): on the RTL before DR-25 it went
+  through placement, the new clock distribution (register mean 517 ps, tile pins 285 ps,
+  3,000 hold buffers), global route without overflow (+29.9 ps after repair) and
+  detailed route, which left 17 violations at tile 3's east edge; extracted without its
+  ECO it read -77.5 ps at SS (`runs/ulbf_top_s14.rst`). Both causes are fixed at their
+  stages (the grid's clearance at that edge, wider fan-out rebuilding at placement), and
+  the top is being built again from a new synthesis after the DR-25 fix: placement with 680 fan-out trees rebuilt (+2.35 ps, 52.7%), the clock tree (-5.6 ps after
+  repair, hold +1.8 ps), and global route without overflow, +32.1 ps and hold +10.3 ps
+  after repair at 54.0% of its own area and 34.0% SLVT (commit 2a4900f). Its detailed
+  route was still running when this was written.
+- Not yet run on the present RTL's top: detailed route, the ECO stage (never run),
+  final database, GDS, the whole sign-off run, flat timing, scan shift, the four-state,
+  muted-symbol and memory runs, the floorplan check at routed utilization, and
+  `make signoff`.
+- RTL changes of this rebuild, each for a failing test or a finding: DR-18 (a flush and
+  restart after an unrequested fall of power-good, with a restart bit on
+  `lyr_tuser[3]`), DR-20 (the loader reads the slot that its tag names), DR-21 to DR-24
+  (the review of the DR-18 flush), DR-25 (a formation in JOIN_WAIT no longer waits for
+  the join), and registers that only copied another are written once. The directed
+  tests (11 of 11), the bench, and the mutants (26 of 30, 18 of 20 in control) pass in a
+  clean-checkout `.ci/run` at commit 2a4900f.
 
 Two items are listed as faults of the sign-off command: the rtl check did not pair
-registers that synthesis merged (the copies are now written once, and the check runs
-again on the next final netlist; it also left 89 arithmetic registers undecided), and
-the lvs check counts the tiles' n-wells without their taps (`make check-wells-top`
-stands in, and passes on the third pass's GDS: 4,073 n-wells, all tapped).
+registers that synthesis merged (the copies are now written once; on the tile's final
+netlist the check passes, 5,722 of 5,722 registers, and the top's awaits its final
+netlist), and the lvs check counts the tiles' n-wells without their taps (`make
+check-wells-top` stands in, and passes on the third pass's GDS: 4,073 n-wells, all
+tapped).
 
 **RTL freeze** is declared at commit 24bb000, whose irq synchronizer was the last RTL
 change that the second pass's sign-off run called for. From here an RTL change needs a
-reason from a report, a review finding or a failing test. DR-18 (no flush after an
-unrequested fall of power-good) stays a listed miss of the directed bench: the
-specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
+reason from a report, a review finding or a failing test; the changes since are listed
+above with theirs.
 
 ## Targets and measured results
 
@@ -71,24 +69,24 @@ specification asks for rst_n after IRQ_STATUS.PGOOD_LOST.
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the new RTL (25 and 17 before the bench was extended); survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved | `make ci` on a clean checkout (77d00ec) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the new outline, routed and extracted: setup +10.3 ps at SS, hold +4.6 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s14 (SIGNOFF PASS, flow of 72fb26b), `runs/ulbf_tile_s13.rst`; `flow/flat_timing.tcl` on its final netlist | met |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | third pass: placement -29.9 ps with ideal clocks, clock tree +5.3 ps, global route +10.9 ps; routed and extracted -79.0 ps; final stage after the first ECO round -58.1 ps, the second -6.4 ps, the third -109.3 ps (its trees, on Steiner estimates, routed 130 ps slow), the fourth +19.9 ps at SS, hold +7.9 ps SS, +0.6 ps FF; sign-off on the fourth round's final database: setup +13.7 ps at SS, hold +2.3 ps at FF, every slack item passes (flat timing: -35.8 ps at SS, see below) | `make eco4-top final-top` (flow of d893bc5); `signoff run --only` (d893bc5), whole `signoff run` (f8496d7); `runs/ulbf_top_pass3.rst` | met in sign-off's slack check |
-| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | new tree, previous netlist: top's registers 515 ps mean, tile pins 284 ps, tiles' registers 510 ps (pin plus the view's latency); third pass 732, 528 and 730 ps; hold buffers 3,443 against 9,461 | tree stage (73648c9), `runs/ulbf_top_s13_clock.rst` | met on the previous netlist at the tree stage |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | present RTL at the new die: placement +2.35 ps with ideal clocks, clock tree -5.6 ps after repair, global route +32.1 ps after repair (hold +10.3 ps at FF); the route before DR-25, extracted without its ECO stage: -77.5 ps (its worst path's fan-out run is now rebuilt at placement). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make synth-top global-route-top` (2a4900f), `runs/ulbf_top_s14.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database on the present RTL |
+| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | present RTL: top's registers 520.7 ps mean (478.8 to 575.2), tile pins 283.6 ps, tiles' registers 511.0 ps (pin plus the view's latency), 2,905 hold buffers; third pass 732, 528 and 730 ps with 9,461; port registers spread 49.7 ps against the plan's 30 ps | clock tree stage (2a4900f), `runs/ulbf_top_s14.rst` | met at the tree stage, port spread open |
 | Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 53.0% placed, 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` in `make ci` (77d00ec); routed: on the final database of the s14 sign-off run | met |
 | Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s14); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
-| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | new die, previous netlist: 52.1% placed, 53.5% after the clock tree (57,445 um2 of own area); third pass final 50.9% on the old die, which the band now fails | `flow/check_floorplan.py` (73648c9, `runs/ulbf_top_s13_clock.rst`) | not yet routed |
+| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | present RTL: 52.7% placed, 54.0% after global route (16,440 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2), which the placed band reads as a fail at its upper edge; the ECO stage will add buffers | `flow/check_floorplan.py` on the global route database (2a4900f) | open: likely over the routed band |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
-| SLVT share | 35% of cells at most | tile 18.4% placed; top 32.6% on the final database after the fourth ECO round (43,225 of 132,700 cells) | `flow/check_floorplan.py` (4d48fac; top on the final database of d893bc5's flow) | met |
+| SLVT share | 35% of cells at most | tile 19.3% routed (s14 run); top 34.0% after global route on the present RTL (40,684 of 119,646 cells) | `flow/check_floorplan.py` (tile: final database of the s14 run; top: global route of 2a4900f) | met so far, 1 point of margin at the top |
 | Cells, tile | 42,600 planned (corrected from the first estimate of 26,000 after the first synthesis), locked ceiling 78,000 | 42,584 after synthesis | full `signoff run` on the tile (ba1fbfa) | within ceiling |
-| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 115,029 after synthesis of the new RTL (115,565 at 4d57d50, 102,270 with buffers and ties aside as sign-off counted them) | `make synth-top` into build/synth_s13 (8e82a9f) | within ceiling |
+| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 114,966 after synthesis of the present RTL (with DR-25) | `make synth-top` (2a4900f) | within ceiling |
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained (26 of 26) and exceptions (3 of 3) pass on the final databases of the first two ECO rounds with the built tree; on the fourth round's final database the same three pass | full `signoff run` on the tile (ba1fbfa); top: whole runs (7796b56, b24457e, f8496d7), `signoff run --only` (d893bc5) | met |
 | Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.9 mW; top after the fourth ECO round, at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (SRAM power an estimate) | full `signoff run` on the tile (ba1fbfa); top: whole run (f8496d7), `signoff run --only` (d893bc5) | met |
 | DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after every ECO round; on the fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6, in `--only` runs and again in the whole run; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | full `signoff run` on the tile; top: whole run (f8496d7), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile met; top DRC and routing met, LVS wells open ('tool:') |
 | Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,695 flops) on the final top after the fourth ECO round with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` in Verilator on the final database of d893bc5's flow | met |
-| Four-state run: no control output unknown after reset | none unknown | none unknown in 2,000 cycles after reset on the final netlist after the fourth ECO round, with the routed tile's netlist | `tests/fourstate/run.py` on `build/ulbf/final.v` (flow of d893bc5) | met |
+| Four-state run: no control output unknown after reset | none unknown | FOURSTATE PASS on the route before DR-25 at the new die (scratch final netlist, no ECO) with the signed-off tile; the third pass's final netlist passed too | `tests/fourstate/run.py` (bf0d31e's route, `runs/ulbf_top_s14.rst`) | met on that netlist; the present RTL's final netlist is not built |
 | Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the fourth ECO round: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at FF (hold +2.4 ps) and SS (hold +13.8 ps) pass, func and mute at SS fail on setup -35.8 ps (TNS -550.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that sign-off reads through the tile's abstract at +13.7 ps; traced: 61.3 ps of it is the top's clock derate at the tile's pin, which neither budget carries | `flow/flat_timing.tcl` (a66877f) by hand on the final netlists and SPEF (flow of d893bc5); the trace with its `REPORT_TO` (583deee) | tile met; top missed, in `signoff/pending` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from the Makefile | all built: the top's abstract LEF and Liberty models at SS, TT and FF (functional mode, nominal delay, inputs driven ideally) from the fourth round's final database; final netlists, SPEF and GDS of both levels; the tile's views | `make abstract-top` (1e34f4b), `make final-top gds-top`, tile flow (ba1fbfa) | met; the Liberty models carry no on-chip-variation derate (`doc/integration.rst`) |
-| MBIST on the final netlist | pass | all 22 gatesim runs pass on the fourth ECO round's final netlist, as on the synthesized netlist and the first and second rounds' final netlists, `test=bist` among them; the tile's own gatesim passes at ba1fbfa | whole `signoff run` (f8496d7; earlier 7796b56, b24457e); tile full run (ba1fbfa) | met |
-| Muted symbol on the final netlist | with tiles 0 to 3 off and their outputs unknown, one 16-antenna symbol matches the model with no unknown in always-on flops; power-up restores 32 antennas | passes on the third pass's final netlists: 872 layers checked, no unknown port bit or flop outside tiles 0 to 3, tile 4's clamped inputs zero throughout, then 32 antennas; a copy with one partial-sum clamp bypassed fails | `make muted-symbol` (`tests/muted_symbol/run.py`, 5837746) on build/ulbf_pass3 and the tile of ba1fbfa | met on the old netlist; the new one is not built |
+| MBIST on the final netlist | pass | `make mbist`'s test (March C- through APB on all twelve memories): MBIST PASS on the route before DR-25 at the new die (2,610 cycles) and on the third pass's final netlist; a stuck bit in ws1 or wgt3 fails it; sign-off's gatesim `test=bist` reaches all twelve as well (22 of 22 on the third pass) | `tests/mbist/run.py` (57d889f; bf0d31e's route), whole `signoff run` (f8496d7) | met on those netlists; the present RTL's final netlist is not built |
+| Muted symbol on the final netlist | with tiles 0 to 3 off and their outputs unknown, one 16-antenna symbol matches the model with no unknown in always-on flops; power-up restores 32 antennas | passes on the route before DR-25 at the new die (872 layers, 0 unknown port bits or flop states outside tiles 0 to 3, tile 4's clamped inputs zero, then 32 antennas) and on the third pass's final netlists; a copy with one partial-sum clamp bypassed fails | `tests/muted_symbol/run.py` (bf0d31e's route; 5837746 on the third pass) | met on those netlists; the present RTL's final netlist is not built |
 
 ## Using the repository
 
