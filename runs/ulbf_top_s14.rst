@@ -156,9 +156,12 @@ The floorplan check on the rebuild's global route database reads::
     PASS  SLVT share: 40684 of 119646 cells, 34.0% (at most 35%)
 
 so the rebuilt fan-out trees have taken the top to its utilization target before the
-ECO stage adds its buffers, and the routed band of 52% to 54% will likely fail. The
-leaf buffers (BUFx4f) and the SLVT share, 1 point under its limit, are the first places
-to look.
+ECO stage adds its buffers, and the routed band of 52% to 54% will likely fail. By
+instance names on that database, the fan-out trees rebuilt at placement hold 8,417 leaf
+buffers (BUFx4f, 982 um2) and 1,011 branch buffers (177 um2), together 2.0 points of the
+top's own area, against 4,179 hold buffers (305 um2) and 1,018 long-wire buffers
+(246 um2). Fewer and smaller leaves on nets with slack are the first lever, and the SLVT
+share, 1 point under its limit, the second.
 
 Checks on the route before DR-25
 --------------------------------
