@@ -280,3 +280,15 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        issued in that cycle sent the column's token to tiles 0 to 3 with no samples.
      - directed test ``join_wait_formation`` (FORMED set in JOIN_WAIT, and the 16 formed
        rows equal the model's 16-antenna rows)
+   * - DR-26
+     - Suspected, not yet shown at the ports. Every job of a marked symbol sets the
+       loader's slot-end mark again, including the jobs after the switch is decided, so
+       the next, unmarked symbol decides again in its last subband (seen as a second
+       decide pulse in scratch traces of sign-off's mutant 4). If a formation completes
+       before that subband, for example across a long gap or a sounding symbol, the slot
+       would switch at an unmarked symbol, one slot early.
+     - to be judged
+     - None yet. The plan's Slot switch section decides the switch once per last symbol
+       of a slot, so the case needs a directed test first.
+     - planned: a directed test with a formation that completes between a marked symbol
+       and the last subband of the symbol after it
