@@ -281,14 +281,16 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
      - directed test ``join_wait_formation`` (FORMED set in JOIN_WAIT, and the 16 formed
        rows equal the model's 16-antenna rows)
    * - DR-26
-     - Suspected, not yet shown at the ports. Every job of a marked symbol sets the
-       loader's slot-end mark again, including the jobs after the switch is decided, so
-       the next, unmarked symbol decides again in its last subband (seen as a second
-       decide pulse in scratch traces of sign-off's mutant 4). If a formation completes
-       before that subband, for example across a long gap or a sounding symbol, the slot
-       would switch at an unmarked symbol, one slot early.
-     - to be judged
-     - None yet. The plan's Slot switch section decides the switch once per last symbol
-       of a slot, so the case needs a directed test first.
-     - planned: a directed test with a formation that completes between a marked symbol
-       and the last subband of the symbol after it
+     - Every job of a marked symbol sets the loader's slot-end mark again, including the
+       jobs after the switch is decided, so the next, unmarked symbol decides again in its
+       last subband. A formation that completes before that subband is switched in one
+       slot early, and that symbol and the rest of the slot use its weights.
+     - high
+     - Planned: the scheduler marks the slot end only on the first job of a marked
+       symbol. A trial of that change passes ``slot_switch_once`` and the other 11
+       directed tests. Not yet in the RTL, since the top's netlist of this rebuild was
+       already in layout when the test found it.
+     - directed test ``slot_switch_once`` (formation B completes while the symbol after
+       the marked one waits at its last subband: that symbol and two more unmarked ones
+       must keep A's weights, and B is switched in only at the next marked symbol), a
+       listed known miss until the fix

@@ -86,16 +86,20 @@ module ulbf_directed_tb;
   logic [35:0] model_layers [0:LYR_DEPTH-1];
   logic [35:0] full_layers [0:LYR_DEPTH-1];
 
-  // A row of slot 0 subband 0 into the weights above
-  task automatic take_row(logic [392:0] row);
-    int address = int'(row[391:384]);
-    if (row[392:384] >= 16)
-      return;
+  // A row of any slot and subband into the weights above
+  task automatic load_row(logic [392:0] row);
+    int address = int'(row[387:384]);
     for (int j = 0; j < 16; j++) begin
       int k = 16 * address + j;
       weight_i[k / 32][k % 32] = row[24 * j +: 12];
       weight_q[k / 32][k % 32] = row[24 * j + 12 +: 12];
     end
+  endtask
+
+  // A row of slot 0 subband 0 into the weights above
+  task automatic take_row(logic [392:0] row);
+    if (row[392:384] < 16)
+      load_row(row);
   endtask
 
   function automatic longint saturated(longint value, int bits);
@@ -800,6 +804,141 @@ module ulbf_directed_tb;
     check_weight_rows(1);
   endtask
 
+  // DR-26: a formation B that completes in the symbol after a marked one, before that
+  // symbol's last subband. The switch is decided once, in the marked symbol, so A stays in
+  // use until the next marked symbol has been combined, and B only comes in after it.
+  logic [35:0] formed_layers [2][0:LYR_DEPTH-1];
+
+  // Layers of symbol 1 on the rows of wexp_file, one subband at a time
+  task automatic compute_formed_layers(int which);
+    int first = symbol_first_layer(1);
+    int subbands = int'(case_carrier() & 32'hF) + 1;
+    for (int subband = 0; subband < subbands; subband++) begin
+      int stop = first + 8 * 216 * (subband + 1);
+      for (int n = 1; n <= wexp_count; n++)
+        if (int'(wexp_file[n][391:388]) == subband)
+          load_row(wexp_file[n]);
+      for (int index = first + 8 * 216 * subband; index < lyr_count && index < stop; index++)
+        formed_layers[which][index] = {lyr_file[index + 1][35:32], combined_layer(index / 8, index % 8, 0)};
+    end
+  endtask
+
+  // Last-of-slot mark on every subcarrier of one symbol, set or cleared
+  task automatic set_slot_end(int symbol, bit value);
+    for (int t = 0; t < TILES; t++) begin
+      int index = -1;
+      for (int n = 0; n < ant_count[t]; n += 2) begin
+        if (ant_beats[t][n][65])
+          index++;
+        if (index == symbol)
+          ant_beats[t][n][66] = value;
+      end
+    end
+  endtask
+
+  task automatic run_second_symbol(string what);
+    int first_layer = symbol_first_layer(1);
+    $display("%s: symbol 1 with the last-of-slot mark %b", what, ant_beats[4][symbol_first_beat(4, 1)][66]);
+    expect_layers(first_layer, lyr_count);
+    restart_antennas(symbol_first_beat(4, 1), ant_count[0]);
+    wait_layers(20000);
+    clk_cycles(100);
+  endtask
+
+  task automatic test_slot_switch_once();
+    localparam logic [31:0] SLOT_BITS = (32'h1 << STATUS_FORMING) | (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT);
+    int second_symbol;
+    int last_subband_beat;
+    int differ = 0;
+    logic [31:0] ctrl;
+    watchdog_ns = 600000.0;
+    start_case("formation_flat", 1'b0);
+    ctrl = case_ctrl();
+    second_symbol = symbol_first_layer(1);
+
+    // Layers of symbol 1 on A's rows, which must be the model's, and on B's rows
+    compute_formed_layers(0);
+    for (int index = second_symbol; index < lyr_count; index++)
+      differ += formed_layers[0][index] !== lyr_file[index + 1];
+    $display("reference on A's rows: %0d of %0d layers of symbol 1 differ from the model", differ, lyr_count - second_symbol);
+    if (differ > 0 || second_symbol >= lyr_count)
+      fail("reference differs from the model on A's rows");
+    load_rows("formation_2sb");
+    compute_formed_layers(1);
+    differ = 0;
+    for (int index = second_symbol; index < lyr_count; index++)
+      differ += formed_layers[1][index] !== formed_layers[0][index];
+    $display("%0d of %0d layers of symbol 1 change from A's rows to B's", differ, lyr_count - second_symbol);
+    if (differ < (lyr_count - second_symbol) / 2)
+      fail("A's and B's rows give too few different layers for the case to tell them apart");
+    apb_write(REG_IRQ_ENABLE, (32'h1 << IRQ_FORMED) | (32'h1 << IRQ_SWITCHED));
+
+    // Formation A into slot 1, then estimate set B complete and held
+    apb_write(REG_CTRL, ctrl);
+    stream_estimates(40000);
+    wait_irq(200000, "formation A");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_FORMED);
+    load_estimates("formation_2sb");
+    stream_estimates(40000);
+    clk_cycles(4000);
+    apb_expect(REG_STATUS, SLOT_BITS, 32'h1 << STATUS_FORMED);
+
+    // The marked symbol on slot 0, then symbol 1 on A up to its last subband
+    last_subband_beat = symbol_first_beat(4, 1) + 2 * 216;
+    expect_layers(0, lyr_count);
+    restart_antennas(0, last_subband_beat);
+    for (int waited = 0; lyr_index < second_symbol + 8 * 216 && waited < 20000; waited++)
+      clk_cycles(1);
+    clk_cycles(40);
+    if (lyr_index != second_symbol + 8 * 216)
+      fail($sformatf("%0d layers before the last subband of symbol 1, expected %0d", lyr_index, second_symbol + 8 * 216));
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_SWITCHED);
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCHED);
+
+    // B forms into slot 0 while the streams wait before the last subband
+    wait_irq(300000, "formation B before the last subband of symbol 1");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_FORMED);
+    apb_expect(REG_STATUS, SLOT_BITS, (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT));
+
+    // The last subband of the unmarked symbol decides no switch
+    for (int t = 0; t < TILES; t++)
+      ant_stop[t] = ant_count[t];
+    wait_layers(20000);
+    clk_cycles(100);
+    apb_expect(REG_STATUS, SLOT_BITS, (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT));
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h0);
+
+    // Unmarked symbols stay on A
+    for (int round = 0; round < 2; round++) begin
+      run_second_symbol("unmarked after the formation");
+      apb_expect(REG_STATUS, SLOT_BITS, (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT));
+      apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h0);
+    end
+
+    // The next marked symbol still runs on A and switches B in
+    set_slot_end(1, 1'b1);
+    run_second_symbol("next marked");
+    apb_expect(REG_STATUS, SLOT_BITS, 32'h0);
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_SWITCHED);
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCHED);
+
+    // From there on B
+    set_slot_end(1, 1'b0);
+    for (int index = second_symbol; index < lyr_count; index++)
+      lyr_file[index + 1] = formed_layers[1][index];
+    run_second_symbol("unmarked after the switch to B");
+    apb_expect(REG_STATUS, SLOT_BITS, 32'h0);
+
+    // A's rows in slot 1 and B's in slot 0
+    apb_write(REG_CTRL, 32'h0);
+    wait_status(STATUS_ENGINES_IDLE, 1'b1, 20000, "idle before readback");
+    check_weight_rows(0);
+    load_rows("formation_flat");
+    check_weight_rows(1);
+  endtask
+
   // Test selection
   initial begin
     int value;
@@ -823,6 +962,7 @@ module ulbf_directed_tb;
       "pause_pending": test_pause_pending();
       "realign_reset": test_realign_reset();
       "join_wait_formation": test_join_wait_formation();
+      "slot_switch_once": test_slot_switch_once();
       default: fail({"no test named ", test_name});
     endcase
     clk_cycles(20);
