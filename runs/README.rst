@@ -59,6 +59,7 @@ same, detailed route            bf0d31e  routed, 55 passes                      
 same, extracted, no ECO         bf0d31e  final, scratch      -77.5    -6,646   -2.5     0         17
 same, DR-25 fix, rebuild        2a4900f  clock tree, repair  -5.6     -12      +1.8                        (52.7%)
 same, global route              2a4900f  global route        +32.1    0        +10.3    0                  (54.0%)
+same, detailed route            2a4900f  routed, 8 passes                               0         0
 mutants, DR-25 fix (CI)         2a4900f  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
@@ -73,7 +74,7 @@ The top's rows of ``ulbf_top_s14.rst`` name the commit of the flow each stage ra
 route of commit bf0d31e's flow left 17 violations at tile 3's east edge, since fixed in
 the grid stage (18cc8e6), and its extracted figures come from the final stage's script
 run on a scratch copy of the routed database, without the ECO stage. The rebuild's
-detailed route had not ended when these rows were written.
+detailed route routed clean in eight passes.
 
 ``ulbf_tile_final.png`` is the routed tile of the s14 sign-off run, drawn with its M2 to
 M5 wiring (``make runs/ulbf_tile_final.png``). ``ulbf_top_s14_route.png`` is the strip

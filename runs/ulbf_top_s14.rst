@@ -147,8 +147,15 @@ SLVT share after global route          31.8%                 34.0%
 =====================================  ====================  ====================
 
 The global route had no overflow (1,225,140 um, 13 minutes) and its repair added 289
-buffers for slew and capacitance, 30 for setup and 90 for hold. Detailed routing started
-at 20:12 and had not ended when this record was written.
+buffers for slew and capacitance, 30 for setup and 90 for hold. ``make route-top`` then
+routed it clean in eight iterations, in 1 h 0 min on 12 threads at a peak of 34.4 GB,
+with the grid's clearance at tile 3's east edge::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+against 17 violations left after 55 iterations on the route before the grid change.
+The ECO stage was started on this database last in the session.
 
 The floorplan check on the rebuild's global route database reads::
 
@@ -184,8 +191,9 @@ Not run on it: flat timing (the route had no ECO), scan shift and sign-off.
 Not run or not checked
 ----------------------
 
-* The rebuild's detailed route, the ECO stage, the final database, the GDS, the whole
-  sign-off run, flat timing, scan shift and ``make signoff``.
+* The rebuild's ECO stage, final database, GDS, the whole sign-off run, flat timing,
+  scan shift and ``make signoff``. The rebuild still has DR-26 in its RTL, so it will be
+  superseded by the next synthesis.
 * The -997 ps before the tree's repair (one endpoint at SS and FF, again gone after
   repair) was not traced.
 * The port registers' spread (49.7 ps) is over the plan's 30 ps.

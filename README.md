@@ -31,8 +31,9 @@ rebuilt at its new die and has not reached a final database on the present RTL.
   the top is being built again from a new synthesis after the DR-25 fix: placement with 680 fan-out trees rebuilt (+2.35 ps, 52.7%), the clock tree (-5.6 ps after
   repair, hold +1.8 ps), and global route without overflow, +32.1 ps and hold +10.3 ps
   after repair at 54.0% of its own area and 34.0% SLVT (commit 2a4900f). Its detailed
-  route was still running when this was written.
-- Not yet run on the present RTL's top: detailed route, the ECO stage (never run),
+  route is clean (0 violations in eight passes, 0 antenna violations); its ECO stage
+  was started last in the session.
+- Not yet run on the present RTL's top: the ECO stage (never run to its end),
   final database, GDS, the whole sign-off run, flat timing, scan shift, the four-state,
   muted-symbol and memory runs, the floorplan check at routed utilization, and
   `make signoff`.
