@@ -155,7 +155,14 @@ with the grid's clearance at tile 3's east edge::
     [INFO ANT-0002] Found 0 net violations.
 
 against 17 violations left after 55 iterations on the route before the grid change.
-The ECO stage was started on this database last in the session.
+The ECO stage was started on this database last in the session. Its first pass
+extracted the routed top and, with the extracted parasitics alone, read::
+
+    ECO: removed 29 cells that drive nothing
+    ECO: before repair setup -28.6 ps, hold 1.7 ps, 692 slew and capacitance violators
+
+against -77.5 ps on the route before the wider fan-out test, so the pass went on to its
+repair.
 
 The floorplan check on the rebuild's global route database reads::
 
