@@ -61,6 +61,7 @@ same, DR-25 fix, rebuild        2a4900f  clock tree, repair  -5.6     -12      +
 same, global route              2a4900f  global route        +32.1    0        +10.3    0                  (54.0%)
 same, detailed route            2a4900f  routed, 8 passes                               0         0
 same, extracted, ECO pass 1     2a4900f  ECO before repair   -28.6             +1.7     0         0
+same, ECO pass 1 repair         2a4900f  ECO after repair    +10.9    0        +5.0
 mutants, DR-25 fix (CI)         2a4900f  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 

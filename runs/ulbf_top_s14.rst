@@ -162,7 +162,15 @@ extracted the routed top and, with the extracted parasitics alone, read::
     ECO: before repair setup -28.6 ps, hold 1.7 ps, 692 slew and capacitance violators
 
 against -77.5 ps on the route before the wider fan-out test, so the pass went on to its
-repair.
+repair, which changed 172 cells and left 308 nets to route again, with no GRT-0183::
+
+    ECO: 172 cells new, resized or moved, 29 removed, 308 nets to route
+    scene       setup_wns  setup_tns   hold_wns   hold_tns
+    func_ss          10.9        0.0        7.4        0.0
+    func_ff         227.8        0.0        5.0        0.0
+
+(global-route estimates on the changed nets, extracted parasitics on the rest). The
+pass's detailed route of those nets was running when the session ended its records.
 
 The floorplan check on the rebuild's global route database reads::
 
