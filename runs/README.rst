@@ -62,6 +62,7 @@ same, global route              2a4900f  global route        +32.1    0        +
 same, detailed route            2a4900f  routed, 8 passes                               0         0
 same, extracted, ECO pass 1     2a4900f  ECO before repair   -28.6             +1.7     0         0
 same, ECO pass 1 repair         2a4900f  ECO after repair    +10.9    0        +5.0
+same, ECO pass 1, extracted     2a4900f  ECO pass 2 start    +11.8    0        +3.0     0         0
 mutants, DR-25 fix (CI)         2a4900f  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 

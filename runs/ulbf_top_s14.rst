@@ -170,7 +170,15 @@ repair, which changed 172 cells and left 308 nets to route again, with no GRT-01
     func_ff         227.8        0.0        5.0        0.0
 
 (global-route estimates on the changed nets, extracted parasitics on the rest). The
-pass's detailed route of those nets was running when the session ended its records.
+pass's detailed route of those nets ended clean after seven iterations (31 min, peak
+35.2 GB). The second pass then extracted that database::
+
+    ECO: removed 0 cells that drive nothing
+    ECO: before repair setup 11.8 ps, hold 3.0 ps, 37 slew and capacitance violators
+
+so setup is met with its 10 ps margin, and hold (+3.0 ps against a margin of 5 ps) and
+37 slew and capacitance violators are left for the second pass's repair, which was
+stopped with the session before it ended. No final database was written.
 
 The floorplan check on the rebuild's global route database reads::
 

@@ -31,8 +31,9 @@ rebuilt at its new die and has not reached a final database on the present RTL.
   the top is being built again from a new synthesis after the DR-25 fix: placement with 680 fan-out trees rebuilt (+2.35 ps, 52.7%), the clock tree (-5.6 ps after
   repair, hold +1.8 ps), and global route without overflow, +32.1 ps and hold +10.3 ps
   after repair at 54.0% of its own area and 34.0% SLVT (commit 2a4900f). Its detailed
-  route is clean (0 violations in eight passes, 0 antenna violations); its ECO stage
-  was started last in the session.
+  route is clean (0 violations in eight passes, 0 antenna violations); its ECO stage's
+  first pass brought the extracted top to +11.8 ps and hold +3.0 ps; the second pass
+  was stopped with the session.
 - Not yet run on the present RTL's top: the ECO stage (never run to its end),
   final database, GDS, the whole sign-off run, flat timing, scan shift, the four-state,
   muted-symbol and memory runs, the floorplan check at routed utilization, and
@@ -70,7 +71,7 @@ above with theirs.
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the new RTL (25 and 17 before the bench was extended); survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle; the same traces raised DR-26 | `.ci/run` on a clean checkout (2a4900f, the same draw's survivors after the DR-25 fix) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the new outline, routed and extracted: setup +10.3 ps at SS, hold +4.6 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s14 (SIGNOFF PASS, flow of 72fb26b), `runs/ulbf_tile_s13.rst`; `flow/flat_timing.tcl` on its final netlist | met |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | present RTL at the new die: placement +2.35 ps with ideal clocks, clock tree -5.6 ps after repair, global route +32.1 ps after repair (hold +10.3 ps at FF), routed clean and extracted -28.6 ps before the ECO stage's repair (hold +1.7 ps, 692 slew and capacitance violators); the route before DR-25, extracted without its ECO stage: -77.5 ps (its worst path's fan-out run is now rebuilt at placement). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make synth-top global-route-top` (2a4900f), `runs/ulbf_top_s14.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database on the present RTL |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | present RTL at the new die: placement +2.35 ps with ideal clocks, clock tree -5.6 ps after repair, global route +32.1 ps after repair (hold +10.3 ps at FF), routed clean and extracted -28.6 ps before the ECO stage's repair (hold +1.7 ps, 692 slew and capacitance violators) and +11.8 ps after its first pass (hold +3.0 ps at FF against the stage's 5 ps margin, 37 slew and capacitance violators; the second pass was stopped with the session); the route before DR-25, extracted without its ECO stage: -77.5 ps (its worst path's fan-out run is now rebuilt at placement). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make synth-top global-route-top` (2a4900f), `runs/ulbf_top_s14.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database on the present RTL |
 | Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | present RTL: top's registers 520.7 ps mean (478.8 to 575.2), tile pins 283.6 ps, tiles' registers 511.0 ps (pin plus the view's latency), 2,905 hold buffers; third pass 732, 528 and 730 ps with 9,461; port registers spread 49.7 ps against the plan's 30 ps | clock tree stage (2a4900f), `runs/ulbf_top_s14.rst` | met at the tree stage, port spread open |
 | Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 53.0% placed, 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` in `make ci` (77d00ec); routed: on the final database of the s14 sign-off run | met |
 | Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s14); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
