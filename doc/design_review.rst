@@ -286,11 +286,11 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        last subband. A formation that completes before that subband is switched in one
        slot early, and that symbol and the rest of the slot use its weights.
      - high
-     - Planned: the scheduler marks the slot end only on the first job of a marked
-       symbol. A trial of that change passes ``slot_switch_once`` and the other 11
-       directed tests. Not yet in the RTL, since the top's netlist of this rebuild was
-       already in layout when the test found it.
+     - The scheduler marks the slot end only on the first job of a marked symbol
+       (the plan, section Slot switch). A pause inside the marked symbol and a flush
+       keep the mark in the slot control.
      - directed test ``slot_switch_once`` (formation B completes while the symbol after
        the marked one waits at its last subband: that symbol and two more unmarked ones
-       must keep A's weights, and B is switched in only at the next marked symbol), a
-       listed known miss until the fix
+       must keep A's weights, and B is switched in only at the next marked symbol). It
+       failed on the RTL before the fix and passes after it, with the other 11 directed
+       tests

@@ -508,9 +508,12 @@ Slot switch
 for a symbol that follows such a symbol, the block decides the switch once: if a formation
 has completed, the formed slot becomes active for the whole next slot, else the old one
 stays active. The decision comes while the last subband of the marked symbol runs, and it
-holds for every subband of the next slot and for a mute that it arms. Gram jobs of the
-next formation are held until the finished slot has been switched in, so they never
-overwrite finished weights.
+holds for every subband of the next slot and for a mute that it arms. Only the first job
+of a marked symbol marks the slot end for the slot control; the symbol's later jobs,
+including those after the decision, leave it alone, so the unmarked symbol that follows
+never decides again. A pause of CTRL.ENABLE inside the marked symbol keeps the mark, and a
+flush keeps it too (section Loss of VDD_SW). Gram jobs of the next formation are held
+until the finished slot has been switched in, so they never overwrite finished weights.
 
 The next formation writes the old slot, which the rest of the marked symbol still reads
 after the decision (section Weight loader and set release). It therefore starts only

@@ -357,7 +357,9 @@ module ulbf_scheduler #(
       job_push_eos <= data_issue & job_marks[2];
       job_push_subband <= gram_subband;
       job_push_column <= gram_column;
-      slot_end <= data_issue & job_marks[1];
+      // Only the first job of a marked symbol marks the slot end, so the symbol after it
+      // never decides the switch again (DR-26, directed test slot_switch_once).
+      slot_end <= data_issue & job_marks[1] & new_symbol;
     end
   end
 

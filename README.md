@@ -67,7 +67,7 @@ above with theirs.
 | Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf; `+test=mute` now also loses power-good in a formation and comes back, `+test=enable_pause` holds the next formation), 2 of 2 (ulbf_tile) | `.ci/run` on a clean checkout (2a4900f, with the DR-25 fix); tile: its sign-off run at the new outline (build/signoff/ulbf_tile_s14) | met on RTL |
 | Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | `make bench` (24bb000), whole `signoff run` (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 34 of 34 transitions (FAULT to MUTED and the realignment added), and the RTL's transitions equal the interface's table | `tests/sequencer/run.sh` (e704116) | met on the unit bench |
-| Review cases with directed tests | pass, or listed as known misses | 11 of 12 pass; `slot_switch_once` fails and is listed (DR-26: the symbol after a marked one decides again, so a formation done by then switches in one slot early; the fix needs the next synthesis of the top) (DR-18: `pgood_fault`, `pgood_stall`, `pgood_gram`; DR-20: `pause_after_switch`, `pause_pending`; DR-23: `realign_reset`; DR-25: `join_wait_formation`, a formation started in JOIN_WAIT with CTRL.ENABLE clear, which never ended before the Gram feeder stopped waiting for the join) | `tests/directed/run.sh` (commit of the DR-25 fix, after 18cc8e6) | met on RTL |
+| Review cases with directed tests | pass, or listed as known misses | 12 of 12 pass, none listed (DR-26: `slot_switch_once`, which failed until the scheduler marked the slot end only on a marked symbol's first job; DR-18: `pgood_fault`, `pgood_stall`, `pgood_gram`; DR-20: `pause_after_switch`, `pause_pending`; DR-23: `realign_reset`; DR-25: `join_wait_formation`, a formation started in JOIN_WAIT with CTRL.ENABLE clear, which never ended before the Gram feeder stopped waiting for the join) | `tests/directed/run.sh` (commit of the DR-26 fix) | met on RTL |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the new RTL (25 and 17 before the bench was extended); survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle; the same traces raised DR-26 | `.ci/run` on a clean checkout (2a4900f, the same draw's survivors after the DR-25 fix) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the new outline, routed and extracted: setup +10.3 ps at SS, hold +4.6 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s14 (SIGNOFF PASS, flow of 72fb26b), `runs/ulbf_tile_s13.rst`; `flow/flat_timing.tcl` on its final netlist | met |
