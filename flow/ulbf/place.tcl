@@ -91,7 +91,10 @@ check_placement -verbose
 # loads of its own in a tree of 24 loads or more, is taken out, and its loads are hung
 # on a balanced tree: leaf buffers of at most eight loads close together, under levels
 # of branch buffers of at most eight. The scan enable's tree, built above its own leaves,
-# stays. The repair that follows sizes the new nets.
+# stays. Leaves start at the smallest buffer, BUFx2 (0.073 um2), and the repair that
+# follows sizes the new nets: with BUFx4f leaves the rebuild's 8,417 leaves held 982 um2,
+# 1.7 points of the top's own area, and took it to 54.0% after global route, the edge of
+# its band (tetepare-ulbf floorplan, section Outline).
 proc is_buffer {inst} {
   return [regexp {^BUFx[0-9]+f?_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName]]
 }
@@ -169,7 +172,7 @@ foreach name [chain_roots 4] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
   }
-  set inputs [lmap group [nearby_groups $items 8] { group_buffer [$db findMaster BUFx4f_ASAP7_75t_SL] $group fanout_leaf }]
+  set inputs [lmap group [nearby_groups $items 8] { group_buffer [$db findMaster BUFx2_ASAP7_75t_SL] $group fanout_leaf }]
   set leaf_count [llength $inputs]
   set levels 1
   while {[llength $inputs] > 8} {
