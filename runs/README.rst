@@ -63,7 +63,11 @@ same, detailed route            2a4900f  routed, 8 passes                       
 same, extracted, ECO pass 1     2a4900f  ECO before repair   -28.6             +1.7     0         0
 same, ECO pass 1 repair         2a4900f  ECO after repair    +10.9    0        +5.0
 same, ECO pass 1, extracted     2a4900f  ECO pass 2 start    +11.8    0        +3.0     0         0
+``ulbf_top_s15.rst``            b178303  placement           +1.20    0                                    (52.0%)
+same, clock tree                b178303  clock tree, repair  -14.7    -35      +9.9                        (53.3%)
+same, global route              b178303  global route        +28.7    0        +10.0    0                  (53.4%)
 mutants, DR-25 fix (CI)         2a4900f  mutants, 26 of 30
+mutants, DR-26 fix (CI)         b178303  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
 The tile's run of commit 77d00ec failed only on ir (0.499% against 0.4%), before that

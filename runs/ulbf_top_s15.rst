@@ -1,0 +1,88 @@
+Top rebuild with the DR-26 fix and smaller fan-out leaves
+=========================================================
+
+The directed test ``slot_switch_once`` had shown DR-26 at the ports: the scheduler marked
+the slot end on every job of a marked symbol, so the unmarked symbol after it decided the
+slot switch again. The plan's Slot switch section now states that only the first job of a
+marked symbol marks the slot end, and the scheduler does so (commit 9dd4147). The
+directed bench then passes 12 of 12 with an empty known-miss list, the sequencer bench
+and ``tests/gram_feeder/prove_mutant5.sh`` pass, ``tests/scheduler/prove_mutant93.sh
+--unmutated`` proves the new scheduler equal to itself, and a clean-clone ``.ci/run`` at
+commit b178303 passed in 21 minutes with the same survivors as before (1, 4, 7, 30, 93
+and 96; 26 of 30, 18 of 20 in control).
+
+The rebuild of the previous session read 54.0% after global route, the upper edge of the
+top's band. Its fan-out trees, rebuilt at placement, held 8,417 BUFx4f leaves (982 um2,
+1.7 points of the top's own area). Leaves now start at BUFx2 (0.073 um2 against
+0.117 um2) and the repair that follows sizes them (commit b178303).
+
+Commands, on the flow's pinned thread counts (8 for placement and the tree, 12 for
+routing)::
+
+    make synth-top
+    make global-route-top
+    make route-top
+
+Results by stage
+----------------
+
+Both columns are at SS unless named, with the tile's signed-off views.
+
+=====================================  ====================  ====================
+Figure                                 Previous rebuild      This rebuild
+=====================================  ====================  ====================
+cells of the top after synthesis       114,966               114,742
+fan-out trees rebuilt at placement     680                   680
+placement setup, ideal clocks          +2.35 ps              +1.20 ps
+placed utilization                     52.7%                 52.0%
+utilization after the tree's repair    not recorded          53.3%
+top registers, mean clock arrival      520.7 ps              521.5 ps
+tile clock pins, mean                  283.6 ps              283.7 ps
+top port registers, mean (range)       (479.2 to 528.9)      500.8 (482.2 to 545.1)
+hold buffers of the tree's repair      2,905                 2,986
+after the tree's repair, setup / hold  -5.6 / +1.8 ps (FF)   -14.7 / +9.9 ps (FF)
+global route, before repair            -19.4 ps (TNS -67.9)  -18.8 ps (TNS -46.1)
+global route, after repair             +32.1 / +10.3 ps      +28.7 / +10.0 ps (FF)
+utilization after global route         54.0%                 53.4%
+SLVT share after global route          34.0%                 33.9%
+=====================================  ====================  ====================
+
+The global route had no overflow (1,216,835 um, 11 min 50 s)::
+
+    Total          7099733       1722712           24.26%             0 /  0 /  0
+
+and its repair inserted 189 buffers in 118 nets for slew and capacitance, 29 for setup
+and 46 for hold. The floorplan check on the global route database passes every item but
+one::
+
+    PASS  utilization: 16061 um2 of cells and 14607 um2 of SRAMs over 57445 um2 outside the tiles, 53.4% (placed: 50% to 54%)
+    PASS  SLVT share: 40594 of 119691 cells, 33.9% (at most 35%)
+    FAIL  supply connections: 530 supply pins on no net, such as u_formation/u_former/wire10414/VDD
+
+The supply item fails on this stage's database because the buffers of the global route's
+repair get their supply connections in the route stage (``global_connect`` ahead of its
+``write_db``); it is read again on the routed and final databases.
+
+The port registers' arrivals lie 18.6 ps under and 44.3 ps over their mean, within
+sign-off's 50 ps about the mean (its clocks check reads "at most 0.05" ns at every
+corner), but further out than the plan's aim of 30 ps.
+
+The endpoint before the tree's repair
+-------------------------------------
+
+The tree stage's report before its repair read -989.6 ps at SS and -889.8 ps at FF on a
+single endpoint (TNS -889.8 ps at FF), as on the previous rebuild (-997 ps), and the
+repair cleared it. A diagnostic session on this rebuild's ``tree.odb`` (the tree stage's
+scenes, placement parasitics) traced it::
+
+    Startpoint: scan_in[32] (input port clocked by clk)
+    Endpoint: iso_io_stage[2]$_DFF_P_
+    Corner: func_ff
+         2  137.8   74.3 1311.8 1794.5 v scan_in[32] (in)
+                  3839.8    0.0 1794.5 v iso_io_stage[2]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                            -889.8   slack (VIOLATED)
+
+The port ``scan_in[32]`` drives 137.8 fF of wire unbuffered in the tree stage's database,
+a slew of 3.84 ns, and the tree stage's ``repair_design`` buffers it. The flow leaves the
+scan enable free in func, so this shift path is timed there. It is a placement-stage
+slew that the next repair removes, not a timing miss of the layout.
