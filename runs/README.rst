@@ -66,6 +66,8 @@ same, ECO pass 1, extracted     2a4900f  ECO pass 2 start    +11.8    0        +
 ``ulbf_top_s15.rst``            b178303  placement           +1.20    0                                    (52.0%)
 same, clock tree                b178303  clock tree, repair  -14.7    -35      +9.9                        (53.3%)
 same, global route              b178303  global route        +28.7    0        +10.0    0                  (53.4%)
+same, detailed route            b178303  routed, 12 passes                              0         0
+same, extracted, ECO pass 1     b178303  ECO before repair   -27.1             -9.8     0         0
 mutants, DR-25 fix (CI)         2a4900f  mutants, 26 of 30
 mutants, DR-26 fix (CI)         b178303  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========

@@ -86,3 +86,21 @@ The port ``scan_in[32]`` drives 137.8 fF of wire unbuffered in the tree stage's 
 a slew of 3.84 ns, and the tree stage's ``repair_design`` buffers it. The flow leaves the
 scan enable free in func, so this shift path is timed there. It is a placement-stage
 slew that the next repair removes, not a timing miss of the layout.
+
+Detailed route and the ECO stage
+--------------------------------
+
+``make route-top`` routed the global route's database clean in twelve iterations
+(violations 46,921, 7,400, 6,661, 299, 23, 16, 13, 13, 8, 7, 7, 0), in 1 h 08 min of
+detailed routing on 12 threads at a peak of 34.4 GB, with no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The ECO stage (``make gds-top abstract-top``, two passes at most) then extracted the
+routed top and, with the extracted parasitics alone, read::
+
+    ECO: removed 30 cells that drive nothing
+    ECO: before repair setup -27.1 ps, hold -9.8 ps, 701 slew and capacitance violators
+
+against -28.6 ps and +1.7 ps on the previous rebuild's route.
