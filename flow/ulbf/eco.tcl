@@ -180,7 +180,18 @@ puts "ECO: [llength $changed] cells new, resized or moved, $removed removed, [ll
 set channel [open $reports/$eco.changes.rpt w]
 puts $channel [join $changed \n]
 close $channel
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/$eco.congestion.rpt
+# The incremental route may leave a few gcells over capacity where the repair's cells sit
+# among routed nets (GRT-0116 stopped the first pass of commit 445db6e's rebuild, which
+# wrote no report). The overflow is reported and counted, and the detailed route of the
+# changed nets, which must end with no violation, resolves it.
+global_route -end_incremental -resistance_aware -allow_congestion -congestion_report_file $reports/$eco.congestion.rpt
+set overflow_gcells 0
+if {[file exists $reports/$eco.congestion.rpt]} {
+  set channel [open $reports/$eco.congestion.rpt]
+  set overflow_gcells [llength [regexp -all -inline {violation type: Horizontal congestion|violation type: Vertical congestion} [read $channel]]]
+  close $channel
+}
+puts "ECO: incremental global route left $overflow_gcells congested gcells"
 report_scenes $reports/$eco.repair.rpt
 check_placement -verbose
 
