@@ -104,3 +104,41 @@ routed top and, with the extracted parasitics alone, read::
     ECO: before repair setup -27.1 ps, hold -9.8 ps, 701 slew and capacitance violators
 
 against -28.6 ps and +1.7 ps on the previous rebuild's route.
+
+Its repair then changed 204 cells (29 hold buffers among them) and left 371 nets to route
+again, but the incremental global route of those nets stopped the pass::
+
+    ECO: 204 cells new, resized or moved, 30 removed, 371 nets to route
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The incremental route now allows congestion and leaves its resolution to the detailed
+route of the changed nets, which must end with no violation. Run again, the pass ended its repair at::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    ECO: incremental global route left 0 congested gcells
+    scene       setup_wns  setup_tns   hold_wns   hold_tns
+    func_ss          12.1        0.0       13.0        0.0
+    func_ff         205.5        0.0        5.0        0.0
+
+(global-route estimates on the changed nets, extracted parasitics on the rest). The count
+of congested gcells is wrong there: the router wrote no congestion report in its
+incremental mode, and the script counted the missing report as zero (the warning itself
+shows that the incremental route left some overflow). The script now says that no report
+was written and counts nothing in that case. The pass's detailed route of the changed nets
+ended clean after nine iterations (violations 5,152, 553, 248, 27, 15, 4, 3, 3, 0) in
+40 min 48 s at a peak of 35.2 GB, with no antenna violation.
+
+The second pass extracted that database and read::
+
+    ECO: removed 0 cells that drive nothing
+    ECO: before repair setup 1.3 ps, hold 4.9 ps, 25 slew and capacitance violators
+
+so setup is met but under its 10 ps margin, hold is 0.1 ps under its 5 ps margin, and 25
+slew and capacitance violators remain. Its repair then stopped in the resizer::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_formation/u_former/_11194_/Y' and net 'u_formation/u_former/_05626_' at grid (876375, 117705): found route to 6 pins, expected 7
+    Error: eco.tcl, 136 RSZ-0074
+
+The second pass's full global route of the routed top, on which its estimates rest, gave
+that net a route that reaches six of its seven pins, and ``repair_design`` stops on it.
+No final database was written by the flow.

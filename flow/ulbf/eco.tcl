@@ -185,13 +185,16 @@ close $channel
 # wrote no report). The overflow is reported and counted, and the detailed route of the
 # changed nets, which must end with no violation, resolves it.
 global_route -end_incremental -resistance_aware -allow_congestion -congestion_report_file $reports/$eco.congestion.rpt
-set overflow_gcells 0
+# In its incremental mode the router writes no congestion report, and only its GRT-0115
+# warning tells of overflow, so a missing report is said as such and never read as zero.
 if {[file exists $reports/$eco.congestion.rpt]} {
   set channel [open $reports/$eco.congestion.rpt]
   set overflow_gcells [llength [regexp -all -inline {violation type: Horizontal congestion|violation type: Vertical congestion} [read $channel]]]
   close $channel
+  puts "ECO: incremental global route left $overflow_gcells congested gcells"
+} else {
+  puts "ECO: incremental global route wrote no congestion report; congested gcells not counted (see any GRT-0115 above)"
 }
-puts "ECO: incremental global route left $overflow_gcells congested gcells"
 report_scenes $reports/$eco.repair.rpt
 check_placement -verbose
 
