@@ -15,36 +15,36 @@ switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 The picture is the routed strip at the new die, on the RTL before DR-25 and without its ECO stage (flow of commit bf0d31e, 17 router violations left at tile 3's east edge; drawn by `flow/common/layout_picture.py` with M2 to M7 from the final stage's DEF of a scratch copy, `runs/ulbf_top_s14.rst`): the eight tiles from the west under the top's M7 straps, and the top's logic and SRAM pairs at the east end. The routed tile is `runs/ulbf_tile_final.png` (its s14 sign-off run). The third pass's routed strip on the old die is in `runs/ulbf_top_final.png` (flow of commit d893bc5). The third pass's strip after global route is in `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass in `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die in `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile in `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
 **Status: not signed off.** The tile is signed off at its new outline; the top is being
-rebuilt at its new die and has not reached a final database on the present RTL.
+rebuilt at its new die and has not reached a final database from the flow on the
+present RTL.
 
 - Tile, 88.56 x 126.36 um (11,190 um2, goal 11,200): `signoff run signoff/ulbf_tile.toml
   --record` gives SIGNOFF PASS (27 checks, rtl among them) with setup +10.3 ps, hold
   +4.6 ps and a drop of 0.282% on VDD against its 0.4% share (build/signoff/ulbf_tile_s14,
   flow of 72fb26b, `runs/ulbf_tile_s13.rst`). Its flat timing alone passes func and shift
   at SS and FF, and scan shift passes through its four chains.
-- Top, 1084.32 x 135.54 um (146,969 um2, goal 148,000): on the RTL before DR-25 it went
-  through placement, the new clock distribution (register mean 517 ps, tile pins 285 ps,
-  3,000 hold buffers), global route without overflow (+29.9 ps after repair) and
-  detailed route, which left 17 violations at tile 3's east edge; extracted without its
-  ECO it read -77.5 ps at SS (`runs/ulbf_top_s14.rst`). Both causes are fixed at their
-  stages (the grid's clearance at that edge, wider fan-out rebuilding at placement), and
-  the top is being built again from a new synthesis after the DR-25 fix: placement with 680 fan-out trees rebuilt (+2.35 ps, 52.7%), the clock tree (-5.6 ps after
-  repair, hold +1.8 ps), and global route without overflow, +32.1 ps and hold +10.3 ps
-  after repair at 54.0% of its own area and 34.0% SLVT (commit 2a4900f). Its detailed
-  route is clean (0 violations in eight passes, 0 antenna violations); its ECO stage's
-  first pass brought the extracted top to +11.8 ps and hold +3.0 ps; the second pass
-  was stopped with the session.
-- Not yet run on the present RTL's top: the ECO stage (never run to its end),
-  final database, GDS, the whole sign-off run, flat timing, scan shift, the four-state,
-  muted-symbol and memory runs, the floorplan check at routed utilization, and
+- Top, 1084.32 x 135.54 um (146,969 um2, goal 148,000): rebuilt from a new synthesis
+  after the DR-26 fix (114,742 cells, `runs/ulbf_top_s15.rst`): placement with 680
+  fan-out trees on BUFx2 leaves (+1.20 ps, 52.0%), the clock tree (register mean
+  521.5 ps, tile pins 283.7 ps, 2,986 hold buffers, -14.7 ps and hold +9.9 ps after
+  repair), global route without overflow (+28.7 ps, hold +10.0 ps, 53.4%, 33.9% SLVT),
+  and a clean detailed route (0 violations after twelve passes, no antenna violation).
+  The ECO stage's first pass took the extracted top from -27.1 ps and hold -9.8 ps to
+  +1.3 ps and hold +4.9 ps (25 slew and capacitance violators left), routed clean; its
+  second pass stopped in the resizer (RSZ-0074, a global route reaching six of a net's
+  seven pins), so the flow wrote no final database.
+- Not yet run on the present RTL's top: the rest of the ECO stage, final database, GDS,
+  the whole sign-off run, flat timing, scan shift, the four-state, muted-symbol and
+  memory runs on a final netlist, the floorplan check at routed utilization, and
   `make signoff`.
 - RTL changes of this rebuild, each for a failing test or a finding: DR-18 (a flush and
   restart after an unrequested fall of power-good, with a restart bit on
   `lyr_tuser[3]`), DR-20 (the loader reads the slot that its tag names), DR-21 to DR-24
   (the review of the DR-18 flush), DR-25 (a formation in JOIN_WAIT no longer waits for
-  the join), and registers that only copied another are written once. The directed
-  tests (11 of 11), the bench, and the mutants (26 of 30, 18 of 20 in control) pass in a
-  clean-checkout `.ci/run` at commit 2a4900f.
+  the join), DR-26 (only a marked symbol's first job marks the slot end), and registers
+  that only copied another are written once. The directed tests (12 of 12), the bench,
+  and the mutants (26 of 30, 18 of 20 in control) pass in a clean-checkout `.ci/run` at
+  commit b178303.
 
 Two items are listed as faults of the sign-off command: the rtl check did not pair
 registers that synthesis merged (the copies are now written once; on the tile's final
@@ -69,15 +69,15 @@ above with theirs.
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 34 of 34 transitions (FAULT to MUTED and the realignment added), and the RTL's transitions equal the interface's table | `tests/sequencer/run.sh` (e704116) | met on the unit bench |
 | Review cases with directed tests | pass, or listed as known misses | 12 of 12 pass, none listed (DR-26: `slot_switch_once`, which failed until the scheduler marked the slot end only on a marked symbol's first job; DR-18: `pgood_fault`, `pgood_stall`, `pgood_gram`; DR-20: `pause_after_switch`, `pause_pending`; DR-23: `realign_reset`; DR-25: `join_wait_formation`, a formation started in JOIN_WAIT with CTRL.ENABLE clear, which never ended before the Gram feeder stopped waiting for the join) | `tests/directed/run.sh` (commit of the DR-26 fix) | met on RTL |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the new RTL (25 and 17 before the bench was extended); survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle; the same traces raised DR-26 | `.ci/run` on a clean checkout (2a4900f, the same draw's survivors after the DR-25 fix) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the new RTL (25 and 17 before the bench was extended); survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle; the same traces raised DR-26 | `.ci/run` on a clean checkout (2a4900f, the same draw's survivors after the DR-25 fix; again at b178303 after the DR-26 fix, same survivors) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the new outline, routed and extracted: setup +10.3 ps at SS, hold +4.6 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s14 (SIGNOFF PASS, flow of 72fb26b), `runs/ulbf_tile_s13.rst`; `flow/flat_timing.tcl` on its final netlist | met |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | present RTL at the new die: placement +2.35 ps with ideal clocks, clock tree -5.6 ps after repair, global route +32.1 ps after repair (hold +10.3 ps at FF), routed clean and extracted -28.6 ps before the ECO stage's repair (hold +1.7 ps, 692 slew and capacitance violators) and +11.8 ps after its first pass (hold +3.0 ps at FF against the stage's 5 ps margin, 37 slew and capacitance violators; the second pass was stopped with the session); the route before DR-25, extracted without its ECO stage: -77.5 ps (its worst path's fan-out run is now rebuilt at placement). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make synth-top global-route-top` (2a4900f), `runs/ulbf_top_s14.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database on the present RTL |
-| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | present RTL: top's registers 520.7 ps mean (478.8 to 575.2), tile pins 283.6 ps, tiles' registers 511.0 ps (pin plus the view's latency), 2,905 hold buffers; third pass 732, 528 and 730 ps with 9,461; port registers spread 49.7 ps against the plan's 30 ps | clock tree stage (2a4900f), `runs/ulbf_top_s14.rst` | met at the tree stage, port spread open |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | RTL with the DR-26 fix at the new die: placement +1.20 ps with ideal clocks, clock tree -14.7 ps after repair (hold +9.9 ps at FF), global route +28.7 ps after repair (hold +10.0 ps at FF), routed clean and extracted -27.1 ps before the ECO stage's repair (hold -9.8 ps at FF, 701 slew and capacitance violators) and +1.3 ps after its first pass (hold +4.9 ps at FF against the stage's 5 ps margin, 25 slew and capacitance violators); the second pass stopped in the resizer (RSZ-0074). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make synth-top global-route-top route-top gds-top` (b178303 and 445db6e's ECO change), `runs/ulbf_top_s15.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
+| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | present RTL: top's registers 521.5 ps mean (477.6 to 568.7), tile pins 283.7 ps, tiles' registers 511.1 ps (pin plus the view's latency), 2,986 hold buffers; third pass 732, 528 and 730 ps with 9,461; port registers 500.8 ps mean, 18.6 ps under and 44.3 ps over it, against the plan's 30 ps (sign-off allows 50 ps about the mean) | clock tree stage (b178303), `runs/ulbf_top_s15.rst` | met at the tree stage, port spread open against the plan |
 | Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 53.0% placed, 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` in `make ci` (77d00ec); routed: on the final database of the s14 sign-off run | met |
 | Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s14); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
-| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | present RTL: 52.7% placed, 54.0% after global route (16,440 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2), which the placed band reads as a fail at its upper edge; the ECO stage will add buffers | `flow/check_floorplan.py` on the global route database (2a4900f) | open: likely over the routed band |
+| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | present RTL: 52.0% placed, 53.3% after the tree, 53.4% after global route (16,061 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2), with fan-out leaves starting at BUFx2 (54.0% with BUFx4f leaves) | `flow/check_floorplan.py` on the tree and global route databases (b178303) | within the band so far; not yet read on a routed final database |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
-| SLVT share | 35% of cells at most | tile 19.3% routed (s14 run); top 34.0% after global route on the present RTL (40,684 of 119,646 cells) | `flow/check_floorplan.py` (tile: final database of the s14 run; top: global route of 2a4900f) | met so far, 1 point of margin at the top |
+| SLVT share | 35% of cells at most | tile 19.3% routed (s14 run); top 33.9% after global route on the present RTL (40,594 of 119,691 cells) | `flow/check_floorplan.py` (tile: final database of the s14 run; top: global route of b178303) | met so far, 1.1 points of margin at the top |
 | Cells, tile | 42,600 planned (corrected from the first estimate of 26,000 after the first synthesis), locked ceiling 78,000 | 42,584 after synthesis | full `signoff run` on the tile (ba1fbfa) | within ceiling |
 | Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 114,966 after synthesis of the present RTL (with DR-25) | `make synth-top` (2a4900f) | within ceiling |
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained (26 of 26) and exceptions (3 of 3) pass on the final databases of the first two ECO rounds with the built tree; on the fourth round's final database the same three pass | full `signoff run` on the tile (ba1fbfa); top: whole runs (7796b56, b24457e, f8496d7), `signoff run --only` (d893bc5) | met |
