@@ -142,3 +142,52 @@ slew and capacitance violators remain. Its repair then stopped in the resizer::
 The second pass's full global route of the routed top, on which its estimates rest, gave
 that net a route that reaches six of its seven pins, and ``repair_design`` stops on it.
 No final database was written by the flow.
+
+Scratch final of the first pass
+-------------------------------
+
+So that the new netlist could be checked before the ECO stage is mended, the final
+stage's script (``flow/ulbf/final.tcl``) was run by hand on a copy of the first pass's
+database (``eco_p1.odb``, routed clean) in a scratch folder (build/ulbf_s15p1). This is
+not the flow's final database: the ECO stage did not finish, and setup (+1.3 ps) and
+hold (+4.9 ps at FF, extracted) are under the stage's margins with 25 slew and
+capacitance violators left. Its first session loaded a stale copy of the tile's views
+(build/ulbf/tile_views, written before the tile's s14 sign-off run), and its timing
+report is not used: it read hold -13.2 ps at SS on the antenna inputs of tile 7 because
+that copy's hold arc at SS is 173.3 ps against the signed-off view's 147.3 ps. The
+database, netlist and SPEF do not depend on the Liberty views.
+
+The floorplan check on that scratch final database passes every item::
+
+    PASS  utilization: 16087 um2 of cells and 14607 um2 of SRAMs over 57445 um2 outside the tiles, 53.4% (routed: 52% to 54%)
+    PASS  supply connections: 0 supply pins on no net
+    PASS  SLVT share: 40597 of 119843 cells, 33.9% (at most 35%)
+    ulbf: PASS (0 failed)
+
+so the BUFx2 leaves hold the routed top inside its band, 0.6 points under its target.
+
+Run again in a second scratch folder (build/ulbf_s15p1b) with the signed-off tile views
+that the flow reads (build/ulbf_tile/ulbf_tile_SS.lib and its LEF), the final stage's own
+report equals the ECO stage's extracted figures::
+
+    scene       setup_wns  setup_tns   hold_wns   hold_tns
+    func_ss           1.3        0.0       12.9        0.0
+    func_ff         205.8        0.0        4.9        0.0
+
+The project's functional checks on the scratch final netlist (the present RTL, with the
+DR-26 fix) with the signed-off tile's netlist:
+
+==============================  ==========================================================
+Run                             Result
+==============================  ==========================================================
+``tests/mbist/run.py``          MBIST PASS: all twelve memories March C-, BIST_RESULT 0,
+                                2,610 clk cycles from START to irq, 6.0 GB
+``tests/fourstate/run.py``      FOURSTATE PASS: 2,000 cycles after resets of 160 ns, 0
+                                unknown control bits
+``make scan-shift-top``         SCAN PASS: 36 chains (the top's four and the tiles' 32),
+                                0 wrong bits
+==============================  ==========================================================
+
+These runs are on a scratch netlist that the flow's ECO stage would still change; they
+show the new RTL's netlist works in four-state simulation, shifts every chain and passes
+March C-, and are to be repeated on the flow's final netlist.
