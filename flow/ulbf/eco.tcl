@@ -120,7 +120,12 @@ if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $violators =
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_iterations 50 -resistance_aware
-estimate_parasitics -global_routing
+# The repair estimates the nets that it changes from placement, not from the global routes:
+# on the rebuild of commit b178303 the second pass's repair_design stopped with RSZ-0074 on
+# a global route that reached six of a net's seven pins (wgt_rdata[318] in a second
+# session, another net in the first). With placement estimates the same pass repaired
+# (7 cells, 17 nets) in a scratch session. Unchanged nets keep the extracted parasitics.
+estimate_parasitics -placement
 foreach name [scene_names] {
   read_spef -corner $name $out/$eco.spef
 }
