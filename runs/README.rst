@@ -68,6 +68,8 @@ same, clock tree                b178303  clock tree, repair  -14.7    -35      +
 same, global route              b178303  global route        +28.7    0        +10.0    0                  (53.4%)
 same, detailed route            b178303  routed, 12 passes                              0         0
 same, extracted, ECO pass 1     b178303  ECO before repair   -27.1             -9.8     0         0
+same, ECO pass 1, extracted     0e72bfa  ECO pass 2 start    +1.3     0        +4.9     0         0         (53.4%)
+same, scratch final, flat       0e72bfa  flat timing, SS     -21.2    -35.8    +13.1
 mutants, DR-25 fix (CI)         2a4900f  mutants, 26 of 30
 mutants, DR-26 fix (CI)         b178303  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========

@@ -191,3 +191,48 @@ Run                             Result
 These runs are on a scratch netlist that the flow's ECO stage would still change; they
 show the new RTL's netlist works in four-state simulation, shifts every chain and passes
 March C-, and are to be repeated on the flow's final netlist.
+
+The second pass's stop
+----------------------
+
+A diagnostic session of the second pass's repair on the same database (4 threads, the
+same global route settings) stopped the same way on another net::
+
+    [WARNING EST-0026] Missing route to pin u_apb/u_registers/_5918_/B2 in net wgt_rdata\[318\].
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_wgt2/u_macro/rd_out[62]' and net 'wgt_rdata\[318\]' at grid (877515, 41895): found route to 4 pins, expected 5
+
+so the full global route of the ECO-routed database leaves some nets with a pin unreached,
+and which net depends on the run. The ECO script now estimates the nets that the repair
+changes from placement instead of from those routes, and keeps the extracted parasitics
+on every other net. That pass's repair step, run with the change in a scratch session on
+the first pass's database, ended without the error::
+
+    ECO: before repair setup 1.3 ps, hold 4.9 ps, 25 slew and capacitance violators
+    ECO: 7 cells new, resized or moved, 0 removed, 17 nets to route
+    mute_ss          11.4        0.0       12.9        0.0
+    func_ff         205.8        0.0        5.0        0.0
+
+Its route of those 17 nets, and a first pass with the change, have not been run.
+
+Flat timing of the scratch final
+--------------------------------
+
+``flow/flat_timing.tcl`` on the scratch final netlist and SPEF of the first pass with the
+signed-off tile's netlist and SPEF::
+
+    ulbf func SS: setup WNS -21.2 TNS -35.8, hold WNS 13.1 TNS 0.0 ps
+    ulbf mute SS: setup WNS -21.2 TNS -35.8, hold WNS 13.1 TNS 0.0 ps
+    ulbf shift SS: setup WNS 7587.4 TNS 0.0, hold WNS 13.1 TNS 0.0 ps
+
+The worst path runs from ``lyr_tready`` (input delay 400 ps after the reference's late
+clock, 533.9 ps) through two hold buffers of about 40 ps each on the shared input net
+(``hold10833``, ``u_output_stage/hold10834``) to ``u_output_stage/row_select[0][16]``,
+whose clock arrives at 433.8 ps with the early derate, about 100 ps before the
+reference's late clock. The hold buffers serve registers on the same input whose clocks are
+late, and the same net must reach this early register in time. The likely cause is the
+spread of the clocks at the registers that ``lyr_tready`` reaches, which has not yet
+been listed register by register: the tree stage's port registers spread 18.6 ps under
+and 44.3 ps over their mean (SS, nominal), against the plan's 30 ps, and this register's
+433.8 ps (early derate) lies under that range, so it may not be in the set that the tree
+stage balances. The next step is to list the arrivals at every register that the port
+reaches and balance them at the tree stage; the ECO stage cannot remove it.

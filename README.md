@@ -32,7 +32,12 @@ present RTL.
   The ECO stage's first pass took the extracted top from -27.1 ps and hold -9.8 ps to
   +1.3 ps and hold +4.9 ps (25 slew and capacitance violators left), routed clean; its
   second pass stopped in the resizer (RSZ-0074, a global route reaching six of a net's
-  seven pins), so the flow wrote no final database.
+  seven pins), so the flow wrote no final database; the ECO script now estimates the
+  repaired nets from placement, which repaired that pass in a scratch session (10aa9b8).
+  A scratch final of the first pass passes the floorplan check at 53.4% routed, MBIST,
+  four-state and scan shift (36 chains), but flat timing misses func and mute at SS by
+  21.2 ps on `lyr_tready` into the output stage, where hold buffers for late-clocked
+  registers meet an early one (`runs/ulbf_top_s15.rst`).
 - Not yet run on the present RTL's top: the rest of the ECO stage, final database, GDS,
   the whole sign-off run, flat timing, scan shift, the four-state, muted-symbol and
   memory runs on a final netlist, the floorplan check at routed utilization, and
@@ -71,7 +76,7 @@ above with theirs.
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the new RTL (25 and 17 before the bench was extended); survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle; the same traces raised DR-26 | `.ci/run` on a clean checkout (2a4900f, the same draw's survivors after the DR-25 fix; again at b178303 after the DR-26 fix, same survivors) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the new outline, routed and extracted: setup +10.3 ps at SS, hold +4.6 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s14 (SIGNOFF PASS, flow of 72fb26b), `runs/ulbf_tile_s13.rst`; `flow/flat_timing.tcl` on its final netlist | met |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | RTL with the DR-26 fix at the new die: placement +1.20 ps with ideal clocks, clock tree -14.7 ps after repair (hold +9.9 ps at FF), global route +28.7 ps after repair (hold +10.0 ps at FF), routed clean and extracted -27.1 ps before the ECO stage's repair (hold -9.8 ps at FF, 701 slew and capacitance violators) and +1.3 ps after its first pass (hold +4.9 ps at FF against the stage's 5 ps margin, 25 slew and capacitance violators); the second pass stopped in the resizer (RSZ-0074). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make synth-top global-route-top route-top gds-top` (b178303 and 445db6e's ECO change), `runs/ulbf_top_s15.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | RTL with the DR-26 fix at the new die: placement +1.20 ps with ideal clocks, clock tree -14.7 ps after repair (hold +9.9 ps at FF), global route +28.7 ps after repair (hold +10.0 ps at FF), routed clean and extracted -27.1 ps before the ECO stage's repair (hold -9.8 ps at FF, 701 slew and capacitance violators) and +1.3 ps after its first pass (hold +4.9 ps at FF against the stage's 5 ps margin, 25 slew and capacitance violators); the second pass stopped in the resizer (RSZ-0074). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make synth-top global-route-top route-top gds-top` (b178303, and 0e72bfa for the ECO stage's first pass), `runs/ulbf_top_s15.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
 | Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | present RTL: top's registers 521.5 ps mean (477.6 to 568.7), tile pins 283.7 ps, tiles' registers 511.1 ps (pin plus the view's latency), 2,986 hold buffers; third pass 732, 528 and 730 ps with 9,461; port registers 500.8 ps mean, 18.6 ps under and 44.3 ps over it, against the plan's 30 ps (sign-off allows 50 ps about the mean) | clock tree stage (b178303), `runs/ulbf_top_s15.rst` | met at the tree stage, port spread open against the plan |
 | Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 53.0% placed, 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` in `make ci` (77d00ec); routed: on the final database of the s14 sign-off run | met |
 | Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s14); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
