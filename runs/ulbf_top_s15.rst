@@ -223,6 +223,11 @@ signed-off tile's netlist and SPEF::
     ulbf func SS: setup WNS -21.2 TNS -35.8, hold WNS 13.1 TNS 0.0 ps
     ulbf mute SS: setup WNS -21.2 TNS -35.8, hold WNS 13.1 TNS 0.0 ps
     ulbf shift SS: setup WNS 7587.4 TNS 0.0, hold WNS 13.1 TNS 0.0 ps
+    ulbf func FF: setup WNS 219.6 TNS 0.0, hold WNS 4.6 TNS 0.0 ps
+    ulbf mute FF: setup WNS 219.6 TNS 0.0, hold WNS 4.6 TNS 0.0 ps
+    ulbf shift FF: setup WNS 7973.5 TNS 0.0, hold WNS 4.6 TNS 0.0 ps
+
+so every mode passes at FF and shift passes at SS.
 
 The worst path runs from ``lyr_tready`` (input delay 400 ps after the reference's late
 clock, 533.9 ps) through two hold buffers of about 40 ps each on the shared input net
@@ -236,3 +241,7 @@ and 44.3 ps over their mean (SS, nominal), against the plan's 30 ps, and this re
 433.8 ps (early derate) lies under that range, so it may not be in the set that the tree
 stage balances. The next step is to list the arrivals at every register that the port
 reaches and balance them at the tree stage; the ECO stage cannot remove it.
+
+``ulbf_top_s15_route.png`` is this scratch final database drawn by
+``flow/common/layout_picture.py`` from its DEF with M2 to M7 (width 1200): the eight
+tiles under the top's M7 straps, and the top's logic and SRAMs at the east end.

@@ -10,9 +10,9 @@ chained along a strip, and a top (`ulbf`) with twelve SRAMs, the weight engine, 
 registers, memory BIST and the power sequencer of tiles 0 to 3, which sit on the
 switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Routed strip](runs/ulbf_top_s14_route.png)
+![Routed strip](runs/ulbf_top_s15_route.png)
 
-The picture is the routed strip at the new die, on the RTL before DR-25 and without its ECO stage (flow of commit bf0d31e, 17 router violations left at tile 3's east edge; drawn by `flow/common/layout_picture.py` with M2 to M7 from the final stage's DEF of a scratch copy, `runs/ulbf_top_s14.rst`): the eight tiles from the west under the top's M7 straps, and the top's logic and SRAM pairs at the east end. The routed tile is `runs/ulbf_tile_final.png` (its s14 sign-off run). The third pass's routed strip on the old die is in `runs/ulbf_top_final.png` (flow of commit d893bc5). The third pass's strip after global route is in `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass in `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die in `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile in `runs/ulbf_tile_place.png` (commit 0f8cafd).
+The picture is the routed strip at the new die on the present RTL: a scratch final of the ECO stage's first pass (flow of commits b178303 and 0e72bfa, not the flow's final database; drawn by `flow/common/layout_picture.py` with M2 to M7 from its DEF, `runs/ulbf_top_s15.rst`): the eight tiles from the west under the top's M7 straps, and the top's logic and SRAM pairs at the east end. The routed tile is `runs/ulbf_tile_final.png` (its s14 sign-off run). The route before DR-25 is `runs/ulbf_top_s14_route.png`, the third pass's routed strip on the old die `runs/ulbf_top_final.png` (flow of commit d893bc5), its strip after global route `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
 **Status: not signed off.** The tile is signed off at its new outline; the top is being
 rebuilt at its new die and has not reached a final database from the flow on the
@@ -35,8 +35,8 @@ present RTL.
   seven pins), so the flow wrote no final database; the ECO script now estimates the
   repaired nets from placement, which repaired that pass in a scratch session (10aa9b8).
   A scratch final of the first pass passes the floorplan check at 53.4% routed, MBIST,
-  four-state and scan shift (36 chains), but flat timing misses func and mute at SS by
-  21.2 ps on `lyr_tready` into the output stage, where hold buffers for late-clocked
+  four-state and scan shift (36 chains), but flat timing, which passes every mode at FF and
+  shift at SS, misses func and mute at SS by 21.2 ps on `lyr_tready` into the output stage, where hold buffers for late-clocked
   registers meet an early one (`runs/ulbf_top_s15.rst`).
 - Not yet run on the present RTL's top: the rest of the ECO stage, final database, GDS,
   the whole sign-off run, flat timing, scan shift, the four-state, muted-symbol and
