@@ -186,11 +186,15 @@ Run                             Result
                                 unknown control bits
 ``make scan-shift-top``         SCAN PASS: 36 chains (the top's four and the tiles' 32),
                                 0 wrong bits
+``tests/muted_symbol/run.py``   MUTED SYMBOL PASS: 872 layers checked, 0 unknown port
+                                bits, 0 unknown flop states outside tiles 0 to 3, tile
+                                4's clamped inputs zero throughout, 16,263 clk cycles
+                                (simulation 1,890 s, 7.7 GB)
 ==============================  ==========================================================
 
 These runs are on a scratch netlist that the flow's ECO stage would still change; they
-show the new RTL's netlist works in four-state simulation, shifts every chain and passes
-March C-, and are to be repeated on the flow's final netlist.
+show the new RTL's netlist works in four-state simulation, shifts every chain, passes
+March C- and the muted symbol, and are to be repeated on the flow's final netlist.
 
 The second pass's stop
 ----------------------

@@ -35,7 +35,7 @@ present RTL.
   seven pins), so the flow wrote no final database; the ECO script now estimates the
   repaired nets from placement, which repaired that pass in a scratch session (10aa9b8).
   A scratch final of the first pass passes the floorplan check at 53.4% routed, MBIST,
-  four-state and scan shift (36 chains), but flat timing, which passes every mode at FF and
+  four-state, the muted symbol (872 layers, no unknown) and scan shift (36 chains), but flat timing, which passes every mode at FF and
   shift at SS, misses func and mute at SS by 21.2 ps on `lyr_tready` into the output stage, where hold buffers for late-clocked
   registers meet an early one (`runs/ulbf_top_s15.rst`).
 - Not yet run on the present RTL's top: the rest of the ECO stage, final database, GDS,
