@@ -40,7 +40,7 @@ present RTL.
   registers meet an early one (`runs/ulbf_top_s15.rst`).
 - Not yet run on the present RTL's top: the rest of the ECO stage, final database, GDS,
   the whole sign-off run, flat timing, scan shift, the four-state, muted-symbol and
-  memory runs on a final netlist, the floorplan check at routed utilization, and
+  memory runs on the flow's final netlist (all four passed on the scratch final), and
   `make signoff`.
 - RTL changes of this rebuild, each for a failing test or a finding: DR-18 (a flush and
   restart after an unrequested fall of power-good, with a restart bit on
