@@ -52,8 +52,11 @@ The estimates come from the estimate memory. ``H[a][m]`` is the estimate of ante
 ``16 s + 2 m + g / 4``. Entry ``e`` of a word is at bits ``32 e + 31 : 32 e``, 16-bit I
 low and 16-bit Q high.
 
-The formation latches ``mask16``, ``num_subbands`` (1 to 16) and ``weight_shift`` at its
-start and uses them for every subband.
+The Givens engine starts when every Gram row of the slot is stored, up to a slot after
+the formation started (tetepare-ulbf specification, section Weight formation). At that
+point the formation latches ``weight_shift``, ``num_subbands`` (1 to 16) and the
+``mask16`` of its start, and uses them for every subband. A WEIGHT_SHIFT write while
+STATUS.FORMING is set may therefore still reach the formation under way.
 
 Workspace
 ---------

@@ -47,8 +47,8 @@ func   ``scan_mode = 0``,           1.0 GHz   100 MHz   all 32 antennas, and eve
        ``scan_en = 0``                                  between 32 and 16 antennas
 mute   as func, isolation on and    1.0 GHz   100 MHz   tiles 0 to 3 off, 16 antennas
        tile 4 in head mode
-shift  ``scan_mode = 1``,           100 MHz   100 MHz   scan shift
-       ``scan_en = 1``
+shift  ``scan_mode = 1``,           100 MHz   100 MHz   scan shift and capture
+       ``scan_en`` timed
 =====  ===========================  ========  ========  =====================================
 
 clk and pclk are asynchronous. The setup uncertainty is 3% of each period
@@ -77,13 +77,17 @@ Ports                                Clock   func and mute   shift
 ``irq`` out
 ``scan_in``, ``scan_out`` 0 to 34    clk     100 ps          1 ns
 ``scan_in``, ``scan_out`` 35         pclk    1 ns            1 ns
+``scan_en``                          clk     held at 0       1 ns in
 ``pm_sw_pgood``, ``pm_sw_off_req``   none    asynchronous    asynchronous
 ``rst_n``, ``presetn``               none    asynchronous    asynchronous
 ===================================  ======  ==============  =============
 
 Chain 35 holds the flops of the pclk domain alone, so its scan ports are timed on pclk.
 In mute, ``ant0_tready`` to ``ant3_tready`` are clamped low and the block takes nothing
-from antenna streams 0 to 3. The streams are
+from antenna streams 0 to 3. The block has no symbol number, so while these clamps are
+on the front end must discard the beats of streams 0 to 3. When the clamps release, the
+four streams must offer the same symbol and subcarrier as streams 4 to 7, within the 32
+cycles of skew that the input FIFO allows. The streams are
 AXI4-Stream and may be held by ``tready`` at any time. The antenna streams are held for
 about 100 cycles after CTRL.ENABLE and during the drain of a mute, and ``est_tready`` is
 low from the end of a slot's estimates until the weight former has read them (about
@@ -157,8 +161,9 @@ tiles 0 to 3 for 16 cycles with their reset asserted, releases the reset and the
 isolation of their outputs, and joins them at the next start of symbol.
 
 A reset withdraws a request. When rst_n falls while ``pm_sw_off_req`` is high,
-``pm_sw_off_req`` is low from the fifth clk edge of the reset (the request passes the
-same three register stages as the isolation). The power manager may be anywhere in its
+``pm_sw_off_req`` is low from the second or third clk edge of the reset, because its
+register stages are reset with the sequencer, while the isolation reaches the tiles from
+the fifth. The power manager may be anywhere in its
 answer at that moment, so after every rst_n the block keeps ``pm_sw_off_req`` low and
 waits PM_OFF_WAIT cycles in OFF_WAIT before it waits for ``pm_sw_pgood``. The power
 manager must have finished its answer to the withdrawn request by then, and it must
@@ -272,8 +277,9 @@ Start-up
    powered up and joined at a start of symbol.
 
 CARRIER may change only while CTRL.ENABLE and CTRL.FORM_EN are clear and no estimates are
-streaming. WEIGHT_SHIFT is latched when a formation starts and can be written at any
-time.
+streaming. WEIGHT_SHIFT can be written at any time. A formation latches it when its Gram
+rows are all stored and the Givens engine starts, up to a slot after the formation
+starts, so a write while STATUS.FORMING is set may still reach the formation under way.
 
 A slot's weights are formed once its estimates are complete and switch in at the next
 slot boundary after the formation. IRQ_STATUS.FORMED marks a formed slot and
@@ -290,9 +296,11 @@ Once the switch has armed the mute, clearing CTRL.MUTE no longer stops it. The b
 completes the mute and then powers tiles 0 to 3 up again at once, as for an unmute.
 
 To unmute, clear CTRL.MUTE. The block requests VDD_SW at once, brings tiles 0 to 3 up and
-joins them at a start of symbol, when STATUS bits 7:4 read 4 (RUN) and STATUS.MUTED
-falls. Tiles 0 to 3 carry zero weights until a slot formed after the join switches in,
-which STATUS bit 11 shows by falling.
+joins them at a start of symbol (antenna streams 0 to 3 aligned as given in section
+Clocks, modes and port budgets), when STATUS bits 7:4 read 4 (RUN) and STATUS.MUTED
+falls. Tiles 0 to 3 take the active slot's weights at the join, and those are zero on
+antennas 0 to 15 until a slot formed after the join switches in, which STATUS bit 11
+shows by falling.
 
 FAULT (STATUS bits 7:4 read 8) is left by rst_n, or towards MUTED once CTRL.MUTE is set,
 the sequencer has been in FAULT for PM_OFF_WAIT cycles and ``pm_sw_pgood`` is low. After
@@ -308,11 +316,12 @@ Memory test
 ~~~~~~~~~~~
 
 BIST runs March C- on all twelve memories at once through their wrappers. It starts with
-a write of 1 to BIST_CTRL while STATUS.ENGINES_IDLE is set (CTRL.ENABLE clear, no
-formation, the estimate accumulator idle). STATUS.BIST_BUSY is set while it runs, during
+a write of 1 to BIST_CTRL while STATUS.ENGINES_IDLE is set (interface document, section
+Registers). STATUS.BIST_BUSY is set while it runs, during
 which ``est_tready`` is low. At the end STATUS.BIST_DONE is set, IRQ_STATUS.BIST_DONE is
 raised, and BIST_RESULT has a fail flag for each memory, also summarized in
-STATUS.BIST_FAIL.
+STATUS.BIST_FAIL. These three hold until BIST starts again or rst_n, and clearing
+IRQ_STATUS.BIST_DONE leaves them.
 
 ====  ==========  ===================  ======
 Bit   Memory      Macro                Words

@@ -114,7 +114,11 @@ Offset   Name          Type  Fields
 0x008    STATUS        RO    0 MUTED. 7:4 sequencer state. 8 FORMING. 9 FORMED (a formed
                              slot waits for its switch). 10 active weight slot. 11 active
                              slot formed with the 16-antenna mask. 12 BIST_BUSY.
-                             13 BIST_DONE. 14 BIST_FAIL. 15 ENGINES_IDLE. 16 EST_COMPLETE.
+                             13 BIST_DONE. 14 BIST_FAIL (13, 14 and BIST_RESULT hold
+                             from the end of a run until BIST starts again or rst_n).
+                             15 ENGINES_IDLE. 16 EST_COMPLETE (a slot's estimates are
+                             complete, until the weight former has read them or the
+                             next estimate beat is taken).
 0x00C    IRQ_STATUS    W1C   0 PGOOD_LOST. 1 PM_TIMEOUT. 2 FORMED. 3 SWITCHED. 4 BIST_DONE.
 0x010    IRQ_ENABLE    RW    same bits as IRQ_STATUS. Reset 0.
 0x014    CARRIER       RW    3:0 subbands minus one (reset 15). 12:8 PRBs in the last
@@ -129,8 +133,10 @@ Offset   Name          Type  Fields
 0x02C    BIST_RESULT   RO    11:0 fail flag of each memory (0 to 3 estimate, 4 to 9 weight,
                              10 and 11 workspace).
 0x040    MEM_ADDR      RW    7:0 word. 11:8 memory (0 to 3 estimate, 4 to 9 weight).
+                             Reset 0.
 0x044    MEM_CMD       W     0 READ: word into MEM_DATA. 1 WRITE: MEM_DATA into word.
 0x050    MEM_DATA0     RW    bits 31:0 of the word (MEM_DATA1 to 3 at 0x054 to 0x05C).
+                             Reset 0.
 =======  ============  ====  ==============================================================
 
 Reads of the write-only registers return zero, and writes to read-only registers are
@@ -140,9 +146,12 @@ nothing. MEM_CMD with both bits set, or MEM_ADDR naming a memory above 9, comple
 cycle of the write that clears its IRQ_STATUS bit, the event wins and the bit stays set.
 
 The memory window works only while STATUS.ENGINES_IDLE is set: CTRL.ENABLE clear, no
-formation running, the estimate accumulator idle and BIST not running. A MEM_CMD write
-at any other time completes with ``apb_pslverr`` and does nothing. BIST_CTRL.START under
-the same condition starts March C- on all twelve memories, which destroys their contents.
+formation running, the weight loader idle, no job left in the chain receiver's queue, no
+estimate beat in the estimate accumulator's pipeline and BIST not running. An access may
+therefore fall between the beats of a slot's estimates. A MEM_CMD write or a
+BIST_CTRL.START at any other time completes with ``apb_pslverr`` and does nothing.
+BIST_CTRL.START while ENGINES_IDLE is set starts March C- on all twelve memories, which
+destroys their contents.
 
 Power sequencer
 ---------------
@@ -364,7 +373,8 @@ presetn  16 cycles of the slower of clk and pclk (160 ns in func and mute)
 =======  =========================================================================
 
 Both lengths come from the APB bridge, because every other flop needs at most five edges
-of its own clock (the register stages of the sequencer's outputs, which have no reset).
+of its own clock (the register stages of the sequencer's outputs, which have no reset
+except those of ``pm_sw_off_req``).
 The bridge holds a request until the clk side acknowledges it, and each side sees the
 other only through a two-flop synchronizer (up to three cycles of its own clock).
 

@@ -80,8 +80,9 @@ layer output y         16 I, 16 Q  ``(s + 128) >>> 8`` of the partial sum, satur
 The sum of four products needs 31 bits, so after the shift by 7 a tile part sum always
 fits in 24 bits and only the chain adds saturate. Where ``LANES`` is 5 or 6 a layer can
 be split over two job cycles. Each part is then shifted and added along the chain on its
-own, and the output stage adds the two parts of a layer with saturation to 24 bits before
-rounding. The results therefore depend on ``LANES``, and the reference model takes it as
+own, and the chain receiver adds the two parts of a layer with saturation to 24 bits before
+rounding. A Gram entry split the same way is merged the same way before it is stored. The
+results therefore depend on ``LANES``, and the reference model takes it as
 a parameter.
 
 Saturation of a value to ``n`` bits clamps it to ``[-2^(n-1), 2^(n-1) - 1]`` in each of
@@ -403,9 +404,10 @@ Chain receiver and output stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chain receiver keeps the issued jobs in order in a queue of 16 and counts the job
-cycles of the job at its head. It sends data layers to the output stage, and Gram entries
-to the Gram store. The output stage merges the two parts of a layer (``LANES`` above 4),
-rounds and saturates to 16 bits, and writes the layer into the output FIFO of 64 layers.
+cycles of the job at its head. It merges the two parts of a split layer or Gram entry
+(``LANES`` above 4), and sends data layers to the output stage and Gram entries to the
+Gram store. The output stage rounds and saturates to 16 bits, and writes the layer into
+the output FIFO of 64 layers.
 The layer stream carries the layers of a subcarrier in order, layer index on
 ``lyr_tuser``, with ``lyr_tlast`` on layer 7 of the last subcarrier of a symbol.
 
@@ -492,8 +494,9 @@ runs:
    returns ``G[i][j]`` for ``i = 0..7``. The chain receiver stores column ``j`` in row
    ``j`` of the subband in the forming slot. While tile 4 is the head, only tiles 4 to 7
    get Gram samples.
-#. For each subband, the Givens engine loads ``G`` into one of two workspaces, reduces
-   ``[G | I]`` to ``[R | Q^H]``, and back-substitution gives ``G^-1``.
+#. When every Gram row is stored, up to a slot after the start, WEIGHT_SHIFT is latched
+   and the Givens engine starts. For each subband it loads ``G`` into one of two
+   workspaces, reduces ``[G | I]`` to ``[R | Q^H]``, and back-substitution gives ``G^-1``.
 #. The weight former computes ``W = G^-1 H^H`` one complex multiply-accumulate a cycle,
    reading ``H`` again from the estimate memory, and writes the subband's 16 rows of
    weights over its Gram rows. Masked tiles get zero weights.
@@ -587,10 +590,10 @@ the power-up path as soon as it reaches MUTED.
 
 Tiles 0 to 3 then come back through the power-up path. Their reset is released together
 with ``iso_io``, so they drop beats until a start of symbol, fill their FIFOs and report
-their samples, while tile 4 stays the head and ``iso_chain`` stays on. Their weights are
-zero after the reset, and every formation that starts before they join latches the
-16-antenna mask, so the block combines 16 antennas until a slot formed with the
-32-antenna mask switches in.
+their samples, while tile 4 stays the head and ``iso_chain`` stays on. The joining job
+gives them the active slot's weights (section Join rule), and every formation that starts
+before they join latches the 16-antenna mask, so the block combines 16 antennas until a
+slot formed with the 32-antenna mask switches in.
 
 Join rule
 ~~~~~~~~~
@@ -603,10 +606,28 @@ tiles 4 to 7 all mark a start of symbol, the scheduler decides as follows.
   clears head mode and ``iso_chain`` at the sequencer from the cycle after the token
   register, and at tile 4 two cycles later, so the token reaches tile 4 one cycle after
   tile 4 has left head mode.
-* If tiles 0 to 3 hold no subcarrier while tiles 4 to 7 hold three each, tiles 0 to 3
-  came up after that start of symbol, so the symbol runs on tiles 4 to 7 alone and the
-  next start of symbol is tried.
+* If one of tiles 4 to 7 holds eight subcarriers (its FIFO is full) and tiles 0 to 3 do
+  not all hold one, the scheduler counts 16 cycles. If tiles 0 to 3 then still hold no
+  subcarrier, they came up after that start of symbol, so the symbol runs on tiles 4 to
+  7 alone and the next start of symbol is tried. If some of them hold one and others
+  none, they took different starts of symbol, and the scheduler asks for a realignment
+  (section Alignment of tiles 4 to 7), which sends them back through CLOCK_START.
 * Otherwise it waits.
+
+The count is safe for every legal skew and source rate. A stream is at most four
+subcarriers behind another (32 cycles at one subcarrier every 8 cycles, section Input
+FIFO) while its tile takes beats, and a tile dropping beats before its first start of
+symbol takes them as fast as they come. A full FIFO in one of tiles 4 to 7 therefore means that
+every one of tiles 0 to 3 on the same symbol holds at least its first subcarrier, and a
+tile that passed that start before it left reset is still at least 24 subcarriers
+before the next one, which takes it more than 16 cycles even at one beat a cycle. With
+the fastest sources the first case is reached about 16 cycles after the start of symbol,
+and at full rate about 64.
+
+The joining job also waits until the weight set that it uses has been written since
+tiles 0 to 3 left reset. If the set was written before, the scheduler asks the loader to
+write it again, so tiles 0 to 3 combine with the active slot's weights from the joining
+subcarrier on.
 
 Gram columns do not wait for the join. Before it they go to tiles 4 to 7 alone, so a
 formation that starts in JOIN_WAIT completes with the 16-antenna mask even while
@@ -721,19 +742,31 @@ formation, which latches the 16-antenna mask, switches in.
 Alignment of tiles 4 to 7
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The streams of tiles 4 to 7 may be up to 32 cycles apart (section Input FIFO). If a start of
-symbol reaches them around the flush, some of them can take it before cycle 3 and lose it
-with their FIFO, while the others take it after cycle 20. The first ones then skip to the
-following symbol and the four tiles would combine different symbols. A rst_n in mid-traffic
-splits them the same way. After every reset of the scheduler except a realignment (after
-rst_n and after a flush that a fall caused) the scheduler therefore checks this once. From
-the first cycle in which the scheduler counts a subcarrier of one of tiles 4 to 7, it must
-count one of every other within 256 cycles. If not, it asks for a second flush, the
-realignment. That flush acts exactly like the first but raises no interrupt and is not
-checked again. It comes at least 256 cycles after the start of
-symbol that split them, so all four streams are inside that symbol and the tiles drop to
-the same next start of symbol. A realignment while tiles 0 to 3 wait to join sends the
-sequencer back to CLOCK_START, so that they drop to that start of symbol too.
+The streams of tiles 4 to 7 may be up to four subcarriers apart (section Input FIFO). If a
+start of symbol reaches them around the flush, some of them can take it before cycle 3 and
+lose it with their FIFO, while the others take it after cycle 20. The first ones then
+drop beats to the following start of symbol, and the four tiles would combine different
+symbols. A rst_n in mid-traffic splits them the same way.
+
+After every reset of the scheduler, the realignment included, the scheduler checks this
+once, until each of tiles 4 to 7 holds a subcarrier. No data job is issued before that. If one
+of the tiles holds eight subcarriers (its FIFO is full) while another holds none, and
+this lasts 16 cycles, the tiles are split, and the scheduler asks for a second flush, the
+realignment. That flush acts exactly like the first but raises no interrupt.
+
+The rule rests on counts, not on time, so no skew, source rate or backlog can fool it. A
+tile that takes beats is at most four subcarriers behind another stream, so when one
+tile's FIFO is full, every tile on the same symbol holds at least one subcarrier within
+the few cycles that its events take to reach the scheduler. A tile that lost the start of
+symbol was at most four subcarriers into that symbol at the flush and could not get more
+than four ahead of the full tile while that tile still took beats, so it is at least 24
+subcarriers (48 beats) before the next start of symbol when the full tile stops. After
+the 16 cycles it is still at least 16 subcarriers before it. The realignment closes
+every ``ant_tready`` from its cycle 3 to its cycle 20, so no stream moves in the
+meantime, and then every tile drops beats to that same next start of symbol.
+
+A realignment while tiles 0 to 3 wait to join sends the sequencer back to CLOCK_START, so
+that they drop to that start of symbol too.
 
 Way back to 32 antennas
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -774,7 +807,8 @@ func   ``scan_mode = 0``, ``scan_en = 0``           all 32 antennas, and every c
                                                     between 32 and 16 antennas
 mute   ``scan_mode = 0``, ``scan_en = 0``,          tiles 0 to 3 off, 16 antennas
        isolation on, tile 4 in head mode
-shift  ``scan_mode = 1``, ``scan_en = 1``           scan shift at 100 MHz
+shift  ``scan_mode = 1``, ``scan_en`` timed as an    scan shift and capture at 100 MHz
+       input on clk
 =====  ===========================================  ==================================
 
 Isolation and head mode get no case value in func. Their paths from the sequencer's
@@ -853,9 +887,9 @@ that a tile that meets them and a top that meets its own limits also meet timing
 the die is timed flat. Figures are at SS in picoseconds, and a budget counts from the
 mean clock arrival at the tile's own registers, as every port budget does.
 
-The clock plan fixes the terms. clk reaches every tile pin 200 ps after the port, the
-eight pins within 20 ps of each other, the tile's tree adds about 200 ps, and the top's
-registers sit at a mean of about 400 ps. We allow 20 ps of skew between the mean of a
+The clock plan (section Clocking) fixes the terms. clk reaches every tile pin about
+285 ps after the port, the tile's tree adds about 226 ps, and the top's registers sit at
+a mean of about 515 ps. We allow 20 ps of skew between the mean of a
 tile's registers and that of the top's. The spine from the port to each tap is shared by
 all its branches, and the branch from the spine to a tile pin (the tap buffer, and for
 tiles 0 to 3 the clock gate, about 50 ps in all) is not. A path pays 5% on the part of
@@ -863,10 +897,10 @@ its clock that its two ends do not share, late at the launch and early at the ca
 A port that the top times from the mean of its own registers shares no clock with the
 tile, since logic outside the die launches or captures it. The tile's own timing already
 counts one term: it times its inputs from the late arrival at its reference register and
-its outputs against the same late arrival, 10 ps over the mean.
+its outputs against the same late arrival, 11.3 ps (5% of 226 ps) over the mean.
 
 With ``D`` the part of the path outside the tile, ``S`` the skew allowance, ``U`` the
-clock not shared at each end and ``L`` the tile's tree of 200 ps, a budget needs
+clock not shared at each end and ``L`` the tile's tree of 226 ps, a budget needs
 
 * input: ``D + S + 0.05 U(launch) + 0.05 U(pin) - 0.05 L``
 * output: ``D + S + 0.05 U(pin) + 0.05 L + 0.05 U(capture)``
@@ -877,15 +911,16 @@ clock not shared at each end and ``L`` the tile's tree of 200 ps, a budget needs
 =====================================  =========  =====  ======  =====  ======  ======
 Ports                                  ``D``      ``S``  Derate  Need   Budget  Margin
 =====================================  =========  =====  ======  =====  ======  ======
-antenna stream into the tile           500        20     20      540    550     10
-``ant_tready`` out                     510        20     40      570    580     10
-hop between tiles: chain, status, bus  60         20     7       1,057  1,080   23
-bus from the top into tile 7           150        20     4       174    280     106
-chain, status from tile 7 to the top   150        20     24      194    800     606
-``rst_n``, ``head_mode``               150        20     4       174    500     326
-``scan_in`` in func                    150        20     20      190    500     310
-``scan_out`` in func                   160        20     40      220    500     280
-``scan_in``, ``scan_out`` in shift     1,060      20     40      1,120  5,000   3,880
+antenna stream into the tile           500        20     28.7    548.7  560     11.3
+``ant_tready`` out                     510        20     51.3    581.3  592     10.7
+hop between tiles: chain, status, bus  60         20     19      1,069  1,080   11
+bus from the top into tile 7           150        20     3.7     173.7  280     106.3
+chain, status from tile 7 to the top   150        20     26.3    196.3  800     603.7
+``rst_n``, ``head_mode``               150        20     3.7     173.7  500     326.3
+``scan_in`` in func                    150        20     28.7    198.7  500     301.3
+``scan_out`` in func                   160        20     51.3    231.3  500     268.7
+``scan_in``, ``scan_en``,              1,060      20     51.3    1,131  5,000   3,869
+``scan_out`` in shift
 =====================================  =========  =====  ======  =====  ======  ======
 
 The parts outside the tile are these. The antenna stream has the top's 450 ps port limit
@@ -898,19 +933,20 @@ and setup. The scan ports have the top's limit of a tenth of the period, 100 ps 
 and 1 ns in shift.
 
 The derate column follows from the clock. A port that the chip launches or captures pays
-5% of the top's 400 ps and of the pin's 200 ps, and the tile's 10 ps is added at an output
-and taken off at an input (20 ps in, 40 ps out). A hop pays 5% on two branches and one
-spine segment between taps, 125 ps in all (6.3 ps, taken as 7). A path between a top register and a
-tile pays 5% on the top register's 230 ps below the spine and on the 50 ps branch, with
-the tile's 10 ps taken off at an input and added at an output (4 ps in, 24 ps out).
+5% of the top's 515 ps and of the pin's 285 ps (40 ps), and the tile's 11.3 ps is taken
+off at an input and added at an output (28.7 ps in, 51.3 ps out). A hop pays 5% on the
+clock that its two tiles do not share, which is largest between tiles 3 and 4, whose
+halves of the tree part at the root, about 190 ps on each side (19 ps). A path between a
+top register and a tile pays 5% on the top register's 250 ps below the spine and on the
+50 ps branch, with the tile's 11.3 ps taken off at an input and added at an output
+(3.7 ps in, 26.3 ps out).
 
 Every margin keeps at least 10 ps for what the tile's views cannot show. The views carry
 the tile's own derate in their setup and hold arcs, but their arcs are single numbers
 timed from an ideal clock pin and ideal input slews, so the top cannot see how its tap
 and its drivers load and slow the tile's first cells (tetepare-ulbf integration notes,
 section Hand-off views). The tile's clock pin drives one buffer beside it to keep that
-error small. Of the hop's 23 ps, the other 13 ps allow the top's tree up to 250 ps more
-unshared clock between two neighbours than the tap branches above.
+error small.
 
 Hold budgets are zero. A tile repairs hold at its ports against an input that changes
 right at its registers' mean, and the top holds its own paths into the tiles through the
@@ -1023,12 +1059,12 @@ Power grid
 ~~~~~~~~~~
 
 Tiles route on M1 to M6 and have their power pins on M6, straps on a 5.4 um pitch. The
-top routes up to M7. M7 straps run on a fifth of the tile pitch, so every channel gets
+top routes up to M7. M7 straps run on a tenth of the tile pitch, so every channel gets
 one VDD and one VSS strap at its middle. M8 (horizontal) and M9 (vertical) carry only
 power, a dense mesh on a 5.4 um pitch fed by bumps on a 50 um pitch in two rows (columns
-at ``x = 25 + 50k`` um), with VDD and VSS alternating. Over tiles 0 to 3 (x from 0.54 to
-383.94 um) the power bumps are VDD_SW and carry that domain's own mesh, which gives 8
-columns and 8 VDD_SW bumps with the present outline. VDD reaches the port strip and
+at ``x = 25 + 50k`` um), with VDD and VSS alternating. Over tiles 0 to 3 (x below
+371.63 um) the power bumps are VDD_SW and carry that domain's own mesh, which gives 7
+columns and 7 VDD_SW bumps with the present outline. VDD reaches the port strip and
 channel 3 to 4 over tiles 0 to 3 by straps of its own, and the VSS rows of M8 are joined
 across the edge of the switched region. Each bump feeds the mesh across its whole pad, and
 sign-off is given those feed points.

@@ -404,7 +404,6 @@ module ulbf
   logic       join_wait;
   logic       realign;
   logic       sequencer_flush;
-  logic       align_check;
   logic       sequencer_tiles_clk_en;
   logic       sequencer_tiles_rst_n;
   logic       sequencer_iso_chain;
@@ -431,7 +430,6 @@ module ulbf
     .join_wait        (join_wait),
     .realign          (realign),
     .flush            (sequencer_flush),
-    .align_check      (align_check),
     .pm_sw_pgood      (pm_sw_pgood),
     .pm_sw_off_req    (sequencer_off_req),
     .tiles_clk_en     (sequencer_tiles_clk_en),
@@ -449,7 +447,8 @@ module ulbf
   // The sequencer sits at the east end, up to 1000 um from its loads, so its outputs
   // reach the clock gate, the reset pins and the I/O clamps of tiles 0 to 3 through three
   // register stages, and head mode of tile 4, the chain clamps and the flush through two.
-  // The stages have no reset and are flushed within the shortest rst_n. The off request is
+  // The stages have no reset and are flushed within the shortest rst_n, except those of
+  // the off request, which are reset with the sequencer. The off request is
   // delayed by three as well, so isolation, clock stop, reset and the supply request
   // arrive in the same order and cycles as the sequencer sets them. Head mode of tile 4
   // falls three cycles after join_go, one cycle ahead of the joining token.
@@ -826,7 +825,6 @@ module ulbf
     .head4            (sequencer_head4),
     .join_wait        (join_wait),
     .stop_issue       (stop_issue),
-    .align_check      (align_check),
     .realign          (realign),
     .mute_arm         (mute_arm),
     .mute_go          (mute_go),

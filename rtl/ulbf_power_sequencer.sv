@@ -21,7 +21,6 @@ module ulbf_power_sequencer (
   output logic        join_wait,
   input  logic        realign,
   output logic        flush,
-  output logic        align_check,
   input  logic        pm_sw_pgood,
   output logic        pm_sw_off_req,
   output logic        tiles_clk_en,
@@ -244,22 +243,18 @@ module ulbf_power_sequencer (
 
   // Flush
   // A fall while tiles 0 to 3 carry jobs flushes the data path. In CLOCK_START and
-  // JOIN_WAIT tile 4 is still the head, so no job passes them. align_check asks the
-  // scheduler to check the alignment of tiles 4 to 7 after rst_n and after this flush.
-  // It holds until the next flush, so the realignment that the scheduler may ask for
-  // flushes the same way and is not checked again.
+  // JOIN_WAIT tile 4 is still the head, so no job passes them. A realignment that the
+  // scheduler asks for flushes the same way.
   assign fall_flush = lost && (current == RUN || current == DRAIN);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_q <= 1'b0;
       flush_left <= 4'd0;
-      align_check <= 1'b1;
     end else begin
       if (fall_flush || realign) begin
         flush_q <= 1'b1;
         flush_left <= 4'(FLUSH_CYCLES - 1);
-        align_check <= fall_flush;
       end else if (flush_left != 4'd0) begin
         flush_left <= flush_left - 4'd1;
       end else begin

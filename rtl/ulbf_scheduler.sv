@@ -5,8 +5,8 @@
 // every active tile holds a subcarrier, its subband's weights sit in a tile set and the
 // output FIFO has room for eight layers, else a Gram column that the feeder has
 // prepared. Tokens leave from a register that forms the token field of the bus word.
-// After rst_n and after a flush that a fall of power-good caused, we check once that
-// tiles 4 to 7 took the same start of symbol, and ask for a second flush if not.
+// After every reset we check once that tiles 4 to 7 took the same start of symbol, and
+// ask for a realignment flush if not.
 
 module ulbf_scheduler #(
   parameter int LANES = 4
@@ -22,7 +22,6 @@ module ulbf_scheduler #(
   input  logic        head4,
   input  logic        join_wait,
   input  logic        stop_issue,
-  input  logic        align_check,
   output logic        realign,
   input  logic        mute_arm,
   output logic        mute_go,
@@ -71,6 +70,7 @@ module ulbf_scheduler #(
   localparam int JOB_CYCLES = (32 + LANES - 1) / LANES;
   localparam int SUBBAND_SUBCARRIERS = 216;
   localparam int OUTPUT_ENTRIES = 64;
+  localparam int LATE_CYCLES = 16;
 
   // Registered inputs
   logic [31:0] status_q;
@@ -78,7 +78,6 @@ module ulbf_scheduler #(
   logic        head4_q;
   logic        join_wait_q;
   logic        stop_q;
-  logic        align_check_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,14 +86,12 @@ module ulbf_scheduler #(
       head4_q <= 1'b1;
       join_wait_q <= 1'b0;
       stop_q <= 1'b1;
-      align_check_q <= 1'b0;
     end else begin
       status_q <= status_vector;
       tiles_rst_q <= tiles_rst_n;
       head4_q <= head4;
       join_wait_q <= join_wait;
       stop_q <= stop_issue;
-      align_check_q <= align_check;
     end
   end
 
@@ -106,7 +103,7 @@ module ulbf_scheduler #(
   logic [7:0] event_valid;
   logic [2:0] event_marks [8];
   logic [7:0] have;
-  logic [7:4] deep;
+  logic [7:4] full;
   logic [7:0] head_sos;
   logic [2:0] head_marks [8];
   logic [7:0] take;
@@ -114,7 +111,7 @@ module ulbf_scheduler #(
   // Status bits 4k+3:4k hold tile 7-k, and each event carries {eos, los, sos, valid}.
   always_comb begin
     for (int t = 4; t < 8; t++) begin
-      deep[t] = (sample_count[t] >= 4'd3);
+      full[t] = sample_count[t][3];
     end
     for (int t = 0; t < 8; t++) begin
       event_valid[t] = status_q[4 * (7 - t)];
@@ -162,6 +159,9 @@ module ulbf_scheduler #(
   logic tiles_ok;
   logic use_lower;
   logic joining;
+  logic join_late;
+  logic join_split;
+  logic [4:0] join_late_count;
 
   assign lower_on = !head4_q | join_sent;
   assign join_mode = join_wait_q & !lower_on;
@@ -169,16 +169,35 @@ module ulbf_scheduler #(
   assign lower_have = &have[3:0];
   assign lower_none = ~|have[3:0];
 
-  // While tiles 0 to 3 wait to join, a symbol start in tiles 4 to 7 waits for them
-  // until tiles 4 to 7 hold three subcarriers. If tiles 0 to 3 still hold none by then
-  // they came up after that start, so tiles 4 to 7 go on alone until the next one. The
-  // joining job also waits until its weight set was written after tiles 0 to 3 left
-  // reset, and asks the loader to write it again if not.
+  // While tiles 0 to 3 wait to join, a symbol start in tiles 4 to 7 waits for them.
+  // A stream runs at most four subcarriers behind another while its tile takes beats, so
+  // once one of tiles 4 to 7 holds eight subcarriers of the symbol, tiles 0 to 3 hold
+  // its start if they are on it at all. If after 16 more cycles none of them holds a
+  // subcarrier, they came up after that start and tiles 4 to 7 go on alone until the
+  // next one. If only some of them hold one, they took different starts, and we ask for
+  // a realignment, which resets them again. The joining job also waits until its weight
+  // set was written after tiles 0 to 3 left reset, and asks the loader to write it
+  // again if not.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      join_late_count <= 5'd0;
+    end else if (join_mode && upper_have && (&head_sos[7:4]) && (|full[7:4]) && !lower_have) begin
+      if (!join_late) begin
+        join_late_count <= join_late_count + 5'd1;
+      end
+    end else begin
+      join_late_count <= 5'd0;
+    end
+  end
+
+  assign join_late = (join_late_count == 5'(LATE_CYCLES));
+
   always_comb begin
     tiles_ok = 1'b0;
     use_lower = 1'b0;
     joining = 1'b0;
     refresh_need = 1'b0;
+    join_split = 1'b0;
     if (lower_on) begin
       tiles_ok = upper_have & lower_have;
       use_lower = 1'b1;
@@ -189,8 +208,10 @@ module ulbf_scheduler #(
         tiles_ok = 1'b1;
         use_lower = 1'b1;
         joining = 1'b1;
-      end else if ((&deep[7:4]) && lower_none) begin
+      end else if (join_late && lower_none) begin
         tiles_ok = 1'b1;
+      end else if (join_late) begin
+        join_split = 1'b1;
       end
     end else begin
       tiles_ok = upper_have;
@@ -396,45 +417,45 @@ module ulbf_scheduler #(
 
   // Alignment of tiles 4 to 7
   // A tile that took the start of symbol before a flush or rst_n lost it with its FIFO and
-  // drops beats until the next one, while the others take this one. So once one of tiles
-  // 4 to 7 holds a subcarrier, each other one must hold one within 256 cycles, or we ask
-  // for a realignment flush. The check runs once after every reset but a realignment.
-  localparam int ALIGN_CYCLES = 256;
+  // drops beats until the next one, while the others take this one. A stream runs at
+  // most four subcarriers behind another while its tile takes beats, so once one of the
+  // tiles holds eight subcarriers, every tile on the same symbol holds at least one. A
+  // tile that still holds none 16 cycles later is dropping the rest of that symbol, at
+  // least 24 subcarriers before the next start, so we ask for a realignment flush then.
+  // The flush closes every ant_tready, and every tile drops to that next start. The
+  // check runs after every reset until all four tiles hold a subcarrier.
+  logic       align_done;
+  logic [4:0] align_count;
+  logic       align_split;
+  logic       realign_sent;
 
-  typedef enum logic [1:0] {
-    ALIGN_IDLE,
-    ALIGN_WINDOW,
-    ALIGN_DONE
-  } align_state_t;
-
-  align_state_t align_state;
-  logic [7:0]   align_count;
-  logic [7:4]   align_seen;
-  logic [7:4]   align_held;
-
-  assign align_held = align_seen | have[7:4];
+  assign align_split = (|full[7:4]) && !upper_have;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      align_state <= ALIGN_IDLE;
-      align_count <= 8'd0;
-      align_seen <= 4'd0;
+      align_done <= 1'b0;
+      align_count <= 5'd0;
+    end else if (!align_done) begin
+      if (upper_have || align_count == 5'(LATE_CYCLES)) begin
+        align_done <= 1'b1;
+      end else if (align_split) begin
+        align_count <= align_count + 5'd1;
+      end else begin
+        align_count <= 5'd0;
+      end
+    end
+  end
+
+  // One request a reset, from the check or from a split of tiles 0 to 3 at the join
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       realign <= 1'b0;
+      realign_sent <= 1'b0;
     end else begin
       realign <= 1'b0;
-      if (align_state == ALIGN_IDLE && align_check_q && (|have[7:4])) begin
-        align_count <= 8'd1;
-        align_seen <= have[7:4];
-        align_state <= ALIGN_WINDOW;
-      end else if (align_state == ALIGN_WINDOW) begin
-        align_count <= align_count + 8'd1;
-        align_seen <= align_held;
-        if (&align_held) begin
-          align_state <= ALIGN_DONE;
-        end else if (align_count == 8'(ALIGN_CYCLES - 1)) begin
-          realign <= 1'b1;
-          align_state <= ALIGN_DONE;
-        end
+      if (!realign_sent && ((!align_done && align_count == 5'(LATE_CYCLES)) || join_split)) begin
+        realign <= 1'b1;
+        realign_sent <= 1'b1;
       end
     end
   end

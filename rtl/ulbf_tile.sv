@@ -172,7 +172,8 @@ module ulbf_tile #(
   // within the three-cycle port-to-port limit. The check looks back rather than
   // ahead so that Verilator evaluates it.
   // The checks wait for a first reset, because the tile's reset comes from a register
-  // of the top and may start released. Only these checks read reset_seen.
+  // of the top and may start released. Only these checks read reset_seen. They describe
+  // function, so they are off in scan_mode.
   logic [1:0] west_valid;
   logic       reset_seen = 1'b0;
 
@@ -185,12 +186,12 @@ module ulbf_tile #(
   assign west_valid = {chain_in[56], chain_in[4]} & {2{!head_mode && rst_n}};
 
   slot0_latency: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    @(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode)
       !$past(west_valid[0], 2) || !$past(rst_n) || (chain_out[4] && chain_out[7:5] == $past(chain_in[7:5], 2))
   );
 
   slot1_latency: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    @(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode)
       !$past(west_valid[1], 2) || !$past(rst_n) || (chain_out[56] && chain_out[59:57] == $past(chain_in[59:57], 2))
   );
 

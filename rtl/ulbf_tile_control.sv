@@ -189,20 +189,25 @@ module ulbf_tile_control #(
 
   // When tiles 0 to 3 are lost, head mode reaches tile 4 one cycle before the flush
   // resets it, so a bus token may meet a running job in that cycle. The job is flushed,
-  // so the overlap check skips the cycle in which head mode changes.
+  // so the overlap check looks one cycle back and lets that cycle pass only when head
+  // mode rose in it and the tile is in reset now.
   logic head_mode_previous = 1'b0;
+  logic overlap_previous = 1'b0;
+  logic head_rise_previous = 1'b0;
 
   always_ff @(posedge clk) begin
     head_mode_previous <= head_mode;
+    overlap_previous <= rst_n && reset_seen && token_valid && job_active
+                      && job_cycle != 3'(JOB_CYCLES - 1);
+    head_rise_previous <= head_mode && !head_mode_previous;
   end
 
   always_ff @(posedge clk) begin
+    token_after_job_end: assert (!(overlap_previous && !(head_rise_previous && !rst_n)));
     if (rst_n && reset_seen) begin
       data_token_finds_subcarrier: assert (!(fifo_pop && fifo_empty));
       gram_token_finds_sample: assert (!(gram_pop && gram_empty));
       gram_push_finds_room: assert (!(gram_push && gram_count == 3'd4 && !gram_pop));
-      token_after_job_end: assert (!(token_valid && job_active && job_cycle != 3'(JOB_CYCLES - 1)
-                                     && head_mode == head_mode_previous));
     end
   end
 

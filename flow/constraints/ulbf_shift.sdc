@@ -14,7 +14,6 @@ set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 if {![info exists ::ulbf_flow_view]} {
   set_case_analysis 1 [get_ports scan_mode]
 }
-set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -53,6 +52,13 @@ set_input_delay {*}$apb -max 1000 [get_ports {scan_in[35]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$apb -max 1000 [get_ports {scan_out[35]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
+
+# Scan enable
+# Left free, so that this mode times the capture cycle as well as the shift. It changes
+# around every capture edge of a stuck-at pattern, and has a tenth of the shift period
+# like the chains.
+set_input_delay {*}$core -max 1000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Functional ports, which still reach the tiles' abstracts while shifting
 set core_inputs [get_ports {ant*_tdata* ant*_tvalid ant*_tlast ant*_tuser* est_tdata* est_tvalid est_tlast est_tuser* lyr_tready}]

@@ -30,11 +30,11 @@ set outside [at_mean_arrival clk]
 # Neighbour tiles
 # A hop from a register in one tile to a register in the next is timed once, with one
 # uncertainty, so the two budgets must add up to the period less 30 ps of uncertainty
-# plus 60 ps for the channel wire and the clamp between tiles 3 and 4, 27 ps between
-# the clock pins of neighbours with their derate, and 10 ps that the tile's views cannot
-# show: 1067 ps. The 1080 ps here also cover the bus from the top into tile 7 and the
-# chain and status from tile 7 into the top. A hold budget of zero at both ends leaves
-# the top to hold its own paths through the views.
+# plus 60 ps for the channel wire and the clamp between tiles 3 and 4, 20 ps of skew and
+# 19 ps of derate on the 380 ps of clock that tiles 3 and 4 do not share: 1069 ps. The
+# 1080 ps here keep 11 ps for what the tile's views cannot show, and also cover the bus
+# from the top into tile 7 and the chain and status from tile 7 into the top. A hold
+# budget of zero at both ends leaves the top to hold its own paths through the views.
 set west_east_inputs [get_ports {chain_in* status_in* bus_in*}]
 set west_east_outputs [get_ports {chain_out* status_out* bus_out*}]
 set_input_delay {*}$outside -max 280 $west_east_inputs
@@ -44,14 +44,15 @@ set_output_delay {*}$outside -min 0 $west_east_outputs
 
 # Antenna stream
 # The top's 450 ps at its port and 50 ps for the port buffer and the wire up to the
-# tile, 20 ps for the skew of the tile's registers against the top's, 20 ps of derate
-# on the top's clock, since the source shares no clock path with the tile, and 10 ps
-# that the views cannot show. ant_tready leaves through the clamp and the port buffer
-# (60 ps) and pays 40 ps of derate, because the top's registers capture early.
+# tile, 20 ps for the skew of the tile's registers against the top's, 29 ps of derate
+# on the top's clock and the tile pin's, since the source shares no clock path with the
+# tile, and 11 ps that the views cannot show. ant_tready leaves through the clamp and
+# the port buffer (60 ps) and pays 51 ps of derate, because the top's registers capture
+# early.
 set antenna_inputs [get_ports {ant_tdata* ant_tvalid ant_tlast ant_tuser*}]
-set_input_delay {*}$outside -max 550 $antenna_inputs
+set_input_delay {*}$outside -max 560 $antenna_inputs
 set_input_delay {*}$outside -min 0 $antenna_inputs
-set_output_delay {*}$outside -max 580 [get_ports ant_tready]
+set_output_delay {*}$outside -max 592 [get_ports ant_tready]
 set_output_delay {*}$outside -min 0 [get_ports ant_tready]
 
 # Reset and head mode from the top

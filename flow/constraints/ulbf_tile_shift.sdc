@@ -52,9 +52,9 @@ set_output_delay {*}$outside -max 800 $west_east_outputs
 set_output_delay {*}$outside -min 0 $west_east_outputs
 
 set antenna_inputs [get_ports {ant_tdata* ant_tvalid ant_tlast ant_tuser*}]
-set_input_delay {*}$outside -max 550 $antenna_inputs
+set_input_delay {*}$outside -max 560 $antenna_inputs
 set_input_delay {*}$outside -min 0 $antenna_inputs
-set_output_delay {*}$outside -max 580 [get_ports ant_tready]
+set_output_delay {*}$outside -max 592 [get_ports ant_tready]
 set_output_delay {*}$outside -min 0 [get_ports ant_tready]
 
 set control_inputs [get_ports {rst_n head_mode}]
