@@ -309,8 +309,8 @@ Transitions
 
 In each state the conditions are tested in the order given, so a lost power-good wins
 over everything else and ``join_go`` wins over a pending mute. "pgood" is the
-synchronized ``pm_sw_pgood``, and "realign" is the scheduler's request for a realignment
-flush.
+synchronized ``pm_sw_pgood``, "realign" is the scheduler's request for a realignment
+flush, and "rejoin" its request to reset tiles 0 to 3 again without a flush.
 
 ===========  ===========  ===================================================  ===========
 From         To           Condition                                            Event
@@ -322,7 +322,7 @@ POWER_UP     FAULT        PM_TIMEOUT cycles in the state                       P
 CLOCK_START  FAULT        pgood low                                            PGOOD_LOST
 CLOCK_START  JOIN_WAIT    16 cycles in the state
 JOIN_WAIT    FAULT        pgood low                                            PGOOD_LOST
-JOIN_WAIT    CLOCK_START  realign
+JOIN_WAIT    CLOCK_START  realign or rejoin
 JOIN_WAIT    RUN          ``join_go``
 JOIN_WAIT    POWER_DOWN   pending mute
 RUN          FAULT        pgood low                                            PGOOD_LOST,

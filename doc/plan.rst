@@ -606,23 +606,23 @@ tiles 4 to 7 all mark a start of symbol, the scheduler decides as follows.
   clears head mode and ``iso_chain`` at the sequencer from the cycle after the token
   register, and at tile 4 two cycles later, so the token reaches tile 4 one cycle after
   tile 4 has left head mode.
-* If one of tiles 4 to 7 holds eight subcarriers (its FIFO is full) and tiles 0 to 3 do
-  not all hold one, the scheduler counts 16 cycles. If tiles 0 to 3 then still hold no
-  subcarrier, they came up after that start of symbol, so the symbol runs on tiles 4 to
-  7 alone and the next start of symbol is tried. If some of them hold one and others
-  none, they took different starts of symbol, and the scheduler asks for a realignment
-  (section Alignment of tiles 4 to 7), which sends them back through CLOCK_START.
+* If tiles 0 to 3 do not all hold a subcarrier 48 cycles after the heads of tiles 4 to 7
+  first all marked that start, and none of them holds one, they came up after that start
+  of symbol, so the symbol runs on tiles 4 to 7 alone and the next start of symbol is
+  tried. If some of them hold one and others none, they took different starts, and the
+  scheduler asks the sequencer to reset them again (``rejoin``, back to CLOCK_START
+  without a flush).
 * Otherwise it waits.
 
-The count is safe for every legal skew and source rate. A stream is at most four
-subcarriers behind another (32 cycles at one subcarrier every 8 cycles, section Input
-FIFO) while its tile takes beats, and a tile dropping beats before its first start of
-symbol takes them as fast as they come. A full FIFO in one of tiles 4 to 7 therefore means that
-every one of tiles 0 to 3 on the same symbol holds at least its first subcarrier, and a
-tile that passed that start before it left reset is still at least 24 subcarriers
-before the next one, which takes it more than 16 cycles even at one beat a cycle. With
-the fastest sources the first case is reached about 16 cycles after the start of symbol,
-and at full rate about 64.
+The 48 cycles hold for every legal skew and source rate. When the clamps release, streams
+0 to 3 offer the same symbol as streams 4 to 7 within the 32 cycles of skew, and tiles 0
+to 3 drop beats as fast as they come, so each of them stores that start of symbol at most
+32 cycles after tiles 4 to 7 did. Its event then takes up to 11 cycles to reach the
+scheduler (section Input FIFO), which leaves 4 cycles to spare. A tile that came up after
+the start waits for the next symbol, which its source produces at least 256 cycles later
+even for one subband of 3 PRBs. The rule assumes that tiles 4 to 7 took that start as
+their source offered it. If a stall of ``lyr_tready`` held their FIFOs full while tiles 0
+to 3 dropped beats, tiles 0 to 3 can run a whole symbol ahead, which the rule cannot see.
 
 The joining job also waits until the weight set that it uses has been written since
 tiles 0 to 3 left reset. If the set was written before, the scheduler asks the loader to
@@ -742,28 +742,31 @@ formation, which latches the 16-antenna mask, switches in.
 Alignment of tiles 4 to 7
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The streams of tiles 4 to 7 may be up to four subcarriers apart (section Input FIFO). If a
+The streams of tiles 4 to 7 may be up to 32 cycles apart (section Input FIFO). If a
 start of symbol reaches them around the flush, some of them can take it before cycle 3 and
 lose it with their FIFO, while the others take it after cycle 20. The first ones then
 drop beats to the following start of symbol, and the four tiles would combine different
 symbols. A rst_n in mid-traffic splits them the same way.
 
-After every reset of the scheduler, the realignment included, the scheduler checks this
-once, until each of tiles 4 to 7 holds a subcarrier. No data job is issued before that. If one
-of the tiles holds eight subcarriers (its FIFO is full) while another holds none, and
-this lasts 16 cycles, the tiles are split, and the scheduler asks for a second flush, the
-realignment. That flush acts exactly like the first but raises no interrupt.
+After every reset of the scheduler except a realignment (after rst_n and after a flush
+that a fall caused) the scheduler checks this once. No data job is issued before each of
+tiles 4 to 7 holds a subcarrier, so the first tile to take a start of symbol fills its
+FIFO and waits. If another tile still holds nothing 28 cycles after a FIFO of tiles 4 to 7
+became full, the scheduler asks for a second flush, the realignment. That flush acts
+exactly like the first but raises no interrupt and is not checked again.
 
-The rule rests on counts, not on time, so no skew, source rate or backlog can fool it. A
-tile that takes beats is at most four subcarriers behind another stream, so when one
-tile's FIFO is full, every tile on the same symbol holds at least one subcarrier within
-the few cycles that its events take to reach the scheduler. A tile that lost the start of
-symbol was at most four subcarriers into that symbol at the flush and could not get more
-than four ahead of the full tile while that tile still took beats, so it is at least 24
-subcarriers (48 beats) before the next start of symbol when the full tile stops. After
-the 16 cycles it is still at least 16 subcarriers before it. The realignment closes
-every ``ant_tready`` from its cycle 3 to its cycle 20, so no stream moves in the
-meantime, and then every tile drops beats to that same next start of symbol.
+The window holds for every legal skew, source rate and backlog, because it starts from a
+full FIFO, not from the start of symbol. A tile on the same symbol completes its first
+subcarrier at most 32 cycles after the full tile did, so at most 18 cycles after the full
+tile's sixteenth beat, and the scheduler counts it at most 21 cycles after it counted the
+full FIFO. A tile that lost the start was at most one subcarrier into the symbol at the
+flush when the sources have a backlog, because the FIFOs were then full, and it drops the
+rest of the symbol at one beat a cycle at most. For one subband of 3 PRBs that takes it at
+least 55 cycles past the full tile's sixteenth beat. When the sources have no backlog,
+its source produces the next start of symbol more than 200 cycles later. The realignment
+closes every ``ant_tready`` about 5 cycles after the window ends, 37 cycles after that
+sixteenth beat, and holds them closed from its cycle 3 to its cycle 20, so all four tiles
+are inside the symbol and drop to the same next start of symbol.
 
 A realignment while tiles 0 to 3 wait to join sends the sequencer back to CLOCK_START, so
 that they drop to that start of symbol too.

@@ -403,7 +403,9 @@ module ulbf
   logic       join_go;
   logic       join_wait;
   logic       realign;
+  logic       rejoin;
   logic       sequencer_flush;
+  logic       align_check;
   logic       sequencer_tiles_clk_en;
   logic       sequencer_tiles_rst_n;
   logic       sequencer_iso_chain;
@@ -429,7 +431,9 @@ module ulbf
     .join_go          (join_go),
     .join_wait        (join_wait),
     .realign          (realign),
+    .rejoin           (rejoin),
     .flush            (sequencer_flush),
+    .align_check      (align_check),
     .pm_sw_pgood      (pm_sw_pgood),
     .pm_sw_off_req    (sequencer_off_req),
     .tiles_clk_en     (sequencer_tiles_clk_en),
@@ -825,7 +829,9 @@ module ulbf
     .head4            (sequencer_head4),
     .join_wait        (join_wait),
     .stop_issue       (stop_issue),
+    .align_check      (align_check),
     .realign          (realign),
+    .rejoin           (rejoin),
     .mute_arm         (mute_arm),
     .mute_go          (mute_go),
     .join_go          (join_go),

@@ -20,7 +20,9 @@ module ulbf_power_sequencer (
   input  logic        join_go,
   output logic        join_wait,
   input  logic        realign,
+  input  logic        rejoin,
   output logic        flush,
+  output logic        align_check,
   input  logic        pm_sw_pgood,
   output logic        pm_sw_off_req,
   output logic        tiles_clk_en,
@@ -143,7 +145,7 @@ module ulbf_power_sequencer (
       JOIN_WAIT: begin
         if (lost) begin
           next = FAULT;
-        end else if (realign) begin
+        end else if (realign || rejoin) begin
           next = CLOCK_START;
         end else if (join_go) begin
           next = RUN;
@@ -243,18 +245,22 @@ module ulbf_power_sequencer (
 
   // Flush
   // A fall while tiles 0 to 3 carry jobs flushes the data path. In CLOCK_START and
-  // JOIN_WAIT tile 4 is still the head, so no job passes them. A realignment that the
-  // scheduler asks for flushes the same way.
+  // JOIN_WAIT tile 4 is still the head, so no job passes them. align_check asks the
+  // scheduler to check the alignment of tiles 4 to 7 after rst_n and after this flush.
+  // It holds until the next flush, so the realignment that the scheduler may ask for
+  // flushes the same way and is not checked again.
   assign fall_flush = lost && (current == RUN || current == DRAIN);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_q <= 1'b0;
       flush_left <= 4'd0;
+      align_check <= 1'b1;
     end else begin
       if (fall_flush || realign) begin
         flush_q <= 1'b1;
         flush_left <= 4'(FLUSH_CYCLES - 1);
+        align_check <= fall_flush;
       end else if (flush_left != 4'd0) begin
         flush_left <= flush_left - 4'd1;
       end else begin

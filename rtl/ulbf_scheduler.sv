@@ -5,8 +5,8 @@
 // every active tile holds a subcarrier, its subband's weights sit in a tile set and the
 // output FIFO has room for eight layers, else a Gram column that the feeder has
 // prepared. Tokens leave from a register that forms the token field of the bus word.
-// After every reset we check once that tiles 4 to 7 took the same start of symbol, and
-// ask for a realignment flush if not.
+// After rst_n and after a flush that a fall of power-good caused, we check once that
+// tiles 4 to 7 took the same start of symbol, and ask for a second flush if not.
 
 module ulbf_scheduler #(
   parameter int LANES = 4
@@ -22,7 +22,9 @@ module ulbf_scheduler #(
   input  logic        head4,
   input  logic        join_wait,
   input  logic        stop_issue,
+  input  logic        align_check,
   output logic        realign,
+  output logic        rejoin,
   input  logic        mute_arm,
   output logic        mute_go,
   output logic        join_go,
@@ -70,7 +72,8 @@ module ulbf_scheduler #(
   localparam int JOB_CYCLES = (32 + LANES - 1) / LANES;
   localparam int SUBBAND_SUBCARRIERS = 216;
   localparam int OUTPUT_ENTRIES = 64;
-  localparam int LATE_CYCLES = 16;
+  localparam int JOIN_CYCLES = 48;
+  localparam int ALIGN_CYCLES = 28;
 
   // Registered inputs
   logic [31:0] status_q;
@@ -78,6 +81,7 @@ module ulbf_scheduler #(
   logic        head4_q;
   logic        join_wait_q;
   logic        stop_q;
+  logic        align_check_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,12 +90,14 @@ module ulbf_scheduler #(
       head4_q <= 1'b1;
       join_wait_q <= 1'b0;
       stop_q <= 1'b1;
+      align_check_q <= 1'b0;
     end else begin
       status_q <= status_vector;
       tiles_rst_q <= tiles_rst_n;
       head4_q <= head4;
       join_wait_q <= join_wait;
       stop_q <= stop_issue;
+      align_check_q <= align_check;
     end
   end
 
@@ -161,7 +167,7 @@ module ulbf_scheduler #(
   logic joining;
   logic join_late;
   logic join_split;
-  logic [4:0] join_late_count;
+  logic [5:0] join_count;
 
   assign lower_on = !head4_q | join_sent;
   assign join_mode = join_wait_q & !lower_on;
@@ -169,28 +175,27 @@ module ulbf_scheduler #(
   assign lower_have = &have[3:0];
   assign lower_none = ~|have[3:0];
 
-  // While tiles 0 to 3 wait to join, a symbol start in tiles 4 to 7 waits for them.
-  // A stream runs at most four subcarriers behind another while its tile takes beats, so
-  // once one of tiles 4 to 7 holds eight subcarriers of the symbol, tiles 0 to 3 hold
-  // its start if they are on it at all. If after 16 more cycles none of them holds a
-  // subcarrier, they came up after that start and tiles 4 to 7 go on alone until the
-  // next one. If only some of them hold one, they took different starts, and we ask for
-  // a realignment, which resets them again. The joining job also waits until its weight
-  // set was written after tiles 0 to 3 left reset, and asks the loader to write it
-  // again if not.
+  // While tiles 0 to 3 wait to join, a symbol start at the heads of tiles 4 to 7 waits
+  // for them for 48 cycles. Their streams are at most 32 cycles behind, and their events
+  // take up to 11 cycles to reach us, so by then tiles 0 to 3 hold that start if they
+  // are on that symbol at all. If they hold nothing, they came up after it, and tiles 4 to
+  // 7 go on alone until the next start. If only some of them hold one, they took
+  // different starts, and we ask the sequencer to reset them again. The joining job also
+  // waits until its weight set was written after tiles 0 to 3 left reset, and asks the
+  // loader to write it again if not.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      join_late_count <= 5'd0;
-    end else if (join_mode && upper_have && (&head_sos[7:4]) && (|full[7:4]) && !lower_have) begin
+      join_count <= 6'd0;
+    end else if (join_mode && upper_have && (&head_sos[7:4]) && !lower_have) begin
       if (!join_late) begin
-        join_late_count <= join_late_count + 5'd1;
+        join_count <= join_count + 6'd1;
       end
     end else begin
-      join_late_count <= 5'd0;
+      join_count <= 6'd0;
     end
   end
 
-  assign join_late = (join_late_count == 5'(LATE_CYCLES));
+  assign join_late = (join_count == 6'(JOIN_CYCLES));
 
   always_comb begin
     tiles_ok = 1'b0;
@@ -417,45 +422,53 @@ module ulbf_scheduler #(
 
   // Alignment of tiles 4 to 7
   // A tile that took the start of symbol before a flush or rst_n lost it with its FIFO and
-  // drops beats until the next one, while the others take this one. A stream runs at
-  // most four subcarriers behind another while its tile takes beats, so once one of the
-  // tiles holds eight subcarriers, every tile on the same symbol holds at least one. A
-  // tile that still holds none 16 cycles later is dropping the rest of that symbol, at
-  // least 24 subcarriers before the next start, so we ask for a realignment flush then.
-  // The flush closes every ant_tready, and every tile drops to that next start. The
-  // check runs after every reset until all four tiles hold a subcarrier.
+  // drops beats until the next one, while the others take this one. No job runs until
+  // every tile holds a subcarrier, so the first tile to take a start fills its FIFO and
+  // waits. A tile on the same symbol holds a subcarrier within 28 cycles of that, since
+  // its stream is at most 32 cycles behind. One that lost the start still has most of the
+  // symbol to drop, at most a beat a cycle, so we ask for a realignment flush then, while
+  // every tile is inside that symbol. The check runs once after every reset but a
+  // realignment.
+  logic [7:4] align_seen;
   logic       align_done;
   logic [4:0] align_count;
-  logic       align_split;
-  logic       realign_sent;
-
-  assign align_split = (|full[7:4]) && !upper_have;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      align_seen <= 4'd0;
       align_done <= 1'b0;
       align_count <= 5'd0;
-    end else if (!align_done) begin
-      if (upper_have || align_count == 5'(LATE_CYCLES)) begin
-        align_done <= 1'b1;
-      end else if (align_split) begin
-        align_count <= align_count + 5'd1;
-      end else begin
+      realign <= 1'b0;
+    end else begin
+      realign <= 1'b0;
+      align_seen <= align_seen | have[7:4];
+      if (!align_check_q || align_done) begin
         align_count <= 5'd0;
+      end else if (&(align_seen | have[7:4])) begin
+        align_done <= 1'b1;
+      end else if (|full[7:4]) begin
+        align_count <= align_count + 5'd1;
+        if (align_count == 5'(ALIGN_CYCLES - 1)) begin
+          realign <= 1'b1;
+          align_done <= 1'b1;
+        end
       end
     end
   end
 
-  // One request a reset, from the check or from a split of tiles 0 to 3 at the join
+  // One request to reset tiles 0 to 3 again while they wait to join
+  logic rejoin_sent;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      realign <= 1'b0;
-      realign_sent <= 1'b0;
+      rejoin <= 1'b0;
+      rejoin_sent <= 1'b0;
     end else begin
-      realign <= 1'b0;
-      if (!realign_sent && ((!align_done && align_count == 5'(LATE_CYCLES)) || join_split)) begin
-        realign <= 1'b1;
-        realign_sent <= 1'b1;
+      rejoin <= join_split && !rejoin_sent;
+      if (join_split) begin
+        rejoin_sent <= 1'b1;
+      end else if (!join_wait_q) begin
+        rejoin_sent <= 1'b0;
       end
     end
   end

@@ -30,6 +30,7 @@ module ulbf_power_sequencer_tb;
   logic drained = 1'b0;
   logic join_go = 1'b0;
   logic realign = 1'b0;
+  logic rejoin = 1'b0;
   logic pm_sw_pgood = 1'b1;
 
   wire stop_issue;
@@ -64,6 +65,7 @@ module ulbf_power_sequencer_tb;
     .join_go(join_go),
     .join_wait(join_wait),
     .realign(realign),
+    .rejoin(rejoin),
     .flush(flush),
     .pm_sw_pgood(pm_sw_pgood),
     .pm_sw_off_req(pm_sw_off_req),
@@ -246,6 +248,12 @@ module ulbf_power_sequencer_tb;
     realign = 1'b0;
   endtask
 
+  task automatic pulse_rejoin();
+    rejoin = 1'b1;
+    cycles(1);
+    rejoin = 1'b0;
+  endtask
+
   task automatic pulse_mute();
     mute_go = 1'b1;
     cycles(1);
@@ -371,6 +379,20 @@ module ulbf_power_sequencer_tb;
     expect_length(CLOCK_START, TILE_RESET_CYCLES, 0, "tile reset after the realignment");
     pulse_join();
     expect_state(RUN, "run after the realignment");
+
+    // A rejoin resets them again without a flush, and means nothing in RUN
+    pulse_rejoin();
+    expect_state(RUN, "rejoin in RUN");
+    reset_pulse();
+    power_up_to(JOIN_WAIT);
+    cycles(3);
+    pulse_rejoin();
+    expect_state(CLOCK_START, "rejoin in JOIN_WAIT");
+    wait_state(JOIN_WAIT, TILE_RESET_CYCLES + 2, "join wait after the rejoin");
+    cycles(1);
+    expect_length(CLOCK_START, TILE_RESET_CYCLES, 0, "tile reset after the rejoin");
+    pulse_join();
+    expect_state(RUN, "run after the rejoin");
 
     // rst_n alone in every state
     foreach (all_states[index]) begin
