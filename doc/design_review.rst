@@ -250,7 +250,7 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        only after a fall.
      - medium
      - The scheduler checks the alignment after every reset except a realignment, so
-       after rst_n too.
+       after rst_n too (the window itself is set by DR-28).
      - directed test ``realign_reset`` (rst_n after the start of a symbol reached tiles 4
        to 6 but not tile 7, with the alignment window ending once in OFF_WAIT and once in
        JOIN_WAIT: one flush of 17 cycles, then all 32 antennas against the model)
@@ -294,3 +294,57 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        must keep A's weights, and B is switched in only at the next marked symbol). It
        failed on the RTL before the fix and passes after it, with the other 11 directed
        tests
+   * - DR-27
+     - Tiles 0 to 3 join one symbol late when their streams lag those of tiles 4 to 7 by
+       more than about 16 cycles. The join rule took three subcarriers in each of tiles 4
+       to 7, with none in tiles 0 to 3, to mean that tiles 0 to 3 came up after the start
+       of symbol, which covers 16 to 24 cycles at full rate (6 with the fastest sources),
+       less than the 32 cycles of skew. Tiles 0 to 3 then stored that symbol and joined
+       it to the next one of tiles 4 to 7.
+     - high
+     - The scheduler waits 48 cycles from the first cycle in which the heads of tiles 4
+       to 7 all mark the start (32 of skew and 11 of event latency). Tiles 0 to 3 that
+       hold nothing then came up after it. If only some of them hold a subcarrier, they
+       took different starts, and the scheduler asks the sequencer to reset them again
+       (``rejoin``, back to CLOCK_START without a flush).
+     - directed test ``join_lag`` (lags of streams 0 to 3 across 0 to 32 cycles at full
+       rate and with faster sources: one symbol of tiles 0 to 3 and 4 to 7 on every layer
+       from the join on); sequencer unit bench (rejoin)
+   * - DR-28
+     - After a flush or rst_n, tiles 4 to 7 can stay on different symbols. The alignment
+       check inferred a split from time: a tile that lost the start had to hold nothing
+       for 256 cycles, and the realignment was to land inside the symbol 256 cycles after
+       the split. Sources with a backlog deliver at one beat a cycle, and one subband of
+       3 PRBs lasts 288 cycles at full rate, so a split tile could reach the next start
+       within 256 cycles, or the realignment could split the tiles again.
+     - high
+     - The window starts when a FIFO of tiles 4 to 7 becomes full, which happens only
+       when no job can run, and ends 28 cycles later. A tile on the same symbol holds its
+       first subcarrier by then, and a tile that lost the start is still at least 18
+       cycles from the next one when the realignment closes the streams.
+     - directed tests ``realign_backlog`` (sources with a backlog, a fall between the
+       starts of tiles 4 to 6 and tile 7, also after a ``lyr_tready`` stall and a rst_n
+       in traffic) and ``realign_short`` (3 PRBs at full rate, tile 4 26 cycles ahead),
+       and ``realign_reset``
+   * - DR-29
+     - The tiles' functional checks fire in ``scan_mode``, which is legal input:
+       ``slot0_latency`` in tile 4 after a power-up timeout and ``scan_mode`` with
+       ``scan_en`` low, and the job checks of the tile control and the top's chain
+       receiver in the same run. ``token_after_job_end`` was skipped in every cycle in
+       which head mode changed, at every join and planned mute too.
+     - low
+     - Every functional check of the tiles, the chain receiver, the Gram feeder and the
+       formation unit is off in ``scan_mode``. ``token_after_job_end`` looks one cycle
+       back and lets only a rise of head mode pass that a reset follows.
+     - directed test ``scan_mode_checks``
+   * - DR-30
+     - ``scan_en`` was held by case analysis in every mode of the top, so no setup or
+       hold check reached the scan flops' SE pins or the tiles' ``scan_en`` pins, while
+       it changes around every capture edge of a stuck-at pattern. The tile's port
+       budgets rested on clock figures of 200, 200 and 400 ps, where the clock plan now
+       has 285, 226 and 515 ps, which left ``ant_tready`` 1.3 ps short.
+     - medium
+     - ``scan_en`` is an input on clk in the top's shift mode with 1 ns, as ``scan_in``.
+       The budget table is derived again, and the antenna inputs and ``ant_tready`` of
+       the tile get 560 and 592 ps.
+     - sign-off of both levels (shift mode of the top, port budgets of the tile)

@@ -1003,6 +1003,7 @@ module ulbf
   ulbf_gram_feeder u_gram_feeder (
     .clk           (clk),
     .rst_n         (feeder_rst_n),
+    .scan_mode     (scan_mode),
     .start         (gram_start),
     .mask16        (form_mask16),
     .subbands_m1   (carrier_subbands_m1),
@@ -1047,6 +1048,7 @@ module ulbf
   ) u_chain_receiver (
     .clk              (clk),
     .rst_n            (receiver_rst_n),
+    .scan_mode        (scan_mode),
     .chain            (tile7_chain_out),
     .job_push         (job_push),
     .job_push_gram    (job_push_gram),

@@ -11,6 +11,7 @@ module ulbf_chain_receiver #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
 
   input  logic [107:0] chain,
 
@@ -179,9 +180,10 @@ module ulbf_chain_receiver #(
 
   assign row_data = column_row;
 
-  // At most about six jobs are in flight, far below the queue depth
+  // At most about six jobs are in flight, far below the queue depth. The checks describe
+  // function, so they are off in scan_mode.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !scan_mode) begin
       queue_holds_job: assert (!(job_push && queue_full && !job_end));
       job_ends_in_queue: assert (!(job_end && queue_empty));
       gram_set_only: assert (!(job_push && job_push_set[1] != job_push_gram));

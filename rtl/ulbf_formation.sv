@@ -252,7 +252,7 @@ module ulbf_formation (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !scan_mode) begin
       assert (!(engine_running && former_running && engine_workspace == former_workspace));
       assert (!(engine_start && engine_busy));
       assert (!(former_start && former_busy));

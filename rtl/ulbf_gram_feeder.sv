@@ -8,6 +8,7 @@
 module ulbf_gram_feeder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
 
   input  logic         start,
   input  logic         mask16,
@@ -363,7 +364,7 @@ module ulbf_gram_feeder (
   assign busy = (state != IDLE);
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !scan_mode) begin
       fifo_has_room: assert (!(data_valid && fifo_full));
     end
   end

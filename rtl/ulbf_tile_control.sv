@@ -178,7 +178,8 @@ module ulbf_tile_control #(
 
   // Jobs must find their samples and must not overlap.
   // The checks wait for a first reset, because the tile's reset comes from a register
-  // of the top and may start released. Only these checks read reset_seen.
+  // of the top and may start released. Only these checks read reset_seen. They describe
+  // function, so they are off in scan_mode.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -197,14 +198,14 @@ module ulbf_tile_control #(
 
   always_ff @(posedge clk) begin
     head_mode_previous <= head_mode;
-    overlap_previous <= rst_n && reset_seen && token_valid && job_active
+    overlap_previous <= rst_n && reset_seen && !scan_mode && token_valid && job_active
                       && job_cycle != 3'(JOB_CYCLES - 1);
     head_rise_previous <= head_mode && !head_mode_previous;
   end
 
   always_ff @(posedge clk) begin
     token_after_job_end: assert (!(overlap_previous && !(head_rise_previous && !rst_n)));
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !scan_mode) begin
       data_token_finds_subcarrier: assert (!(fifo_pop && fifo_empty));
       gram_token_finds_sample: assert (!(gram_pop && gram_empty));
       gram_push_finds_room: assert (!(gram_push && gram_count == 3'd4 && !gram_pop));

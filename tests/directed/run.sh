@@ -11,23 +11,34 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   exit 1
 }
 
-tests=${*:-gram_hold pgood_fault pgood_stall pgood_gram mute_clear_drain mute_clear_armed reset_off_request pause_after_switch pause_pending realign_reset join_wait_formation slot_switch_once}
+tests=${*:-gram_hold pgood_fault pgood_stall pgood_gram mute_clear_drain mute_clear_armed reset_off_request pause_after_switch pause_pending realign_reset join_wait_formation slot_switch_once join_lag realign_backlog realign_short scan_mode_checks}
 status=0
 for test in $tests; do
   log=$out/$test.log
-  timeout 300 $out/obj/directed_tb +test=$test > $log 2>&1
-  if [ "$(grep '^BENCH' $log | tail -n 1)" = "BENCH PASS" ]; then
-    result=PASS
-  else
-    result=FAIL
-  fi
+
+  # Tiles 0 to 3 are never clocked before scan_mode in scan_mode_checks, so it runs from
+  # several random power-up states and passes only if every run does.
+  seeds=none
+  [ $test = scan_mode_checks ] && seeds="1 2 3 4 5 6 7 8 9 10 11 12"
+  result=PASS
+  : > $log
+  for seed in $seeds; do
+    start="+test=$test"
+    [ $seed = none ] || start="$start +verilator+rand+reset+2 +verilator+seed+$seed"
+    echo "run $start" >> $log
+    timeout 300 $out/obj/directed_tb $start > $log.run 2>&1
+    [ "$(grep '^BENCH' $log.run | tail -n 1)" = "BENCH PASS" ] || result=FAIL
+    cat $log.run >> $log
+  done
+  rm -f $log.run
+
   listed=$(grep -v '^#' tests/directed/known_misses.txt | awk -v name=$test '$1 == name { print $2 }')
   if [ -n "$listed" ]; then
     echo "$test: $result (known miss, $listed)"
     [ $result = FAIL ] || { echo "$test passes but is listed as a known miss"; status=1; }
   else
     echo "$test: $result"
-    [ $result = PASS ] || { grep '^ERROR' $log | head -n 5; status=1; }
+    [ $result = PASS ] || { grep -E '^ERROR|%Error' $log | head -n 5; status=1; }
   fi
 done
 exit $status

@@ -675,7 +675,7 @@ module ulbf_directed_tb;
   endtask
 
   // The realignment flush: one closing of ant_tready[7:4] from cycle 3 to cycle 19 of the
-  // flush, at least 256 cycles after tile 7 took the start of symbol that split the tiles
+  // flush, after tile 7 took the start of symbol that split the tiles
   task automatic check_realignment(string what, longint split_cycle);
     $display("%s: tile 7 took the start of symbol on cycle %0d, %0d closings of ant_tready[6:4]",
              what, split_cycle, run_start[0].size());
@@ -686,8 +686,8 @@ module ulbf_directed_tb;
       fail($sformatf("%s: tile 7 took no start of symbol after rst_n", what));
     else if (run_start[0].size() != 1)
       fail($sformatf("%s: %0d flushes of tiles 4 to 7 after rst_n, expected one realignment", what, run_start[0].size()));
-    else if (run_start[0][0] - split_cycle < 256)
-      fail($sformatf("%s: realignment %0d cycles after the split start of symbol, expected at least 256",
+    else if (run_start[0][0] <= split_cycle)
+      fail($sformatf("%s: realignment %0d cycles after the split start of symbol, expected after it",
                      what, run_start[0][0] - split_cycle));
     else if (run_length[0][0] != 17)
       fail($sformatf("%s: ant_tready[6:4] low for %0d cycles in the realignment, expected 17", what, run_length[0][0]));
@@ -696,7 +696,7 @@ module ulbf_directed_tb;
 
   // DR-23: rst_n in mid-traffic after the start of symbol 1 has reached tiles 4 to 6 but not
   // tile 7, so that after the reset tile 7 takes that start and the others drop to the next.
-  // The first round ends the 256-cycle window in OFF_WAIT. In the second tiles 0 to 3 also
+  // The first round realigns in OFF_WAIT. In the second tiles 0 to 3 also
   // take the split start in JOIN_WAIT, where the realignment must send them back through
   // CLOCK_START. Each round then restarts the streams, joins tiles 0 to 3 on symbol 0 and
   // must give every layer of data_basic, the first with the restart bit.
@@ -939,6 +939,590 @@ module ulbf_directed_tb;
     check_weight_rows(1);
   endtask
 
+  // Streams on one symbol timeline
+  // Subcarrier n sits at beats 2n and 2n + 1 of every stream, so a layer shows which
+  // subcarrier each tile combined. Beat k of stream t may be sent from cycle
+  // timeline_start + stream_lag[t] + k * beat_half_cycles / 2, or with burst_cycles set,
+  // every beat of symbol s from timeline_start + stream_lag[t] + s * burst_cycles. A held
+  // source keeps its beats and sends them at one a cycle once its port is ready.
+  int symbol_subcarriers = 36;
+  bit timeline_on = 1'b0;
+  longint timeline_start = 0;
+  int stream_lag [TILES];
+  int beat_half_cycles = 8;
+  int burst_cycles = 0;
+
+  // Streams 0 to 3 start when their tiles leave isolation, at the position of stream 4 or
+  // at their own live one if that is earlier, since the front end discards their beats
+  // while the clamps are on.
+  bit [TILES-1:0] stream_waits = '0;
+
+  // Clk edge on which each tile took the watched beats
+  int watched_beat [2] = '{-1, -1};
+  longint watched_at [2][TILES];
+
+  function automatic int beats_available(int t);
+    longint elapsed = cycle - timeline_start - longint'(stream_lag[t]);
+    longint count;
+    if (elapsed < 0)
+      return 0;
+    if (burst_cycles > 0)
+      count = (elapsed / burst_cycles + 1) * 2 * symbol_subcarriers;
+    else
+      count = 2 * elapsed / beat_half_cycles + 1;
+    return count > ant_count[t] ? ant_count[t] : int'(count);
+  endfunction
+
+  function automatic int symbol_cycles();
+    return burst_cycles > 0 ? burst_cycles : symbol_subcarriers * beat_half_cycles;
+  endfunction
+
+  // The harness counts the transfer at the edge, and offers the next beat 0.2 of a cycle
+  // later, so this block runs in between.
+  always @(posedge clk) begin : stream_timeline
+    bit [TILES-1:0] moved;
+    int live;
+    for (int t = 0; t < TILES; t++)
+      moved[t] = rst_n === 1'b1 && ant_tvalid[t] === 1'b1 && ant_tready[t] === 1'b1;
+    #(clk_period * 0.1);
+    for (int t = 0; t < TILES; t++) begin
+      for (int w = 0; w < 2; w++)
+        if (moved[t] && ant_sent[t] - 1 == watched_beat[w] && watched_at[w][t] < 0)
+          watched_at[w][t] = cycle;
+      if (timeline_on && stream_waits[t] && ant_tready[t] === 1'b1 && !ant_tvalid[t]) begin
+        live = beats_available(t);
+        ant_sent[t] = ant_sent[4] < live ? ant_sent[4] : live;
+        stream_waits[t] = 1'b0;
+      end
+      if (timeline_on)
+        ant_stop[t] = stream_waits[t] ? ant_sent[t] : beats_available(t);
+    end
+  end
+
+  task automatic watch_beats(int first, int second);
+    watched_beat[0] = first;
+    watched_beat[1] = second;
+    for (int t = 0; t < TILES; t++) begin
+      watched_at[0][t] = -1;
+      watched_at[1][t] = -1;
+    end
+  endtask
+
+  // Samples of up to 2^13 keep every layer far from saturation, so that each subcarrier
+  // gives layers of its own
+  task automatic build_streams(int subcarriers);
+    int symbols = ANT_DEPTH / (2 * subcarriers);
+    symbol_subcarriers = subcarriers;
+    for (int t = 0; t < TILES; t++) begin
+      ant_count[t] = 2 * subcarriers * symbols;
+      for (int n = 0; n < subcarriers * symbols; n++)
+        for (int half = 0; half < 2; half++) begin
+          logic [63:0] data;
+          bit first = half == 0 && n % subcarriers == 0;
+          bit last = half == 1 && n % subcarriers == subcarriers - 1;
+          for (int part = 0; part < 4; part++)
+            data[16 * part +: 16] = 16'(random_below(16384) - 8192);
+          ant_beats[t][2 * n + half] = {1'b0, first, last, data};
+        end
+    end
+    build_subcarrier_table();
+    $display("streams: %0d symbols of %0d subcarriers", symbols, subcarriers);
+  endtask
+
+  // Layers of subcarrier n on 16 and on 32 antennas, found by their first two layers
+  int subcarrier_table [longint];
+
+  task automatic build_subcarrier_table();
+    int collisions = 0;
+    subcarrier_table.delete();
+    for (int n = 0; n < ant_count[4] / 2; n++)
+      for (int joined = 0; joined < 2; joined++) begin
+        int head_tile = joined ? 0 : 4;
+        longint key = {combined_layer(n, 0, head_tile), combined_layer(n, 1, head_tile)};
+        if (subcarrier_table.exists(key))
+          collisions++;
+        else
+          subcarrier_table[key] = 2 * n + joined;
+      end
+    if (collisions > 0)
+      fail($sformatf("%0d subcarriers of the streams share their first two layers", collisions));
+  endtask
+
+  function automatic logic [35:0] expected_word(int n, int layer, int head_tile);
+    bit last = layer == 7 && n % symbol_subcarriers == symbol_subcarriers - 1;
+    return {3'(layer), last, combined_layer(n, layer, head_tile)};
+  endfunction
+
+  // Layer with tile t on subcarrier tile_subcarrier[t], tiles below head_tile off
+  int tile_subcarrier [TILES];
+
+  function automatic logic [31:0] mixed_layer(int layer, int head_tile);
+    longint chain_i = 0;
+    longint chain_q = 0;
+    for (int t = head_tile; t < TILES; t++) begin
+      longint part_i = 0;
+      longint part_q = 0;
+      for (int a = 0; a < 4; a++) begin
+        logic [63:0] beat = ant_beats[t][2 * tile_subcarrier[t] + a / 2][63:0];
+        longint x_i = longint'($signed(beat[32 * (a % 2) +: 16]));
+        longint x_q = longint'($signed(beat[32 * (a % 2) + 16 +: 16]));
+        longint w_i = longint'(weight_i[layer][4 * t + a]);
+        longint w_q = longint'(weight_q[layer][4 * t + a]);
+        part_i += w_i * x_i - w_q * x_q;
+        part_q += w_i * x_q + w_q * x_i;
+      end
+      part_i = part_i >>> 7;
+      part_q = part_q >>> 7;
+      chain_i = t == head_tile ? part_i : saturated(chain_i + part_i, 24);
+      chain_q = t == head_tile ? part_q : saturated(chain_q + part_q, 24);
+    end
+    return {16'(saturated((chain_q + 128) >>> 8, 16)), 16'(saturated((chain_i + 128) >>> 8, 16))};
+  endfunction
+
+  function automatic string describe_tiles(int head_tile);
+    string text = "";
+    int t = head_tile;
+    while (t < TILES) begin
+      int last = t;
+      string tiles;
+      while (last + 1 < TILES && tile_subcarrier[last + 1] == tile_subcarrier[t])
+        last++;
+      tiles = last == t ? $sformatf("tile %0d", t) : $sformatf("tiles %0d to %0d", t, last);
+      if (text != "")
+        text = {text, ", "};
+      text = {text, tiles, $sformatf(" on symbol %0d subcarrier %0d", tile_subcarrier[t] / symbol_subcarriers,
+                                     tile_subcarrier[t] % symbol_subcarriers)};
+      t = last + 1;
+    end
+    return text;
+  endfunction
+
+  // Looks for the subcarrier among mixes in which tiles 0 to 3, 4, 5 and 6 each sit up to
+  // one symbol away from tile 7, around tile 7's expected subcarrier or, if unknown,
+  // anywhere in the streams. The reference is tile 7's subcarrier, else -1.
+  task automatic explain_subcarrier(input int position, input int around, output string text, output int reference);
+    int first = around >= 0 ? around : 0;
+    int last = around >= 0 ? around : ant_count[7] / 2 - 1;
+    text = "matches no subcarrier of the streams, on one symbol or with tiles up to a symbol apart";
+    reference = -1;
+    for (int n = first; n <= last; n++)
+      for (int head_tile = 0; head_tile <= 4; head_tile += 4)
+        for (int code = 0; code < 81; code++) begin
+          int offset [4];
+          int value = code;
+          bit usable = 1'b1;
+          bit same = 1'b1;
+          for (int g = 0; g < 4; g++) begin
+            offset[g] = value % 3 - 1;
+            value /= 3;
+          end
+          if (head_tile == 4 && offset[0] != 0)
+            continue;
+          for (int t = 0; t < TILES; t++) begin
+            int g = t < 4 ? 0 : t - 3;
+            tile_subcarrier[t] = n + (t < 7 ? offset[g] * symbol_subcarriers : 0);
+            if (t >= head_tile && (tile_subcarrier[t] < 0 || tile_subcarrier[t] >= ant_count[t] / 2))
+              usable = 1'b0;
+            if (t >= head_tile && tile_subcarrier[t] != n)
+              same = 1'b0;
+          end
+          if (!usable || same || mixed_layer(0, head_tile) !== recorded[position][31:0])
+            continue;
+          for (int layer = 1; layer < 8; layer++)
+            if (mixed_layer(layer, head_tile) !== recorded[position + layer][31:0])
+              usable = 1'b0;
+          if (usable) begin
+            text = {"combines ", describe_tiles(head_tile)};
+            reference = n;
+            return;
+          end
+        end
+  endtask
+
+  // Every subcarrier on the layer stream must be one subcarrier of the streams on every
+  // active tile, in order. After a restart bit it starts a symbol, and 32 antennas may
+  // follow only at a start of symbol. Only the first restart, that of the round's rst_n,
+  // may find tiles 0 to 3 joined at once.
+  int joins_seen;
+  int joined_subcarriers;
+  int restart_subcarriers;
+
+  task automatic check_symbols(string what);
+    int position = 0;
+    bit known = 1'b0;
+    int previous = 0;
+    int head_tile = 4;
+    int wrong = 0;
+    int searches = 0;
+    int checked = 0;
+    int restarts = 0;
+    joins_seen = 0;
+    joined_subcarriers = 0;
+    restart_subcarriers = 0;
+    while (position < recorded.size()) begin
+      int length = 8;
+      int found = -1;
+      int n;
+      int group_head;
+      longint key;
+      if (recorded[position][36]) begin
+        known = 1'b0;
+        restarts++;
+        restart_subcarriers = 0;
+      end
+      for (int layer = 1; layer < 8 && position + layer < recorded.size(); layer++)
+        if (recorded[position + layer][36]) begin
+          length = layer;
+          break;
+        end
+      if (position + length > recorded.size())
+        length = recorded.size() - position;
+
+      // The subcarrier that a flush cut
+      if (length < 8) begin
+        if (position + length == recorded.size())
+          fail($sformatf("%s: the layer stream ends inside a subcarrier", what));
+        for (int layer = 0; layer < length && known; layer++)
+          if (recorded[position + layer][35:0] !== expected_word(previous + 1, layer, head_tile))
+            fail($sformatf("%s: cut subcarrier %0d layer %0d: expected %h, seen %h", what, previous + 1, layer,
+                           expected_word(previous + 1, layer, head_tile), recorded[position + layer][35:0]));
+        position += length;
+        continue;
+      end
+
+      key = {recorded[position][31:0], recorded[position + 1][31:0]};
+      if (subcarrier_table.exists(key))
+        found = subcarrier_table[key];
+      n = found / 2;
+      group_head = found % 2 ? 0 : 4;
+      for (int layer = 0; layer < 8 && found >= 0; layer++)
+        if (recorded[position + layer][31:0] !== combined_layer(n, layer, group_head))
+          found = -1;
+
+      if (found >= 0) begin
+        for (int layer = 0; layer < 8; layer++) begin
+          logic [35:0] wanted = expected_word(n, layer, group_head);
+          if (recorded[position + layer][35:32] !== wanted[35:32])
+            fail($sformatf("%s: subcarrier %0d layer %0d: tag and last bit %b, expected %b", what, n, layer,
+                           recorded[position + layer][35:32], wanted[35:32]));
+        end
+        if (!known && (n % symbol_subcarriers != 0 || (group_head != 4 && restarts > 1)))
+          fail($sformatf("%s: the first subcarrier after a restart is symbol %0d subcarrier %0d on %0d antennas",
+                         what, n / symbol_subcarriers, n % symbol_subcarriers, 32 - 4 * group_head));
+        else if (known && n != previous + 1)
+          fail($sformatf("%s: symbol %0d subcarrier %0d follows symbol %0d subcarrier %0d", what,
+                         n / symbol_subcarriers, n % symbol_subcarriers, previous / symbol_subcarriers, previous % symbol_subcarriers));
+        else if (known && group_head != head_tile && !(head_tile == 4 && group_head == 0 && n % symbol_subcarriers == 0))
+          fail($sformatf("%s: %0d antennas from symbol %0d subcarrier %0d on", what, 32 - 4 * group_head,
+                         n / symbol_subcarriers, n % symbol_subcarriers));
+        if (known ? group_head != head_tile : group_head == 0)
+          joins_seen++;
+        previous = n;
+        head_tile = group_head;
+        known = 1'b1;
+        checked++;
+        restart_subcarriers++;
+        if (group_head == 0)
+          joined_subcarriers++;
+      end else begin
+        string text = "matches no subcarrier of the streams (search skipped)";
+        int reference = -1;
+        wrong++;
+        if (known || searches < 3) begin
+          searches += !known;
+          explain_subcarrier(position, known ? previous + 1 : -1, text, reference);
+        end
+        if (wrong <= 3)
+          fail($sformatf("%s: subcarrier of layers %0d to %0d after rst_n %s", what, position, position + 7, text));
+        known = reference >= 0;
+        previous = reference;
+      end
+      position += 8;
+    end
+    layers_checked += 8 * checked;
+    $display("%s: %0d layers, %0d restarts, %0d subcarriers right, %0d wrong, %0d on 32 antennas, %0d since the last restart",
+             what, recorded.size(), restarts, checked, wrong, joined_subcarriers, restart_subcarriers);
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of %0d subcarriers combine different symbols or no subcarrier of the streams",
+                     what, wrong, wrong + checked));
+  endtask
+
+  // Runs on the timeline
+  // Weights of data_basic in slot 0, checked against the model's layers of that case
+  task automatic prepare_timeline();
+    load_case("data_basic");
+    for (int n = 1; n <= wpre_count; n++)
+      load_row(wpre_file[n]);
+    check_reference(0);
+    reset_all();
+    apb_write(REG_PM_OFF_WAIT, 32'h00FF_FFFF);
+    write_weight_rows(-1);
+    lyr_ignore = 1'b1;
+  endtask
+
+  // rst_n with the sources stopped, then the registers and the timeline from its start
+  task automatic begin_round(int prbs, int off_wait);
+    timeline_on = 1'b0;
+    ant_hold = 1'b1;
+    clk_cycles(2);
+    assert_resets(1'b1, 1'b0);
+    recording = 1'b0;
+    power_manager.restore_supply();
+    lyr_stall = 0;
+    for (int t = 0; t < TILES; t++) begin
+      ant_sent[t] = 0;
+      ant_stop[t] = 0;
+    end
+    watch_beats(-1, -1);
+    release_resets(1'b1, 1'b0);
+    recorded.delete();
+    recorded_at.delete();
+    first_restart = -1;
+    recording = 1'b1;
+    ant_hold = 1'b0;
+    apb_write_after_reset(REG_PM_OFF_WAIT, off_wait);
+    apb_write(REG_PM_PGOOD, 64);
+    apb_write(REG_PM_TIMEOUT, 4000);
+    apb_write(REG_CARRIER, 32'(prbs) << 8);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    stream_waits = 8'h0F;
+    timeline_start = cycle + 8;
+    timeline_on = 1'b1;
+  endtask
+
+  task automatic stop_streams();
+    int size = -1;
+    int still = 0;
+    timeline_on = 1'b0;
+    for (int t = 0; t < TILES; t++)
+      ant_stop[t] = ant_sent[t];
+    for (int waited = 0; waited < 40000 && still < 400; waited++) begin
+      clk_cycles(1);
+      if (recorded.size() == size) begin
+        still++;
+      end else begin
+        still = 0;
+        size = recorded.size();
+      end
+    end
+  endtask
+
+  function automatic string rate_text();
+    if (burst_cycles > 0)
+      return $sformatf("each symbol at once every %0d cycles", burst_cycles);
+    return $sformatf("a beat every %0.1f cycles", real'(beat_half_cycles) / 2.0);
+  endfunction
+
+  // Joining job after the power-up, with streams 0 to 3 behind streams 4 to 7
+  task automatic join_round(int round, int half_cycles, int lag);
+    string what;
+    beat_half_cycles = half_cycles > 0 ? half_cycles : 2;
+    burst_cycles = half_cycles > 0 ? 0 : 320;
+    for (int t = 0; t < TILES; t++)
+      stream_lag[t] = t < 4 ? lag : 0;
+    what = $sformatf("round %0d (%s, streams 0 to 3 %0d cycles behind)", round, rate_text(), lag);
+    $display("%s", what);
+    begin_round(3, 1500);
+    wait_sequencer(SEQ_RUN, 40000, what);
+    clk_cycles(4 * symbol_cycles());
+    stop_streams();
+    check_symbols(what);
+    if (joins_seen != 1 || joined_subcarriers < 3 * symbol_subcarriers)
+      fail($sformatf("%s: %0d joins, %0d subcarriers on all eight tiles, expected one join and three symbols",
+                     what, joins_seen, joined_subcarriers));
+  endtask
+
+  // Verdict of each round, since the error lines stop after the fortieth
+  int round_errors = 0;
+  string round_verdicts [$];
+
+  task automatic close_round(string what);
+    round_verdicts.push_back($sformatf("%s %s", errors > round_errors ? "FAIL" : "pass", what));
+    round_errors = errors;
+  endtask
+
+  task automatic report_rounds();
+    foreach (round_verdicts[index])
+      $display("round verdict: %s", round_verdicts[index]);
+  endtask
+
+  task automatic test_join_lag();
+    int half_cycles [14] = '{8, 8, 8, 8, 8, 8, 8, 11, 11, 12, 0, 0, 0, 0};
+    int lags [14] = '{0, 8, 16, 20, 24, 28, 32, 26, 32, 28, 8, 16, 24, 32};
+    watchdog_ns = 2000000.0;
+    prepare_timeline();
+    build_streams(36);
+    foreach (lags[round]) begin
+      join_round(round, half_cycles[round], lags[round]);
+      close_round($sformatf("%0d, %s, lag %0d", round, rate_text(), lags[round]));
+    end
+    report_rounds();
+  endtask
+
+  // Loss of VDD_SW or rst_n while the start of symbol m is at the antenna ports. The
+  // watched beats are the first of the subcarrier before m and that of m.
+  int splits_reached = 0;
+
+  task automatic report_split(string what, longint event_edge, int symbol, bit [7:4] expected_early);
+    bit [7:4] early = '0;
+    bit [7:4] late = '0;
+    string edges = "";
+    for (int t = 4; t < TILES; t++) begin
+      longint edge_count = watched_at[1][t] - event_edge;
+      edges = {edges, $sformatf(" %0d", edge_count)};
+      early[t] = watched_at[1][t] >= 0 && edge_count <= 6;
+      late[t] = watched_at[1][t] >= 0 && edge_count >= 20;
+    end
+    $display("%s: tiles 4 to 7 took the start of symbol %0d on edges%s after it, %b before the ports closed, %b after",
+             what, symbol, edges, early, late);
+    if (early == expected_early && late == ~expected_early)
+      splits_reached++;
+  endtask
+
+  task automatic split_round(string what, int prbs, int stall_cycles, int offset, bit by_reset, bit [7:4] expected_early);
+    int beats = 2 * 12 * prbs;
+    int symbol;
+    longint event_edge;
+    int backlog = 0;
+    string action = "pgood falls";
+    $display("%s", what);
+    begin_round(prbs, 256);
+    wait_sequencer(SEQ_RUN, 40000, what);
+    clk_cycles(2 * symbol_cycles());
+
+    // Backlog after a stall of lyr_tready
+    if (stall_cycles > 0) begin
+      lyr_stall = 100;
+      clk_cycles(stall_cycles);
+      lyr_stall = 0;
+      clk_cycles(300);
+    end
+
+    // The trigger is the subcarrier before m at tile 4
+    symbol = ant_sent[4] / beats + 2;
+    watch_beats(symbol * beats - 2, symbol * beats);
+    for (int waited = 0; watched_at[0][4] < 0 && waited < 20000; waited++)
+      clk_cycles(1);
+    if (by_reset)
+      for (int waited = 0; watched_at[1][4] < 0 && waited < 200; waited++)
+        clk_cycles(1);
+    else
+      clk_cycles(offset);
+    for (int t = 4; t < TILES; t++)
+      backlog += beats_available(t) - ant_sent[t];
+    event_edge = cycle;
+    if (by_reset)
+      action = "rst_n";
+    $display("%s: %s on edge %0d, streams 4 to 7 hold %0d beats", what, action, event_edge, backlog);
+
+    if (by_reset) begin
+      ant_hold = 1'b1;
+      assert_resets(1'b1, 1'b0);
+      release_resets(1'b1, 1'b0);
+      ant_hold = 1'b0;
+      apb_write_after_reset(REG_PM_OFF_WAIT, 32'h00FF_FFFF);
+      apb_write(REG_CARRIER, 32'(prbs) << 8);
+      apb_write(REG_CTRL, CTRL_ENABLE);
+    end else begin
+      power_manager.drop_supply();
+      expect_flush_restart(12);
+    end
+
+    // A realignment if needed, then symbols on tiles 4 to 7
+    clk_cycles(1000 + 6 * symbol_cycles());
+    stop_streams();
+    report_split(what, event_edge, symbol, expected_early);
+    check_symbols(what);
+    if (restart_subcarriers < 3 * symbol_subcarriers)
+      fail($sformatf("%s: %0d subcarriers after the last restart, expected three symbols", what, restart_subcarriers));
+    close_round(what);
+  endtask
+
+  // Backlogged sources, with tiles 4 to 6 taking the start of symbol before the flush and
+  // tile 7 after it
+  task automatic test_realign_backlog();
+    watchdog_ns = 6000000.0;
+    prepare_timeline();
+    for (int t = 0; t < TILES; t++)
+      stream_lag[t] = 0;
+    stream_lag[5] = 3;
+    stream_lag[6] = 5;
+    stream_lag[7] = 8;
+    burst_cycles = 0;
+
+    // Full-rate sources with the backlog of a short stall, one beat a cycle into every free entry
+    build_streams(48);
+    beat_half_cycles = 8;
+    splits_reached = 0;
+    for (int offset = 0; offset <= 12; offset++)
+      split_round($sformatf("full rate, 4 PRBs, fall %0d cycles after the trigger", offset), 4, 1200, offset, 1'b0, 4'b0111);
+    if (splits_reached == 0)
+      fail("full rate: no fall split tiles 4 to 6 from tile 7");
+
+    // Air-rate sources backlogged by a stall of 4,000 cycles
+    build_streams(72);
+    beat_half_cycles = 11;
+    splits_reached = 0;
+    for (int offset = 0; offset <= 12; offset++)
+      split_round($sformatf("air rate, 6 PRBs, fall %0d cycles after the trigger", offset), 6, 4000, offset, 1'b0, 4'b0111);
+    if (splits_reached == 0)
+      fail("air rate: no fall split tiles 4 to 6 from tile 7");
+
+    // rst_n just after tile 4 took the start of symbol, tiles 0 to 3 kept off after it
+    build_streams(48);
+    beat_half_cycles = 8;
+    splits_reached = 0;
+    split_round("rst_n, full rate, 4 PRBs", 4, 1200, 0, 1'b1, 4'b0001);
+    build_streams(96);
+    beat_half_cycles = 11;
+    split_round("rst_n, air rate, 8 PRBs", 8, 3000, 0, 1'b1, 4'b0001);
+    if (splits_reached != 2)
+      fail($sformatf("rst_n split tile 4 from tiles 5 to 7 in %0d of 2 rounds", splits_reached));
+    report_rounds();
+  endtask
+
+  // Short symbols at full rate, tile 4's stream 26 cycles ahead of the others
+  task automatic test_realign_short();
+    watchdog_ns = 2000000.0;
+    prepare_timeline();
+    build_streams(36);
+    beat_half_cycles = 8;
+    burst_cycles = 0;
+    for (int t = 0; t < TILES; t++)
+      stream_lag[t] = t > 4 ? 26 : 0;
+    splits_reached = 0;
+    for (int offset = 2; offset <= 10; offset++)
+      split_round($sformatf("tile 4 26 cycles ahead, fall %0d cycles after the trigger", offset), 3, 0, offset, 1'b0, 4'b0001);
+    if (splits_reached == 0)
+      fail("no fall split tile 4 from tiles 5 to 7");
+    report_rounds();
+  endtask
+
+  // scan_mode after a power-up that timed out, so the clock of tiles 0 to 3 never ran.
+  // The port rules and the layer scoreboard of function mode are off meanwhile, since
+  // scan_mode lifts the clamps of tiles 0 to 3 while VDD_SW is off and their power-up
+  // state runs down the chain.
+  task automatic test_scan_mode_checks();
+    watchdog_ns = 100000.0;
+    power_manager.drop_supply();
+    reset_all();
+    apb_write(REG_PM_OFF_WAIT, 10);
+    apb_write(REG_PM_TIMEOUT, 500);
+    apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_PM_TIMEOUT);
+    wait_irq(20000, "power-up timeout");
+    expect_state(SEQ_FAULT, 1'b1, "after the power-up timeout");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_PM_TIMEOUT);
+
+    checks_armed = 1'b0;
+    lyr_ignore = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    clk_cycles(800);
+    scan_mode = 1'b0;
+    clk_cycles(20);
+    $display("scan_mode held for 800 clk cycles with scan_en low");
+  endtask
+
   // Test selection
   initial begin
     int value;
@@ -949,7 +1533,8 @@ module ulbf_directed_tb;
 
     // Tests of other design review rows leave the restart bit to the top testbench
     lyr_restart_checked = test_name == "pgood_fault" || test_name == "pgood_stall" || test_name == "pgood_gram"
-                          || test_name == "realign_reset";
+                          || test_name == "realign_reset" || test_name == "join_lag" || test_name == "realign_backlog"
+                          || test_name == "realign_short";
     case (test_name)
       "gram_hold": test_gram_hold();
       "pgood_fault": test_pgood_fault(1'b0);
@@ -963,6 +1548,10 @@ module ulbf_directed_tb;
       "realign_reset": test_realign_reset();
       "join_wait_formation": test_join_wait_formation();
       "slot_switch_once": test_slot_switch_once();
+      "join_lag": test_join_lag();
+      "realign_backlog": test_realign_backlog();
+      "realign_short": test_realign_short();
+      "scan_mode_checks": test_scan_mode_checks();
       default: fail({"no test named ", test_name});
     endcase
     clk_cycles(20);

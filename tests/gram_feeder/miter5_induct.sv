@@ -84,6 +84,7 @@ module miter5_induct (
   feeder_probed u_gram_feeder (
     .clk           (clk),
     .rst_n         (rst_n & !flush),
+    .scan_mode     (scan_mode),
     .start         (gram_start),
     .mask16        (form_mask16),
     .subbands_m1   (subbands_m1),

@@ -79,7 +79,7 @@ require(top, "  assign data_path_rst_n = core_rst_n & !flush;\n")
 require(top, "slot_control_flush_n", 3)
 require(top, "    .flush             (!slot_control_flush_n),\n")
 require(top, "  ulbf_gram_feeder u_gram_feeder (\n    .clk           (clk),\n    .rst_n         (feeder_rst_n),\n"
-             "    .start         (gram_start),\n    .mask16        (form_mask16),\n"
+             "    .scan_mode     (scan_mode),\n    .start         (gram_start),\n    .mask16        (form_mask16),\n"
              "    .subbands_m1   (carrier_subbands_m1),\n")
 require(top, "    .busy          (feeder_busy),\n    .all_stored    (gram_all_stored)\n  );\n")
 require(top, "  ulbf_slot_control u_slot_control (\n    .clk               (clk),\n"
@@ -233,7 +233,7 @@ formation = edit(formation, """  logic reset_seen = 1'b0;
   end
 
   always_ff @(posedge gated_clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !scan_mode) begin
       assert (!(engine_running && former_running && engine_workspace == former_workspace));
       assert (!(engine_start && engine_busy));
       assert (!(former_start && former_busy));
