@@ -120,6 +120,51 @@ while {$swaps < 50} {
   puts "ECO: hold swap [get_full_name $cell] $from $to"
   incr swaps
 }
+# Clock gates by threshold-voltage swaps
+# The resizer leaves the clock gates alone (they are dont_use for synthesis), so a gate
+# whose enable misses the setup margin gets its faster flavour here, and keeps it only
+# while no scene's hold or setup gets worse. The tile of commit d54969b missed by 0.5 ps
+# at a weight set's gate, behind rst_n and a 73 ps setup time at its RVT enable.
+proc faster_master {name} {
+  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} { return $faster }
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} { return $faster }
+  return ""
+}
+proc worst_hold {} {
+  set worst 1e9
+  foreach name [scene_names] {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] min]]
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+set gate_swaps 0
+while {$gate_swaps < 50} {
+  set candidate {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "ENA"} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]]} continue
+    set to [faster_master [get_property $cell ref_name]]
+    if {$to eq "" || [dict exists $tried [get_full_name $cell]]} continue
+    set candidate [list $cell [get_property $cell ref_name] $to]
+    break
+  }
+  if {![llength $candidate]} break
+  lassign $candidate cell from to
+  dict set tried [get_full_name $cell] 1
+  set setup_before [worst_setup]
+  set hold_before [worst_hold]
+  replace_cell $cell $to
+  if {[worst_setup] < $setup_before || [worst_hold] < min($hold_before, $hold_margin)} {
+    replace_cell $cell $from
+    continue
+  }
+  puts "ECO: clock gate swap [get_full_name $cell] $from $to"
+  incr gate_swaps
+}
+
 report_scenes $reports/eco.plan.rpt
 set channel [open $build/eco.swaps w]
 foreach inst [$block getInsts] {
