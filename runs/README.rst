@@ -72,6 +72,12 @@ same, ECO pass 1, extracted     0e72bfa  ECO pass 2 start    +1.3     0        +
 same, scratch final, flat       0e72bfa  flat timing, SS     -21.2    -35.8    +13.1
 mutants, DR-25 fix (CI)         2a4900f  mutants, 26 of 30
 mutants, DR-26 fix (CI)         b178303  mutants, 26 of 30
+``ulbf_s16.rst``, tile          1e45394  clock tree, repair  -38.3    -1,240   +5.8
+same, global route              1e45394  global route        -8.3     -43      +7.4     0
+same, detailed route            1e45394  routed, 8 passes                               0         0
+same, ECO and final             1e45394  final, extracted    +8.1     0        +5.0     0         0        6,204 um2
+same, tile sign-off             1e45394  full sign-off PASS  +8.1     0        +5.0     0         0        6,204 um2
+mutants, DR-27 to DR-29 (CI)    b287171  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
 The tile's run of commit 77d00ec failed only on ir (0.499% against 0.4%), before that
@@ -87,7 +93,7 @@ the grid stage (18cc8e6), and its extracted figures come from the final stage's 
 run on a scratch copy of the routed database, without the ECO stage. The rebuild's
 detailed route routed clean in eight passes.
 
-``ulbf_tile_final.png`` is the routed tile of the s14 sign-off run, drawn with its M2 to
+``ulbf_tile_final.png`` is the routed tile of the s16 sign-off run, drawn with its M2 to
 M5 wiring (``make runs/ulbf_tile_final.png``). ``ulbf_top_s14_route.png`` is the strip
 after the detailed route of commit bf0d31e's flow (the scratch final database before
 DR-25), drawn with M2 to M7, so the tiles show the top's M7 straps over them.

@@ -1,0 +1,106 @@
+Join, realignment and the tile at its re-derived budgets
+=========================================================
+
+The scheduler's join rule and the alignment check of tiles 4 to 7 took a split of the
+streams from time windows that skew, source rate and backlog could defeat. Both now wait
+for bounds that the specification derives (sections Join rule and Alignment of tiles 4 to
+7), and a split among tiles 0 to 3 at the join resets them again without a flush. The
+functional checks of the tiles and of the top are off in ``scan_mode``, ``scan_en`` is
+timed in the top's shift mode, and the tile's antenna budgets follow the present clock
+plan. The tile was rebuilt from synthesis on a new machine and signed off. The top was
+synthesized again and its flow started; its layout is not finished (below).
+
+RTL and tests
+-------------
+
+Four directed tests were written from the specification and the issue, and each fails
+on the RTL of commit 4d44f45 for the reason the issue gives::
+
+    join_lag: round 2 (a beat every 4.0 cycles, streams 0 to 3 16 cycles behind): subcarrier of
+      layers 1440 to 1447 after rst_n combines tiles 0 to 3 on symbol 4 subcarrier 0, tiles 4 to 7
+      on symbol 5 subcarrier 0
+    realign_backlog: full rate, 4 PRBs, fall 2 cycles after the trigger: ... combines tile 4 on
+      symbol 6 subcarrier 0, tiles 5 to 7 on symbol 5 subcarrier 0
+    realign_short: tile 4 26 cycles ahead, fall 2 cycles after the trigger: ... combines tile 4 on
+      symbol 6 subcarrier 0, tiles 5 to 7 on symbol 5 subcarrier 0
+    scan_mode_checks (seed 8): Assertion failed in ulbf_directed_tb.dut.u_tile4.slot0_latency
+
+A first mend counted subcarriers only (16 cycles after a full FIFO). ``join_lag`` failed
+it with sources that send a symbol at one beat a cycle: with 24 cycles of lag the block
+realigned 109 times and never joined, and with 32 it joined different symbols, because
+a stream 32 cycles behind is then 16 subcarriers behind. The mend that landed waits 48
+cycles at the heads' start of symbol for the join and 28 cycles after the first full
+FIFO for the alignment check, and adds ``rejoin``. ``scan_mode_checks`` then found the
+tile control's job checks and the chain receiver's queue check firing in
+``scan_mode``, so every functional check of the tiles and the top is off there.
+
+=================================  =================  =================
+Run (directed bench)               RTL of 4d44f45     RTL of d54969b
+=================================  =================  =================
+``join_lag`` (14 rounds)           FAIL               PASS
+``realign_backlog`` (28 rounds)    FAIL (14 rounds)   PASS
+``realign_short`` (9 rounds)       FAIL (9 rounds)    PASS
+``scan_mode_checks`` (12 runs)     FAIL (5 runs)      PASS
+the other 12 directed tests        PASS               PASS
+=================================  =================  =================
+
+On commit d54969b the sequencer bench passes with the rejoin cases (34 of 34
+transitions), ``prove_mutant93.sh --unmutated`` and ``prove_mutant5.sh`` pass, and
+``signoff run signoff/ulbf.toml --only lock,design,bench,mutants,coverage``
+(build/signoff/bench_s16b) passes with 26 of 30 mutants and the same six survivors as
+before. A clean-checkout ``.ci/run`` of commit b287171 passed. The restored check
+``token_after_job_end`` was seen to fail in a scratch bench on a token in job cycle 2
+with head mode steady, and on a rise of head mode that no reset follows.
+
+Tile
+----
+
+The tile was built from synthesis with the antenna budgets of 560 and 592 ps, on 8
+threads (``make gds-tile abstract-tile NUM_CORES=8``), and its routed database missed
+setup by 0.5 ps at the enable of a weight set's clock gate, from ``rst_n``::
+
+    u_weights/_4755_/Y (AO21x2_ASAP7_75t_SL)          31.11  999.92
+    u_weights/g_set[2].g_layer[3].u_clock_gate/u_icg/ENA (ICGx1_ASAP7_75t_R)
+    library setup time                                -72.86
+    slack (VIOLATED)                                   -0.48
+
+The ECO's flavour swaps leave clock gates alone, so the ECO stage now gives a gate whose
+enable misses the 5 ps margin its faster flavour while no scene gets worse (commit
+1e45394 of ``flow/ulbf_tile/eco.tcl``). Two gates went from R to L.
+
+=================================  =======================  ===========================
+Stage (SS unless stated)           Setup WNS / TNS          Hold (worst of SS and FF)
+=================================  =======================  ===========================
+clock tree, repair                 -38.3 / -1,240 ps        +5.8 ps
+global route, repair               -8.3 / -43 ps            +7.4 ps
+detailed route (1 h 05 min)        0 violations, 8 passes
+ECO, before                        -0.5 / -0.5 ps           +5.0 ps
+ECO, two clock gates R to L        +8.1 ps                  +5.0 ps
+sign-off (ulbf_tile_s16)           +8.1 ps                  +5.0 ps
+=================================  =======================  ===========================
+
+``signoff run signoff/ulbf_tile.toml --record -j 4 --out build/signoff/ulbf_tile_s16``
+gives SIGNOFF PASS (27 checks), with 6,204 um2 of cells, a static drop of 0.282% on VDD
+and 0.290% on VSS (limit 0.4%), 16.68 mW and 210,151 um of wire. The tile's own flat
+timing passes func and shift at SS and FF (setup +8.1 ps, hold +5.0 ps at FF), scan
+shift passes through its four chains (1,387 to 1,388 flops), and the floorplan check
+passes at 55.9% routed with 19.3% SLVT.
+
+Top
+---
+
+The top was synthesized again on the final RTL (114,413 cells, was 114,742) and
+its flow started at 16:49 with the new tile views (``make gds-top abstract-top
+NUM_CORES=8``). The stages it reached before this record are in the runs table. The
+flat-timing miss on ``lyr_tready`` of the previous rebuild was not worked on, and the
+top's sign-off, flat timing, scan shift, four-state, muted-symbol and memory runs have
+not been run on this RTL.
+
+Not run or open
+---------------
+
+* The top's layout, its sign-off and the project's checks on its final netlist.
+* The known weaknesses of the join and alignment windows (specification, sections Join
+  rule and Alignment of tiles 4 to 7), listed in the verification plan.
+* The worst antenna-port slacks of the tile at 560 and 592 ps were not listed port by
+  port; the tile's sign-off times every port at those budgets and passes.

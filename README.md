@@ -12,44 +12,42 @@ switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Routed strip](runs/ulbf_top_s15_route.png)
 
-The picture is the routed strip at the new die on the present RTL: a scratch final of the ECO stage's first pass (flow of commits b178303 and 0e72bfa, not the flow's final database; drawn by `flow/common/layout_picture.py` with M2 to M7 from its DEF, `runs/ulbf_top_s15.rst`): the eight tiles from the west under the top's M7 straps, and the top's logic and SRAM pairs at the east end. The routed tile is `runs/ulbf_tile_final.png` (its s14 sign-off run). The route before DR-25 is `runs/ulbf_top_s14_route.png`, the third pass's routed strip on the old die `runs/ulbf_top_final.png` (flow of commit d893bc5), its strip after global route `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile `runs/ulbf_tile_place.png` (commit 0f8cafd).
+The picture is the routed strip at the new die on the previous RTL (before the join and realignment fixes): a scratch final of the ECO stage's first pass (flow of commits b178303 and 0e72bfa, not the flow's final database; drawn by `flow/common/layout_picture.py` with M2 to M7 from its DEF, `runs/ulbf_top_s15.rst`): the eight tiles from the west under the top's M7 straps, and the top's logic and SRAM pairs at the east end. The routed tile is `runs/ulbf_tile_final.png` (the database of its s16 sign-off run, M2 to M5). The route before DR-25 is `runs/ulbf_top_s14_route.png`, the third pass's routed strip on the old die `runs/ulbf_top_final.png` (flow of commit d893bc5), its strip after global route `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
-**Status: not signed off.** The tile is signed off at its new outline; the top is being
-rebuilt at its new die and has not reached a final database from the flow on the
-present RTL.
+**Status: not signed off.** The tile is signed off again at its re-derived port
+budgets; the top is being laid out again on the RTL of the join and realignment fixes and
+has no final database from the flow on that RTL.
 
-- Tile, 88.56 x 126.36 um (11,190 um2, goal 11,200): `signoff run signoff/ulbf_tile.toml
-  --record` gives SIGNOFF PASS (27 checks, rtl among them) with setup +10.3 ps, hold
-  +4.6 ps and a drop of 0.282% on VDD against its 0.4% share (build/signoff/ulbf_tile_s14,
-  flow of 72fb26b, `runs/ulbf_tile_s13.rst`). Its flat timing alone passes func and shift
-  at SS and FF, and scan shift passes through its four chains.
-- Top, 1084.32 x 135.54 um (146,969 um2, goal 148,000): rebuilt from a new synthesis
-  after the DR-26 fix (114,742 cells, `runs/ulbf_top_s15.rst`): placement with 680
-  fan-out trees on BUFx2 leaves (+1.20 ps, 52.0%), the clock tree (register mean
-  521.5 ps, tile pins 283.7 ps, 2,986 hold buffers, -14.7 ps and hold +9.9 ps after
-  repair), global route without overflow (+28.7 ps, hold +10.0 ps, 53.4%, 33.9% SLVT),
-  and a clean detailed route (0 violations after twelve passes, no antenna violation).
-  The ECO stage's first pass took the extracted top from -27.1 ps and hold -9.8 ps to
-  +1.3 ps and hold +4.9 ps (25 slew and capacitance violators left), routed clean; its
-  second pass stopped in the resizer (RSZ-0074, a global route reaching six of a net's
-  seven pins), so the flow wrote no final database; the ECO script now estimates the
-  repaired nets from placement, which repaired that pass in a scratch session (10aa9b8).
-  A scratch final of the first pass passes the floorplan check at 53.4% routed, MBIST,
-  four-state, the muted symbol (872 layers, no unknown) and scan shift (36 chains), but flat timing, which passes every mode at FF and
-  shift at SS, misses func and mute at SS by 21.2 ps on `lyr_tready` into the output stage, where hold buffers for late-clocked
-  registers meet an early one (`runs/ulbf_top_s15.rst`).
-- Not yet run on the present RTL's top: the rest of the ECO stage, final database, GDS,
-  the whole sign-off run, flat timing, scan shift, the four-state, muted-symbol and
-  memory runs on the flow's final netlist (all four passed on the scratch final), and
-  `make signoff`.
-- RTL changes of this rebuild, each for a failing test or a finding: DR-18 (a flush and
-  restart after an unrequested fall of power-good, with a restart bit on
-  `lyr_tuser[3]`), DR-20 (the loader reads the slot that its tag names), DR-21 to DR-24
-  (the review of the DR-18 flush), DR-25 (a formation in JOIN_WAIT no longer waits for
-  the join), DR-26 (only a marked symbol's first job marks the slot end), and registers
-  that only copied another are written once. The directed tests (12 of 12), the bench,
-  and the mutants (26 of 30, 18 of 20 in control) pass in a clean-checkout `.ci/run` at
-  commit b178303.
+- RTL of this round (commits 7cd9d75 to d54969b): the join of tiles 0 to 3 waits 48
+  cycles at the start of symbol (DR-27), the alignment check of tiles 4 to 7 counts 28
+  cycles from the first full FIFO (DR-28), a split among tiles 0 to 3 at the join resets
+  them again without a flush (`rejoin`), and every functional check of the tiles and the
+  top is off in `scan_mode` (DR-29). The directed tests pass 16 of 16; `join_lag`,
+  `realign_backlog`, `realign_short` and `scan_mode_checks` fail on the RTL before the
+  fixes. The bench, coverage and mutants (26 of 30, 18 of 20 in control, the same
+  survivors) pass in a clean-checkout `.ci/run` at commit b287171. The known weaknesses
+  of the two windows are listed in `doc/verification.rst`.
+- Constraints (DR-30): `scan_en` is timed in the top's shift mode (1 ns, as `scan_in`),
+  and the tile's antenna inputs and `ant_tready` have 560 and 592 ps, derived again from
+  the clock plan's 285, 226 and 515 ps (specification, Budgets between tile and top).
+- Tile, 88.56 x 126.36 um (11,190 um2, goal 11,200), rebuilt from synthesis at those
+  budgets: `signoff run signoff/ulbf_tile.toml --record` gives SIGNOFF PASS (27 checks,
+  rtl among them) with setup +8.1 ps, hold +5.0 ps and a drop of 0.282% on VDD and
+  0.290% on VSS against its 0.4% share (build/signoff/ulbf_tile_s16, flow of 1e45394,
+  `runs/ulbf_s16.rst`). Its ECO stage now swaps a clock gate whose enable misses the
+  setup margin to its faster flavour (two gates, -0.5 to +8.1 ps). Its flat timing alone
+  passes func and shift at SS and FF, scan shift passes through its four chains, and the
+  floorplan check passes at 55.9% routed.
+- Top, 1084.32 x 135.54 um (146,969 um2, goal 148,000): synthesized again on the present
+  RTL (114,413 cells); its flow was started from the floorplan with the new tile views,
+  and the stages it reached are in `runs/README.rst`. The last full layout, of the
+  previous RTL (`runs/ulbf_top_s15.rst`), reached a clean route and the ECO stage's first
+  pass (+1.3 ps, hold +4.9 ps); its scratch final passed MBIST, four-state, the muted
+  symbol and scan shift, and missed flat timing in func and mute at SS by 21.2 ps on
+  `lyr_tready`, which has not been worked on since.
+- Not yet run on the present RTL's top: the layout past the stages above, the ECO stage,
+  final database and GDS, the whole sign-off run, flat timing, scan shift, the four-state,
+  muted-symbol and memory runs, and `make signoff`.
 
 Two items are listed as faults of the sign-off command: the rtl check did not pair
 registers that synthesis merged (the copies are now written once; on the tile's final
@@ -69,28 +67,28 @@ above with theirs.
 |---|---|---|---|---|
 | Throughput | 8 cycles a subcarrier or fewer (125 M/s, 91.7 M/s needed) | 8.0 cycles a subcarrier | bench, run test=workload (b8c9e2b) | met on RTL |
 | Partial sum, tile port to port | 3 cycles at most | 2 cycles, asserted in every bench run | bench (b8c9e2b) | met on RTL |
-| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf; `+test=mute` now also loses power-good in a formation and comes back, `+test=enable_pause` holds the next formation), 2 of 2 (ulbf_tile) | `.ci/run` on a clean checkout (2a4900f, with the DR-25 fix); tile: its sign-off run at the new outline (build/signoff/ulbf_tile_s14) | met on RTL |
+| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf), 2 of 2 (ulbf_tile) on the RTL of the join and realignment fixes | `.ci/run` on a clean checkout (b287171); tile: its sign-off run (build/signoff/ulbf_tile_s16) | met on RTL |
 | Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | `make bench` (24bb000), whole `signoff run` (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
-| Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 34 of 34 transitions (FAULT to MUTED and the realignment added), and the RTL's transitions equal the interface's table | `tests/sequencer/run.sh` (e704116) | met on the unit bench |
-| Review cases with directed tests | pass, or listed as known misses | 12 of 12 pass, none listed (DR-26: `slot_switch_once`, which failed until the scheduler marked the slot end only on a marked symbol's first job; DR-18: `pgood_fault`, `pgood_stall`, `pgood_gram`; DR-20: `pause_after_switch`, `pause_pending`; DR-23: `realign_reset`; DR-25: `join_wait_formation`, a formation started in JOIN_WAIT with CTRL.ENABLE clear, which never ended before the Gram feeder stopped waiting for the join) | `tests/directed/run.sh` (commit of the DR-26 fix) | met on RTL |
+| Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 34 of 34 transitions (realignment and `rejoin` both take JOIN_WAIT to CLOCK_START), and the RTL's transitions equal the interface's table | `tests/sequencer/run.sh` (d54969b) | met on the unit bench |
+| Review cases with directed tests | pass, or listed as known misses | 16 of 16 pass, none listed. DR-27: `join_lag` (lags of 0 to 32 cycles at full rate, slower rates and one-beat-a-cycle bursts); DR-28: `realign_backlog` and `realign_short` (falls and rst_n with backlogged sources, 3 PRBs with tile 4 26 cycles ahead); DR-29: `scan_mode_checks` (twelve random power-up states); all four fail on the RTL before the fixes. Earlier: DR-26 `slot_switch_once`, DR-18 `pgood_fault`, `pgood_stall`, `pgood_gram`, DR-20 `pause_after_switch`, `pause_pending`, DR-23 `realign_reset`, DR-25 `join_wait_formation` | `tests/directed/run.sh` (d54969b), `.ci/run` (b287171) | met on RTL; weaknesses listed in `doc/verification.rst` |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the new RTL (25 and 17 before the bench was extended); survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle; the same traces raised DR-26 | `.ci/run` on a clean checkout (2a4900f, the same draw's survivors after the DR-25 fix; again at b178303 after the DR-26 fix, same survivors) | met |
-| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the new outline, routed and extracted: setup +10.3 ps at SS, hold +4.6 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s14 (SIGNOFF PASS, flow of 72fb26b), `runs/ulbf_tile_s13.rst`; `flow/flat_timing.tcl` on its final netlist | met |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | RTL with the DR-26 fix at the new die: placement +1.20 ps with ideal clocks, clock tree -14.7 ps after repair (hold +9.9 ps at FF), global route +28.7 ps after repair (hold +10.0 ps at FF), routed clean and extracted -27.1 ps before the ECO stage's repair (hold -9.8 ps at FF, 701 slew and capacitance violators) and +1.3 ps after its first pass (hold +4.9 ps at FF against the stage's 5 ps margin, 25 slew and capacitance violators); the second pass stopped in the resizer (RSZ-0074). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make synth-top global-route-top route-top gds-top` (b178303, and 0e72bfa for the ECO stage's first pass), `runs/ulbf_top_s15.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the present RTL, survivors 1, 4, 7, 30, 93 and 96 as before; survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle | `.ci/run` on a clean checkout (b287171) | met |
+| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the antenna budgets of 560 and 592 ps, routed and extracted: setup +8.1 ps at SS, hold +5.0 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s16 (SIGNOFF PASS, flow of 1e45394), `runs/ulbf_s16.rst`; `flow/flat_timing.tcl` on its final netlist | met |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | present RTL: synthesized, layout started (stages reached in `runs/README.rst`). Previous RTL at the new die: placement +1.20 ps, clock tree -14.7 ps after repair, global route +28.7 ps, routed clean, +1.3 ps and hold +4.9 ps after the ECO stage's first pass, whose second pass stopped in the resizer (RSZ-0074). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make gds-top` (1e45394); previous RTL `runs/ulbf_top_s15.rst` (b178303, 0e72bfa); third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
 | Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | present RTL: top's registers 521.5 ps mean (477.6 to 568.7), tile pins 283.7 ps, tiles' registers 511.1 ps (pin plus the view's latency), 2,986 hold buffers; third pass 732, 528 and 730 ps with 9,461; port registers 500.8 ps mean, 18.6 ps under and 44.3 ps over it, against the plan's 30 ps (sign-off allows 50 ps about the mean) | clock tree stage (b178303), `runs/ulbf_top_s15.rst` | met at the tree stage, port spread open against the plan |
-| Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 53.0% placed, 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` in `make ci` (77d00ec); routed: on the final database of the s14 sign-off run | met |
-| Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s14); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
+| Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` on the final database of the s16 sign-off run; placed: in `make ci` | met |
+| Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s16); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
 | Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | present RTL: 52.0% placed, 53.3% after the tree, 53.4% after global route (16,061 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2), with fan-out leaves starting at BUFx2 (54.0% with BUFx4f leaves) | `flow/check_floorplan.py` on the tree and global route databases (b178303) | within the band so far; not yet read on a routed final database |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
-| SLVT share | 35% of cells at most | tile 19.3% routed (s14 run); top 33.9% after global route on the present RTL (40,594 of 119,691 cells) | `flow/check_floorplan.py` (tile: final database of the s14 run; top: global route of b178303) | met so far, 1.1 points of margin at the top |
-| Cells, tile | 42,600 planned (corrected from the first estimate of 26,000 after the first synthesis), locked ceiling 78,000 | 42,584 after synthesis | full `signoff run` on the tile (ba1fbfa) | within ceiling |
-| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 114,966 after synthesis of the present RTL (with DR-25) | `make synth-top` (2a4900f) | within ceiling |
-| Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns | tile ports met in its sign-off run; top: sdc (30 of 30), constrained (26 of 26) and exceptions (3 of 3) pass on the final databases of the first two ECO rounds with the built tree; on the fourth round's final database the same three pass | full `signoff run` on the tile (ba1fbfa); top: whole runs (7796b56, b24457e, f8496d7), `signoff run --only` (d893bc5) | met |
-| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile within its 0.4% at the workload's 16.9 mW; top after the fourth ECO round, at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (SRAM power an estimate) | full `signoff run` on the tile (ba1fbfa); top: whole run (f8496d7), `signoff run --only` (d893bc5) | met |
-| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after every ECO round; on the fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6, in `--only` runs and again in the whole run; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | full `signoff run` on the tile; top: whole run (f8496d7), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile met; top DRC and routing met, LVS wells open ('tool:') |
-| Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops; top: 36 chains (56,695 flops) on the final top after the fourth ECO round with the routed tile's netlist | `tests/scan/run.py` on the placed tile (4d48fac); `make scan-shift-top` in Verilator on the final database of d893bc5's flow | met |
+| SLVT share | 35% of cells at most | tile 19.3% routed (s16 run); top 33.9% after global route on the previous RTL (40,594 of 119,691 cells) | `flow/check_floorplan.py` (tile: final database of the s16 run; top: global route of b178303) | tile met; top open on the present RTL |
+| Cells, tile | 42,600 planned (corrected from the first estimate of 26,000 after the first synthesis), locked ceiling 78,000 | 42,584 after synthesis | tile sign-off run (build/signoff/ulbf_tile_s16) | within ceiling |
+| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 114,413 after synthesis of the present RTL | `make synth-top` (d54969b) | within ceiling |
+| Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns; scan ports and `scan_en` 1 ns in shift | tile ports met in its sign-off run at the re-derived budgets (antenna inputs 560 ps, `ant_tready` 592 ps); top: sdc, constrained and exceptions passed on the third pass's final databases, before `scan_en` was timed in shift | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole runs (7796b56, b24457e, f8496d7), `signoff run --only` (d893bc5) | tile met; top open on the present constraints |
+| Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile 0.282% VDD, 0.290% VSS at the workload's 16.68 mW; top after the third pass's fourth ECO round, at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (SRAM power an estimate) | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole run (f8496d7), `signoff run --only` (d893bc5) | tile met; top open on the present RTL |
+| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after every ECO round; on the fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6, in `--only` runs and again in the whole run; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole run (f8496d7), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile met; top DRC and routing met, LVS wells open ('tool:') |
+| Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops on the final netlist of the s16 run; top: 36 chains (56,695 flops) on the final top after the fourth ECO round with the routed tile's netlist | `tests/scan/run.py` on the tile's final netlist (1e45394); `make scan-shift-top` in Verilator on the final database of d893bc5's flow | tile met; top open on the present RTL |
 | Four-state run: no control output unknown after reset | none unknown | FOURSTATE PASS on the route before DR-25 at the new die (scratch final netlist, no ECO) with the signed-off tile; the third pass's final netlist passed too | `tests/fourstate/run.py` (bf0d31e's route, `runs/ulbf_top_s14.rst`) | met on that netlist; the present RTL's final netlist is not built |
-| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the fourth ECO round: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at FF (hold +2.4 ps) and SS (hold +13.8 ps) pass, func and mute at SS fail on setup -35.8 ps (TNS -550.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that sign-off reads through the tile's abstract at +13.7 ps; traced: 61.3 ps of it is the top's clock derate at the tile's pin, which neither budget carries | `flow/flat_timing.tcl` (a66877f) by hand on the final netlists and SPEF (flow of d893bc5); the trace with its `REPORT_TO` (583deee) | tile met; top missed, in `signoff/pending` |
+| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the fourth ECO round: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at FF (hold +2.4 ps) and SS (hold +13.8 ps) pass, func and mute at SS fail on setup -35.8 ps (TNS -550.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that sign-off reads through the tile's abstract at +13.7 ps; traced: 61.3 ps of it is the top's clock derate at the tile's pin, which neither budget carries | `flow/flat_timing.tcl` by hand on the final netlists and SPEF (tile: s16 run, flow of 1e45394; top: flow of d893bc5); the trace with its `REPORT_TO` (583deee) | tile met; top missed, in `signoff/pending` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from the Makefile | all built: the top's abstract LEF and Liberty models at SS, TT and FF (functional mode, nominal delay, inputs driven ideally) from the fourth round's final database; final netlists, SPEF and GDS of both levels; the tile's views | `make abstract-top` (1e34f4b), `make final-top gds-top`, tile flow (ba1fbfa) | met; the Liberty models carry no on-chip-variation derate (`doc/integration.rst`) |
 | MBIST on the final netlist | pass | `make mbist`'s test (March C- through APB on all twelve memories): MBIST PASS on the route before DR-25 at the new die (2,610 cycles) and on the third pass's final netlist; a stuck bit in ws1 or wgt3 fails it; sign-off's gatesim `test=bist` reaches all twelve as well (22 of 22 on the third pass) | `tests/mbist/run.py` (57d889f; bf0d31e's route), whole `signoff run` (f8496d7) | met on those netlists; the present RTL's final netlist is not built |
 | Muted symbol on the final netlist | with tiles 0 to 3 off and their outputs unknown, one 16-antenna symbol matches the model with no unknown in always-on flops; power-up restores 32 antennas | passes on the route before DR-25 at the new die (872 layers, 0 unknown port bits or flop states outside tiles 0 to 3, tile 4's clamped inputs zero, then 32 antennas) and on the third pass's final netlists; a copy with one partial-sum clamp bypassed fails | `tests/muted_symbol/run.py` (bf0d31e's route; 5837746 on the third pass) | met on those netlists; the present RTL's final netlist is not built |
