@@ -89,12 +89,34 @@ passes at 55.9% routed with 19.3% SLVT.
 Top
 ---
 
-The top was synthesized again on the final RTL (114,413 cells, was 114,742) and
-its flow started at 16:49 with the new tile views (``make gds-top abstract-top
-NUM_CORES=8``). The stages it reached before this record are in the runs table. The
-flat-timing miss on ``lyr_tready`` of the previous rebuild was not worked on, and the
-top's sign-off, flat timing, scan shift, four-state, muted-symbol and memory runs have
-not been run on this RTL.
+The top was synthesized again on the final RTL (114,413 cells, was 114,742) and its flow
+started with the new tile views (``make gds-top abstract-top``, flow of commit 1e45394,
+the thread counts of ``flow/top.mk``).
+
+==================================  ==============================  =========================
+Stage (SS, estimated parasitics)    Setup                           Hold, utilization
+==================================  ==============================  =========================
+placement (ideal clocks)            -1.17 ps                        51.9%, SLVT 34.9%
+clock tree and repair               -8.7 ps (TNS -8.7)              +11.9 ps (FF)
+==================================  ==============================  =========================
+
+The clock tree puts the top's registers at 517.0 ps mean (479.0 to 574.9), the tile pins
+at 283.6 ps (4.1 ps apart) and the tiles' registers at 504.8 ps, with 3,369 hold
+buffers. The 349 port registers sit at 498.2 ps mean, 15.3 ps under and 27.6 ps over it,
+inside the plan's 30 ps for the first time (44.3 ps over in the previous rebuild).
+
+For the flat-timing miss of the previous rebuild, the registers that each budgeted input
+reaches in one cycle were listed on the tree database (a scratch script, with placement
+estimates)::
+
+    lyr_tready: 552 registers, clock 484.7 to 500.8 ps, mean 494.6 ps
+    est_tvalid: 447 registers, clock 495.5 to 522.0 ps, mean 504.4 ps
+
+So the output stage's registers are balanced among themselves within 16 ps, but about
+24 ps ahead of the top's mean of 518.3 ps, against which the port's budget is counted.
+The previous rebuild's failing register had 433.8 ps with the early derate on the final
+database, so most of that miss arose after the tree stage. This run has not reached a
+routed database on which to compare.
 
 Not run or open
 ---------------
