@@ -75,10 +75,10 @@ above with theirs.
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the present RTL, survivors 1, 4, 7, 30, 93 and 96 as before; survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle | `.ci/run` on a clean checkout (b287171) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the antenna budgets of 560 and 592 ps, routed and extracted: setup +8.1 ps at SS, hold +5.0 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s16 (SIGNOFF PASS, flow of 1e45394), `runs/ulbf_s16.rst`; `flow/flat_timing.tcl` on its final netlist | met |
 | Core clock, top | 1.0 GHz at SS; -50 ps at placement | present RTL: synthesized, layout started (stages reached in `runs/README.rst`). Previous RTL at the new die: placement +1.20 ps, clock tree -14.7 ps after repair, global route +28.7 ps, routed clean, +1.3 ps and hold +4.9 ps after the ECO stage's first pass, whose second pass stopped in the resizer (RSZ-0074). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make gds-top` (1e45394); previous RTL `runs/ulbf_top_s15.rst` (b178303, 0e72bfa); third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
-| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | present RTL: top's registers 521.5 ps mean (477.6 to 568.7), tile pins 283.7 ps, tiles' registers 511.1 ps (pin plus the view's latency), 2,986 hold buffers; third pass 732, 528 and 730 ps with 9,461; port registers 500.8 ps mean, 18.6 ps under and 44.3 ps over it, against the plan's 30 ps (sign-off allows 50 ps about the mean) | clock tree stage (b178303), `runs/ulbf_top_s15.rst` | met at the tree stage, port spread open against the plan |
+| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | present RTL after the clock tree and its repair: top's registers 517.0 ps mean (479.0 to 574.9), tile pins 283.6 ps (4.1 ps apart), tiles' registers 504.8 ps (pin plus the view's latency), 3,369 hold buffers; port registers 498.2 ps mean, 15.3 ps under and 27.6 ps over it, inside the plan's 30 ps (sign-off allows 50 ps about the mean); the registers that `lyr_tready` reaches sit at 484.7 to 500.8 ps, about 24 ps ahead of the mean | clock tree stage (1e45394), `runs/ulbf_s16.rst` | met at the tree stage; not yet read on a routed database |
 | Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` on the final database of the s16 sign-off run; placed: in `make ci` | met |
 | Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s16); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
-| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | present RTL: 52.0% placed, 53.3% after the tree, 53.4% after global route (16,061 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2), with fan-out leaves starting at BUFx2 (54.0% with BUFx4f leaves) | `flow/check_floorplan.py` on the tree and global route databases (b178303) | within the band so far; not yet read on a routed final database |
+| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | present RTL: 51.9% placed (15,185 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2), SLVT 34.9% placed; previous RTL: 53.4% after global route | `flow/check_floorplan.py` on the placed database (1e45394); previous: global route of b178303 | within the band so far; not yet read on a routed final database |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
 | SLVT share | 35% of cells at most | tile 19.3% routed (s16 run); top 33.9% after global route on the previous RTL (40,594 of 119,691 cells) | `flow/check_floorplan.py` (tile: final database of the s16 run; top: global route of b178303) | tile met; top open on the present RTL |
 | Cells, tile | 42,600 planned (corrected from the first estimate of 26,000 after the first synthesis), locked ceiling 78,000 | 42,584 after synthesis | tile sign-off run (build/signoff/ulbf_tile_s16) | within ceiling |
