@@ -98,7 +98,13 @@ Stage (SS, estimated parasitics)    Setup                           Hold, utiliz
 ==================================  ==============================  =========================
 placement (ideal clocks)            -1.17 ps                        51.9%, SLVT 34.9%
 clock tree and repair               -8.7 ps (TNS -8.7)              +11.9 ps (FF)
+global route, before repair         -18.2 ps (TNS -86.2)            +2.6 ps (FF)
+global route, after repair          +11.3 ps                        +10.0 ps (FF), 53.4%
 ==================================  ==============================  =========================
+
+The global route had no overflow after 14 extra iterations (13 min 12 s), and its repair
+added 23 buffers and 67 hold buffers; SLVT is at 33.9% of 119,973 cells. The detailed
+route was started from that database.
 
 The clock tree puts the top's registers at 517.0 ps mean (479.0 to 574.9), the tile pins
 at 283.6 ps (4.1 ps apart) and the tiles' registers at 504.8 ps, with 3,369 hold
