@@ -104,7 +104,10 @@ global route, after repair          +11.3 ps                        +10.0 ps (FF
 
 The global route had no overflow after 14 extra iterations (13 min 12 s), and its repair
 added 23 buffers and 67 hold buffers; SLVT is at 33.9% of 119,973 cells. The detailed
-route was started from that database.
+route was started from that database and stopped at the end of the session after three
+passes (46,949, 7,499 and 6,099 violations in about 60 minutes), more slowly than the
+previous rebuild's, which was clean after twelve passes in 68 minutes. It has not been
+looked into.
 
 The clock tree puts the top's registers at 517.0 ps mean (479.0 to 574.9), the tile pins
 at 283.6 ps (4.1 ps apart) and the tiles' registers at 504.8 ps, with 3,369 hold
