@@ -138,8 +138,12 @@ write_report $reports/$eco.before.check.rpt {
 global_route -start_incremental
 
 # Slew, capacitance and setup on the routed parasitics, then hold
+# The setup repair removes no buffer: removing one merges the routes of two nets in the
+# incremental global route, and on the rebuild of the join and realignment fixes that
+# merge found no segment at a pin and stopped the first pass (GRT-0703) in its first
+# iteration, whose first move is the buffer removal.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move in legalization.
