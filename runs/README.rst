@@ -81,7 +81,11 @@ mutants, DR-27 to DR-29 (CI)    b287171  mutants, 26 of 30
 ``ulbf_s16.rst``, top           1e45394  placement           -1.17    -1.17                                (51.9%)
 same, clock tree                1e45394  clock tree, repair  -8.7     -8.7     +11.9
 same, global route              1e45394  global route        +11.3    0        +10.0    0                  (53.4%)
-same, detailed route            1e45394  route pass 3, stop                             0         6,099
+same, detailed route            1e45394  routed, 10 passes                              0         0
+same, extracted, ECO pass 1     359474c  ECO before repair   -37.6    -897.2   -1.9     0         0
+same, ECO pass 1 repair         359474c  ECO after repair    +10.4    0        +5.0
+same, ECO pass 1, extracted     359474c  ECO pass 2 start    -24.0    -32.2    +3.6     0         0
+same, ECO pass 2 repair         359474c  ECO after repair    +10.0    0        +5.5
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
 The tile's run of commit 77d00ec failed only on ir (0.499% against 0.4%), before that

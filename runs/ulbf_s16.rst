@@ -104,10 +104,19 @@ global route, after repair          +11.3 ps                        +10.0 ps (FF
 
 The global route had no overflow after 14 extra iterations (13 min 12 s), and its repair
 added 23 buffers and 67 hold buffers; SLVT is at 33.9% of 119,973 cells. The detailed
-route was started from that database and stopped at the end of the session after three
-passes (46,949, 7,499 and 6,099 violations in about 60 minutes), more slowly than the
-previous rebuild's, which was clean after twelve passes in 68 minutes. It has not been
-looked into.
+route from that database (``make route-top``, 12 threads) was clean after ten passes
+(violations 46,949, 7,499, 6,099, 206, 25, 10, 10, 1, 1, 0) in 1 h 08 min of detailed
+routing at a peak of 34.7 GB, with no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+A first start had been stopped after three passes with the same counts; the previous
+rebuild's passes had run 46,921, 7,400 and 6,661 (clean after twelve in 68 minutes), so
+the route was not slower: its first three passes take about 20 minutes each. The 6,099
+violations after the third pass lay almost all in the east end, x = 800 to 1,050 um
+(the formation unit's cells and the weight SRAMs' pins): end-of-line keep-out on M2
+(1,812), spacing on M3 (1,349) and the rest spread over M2 to M6.
 
 The clock tree puts the top's registers at 517.0 ps mean (479.0 to 574.9), the tile pins
 at 283.6 ps (4.1 ps apart) and the tiles' registers at 504.8 ps, with 3,369 hold
@@ -126,6 +135,73 @@ So the output stage's registers are balanced among themselves within 16 ps, but 
 The previous rebuild's failing register had 433.8 ps with the early derate on the final
 database, so most of that miss arose after the tree stage. This run has not reached a
 routed database on which to compare.
+
+Flat timing of the routed database, before the ECO stage
+--------------------------------------------------------
+
+``flow/flat_timing.tcl`` was run by hand on a netlist written from ``route.odb`` (the
+final stage's ``write_verilog`` command, physical cells removed) and the ECO stage's
+extraction of that database, with the signed-off tile's netlist and SPEF, and with an
+extra SDC that reports the paths from ``lyr_tready``::
+
+    ulbf func SS: setup WNS -37.6 TNS -920.0, hold WNS 6.6 TNS 0.0 ps
+    ulbf func FF: setup WNS 225.8 TNS 0.0, hold WNS -1.9 TNS -3.0 ps
+
+Both worst paths are the top's own, with the same slack as the ECO stage's first
+extraction below (-37.6 ps into ``u_formation/u_former/wm_wdata[203]``, -1.9 ps at FF),
+which is what the ECO stage repairs. From ``lyr_tready`` the worst setup path now has
++65.7 ps at SS: the input through ``input731`` and five gates to
+``u_output_stage/row_select[0][16]``, whose clock arrives at 425.7 ps with the early
+derate against the reference register's 524.9 ps with the late derate. Its worst hold
+path has +94.7 ps at SS and +28.4 ps at FF (into ``u_output_stage/lyr_tvalid``). The
+previous rebuild's flat miss on this port (-21.2 ps) came after its ECO stage had put
+two hold buffers on the shared input net; here the port's hold has margin at both
+corners. The flat run on the final database has not been made.
+
+Detailed route and the ECO stage
+--------------------------------
+
+``make gds-top abstract-top`` started the ECO stage on the routed database. Its first
+pass's extraction read::
+
+    ECO: removed 29 cells that drive nothing
+    ECO: before repair setup -37.6 ps, hold -1.9 ps, 631 slew and capacitance violators
+
+and its setup repair then stopped in its first iteration::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The repair's first move is the removal of a buffer, which merges the global routes of
+two nets in the router's incremental mode, and the merge found no segment at a pin. The
+setup repair of the ECO stage now removes no buffer (``-skip_buffer_removal``, commit
+359474c). With that the first pass repaired 91 nets for slew (108 buffers, 13 cells
+resized), resized 13 cells (7 of them to a faster threshold flavour), swapped pins on 3 and added 2 buffers for setup, and added 12 hold buffers
+(147 cells new, resized or moved, 285 nets to route), and read on its estimates::
+
+    func_ss          10.4        0.0        5.0        0.0
+    func_ff         247.9        0.0        5.1        0.0
+
+Its detailed route stopped twice on a pin without an access point (DRT-1231, on
+``u_gram_feeder/u_fifo/entries[3][95]``'s SE and ``u_apb/u_slave/state[0]``'s SI, nets
+the repair had not touched); the recipe routed those nets again, and the third attempt
+was clean after seven passes (4,654, 576, 254, 22, 8, 8, 0), with no antenna violation.
+
+The second pass's extraction of that database read::
+
+    ECO: removed 0 cells that drive nothing
+    ECO: before repair setup -24.0 ps, hold 3.6 ps, 27 slew and capacitance violators
+
+so the first pass's repair, +10.4 ps on its estimates, gave -24.0 ps extracted. The worst
+path is the one the first pass had worked on (-36.8 ps before it): from
+``u_formation/u_givens/state[2]`` through the weight port multiplexer's fan-out tree to
+``u_wgt1/u_macro/wd_in[120]``. A diagnostic session on the first pass's database timed
+it with placement estimates on every net at +32.8 ps, against -24.0 ps extracted: on its
+twelve nets the extracted wire capacitance is 0.9 to 1.9 times the placement estimate,
+about 1.3 times on the long ones (``fanout_leaf_net_8876`` 12.1 against 17.9 fF,
+``u_weight_port_mux/_0051_`` 22.3 against 28.7 fF). The repair estimates every net it
+touches from placement, so its figures are optimistic by about that much on such paths.
+The second pass repaired 17 cells and 57 nets (``func_ss`` +10.0 ps, hold +5.5 ps on its
+estimates) and its detailed route was under way when this record was written.
 
 Not run or open
 ---------------
