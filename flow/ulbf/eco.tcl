@@ -125,6 +125,50 @@ global_route -congestion_iterations 50 -resistance_aware
 # a global route that reached six of a net's seven pins (wgt_rdata[318] in a second
 # session, another net in the first). With placement estimates the same pass repaired
 # (7 cells, 17 nets) in a scratch session. Unchanged nets keep the extracted parasitics.
+#
+# Placement estimates carry less wire capacitance than the routed nets: on the present
+# RTL's first pass the repair read +10.4 ps and extraction then -24.0 ps, and on that
+# path's long nets the extraction had about 1.3 times the estimate. So the signal wires'
+# capacitance per micron is scaled by the ratio that this pass's own database gives:
+# extracted over estimated wire capacitance, summed over the signal nets whose estimate
+# is at least 5 fF (the nets a repair buffers or resizes for). Resistance is not
+# calibrated, since only capacitance is read per net here.
+proc wire_capacitances {scene} {
+  set caps {}
+  foreach net [get_nets -hierarchical *] {
+    set name [get_full_name $net]
+    set dbnet [[ord::get_db_block] findNet $name]
+    if {$dbnet eq "NULL" || [$dbnet getSigType] ne "SIGNAL"} continue
+    dict set caps $name [$net wire_capacitance $scene max]
+  }
+  return $caps
+}
+set calibration_scene [sta::find_scene [lindex [scene_names] 0]]
+set extracted_caps [wire_capacitances $calibration_scene]
+estimate_parasitics -placement
+set estimated_caps [wire_capacitances $calibration_scene]
+set sum_estimated 0.0
+set sum_extracted 0.0
+set calibration_nets 0
+dict for {name estimate} $estimated_caps {
+  if {$estimate < 5e-15 || ![dict exists $extracted_caps $name]} continue
+  set sum_estimated [expr {$sum_estimated + $estimate}]
+  set sum_extracted [expr {$sum_extracted + [dict get $extracted_caps $name]}]
+  incr calibration_nets
+}
+if {$calibration_nets < 100 || $sum_estimated <= 0 || $sum_extracted <= 0} {
+  error "ECO: wire calibration found $calibration_nets nets with an estimate of 5 fF or more"
+}
+set wire_ratio [expr {$sum_extracted / $sum_estimated}]
+set channel [open $platform_dir/setRC.tcl]
+set rc_text [read $channel]
+close $channel
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $rc_text -> signal_r signal_c]} {
+  error "ECO: no signal set_wire_rc line in $platform_dir/setRC.tcl"
+}
+set_wire_rc -signal -resistance $signal_r -capacitance [expr {$signal_c * $wire_ratio}]
+puts [format "ECO: extracted over estimated wire capacitance %.3f on %d nets; signal wires at %.4g fF/um" \
+  $wire_ratio $calibration_nets [expr {$signal_c * $wire_ratio}]]
 estimate_parasitics -placement
 foreach name [scene_names] {
   read_spef -corner $name $out/$eco.spef
