@@ -201,7 +201,21 @@ about 1.3 times on the long ones (``fanout_leaf_net_8876`` 12.1 against 17.9 fF,
 ``u_weight_port_mux/_0051_`` 22.3 against 28.7 fF). The repair estimates every net it
 touches from placement, so its figures are optimistic by about that much on such paths.
 The second pass repaired 17 cells and 57 nets (``func_ss`` +10.0 ps, hold +5.5 ps on its
-estimates) and its detailed route was under way when this record was written.
+estimates) and its detailed route was still running when the session ended, so this
+rebuild has no final database yet.
+
+The repair now calibrates its estimates (commit 9886e60): before it repairs, it sums the
+extracted and the placement-estimated wire capacitance over the signal nets whose
+estimate is 5 fF or more, and scales the signal wires' capacitance per micron by their
+ratio; resistance is not calibrated. In a scratch session of the repair step on the
+second pass's input (``eco_p1.odb`` and its extraction) it read::
+
+    ECO: extracted over estimated wire capacitance 1.256 on 5208 nets; signal wires at 0.2177 fF/um
+
+and its slew repair then buffered 17 nets; that session was stopped there to leave the
+running route its memory, so the calibrated repair's result and its extraction have not
+been seen. The change alters the ECO stage's script, so the stage runs again from the
+routed database (both passes) in the next run of ``make gds-top``.
 
 Not run or open
 ---------------

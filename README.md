@@ -46,9 +46,10 @@ has no final database from the flow on that RTL.
   stopped it in the router with GRT-0703) took the extracted -37.6 ps (hold -1.9 ps) to
   -24.0 ps (hold +3.6 ps): its repair had read +10.4 ps on placement estimates, which
   put about 1.3 times less wire capacitance on the repaired paths' long nets than the
-  extraction. Its second pass was routing when these figures were written; the final
-  database, GDS and sign-off of the present RTL's top have not been made
-  (`runs/ulbf_s16.rst`). The last full layout, of the
+  extraction. The repair now scales the estimated wire capacitance by the ratio that each
+  pass measures on its own database (1.256 on the second pass's input, commit 9886e60);
+  the ECO stage runs again from the routed database with it. The final database, GDS
+  and sign-off of the present RTL's top have not been made (`runs/ulbf_s16.rst`). The last full layout, of the
   previous RTL (`runs/ulbf_top_s15.rst`), reached a clean route and the ECO stage's first
   pass (+1.3 ps, hold +4.9 ps); its scratch final passed MBIST, four-state, the muted
   symbol and scan shift, and missed flat timing in func and mute at SS by 21.2 ps on
@@ -82,7 +83,7 @@ above with theirs.
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the present RTL, survivors 1, 4, 7, 30, 93 and 96 as before; survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle | `.ci/run` on a clean checkout (b287171) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the antenna budgets of 560 and 592 ps, routed and extracted: setup +8.1 ps at SS, hold +5.0 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s16 (SIGNOFF PASS, flow of 1e45394), `runs/ulbf_s16.rst`; `flow/flat_timing.tcl` on its final netlist | met |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | present RTL: placement -1.17 ps with ideal clocks, clock tree -8.7 ps after repair (hold +11.9 ps at FF), global route +11.3 ps after repair (hold +10.0 ps at FF, no overflow); routed clean, extracted -37.6 ps (hold -1.9 ps), -24.0 ps (hold +3.6 ps) after the ECO stage's first pass; second pass not finished. Previous RTL at the new die: routed clean, +1.3 ps and hold +4.9 ps after the ECO stage's first pass, whose second pass stopped in the resizer (RSZ-0074). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make route-top` (1e45394), `make gds-top` ECO stage (359474c), `runs/ulbf_s16.rst`; previous RTL `runs/ulbf_top_s15.rst` (b178303, 0e72bfa); third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | present RTL: placement -1.17 ps with ideal clocks, clock tree -8.7 ps after repair (hold +11.9 ps at FF), global route +11.3 ps after repair (hold +10.0 ps at FF, no overflow); routed clean, extracted -37.6 ps (hold -1.9 ps), -24.0 ps (hold +3.6 ps) after the ECO stage's first pass; second pass not finished, and the stage is to run again with calibrated estimates (9886e60). Previous RTL at the new die: routed clean, +1.3 ps and hold +4.9 ps after the ECO stage's first pass, whose second pass stopped in the resizer (RSZ-0074). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make route-top` (1e45394), `make gds-top` ECO stage (359474c), `runs/ulbf_s16.rst`; previous RTL `runs/ulbf_top_s15.rst` (b178303, 0e72bfa); third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
 | Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | present RTL after the clock tree and its repair: top's registers 517.0 ps mean (479.0 to 574.9), tile pins 283.6 ps (4.1 ps apart), tiles' registers 504.8 ps (pin plus the view's latency), 3,369 hold buffers; port registers 498.2 ps mean, 15.3 ps under and 27.6 ps over it, inside the plan's 30 ps (sign-off allows 50 ps about the mean); the registers that `lyr_tready` reaches sit at 484.7 to 500.8 ps, about 24 ps ahead of the mean | clock tree stage (1e45394), `runs/ulbf_s16.rst` | met at the tree stage; not yet read on a routed database |
 | Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` on the final database of the s16 sign-off run; placed: in `make ci` | met |
 | Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s16); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
