@@ -201,21 +201,26 @@ about 1.3 times on the long ones (``fanout_leaf_net_8876`` 12.1 against 17.9 fF,
 ``u_weight_port_mux/_0051_`` 22.3 against 28.7 fF). The repair estimates every net it
 touches from placement, so its figures are optimistic by about that much on such paths.
 The second pass repaired 17 cells and 57 nets (``func_ss`` +10.0 ps, hold +5.5 ps on its
-estimates) and its detailed route was still running when the session ended, so this
-rebuild has no final database yet.
+estimates); its detailed route was stopped in its first optimization pass once the
+calibration below had changed the stage's script, so this rebuild has no final database
+yet.
 
 The repair now calibrates its estimates (commit 9886e60): before it repairs, it sums the
 extracted and the placement-estimated wire capacitance over the signal nets whose
 estimate is 5 fF or more, and scales the signal wires' capacitance per micron by their
-ratio; resistance is not calibrated. In a scratch session of the repair step on the
-second pass's input (``eco_p1.odb`` and its extraction) it read::
+ratio; resistance is not calibrated. A scratch session of the repair step on the
+second pass's input (``eco_p1.odb`` and its extraction), run on 12 threads once the
+uncalibrated route had been stopped, read::
 
     ECO: extracted over estimated wire capacitance 1.256 on 5208 nets; signal wires at 0.2177 fF/um
 
-and its slew repair then buffered 17 nets; that session was stopped there to leave the
-running route its memory, so the calibrated repair's result and its extraction have not
-been seen. The change alters the ECO stage's script, so the stage runs again from the
-routed database (both passes) in the next run of ``make gds-top``.
+It then buffered 17 nets for slew (11 buffers, 2 cells resized), resized 10 cells for 37
+setup endpoints and added 2 hold buffers: 25 cells new or resized and 71 nets to route,
+against 17 and 57 without the calibration, and ``func_ss`` +10.0 ps with hold +5.5 ps on
+its calibrated estimates. It was not routed or extracted, so what the calibration gains
+on the routed database has not been seen. The change alters the ECO stage's script, so
+the stage runs again from the routed database (both passes) in the next run of
+``make gds-top``.
 
 Not run or open
 ---------------
