@@ -28,6 +28,7 @@
     "rtl/ulbf_regfile_128x64.sv",
     "rtl/ulbf_reset_sync.sv",
     "rtl/ulbf_reset_stage.sv",
+    "rtl/ulbf_join_tracker.sv",
     "rtl/ulbf_scheduler.sv",
     "rtl/ulbf_slot_control.sv",
     "rtl/ulbf_sram_256x128.sv",

@@ -40,6 +40,7 @@
       "rtl/ulbf_givens_params.sv",
       "rtl/ulbf_gram_feeder.sv",
       "rtl/ulbf_isolation.sv",
+      "rtl/ulbf_join_tracker.sv",
       "rtl/ulbf_layer_merge.sv",
       "rtl/ulbf_mbist.sv",
       "rtl/ulbf_output_stage.sv",

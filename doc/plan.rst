@@ -598,31 +598,46 @@ slot formed with the 32-antenna mask switches in.
 Join rule
 ~~~~~~~~~
 
-While tiles 0 to 3 wait to join, tiles 4 to 7 go on alone. When the heads of the FIFOs of
-tiles 4 to 7 all mark a start of symbol, the scheduler decides as follows.
+While tiles 0 to 3 wait to join, tiles 4 to 7 go on alone. Which start of symbol the join
+takes is decided from stream positions, which stalls of ``lyr_tready``, pauses of
+CTRL.ENABLE, backlogs and source rates cannot change. From the release of the clamps of
+tiles 0 to 3 the join tracker counts the beats taken at the ports of streams 0 to 3 and 7.
+It keeps, for each of streams 0 to 3, the position of the first start of symbol after the
+release, which is the start that the tile stores, and for stream 7 the position of its
+last start of symbol. A start that stream 7 delivered before the release has a negative
+position. The last start of stream 7 is the one at the head of tile 7 whenever the
+scheduler sees a start there, because the input FIFO and the event path hold fewer
+subcarriers than the shortest symbol. Two starts belong to one symbol when their positions
+differ by at most 35 beats. The streams stand within 33 beats of each other at the release
+(tetepare-ulbf integration notes, section Clocks, modes and port budgets), and the starts of two
+symbols lie at least 72 beats apart (one subband of 3 PRBs).
 
-* If the heads of tiles 0 to 3 also all hold a subcarrier marked start of symbol and no
-  Gram column is being sent, it issues the joining job for all eight tiles. This job
-  clears head mode and ``iso_chain`` at the sequencer from the cycle after the token
-  register, and at tile 4 two cycles later, so the token reaches tile 4 one cycle after
-  tile 4 has left head mode.
-* If tiles 0 to 3 do not all hold a subcarrier 48 cycles after the heads of tiles 4 to 7
-  first all marked that start, and none of them holds one, they came up after that start
-  of symbol, so the symbol runs on tiles 4 to 7 alone and the next start of symbol is
-  tried. If some of them hold one and others none, they took different starts, and the
-  scheduler asks the sequencer to reset them again (``rejoin``, back to CLOCK_START
-  without a flush).
-* Otherwise it waits.
+When the heads of the FIFOs of tiles 4 to 7 all mark a start of symbol, each of tiles 0
+to 3 is compared with it. A tile is on that symbol, ahead of it (its start lies after the
+window, or it has none yet and the next beat of its stream lies after the window), or
+behind it (its start lies before the window). The scheduler then decides as follows.
 
-The 48 cycles hold for every legal skew and source rate. When the clamps release, streams
-0 to 3 offer the same symbol as streams 4 to 7 within the 32 cycles of skew, and tiles 0
-to 3 drop beats as fast as they come, so each of them stores that start of symbol at most
-32 cycles after tiles 4 to 7 did. Its event then takes up to 11 cycles to reach the
-scheduler (section Input FIFO), which leaves 4 cycles to spare. A tile that came up after
-the start waits for the next symbol, which its source produces at least 256 cycles later
-even for one subband of 3 PRBs. The rule assumes that tiles 4 to 7 took that start as
-their source offered it. If a stall of ``lyr_tready`` held their FIFOs full while tiles 0
-to 3 dropped beats, tiles 0 to 3 can run a whole symbol ahead, which the rule cannot see.
+* If all of tiles 0 to 3 are ahead, the symbol runs on tiles 4 to 7 alone.
+* If any of them is behind, it holds a start that tiles 4 to 7 have passed, and the
+  scheduler asks the sequencer to reset tiles 0 to 3 again (``rejoin``, back to
+  CLOCK_START without a flush).
+* If all four are on that symbol, their heads hold its first subcarrier and no Gram column
+  is being sent, it issues the joining job for all eight tiles. This job clears head mode
+  and ``iso_chain`` at the sequencer from the cycle after the token register, and at tile
+  4 two cycles later, so the token reaches tile 4 one cycle after tile 4 has left head
+  mode.
+* Otherwise it waits, at most 48 cycles from the first cycle in which the heads of tiles 4
+  to 7 all marked that start. The symbol then runs on tiles 4 to 7 alone if none of tiles
+  0 to 3 is on it, and the scheduler asks for a rejoin if some are and others are not. The
+  decision to run alone holds until the start has left the heads.
+
+The 48 cycles cover every legal skew. A tile whose stream has not reached the start yet
+takes it at most 32 cycles after tiles 4 to 7 did, and its event then takes up to 11
+cycles to reach the scheduler (section Input FIFO). A join needs matching positions, so a
+stream that comes later than that costs a rejoin at the next start of symbol, never a
+layer that mixes two symbols. While tiles 4 to 7 are held (full FIFOs, no output credits,
+CTRL.ENABLE clear), tiles 0 to 3 may drop beats up to a later start of symbol, and the join
+takes that start when it reaches the heads of tiles 4 to 7.
 
 The joining job also waits until the weight set that it uses has been written since
 tiles 0 to 3 left reset. If the set was written before, the scheduler asks the loader to

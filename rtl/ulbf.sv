@@ -816,6 +816,24 @@ module ulbf
   logic         job_push_eos;
   logic [3:0]   job_push_subband;
   logic [2:0]   job_push_column;
+  logic [3:0]   lower_same;
+  logic [3:0]   lower_ahead;
+  logic [3:0]   lower_behind;
+
+  // Stream positions for the join
+  ulbf_join_tracker u_join_tracker (
+    .clk          (clk),
+    .rst_n        (scheduler_rst_n),
+    .lower_open   (!iso_io & lower_port_rst_n),
+    .lower_beat   ({ant3_tvalid & ant3_tready, ant2_tvalid & ant2_tready,
+                    ant1_tvalid & ant1_tready, ant0_tvalid & ant0_tready}),
+    .lower_start  ({ant3_tuser[0], ant2_tuser[0], ant1_tuser[0], ant0_tuser[0]}),
+    .beat7        (ant7_tvalid & ant7_tready),
+    .start7       (ant7_tuser[0]),
+    .lower_same   (lower_same),
+    .lower_ahead  (lower_ahead),
+    .lower_behind (lower_behind)
+  );
 
   ulbf_scheduler #(
     .LANES (LANES)
@@ -828,6 +846,9 @@ module ulbf
     .tiles_rst_n      (sequencer_tiles_rst_n),
     .head4            (sequencer_head4),
     .join_wait        (join_wait),
+    .lower_same       (lower_same),
+    .lower_ahead      (lower_ahead),
+    .lower_behind     (lower_behind),
     .stop_issue       (stop_issue),
     .align_check      (align_check),
     .realign          (realign),
@@ -928,6 +949,7 @@ module ulbf
   logic         form_done;
   logic         est_released;
   logic         forming;
+  logic         form_starting;
   logic         formed;
   logic         switched;
 
@@ -988,6 +1010,7 @@ module ulbf
     .gram_start        (gram_start),
     .form_start        (form_start),
     .forming           (forming),
+    .form_starting     (form_starting),
     .formed            (formed),
     .slot_end_pending  (slot_end_pending),
     .switched          (switched),
@@ -1528,8 +1551,10 @@ module ulbf
       status <= 32'd0;
       irq_events <= 5'd0;
     end else begin
-      engines_idle <= !ctrl_enable & !forming & !feeder_busy & !form_busy & acc_idle & loader_idle
-                    & queue_empty & !bist_busy;
+      // A formation or an estimate beat that starts in this cycle counts already, since the
+      // registers grant an access from this flop in the next cycle.
+      engines_idle <= !ctrl_enable & !forming & !form_starting & !feeder_busy & !form_busy & acc_idle
+                    & loader_idle & queue_empty & !bist_busy;
       status <= {15'd0, est_complete_flag, engines_idle, bist_fail, bist_done, bist_busy,
                  active_mask16, active_slot, formed, forming, sequencer_state, 3'd0, muted};
       irq_events <= {bist_done_event, switched, form_done, pm_timeout_event, pgood_lost};

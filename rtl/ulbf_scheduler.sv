@@ -21,6 +21,9 @@ module ulbf_scheduler #(
   input  logic        tiles_rst_n,
   input  logic        head4,
   input  logic        join_wait,
+  input  logic [3:0]  lower_same,
+  input  logic [3:0]  lower_ahead,
+  input  logic [3:0]  lower_behind,
   input  logic        stop_issue,
   input  logic        align_check,
   output logic        realign,
@@ -161,37 +164,44 @@ module ulbf_scheduler #(
   logic join_mode;
   logic upper_have;
   logic lower_have;
-  logic lower_none;
   logic tiles_ok;
   logic use_lower;
   logic joining;
+  logic join_start;
   logic join_late;
+  logic join_alone;
   logic join_split;
+  logic lower_ready;
   logic [5:0] join_count;
 
   assign lower_on = !head4_q | join_sent;
   assign join_mode = join_wait_q & !lower_on;
   assign upper_have = &have[7:4];
   assign lower_have = &have[3:0];
-  assign lower_none = ~|have[3:0];
+  assign join_start = join_mode & upper_have & (&head_sos[7:4]);
+  assign lower_ready = (&lower_same) & lower_have & (&head_sos[3:0]);
 
-  // While tiles 0 to 3 wait to join, a symbol start at the heads of tiles 4 to 7 waits
-  // for them for 48 cycles. Their streams are at most 32 cycles behind, and their events
-  // take up to 11 cycles to reach us, so by then tiles 0 to 3 hold that start if they
-  // are on that symbol at all. If they hold nothing, they came up after it, and tiles 4 to
-  // 7 go on alone until the next start. If only some of them hold one, they took
-  // different starts, and we ask the sequencer to reset them again. The joining job also
-  // waits until its weight set was written after tiles 0 to 3 left reset, and asks the
-  // loader to write it again if not.
+  // While tiles 0 to 3 wait to join, a start of symbol at the heads of tiles 4 to 7 is
+  // joined only if the stream positions show that tiles 0 to 3 took that same start. If
+  // all of them are past it, it runs on tiles 4 to 7 alone. Otherwise it waits 48 cycles
+  // for the tiles that may still take it, since their streams are at most 32 cycles
+  // behind and a start takes up to 11 cycles to reach us. At the end of the wait the
+  // symbol runs alone if none took it, and tiles 0 to 3 are reset again (rejoin) if only
+  // some did, or if any holds a start that tiles 4 to 7 have passed. The decision to run
+  // alone holds until the start leaves the heads. The joining job also waits until its
+  // weight set was written after tiles 0 to 3 left reset, and asks the loader to write
+  // it again if not.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !join_start) begin
       join_count <= 6'd0;
-    end else if (join_mode && upper_have && (&head_sos[7:4]) && !lower_have) begin
+      join_alone <= 1'b0;
+    end else begin
       if (!join_late) begin
         join_count <= join_count + 6'd1;
       end
-    end else begin
-      join_count <= 6'd0;
+      if ((&lower_ahead) || (join_late && ~|lower_same)) begin
+        join_alone <= 1'b1;
+      end
     end
   end
 
@@ -206,16 +216,20 @@ module ulbf_scheduler #(
     if (lower_on) begin
       tiles_ok = upper_have & lower_have;
       use_lower = 1'b1;
-    end else if (join_mode && upper_have && (&head_sos[7:4])) begin
-      if (lower_have && (&head_sos[3:0]) && weights_ok && need_stale) begin
+    end else if (join_start) begin
+      if (join_alone || (&lower_ahead)) begin
+        tiles_ok = 1'b1;
+      end else if (|lower_behind) begin
+        join_split = 1'b1;
+      end else if (lower_ready && weights_ok && need_stale) begin
         refresh_need = 1'b1;
-      end else if (lower_have && (&head_sos[3:0]) && !gram_open) begin
+      end else if (lower_ready && !gram_open) begin
         tiles_ok = 1'b1;
         use_lower = 1'b1;
         joining = 1'b1;
-      end else if (join_late && lower_none) begin
+      end else if (join_late && ~|lower_same) begin
         tiles_ok = 1'b1;
-      end else if (join_late) begin
+      end else if (join_late && !(&lower_same)) begin
         join_split = 1'b1;
       end
     end else begin

@@ -32,6 +32,7 @@ module ulbf_slot_control (
   output logic gram_start,
   output logic form_start,
   output logic forming,
+  output logic form_starting,
   output logic formed,
   output logic slot_end_pending,
   output logic switched,
@@ -66,6 +67,8 @@ module ulbf_slot_control (
   // formation unit starts on it.
   logic gram_stored;
 
+  assign form_starting = est_hold && ctrl_form_en && !formed && !forming && !gram_start && !forming_slot_busy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gram_start <= 1'b0;
@@ -80,7 +83,7 @@ module ulbf_slot_control (
       if (flush && forming && !gram_stored && !gram_all_stored) begin
         gram_start <= 1'b1;
         form_mask16 <= ctrl_mute | head4;
-      end else if (est_hold && ctrl_form_en && !formed && !forming && !gram_start && !forming_slot_busy) begin
+      end else if (form_starting) begin
         gram_start <= 1'b1;
         forming <= 1'b1;
         form_mask16 <= ctrl_mute | head4;
