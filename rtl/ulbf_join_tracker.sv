@@ -32,6 +32,26 @@ module ulbf_join_tracker (
     return (value == LAST) ? value : value + BITS'(1);
   endfunction
 
+  // Port samples
+  // The ports of streams 0 to 3 lie up to 1000 um west of the tracker, and their nets
+  // also reach the tiles' pins within the ports' budget. The flow fixes these registers
+  // beside each stream's pins, so every count below runs one cycle after the port. The
+  // classification is still ready one cycle before a start of stream 7 can reach the
+  // head of the scheduler's copy of tile 7's FIFO.
+  logic [3:0] lower_beat_q;
+  logic [3:0] lower_start_q;
+  logic       beat7_q;
+  logic       start7_q;
+  logic       open_q;
+
+  always_ff @(posedge clk) begin
+    lower_beat_q <= lower_beat;
+    lower_start_q <= lower_start & lower_beat;
+    beat7_q <= beat7;
+    start7_q <= start7 & beat7;
+    open_q <= lower_open;
+  end
+
   // Stream 7
   // The last start lies since7 beats back from the next beat, which is at the offset
   // until the release.
@@ -44,13 +64,13 @@ module ulbf_join_tracker (
       next7 <= BITS'(OFFSET);
       since7 <= LAST;
     end else begin
-      if (!lower_open) begin
+      if (!open_q) begin
         next7 <= BITS'(OFFSET);
-      end else if (beat7) begin
+      end else if (beat7_q) begin
         next7 <= step(next7);
       end
-      if (beat7) begin
-        since7 <= start7 ? BITS'(1) : step(since7);
+      if (beat7_q) begin
+        since7 <= start7_q ? BITS'(1) : step(since7);
       end
     end
   end
@@ -64,13 +84,13 @@ module ulbf_join_tracker (
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      if (!rst_n || !lower_open) begin
+      if (!rst_n || !open_q) begin
         next_position[t] <= BITS'(OFFSET);
         first_start[t] <= '0;
         taken[t] <= 1'b0;
-      end else if (lower_beat[t]) begin
+      end else if (lower_beat_q[t]) begin
         next_position[t] <= step(next_position[t]);
-        if (lower_start[t] && !taken[t]) begin
+        if (lower_start_q[t] && !taken[t]) begin
           first_start[t] <= next_position[t];
           taken[t] <= 1'b1;
         end
@@ -90,7 +110,7 @@ module ulbf_join_tracker (
       position = {1'b0, taken[t] ? first_start[t] : next_position[t]};
       low = {1'b0, start7_position};
       high = {1'b0, start7_position} + (BITS + 1)'(WINDOW);
-      if (!rst_n || !lower_open) begin
+      if (!rst_n || !open_q) begin
         lower_same[t] <= 1'b0;
         lower_ahead[t] <= 1'b0;
         lower_behind[t] <= 1'b0;

@@ -161,6 +161,38 @@ if {$slot ne {lower 8 channel 2 lower_step1 3 lower_step2 3 channel_step1 2}} {
   error "expected 8 registers under tiles 0 to 3, 2 in channel 3 to 4 and 3, 3 and 2 at the steps before them, found $slot"
 }
 
+# Port samples of the join tracker
+# Its registers of the beats of streams 0 to 3 and 7 share the port nets with the tiles'
+# antenna pins, which leave the ports 50 ps for the port buffer and the wire. Left to the
+# placer, they went east with the tracker and took the input of tile 0 109 ps past its
+# budget at placement, so each is fixed in the port strip at its stream's pins.
+foreach stream {0 1 2 3 7} {
+  lassign [[$block findBTerm ant${stream}_tvalid] getFirstPinLocation] found pin_x pin_y
+  if {!$found} { error "ant${stream}_tvalid has no pin" }
+  set index 0
+  foreach name [list lower_beat_q lower_start_q] short {beat start} {
+    set bit $stream
+    if {$stream == 7} { set name ${short}7_q; set bit {} }
+    if {$bit eq {}} {
+      set pattern [format {^u_join_tracker/%s(\$|$)} $name]
+    } else {
+      set pattern [format {^u_join_tracker/%s\\?\[%s\\?\]} $name $bit]
+    }
+    set matched {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isSequential] && [regexp $pattern [$inst getName]]} { lappend matched $inst }
+    }
+    if {[llength $matched] != 1} { error "expected one register for $name of stream $stream, found [llength $matched]" }
+    set inst [lindex $matched 0]
+    set x [expr {round(([ord::dbu_to_microns $pin_x] + 1.08 * $index) / 0.054) * 0.054}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu 1.62]
+    $inst setPlacementStatus FIRM
+    puts [format "%s fixed at %.3f 1.620" [$inst getName] $x]
+    lappend anchored $inst
+    incr index
+  }
+}
+
 # Port buffers, then global placement with the macros fixed
 # The top's own area counts the channels and the port strip, but the east region
 # alone holds its cells at about 68%. At a uniform target of 0.6 the placer moved
