@@ -349,6 +349,9 @@ logic [36:0] lyr_offered;
 bit lyr_zero = 1'b0;
 bit lyr_ignore = 1'b0;
 
+// Layers below lyr_data_from are held to their layer number and last flag only
+int lyr_data_from = 0;
+
 // Restart bit
 // lyr_tuser[3] is due on the first layer after rst_n and on the first layer after a flush.
 // After a flush, up to lyr_restart_grace layers of the cut symbol may still come first.
@@ -404,11 +407,17 @@ always @(posedge clk) begin : layer_sink
   end else if (lyr_tvalid === 1'b1 && lyr_tready && lyr_ignore) begin
     layers_ignored++;
   end else if (lyr_tvalid === 1'b1 && lyr_tready) begin
+    logic [35:0] expected;
+    expected = expected_layer(lyr_index);
     if (lyr_index >= lyr_expected_end) begin
       fail($sformatf("unexpected layer %h", word));
-    end else if (word !== expected_layer(lyr_index)) begin
+    end else if (lyr_index < lyr_data_from) begin
+      if (word[35:32] !== expected[35:32])
+        fail($sformatf("layer %0d (subcarrier %0d layer %0d): expected layer number and last flag %h, seen %h",
+                       lyr_index, lyr_index / 8, lyr_index % 8, expected[35:32], word[35:32]));
+    end else if (word !== expected) begin
       fail($sformatf("layer %0d (subcarrier %0d layer %0d): expected %h, seen %h",
-                     lyr_index, lyr_index / 8, lyr_index % 8, expected_layer(lyr_index), word));
+                     lyr_index, lyr_index / 8, lyr_index % 8, expected, word));
     end
     lyr_index++;
     layers_checked++;
@@ -424,6 +433,7 @@ end
 
 task automatic expect_layers(int first, int stop);
   lyr_index = first;
+  lyr_data_from = first;
   lyr_expected_end = stop;
   lyr_first_cycle = -1;
   lyr_last_cycle = -1;

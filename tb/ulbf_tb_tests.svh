@@ -604,6 +604,47 @@ task automatic wait_tiles_back(int limit);
     fail($sformatf("tiles 0 to 3 not back %0d cycles after the power-up began", limit));
 endtask
 
+// Tiles 0 to 3 power up from MUTED while symbol 0 of the case runs on tiles 4 to 7 alone.
+// The streams wait 96 to 294 beats short of symbol 1 until the clamps have released, and
+// streams 0 to 3 then come in up to 24 beats either side of stream 7, so their tiles drop
+// more than 64 beats before the start that the join must take. Symbol 0 misses antennas 0
+// to 15 of the model's layers, so only its layer numbers are checked.
+task automatic join_mid_symbol(string name);
+  int held_at;
+  int waited;
+  load_case(name);
+  write_weight_rows(1);
+  apply_registers(1'b0);
+  held_at = symbol_first_beat(4, 1) - 2 * (48 + random_below(100));
+  expect_layers(0, lyr_count);
+  lyr_data_from = symbol_first_layer(1);
+  restart_antennas(0, held_at);
+  for (int t = 0; t < 4; t++)
+    ant_stop[t] = 0;
+  apb_write(REG_CTRL, CTRL_MUTE | CTRL_ENABLE);
+
+  // Streams 4 to 7 held mid-symbol, then the unmute
+  waited = 0;
+  while ((ant_sent[4] < held_at || ant_sent[5] < held_at || ant_sent[6] < held_at || ant_sent[7] < held_at) && waited < 8000) begin
+    clk_cycles(1);
+    waited++;
+  end
+  if (ant_sent[7] != held_at)
+    fail($sformatf("stream 7 at beat %0d before the unmute, expected %0d", ant_sent[7], held_at));
+  apb_write(REG_CTRL, CTRL_ENABLE);
+  wait_tiles_back(20000);
+  expect_state(SEQ_JOIN_WAIT, 1'b1, "after the power-up from MUTED");
+
+  // Streams 0 to 3 placed around stream 7, then all of them go on
+  for (int t = 0; t < 4; t++)
+    ant_sent[t] = held_at + 2 * (random_below(25) - 12);
+  $display("join: streams at beats %0d %0d %0d %0d and %0d at the release, symbol 1 at beat %0d",
+           ant_sent[0], ant_sent[1], ant_sent[2], ant_sent[3], held_at, symbol_first_beat(4, 1));
+  for (int t = 0; t < TILES; t++)
+    ant_stop[t] = ant_count[t];
+  wait_layers(20000);
+endtask
+
 // Mute, unmute and supply faults
 task automatic test_mute();
   logic [31:0] status;
@@ -718,22 +759,14 @@ task automatic test_mute();
   check_weight_rows(0);
 
   // Way back without rst_n: CTRL.MUTE moves FAULT to MUTED, and clearing it powers up.
-  // The zero symbol of the join is the first layer since the flush, so it carries the restart bit.
+  // The first layer of the case is the first since the flush, so it carries the restart bit.
   apb_write(REG_CTRL, CTRL_MUTE);
   wait_sequencer(SEQ_MUTED, 4000, "CTRL.MUTE set in FAULT");
   expect_state(SEQ_MUTED, 1'b1, "after CTRL.MUTE in FAULT");
   power_manager.restore_supply();
-  apb_write(REG_CTRL, 32'h0);
-  wait_tiles_back(20000);
-  expect_state(SEQ_JOIN_WAIT, 1'b1, "after the power-up from FAULT");
-  join_tiles();
 
   // 32 antennas again on slot 1, while slot 0 waits for its switch
-  load_case("data_basic");
-  apply_registers(1'b1);
-  expect_layers(0, lyr_count);
-  restart_antennas(0, ant_count[0]);
-  wait_layers(20000);
+  join_mid_symbol("data_subband_swap");
   expect_state(SEQ_RUN, 1'b0, "after the way back");
   apb_expect(REG_STATUS, (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT),
              (32'h1 << STATUS_FORMED) | (32'h1 << STATUS_ACTIVE_SLOT));

@@ -11,7 +11,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   exit 1
 }
 
-tests=${*:-gram_hold pgood_fault pgood_stall pgood_gram mute_clear_drain mute_clear_armed reset_off_request pause_after_switch pause_pending realign_reset join_wait_formation slot_switch_once join_lag realign_backlog realign_short scan_mode_checks}
+tests=${*:-gram_hold pgood_fault pgood_stall pgood_gram mute_clear_drain mute_clear_armed reset_off_request pause_after_switch pause_pending realign_reset join_wait_formation slot_switch_once join_lag realign_backlog realign_short join_stall join_backlog join_enable_wait window_estimate scan_mode_checks}
 status=0
 for test in $tests; do
   log=$out/$test.log

@@ -111,28 +111,48 @@ module ulbf_directed_tb;
     return value;
   endfunction
 
-  // Layer of subcarrier n of the loaded streams, tiles below head_tile off
-  function automatic logic [31:0] combined_layer(int n, int layer, int head_tile);
-    longint chain_i = 0;
-    longint chain_q = 0;
+  // Build width, from +lanes
+  int lanes = 4;
+
+  // Layer with tile t on subcarrier subcarriers[t], tiles below head_tile off
+  // With more than four lanes a layer's products can fall into two job cycles. Each part
+  // is then shifted and passed down the chain on its own, and the chain receiver adds the
+  // two at the end.
+  function automatic logic [31:0] chain_layer(int subcarriers [TILES], int layer, int head_tile);
+    longint chain_i [2] = '{0, 0};
+    longint chain_q [2] = '{0, 0};
+    int first_cycle = 4 * layer / lanes;
     for (int t = head_tile; t < TILES; t++) begin
-      longint part_i = 0;
-      longint part_q = 0;
+      longint part_i [2] = '{0, 0};
+      longint part_q [2] = '{0, 0};
       for (int a = 0; a < 4; a++) begin
-        logic [63:0] beat = ant_beats[t][2 * n + a / 2][63:0];
+        logic [63:0] beat = ant_beats[t][2 * subcarriers[t] + a / 2][63:0];
+        int part = (4 * layer + a) / lanes - first_cycle;
         longint x_i = longint'($signed(beat[32 * (a % 2) +: 16]));
         longint x_q = longint'($signed(beat[32 * (a % 2) + 16 +: 16]));
         longint w_i = longint'(weight_i[layer][4 * t + a]);
         longint w_q = longint'(weight_q[layer][4 * t + a]);
-        part_i += w_i * x_i - w_q * x_q;
-        part_q += w_i * x_q + w_q * x_i;
+        part_i[part] += w_i * x_i - w_q * x_q;
+        part_q[part] += w_i * x_q + w_q * x_i;
       end
-      part_i = part_i >>> 7;
-      part_q = part_q >>> 7;
-      chain_i = t == head_tile ? part_i : saturated(chain_i + part_i, 24);
-      chain_q = t == head_tile ? part_q : saturated(chain_q + part_q, 24);
+      for (int part = 0; part < 2; part++) begin
+        part_i[part] = part_i[part] >>> 7;
+        part_q[part] = part_q[part] >>> 7;
+        chain_i[part] = t == head_tile ? part_i[part] : saturated(chain_i[part] + part_i[part], 24);
+        chain_q[part] = t == head_tile ? part_q[part] : saturated(chain_q[part] + part_q[part], 24);
+      end
     end
-    return {16'(saturated((chain_q + 128) >>> 8, 16)), 16'(saturated((chain_i + 128) >>> 8, 16))};
+    chain_i[0] = saturated(chain_i[0] + chain_i[1], 24);
+    chain_q[0] = saturated(chain_q[0] + chain_q[1], 24);
+    return {16'(saturated((chain_q[0] + 128) >>> 8, 16)), 16'(saturated((chain_i[0] + 128) >>> 8, 16))};
+  endfunction
+
+  // Layer of subcarrier n of the loaded streams, tiles below head_tile off
+  function automatic logic [31:0] combined_layer(int n, int layer, int head_tile);
+    int subcarriers [TILES];
+    foreach (subcarriers[t])
+      subcarriers[t] = n;
+    return chain_layer(subcarriers, layer, head_tile);
   endfunction
 
   task automatic check_reference(int head_tile);
@@ -956,6 +976,8 @@ module ulbf_directed_tb;
   // at their own live one if that is earlier, since the front end discards their beats
   // while the clamps are on.
   bit [TILES-1:0] stream_waits = '0;
+  int release_beat [TILES];
+  longint release_cycle [TILES];
 
   // Clk edge on which each tile took the watched beats
   int watched_beat [2] = '{-1, -1};
@@ -993,6 +1015,8 @@ module ulbf_directed_tb;
         live = beats_available(t);
         ant_sent[t] = ant_sent[4] < live ? ant_sent[4] : live;
         stream_waits[t] = 1'b0;
+        release_beat[t] = ant_sent[t];
+        release_cycle[t] = cycle;
       end
       if (timeline_on)
         ant_stop[t] = stream_waits[t] ? ant_sent[t] : beats_available(t);
@@ -1057,26 +1081,7 @@ module ulbf_directed_tb;
   int tile_subcarrier [TILES];
 
   function automatic logic [31:0] mixed_layer(int layer, int head_tile);
-    longint chain_i = 0;
-    longint chain_q = 0;
-    for (int t = head_tile; t < TILES; t++) begin
-      longint part_i = 0;
-      longint part_q = 0;
-      for (int a = 0; a < 4; a++) begin
-        logic [63:0] beat = ant_beats[t][2 * tile_subcarrier[t] + a / 2][63:0];
-        longint x_i = longint'($signed(beat[32 * (a % 2) +: 16]));
-        longint x_q = longint'($signed(beat[32 * (a % 2) + 16 +: 16]));
-        longint w_i = longint'(weight_i[layer][4 * t + a]);
-        longint w_q = longint'(weight_q[layer][4 * t + a]);
-        part_i += w_i * x_i - w_q * x_q;
-        part_q += w_i * x_q + w_q * x_i;
-      end
-      part_i = part_i >>> 7;
-      part_q = part_q >>> 7;
-      chain_i = t == head_tile ? part_i : saturated(chain_i + part_i, 24);
-      chain_q = t == head_tile ? part_q : saturated(chain_q + part_q, 24);
-    end
-    return {16'(saturated((chain_q + 128) >>> 8, 16)), 16'(saturated((chain_i + 128) >>> 8, 16))};
+    return chain_layer(tile_subcarrier, layer, head_tile);
   endfunction
 
   function automatic string describe_tiles(int head_tile);
@@ -1146,6 +1151,7 @@ module ulbf_directed_tb;
   int joins_seen;
   int joined_subcarriers;
   int restart_subcarriers;
+  int restart_joined;
 
   task automatic check_symbols(string what);
     int position = 0;
@@ -1159,6 +1165,7 @@ module ulbf_directed_tb;
     joins_seen = 0;
     joined_subcarriers = 0;
     restart_subcarriers = 0;
+    restart_joined = 0;
     while (position < recorded.size()) begin
       int length = 8;
       int found = -1;
@@ -1169,6 +1176,7 @@ module ulbf_directed_tb;
         known = 1'b0;
         restarts++;
         restart_subcarriers = 0;
+        restart_joined = 0;
       end
       for (int layer = 1; layer < 8 && position + layer < recorded.size(); layer++)
         if (recorded[position + layer][36]) begin
@@ -1222,8 +1230,10 @@ module ulbf_directed_tb;
         known = 1'b1;
         checked++;
         restart_subcarriers++;
-        if (group_head == 0)
+        if (group_head == 0) begin
           joined_subcarriers++;
+          restart_joined++;
+        end
       end else begin
         string text = "matches no subcarrier of the streams (search skipped)";
         int reference = -1;
@@ -1262,6 +1272,10 @@ module ulbf_directed_tb;
 
   // rst_n with the sources stopped, then the registers and the timeline from its start
   task automatic begin_round(int prbs, int off_wait);
+    begin_round_ctrl(prbs, off_wait, CTRL_ENABLE);
+  endtask
+
+  task automatic begin_round_ctrl(int prbs, int off_wait, logic [31:0] ctrl);
     timeline_on = 1'b0;
     ant_hold = 1'b1;
     clk_cycles(2);
@@ -1284,7 +1298,7 @@ module ulbf_directed_tb;
     apb_write(REG_PM_PGOOD, 64);
     apb_write(REG_PM_TIMEOUT, 4000);
     apb_write(REG_CARRIER, 32'(prbs) << 8);
-    apb_write(REG_CTRL, CTRL_ENABLE);
+    apb_write(REG_CTRL, ctrl);
     stream_waits = 8'h0F;
     timeline_start = cycle + 8;
     timeline_on = 1'b1;
@@ -1498,6 +1512,436 @@ module ulbf_directed_tb;
     report_rounds();
   endtask
 
+  // Joins after a stall or with a backlog
+  // Streams 0 to 3 start at the beat that stream 4 offers when the clamps release, and
+  // every layer must then combine one symbol on every active tile.
+  localparam logic [3:0] SEQ_CLOCK_START = 4'd2;
+
+  function automatic int job_spacing();
+    return (32 + lanes - 1) / lanes;
+  endfunction
+
+  function automatic string beat_text(int beat);
+    return $sformatf("symbol %0d subcarrier %0d", beat / (2 * symbol_subcarriers), (beat / 2) % symbol_subcarriers);
+  endfunction
+
+  task automatic set_lags(int lower, int upper [4]);
+    for (int t = 0; t < 4; t++)
+      stream_lag[t] = lower;
+    for (int t = 4; t < TILES; t++)
+      stream_lag[t] = upper[t - 4];
+  endtask
+
+  function automatic string lag_text();
+    return $sformatf("streams 0 to 3 %0d late, 4 to 7 %0d %0d %0d %0d", stream_lag[0], stream_lag[4], stream_lag[5],
+                     stream_lag[6], stream_lag[7]);
+  endfunction
+
+  task automatic report_release(string what);
+    $display("%s: tiles 0 to 3 released on cycle %0d, streams 0 to 3 from %s, stream 4 at %s, ant_tready[7:4] %b",
+             what, release_cycle[0], beat_text(release_beat[0]), beat_text(ant_sent[4]), ant_tready[7:4]);
+  endtask
+
+  // lyr_tready low from layer subcarrier stall_subcarrier of symbol 0, through the join
+  // wait and for 290 cycles after tiles 0 to 3 leave isolation
+  task automatic stall_round(string what, int stall_subcarrier);
+    logic [31:0] status;
+    $display("%s", what);
+    beat_half_cycles = 8;
+    burst_cycles = 0;
+    begin_round(3, 1800);
+    for (int waited = 0; recorded.size() < 8 * stall_subcarrier && waited < 8000; waited++)
+      clk_cycles(1);
+    if (recorded.size() < 8 * stall_subcarrier)
+      fail($sformatf("%s: %0d layers before the stall, expected %0d", what, recorded.size(), 8 * stall_subcarrier));
+    lyr_stall = 100;
+    read_status(status);
+    if (status[7:4] !== SEQ_OFF_WAIT)
+      fail($sformatf("%s: sequencer state %0d at the stall, expected OFF_WAIT", what, status[7:4]));
+
+    // Tiles 0 to 3 come up with the FIFOs of tiles 4 to 7 full
+    wait_tiles_back(8000);
+    clk_cycles(2);
+    report_release(what);
+    if (ant_tready[7:4] !== 4'h0)
+      fail($sformatf("%s: ant_tready[7:4] %b when tiles 0 to 3 came up, the FIFOs of tiles 4 to 7 are not full",
+                     what, ant_tready[7:4]));
+    clk_cycles(290);
+    read_status(status);
+    if (status[7:4] !== SEQ_JOIN_WAIT)
+      fail($sformatf("%s: sequencer state %0d before lyr_tready rose, expected JOIN_WAIT", what, status[7:4]));
+    lyr_stall = 0;
+
+    clk_cycles(12 * symbol_cycles());
+    stop_streams();
+    check_symbols(what);
+    if (joins_seen != 1 || joined_subcarriers < 3 * symbol_subcarriers)
+      fail($sformatf("%s: %0d joins, %0d subcarriers on all eight tiles, expected one join and three symbols",
+                     what, joins_seen, joined_subcarriers));
+    close_round(what);
+  endtask
+
+  task automatic test_join_stall();
+    int stalls [4] = '{21, 20, 24, 30};
+    int uppers [3][4] = '{'{1, 31, 17, 24}, '{30, 3, 0, 21}, '{12, 1, 31, 6}};
+    int lowers [3] = '{8, 8, 0};
+    watchdog_ns = 3000000.0;
+    prepare_timeline();
+    build_streams(36);
+    foreach (uppers[index])
+      foreach (stalls[round]) begin
+        set_lags(lowers[index], uppers[index]);
+        stall_round($sformatf("lyr_tready low from layer subcarrier %0d, %s", stalls[round], lag_text()), stalls[round]);
+      end
+    report_rounds();
+  endtask
+
+  // Loss of VDD_SW while the sources have a backlog, then CTRL.MUTE set and cleared.
+  // The supply returns release_delay cycles before tile 4 is due to take subcarrier
+  // offer of a symbol, so that streams 0 to 3 start near that subcarrier. The delay is
+  // the synchronizer, PM_PGOOD of 64, CLOCK_START and the clamp stages.
+  int release_delay = 86;
+  int early_releases;
+
+  task automatic backlog_round(string what, int offer);
+    longint seen;
+    longint period;
+    longint restored;
+    longint target;
+    $display("%s", what);
+    beat_half_cycles = 8;
+    burst_cycles = 0;
+    begin_round(3, 1500);
+    wait_sequencer(SEQ_RUN, 40000, what);
+    apb_write(REG_PM_OFF_WAIT, 256);
+
+    // A beat every 1.5 cycles from here on, so the FIFOs of tiles 4 to 7 stay full
+    beat_half_cycles = 3;
+    clk_cycles(600);
+    if (beats_available(4) - ant_sent[4] < 32)
+      fail($sformatf("%s: stream 4 holds %0d beats before the fall, no backlog", what, beats_available(4) - ant_sent[4]));
+
+    // The fall, and streams 0 to 3 discarded while the clamps are on
+    // A beat that a source held at the fall is withdrawn as well, since its tile is off
+    // and would otherwise take a stale beat at the release.
+    power_manager.drop_supply();
+    expect_flush_restart(12);
+    clk_cycles(6);
+    stream_waits[3:0] = 4'hF;
+    for (int t = 0; t < 4; t++)
+      ant_tvalid[t] = 1'b0;
+    wait_sequencer(SEQ_FAULT, 4000, what);
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_MUTE);
+    wait_sequencer(SEQ_MUTED, 8000, what);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    wait_port(1'b1, 1'b0, 4000, {what, ": pm_sw_off_req after the unmute"});
+    clk_cycles(450);
+
+    // Power-good timed from the starts of symbol that tile 4 takes, one symbol apart
+    for (int index = 0; index < 2; index++) begin
+      seen = start_taken[4];
+      for (int waited = 0; start_taken[4] == seen && waited < 1000; waited++)
+        clk_cycles(1);
+      if (start_taken[4] == seen)
+        fail($sformatf("%s: tile 4 took no start of symbol in 1,000 cycles", what));
+    end
+    period = start_taken[4] - seen;
+    target = start_taken[4] + offer * period / symbol_subcarriers - release_delay;
+    while (target <= cycle)
+      target += period;
+    while (cycle < target)
+      clk_cycles(1);
+    power_manager.restore_supply();
+    restored = cycle;
+    wait_tiles_back(2000);
+    clk_cycles(2);
+    $display("%s: symbols %0d cycles apart at tile 4, pgood released %0d cycles before tiles 0 to 3 came up",
+             what, period, release_cycle[0] - restored);
+    report_release(what);
+    if ((release_beat[0] / 2) % symbol_subcarriers inside {[1:4]})
+      early_releases++;
+
+    clk_cycles(8 * symbol_subcarriers * job_spacing());
+    stop_streams();
+    check_symbols(what);
+    if (joins_seen != 2 || restart_joined < 3 * symbol_subcarriers)
+      fail($sformatf("%s: %0d joins, %0d subcarriers on all eight tiles after the fall, expected two joins and three symbols",
+                     what, joins_seen, restart_joined));
+    close_round(what);
+  endtask
+
+  task automatic test_join_backlog();
+    int offers [5] = '{2, 1, 3, 0, 6};
+    int uppers [4][4] = '{'{30, 3, 0, 21}, '{0, 0, 0, 0}, '{5, 31, 12, 0}, '{17, 9, 28, 2}};
+    int lowers [4] = '{9, 0, 20, 32};
+    watchdog_ns = 6000000.0;
+    prepare_timeline();
+    build_streams(36);
+    early_releases = 0;
+    foreach (uppers[index])
+      foreach (offers[round]) begin
+        set_lags(lowers[index], uppers[index]);
+        backlog_round($sformatf("backlog, release near subcarrier %0d, %s", offers[round], lag_text()), offers[round]);
+      end
+    $display("%0d rounds released streams 0 to 3 at subcarrier 1 to 4 of a symbol", early_releases);
+    if (early_releases == 0)
+      fail("no round released streams 0 to 3 at subcarrier 1 to 4 of a symbol, so the case was not reached");
+    report_rounds();
+  endtask
+
+  // Tiles 4 to 7 wait at a start of symbol with CTRL.ENABLE clear and all four of tiles 0
+  // to 3 take the next start, so none of them may be reset again
+  int lower_starts [4];
+  bit count_starts = 1'b0;
+
+  always @(posedge clk) begin : lower_start_count
+    for (int t = 0; t < 4; t++)
+      if (count_starts && rst_n && ant_tvalid[t] && ant_tready[t] === 1'b1 && ant_tuser[t][0])
+        lower_starts[t]++;
+  end
+
+  task automatic enable_wait_round(string what);
+    logic [31:0] status;
+    longint released;
+    int polls = 0;
+    int clock_starts = 0;
+    longint first_clock_start = -1;
+    $display("%s", what);
+    beat_half_cycles = 8;
+    burst_cycles = 0;
+
+    // Traffic on all tiles, then rst_n with CTRL.ENABLE left clear
+    begin_round(5, 1500);
+    wait_sequencer(SEQ_RUN, 40000, what);
+    clk_cycles(2 * symbol_cycles());
+    count_starts = 1'b0;
+    for (int t = 0; t < 4; t++)
+      lower_starts[t] = 0;
+    begin_round_ctrl(5, 1500, 32'h0);
+    count_starts = 1'b1;
+
+    // JOIN_WAIT, then tiles 0 to 3 on the next start while tiles 4 to 7 wait
+    wait_tiles_back(8000);
+    released = cycle;
+    clk_cycles(2);
+    report_release(what);
+    if (ant_tready[7:4] !== 4'h0)
+      fail($sformatf("%s: ant_tready[7:4] %b when tiles 0 to 3 came up, tiles 4 to 7 are not waiting", what, ant_tready[7:4]));
+    while (cycle < released + 3000) begin
+      read_status(status);
+      polls++;
+      if (status[7:4] === SEQ_CLOCK_START) begin
+        clock_starts++;
+        if (first_clock_start < 0)
+          first_clock_start = cycle;
+      end else if (status[7:4] !== SEQ_JOIN_WAIT) begin
+        fail($sformatf("%s: sequencer state %0d with CTRL.ENABLE clear, expected JOIN_WAIT", what, status[7:4]));
+      end
+    end
+    $display("%s: starts of symbol taken by tiles 0 to 3: %0d %0d %0d %0d, CLOCK_START in %0d of %0d reads of STATUS",
+             what, lower_starts[0], lower_starts[1], lower_starts[2], lower_starts[3], clock_starts, polls);
+    if (clock_starts > 0)
+      fail($sformatf("%s: sequencer back in CLOCK_START %0d cycles after tiles 0 to 3 came up", what, first_clock_start - released));
+    for (int t = 0; t < 4; t++)
+      if (lower_starts[t] != 1)
+        fail($sformatf("%s: tile %0d took %0d starts of symbol while tiles 4 to 7 waited, so tiles 0 to 3 were reset again",
+                       what, t, lower_starts[t]));
+    count_starts = 1'b0;
+
+    // CTRL.ENABLE, then one join and every symbol on one timeline
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    clk_cycles(10 * symbol_cycles());
+    stop_streams();
+    check_symbols(what);
+    if (joins_seen != 1 || joined_subcarriers < 3 * symbol_subcarriers)
+      fail($sformatf("%s: %0d joins, %0d subcarriers on all eight tiles, expected one join and three symbols",
+                     what, joins_seen, joined_subcarriers));
+    close_round(what);
+  endtask
+
+  task automatic test_join_enable_wait();
+    int uppers [2][4] = '{'{0, 13, 26, 31}, '{31, 0, 7, 19}};
+    int lowers [2] = '{8, 24};
+    watchdog_ns = 2000000.0;
+    prepare_timeline();
+    build_streams(60);
+    foreach (uppers[index]) begin
+      set_lags(lowers[index], uppers[index]);
+      enable_wait_round($sformatf("CTRL.ENABLE clear after rst_n, 5 PRBs, %s", lag_text()));
+    end
+    report_rounds();
+  endtask
+
+  // Memory window writes between the beats of a slot's estimates
+  // The estimate port shows each granted access to an estimate memory as a cycle of
+  // est_tready low, which inside a slot has no other cause.
+  bit estimate_watch = 1'b0;
+  longint beat_cycles [$];
+  longint closed_cycles [$];
+
+  always @(posedge clk) begin : estimate_port
+    if (estimate_watch && rst_n) begin
+      if (est_tvalid && est_tready === 1'b1)
+        beat_cycles.push_back(cycle);
+      if (est_tready === 1'b0)
+        closed_cycles.push_back(cycle);
+    end
+  end
+
+  int window_attempts = 0;
+  int window_refusals = 0;
+
+  task automatic window_command(input logic [31:0] command, output bit granted);
+    logic [31:0] unused;
+    logic error;
+    apb_access(1'b1, REG_MEM_CMD, command, 4'hF, unused, error);
+    window_attempts++;
+    granted = error === 1'b0;
+    if (!granted)
+      window_refusals++;
+  endtask
+
+  // A refused read is retried
+  task automatic window_read_retried(input int memory, input int address, output logic [127:0] word);
+    bit granted = 1'b0;
+    apb_write(REG_MEM_ADDR, 32'((memory << 8) | address));
+    for (int attempt = 0; attempt < 20 && !granted; attempt++)
+      window_command(32'h1, granted);
+    if (!granted)
+      fail($sformatf("window read of estimate memory %0d word %h refused 20 times with ENGINES_IDLE set", memory, address));
+    for (int k = 0; k < 4; k++)
+      apb_read(REG_MEM_DATA0 + 12'(4 * k), word[32 * k +: 32]);
+  endtask
+
+  // One slot of random estimates for subband 0, the last beat with est_tlast
+  task automatic build_estimate_slot(int prbs);
+    est_count = 64 * prbs;
+    for (int n = 0; n < est_count; n++) begin
+      logic [127:0] data;
+      logic [7:0] user = {3'b000, n < 64, 4'h0};
+      for (int k = 0; k < 4; k++)
+        data[32 * k +: 32] = random_word();
+      est_file[n + 1] = {user, n == est_count - 1, data};
+    end
+    build_estimate_reference(32'(prbs) << 8);
+  endtask
+
+  // est_tvalid low in runs of 4 to 12 cycles, about half of the time. Each run empties the
+  // accumulator's pipeline and ends before a beat for estimate memory 0, the window's
+  // memory, so that a grant can fall next to that beat.
+  task automatic estimate_bursts();
+    while (estimate_watch) begin
+      est_gap = 0;
+      clk_cycles(4 + random_below(9));
+      while (estimate_watch && (est_sent + int'(est_tvalid)) % 4 != 0)
+        clk_cycles(1);
+      est_gap = 100;
+      clk_cycles(4 + random_below(9));
+    end
+    est_gap = 50;
+  endtask
+
+  // Word 52 of estimate memory 0 belongs to subband 3, which a one-subband slot never writes
+  localparam int WINDOW_WORD = 8'h34;
+  logic [127:0] window_expected;
+  int between_total = 0;
+  int near_total = 0;
+
+  task automatic window_round(int round);
+    logic [127:0] written;
+    logic [127:0] word;
+    int grants = 0;
+    int between = 0;
+    int near = 0;
+    int attempts = window_attempts;
+    int mismatches = 0;
+    int beat = 0;
+    longint first_beat;
+    longint last_beat;
+    build_estimate_slot(9);
+    for (int k = 0; k < 4; k++)
+      written[32 * k +: 32] = random_word();
+
+    // MEM_CMD = 2 over and over while the slot's beats come in
+    apb_write(REG_MEM_ADDR, WINDOW_WORD);
+    for (int k = 0; k < 4; k++)
+      apb_write(REG_MEM_DATA0 + 12'(4 * k), written[32 * k +: 32]);
+    beat_cycles.delete();
+    closed_cycles.delete();
+    estimate_watch = 1'b1;
+    est_sent = 0;
+    est_stop = est_count;
+    fork
+      estimate_bursts();
+    join_none
+    while (est_sent < est_count) begin
+      bit granted;
+      #(real'(random_below(40)) * 0.5);
+      window_command(32'h2, granted);
+      if (granted) begin
+        grants++;
+        window_expected = written;
+      end
+    end
+    clk_cycles(20);
+    estimate_watch = 1'b0;
+
+    // Closings of est_tready inside the slot, and those in the cycle after an accepted beat
+    first_beat = beat_cycles.size() > 0 ? beat_cycles[0] : 0;
+    last_beat = beat_cycles.size() > 0 ? beat_cycles[beat_cycles.size() - 1] : 0;
+    foreach (closed_cycles[index]) begin
+      longint closed = closed_cycles[index];
+      if (closed > first_beat && closed < last_beat) begin
+        between++;
+        while (beat + 1 < beat_cycles.size() && beat_cycles[beat + 1] < closed)
+          beat++;
+        if (closed - beat_cycles[beat] == 1)
+          near++;
+      end
+    end
+    between_total += between;
+    near_total += near;
+    $display("slot %0d: %0d beats in %0d cycles, %0d window writes, %0d granted, est_tready closed %0d times inside the slot, %0d of them in the cycle after a beat",
+             round, beat_cycles.size(), last_beat - first_beat + 1, window_attempts - attempts, grants, between, near);
+
+    // Every word of the slot is its mean, and the window's word what it wrote last
+    wait_status(STATUS_ENGINES_IDLE, 1'b1, 20000, "idle after the slot");
+    slow_clock(1'b1);
+    for (int memory = 0; memory < 4; memory++)
+      for (int address = 0; address < 16; address++) begin
+        logic [127:0] mean = est_reference[0][address / 2][4 * (address % 2) + memory];
+        window_read_retried(memory, address, word);
+        if (word !== mean) begin
+          mismatches++;
+          fail($sformatf("slot %0d: estimate memory %0d word %h is %h, the mean of its PRBs is %h",
+                         round, memory, address, word, mean));
+        end
+      end
+    window_read_retried(0, WINDOW_WORD, word);
+    slow_clock(1'b0);
+    if (word !== window_expected) begin
+      mismatches++;
+      fail($sformatf("slot %0d: estimate memory 0 word %h is %h, the window wrote %h", round, WINDOW_WORD, word, window_expected));
+    end
+    close_round($sformatf("slot %0d, %0d words differ", round, mismatches));
+  endtask
+
+  task automatic test_window_estimate();
+    watchdog_ns = 4000000.0;
+    reset_all();
+    apb_write(REG_CARRIER, 32'h0000_0900);
+    for (int k = 0; k < 4; k++)
+      window_expected[32 * k +: 32] = 32'hC0DE_0000 | k;
+    window_write(0, WINDOW_WORD, window_expected);
+    for (int round = 0; round < 32; round++)
+      window_round(round);
+    $display("window writes: %0d attempts, %0d refused, est_tready closed %0d times inside slots, %0d of them in the cycle after a beat",
+             window_attempts, window_refusals, between_total, near_total);
+    if (between_total == 0)
+      fail("no window access was granted between the beats of a slot, so the case was not reached");
+    report_rounds();
+  endtask
+
   // scan_mode after a power-up that timed out, so the clock of tiles 0 to 3 never ran.
   // The port rules and the layer scoreboard of function mode are off meanwhile, since
   // scan_mode lifts the clamps of tiles 0 to 3 while VDD_SW is off and their power-up
@@ -1529,12 +1973,17 @@ module ulbf_directed_tb;
     if ($value$plusargs("seed=%d", value))
       seed = 32'(value) * 32'h9E37_79B9 + 32'h1;
     if ($value$plusargs("test=%s", test_name)) begin end
-    $display("test %s, seed %0d", test_name, seed);
+    if ($value$plusargs("lanes=%d", value) && value != 4) begin
+      lanes = value;
+      lanes_suffix = $sformatf(".lanes%0d", value);
+    end
+    $display("test %s, seed %0d, LANES %0d", test_name, seed, lanes);
 
     // Tests of other design review rows leave the restart bit to the top testbench
     lyr_restart_checked = test_name == "pgood_fault" || test_name == "pgood_stall" || test_name == "pgood_gram"
                           || test_name == "realign_reset" || test_name == "join_lag" || test_name == "realign_backlog"
-                          || test_name == "realign_short";
+                          || test_name == "realign_short" || test_name == "join_stall" || test_name == "join_backlog"
+                          || test_name == "join_enable_wait";
     case (test_name)
       "gram_hold": test_gram_hold();
       "pgood_fault": test_pgood_fault(1'b0);
@@ -1551,6 +2000,10 @@ module ulbf_directed_tb;
       "join_lag": test_join_lag();
       "realign_backlog": test_realign_backlog();
       "realign_short": test_realign_short();
+      "join_stall": test_join_stall();
+      "join_backlog": test_join_backlog();
+      "join_enable_wait": test_join_enable_wait();
+      "window_estimate": test_window_estimate();
       "scan_mode_checks": test_scan_mode_checks();
       default: fail({"no test named ", test_name});
     endcase
