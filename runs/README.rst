@@ -86,6 +86,10 @@ same, extracted, ECO pass 1     359474c  ECO before repair   -37.6    -897.2   -
 same, ECO pass 1 repair         359474c  ECO after repair    +10.4    0        +5.0
 same, ECO pass 1, extracted     359474c  ECO pass 2 start    -24.0    -32.2    +3.6     0         0
 same, ECO pass 2 repair         359474c  ECO after repair    +10.0    0        +5.5
+mutants, join tracker           270dc08  mutants, 26 of 30
+``ulbf_s18.rst``, top           aef6a17  placement           -109.05  -2,160                               (52.6%)
+same, port registers fixed      9eab97f  placement           +1.98    0                                    (52.3%)
+same, clock tree                9eab97f  clock tree, repair  +6.0     0        +11.9
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
 The tile's run of commit 77d00ec failed only on ir (0.499% against 0.4%), before that

@@ -14,49 +14,45 @@ switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
 The picture is the routed strip at the new die on the previous RTL (before the join and realignment fixes): a scratch final of the ECO stage's first pass (flow of commits b178303 and 0e72bfa, not the flow's final database; drawn by `flow/common/layout_picture.py` with M2 to M7 from its DEF, `runs/ulbf_top_s15.rst`): the eight tiles from the west under the top's M7 straps, and the top's logic and SRAM pairs at the east end. The routed tile is `runs/ulbf_tile_final.png` (the database of its s16 sign-off run, M2 to M5). The route before DR-25 is `runs/ulbf_top_s14_route.png`, the third pass's routed strip on the old die `runs/ulbf_top_final.png` (flow of commit d893bc5), its strip after global route `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
-**Status: not signed off.** The tile is signed off again at its re-derived port
-budgets; the top is being laid out again on the RTL of the join and realignment fixes and
-has no final database from the flow on that RTL.
+**Status: not signed off.** The tile is signed off at its re-derived port budgets and
+does not change in this round. The top is being laid out again on the RTL of the join
+tracker and the ENGINES_IDLE fix, and has no final database from the flow on that RTL.
 
-- RTL of this round (commits 7cd9d75 to d54969b): the join of tiles 0 to 3 waits 48
-  cycles at the start of symbol (DR-27), the alignment check of tiles 4 to 7 counts 28
-  cycles from the first full FIFO (DR-28), a split among tiles 0 to 3 at the join resets
-  them again without a flush (`rejoin`), and every functional check of the tiles and the
-  top is off in `scan_mode` (DR-29). The directed tests pass 16 of 16; `join_lag`,
-  `realign_backlog`, `realign_short` and `scan_mode_checks` fail on the RTL before the
-  fixes. The bench, coverage and mutants (26 of 30, 18 of 20 in control, the same
-  survivors) pass in a clean-checkout `.ci/run` at commit b287171. The known weaknesses
-  of the two windows are listed in `doc/verification.rst`.
-- Constraints (DR-30): `scan_en` is timed in the top's shift mode (1 ns, as `scan_in`),
-  and the tile's antenna inputs and `ant_tready` have 560 and 592 ps, derived again from
-  the clock plan's 285, 226 and 515 ps (specification, Budgets between tile and top).
-- Tile, 88.56 x 126.36 um (11,190 um2, goal 11,200), rebuilt from synthesis at those
-  budgets: `signoff run signoff/ulbf_tile.toml --record` gives SIGNOFF PASS (27 checks,
-  rtl among them) with setup +8.1 ps, hold +5.0 ps and a drop of 0.282% on VDD and
-  0.290% on VSS against its 0.4% share (build/signoff/ulbf_tile_s16, flow of 1e45394,
-  `runs/ulbf_s16.rst`). Its ECO stage now swaps a clock gate whose enable misses the
-  setup margin to its faster flavour (two gates, -0.5 to +8.1 ps). Its flat timing alone
-  passes func and shift at SS and FF, scan shift passes through its four chains, and the
-  floorplan check passes at 55.9% routed.
-- Top, 1084.32 x 135.54 um (146,969 um2, goal 148,000): synthesized again on the present
-  RTL (114,413 cells) and laid out with the new tile views through global route: placement
-  -1.17 ps, clock tree -8.7 ps (hold +11.9 ps), global route +11.3 ps (hold +10.0 ps, no
-  overflow, 53.4%, SLVT 33.9%), detailed route clean after ten passes with no antenna
-  violation. The ECO stage's first pass (its setup repair no longer removes buffers, which
-  stopped it in the router with GRT-0703) took the extracted -37.6 ps (hold -1.9 ps) to
-  -24.0 ps (hold +3.6 ps): its repair had read +10.4 ps on placement estimates, which
-  put about 1.3 times less wire capacitance on the repaired paths' long nets than the
-  extraction. The repair now scales the estimated wire capacitance by the ratio that each
-  pass measures on its own database (1.256 on the second pass's input, commit 9886e60);
-  the ECO stage runs again from the routed database with it. The final database, GDS
-  and sign-off of the present RTL's top have not been made (`runs/ulbf_s16.rst`). The last full layout, of the
-  previous RTL (`runs/ulbf_top_s15.rst`), reached a clean route and the ECO stage's first
-  pass (+1.3 ps, hold +4.9 ps); its scratch final passed MBIST, four-state, the muted
-  symbol and scan shift, and missed flat timing in func and mute at SS by 21.2 ps on
-  `lyr_tready`, which has not been worked on since.
-- Not yet run on the present RTL's top: the layout past the stages above, the ECO stage,
-  final database and GDS, the whole sign-off run, flat timing, scan shift, the four-state,
-  muted-symbol and memory runs, and `make signoff`.
+- RTL of this round (commits aef6a17 and 9eab97f): the join of tiles 0 to 3 is decided
+  from stream positions. A join tracker counts the beats taken at the ports of streams
+  0 to 3 and 7 from the release of the clamps, and a start of symbol is joined only when
+  the first start of each of streams 0 to 3 lies within 35 beats of stream 7's, so
+  stalls of `lyr_tready`, pauses of CTRL.ENABLE and backlogged sources no longer pair
+  two symbols, and the 48-cycle wait decides once (specification, Join rule).
+  ENGINES_IDLE counts an estimate beat and a formation from the cycle in which they
+  start, so a memory-window access or BIST_CTRL.START is never granted next to one
+  (specification, Memory window). The tracker's ten port registers are fixed beside
+  their streams' pins by the flow.
+- Tests: the directed tests `join_stall`, `join_backlog`, `join_enable_wait` and
+  `window_estimate` fail on the RTL before the mend (730f4cc) at `LANES` 4 and 6 and pass
+  after it; the directed bench passes 20 of 20. The bench's mute run now joins tiles 0
+  to 3 96 to 294 beats before a start of symbol, which catches the new sign-off mutant
+  15 in the tracker; the bench, coverage and mutants pass (26 of 30, 18 of 20 in
+  control) in `signoff run --only lock,design,bench,mutants,coverage` on commit 270dc08's
+  tree (`runs/ulbf_s18.rst`).
+- Top, 1084.32 x 135.54 um (146,969 um2, goal 148,000): synthesized again (116,404
+  cells at 9eab97f; the tracker has 1,823), placement +1.98 ps with ideal clocks (52.3%), clock tree
+  +6.0 ps at SS after repair with hold +11.9 ps at FF (`make route-top`, commit 9eab97f,
+  `runs/ulbf_s18.rst`). Global and detailed route, the ECO stage, the final database,
+  GDS, views and the whole sign-off run of this RTL have not been made.
+- The ECO stage now scales its repair's estimated wire capacitance by the ratio that
+  each pass measures (commit 9886e60). Its run on the previous RTL's routed database
+  measured 1.258 on 5,153 nets and was stopped in its first pass's route (DRT-1231
+  twice) when the RTL changed, so what the calibration gains is not measured yet.
+- Not yet run on the present RTL's top: the layout past the clock tree, flat timing,
+  scan shift, the four-state, muted-symbol and memory runs, and `make signoff`. The last
+  full layout of an earlier RTL (`runs/ulbf_top_s15.rst`) reached a clean route and the
+  ECO stage's first pass, and its scratch final missed flat timing in func and mute at SS
+  by 21.2 ps on `lyr_tready`; on the routed database of the RTL before this round that
+  port had +65.7 ps (`runs/ulbf_s16.rst`).
+- The third ECO round's repair scripts of the old die, `flow/ulbf/eco_tree.tcl` and
+  `flow/ulbf/eco_fixes.tcl`, are no longer part of the flow or CI; they run with the flow
+  of commit d893bc5.
 
 Two items are listed as faults of the sign-off command: the rtl check did not pair
 registers that synthesis merged (the copies are now written once; on the tile's final
@@ -76,22 +72,22 @@ above with theirs.
 |---|---|---|---|---|
 | Throughput | 8 cycles a subcarrier or fewer (125 M/s, 91.7 M/s needed) | 8.0 cycles a subcarrier | bench, run test=workload (b8c9e2b) | met on RTL |
 | Partial sum, tile port to port | 3 cycles at most | 2 cycles, asserted in every bench run | bench (b8c9e2b) | met on RTL |
-| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf), 2 of 2 (ulbf_tile) on the RTL of the join and realignment fixes | `.ci/run` on a clean checkout (b287171); tile: its sign-off run (build/signoff/ulbf_tile_s16) | met on RTL |
-| Coverage on RTL | 90% of lines and of branches | top 98.2% lines, 96.7% branches; tile 100% and 100% | `make bench` (24bb000), whole `signoff run` (f8496d7); tile: full `signoff run` (ba1fbfa) | met |
+| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf) on the RTL of the join tracker (the mute run now joins mid-symbol), 2 of 2 (ulbf_tile) | `signoff run signoff/ulbf.toml --only lock,design,bench,mutants,coverage` on commit 270dc08's tree (`runs/ulbf_s18.rst`); tile: its sign-off run (build/signoff/ulbf_tile_s16) | met on RTL |
+| Coverage on RTL | 90% of lines and of branches | top 97.6% lines, 95.8% branches on the RTL of the join tracker; tile 100% and 100% | the same run on 270dc08's tree; tile: full `signoff run` (ba1fbfa) | met |
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 34 of 34 transitions (realignment and `rejoin` both take JOIN_WAIT to CLOCK_START), and the RTL's transitions equal the interface's table | `tests/sequencer/run.sh` (d54969b) | met on the unit bench |
-| Review cases with directed tests | pass, or listed as known misses | 16 of 16 pass, none listed. DR-27: `join_lag` (lags of 0 to 32 cycles at full rate, slower rates and one-beat-a-cycle bursts); DR-28: `realign_backlog` and `realign_short` (falls and rst_n with backlogged sources, 3 PRBs with tile 4 26 cycles ahead); DR-29: `scan_mode_checks` (twelve random power-up states); all four fail on the RTL before the fixes. Earlier: DR-26 `slot_switch_once`, DR-18 `pgood_fault`, `pgood_stall`, `pgood_gram`, DR-20 `pause_after_switch`, `pause_pending`, DR-23 `realign_reset`, DR-25 `join_wait_formation` | `tests/directed/run.sh` (d54969b), `.ci/run` (b287171) | met on RTL; weaknesses listed in `doc/verification.rst` |
+| Review cases with directed tests | pass, or listed as known misses | 20 of 20 pass, none listed. Join and memory window (this round): `join_stall`, `join_backlog`, `join_enable_wait`, `window_estimate`, which fail on the RTL before the mend at `LANES` 4 and 6 and pass after it. DR-27: `join_lag`; DR-28: `realign_backlog` and `realign_short`; DR-29: `scan_mode_checks`. Earlier: DR-26 `slot_switch_once`, DR-18 `pgood_fault`, `pgood_stall`, `pgood_gram`, DR-20 `pause_after_switch`, `pause_pending`, DR-23 `realign_reset`, DR-25 `join_wait_formation` | `tests/directed/run.sh` (the 16 earlier tests on 9eab97f's RTL, the four new ones on 9eab97f at `LANES` 4 and 6, `runs/ulbf_s18.rst`) | met on RTL; weaknesses listed in `doc/verification.rst` |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the present RTL, survivors 1, 4, 7, 30, 93 and 96 as before; survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 30 caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle | `.ci/run` on a clean checkout (b287171) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the RTL of the join tracker (2 and 1 more proved equivalent), survivors 1, 4, 7, 31, 93 and 96 as in the previous draws; the new mutant 15 of the tracker is caught by the mute run. Survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 31 (30 in the earlier numbering) caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle | the same run on 270dc08's tree | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the antenna budgets of 560 and 592 ps, routed and extracted: setup +8.1 ps at SS, hold +5.0 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s16 (SIGNOFF PASS, flow of 1e45394), `runs/ulbf_s16.rst`; `flow/flat_timing.tcl` on its final netlist | met |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | present RTL: placement -1.17 ps with ideal clocks, clock tree -8.7 ps after repair (hold +11.9 ps at FF), global route +11.3 ps after repair (hold +10.0 ps at FF, no overflow); routed clean, extracted -37.6 ps (hold -1.9 ps), -24.0 ps (hold +3.6 ps) after the ECO stage's first pass; second pass not finished, and the stage is to run again with calibrated estimates (9886e60). Previous RTL at the new die: routed clean, +1.3 ps and hold +4.9 ps after the ECO stage's first pass, whose second pass stopped in the resizer (RSZ-0074). Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make route-top` (1e45394), `make gds-top` ECO stage (359474c), `runs/ulbf_s16.rst`; previous RTL `runs/ulbf_top_s15.rst` (b178303, 0e72bfa); third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
-| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | present RTL after the clock tree and its repair: top's registers 517.0 ps mean (479.0 to 574.9), tile pins 283.6 ps (4.1 ps apart), tiles' registers 504.8 ps (pin plus the view's latency), 3,369 hold buffers; port registers 498.2 ps mean, 15.3 ps under and 27.6 ps over it, inside the plan's 30 ps (sign-off allows 50 ps about the mean); the registers that `lyr_tready` reaches sit at 484.7 to 500.8 ps, about 24 ps ahead of the mean | clock tree stage (1e45394), `runs/ulbf_s16.rst` | met at the tree stage; not yet read on a routed database |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | RTL of the join tracker: placement +1.98 ps with ideal clocks (the first placement, before the tracker's port registers were fixed at the pins, -109.05 ps), clock tree +6.0 ps at SS after repair (hold +11.9 ps at FF); not yet routed. RTL before this round: routed clean, extracted -37.6 ps (hold -1.9 ps), -24.0 ps (hold +3.6 ps) after the ECO stage's first pass without the calibration. Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make route-top` through the clock tree (9eab97f), `runs/ulbf_s18.rst`; before this round `runs/ulbf_s16.rst` (1e45394, 359474c); third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
+| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | RTL of the join tracker after the clock tree and its repair: top's registers 518.5 ps mean (482.6 to 565.5), tile pins 296.8 ps (7.4 ps apart), tiles' registers 518.0 ps (pin plus the view's latency), 3,013 hold buffers; port registers 500.3 ps mean, 17.4 ps under and 25.9 ps over it, inside the plan's 30 ps (sign-off allows 50 ps about the mean) | clock tree stage (9eab97f), `runs/ulbf_s18.rst` | met at the tree stage; not yet read on a routed database |
 | Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` on the final database of the s16 sign-off run; placed: in `make ci` | met |
 | Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s16); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
-| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | present RTL: 51.9% placed (15,185 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2), SLVT 34.9% placed; previous RTL: 53.4% after global route | `flow/check_floorplan.py` on the placed database (1e45394); previous: global route of b178303 | within the band so far; not yet read on a routed final database |
+| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | RTL of the join tracker: 52.3% placed (15,459 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2); the RTL before this round 53.4% after global route | placement of 9eab97f; before: global route of 1e45394 | within the band so far; not yet read on a routed final database |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
 | SLVT share | 35% of cells at most | tile 19.3% routed (s16 run); top 33.9% after global route on the previous RTL (40,594 of 119,691 cells) | `flow/check_floorplan.py` (tile: final database of the s16 run; top: global route of b178303) | tile met; top open on the present RTL |
 | Cells, tile | 42,600 planned (corrected from the first estimate of 26,000 after the first synthesis), locked ceiling 78,000 | 42,584 after synthesis | tile sign-off run (build/signoff/ulbf_tile_s16) | within ceiling |
-| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 114,413 after synthesis of the present RTL | `make synth-top` (d54969b) | within ceiling |
+| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 116,404 after synthesis of the RTL of the join tracker (1,823 of them in the tracker) | `make synth-top` (9eab97f) | within ceiling |
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns; scan ports and `scan_en` 1 ns in shift | tile ports met in its sign-off run at the re-derived budgets (antenna inputs 560 ps, `ant_tready` 592 ps); top: sdc, constrained and exceptions passed on the third pass's final databases, before `scan_en` was timed in shift | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole runs (7796b56, b24457e, f8496d7), `signoff run --only` (d893bc5) | tile met; top open on the present constraints |
 | Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile 0.282% VDD, 0.290% VSS at the workload's 16.68 mW; top after the third pass's fourth ECO round, at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (SRAM power an estimate) | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole run (f8496d7), `signoff run --only` (d893bc5) | tile met; top open on the present RTL |
 | DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after every ECO round; on the fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6, in `--only` runs and again in the whole run; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole run (f8496d7), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile met; top DRC and routing met, LVS wells open ('tool:') |
