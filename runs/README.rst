@@ -90,6 +90,11 @@ mutants, join tracker           270dc08  mutants, 26 of 30
 ``ulbf_s18.rst``, top           aef6a17  placement           -109.05  -2,160                               (52.6%)
 same, port registers fixed      9eab97f  placement           +1.98    0                                    (52.3%)
 same, clock tree                9eab97f  clock tree, repair  +6.0     0        +11.9
+same, global route              9eab97f  global route        +3.3     0        +10.0    0                  (53.7%)
+same, detailed route            9eab97f  routed, 13 passes                              0         0
+same, extracted, ECO pass 1     9eab97f  ECO before repair   -32.5             -21.5    0         0
+same, flat, before the ECO      9eab97f  flat timing, SS     -41.9    -270.9   -21.5
+same, ECO pass 1 repair         9eab97f  ECO after repair    +12.3    0        +5.0
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
 The tile's run of commit 77d00ec failed only on ir (0.499% against 0.4%), before that

@@ -76,11 +76,42 @@ Stage (commit 9eab97f)      Setup WNS    Setup TNS    Hold      Notes
 ==========================  ===========  ===========  ========  ========================
 placement                   +1.98        0                      ideal clocks, 52.3%
 clock tree and its repair   +6.0         0            +11.9     3,013 hold buffers
+global route                -22.3        -125.9       -5.8      no overflow
+global route, repaired      +3.3         0            +10.0     53.7%, SLVT 33.8%
+detailed route                                                  clean, 13 passes
 ==========================  ===========  ===========  ========  ========================
 
-After the clock tree the top's registers sit at a mean of 518.5 ps (482.6 to 565.5), the
+The global route's repair fixed, among others, a hold miss of 18.8 ps in shift at SS
+on the tracker's scan enables, now that ``scan_en`` is timed in shift. After it the
+floorplan check reads 16,252 um2 of cells and 40,989 of 121,364 cells in SLVT. After the
+clock tree the top's registers sit at a mean of 518.5 ps (482.6 to 565.5), the
 tile clock pins at 296.8 ps (7.4 ps apart) and the port registers at 500.3 ps, 17.4 ps under
 and 25.9 ps over their mean.
+
+Routed database before the ECO stage
+------------------------------------
+
+The ECO stage's first pass extracted the routed database and timed it with the tile's
+signed-off views: setup -32.5 ps at SS, hold -21.5 ps at FF, and 517 slew and
+capacitance violators. Its calibration reads 1.237 on 5,164 nets (1.258 on the previous
+RTL). ``flow/flat_timing.tcl`` was run by hand on the same database (netlist written from
+it, the pass's SPEF) with the tile's signed-off netlist and SPEF:
+
+=========  ====================  ====================  =========================================
+Mode       Setup WNS (TNS)       Hold WNS (TNS)        Worst path
+=========  ====================  ====================  =========================================
+func SS    -41.9 (-270.9)        +4.0                  ``est_tvalid`` to ``engines_idle``
+func FF    +195.3                -21.5 (-102.4)        scan input hops inside the join tracker
+=========  ====================  ====================  =========================================
+
+The setup path is the one that the ENGINES_IDLE fix added: from the port (450 ps) through
+the input buffer, the accumulator's acceptance gate and its fanout tree to three AND4
+cells and the register, whose clock arrives 77 ps before the launch reference. The hold
+misses are scan-chain hops between tracker registers on different clock taps.
+
+The first pass's calibrated repair changed 217 cells (158 buffers in 101 nets, 12 resized,
+32 hold buffers) and removed 30 that drove nothing, 409 nets to route, and reads +12.3 ps
+of setup and +5.0 ps of hold in every scene on its estimates.
 
 The ECO stage of the previous RTL
 ---------------------------------

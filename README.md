@@ -10,9 +10,9 @@ chained along a strip, and a top (`ulbf`) with twelve SRAMs, the weight engine, 
 registers, memory BIST and the power sequencer of tiles 0 to 3, which sit on the
 switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Routed strip](runs/ulbf_top_s15_route.png)
+![Routed strip](runs/ulbf_top_s18_route.png)
 
-The picture is the routed strip at the new die on the previous RTL (before the join and realignment fixes): a scratch final of the ECO stage's first pass (flow of commits b178303 and 0e72bfa, not the flow's final database; drawn by `flow/common/layout_picture.py` with M2 to M7 from its DEF, `runs/ulbf_top_s15.rst`): the eight tiles from the west under the top's M7 straps, and the top's logic and SRAM pairs at the east end. The routed tile is `runs/ulbf_tile_final.png` (the database of its s16 sign-off run, M2 to M5). The route before DR-25 is `runs/ulbf_top_s14_route.png`, the third pass's routed strip on the old die `runs/ulbf_top_final.png` (flow of commit d893bc5), its strip after global route `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile `runs/ulbf_tile_place.png` (commit 0f8cafd).
+The picture is the routed strip of the present RTL (the join tracker): the detailed route database of `make route-top` at commit 9eab97f, before the ECO stage, drawn by `flow/common/layout_picture.py` with M2 to M7 from its DEF (`runs/ulbf_s18.rst`): the eight tiles from the west under the top's M7 straps, and the top's logic and SRAM pairs at the east end. The routed tile is `runs/ulbf_tile_final.png` (the database of its s16 sign-off run, M2 to M5). Earlier strips: the scratch final of the previous RTL's ECO pass 1 `runs/ulbf_top_s15_route.png` (flow of commits b178303 and 0e72bfa), the route before DR-25 `runs/ulbf_top_s14_route.png`, the third pass's routed strip on the old die `runs/ulbf_top_final.png` (flow of commit d893bc5), its strip after global route `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
 **Status: not signed off.** The tile is signed off at its re-derived port budgets and
 does not change in this round. The top is being laid out again on the RTL of the join
@@ -37,8 +37,14 @@ tracker and the ENGINES_IDLE fix, and has no final database from the flow on tha
   tree (`runs/ulbf_s18.rst`).
 - Top, 1084.32 x 135.54 um (146,969 um2, goal 148,000): synthesized again (116,404
   cells at 9eab97f; the tracker has 1,823), placement +1.98 ps with ideal clocks (52.3%), clock tree
-  +6.0 ps at SS after repair with hold +11.9 ps at FF (`make route-top`, commit 9eab97f,
-  `runs/ulbf_s18.rst`). Global and detailed route, the ECO stage, the final database,
+  +6.0 ps at SS after repair with hold +11.9 ps at FF, global route +3.3 ps after repair
+  (hold +10.0 ps, no overflow, 53.7%, SLVT 33.8%), detailed route clean after 13 passes
+  with no antenna violation (`make route-top`, commit 9eab97f, `runs/ulbf_s18.rst`).
+  Extracted, the routed top reads -32.5 ps at SS and hold -21.5 ps at FF in the ECO
+  stage, and flat timing by hand -41.9 ps at SS, on the path from `est_tvalid` into
+  ENGINES_IDLE that this round's fix added, and -21.5 ps of hold on scan hops inside the
+  tracker. The ECO stage's first calibrated repair reads +12.3 ps and hold +5.0 ps on its
+  estimates; its route, the second pass, the final database, the final database,
   GDS, views and the whole sign-off run of this RTL have not been made.
 - The ECO stage now scales its repair's estimated wire capacitance by the ratio that
   each pass measures (commit 9886e60). Its run on the previous RTL's routed database
@@ -79,13 +85,13 @@ above with theirs.
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the RTL of the join tracker (2 and 1 more proved equivalent), survivors 1, 4, 7, 31, 93 and 96 as in the previous draws; the new mutant 15 of the tracker is caught by the mute run. Survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 31 (30 in the earlier numbering) caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle | the same run on 270dc08's tree | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the antenna budgets of 560 and 592 ps, routed and extracted: setup +8.1 ps at SS, hold +5.0 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s16 (SIGNOFF PASS, flow of 1e45394), `runs/ulbf_s16.rst`; `flow/flat_timing.tcl` on its final netlist | met |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | RTL of the join tracker: placement +1.98 ps with ideal clocks (the first placement, before the tracker's port registers were fixed at the pins, -109.05 ps), clock tree +6.0 ps at SS after repair (hold +11.9 ps at FF); not yet routed. RTL before this round: routed clean, extracted -37.6 ps (hold -1.9 ps), -24.0 ps (hold +3.6 ps) after the ECO stage's first pass without the calibration. Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make route-top` through the clock tree (9eab97f), `runs/ulbf_s18.rst`; before this round `runs/ulbf_s16.rst` (1e45394, 359474c); third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | RTL of the join tracker: placement +1.98 ps with ideal clocks (the first placement, before the tracker's port registers were fixed at the pins, -109.05 ps), clock tree +6.0 ps at SS after repair (hold +11.9 ps at FF), global route +3.3 ps after repair (hold +10.0 ps, no overflow); routed clean; extracted -32.5 ps (hold -21.5 ps) before the ECO stage, whose first calibrated repair reads +12.3 ps (hold +5.0 ps) on its estimates, not yet routed and extracted. RTL before this round: routed clean, extracted -37.6 ps (hold -1.9 ps), -24.0 ps (hold +3.6 ps) after the ECO stage's first pass without the calibration. Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make route-top` and the ECO stage's first pass (9eab97f), `runs/ulbf_s18.rst`; before this round `runs/ulbf_s16.rst` (1e45394, 359474c); third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
 | Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | RTL of the join tracker after the clock tree and its repair: top's registers 518.5 ps mean (482.6 to 565.5), tile pins 296.8 ps (7.4 ps apart), tiles' registers 518.0 ps (pin plus the view's latency), 3,013 hold buffers; port registers 500.3 ps mean, 17.4 ps under and 25.9 ps over it, inside the plan's 30 ps (sign-off allows 50 ps about the mean) | clock tree stage (9eab97f), `runs/ulbf_s18.rst` | met at the tree stage; not yet read on a routed database |
 | Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` on the final database of the s16 sign-off run; placed: in `make ci` | met |
 | Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s16); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
-| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | RTL of the join tracker: 52.3% placed (15,459 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2); the RTL before this round 53.4% after global route | placement of 9eab97f; before: global route of 1e45394 | within the band so far; not yet read on a routed final database |
+| Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | RTL of the join tracker: 52.3% placed (15,459 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2), 53.7% after global route (16,252 um2 of cells) | `flow/check_floorplan.py` on the global route database of 9eab97f | within the band so far; not yet read on a routed final database |
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
-| SLVT share | 35% of cells at most | tile 19.3% routed (s16 run); top 33.9% after global route on the previous RTL (40,594 of 119,691 cells) | `flow/check_floorplan.py` (tile: final database of the s16 run; top: global route of b178303) | tile met; top open on the present RTL |
+| SLVT share | 35% of cells at most | tile 19.3% routed (s16 run); top 33.8% after global route on the RTL of the join tracker (40,989 of 121,364 cells) | `flow/check_floorplan.py` (tile: final database of the s16 run; top: global route of 9eab97f) | tile met; top open on the present RTL |
 | Cells, tile | 42,600 planned (corrected from the first estimate of 26,000 after the first synthesis), locked ceiling 78,000 | 42,584 after synthesis | tile sign-off run (build/signoff/ulbf_tile_s16) | within ceiling |
 | Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 116,404 after synthesis of the RTL of the join tracker (1,823 of them in the tracker) | `make synth-top` (9eab97f) | within ceiling |
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns; scan ports and `scan_en` 1 ns in shift | tile ports met in its sign-off run at the re-derived budgets (antenna inputs 560 ps, `ant_tready` 592 ps); top: sdc, constrained and exceptions passed on the third pass's final databases, before `scan_en` was timed in shift | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole runs (7796b56, b24457e, f8496d7), `signoff run --only` (d893bc5) | tile met; top open on the present constraints |
@@ -93,7 +99,7 @@ above with theirs.
 | DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after every ECO round; on the fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6, in `--only` runs and again in the whole run; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole run (f8496d7), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile met; top DRC and routing met, LVS wells open ('tool:') |
 | Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops on the final netlist of the s16 run; top: 36 chains (56,695 flops) on the final top after the fourth ECO round with the routed tile's netlist | `tests/scan/run.py` on the tile's final netlist (1e45394); `make scan-shift-top` in Verilator on the final database of d893bc5's flow | tile met; top open on the present RTL |
 | Four-state run: no control output unknown after reset | none unknown | FOURSTATE PASS on the route before DR-25 at the new die (scratch final netlist, no ECO) with the signed-off tile; the third pass's final netlist passed too | `tests/fourstate/run.py` (bf0d31e's route, `runs/ulbf_top_s14.rst`) | met on that netlist; the present RTL's final netlist is not built |
-| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top after the fourth ECO round: func and mute at FF pass (setup +204.0 ps, hold +2.4 ps), shift at FF (hold +2.4 ps) and SS (hold +13.8 ps) pass, func and mute at SS fail on setup -35.8 ps (TNS -550.9 ps), from ant2_tuser[0] into a clock gate's enable inside tile 2, a path that sign-off reads through the tile's abstract at +13.7 ps; traced: 61.3 ps of it is the top's clock derate at the tile's pin, which neither budget carries | `flow/flat_timing.tcl` by hand on the final netlists and SPEF (tile: s16 run, flow of 1e45394; top: flow of d893bc5); the trace with its `REPORT_TO` (583deee) | tile met; top missed, in `signoff/pending` |
+| Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top, RTL of the join tracker, routed database before the ECO stage: func at SS fails on setup -41.9 ps (TNS -270.9 ps) from `est_tvalid` into ENGINES_IDLE, func at FF on hold -21.5 ps (TNS -102.4 ps) on scan hops inside the join tracker; third pass on the old die after its fourth ECO round: func and mute at SS failed on setup -35.8 ps through the tile's abstract | `flow/flat_timing.tcl` by hand (tile: s16 run, flow of 1e45394; top: route of 9eab97f with the ECO stage's extraction, `runs/ulbf_s18.rst`; third pass: flow of d893bc5) | tile met; top missed before the ECO stage, not run on a final database, in `signoff/pending` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from the Makefile | all built: the top's abstract LEF and Liberty models at SS, TT and FF (functional mode, nominal delay, inputs driven ideally) from the fourth round's final database; final netlists, SPEF and GDS of both levels; the tile's views | `make abstract-top` (1e34f4b), `make final-top gds-top`, tile flow (ba1fbfa) | met; the Liberty models carry no on-chip-variation derate (`doc/integration.rst`) |
 | MBIST on the final netlist | pass | `make mbist`'s test (March C- through APB on all twelve memories): MBIST PASS on the route before DR-25 at the new die (2,610 cycles) and on the third pass's final netlist; a stuck bit in ws1 or wgt3 fails it; sign-off's gatesim `test=bist` reaches all twelve as well (22 of 22 on the third pass) | `tests/mbist/run.py` (57d889f; bf0d31e's route), whole `signoff run` (f8496d7) | met on those netlists; the present RTL's final netlist is not built |
 | Muted symbol on the final netlist | with tiles 0 to 3 off and their outputs unknown, one 16-antenna symbol matches the model with no unknown in always-on flops; power-up restores 32 antennas | passes on the route before DR-25 at the new die (872 layers, 0 unknown port bits or flop states outside tiles 0 to 3, tile 4's clamped inputs zero, then 32 antennas) and on the third pass's final netlists; a copy with one partial-sum clamp bypassed fails | `tests/muted_symbol/run.py` (bf0d31e's route; 5837746 on the third pass) | met on those netlists; the present RTL's final netlist is not built |
