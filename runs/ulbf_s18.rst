@@ -81,12 +81,17 @@ global route, repaired      +3.3         0            +10.0     53.7%, SLVT 33.8
 detailed route                                                  clean, 13 passes
 ==========================  ===========  ===========  ========  ========================
 
-The global route's repair fixed, among others, a hold miss of 18.8 ps in shift at SS
-on the tracker's scan enables, now that ``scan_en`` is timed in shift. After it the
-floorplan check reads 16,252 um2 of cells and 40,989 of 121,364 cells in SLVT. After the
-clock tree the top's registers sit at a mean of 518.5 ps (482.6 to 565.5), the
-tile clock pins at 296.8 ps (7.4 ps apart) and the port registers at 500.3 ps, 17.4 ps under
-and 25.9 ps over their mean.
+After the clock tree the top's registers sit at a mean of 518.5 ps (482.6 to 565.5), the
+tile clock pins at 296.8 ps (7.4 ps apart) and the port registers at 500.3 ps, 17.4 ps
+under and 25.9 ps over their mean. The global route's repair fixed, among others, a hold
+miss of 18.8 ps in shift at SS on the tracker's scan enables, now that ``scan_en`` is
+timed in shift. After it the floorplan check reads 16,252 um2 of cells and 40,989 of
+121,364 cells in SLVT.
+
+The detailed route took 1 h 18 min on 12 threads with a peak of 34.8 GB and left no
+violation after 13 passes (46,543, 7,459, 6,108, 219, 39, 28, 12, 10, 7, 7, 1, 1, 0) and no
+antenna violation. ``ulbf_top_s18_route.png`` is that database drawn by
+``flow/common/layout_picture.py`` from its DEF with M2 to M7 (width 1200).
 
 Routed database before the ECO stage
 ------------------------------------
@@ -111,7 +116,17 @@ misses are scan-chain hops between tracker registers on different clock taps.
 
 The first pass's calibrated repair changed 217 cells (158 buffers in 101 nets, 12 resized,
 32 hold buffers) and removed 30 that drove nothing, 409 nets to route, and reads +12.3 ps
-of setup and +5.0 ps of hold in every scene on its estimates.
+of setup and +5.0 ps of hold in every scene on its estimates. Its route reported DRT-1231
+at 40% of its first iteration, on the scan-enable pins of two output-stage flops
+(``entries[43][3]`` and ``entries[47][5]``). Neither flop nor its scan-enable leaf net was
+changed, both nets kept their wires, and the nearest new cells are 8.4 and 7.0 um away.
+The router carries on to the end of the iteration before it stops, so such an attempt
+costs a whole first iteration (about 25 minutes) before the recipe's retry routes those
+nets again. A scratch route step on the same repaired database first removed the wires
+of the 6,139 signal nets with a pin within a row and 1 um of a changed cell. It reported
+DRT-1231 on the same two pins, whose nets that rule did not reach, and was stopped, and the
+script was left as it was. The stage's own run had been stopped in its first attempt to give
+the machine to that scratch step, so the calibrated repair has no extracted figure yet.
 
 The ECO stage of the previous RTL
 ---------------------------------

@@ -44,14 +44,17 @@ tracker and the ENGINES_IDLE fix, and has no final database from the flow on tha
   stage, and flat timing by hand -41.9 ps at SS, on the path from `est_tvalid` into
   ENGINES_IDLE that this round's fix added, and -21.5 ps of hold on scan hops inside the
   tracker. The ECO stage's first calibrated repair reads +12.3 ps and hold +5.0 ps on its
-  estimates; its route, the second pass, the final database, the final database,
-  GDS, views and the whole sign-off run of this RTL have not been made.
+  estimates. Its route reported DRT-1231 at two untouched scan-enable pins and was then
+  stopped in its first attempt, to give the machine to a scratch test of the route step
+  (`runs/ulbf_s18.rst`), so the ECO stage's passes, the final
+  database, GDS, views and the whole sign-off run of this RTL have not been made.
 - The ECO stage now scales its repair's estimated wire capacitance by the ratio that
   each pass measures (commit 9886e60). Its run on the previous RTL's routed database
   measured 1.258 on 5,153 nets and was stopped in its first pass's route (DRT-1231
-  twice) when the RTL changed, so what the calibration gains is not measured yet.
-- Not yet run on the present RTL's top: the layout past the clock tree, flat timing,
-  scan shift, the four-state, muted-symbol and memory runs, and `make signoff`. The last
+  twice) when the RTL changed. On either RTL, what the calibration gains has not been
+  measured on an extracted database yet.
+- Not yet run on the present RTL's top: the ECO stage to its end, flat timing on a final
+  database, scan shift, the four-state, muted-symbol and memory runs, and `make signoff`. The last
   full layout of an earlier RTL (`runs/ulbf_top_s15.rst`) reached a clean route and the
   ECO stage's first pass, and its scratch final missed flat timing in func and mute at SS
   by 21.2 ps on `lyr_tready`; on the routed database of the RTL before this round that
