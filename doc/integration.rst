@@ -85,12 +85,13 @@ Ports                                Clock   func and mute   shift
 Chain 35 holds the flops of the pclk domain alone, so its scan ports are timed on pclk.
 In mute, ``ant0_tready`` to ``ant3_tready`` are clamped low and the block takes nothing
 from antenna streams 0 to 3. The block has no symbol number, so while these clamps are
-on the front end must discard the beats of streams 0 to 3. When the clamps release, the
-four streams must offer the same symbol and subcarrier as streams 4 to 7 offer at their
-ports, within the 32 cycles of skew that the input FIFO allows. The block checks this
-against stream 7, and the next beat of each of streams 0 to 3 may lie up to 33 beats
-before or after the next beat of stream 7. The streams are
-AXI4-Stream and may be held by ``tready`` at any time. The antenna streams are held for
+on the front end must discard the beats of streams 0 to 3. When the clamps of a mute release,
+the next beat of each of streams 0 to 3 must lie at most 32 beats before or after the next
+beat of stream 7 on the common symbol timeline (32 cycles of skew at a beat a cycle, as the
+input FIFO allows). From then on the front end keeps every stream contiguous. The block
+may reset tiles 0 to 3 again while they wait to join (a rejoin), and it may hold their
+streams then, but no port shows this and the front end does nothing about it. The streams
+are AXI4-Stream and may be held by ``tready`` at any time. The antenna streams are held for
 about 100 cycles after CTRL.ENABLE and during the drain of a mute, and ``est_tready`` is
 low from the end of a slot's estimates until the weight former has read them (about
 49,000 cycles or more, see the specification, section Formation timeline).

@@ -146,11 +146,13 @@ nothing. MEM_CMD with both bits set, or MEM_ADDR naming a memory above 9, comple
 cycle of the write that clears its IRQ_STATUS bit, the event wins and the bit stays set.
 
 The memory window works only while STATUS.ENGINES_IDLE is set: CTRL.ENABLE clear, no
-formation running or starting, the weight loader idle, no job left in the chain
-receiver's queue, no estimate beat in the estimate accumulator's pipeline and BIST not
-running. ENGINES_IDLE is a register, so it counts a formation and an estimate beat from
-the cycle in which they start, and an access that it grants never meets a memory access of
-theirs. An access may therefore fall between the beats of a slot's estimates. A MEM_CMD write or a
+formation running or due, the weight loader idle, no job left in the chain receiver's
+queue, no estimate beat in the estimate accumulator's pipeline and BIST not running. A
+formation is due while a slot's estimates are held with FORM_EN set, also while it waits
+for the slot switch or for the slot it writes, so ENGINES_IDLE stays clear until it has run
+or FORM_EN is cleared. ENGINES_IDLE is a register, so it counts a formation and an estimate
+beat from the cycle in which they become due or are accepted, and an access that it grants
+never meets a memory access of theirs. An access may therefore fall between the beats of a slot's estimates. A MEM_CMD write or a
 BIST_CTRL.START at any other time completes with ``apb_pslverr`` and does nothing.
 BIST_CTRL.START while ENGINES_IDLE is set starts March C- on all twelve memories, which
 destroys their contents.

@@ -600,17 +600,39 @@ Join rule
 
 While tiles 0 to 3 wait to join, tiles 4 to 7 go on alone. Which start of symbol the join
 takes is decided from stream positions, which stalls of ``lyr_tready``, pauses of
-CTRL.ENABLE, backlogs and source rates cannot change. From the release of the clamps of
-tiles 0 to 3 the join tracker counts the beats taken at the ports of streams 0 to 3 and 7.
-It keeps, for each of streams 0 to 3, the position of the first start of symbol after the
-release, which is the start that the tile stores, and for stream 7 the position of its
-last start of symbol. A start that stream 7 delivered before the release has a negative
-position. The last start of stream 7 is the one at the head of tile 7 whenever the
-scheduler sees a start there, because the input FIFO and the event path hold fewer
-subcarriers than the shortest symbol. Two starts belong to one symbol when their positions
-differ by at most 35 beats. The streams stand within 33 beats of each other at the release
-(tetepare-ulbf integration notes, section Clocks, modes and port budgets), and the starts of two
-symbols lie at least 72 beats apart (one subband of 3 PRBs).
+CTRL.ENABLE, backlogs and source rates cannot change. From the release of the clamps that
+ends a mute, the join tracker counts the beats taken at the ports of streams 0 to 3 and 7,
+and it goes on counting through every rejoin and realignment until the tiles join or the
+sequencer leaves CLOCK_START and JOIN_WAIT. The front end places streams 0 to 3 only at
+that release (tetepare-ulbf integration notes, section Clocks, modes and port budgets), so
+the offset of each stream against stream 7 stays fixed from then on, however often the
+tiles are reset.
+
+The tracker keeps, for each of streams 0 to 3, the position of the start of symbol that
+its tile stored since its last reset, and for stream 7 the position of its last start of
+symbol. A start that stream 7 delivered before the release has a negative position. The
+last start of stream 7 is the one at the head of tile 7 whenever the scheduler sees a
+start there, because the input FIFO and the event path hold fewer subcarriers than the
+shortest symbol. A start of streams 0 to 3 belongs to the symbol of stream 7's last start
+when their positions differ by at most 35 beats, to the next symbol when it lies later,
+and to an earlier one when it lies before. Each stream stands within 32 beats of stream 7,
+and the starts of two symbols lie at least 72 beats apart (one subband of 3 PRBs), so a gap
+of at least 5 beats separates the window from the starts of the neighbouring symbols.
+
+Two rules keep the four tiles on one symbol while they wait.
+
+* A stream is held (``tready`` low, and ``tvalid`` low at its tile) while its next beat
+  lies one symbol and 34 beats past stream 7's last start, as CARRIER gives the symbol's
+  length, or 34 beats past stream 7's next beat while no start of stream 7 has been seen
+  since rst_n. A start can then only belong to stream 7's last symbol, the next one or an
+  earlier one, and the tiles can still store the next symbol's start while tiles 4 to 7
+  are held.
+* The start flag of a beat is hidden from the tile when the beat belongs to a symbol
+  earlier than stream 7's last, since the heads of tiles 4 to 7 are past that symbol, and
+  when it belongs to a symbol that the tiles lost in a reset. At each rejoin or
+  realignment the tracker notes the latest symbol that any of tiles 0 to 3 had stored.
+  Their streams are past those starts, so every tile then drops up to the start of the
+  symbol after it, also a tile that had stored an earlier one.
 
 When the heads of the FIFOs of tiles 4 to 7 all mark a start of symbol, each of tiles 0
 to 3 is compared with it. A tile is on that symbol, ahead of it (its start lies after the
@@ -631,13 +653,21 @@ behind it (its start lies before the window). The scheduler then decides as foll
   0 to 3 is on it, and the scheduler asks for a rejoin if some are and others are not. The
   decision to run alone holds until the start has left the heads.
 
+For example, tiles 4 to 7 stand still over the release with the first beat of symbol 1 at
+their ports. Stream 3 offers that beat too, and streams 0 to 2 offer its second to fourth
+beats. Tile 3 stores the start of symbol 1, while tiles 0 to 2 drop beats until they are
+held 34 beats past the end of symbol 0. Once stream 7 takes the start of symbol 1, tiles 0
+to 2 go on and store the start of symbol 2. At the start of symbol 1 in the heads, tile 3
+is on it and the others are ahead, so after 48 cycles the scheduler asks for a rejoin. The
+tracker notes symbol 2 as lost, symbols 1 and 2 run on tiles 4 to 7 alone, all four tiles
+store the start of symbol 3, and the join takes it.
+
 The 48 cycles cover every legal skew. A tile whose stream has not reached the start yet
 takes it at most 32 cycles after tiles 4 to 7 did, and its event then takes up to 11
 cycles to reach the scheduler (section Input FIFO). A join needs matching positions, so a
 stream that comes later than that costs a rejoin at the next start of symbol, never a
-layer that mixes two symbols. While tiles 4 to 7 are held (full FIFOs, no output credits,
-CTRL.ENABLE clear), tiles 0 to 3 may drop beats up to a later start of symbol, and the join
-takes that start when it reaches the heads of tiles 4 to 7.
+layer that mixes two symbols. Each rejoin moves the tiles on by one symbol at most, and the
+positions of a JOIN_WAIT saturate after 2^20 beats of a stream.
 
 The joining job also waits until the weight set that it uses has been written since
 tiles 0 to 3 left reset. If the set was written before, the scheduler asks the loader to

@@ -595,10 +595,15 @@ module ulbf
     .rst_sync_n  (lower_port_rst_n)
   );
 
-  assign ant0_tready = lower_tready_clamped[0] & lower_port_rst_n;
-  assign ant1_tready = lower_tready_clamped[1] & lower_port_rst_n;
-  assign ant2_tready = lower_tready_clamped[2] & lower_port_rst_n;
-  assign ant3_tready = lower_tready_clamped[3] & lower_port_rst_n;
+  // While tiles 0 to 3 wait to join, the join tracker may hold a stream back and hide a
+  // start of symbol from its tile.
+  logic [3:0] lower_throttle;
+  logic [3:0] lower_skip;
+
+  assign ant0_tready = lower_tready_clamped[0] & lower_port_rst_n & !lower_throttle[0];
+  assign ant1_tready = lower_tready_clamped[1] & lower_port_rst_n & !lower_throttle[1];
+  assign ant2_tready = lower_tready_clamped[2] & lower_port_rst_n & !lower_throttle[2];
+  assign ant3_tready = lower_tready_clamped[3] & lower_port_rst_n & !lower_throttle[3];
   assign ant4_tready = upper_tready[0] & tile4_sync_rst_n & tile4_rst_n;
   assign ant5_tready = upper_tready[1] & tile5_sync_rst_n & tile5_rst_n;
   assign ant6_tready = upper_tready[2] & tile6_sync_rst_n & tile6_rst_n;
@@ -618,9 +623,9 @@ module ulbf
     .rst_n      (tiles_rst_n),
     .head_mode  (1'b1),
     .ant_tdata  (ant0_tdata),
-    .ant_tvalid (ant0_tvalid),
+    .ant_tvalid (ant0_tvalid & !lower_throttle[0]),
     .ant_tlast  (ant0_tlast),
-    .ant_tuser  (ant0_tuser),
+    .ant_tuser  ({ant0_tuser[1], ant0_tuser[0] & !lower_skip[0]}),
     .ant_tready (lower_tready[0]),
     .bus_in     (tile1_bus_out),
     .bus_out    (tile0_bus_out),
@@ -639,9 +644,9 @@ module ulbf
     .rst_n      (tiles_rst_n),
     .head_mode  (1'b0),
     .ant_tdata  (ant1_tdata),
-    .ant_tvalid (ant1_tvalid),
+    .ant_tvalid (ant1_tvalid & !lower_throttle[1]),
     .ant_tlast  (ant1_tlast),
-    .ant_tuser  (ant1_tuser),
+    .ant_tuser  ({ant1_tuser[1], ant1_tuser[0] & !lower_skip[1]}),
     .ant_tready (lower_tready[1]),
     .bus_in     (tile2_bus_out),
     .bus_out    (tile1_bus_out),
@@ -660,9 +665,9 @@ module ulbf
     .rst_n      (tiles_rst_n),
     .head_mode  (1'b0),
     .ant_tdata  (ant2_tdata),
-    .ant_tvalid (ant2_tvalid),
+    .ant_tvalid (ant2_tvalid & !lower_throttle[2]),
     .ant_tlast  (ant2_tlast),
-    .ant_tuser  (ant2_tuser),
+    .ant_tuser  ({ant2_tuser[1], ant2_tuser[0] & !lower_skip[2]}),
     .ant_tready (lower_tready[2]),
     .bus_in     (tile3_bus_out),
     .bus_out    (tile2_bus_out),
@@ -681,9 +686,9 @@ module ulbf
     .rst_n      (tiles_rst_n),
     .head_mode  (1'b0),
     .ant_tdata  (ant3_tdata),
-    .ant_tvalid (ant3_tvalid),
+    .ant_tvalid (ant3_tvalid & !lower_throttle[3]),
     .ant_tlast  (ant3_tlast),
-    .ant_tuser  (ant3_tuser),
+    .ant_tuser  ({ant3_tuser[1], ant3_tuser[0] & !lower_skip[3]}),
     .ant_tready (lower_tready[3]),
     .bus_in     (tile3_bus_in),
     .bus_out    (tile3_bus_out),
@@ -822,17 +827,23 @@ module ulbf
 
   // Stream positions for the join
   ulbf_join_tracker u_join_tracker (
-    .clk          (clk),
-    .rst_n        (scheduler_rst_n),
-    .lower_open   (!iso_io & lower_port_rst_n),
-    .lower_beat   ({ant3_tvalid & ant3_tready, ant2_tvalid & ant2_tready,
-                    ant1_tvalid & ant1_tready, ant0_tvalid & ant0_tready}),
-    .lower_start  ({ant3_tuser[0], ant2_tuser[0], ant1_tuser[0], ant0_tuser[0]}),
-    .beat7        (ant7_tvalid & ant7_tready),
-    .start7       (ant7_tuser[0]),
-    .lower_same   (lower_same),
-    .lower_ahead  (lower_ahead),
-    .lower_behind (lower_behind)
+    .clk            (clk),
+    .rst_n          (scheduler_rst_n),
+    .track          (sequencer_state == 4'd2 || sequencer_state == 4'd3),
+    .subbands_m1    (carrier_subbands_m1),
+    .last_prbs      (carrier_last_prbs),
+    .waiting        (join_wait & !lower_on),
+    .lower_open     (!iso_io & lower_port_rst_n),
+    .lower_beat     ({ant3_tvalid & ant3_tready, ant2_tvalid & ant2_tready,
+                      ant1_tvalid & ant1_tready, ant0_tvalid & ant0_tready}),
+    .lower_start    ({ant3_tuser[0], ant2_tuser[0], ant1_tuser[0], ant0_tuser[0]}),
+    .beat7          (ant7_tvalid & ant7_tready),
+    .start7         (ant7_tuser[0]),
+    .lower_throttle (lower_throttle),
+    .lower_skip     (lower_skip),
+    .lower_same     (lower_same),
+    .lower_ahead    (lower_ahead),
+    .lower_behind   (lower_behind)
   );
 
   ulbf_scheduler #(
@@ -949,7 +960,7 @@ module ulbf
   logic         form_done;
   logic         est_released;
   logic         forming;
-  logic         form_starting;
+  logic         form_due;
   logic         formed;
   logic         switched;
 
@@ -1010,7 +1021,7 @@ module ulbf
     .gram_start        (gram_start),
     .form_start        (form_start),
     .forming           (forming),
-    .form_starting     (form_starting),
+    .form_due          (form_due),
     .formed            (formed),
     .slot_end_pending  (slot_end_pending),
     .switched          (switched),
@@ -1545,16 +1556,22 @@ module ulbf
   );
 
   // Status and interrupts
+  // A formation that is due and an estimate beat accepted in this cycle count already,
+  // since the registers grant an access from engines_idle in the next cycle. The beat
+  // comes in through est_beat, the accumulator's register of it, to keep the port out of
+  // this path.
+  logic engines_idle_q;
+
+  assign engines_idle = engines_idle_q & !est_beat;
+
   always_ff @(posedge clk) begin
     if (!apb_rst_n) begin
-      engines_idle <= 1'b0;
+      engines_idle_q <= 1'b0;
       status <= 32'd0;
       irq_events <= 5'd0;
     end else begin
-      // A formation or an estimate beat that starts in this cycle counts already, since the
-      // registers grant an access from this flop in the next cycle.
-      engines_idle <= !ctrl_enable & !forming & !form_starting & !feeder_busy & !form_busy & acc_idle
-                    & loader_idle & queue_empty & !bist_busy;
+      engines_idle_q <= !ctrl_enable & !forming & !form_due & !feeder_busy & !form_busy & acc_idle
+                      & loader_idle & queue_empty & !bist_busy;
       status <= {15'd0, est_complete_flag, engines_idle, bist_fail, bist_done, bist_busy,
                  active_mask16, active_slot, formed, forming, sequencer_state, 3'd0, muted};
       irq_events <= {bist_done_event, switched, form_done, pm_timeout_event, pgood_lost};

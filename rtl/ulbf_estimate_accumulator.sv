@@ -277,6 +277,6 @@ module ulbf_estimate_accumulator (
   end
 
   assign mem_wdata = stage5_word;
-  assign idle = !accept & !beat_accepted & !stage2_valid & !stage3_valid & !stage4_valid & !stage5_valid & !draining;
+  assign idle = !beat_accepted & !stage2_valid & !stage3_valid & !stage4_valid & !stage5_valid & !draining;
 
 endmodule

@@ -1,31 +1,37 @@
 // Stream positions for the join of tiles 0 to 3
 //
-// Positions count the beats taken at a port from the release of the clamps of tiles 0 to
-// 3, with an offset of 64, so beats before the release have positions 0 to 63. For stream
-// 7 we keep the position of its last start of symbol, which is the start at the head of
-// tile 7 whenever the scheduler sees one there: the input FIFO and the event path hold
-// fewer subcarriers than the shortest symbol. For each of streams 0 to 3 we keep the
-// position of the first start after the release, which that tile stores. Two starts
-// belong to one symbol when their positions differ by at most WINDOW beats. Streams are
-// placed within 32 cycles of each other at the release, which is at most 33 beats, and
-// two starts of different symbols lie at least 72 beats apart (3 PRBs), less that offset.
+// Positions count the beats taken at the ports of streams 0 to 3 and 7 from the release of
+// the clamps after power-up, with an offset of 64, and go on counting through every
+// rejoin and realignment until the tiles join or the sequencer leaves the join. The front
+// end places the streams only at that first release, so a start of symbol of any stream
+// keeps a fixed place against stream 7's starts. We compare each tile's stored start with
+// stream 7's last start, and while the tiles wait to join we also keep each of streams 0
+// to 3 within one symbol and 34 beats of that start, and hide from its tile every start of
+// a symbol that the tiles have already lost in a reset.
 
 module ulbf_join_tracker (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       track,
+  input  logic [3:0] subbands_m1,
+  input  logic [4:0] last_prbs,
+  input  logic       waiting,
   input  logic       lower_open,
   input  logic [3:0] lower_beat,
   input  logic [3:0] lower_start,
   input  logic       beat7,
   input  logic       start7,
+  output logic [3:0] lower_throttle,
+  output logic [3:0] lower_skip,
   output logic [3:0] lower_same,
   output logic [3:0] lower_ahead,
   output logic [3:0] lower_behind
 );
 
-  localparam int BITS = 14;
+  localparam int BITS = 20;
   localparam int OFFSET = 64;
   localparam int WINDOW = 35;
+  localparam int LEAD = 34;
   localparam logic [BITS-1:0] LAST = '1;
 
   function automatic logic [BITS-1:0] step(input logic [BITS-1:0] value);
@@ -37,63 +43,193 @@ module ulbf_join_tracker (
   // also reach the tiles' pins within the ports' budget. The flow fixes these registers
   // beside each stream's pins, so every count below runs one cycle after the port. The
   // classification is still ready one cycle before a start of stream 7 can reach the
-  // head of the scheduler's copy of tile 7's FIFO.
+  // head of the scheduler's copy of tile 7's FIFO. A start that reached its tile hidden
+  // counts as a plain beat.
   logic [3:0] lower_beat_q;
   logic [3:0] lower_start_q;
   logic       beat7_q;
   logic       start7_q;
   logic       open_q;
+  logic       open_qq;
+  logic       track_q;
+  logic       waiting_q;
 
   always_ff @(posedge clk) begin
     lower_beat_q <= lower_beat;
-    lower_start_q <= lower_start & lower_beat;
+    lower_start_q <= lower_start & lower_beat & ~lower_skip;
     beat7_q <= beat7;
     start7_q <= start7 & beat7;
     open_q <= lower_open;
+    open_qq <= open_q;
+    track_q <= track;
+    waiting_q <= waiting;
+  end
+
+  // Symbol length in beats, two a subcarrier
+  logic [BITS-1:0] symbol_beats;
+
+  always_ff @(posedge clk) begin
+    symbol_beats <= BITS'(432) * BITS'(subbands_m1) + BITS'(24) * BITS'(last_prbs);
   end
 
   // Stream 7
-  // The last start lies since7 beats back from the next beat, which is at the offset
-  // until the release.
+  // Counting starts at the first release after power-up. Before it, the last start lies
+  // since7 beats back from the offset.
+  logic            counting;
   logic [BITS-1:0] next7;
   logic [BITS-1:0] since7;
   logic [BITS-1:0] start7_position;
+  logic            new_start7;
+
+  assign new_start7 = beat7_q & start7_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !track_q) begin
+      counting <= 1'b0;
+      next7 <= BITS'(OFFSET);
+    end else begin
+      if (open_q) begin
+        counting <= 1'b1;
+      end
+      if (counting && beat7_q) begin
+        next7 <= step(next7);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next7 <= BITS'(OFFSET);
       since7 <= LAST;
-    end else begin
-      if (!open_q) begin
-        next7 <= BITS'(OFFSET);
-      end else if (beat7_q) begin
-        next7 <= step(next7);
-      end
-      if (beat7_q) begin
-        since7 <= start7_q ? BITS'(1) : step(since7);
-      end
+    end else if (beat7_q) begin
+      since7 <= start7_q ? BITS'(1) : step(since7);
     end
   end
 
   assign start7_position = (next7 > since7) ? next7 - since7 : '0;
 
   // Streams 0 to 3
+  // A clamp resets the tiles, so it also clears the starts they stored, but never the
+  // positions.
   logic [BITS-1:0] next_position [4];
   logic [BITS-1:0] first_start [4];
   logic [3:0]      taken;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      if (!rst_n || !open_q) begin
+      if (!rst_n || !track_q) begin
         next_position[t] <= BITS'(OFFSET);
-        first_start[t] <= '0;
-        taken[t] <= 1'b0;
       end else if (lower_beat_q[t]) begin
         next_position[t] <= step(next_position[t]);
-        if (lower_start_q[t] && !taken[t]) begin
-          first_start[t] <= next_position[t];
-          taken[t] <= 1'b1;
+      end
+      if (!rst_n || !open_q) begin
+        first_start[t] <= '0;
+        taken[t] <= 1'b0;
+      end else if (lower_beat_q[t] && lower_start_q[t] && !taken[t]) begin
+        first_start[t] <= next_position[t];
+        taken[t] <= 1'b1;
+      end
+    end
+  end
+
+  // Symbol of a position against stream 7's last start
+  // Streams 0 to 3 stand within 32 beats of stream 7 and never run more than one symbol
+  // and 35 beats past its last start while they wait, so a start of theirs belongs to
+  // stream 7's last symbol when it lies within the window, to the next one when it lies
+  // after it, and to an earlier one when it lies before it. The starts of two symbols lie
+  // at least 72 beats apart, which leaves a gap of 5 beats at each edge of the window.
+  typedef enum logic [1:0] {
+    EARLIER = 2'd0,
+    CURRENT = 2'd1,
+    NEXT    = 2'd2
+  } symbol_t;
+
+  function automatic symbol_t symbol_of(input logic [BITS-1:0] position,
+                                        input logic [BITS-1:0] reference);
+    logic [BITS:0] wide;
+
+    wide = {1'b0, position};
+    if (wide > {1'b0, reference} + (BITS + 1)'(WINDOW)) begin
+      return NEXT;
+    end else if (wide + (BITS + 1)'(WINDOW) >= {1'b0, reference}) begin
+      return CURRENT;
+    end
+    return EARLIER;
+  endfunction
+
+  // Lost symbols
+  // A reset of tiles 0 to 3 loses the starts that they stored, and their streams are past
+  // them. lost holds the latest such symbol against stream 7's last start, and it moves
+  // back one symbol whenever stream 7 takes a start. Every later start of that symbol or
+  // an earlier one is hidden from the tiles, so all four store the start of the next
+  // symbol. A start of an earlier symbol than stream 7's last is hidden in any case,
+  // since the heads of tiles 4 to 7 are past it.
+  logic    lost_valid;
+  symbol_t lost;
+  logic    clamp;
+  logic    held_valid;
+  symbol_t held;
+
+  // The stored starts are read in the first cycle of the clamp, when they hold every beat
+  // taken before it.
+  assign clamp = open_qq & !open_q;
+
+  always_comb begin
+    held_valid = 1'b0;
+    held = EARLIER;
+    for (int t = 0; t < 4; t++) begin
+      symbol_t stored;
+
+      stored = symbol_of(first_start[t], start7_position);
+      if (taken[t]) begin
+        held_valid = 1'b1;
+        if (stored > held) begin
+          held = stored;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !track_q) begin
+      lost_valid <= 1'b0;
+      lost <= EARLIER;
+    end else begin
+      if (clamp && held_valid) begin
+        lost_valid <= 1'b1;
+        if (!lost_valid || held > lost) begin
+          lost <= (new_start7 && held != EARLIER) ? symbol_t'(held - 2'd1) : held;
+        end else if (new_start7 && lost != EARLIER) begin
+          lost <= symbol_t'(lost - 2'd1);
+        end
+      end else if (new_start7 && lost != EARLIER) begin
+        lost <= symbol_t'(lost - 2'd1);
+      end
+    end
+  end
+
+  // Throttle and hidden starts
+  // Both act on the next beat, and the counts behind them lag the ports by up to two
+  // beats, which the lead limit and the gaps at the window's edges absorb. The limit lies
+  // one symbol and 34 beats past stream 7's last start, or 34 beats past its next beat
+  // before stream 7 has shown a whole symbol.
+  logic [BITS:0] limit_ahead;
+
+  assign limit_ahead = (since7 >= symbol_beats) ? (BITS + 1)'(LEAD)
+                     : {1'b0, symbol_beats} + (BITS + 1)'(LEAD) - {1'b0, since7};
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      logic [BITS:0] position;
+      symbol_t       next_symbol;
+
+      position = {1'b0, next_position[t]} + (BITS + 1)'(lower_beat_q[t]);
+      next_symbol = symbol_of(position[BITS-1:0], start7_position);
+      if (!rst_n || !waiting_q || !counting) begin
+        lower_throttle[t] <= 1'b0;
+        lower_skip[t] <= 1'b0;
+      end else begin
+        lower_throttle[t] <= position + 1 >= {1'b0, next7} + limit_ahead;
+        lower_skip[t] <= next_symbol == EARLIER || (lost_valid && next_symbol <= lost);
       end
     end
   end

@@ -32,7 +32,7 @@ module ulbf_slot_control (
   output logic gram_start,
   output logic form_start,
   output logic forming,
-  output logic form_starting,
+  output logic form_due,
   output logic formed,
   output logic slot_end_pending,
   output logic switched,
@@ -66,8 +66,12 @@ module ulbf_slot_control (
   // gram_all_stored in the flush's first cycle ends the Gram phase as well, because the
   // formation unit starts on it.
   logic gram_stored;
+  logic form_starting;
 
-  assign form_starting = est_hold && ctrl_form_en && !formed && !forming && !gram_start && !forming_slot_busy;
+  // A formation is due from the cycle its estimates are held with FORM_EN set, also while
+  // it waits for the previous slot's switch or for the slot it writes to be free.
+  assign form_due = est_hold && ctrl_form_en && !forming;
+  assign form_starting = form_due && !formed && !gram_start && !forming_slot_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -161,18 +161,22 @@ if {$slot ne {lower 8 channel 2 lower_step1 3 lower_step2 3 channel_step1 2}} {
   error "expected 8 registers under tiles 0 to 3, 2 in channel 3 to 4 and 3, 3 and 2 at the steps before them, found $slot"
 }
 
-# Port samples of the join tracker
+# Port registers of the join tracker
 # Its registers of the beats of streams 0 to 3 and 7 share the port nets with the tiles'
 # antenna pins, which leave the ports 50 ps for the port buffer and the wire. Left to the
 # placer, they went east with the tracker and took the input of tile 0 109 ps past its
-# budget at placement, so each is fixed in the port strip at its stream's pins.
+# budget at placement, so each is fixed in the port strip at its stream's pins. The
+# throttle and skip registers of streams 0 to 3 gate the ports' tready and the tiles'
+# tvalid and start flag, so they go beside the same pins.
 foreach stream {0 1 2 3 7} {
   lassign [[$block findBTerm ant${stream}_tvalid] getFirstPinLocation] found pin_x pin_y
   if {!$found} { error "ant${stream}_tvalid has no pin" }
   set index 0
-  foreach name [list lower_beat_q lower_start_q] short {beat start} {
+  set names [list lower_beat_q lower_start_q lower_throttle lower_skip]
+  if {$stream == 7} { set names [list beat7_q start7_q] }
+  foreach name $names {
     set bit $stream
-    if {$stream == 7} { set name ${short}7_q; set bit {} }
+    if {$stream == 7} { set bit {} }
     if {$bit eq {}} {
       set pattern [format {^u_join_tracker/%s(\$|$)} $name]
     } else {
