@@ -711,7 +711,7 @@ tiles 4 to 7        reset: input FIFOs, Gram sample FIFOs, weight sets (zero), p
                     bus and status registers
 scheduler           reset: sample counts and marks of every tile, position (the next job
                     starts a symbol), 64 output credits, counts of jobs per set, token,
-                    pending mute and join, and the join tracker's stream positions
+                    pending mute and join. The join tracker's stream positions are kept.
 bus driver          reset: waiting items and token dropped
 chain receiver      reset: job queue, job cycle count, merge registers, Gram column
 weight loader       reset: both tags cleared, a load in progress dropped

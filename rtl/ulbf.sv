@@ -124,6 +124,7 @@ module ulbf
   logic apb_rst_n;
   logic sequencer_rst_n;
   logic scheduler_rst_n;
+  logic tracker_rst_n;
   logic bus_driver_rst_n;
   logic loader_rst_n;
   logic slot_control_rst_n;
@@ -209,6 +210,14 @@ module ulbf
     .rst_n       (data_path_rst_n),
     .scan_mode   (scan_mode),
     .local_rst_n (scheduler_rst_n)
+  );
+
+  // The join tracker's positions must outlast a realignment, so it takes no flush
+  ulbf_reset_stage u_tracker_reset_stage (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .local_rst_n (tracker_rst_n)
   );
 
   ulbf_reset_stage u_bus_driver_reset_stage (
@@ -828,7 +837,7 @@ module ulbf
   // Stream positions for the join
   ulbf_join_tracker u_join_tracker (
     .clk            (clk),
-    .rst_n          (scheduler_rst_n),
+    .rst_n          (tracker_rst_n),
     .track          (sequencer_state == 4'd2 || sequencer_state == 4'd3),
     .subbands_m1    (carrier_subbands_m1),
     .last_prbs      (carrier_last_prbs),

@@ -419,6 +419,8 @@ always @(posedge clk) begin : layer_sink
       fail($sformatf("layer %0d (subcarrier %0d layer %0d): expected %h, seen %h",
                      lyr_index, lyr_index / 8, lyr_index % 8, expected, word));
     end
+    if (join_layer >= 0 && lyr_index >= join_layer)
+      close_join_window("first layer of the joined symbol");
     lyr_index++;
     layers_checked++;
     if (lyr_first_cycle < 0)
@@ -505,6 +507,126 @@ always @(posedge clk) begin : power_up_rules
       fail($sformatf("ant_tready[3:0] %b only %0d cycles after pgood rose", ant_tready[3:0], pgood_high_cycles));
   end
   pgood_high_cycles = pm_sw_pgood ? pgood_high_cycles + 1 : 0;
+end
+
+// Hold of streams 0 to 3 before the join
+// Positions count the beats taken on streams 0 to 3 and 7 from the release of the clamps
+// that follows a power-up path (rst_n, or pm_sw_off_req raised for a mute or a fault), the
+// first beat being 64, and they run on through every rejoin. While the tiles wait to join,
+// no beat of streams 0 to 3 may lie more than one symbol and 33 beats past stream 7's last
+// start, or 33 beats past its next beat before it has shown a start since rst_n.
+// The window closes at the first layer of the symbol that the test expects the join to
+// take (join_layer), at a STATUS read outside CLOCK_START and JOIN_WAIT, or at the next
+// power-down. A start of stream 7 in the same cycle as a lower beat does not yet count.
+localparam int JOIN_OFFSET = 64;
+localparam int JOIN_LEAD = 33;
+
+logic [31:0] carrier_shadow = 32'h0000_030F;
+bit join_armed = 1'b1;
+bit join_open = 1'b0;
+int join_layer = -1;
+longint lower_next [4];
+longint seven_next = 0;
+longint seven_start = 0;
+bit seven_started = 1'b0;
+
+// Highest position less bound of every stream's beats, cycles held at the bound, and
+// whether a beat within two of the bound was taken while stream 7 still lay more than 34
+// beats short of its next start, where the bound cannot yet move
+longint join_margin [4];
+int join_held [4];
+bit join_reached [4];
+
+function automatic longint symbol_beats();
+  return 2 * (216 * longint'(carrier_shadow[3:0]) + 12 * longint'(carrier_shadow[12:8]));
+endfunction
+
+function automatic longint join_bound();
+  return seven_started ? seven_start + symbol_beats() + JOIN_LEAD : seven_next + JOIN_LEAD;
+endfunction
+
+task automatic close_join_window(string reason);
+  string margins = "";
+  if (!join_open)
+    return;
+  for (int u = 0; u < 4; u++)
+    margins = {margins, $sformatf(" %0d:", u), lower_next[u] == JOIN_OFFSET ? "none" : $sformatf("%0d", join_margin[u]),
+               $sformatf("/%0d", join_held[u])};
+  $display("join window closed at %0.3f ns (%s), stream:last beat from the hold bound/cycles held at it%s",
+           $realtime, reason, margins);
+  join_open = 1'b0;
+  join_layer = -1;
+endtask
+
+// Register writes and STATUS reads that the window depends on
+task automatic note_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                           logic [31:0] read_data, logic error);
+  if (error !== 1'b0)
+    return;
+  if (write && address == REG_CARRIER) begin
+    for (int k = 0; k < 4; k++)
+      if (strobe[k])
+        carrier_shadow[8 * k +: 8] = data[8 * k +: 8];
+    carrier_shadow &= 32'h0000_1F0F;
+  end
+  if (!write && address == REG_STATUS && join_open && read_data[7:4] != 4'd2 && read_data[7:4] != 4'd3)
+    close_join_window($sformatf("sequencer state %0d", read_data[7:4]));
+endtask
+
+always @(posedge clk) begin : join_hold_rules
+  longint bound;
+  if (!rst_n) begin
+    close_join_window("rst_n");
+    join_layer = -1;
+    join_armed = 1'b1;
+    seven_started = 1'b0;
+    carrier_shadow = 32'h0000_030F;
+  end else begin
+    if (pm_sw_off_req === 1'b1) begin
+      close_join_window("pm_sw_off_req");
+      join_armed = 1'b1;
+    end else if (join_armed && (|ant_tready[3:0]) === 1'b1) begin
+      join_armed = 1'b0;
+      join_open = 1'b1;
+      seven_start += JOIN_OFFSET - seven_next;
+      seven_next = JOIN_OFFSET;
+      for (int u = 0; u < 4; u++) begin
+        lower_next[u] = JOIN_OFFSET;
+        join_margin[u] = -(longint'(1) << 40);
+        join_held[u] = 0;
+        join_reached[u] = 1'b0;
+      end
+    end
+
+    // Lower beats against the bound of the cycle before
+    if (join_open) begin
+      bound = join_bound();
+      for (int u = 0; u < 4; u++) begin
+        if (ant_tvalid[u] && ant_tready[u] === 1'b1) begin
+          if (lower_next[u] > bound)
+            fail($sformatf("stream %0d took a beat at position %0d while waiting to join, past the hold bound %0d (stream 7 %s, symbol %0d beats)",
+                           u, lower_next[u], bound,
+                           seven_started ? $sformatf("last start at %0d", seven_start) : $sformatf("next beat at %0d, no start yet", seven_next),
+                           symbol_beats()));
+          if (lower_next[u] - bound > join_margin[u])
+            join_margin[u] = lower_next[u] - bound;
+          if (seven_started && lower_next[u] >= bound - 2 && seven_next + JOIN_LEAD + 1 < seven_start + symbol_beats())
+            join_reached[u] = 1'b1;
+          lower_next[u]++;
+        end else if (ant_tvalid[u] && lower_next[u] >= bound - 1) begin
+          join_held[u]++;
+        end
+      end
+    end
+
+    if (ant_tvalid[7] && ant_tready[7] === 1'b1) begin
+      if (ant_tuser[7][0]) begin
+        seven_start = seven_next;
+        seven_started = 1'b1;
+      end
+      seven_next++;
+    end
+  end
 end
 
 // The APB side answers with pready and pslverr high until the second pclk edge after
@@ -604,6 +726,7 @@ task automatic apb_access(input bit write, input logic [11:0] address, input log
     fail($sformatf("apb_pslverr is %b at %h", error, address));
   if (!write && !error && $isunknown(read_data))
     fail($sformatf("read of %h returned %h", address, read_data));
+  note_access(write, address, data, strobe, read_data, error);
   #(1.0);
   apb_psel = 1'b0;
   apb_penable = 1'b0;

@@ -26,6 +26,7 @@ task automatic join_tiles();
   ant_join = 1'b1;
   lyr_zero = 1'b1;
   expect_layers(0, 8);
+  join_layer = 0;
   apb_write(REG_CTRL, ctrl | CTRL_ENABLE);
   restart_antennas(0, 2);
   wait_layers(2000);
@@ -609,15 +610,20 @@ endtask
 // streams 0 to 3 then come in up to 24 beats either side of stream 7, so their tiles drop
 // more than 64 beats before the start that the join must take. Symbol 0 misses antennas 0
 // to 15 of the model's layers, so only its layer numbers are checked.
+// One lower stream, chosen at random, comes in exactly 24 beats behind stream 7. Its tile
+// then stores the start of symbol 1 while stream 7 is still in symbol 0, and its FIFO
+// would take 16 beats more, past the hold one symbol and 33 beats after stream 7's start.
 task automatic join_mid_symbol(string name);
   int held_at;
   int waited;
+  int late;
   load_case(name);
   write_weight_rows(1);
   apply_registers(1'b0);
   held_at = symbol_first_beat(4, 1) - 2 * (48 + random_below(100));
   expect_layers(0, lyr_count);
   lyr_data_from = symbol_first_layer(1);
+  join_layer = lyr_data_from;
   restart_antennas(0, held_at);
   for (int t = 0; t < 4; t++)
     ant_stop[t] = 0;
@@ -638,11 +644,19 @@ task automatic join_mid_symbol(string name);
   // Streams 0 to 3 placed around stream 7, then all of them go on
   for (int t = 0; t < 4; t++)
     ant_sent[t] = held_at + 2 * (random_below(25) - 12);
-  $display("join: streams at beats %0d %0d %0d %0d and %0d at the release, symbol 1 at beat %0d",
-           ant_sent[0], ant_sent[1], ant_sent[2], ant_sent[3], held_at, symbol_first_beat(4, 1));
+  late = random_below(4);
+  ant_sent[late] = held_at - 24;
+  $display("join: streams at beats %0d %0d %0d %0d and %0d at the release, symbol 1 at beat %0d, stream %0d late",
+           ant_sent[0], ant_sent[1], ant_sent[2], ant_sent[3], held_at, symbol_first_beat(4, 1), late);
   for (int t = 0; t < TILES; t++)
     ant_stop[t] = ant_count[t];
   wait_layers(20000);
+
+  // The late stream reaches the hold long before stream 7 comes near symbol 1, and it
+  // must then stand no more than two beats short of the bound
+  if (!join_reached[late])
+    fail($sformatf("stream %0d held more than two beats short of the bound before the join: %0d cycles held, closest beat %0d from it",
+                   late, join_held[late], join_margin[late]));
 endtask
 
 // Mute, unmute and supply faults
