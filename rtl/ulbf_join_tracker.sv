@@ -208,28 +208,51 @@ module ulbf_join_tracker (
   end
 
   // Throttle and hidden starts
-  // Both act on the next beat, and the counts behind them lag the ports by up to two
-  // beats, which the lead limit and the gaps at the window's edges absorb. The limit lies
-  // one symbol and 34 beats past stream 7's last start, or 34 beats past its next beat
-  // before stream 7 has shown a whole symbol.
+  // The registers at the ports act on the beat two cycles after the counts that decide
+  // them, which lag the ports by up to two beats. The throttle picks, from three
+  // compares made in the cycle before, the one that the port samples of the two cycles
+  // between call for, so that no beat passes the limit. The start flag is judged from the
+  // middle of the three positions that the beat can have, which the gaps at the window's
+  // edges absorb. The limit lies one symbol and 34 beats past stream 7's last start, or
+  // 34 beats past its next beat before stream 7 has shown a whole symbol.
   logic [BITS:0] limit_ahead;
+  logic [BITS:0] hold_limit;
+  logic [2:0]    past_limit [4];
+  logic [3:0]    skip_early;
+  logic [3:0]    lower_beat_qq;
 
   assign limit_ahead = (since7 >= symbol_beats) ? (BITS + 1)'(LEAD)
                      : {1'b0, symbol_beats} + (BITS + 1)'(LEAD) - {1'b0, since7};
+  assign hold_limit = {1'b0, next7} + limit_ahead;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       logic [BITS:0] position;
-      symbol_t       next_symbol;
+      symbol_t       middle_symbol;
 
-      position = {1'b0, next_position[t]} + (BITS + 1)'(lower_beat_q[t]);
-      next_symbol = symbol_of(position[BITS-1:0], start7_position);
+      position = {1'b0, next_position[t]};
+      middle_symbol = symbol_of(next_position[t] + BITS'(2), start7_position);
       if (!rst_n || !waiting_q || !counting) begin
+        past_limit[t] <= '0;
+        skip_early[t] <= 1'b0;
+      end else begin
+        for (int beats = 0; beats < 3; beats++) begin
+          past_limit[t][beats] <= position + (BITS + 1)'(beats + 1) >= hold_limit;
+        end
+        skip_early[t] <= middle_symbol == EARLIER || (lost_valid && middle_symbol <= lost);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lower_beat_qq <= lower_beat_q;
+    for (int t = 0; t < 4; t++) begin
+      if (!rst_n) begin
         lower_throttle[t] <= 1'b0;
         lower_skip[t] <= 1'b0;
       end else begin
-        lower_throttle[t] <= position + 1 >= {1'b0, next7} + limit_ahead;
-        lower_skip[t] <= next_symbol == EARLIER || (lost_valid && next_symbol <= lost);
+        lower_throttle[t] <= past_limit[t][32'(lower_beat_q[t]) + 32'(lower_beat_qq[t])];
+        lower_skip[t] <= skip_early[t];
       end
     end
   end

@@ -167,12 +167,13 @@ if {$slot ne {lower 8 channel 2 lower_step1 3 lower_step2 3 channel_step1 2}} {
 # placer, they went east with the tracker and took the input of tile 0 109 ps past its
 # budget at placement, so each is fixed in the port strip at its stream's pins. The
 # throttle and skip registers of streams 0 to 3 gate the ports' tready and the tiles'
-# tvalid and start flag, so they go beside the same pins.
+# tvalid and start flag, so they go beside the same pins, with the second sample of
+# each stream's beat that picks the throttle.
 foreach stream {0 1 2 3 7} {
   lassign [[$block findBTerm ant${stream}_tvalid] getFirstPinLocation] found pin_x pin_y
   if {!$found} { error "ant${stream}_tvalid has no pin" }
   set index 0
-  set names [list lower_beat_q lower_start_q lower_throttle lower_skip]
+  set names [list lower_beat_q lower_beat_qq lower_start_q lower_throttle lower_skip]
   if {$stream == 7} { set names [list beat7_q start7_q] }
   foreach name $names {
     set bit $stream
