@@ -105,7 +105,23 @@ module ulbf_join_tracker (
     end
   end
 
-  assign start7_position = (next7 > since7) ? next7 - since7 : '0;
+  // The last start's position, next7 - since7 or 0 where that is negative, kept in a
+  // register of its own that follows both counts, so the compares below start from it.
+  logic [BITS-1:0] since7_next;
+
+  assign since7_next = !beat7_q ? since7 : start7_q ? BITS'(1) : step(since7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start7_position <= '0;
+    end else if (!track_q) begin
+      start7_position <= (since7_next < BITS'(OFFSET)) ? BITS'(OFFSET) - since7_next : '0;
+    end else if (new_start7) begin
+      start7_position <= counting ? next7 : BITS'(OFFSET - 1);
+    end else if (beat7_q && !counting && start7_position != '0) begin
+      start7_position <= start7_position - BITS'(1);
+    end
+  end
 
   // Streams 0 to 3
   // A clamp resets the tiles, so it also clears the starts they stored, but never the
@@ -217,6 +233,7 @@ module ulbf_join_tracker (
   // 34 beats past its next beat before stream 7 has shown a whole symbol.
   logic [BITS:0] limit_ahead;
   logic [BITS:0] hold_limit;
+  logic [BITS:0] hold_limit_q;
   logic [2:0]    past_limit [4];
   logic [3:0]    skip_early;
   logic [3:0]    lower_beat_qq;
@@ -224,6 +241,11 @@ module ulbf_join_tracker (
   assign limit_ahead = (since7 >= symbol_beats) ? (BITS + 1)'(LEAD)
                      : {1'b0, symbol_beats} + (BITS + 1)'(LEAD) - {1'b0, since7};
   assign hold_limit = {1'b0, next7} + limit_ahead;
+
+  // The limit never falls, so a limit one cycle old only holds a stream earlier.
+  always_ff @(posedge clk) begin
+    hold_limit_q <= hold_limit;
+  end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
@@ -237,7 +259,7 @@ module ulbf_join_tracker (
         skip_early[t] <= 1'b0;
       end else begin
         for (int beats = 0; beats < 3; beats++) begin
-          past_limit[t][beats] <= position + (BITS + 1)'(beats + 1) >= hold_limit;
+          past_limit[t][beats] <= position + (BITS + 1)'(beats + 1) >= hold_limit_q;
         end
         skip_early[t] <= middle_symbol == EARLIER || (lost_valid && middle_symbol <= lost);
       end
