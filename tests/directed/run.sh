@@ -1,9 +1,17 @@
 #!/bin/sh
 # Directed tests of design review cases, from the project's root, all or those named
 # A listed miss must fail and every other test must pass, so the list stays true.
+# LANES=5 or 6 in the environment builds the design with that lane count.
+lanes=${LANES:-4}
 out=build/directed
-mkdir -p $out
 files=$(python3 -c "import json; print(' '.join(json.load(open('designs/ulbf.json'))['files']))")
+if [ $lanes != 4 ]; then
+  out=build/directed/lanes$lanes
+  mkdir -p $out
+  sed "s/LANES = 4;/LANES = $lanes;/" rtl/ulbf_sizing_pkg.sv > $out/ulbf_sizing_pkg.sv
+  files=$(echo "$files" | sed "s|rtl/ulbf_sizing_pkg.sv|$out/ulbf_sizing_pkg.sv|")
+fi
+mkdir -p $out
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 3 \
   --Mdir $out/obj -Itb --top-module ulbf_directed_tb -o directed_tb \
   tb/models/*.v $files tb/ulbf_tb_power_manager.sv tests/directed/ulbf_directed_tb.sv > $out/build.log 2>&1 || {
@@ -11,7 +19,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   exit 1
 }
 
-tests=${*:-gram_hold pgood_fault pgood_stall pgood_gram mute_clear_drain mute_clear_armed reset_off_request pause_after_switch pause_pending realign_reset join_wait_formation slot_switch_once join_lag realign_backlog realign_short join_stall join_backlog join_enable_wait window_estimate scan_mode_checks}
+tests=${*:-gram_hold pgood_fault pgood_stall pgood_gram mute_clear_drain mute_clear_armed reset_off_request pause_after_switch pause_pending realign_reset join_wait_formation slot_switch_once join_lag realign_backlog realign_short join_stall join_backlog join_enable_wait window_estimate join_rejoin_split bist_formation_due scan_mode_checks}
 status=0
 for test in $tests; do
   log=$out/$test.log
@@ -23,7 +31,7 @@ for test in $tests; do
   result=PASS
   : > $log
   for seed in $seeds; do
-    start="+test=$test"
+    start="+test=$test +lanes=$lanes"
     [ $seed = none ] || start="$start +verilator+rand+reset+2 +verilator+seed+$seed"
     echo "run $start" >> $log
     timeout 300 $out/obj/directed_tb $start > $log.run 2>&1

@@ -979,6 +979,9 @@ module ulbf_directed_tb;
   int release_beat [TILES];
   longint release_cycle [TILES];
 
+  // Beats that each of streams 0 to 3 starts past stream 4 at the release
+  int release_shift [4] = '{0, 0, 0, 0};
+
   // Clk edge on which each tile took the watched beats
   int watched_beat [2] = '{-1, -1};
   longint watched_at [2][TILES];
@@ -1013,7 +1016,7 @@ module ulbf_directed_tb;
           watched_at[w][t] = cycle;
       if (timeline_on && stream_waits[t] && ant_tready[t] === 1'b1 && !ant_tvalid[t]) begin
         live = beats_available(t);
-        ant_sent[t] = ant_sent[4] < live ? ant_sent[4] : live;
+        ant_sent[t] = ant_sent[4] + release_shift[t] < live ? ant_sent[4] + release_shift[t] : live;
         stream_waits[t] = 1'b0;
         release_beat[t] = ant_sent[t];
         release_cycle[t] = cycle;
@@ -1104,27 +1107,34 @@ module ulbf_directed_tb;
 
   // Looks for the subcarrier among mixes in which tiles 0 to 3, 4, 5 and 6 each sit up to
   // one symbol away from tile 7, around tile 7's expected subcarrier or, if unknown,
-  // anywhere in the streams. The reference is tile 7's subcarrier, else -1.
+  // anywhere in the streams. With split_lower_tiles each of tiles 0 to 3 moves on its own.
+  // The reference is tile 7's subcarrier, else -1.
+  bit split_lower_tiles = 1'b0;
+
   task automatic explain_subcarrier(input int position, input int around, output string text, output int reference);
     int first = around >= 0 ? around : 0;
     int last = around >= 0 ? around : ant_count[7] / 2 - 1;
+    int groups = split_lower_tiles ? 7 : 4;
+    int codes = split_lower_tiles ? 2187 : 81;
     text = "matches no subcarrier of the streams, on one symbol or with tiles up to a symbol apart";
     reference = -1;
     for (int n = first; n <= last; n++)
       for (int head_tile = 0; head_tile <= 4; head_tile += 4)
-        for (int code = 0; code < 81; code++) begin
-          int offset [4];
+        for (int code = 0; code < codes; code++) begin
+          int offset [7];
           int value = code;
           bit usable = 1'b1;
           bit same = 1'b1;
-          for (int g = 0; g < 4; g++) begin
+          bit lower_moved = 1'b0;
+          for (int g = 0; g < groups; g++) begin
             offset[g] = value % 3 - 1;
             value /= 3;
+            lower_moved |= offset[g] != 0 && (split_lower_tiles ? g < 4 : g == 0);
           end
-          if (head_tile == 4 && offset[0] != 0)
+          if (head_tile == 4 && lower_moved)
             continue;
           for (int t = 0; t < TILES; t++) begin
-            int g = t < 4 ? 0 : t - 3;
+            int g = split_lower_tiles ? t : (t < 4 ? 0 : t - 3);
             tile_subcarrier[t] = n + (t < 7 ? offset[g] * symbol_subcarriers : 0);
             if (t >= head_tile && (tile_subcarrier[t] < 0 || tile_subcarrier[t] >= ant_count[t] / 2))
               usable = 1'b0;
@@ -1772,6 +1782,138 @@ module ulbf_directed_tb;
     report_rounds();
   endtask
 
+  // Tiles 0 to 3 released while lyr_tready holds tiles 4 to 7 at a start of symbol, with
+  // stream 3 on that start and streams 0 to 2 one to three beats into the symbol. Tile 3
+  // stores the start and tiles 0 to 2 the next one, so a rejoin follows, and the front end
+  // keeps every stream contiguous through it.
+  longint reset_rose = 0;
+  always @(posedge rst_n) reset_rose = cycle;
+
+  bit lower_start_watch = 1'b0;
+  int lower_start_beats [4][$];
+
+  always @(posedge clk) begin : lower_start_beat
+    bit moved [4];
+    for (int t = 0; t < 4; t++)
+      moved[t] = lower_start_watch && rst_n === 1'b1 && ant_tvalid[t] === 1'b1 && ant_tready[t] === 1'b1
+                 && ant_tuser[t][0] === 1'b1;
+    #(clk_period * 0.05);
+    for (int t = 0; t < 4; t++)
+      if (moved[t])
+        lower_start_beats[t].push_back(ant_sent[t] - 1);
+  end
+
+  function automatic string start_symbols(int t);
+    string text = "";
+    foreach (lower_start_beats[t][index])
+      if (index < 8)
+        text = {text, $sformatf(" %0d", lower_start_beats[t][index] / (2 * symbol_subcarriers))};
+    if (lower_start_beats[t].size() > 8)
+      text = {text, " ..."};
+    return text == "" ? " none" : text;
+  endfunction
+
+  task automatic rejoin_split_round(string what, int shifts [4]);
+    localparam int OFF_WAIT = 2173;
+    localparam int STALL_MARGIN = 300;
+    int uppers [4] = '{31, 20, 2, 6};
+    int stall_subcarrier = symbol_subcarriers - 16;
+    longint release_after_reset;
+    longint predicted;
+    longint released;
+    longint stalled;
+    int held;
+    bit placed = 1'b1;
+    $display("%s", what);
+    beat_half_cycles = 8;
+    burst_cycles = 0;
+    set_lags(14, uppers);
+    release_shift = '{0, 0, 0, 0};
+
+    // Traffic on all tiles, which also times the release after rst_n
+    begin_round(3, OFF_WAIT);
+    wait_tiles_back(8000);
+    release_after_reset = cycle - reset_rose;
+    clk_cycles(400);
+
+    // rst_n in traffic
+    release_shift = shifts;
+    foreach (lower_start_beats[t])
+      lower_start_beats[t].delete();
+    lower_start_watch = 1'b1;
+    begin_round(3, OFF_WAIT);
+    predicted = reset_rose + release_after_reset;
+
+    // lyr_tready low once 16 subcarriers short of a start of symbol have left, the last such
+    // point at least STALL_MARGIN cycles before the release. The eight jobs that the output
+    // credits still allow and the eight subcarriers of each FIFO then leave tiles 4 to 7
+    // holding that start at their ports.
+    forever begin
+      for (int waited = 0; recorded.size() < 8 * stall_subcarrier && waited < 4000; waited++)
+        clk_cycles(1);
+      if (recorded.size() < 8 * stall_subcarrier) begin
+        fail($sformatf("%s: %0d layers, expected %0d before the stall", what, recorded.size(), 8 * stall_subcarrier));
+        break;
+      end
+      if (cycle + symbol_cycles() + STALL_MARGIN > predicted)
+        break;
+      stall_subcarrier += symbol_subcarriers;
+    end
+    lyr_stall = 100;
+    stalled = cycle;
+
+    // The release: streams 4 to 7 held at the start, stream 3 on it and streams 0 to 2 after it
+    wait_tiles_back(4000);
+    released = cycle;
+    clk_cycles(2);
+    held = ant_sent[7];
+    $display("%s: lyr_tready low from cycle %0d after layer subcarrier %0d, tiles 0 to 3 released on cycle %0d (%0d predicted)",
+             what, stalled, stall_subcarrier, released, predicted);
+    $display("%s: streams 4 to 7 at beats %0d %0d %0d %0d, ant_tready[7:4] %b, streams 0 to 3 released at beats %0d %0d %0d %0d",
+             what, ant_sent[4], ant_sent[5], ant_sent[6], ant_sent[7], ant_tready[7:4],
+             release_beat[0], release_beat[1], release_beat[2], release_beat[3]);
+    for (int t = 4; t < TILES; t++)
+      placed &= ant_sent[t] == held && ant_tvalid[t] === 1'b1 && ant_tready[t] === 1'b0;
+    for (int t = 0; t < 4; t++)
+      placed &= release_beat[t] == held + shifts[t] && release_cycle[t] >= released - 1;
+    if (held % (2 * symbol_subcarriers) != 0 || !placed)
+      fail($sformatf("%s: case not reached, streams 4 to 7 not all held at one start of symbol (stream 7 at beat %0d) with streams 0 to 3 %0d %0d %0d %0d beats past it",
+                     what, held, shifts[0], shifts[1], shifts[2], shifts[3]));
+
+    // lyr_tready high once tiles 0 to 2 have dropped to the next start, then no more placing
+    while (cycle < released + 600)
+      clk_cycles(1);
+    lyr_stall = 0;
+    $display("%s: lyr_tready low for %0d cycles", what, cycle - stalled);
+    clk_cycles(16 * symbol_cycles());
+    stop_streams();
+    lower_start_watch = 1'b0;
+    for (int t = 0; t < 4; t++)
+      $display("%s: tile %0d took the starts of symbols%s", what, t, start_symbols(t));
+
+    split_lower_tiles = 1'b1;
+    check_symbols(what);
+    split_lower_tiles = 1'b0;
+    if (joins_seen == 0)
+      fail($sformatf("%s: no join on one symbol in 16 symbols after lyr_tready rose", what));
+    else if (joins_seen != 1 || joined_subcarriers < 3 * symbol_subcarriers)
+      fail($sformatf("%s: %0d joins, %0d subcarriers on all eight tiles, expected one join and three symbols",
+                     what, joins_seen, joined_subcarriers));
+    close_round(what);
+  endtask
+
+  task automatic test_join_rejoin_split();
+    int shifts [3][4] = '{'{1, 2, 3, 0}, '{3, 1, 2, 0}, '{2, 3, 1, 0}};
+    watchdog_ns = 2000000.0;
+    prepare_timeline();
+    build_streams(36);
+    foreach (shifts[index])
+      rejoin_split_round($sformatf("rejoin split, streams 0 to 3 released %0d %0d %0d %0d beats past the start of symbol",
+                                   shifts[index][0], shifts[index][1], shifts[index][2], shifts[index][3]), shifts[index]);
+    release_shift = '{0, 0, 0, 0};
+    report_rounds();
+  endtask
+
   // Memory window writes between the beats of a slot's estimates
   // The estimate port shows each granted access to an estimate memory as a cycle of
   // est_tready low, which inside a slot has no other cause.
@@ -1942,6 +2084,113 @@ module ulbf_directed_tb;
     report_rounds();
   endtask
 
+  // STATUS as the register file returns it, sampled every cycle
+  // BIST_BUSY comes from the BIST engine and FORMING from the status register, so APB reads
+  // could miss a short overlap of the two.
+  bit status_watch = 1'b0;
+  bit due_watch = 1'b0;
+  int busy_cycles = 0;
+  int both_cycles = 0;
+  int due_idle_cycles = 0;
+
+  always @(posedge clk) begin : status_probe
+    logic [31:0] value;
+    value = dut.u_apb.u_registers.status;
+    if (status_watch && rst_n) begin
+      if (value[STATUS_BIST_BUSY] === 1'b1) begin
+        if (busy_cycles == 0)
+          fail($sformatf("STATUS %h: BIST_BUSY set, though the only BIST_CTRL.START came while a formation was due", value));
+        busy_cycles++;
+      end
+      if (value[STATUS_BIST_BUSY] === 1'b1 && value[STATUS_FORMING] === 1'b1) begin
+        if (both_cycles == 0)
+          fail($sformatf("STATUS %h: BIST_BUSY and FORMING both set, BIST runs beside the formation", value));
+        both_cycles++;
+      end
+      if (due_watch && value[STATUS_ENGINES_IDLE] !== 1'b0) begin
+        if (due_idle_cycles == 0)
+          fail($sformatf("STATUS %h: ENGINES_IDLE set while the formation of estimate set B is due", value));
+        due_idle_cycles++;
+      end
+    end
+  end
+
+  // Estimate set B completes with CTRL = 0x4 after the switch has been decided in the
+  // marked symbol, so its formation is due but waits for the symbol, which the cleared
+  // CTRL.ENABLE keeps open. A due formation counts as starting, so BIST must be refused.
+  task automatic test_bist_formation_due();
+    localparam int PAUSE_SUBCARRIER = 224;
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic error;
+    watchdog_ns = 400000.0;
+    start_case("formation_flat", 1'b0);
+    apb_write(REG_IRQ_ENABLE, (32'h1 << IRQ_FORMED) | (32'h1 << IRQ_SWITCHED) | (32'h1 << IRQ_PGOOD_LOST));
+    status_watch = 1'b1;
+
+    // Formation A into slot 1 with CTRL = 0x5
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_FORM_EN);
+    stream_estimates(40000);
+    wait_irq(200000, "formation A");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_FORMED);
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_FORMED);
+
+    // The marked symbol on 32 antennas, tile 7 stopped eight subcarriers into its last subband
+    expect_layers(0, lyr_count);
+    restart_antennas(0, ant_count[0]);
+    ant_stop[7] = 2 * PAUSE_SUBCARRIER;
+    for (int waited = 0; lyr_index < 8 * PAUSE_SUBCARRIER && waited < 8000; waited++)
+      clk_cycles(1);
+    clk_cycles(40);
+    if (lyr_index != 8 * PAUSE_SUBCARRIER)
+      fail($sformatf("%0d layers before the pause, expected %0d", lyr_index, 8 * PAUSE_SUBCARRIER));
+    wait_status(STATUS_ACTIVE_SLOT, 1'b1, 4000, "switch in the last subband of the marked symbol");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_SWITCHED);
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCHED);
+    expect_state(SEQ_RUN, 1'b0, "before CTRL.ENABLE is cleared");
+
+    // CTRL = 0x4 inside the marked symbol, then estimate set B
+    apb_write(REG_CTRL, CTRL_FORM_EN);
+    load_estimates("formation_2sb");
+    stream_estimates(40000);
+    clk_cycles(20);
+    due_watch = 1'b1;
+
+    // B stays due for longer than its Gram jobs would take
+    clk_cycles(2000);
+    read_status(status);
+    $display("STATUS %h with estimate set B complete and CTRL = 0x4 inside the marked symbol", status);
+    if (status[STATUS_FORMING])
+      fail($sformatf("STATUS %h: formation B started before the scheduler left the marked symbol", status));
+    if (status[STATUS_ENGINES_IDLE])
+      fail($sformatf("STATUS %h: ENGINES_IDLE reads 1 while formation B is due", status));
+
+    // BIST_CTRL.START is refused and starts nothing
+    apb_access(1'b1, REG_BIST_CTRL, 32'h1, 4'hF, unused, error);
+    if (error !== 1'b1)
+      fail("BIST_CTRL.START completed without apb_pslverr while formation B is due");
+    clk_cycles(200);
+    read_status(status);
+    if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE] || status[STATUS_ENGINES_IDLE])
+      fail($sformatf("STATUS %h after the BIST_CTRL.START write: expected BIST_BUSY, BIST_DONE and ENGINES_IDLE clear", status));
+
+    // A fall of pm_sw_pgood flushes the scheduler, and BIST must not run beside what follows
+    due_watch = 1'b0;
+    lyr_ignore = 1'b1;
+    power_manager.drop_supply();
+    wait_irq(2000, "pgood lost");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h1 << IRQ_PGOOD_LOST);
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_PGOOD_LOST);
+    for (int round = 0; round < 6; round++) begin
+      clk_cycles(1000);
+      read_status(status);
+      $display("STATUS %h, %0d cycles after the fall", status, 1000 * (round + 1));
+    end
+    status_watch = 1'b0;
+    $display("STATUS probe: BIST_BUSY in %0d cycles, BIST_BUSY with FORMING in %0d, ENGINES_IDLE while B was due in %0d",
+             busy_cycles, both_cycles, due_idle_cycles);
+  endtask
+
   // scan_mode after a power-up that timed out, so the clock of tiles 0 to 3 never ran.
   // The port rules and the layer scoreboard of function mode are off meanwhile, since
   // scan_mode lifts the clamps of tiles 0 to 3 while VDD_SW is off and their power-up
@@ -1983,7 +2232,7 @@ module ulbf_directed_tb;
     lyr_restart_checked = test_name == "pgood_fault" || test_name == "pgood_stall" || test_name == "pgood_gram"
                           || test_name == "realign_reset" || test_name == "join_lag" || test_name == "realign_backlog"
                           || test_name == "realign_short" || test_name == "join_stall" || test_name == "join_backlog"
-                          || test_name == "join_enable_wait";
+                          || test_name == "join_enable_wait" || test_name == "join_rejoin_split";
     case (test_name)
       "gram_hold": test_gram_hold();
       "pgood_fault": test_pgood_fault(1'b0);
@@ -2004,6 +2253,8 @@ module ulbf_directed_tb;
       "join_backlog": test_join_backlog();
       "join_enable_wait": test_join_enable_wait();
       "window_estimate": test_window_estimate();
+      "join_rejoin_split": test_join_rejoin_split();
+      "bist_formation_due": test_bist_formation_due();
       "scan_mode_checks": test_scan_mode_checks();
       default: fail({"no test named ", test_name});
     endcase
