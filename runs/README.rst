@@ -95,6 +95,10 @@ same, detailed route            9eab97f  routed, 13 passes                      
 same, extracted, ECO pass 1     9eab97f  ECO before repair   -32.5             -21.5    0         0
 same, flat, before the ECO      9eab97f  flat timing, SS     -41.9    -270.9   -21.5
 same, ECO pass 1 repair         9eab97f  ECO after repair    +12.3    0        +5.0
+``ulbf_s19.rst``, tile rebuilt  801a644  sign-off, s19       +6.3     0        +4.9     2 (M4)    2 (M4)
+same, top                       e7b56ea  placement           -1026.1  -6,081
+same, tracker compares split    fac0ec3  placement           -101.2   -1,243
+mutants, hold check             fac0ec3  mutants, 26 of 30
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
 The tile's run of commit 77d00ec failed only on ir (0.499% against 0.4%), before that

@@ -14,51 +14,44 @@ switchable supply VDD_SW. The target is ASAP7 at 1.0 GHz at SS, 0.63 V, 100 C.
 
 The picture is the routed strip of the present RTL (the join tracker): the detailed route database of `make route-top` at commit 9eab97f, before the ECO stage, drawn by `flow/common/layout_picture.py` with M2 to M7 from its DEF (`runs/ulbf_s18.rst`): the eight tiles from the west under the top's M7 straps, and the top's logic and SRAM pairs at the east end. The routed tile is `runs/ulbf_tile_final.png` (the database of its s16 sign-off run, M2 to M5). Earlier strips: the scratch final of the previous RTL's ECO pass 1 `runs/ulbf_top_s15_route.png` (flow of commits b178303 and 0e72bfa), the route before DR-25 `runs/ulbf_top_s14_route.png`, the third pass's routed strip on the old die `runs/ulbf_top_final.png` (flow of commit d893bc5), its strip after global route `runs/ulbf_top_global_route.png` (commit 2e6c0c6), the strip after its clock tree in the first pass `runs/ulbf_top_cts.png` (commit 445b905), the placed strip on the earlier, lower die `runs/ulbf_top_place.png` (commit b8c9e2b) and the placed tile `runs/ulbf_tile_place.png` (commit 0f8cafd).
 
-**Status: not signed off.** The tile is signed off at its re-derived port budgets and
-does not change in this round. The top is being laid out again on the RTL of the join
-tracker and the ENGINES_IDLE fix, and has no final database from the flow on that RTL.
+**Status: not signed off.** This round mends the rejoin of tiles 0 to 3 and the
+ENGINES_IDLE gap for a formation that is due (RTL at commit 801a644). The machine started
+without the build folder, so the tile was built again from synthesis with its unchanged
+flow. That build's sign-off run fails two checks that the s16 build passed (one M4 spacing
+violation, below), so the tile is open again. The top was synthesized on this round's RTL
+and is being placed; it has no routed or final database on this RTL.
 
-- RTL of this round (commits aef6a17 and 9eab97f): the join of tiles 0 to 3 is decided
-  from stream positions. A join tracker counts the beats taken at the ports of streams
-  0 to 3 and 7 from the release of the clamps, and a start of symbol is joined only when
-  the first start of each of streams 0 to 3 lies within 35 beats of stream 7's, so
-  stalls of `lyr_tready`, pauses of CTRL.ENABLE and backlogged sources no longer pair
-  two symbols, and the 48-cycle wait decides once (specification, Join rule).
-  ENGINES_IDLE counts an estimate beat and a formation from the cycle in which they
-  start, so a memory-window access or BIST_CTRL.START is never granted next to one
-  (specification, Memory window). The tracker's ten port registers are fixed beside
-  their streams' pins by the flow.
-- Tests: the directed tests `join_stall`, `join_backlog`, `join_enable_wait` and
-  `window_estimate` fail on the RTL before the mend (730f4cc) at `LANES` 4 and 6 and pass
-  after it; the directed bench passes 20 of 20. The bench's mute run now joins tiles 0
-  to 3 96 to 294 beats before a start of symbol, which catches the new sign-off mutant
-  15 in the tracker; the bench, coverage and mutants pass (26 of 30, 18 of 20 in
-  control) in `signoff run --only lock,design,bench,mutants,coverage` on commit 270dc08's
-  tree (`runs/ulbf_s18.rst`).
-- Top, 1084.32 x 135.54 um (146,969 um2, goal 148,000): synthesized again (116,404
-  cells at 9eab97f; the tracker has 1,823), placement +1.98 ps with ideal clocks (52.3%), clock tree
-  +6.0 ps at SS after repair with hold +11.9 ps at FF, global route +3.3 ps after repair
-  (hold +10.0 ps, no overflow, 53.7%, SLVT 33.8%), detailed route clean after 13 passes
-  with no antenna violation (`make route-top`, commit 9eab97f, `runs/ulbf_s18.rst`).
-  Extracted, the routed top reads -32.5 ps at SS and hold -21.5 ps at FF in the ECO
-  stage, and flat timing by hand -41.9 ps at SS, on the path from `est_tvalid` into
-  ENGINES_IDLE that this round's fix added, and -21.5 ps of hold on scan hops inside the
-  tracker. The ECO stage's first calibrated repair reads +12.3 ps and hold +5.0 ps on its
-  estimates. Its route reported DRT-1231 at two untouched scan-enable pins and was then
-  stopped in its first attempt, to give the machine to a scratch test of the route step
-  (`runs/ulbf_s18.rst`), so the ECO stage's passes, the final
-  database, GDS, views and the whole sign-off run of this RTL have not been made.
-- The ECO stage now scales its repair's estimated wire capacitance by the ratio that
-  each pass measures (commit 9886e60). Its run on the previous RTL's routed database
-  measured 1.258 on 5,153 nets and was stopped in its first pass's route (DRT-1231
-  twice) when the RTL changed. On either RTL, what the calibration gains has not been
-  measured on an extracted database yet.
-- Not yet run on the present RTL's top: the ECO stage to its end, flat timing on a final
-  database, scan shift, the four-state, muted-symbol and memory runs, and `make signoff`. The last
-  full layout of an earlier RTL (`runs/ulbf_top_s15.rst`) reached a clean route and the
-  ECO stage's first pass, and its scratch final missed flat timing in func and mute at SS
-  by 21.2 ps on `lyr_tready`; on the routed database of the RTL before this round that
-  port had +65.7 ps (`runs/ulbf_s16.rst`).
+- RTL of this round (commits 27bb305, e7b56ea, fac0ec3 and 801a644): the join tracker
+  counts stream positions from the release of the clamps that ends a mute and keeps them
+  through every rejoin and realignment until the join (its reset no longer takes the
+  flush). While tiles 0 to 3 wait, each of their streams is held one symbol and 34 beats
+  past stream 7's last start, and the start flag is hidden from a tile when it belongs to
+  a symbol earlier than stream 7's last or to one that a reset lost, so after a rejoin all
+  four store the same symbol's start (specification, Join rule). A formation counts for
+  ENGINES_IDLE from the cycle its estimates are held with FORM_EN set, so BIST_CTRL.START
+  and the memory window are refused while it is due (specification, Memory window), and
+  the estimate beat reaches ENGINES_IDLE through the accumulator's register, which takes
+  the `est_tvalid` port out of that path. The integration notes give one placement limit
+  (32 beats of stream 7 at the release of a mute) and ask the front end to keep the
+  streams contiguous after it.
+- Tests: the directed tests `join_rejoin_split` and `bist_formation_due` are written from
+  the specification by an engineer other than the RTL's author (results in
+  `runs/ulbf_s19.rst`). The bench checks every beat of streams 0 to 3 while they wait
+  against the hold limit, which catches the draw's new survivor in the tracker. The other
+  join and realignment tests pass on the new RTL at `LANES` 4 and 6. `realign_reset` is
+  listed as a known miss: after its realignment it restarts every stream at symbol 0,
+  which the integration notes no longer allow.
+- Tile: built again from synthesis on this machine with the flow of the s16 sign-off
+  (`make gds-tile abstract-tile`). Its router took 7 passes (the s16 build 8) and its ECO
+  stage made the same two clock-gate swaps. The sign-off run (build/signoff/ulbf_tile_s19)
+  fails routing and drc on one M4 spacing and end-of-line violation between VDD and
+  `u_lanes/_16100_` at (63.328, 2.445) um, which the router's own report does not list;
+  the other 25 checks pass. The repair is open (`signoff/pending`).
+- Top: the first placement of this RTL missed by 1,026 ps on the throttle and skip
+  registers at the west ports, and the second by 101 ps on the tracker's compares; both
+  are mended in the RTL (`runs/ulbf_s19.rst`). The layout of commit 801a644 is under way;
+  its figures, the ECO stage, final database, GDS, views, the whole sign-off run and the
+  project's checks on the final databases are not done.
 - The third ECO round's repair scripts of the old die, `flow/ulbf/eco_tree.tcl` and
   `flow/ulbf/eco_fixes.tcl`, are no longer part of the flow or CI; they run with the flow
   of commit d893bc5.
@@ -84,10 +77,10 @@ above with theirs.
 | Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf) on the RTL of the join tracker (the mute run now joins mid-symbol), 2 of 2 (ulbf_tile) | `signoff run signoff/ulbf.toml --only lock,design,bench,mutants,coverage` on commit 270dc08's tree (`runs/ulbf_s18.rst`); tile: its sign-off run (build/signoff/ulbf_tile_s16) | met on RTL |
 | Coverage on RTL | 90% of lines and of branches | top 97.6% lines, 95.8% branches on the RTL of the join tracker; tile 100% and 100% | the same run on 270dc08's tree; tile: full `signoff run` (ba1fbfa) | met |
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 34 of 34 transitions (realignment and `rejoin` both take JOIN_WAIT to CLOCK_START), and the RTL's transitions equal the interface's table | `tests/sequencer/run.sh` (d54969b) | met on the unit bench |
-| Review cases with directed tests | pass, or listed as known misses | 20 of 20 pass, none listed. Join and memory window (this round): `join_stall`, `join_backlog`, `join_enable_wait`, `window_estimate`, which fail on the RTL before the mend at `LANES` 4 and 6 and pass after it. DR-27: `join_lag`; DR-28: `realign_backlog` and `realign_short`; DR-29: `scan_mode_checks`. Earlier: DR-26 `slot_switch_once`, DR-18 `pgood_fault`, `pgood_stall`, `pgood_gram`, DR-20 `pause_after_switch`, `pause_pending`, DR-23 `realign_reset`, DR-25 `join_wait_formation` | `tests/directed/run.sh` (the 16 earlier tests on 9eab97f's RTL, the four new ones on 9eab97f at `LANES` 4 and 6, `runs/ulbf_s18.rst`) | met on RTL; weaknesses listed in `doc/verification.rst` |
+| Review cases with directed tests | pass, or listed as known misses | 22 tests, one listed as a known miss: `realign_reset` (DR-23) restarts every stream at symbol 0 after its realignment in JOIN_WAIT, which the integration notes no longer allow, and fails on this round's RTL. This round: `join_rejoin_split` and `bist_formation_due`, which fail on 0dc19c1's RTL and pass on 801a644's at `LANES` 4 and 6. Earlier rounds: `join_stall`, `join_backlog`, `join_enable_wait`, `window_estimate`, DR-27 `join_lag`, DR-28 `realign_backlog` and `realign_short`, DR-29 `scan_mode_checks`, DR-26 `slot_switch_once`, DR-18 `pgood_fault`, `pgood_stall`, `pgood_gram`, DR-20 `pause_after_switch`, `pause_pending`, DR-25 `join_wait_formation` | by hand with `-O0` builds on 27bb305 to 801a644 (`runs/ulbf_s19.rst`); `scan_mode_checks` and the whole list in `tests/directed/run.sh` in CI | met on RTL with one known miss; weaknesses listed in `doc/verification.rst` |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the RTL of the join tracker (2 and 1 more proved equivalent), survivors 1, 4, 7, 31, 93 and 96 as in the previous draws; the new mutant 15 of the tracker is caught by the mute run. Survivors 1, 7, 93 and 96 proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 31 (30 in the earlier numbering) caught at LANES 5 (`tests/merge_mutant/run.sh`), 4 (the weight loader's `other_slot_busy` stuck at 0) neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal, so only a STATUS read in that window could see it and the specification does not fix that cycle | the same run on 270dc08's tree | met |
-| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the antenna budgets of 560 and 592 ps, routed and extracted: setup +8.1 ps at SS, hold +5.0 ps at FF; flat timing of the tile alone passes func and shift at SS and FF | tile sign-off run build/signoff/ulbf_tile_s16 (SIGNOFF PASS, flow of 1e45394), `runs/ulbf_s16.rst`; `flow/flat_timing.tcl` on its final netlist | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on this round's RTL (2 and 1 more proved equivalent). The draw's numbers moved by one: the new mutant 1 (the tracker's symbol length 4 beats too long) is caught by the bench's hold check in the mute run, and the survivors are 2, 5, 8 and 31, and 93 and 96 in control, the same mutants as the earlier draws' 1, 4, 7, 31, 93 and 96. Of those, the earlier 1, 7, 93 and 96 were proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 31 is caught at LANES 5 (`tests/merge_mutant/run.sh`), and the earlier 4 (the weight loader's `other_slot_busy` stuck at 0) is neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal | `signoff run --only lock,design,bench,mutants,coverage` on the trees of e7b56ea and fac0ec3 (`runs/ulbf_s19.rst`) | met |
+| Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the antenna budgets of 560 and 592 ps, routed and extracted: setup +8.1 ps at SS, hold +5.0 ps at FF (s16 build); the build of this round on this machine, from the same flow: setup +6.3 ps, hold +4.9 ps (slack and timing checks pass in its sign-off run); flat timing of the tile alone passes func and shift at SS and FF on the s16 build | tile sign-off runs build/signoff/ulbf_tile_s16 (SIGNOFF PASS, flow of 1e45394) and build/signoff/ulbf_tile_s19 (SIGNOFF FAIL on routing and drc), `runs/ulbf_s16.rst`, `runs/ulbf_s19.rst`; `flow/flat_timing.tcl` on the s16 final netlist | timing met; the s19 build open on DRC |
 | Core clock, top | 1.0 GHz at SS; -50 ps at placement | RTL of the join tracker: placement +1.98 ps with ideal clocks (the first placement, before the tracker's port registers were fixed at the pins, -109.05 ps), clock tree +6.0 ps at SS after repair (hold +11.9 ps at FF), global route +3.3 ps after repair (hold +10.0 ps, no overflow); routed clean; extracted -32.5 ps (hold -21.5 ps) before the ECO stage, whose first calibrated repair reads +12.3 ps (hold +5.0 ps) on its estimates, not yet routed and extracted. RTL before this round: routed clean, extracted -37.6 ps (hold -1.9 ps), -24.0 ps (hold +3.6 ps) after the ECO stage's first pass without the calibration. Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make route-top` and the ECO stage's first pass (9eab97f), `runs/ulbf_s18.rst`; before this round `runs/ulbf_s16.rst` (1e45394, 359474c); third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
 | Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | RTL of the join tracker after the clock tree and its repair: top's registers 518.5 ps mean (482.6 to 565.5), tile pins 296.8 ps (7.4 ps apart), tiles' registers 518.0 ps (pin plus the view's latency), 3,013 hold buffers; port registers 500.3 ps mean, 17.4 ps under and 25.9 ps over it, inside the plan's 30 ps (sign-off allows 50 ps about the mean) | clock tree stage (9eab97f), `runs/ulbf_s18.rst` | met at the tree stage; not yet read on a routed database |
 | Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` on the final database of the s16 sign-off run; placed: in `make ci` | met |
@@ -96,10 +89,10 @@ above with theirs.
 | Channels between tiles | 12 um at most | 5.4 um | `flow/check_floorplan.py` | met |
 | SLVT share | 35% of cells at most | tile 19.3% routed (s16 run); top 33.8% after global route on the RTL of the join tracker (40,989 of 121,364 cells) | `flow/check_floorplan.py` (tile: final database of the s16 run; top: global route of 9eab97f) | tile met; top open on the present RTL |
 | Cells, tile | 42,600 planned (corrected from the first estimate of 26,000 after the first synthesis), locked ceiling 78,000 | 42,584 after synthesis | tile sign-off run (build/signoff/ulbf_tile_s16) | within ceiling |
-| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 116,404 after synthesis of the RTL of the join tracker (1,823 of them in the tracker) | `make synth-top` (9eab97f) | within ceiling |
+| Cells, top's own | 103,000 planned (corrected from the first estimate of 17,000 after the first synthesis at LANES 4, the smallest accepted), locked ceiling 206,000 | 121,669 after synthesis of this round's RTL (5,894 of them in the join tracker, 1,823 in the last round's) | `make synth-top` (801a644) | within ceiling |
 | Port budgets | antennas and estimates 450 ps, layers 400 ps, APB 4.5 ns; scan ports and `scan_en` 1 ns in shift | tile ports met in its sign-off run at the re-derived budgets (antenna inputs 560 ps, `ant_tready` 592 ps); top: sdc, constrained and exceptions passed on the third pass's final databases, before `scan_en` was timed in shift | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole runs (7796b56, b24457e, f8496d7), `signoff run --only` (d893bc5) | tile met; top open on the present constraints |
 | Static IR drop | 3% per rail at 1.25 times peak (2.0% top, 0.4% tile at workload power) | tile 0.282% VDD, 0.290% VSS at the workload's 16.68 mW; top after the third pass's fourth ECO round, at the workload's 245.6 mW: VDD 1.64%, VDD_SW 1.01%, VSS 1.52% (SRAM power an estimate) | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole run (f8496d7), `signoff run --only` (d893bc5) | tile met; top open on the present RTL |
-| DRC, LVS, antennas | clean | tile passes sign-off's DRC and LVS (the kit has no antenna rules); top: router and antenna check clean after every ECO round; on the fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6, in `--only` runs and again in the whole run; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | tile sign-off run (build/signoff/ulbf_tile_s16); top: whole run (f8496d7), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile met; top DRC and routing met, LVS wells open ('tool:') |
+| DRC, LVS, antennas | clean | tile: the s16 build passed sign-off's DRC and LVS (the kit has no antenna rules); the build of this round on this machine fails routing and drc on one M4 spacing violation between VDD and `u_lanes/_16100_` at (63.33, 2.45) um; top: router and antenna check clean after every ECO round of the third pass; on its fourth round's GDS drc finds no marker (339 of 1,695 windows) and the routing check passes 6 of 6; LVS reports the tiles' 1,920 n-well bands as untapped, a fault of the check (the own wells check passes on the fourth round's GDS: 4,073 n-wells, all tapped) | tile: sign-off runs build/signoff/ulbf_tile_s16 and build/signoff/ulbf_tile_s19 (flow of 801a644's tree, tile unchanged since 1e45394); top: whole run (f8496d7), `signoff run --only drc` and `--only routing,lvs` (d893bc5), `make check-wells-top` | tile open (`signoff/pending`); top DRC and routing met on the old die, LVS wells open ('tool:') |
 | Scan shift through every chain | data through unchanged | tile: 4 chains of 1,387 to 1,388 flops on the final netlist of the s16 run; top: 36 chains (56,695 flops) on the final top after the fourth ECO round with the routed tile's netlist | `tests/scan/run.py` on the tile's final netlist (1e45394); `make scan-shift-top` in Verilator on the final database of d893bc5's flow | tile met; top open on the present RTL |
 | Four-state run: no control output unknown after reset | none unknown | FOURSTATE PASS on the route before DR-25 at the new die (scratch final netlist, no ECO) with the signed-off tile; the third pass's final netlist passed too | `tests/fourstate/run.py` (bf0d31e's route, `runs/ulbf_top_s14.rst`) | met on that netlist; the present RTL's final netlist is not built |
 | Flat timing across the hierarchy | every mode, SS and FF, no negative slack or unconstrained endpoint | tile passes func and shift at SS and FF; top, RTL of the join tracker, routed database before the ECO stage: func at SS fails on setup -41.9 ps (TNS -270.9 ps) from `est_tvalid` into ENGINES_IDLE, func at FF on hold -21.5 ps (TNS -102.4 ps) on scan hops inside the join tracker; third pass on the old die after its fourth ECO round: func and mute at SS failed on setup -35.8 ps through the tile's abstract | `flow/flat_timing.tcl` by hand (tile: s16 run, flow of 1e45394; top: route of 9eab97f with the ECO stage's extraction, `runs/ulbf_s18.rst`; third pass: flow of d893bc5) | tile met; top missed before the ECO stage, not run on a final database, in `signoff/pending` |
