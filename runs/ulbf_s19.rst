@@ -115,3 +115,32 @@ and fails two on one violation that the router's own report does not list::
 The run's figures are in ``runs/signoff.csv``. A repair of that wire on the routed
 database, as a scripted stage of the tile's flow, is open, and the top below uses this
 build's views.
+
+Top
+---
+
+The top was synthesized on each of the round's RTL commits with the rebuilt tile's
+views. The placement of fac0ec3 missed by 101.2 ps (TNS -1,242.8 ps), all inside the
+tracker, where the classification, the record of lost symbols and the hold compares each
+began with the subtraction of stream 7's counts::
+
+    u_join_tracker/past_limit[0][0]$_SDFF_PP0_/D    941.38 1042.57 -101.19 (VIOLATED)
+    u_join_tracker/lost[0]$_SDFF_PP0_/D             942.01 1038.57  -96.55 (VIOLATED)
+    u_join_tracker/lower_same[0]$_SDFF_PP0_/D       937.77 1022.46  -84.68 (VIOLATED)
+
+The last start's position now has a register that follows both counts, and the hold
+limit, which never falls, is registered too (commit 801a644). A scratch copy that compared
+the new register with the subtraction in every cycle ran seven directed join tests
+without a difference.
+
+=========================  ===========  ===========  ==========  =========================
+Stage                      Setup WNS    Setup TNS    Cells       Notes
+=========================  ===========  ===========  ==========  =========================
+placement, e7b56ea         -1,026.1     -6,081.1     121,244     throttle and skip at ports
+placement, fac0ec3         -101.2       -1,242.8     121,876     tracker compares
+placement, 801a644         +0.68        0            121,669     53.4% utilization
+=========================  ===========  ===========  ==========  =========================
+
+The join tracker has 5,894 cells at 801a644 (1,823 in the last round), mostly its 20-bit
+positions and their compares. The clock tree, the routes, the ECO stage, the final
+database and every check on it have not been run on this RTL.
