@@ -95,7 +95,8 @@ fails for seeds 2, 7 and 11::
 and a copy whose limit is 4 beats short fails its check that the late stream reaches the
 limit. ``signoff run signoff/ulbf.toml --only lock,design,bench,mutants,coverage`` then
 catches 26 of 30 (2 more proved equivalent) and 18 of 20 in control (1 more), mutant 1 in
-``test=mute,seed=2``, on the trees of commits e7b56ea and fac0ec3.
+``test=mute,seed=2``, on the trees of commits e7b56ea, fac0ec3 and 801a644. On 801a644 the
+bench passes 16 of 16 items and coverage reads 97.3% of lines and 95.1% of branches.
 
 Tile built again
 ----------------

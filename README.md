@@ -76,12 +76,12 @@ above with theirs.
 |---|---|---|---|---|
 | Throughput | 8 cycles a subcarrier or fewer (125 M/s, 91.7 M/s needed) | 8.0 cycles a subcarrier | bench, run test=workload (b8c9e2b) | met on RTL |
 | Partial sum, tile port to port | 3 cycles at most | 2 cycles, asserted in every bench run | bench (b8c9e2b) | met on RTL |
-| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf) on the RTL of the join tracker (the mute run now joins mid-symbol), 2 of 2 (ulbf_tile) | `signoff run signoff/ulbf.toml --only lock,design,bench,mutants,coverage` on commit 270dc08's tree (`runs/ulbf_s18.rst`); tile: its sign-off run (build/signoff/ulbf_tile_s16) | met on RTL |
-| Coverage on RTL | 90% of lines and of branches | top 97.6% lines, 95.8% branches on the RTL of the join tracker; tile 100% and 100% | the same run on 270dc08's tree; tile: full `signoff run` (ba1fbfa) | met |
+| Testbench on RTL | every run passes | all 12 runs, 16 of 16 bench items (ulbf) on this round's RTL, with the new check of the hold of streams 0 to 3 in every run; 2 of 2 (ulbf_tile) | `signoff run signoff/ulbf.toml --only lock,design,bench,mutants,coverage` on commit 801a644's tree (`runs/ulbf_s19.rst`); tile: its sign-off runs (build/signoff/ulbf_tile_s16, ulbf_tile_s19) | met on RTL |
+| Coverage on RTL | 90% of lines and of branches | top 97.3% lines, 95.1% branches on this round's RTL; tile 100% and 100% | the same run on 801a644's tree; tile: full `signoff run` (ba1fbfa) | met |
 | Power-sequencer control coverage | every reachable state and transition | 9 of 9 states, 34 of 34 transitions (realignment and `rejoin` both take JOIN_WAIT to CLOCK_START), and the RTL's transitions equal the interface's table | `tests/sequencer/run.sh` (d54969b) | met on the unit bench |
 | Review cases with directed tests | pass, or listed as known misses | 22 tests, one listed as a known miss: `realign_reset` (DR-23) restarts every stream at symbol 0 after its realignment in JOIN_WAIT, which the integration notes no longer allow, and fails on this round's RTL. This round: `join_rejoin_split` and `bist_formation_due`, which fail on 0dc19c1's RTL and pass on 801a644's at `LANES` 4 and 6. Earlier rounds: `join_stall`, `join_backlog`, `join_enable_wait`, `window_estimate`, DR-27 `join_lag`, DR-28 `realign_backlog` and `realign_short`, DR-29 `scan_mode_checks`, DR-26 `slot_switch_once`, DR-18 `pgood_fault`, `pgood_stall`, `pgood_gram`, DR-20 `pause_after_switch`, `pause_pending`, DR-25 `join_wait_formation` | by hand with `-O0` builds on 27bb305 to 801a644 (`runs/ulbf_s19.rst`); `scan_mode_checks` and the whole list in `tests/directed/run.sh` in CI | met on RTL with one known miss; weaknesses listed in `doc/verification.rst` |
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on this round's RTL (2 and 1 more proved equivalent). The draw's numbers moved by one: the new mutant 1 (the tracker's symbol length 4 beats too long) is caught by the bench's hold check in the mute run, and the survivors are 2, 5, 8 and 31, and 93 and 96 in control, the same mutants as the earlier draws' 1, 4, 7, 31, 93 and 96. Of those, the earlier 1, 7, 93 and 96 were proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 31 is caught at LANES 5 (`tests/merge_mutant/run.sh`), and the earlier 4 (the weight loader's `other_slot_busy` stuck at 0) is neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal | `signoff run --only lock,design,bench,mutants,coverage` on the trees of e7b56ea and fac0ec3 (`runs/ulbf_s19.rst`) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on this round's RTL (2 and 1 more proved equivalent). The draw's numbers moved by one: the new mutant 1 (the tracker's symbol length 4 beats too long) is caught by the bench's hold check in the mute run, and the survivors are 2, 5, 8 and 31, and 93 and 96 in control, the same mutants as the earlier draws' 1, 4, 7, 31, 93 and 96. Of those, the earlier 1, 7, 93 and 96 were proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 31 is caught at LANES 5 (`tests/merge_mutant/run.sh`), and the earlier 4 (the weight loader's `other_slot_busy` stuck at 0) is neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal | `signoff run --only lock,design,bench,mutants,coverage` on the trees of e7b56ea, fac0ec3 and 801a644 (`runs/ulbf_s19.rst`) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the antenna budgets of 560 and 592 ps, routed and extracted: setup +8.1 ps at SS, hold +5.0 ps at FF (s16 build); the build of this round on this machine, from the same flow: setup +6.3 ps, hold +4.9 ps (slack and timing checks pass in its sign-off run); flat timing of the tile alone passes func and shift at SS and FF on the s16 build | tile sign-off runs build/signoff/ulbf_tile_s16 (SIGNOFF PASS, flow of 1e45394) and build/signoff/ulbf_tile_s19 (SIGNOFF FAIL on routing and drc), `runs/ulbf_s16.rst`, `runs/ulbf_s19.rst`; `flow/flat_timing.tcl` on the s16 final netlist | timing met; the s19 build open on DRC |
 | Core clock, top | 1.0 GHz at SS; -50 ps at placement | this round's RTL (801a644): placement +0.68 ps with ideal clocks (two placements before it, on fac0ec3 and e7b56ea, -101.2 and -1,026.1 ps on the join tracker, mended in the RTL); not yet through the clock tree. Last round's RTL (9eab97f): placement +1.98 ps, clock tree +6.0 ps (hold +11.9 ps), global route +3.3 ps (hold +10.0 ps), routed clean, extracted -32.5 ps (hold -21.5 ps) before the ECO stage. Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make global-route-top` (801a644) to its place stage, `runs/ulbf_s19.rst`; last round `runs/ulbf_s18.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
 | Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | RTL of the join tracker after the clock tree and its repair: top's registers 518.5 ps mean (482.6 to 565.5), tile pins 296.8 ps (7.4 ps apart), tiles' registers 518.0 ps (pin plus the view's latency), 3,013 hold buffers; port registers 500.3 ps mean, 17.4 ps under and 25.9 ps over it, inside the plan's 30 ps (sign-off allows 50 ps about the mean) | clock tree stage (9eab97f), `runs/ulbf_s18.rst` | met at the tree stage; not yet read on a routed database |
