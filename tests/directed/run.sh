@@ -12,7 +12,10 @@ if [ $lanes != 4 ]; then
   files=$(echo "$files" | sed "s|rtl/ulbf_sizing_pkg.sv|$out/ulbf_sizing_pkg.sv|")
 fi
 mkdir -p $out
+# The bench's largest generated file takes over half an hour to compile optimized, and
+# about four minutes unoptimized, while every run still ends in seconds.
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 3 \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --Mdir $out/obj -Itb --top-module ulbf_directed_tb -o directed_tb \
   tb/models/*.v $files tb/ulbf_tb_power_manager.sv tests/directed/ulbf_directed_tb.sv > $out/build.log 2>&1 || {
   echo "build failed, see $out/build.log"
