@@ -140,8 +140,16 @@ Stage                      Setup WNS    Setup TNS    Cells       Notes
 placement, e7b56ea         -1,026.1     -6,081.1     121,244     throttle and skip at ports
 placement, fac0ec3         -101.2       -1,242.8     121,876     tracker compares
 placement, 801a644         +0.68        0            121,669     53.4% utilization
+clock tree, repair         +1.6         0                        hold +12.8 ps, 4,020 buffers
 =========================  ===========  ===========  ==========  =========================
 
+After the clock tree and its repair (commit 801a644, every scene of func, mute and shift
+at SS and FF) the top's 12,542 registers sit at a mean of 505.1 ps (464.0 to 537.2), the
+tile clock pins at 298.5 ps (9.1 ps apart) and the 363 port registers at 501.6 ps, 35.3 ps
+under and 21.1 ps over their mean: the low side is outside the plan's 30 ps and inside the
+50 ps that sign-off allows.
+
 The join tracker has 5,894 cells at 801a644 (1,823 in the last round), mostly its 20-bit
-positions and their compares. The clock tree, the routes, the ECO stage, the final
-database and every check on it have not been run on this RTL.
+positions and their compares. The global route was running when this record was
+written; the routes, the ECO stage, the final database and every check on it have not
+been run on this RTL.

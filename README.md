@@ -50,8 +50,9 @@ and is being placed; it has no routed or final database on this RTL.
 - Top: the first placement of this RTL missed by 1,026 ps on the throttle and skip
   registers at the west ports, and the second by 101 ps on the tracker's compares; both
   are mended in the RTL. Synthesized at commit 801a644 (121,669 cells), the top places
-  at +0.68 ps with ideal clocks and 53.4% utilization, with the rebuilt tile's views
-  (`make global-route-top`, `runs/ulbf_s19.rst`). Its clock tree, routes, the ECO stage,
+  at +0.68 ps with ideal clocks and 53.4% utilization, with the rebuilt tile's views, and
+  reads +1.6 ps at SS with hold +12.8 ps at FF after its clock tree and repair (`make
+  global-route-top`, `runs/ulbf_s19.rst`). Its routes, the ECO stage,
   final database, GDS, views, the whole sign-off run and the project's checks on the
   final databases are not done.
 - The third ECO round's repair scripts of the old die, `flow/ulbf/eco_tree.tcl` and
@@ -83,8 +84,8 @@ above with theirs.
 | LANES 5 and 6 | RTL builds and works | bench runs pass with 5 and 6 | `tb/lanes.sh` (efa5934) | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on this round's RTL (2 and 1 more proved equivalent). The draw's numbers moved by one: the new mutant 1 (the tracker's symbol length 4 beats too long) is caught by the bench's hold check in the mute run, and the survivors are 2, 5, 8 and 31, and 93 and 96 in control, the same mutants as the earlier draws' 1, 4, 7, 31, 93 and 96. Of those, the earlier 1, 7, 93 and 96 were proved unobservable (`tests/givens/prove_mutant1.sh`, `tests/gram_feeder/prove_mutant5.sh`, `tests/givens_params/prove_mutant92.sh` and `prove_mutant96.sh`, f463926), 31 is caught at LANES 5 (`tests/merge_mutant/run.sh`), and the earlier 4 (the weight loader's `other_slot_busy` stuck at 0) is neither caught nor proved: scratch runs show it starts a formation 1 or 3 cycles early after a flush or a pause, with every port trace equal | `signoff run --only lock,design,bench,mutants,coverage` on the trees of e7b56ea, fac0ec3 and 801a644 (`runs/ulbf_s19.rst`) | met |
 | Core clock, tile | 1.0 GHz at SS, setup uncertainty 30 ps, hold 10 ps | at the antenna budgets of 560 and 592 ps, routed and extracted: setup +8.1 ps at SS, hold +5.0 ps at FF (s16 build); the build of this round on this machine, from the same flow: setup +6.3 ps, hold +4.9 ps (slack and timing checks pass in its sign-off run); flat timing of the tile alone passes func and shift at SS and FF on the s16 build | tile sign-off runs build/signoff/ulbf_tile_s16 (SIGNOFF PASS, flow of 1e45394) and build/signoff/ulbf_tile_s19 (SIGNOFF FAIL on routing and drc), `runs/ulbf_s16.rst`, `runs/ulbf_s19.rst`; `flow/flat_timing.tcl` on the s16 final netlist | timing met; the s19 build open on DRC |
-| Core clock, top | 1.0 GHz at SS; -50 ps at placement | this round's RTL (801a644): placement +0.68 ps with ideal clocks (two placements before it, on fac0ec3 and e7b56ea, -101.2 and -1,026.1 ps on the join tracker, mended in the RTL); not yet through the clock tree. Last round's RTL (9eab97f): placement +1.98 ps, clock tree +6.0 ps (hold +11.9 ps), global route +3.3 ps (hold +10.0 ps), routed clean, extracted -32.5 ps (hold -21.5 ps) before the ECO stage. Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make global-route-top` (801a644) to its place stage, `runs/ulbf_s19.rst`; last round `runs/ulbf_s18.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
-| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | RTL of the join tracker after the clock tree and its repair: top's registers 518.5 ps mean (482.6 to 565.5), tile pins 296.8 ps (7.4 ps apart), tiles' registers 518.0 ps (pin plus the view's latency), 3,013 hold buffers; port registers 500.3 ps mean, 17.4 ps under and 25.9 ps over it, inside the plan's 30 ps (sign-off allows 50 ps about the mean) | clock tree stage (9eab97f), `runs/ulbf_s18.rst` | met at the tree stage; not yet read on a routed database |
+| Core clock, top | 1.0 GHz at SS; -50 ps at placement | this round's RTL (801a644): placement +0.68 ps with ideal clocks (two placements before it, on fac0ec3 and e7b56ea, -101.2 and -1,026.1 ps on the join tracker, mended in the RTL), clock tree +1.6 ps at SS after repair (hold +12.8 ps at FF); not yet routed. Last round's RTL (9eab97f): placement +1.98 ps, clock tree +6.0 ps (hold +11.9 ps), global route +3.3 ps (hold +10.0 ps), routed clean, extracted -32.5 ps (hold -21.5 ps) before the ECO stage. Last signed-off figure: the third pass on the old die, sign-off +13.7 ps at SS, hold +2.3 ps (flat timing -35.8 ps) | `make global-route-top` (801a644) through its clock tree stage, `runs/ulbf_s19.rst`; last round `runs/ulbf_s18.rst`; third pass: whole `signoff run` (f8496d7), `runs/ulbf_top_pass3.rst` | open: no final database from the flow on the present RTL |
+| Clock insertion at SS | short and balanced at every register; the plan's section Clocking derives about 515 ps for this strip (about 400 ps was the first estimate) | this round's RTL after the clock tree and its repair: top's registers 505.1 ps mean (464.0 to 537.2), tile pins 298.5 ps (9.1 ps apart), tiles' registers 521.3 ps (pin plus the view's latency), 4,020 hold buffers; port registers 501.6 ps mean, 35.3 ps under and 21.1 ps over it, outside the plan's 30 ps on the low side and inside the 50 ps that sign-off allows | clock tree stage (801a644), `runs/ulbf_s19.rst` | open on the plan's 30 ps at the port registers; not yet read on a routed database |
 | Tile utilization | 58% (band 50 to 54% placed, 55 to 58% routed, `doc/floorplan.rst`) | 55.9% routed (6,251 um2 of 11,190 um2) | `flow/check_floorplan.py` on the final database of the s16 sign-off run; placed: in `make ci` | met |
 | Outline, tile and die | tile 11,200 um2 at most, die 148,000 um2 at most, 8:1 | tile 88.56 x 126.36 um (11,190 um2); die 1084.32 x 135.54 um (146,969 um2) | tile sign-off's goals check passes (build/signoff/ulbf_tile_s16); die: floorplan of 4b286a9, not yet signed off | tile met; die open |
 | Top utilization (die less tile outlines) | 54% (band 50 to 54% placed, 52 to 54% routed) | this round's RTL: 53.4% placed (16,091 um2 of cells and 14,607 um2 of SRAMs over 57,445 um2); last round's: 53.7% after global route | the place stage of 801a644's flow; last round's global route of 9eab97f | within the band so far; not yet read on a routed final database |
