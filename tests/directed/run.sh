@@ -22,7 +22,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   exit 1
 }
 
-tests=${*:-gram_hold pgood_fault pgood_stall pgood_gram mute_clear_drain mute_clear_armed reset_off_request pause_after_switch pause_pending realign_reset join_wait_formation slot_switch_once join_lag realign_backlog realign_short join_stall join_backlog join_enable_wait window_estimate join_rejoin_split bist_formation_due scan_mode_checks}
+tests=${*:-gram_hold pgood_fault pgood_stall pgood_gram mute_clear_drain mute_clear_armed reset_off_request pause_after_switch pause_pending realign_reset join_wait_formation slot_switch_once join_lag realign_backlog realign_short join_stall join_backlog join_enable_wait window_estimate join_rejoin_split join_after_alone join_placement_sweep bist_formation_due scan_mode_checks}
 status=0
 for test in $tests; do
   log=$out/$test.log

@@ -982,6 +982,12 @@ module ulbf_directed_tb;
   // Beats that each of streams 0 to 3 starts past stream 4 at the release
   int release_shift [4] = '{0, 0, 0, 0};
 
+  // With release_by_seven set, each of streams 0 to 3 starts release_offset beats past
+  // stream 7's next beat instead, and a stream placed ahead of its own timeline waits for it
+  bit release_by_seven = 1'b0;
+  int release_offset [4] = '{0, 0, 0, 0};
+  int release_seven [TILES];
+
   // Clk edge on which each tile took the watched beats
   int watched_beat [2] = '{-1, -1};
   longint watched_at [2][TILES];
@@ -1016,8 +1022,12 @@ module ulbf_directed_tb;
           watched_at[w][t] = cycle;
       if (timeline_on && stream_waits[t] && ant_tready[t] === 1'b1 && !ant_tvalid[t]) begin
         live = beats_available(t);
-        ant_sent[t] = ant_sent[4] + release_shift[t] < live ? ant_sent[4] + release_shift[t] : live;
+        if (release_by_seven && t < 4)
+          ant_sent[t] = ant_sent[7] + release_offset[t];
+        else
+          ant_sent[t] = ant_sent[4] + release_shift[t] < live ? ant_sent[4] + release_shift[t] : live;
         stream_waits[t] = 1'b0;
+        release_seven[t] = ant_sent[7];
         release_beat[t] = ant_sent[t];
         release_cycle[t] = cycle;
       end
@@ -1162,6 +1172,8 @@ module ulbf_directed_tb;
   int joined_subcarriers;
   int restart_subcarriers;
   int restart_joined;
+  int restart_join;
+  int wrong_subcarriers;
 
   task automatic check_symbols(string what);
     int position = 0;
@@ -1176,6 +1188,7 @@ module ulbf_directed_tb;
     joined_subcarriers = 0;
     restart_subcarriers = 0;
     restart_joined = 0;
+    restart_join = -1;
     while (position < recorded.size()) begin
       int length = 8;
       int found = -1;
@@ -1187,6 +1200,7 @@ module ulbf_directed_tb;
         restarts++;
         restart_subcarriers = 0;
         restart_joined = 0;
+        restart_join = -1;
       end
       for (int layer = 1; layer < 8 && position + layer < recorded.size(); layer++)
         if (recorded[position + layer][36]) begin
@@ -1241,6 +1255,8 @@ module ulbf_directed_tb;
         checked++;
         restart_subcarriers++;
         if (group_head == 0) begin
+          if (restart_joined == 0)
+            restart_join = n;
           joined_subcarriers++;
           restart_joined++;
         end
@@ -1260,6 +1276,7 @@ module ulbf_directed_tb;
       position += 8;
     end
     layers_checked += 8 * checked;
+    wrong_subcarriers = wrong;
     $display("%s: %0d layers, %0d restarts, %0d subcarriers right, %0d wrong, %0d on 32 antennas, %0d since the last restart",
              what, recorded.size(), restarts, checked, wrong, joined_subcarriers, restart_subcarriers);
     if (wrong > 0)
@@ -1914,6 +1931,215 @@ module ulbf_directed_tb;
     report_rounds();
   endtask
 
+  // Joins after a loss of VDD_SW, with streams 0 to 3 placed against stream 7
+  // Every round takes the pgood path (a fall in RUN, CTRL.MUTE set in FAULT, then cleared
+  // in MUTED), because a CTRL.MUTE mute in RUN only arms at the switch to a slot formed
+  // with the 16-antenna mask. The supply returns so that the clamps release phase beats
+  // after a start of symbol of stream 7, and stream t then starts offsets[t] beats from
+  // stream 7's next beat, behind it when negative.
+
+  // Join bound, in symbols after the one that holds stream 7's next beat at the release.
+  // The Join rule's example joins two symbols after it and each rejoin moves the tiles on
+  // by one symbol at most, so six leave room for a few rejoins more.
+  localparam int JOIN_BOUND = 6;
+  localparam int JOINED_SYMBOLS = 3;
+  localparam int LONG_OFF_WAIT = 2420;
+  localparam int UPPER_LAGS [4] = '{12, 19, 15, 1};
+
+  // A beat every 4 cycles at every LANES, since the layer port takes a subcarrier's eight
+  // layers in eight cycles whatever the job length
+  localparam int FULL_RATE = 8;
+
+  // Cycles from restore_supply to the release of the clamps: the synchronizer, PM_PGOOD of
+  // 64, CLOCK_START and the clamp stages
+  localparam int PGOOD_TO_RELEASE = 87;
+
+  // Sequencer state as STATUS[7:4] holds it, every cycle, because the CLOCK_START of a
+  // rejoin is shorter than an APB read
+  bit rejoin_watch = 1'b0;
+  int rejoins_seen = 0;
+  logic [3:0] probed_state = 4'd0;
+
+  always @(posedge clk) begin : sequencer_probe
+    logic [3:0] state;
+    state = dut.u_apb.u_registers.status[7:4];
+    if (rejoin_watch && rst_n && probed_state == SEQ_JOIN_WAIT && state == SEQ_CLOCK_START)
+      rejoins_seen++;
+    probed_state = state;
+  end
+
+  function automatic longint offer_cycle(int t, int beat);
+    return timeline_start + stream_lag[t] + (longint'(beat) * beat_half_cycles + 1) / 2;
+  endfunction
+
+  function automatic string offset_text(int offsets [4]);
+    return $sformatf("%0d %0d %0d %0d", offsets[0], offsets[1], offsets[2], offsets[3]);
+  endfunction
+
+  task automatic mute_round(string what, int half_cycles, int phase, int offsets [4], int off_wait);
+    int beats = 2 * symbol_subcarriers;
+    int start;
+    int release_symbol;
+    int join_symbol;
+    longint target;
+    longint restored;
+    longint watch_end;
+    logic [31:0] status;
+    logic [3:0] final_state;
+    bit placed = 1'b1;
+    string result;
+    $display("%s", what);
+    beat_half_cycles = half_cycles;
+    burst_cycles = 0;
+    release_by_seven = 1'b0;
+    release_shift = '{0, 0, 0, 0};
+    rejoin_watch = 1'b0;
+
+    // Tiles 0 to 3 joined once, then two symbols on 32 antennas
+    begin_round(3, off_wait);
+    wait_sequencer(SEQ_RUN, 40000, what);
+    clk_cycles(2 * symbol_cycles());
+
+    // Unrequested fall, and streams 0 to 3 discarded while the clamps are on
+    power_manager.drop_supply();
+    expect_flush_restart(12);
+    clk_cycles(6);
+    release_offset = offsets;
+    release_by_seven = 1'b1;
+    stream_waits[3:0] = 4'hF;
+    for (int t = 0; t < 4; t++)
+      ant_tvalid[t] = 1'b0;
+    wait_sequencer(SEQ_FAULT, 4000, what);
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_MUTE);
+    wait_sequencer(SEQ_MUTED, off_wait + 4000, what);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    wait_port(1'b1, 1'b0, 4000, {what, ": pm_sw_off_req after the unmute"});
+    clk_cycles(450);
+
+    // pgood timed from stream 7's timeline, to release half a beat before the beat at phase
+    start = (ant_sent[7] / beats + 1) * beats;
+    target = offer_cycle(7, start + phase) - half_cycles / 4 - PGOOD_TO_RELEASE;
+    while (target <= cycle + 2) begin
+      start += beats;
+      target = offer_cycle(7, start + phase) - half_cycles / 4 - PGOOD_TO_RELEASE;
+    end
+    while (cycle < target)
+      clk_cycles(1);
+    rejoins_seen = 0;
+    rejoin_watch = 1'b1;
+    power_manager.restore_supply();
+    restored = cycle;
+    wait_tiles_back(2000);
+    release_by_seven = 1'b0;
+    release_symbol = release_seven[0] / beats;
+    for (int t = 0; t < 4; t++)
+      placed &= release_cycle[t] == release_cycle[0] && release_seven[t] == release_seven[0]
+                && release_beat[t] == release_seven[t] + offsets[t];
+    $display("%s: pgood restored on cycle %0d, clamps released on cycle %0d, stream 7 at %s, %0d beats past its start; streams 0 to 3 from beats %0d %0d %0d %0d",
+             what, restored, release_cycle[0], beat_text(release_seven[0]), release_seven[0] - start,
+             release_beat[0], release_beat[1], release_beat[2], release_beat[3]);
+    if (!placed || release_seven[0] - start != phase)
+      fail($sformatf("%s: case not reached, streams 0 to 3 released apart or stream 7 %0d beats past its start, planned %0d",
+                     what, release_seven[0] - start, phase));
+
+    // The bound and three joined symbols after it, then every layer since rst_n. STATUS is
+    // read until RUN, because that read ends the hold check, which holds only before the join.
+    watch_end = cycle + (JOIN_BOUND + JOINED_SYMBOLS + 1) * symbol_cycles();
+    do
+      read_status(status);
+    while (status[7:4] !== SEQ_RUN && cycle < watch_end);
+    while (cycle < watch_end)
+      clk_cycles(1);
+    final_state = probed_state;
+    rejoin_watch = 1'b0;
+    stop_streams();
+    check_symbols(what);
+    join_symbol = restart_join / symbol_subcarriers;
+    if (restart_join < 0)
+      result = $sformatf("no join up to symbol %0d: rejoins %0d, sequencer state %0d",
+                         release_symbol + JOIN_BOUND + JOINED_SYMBOLS, rejoins_seen, final_state);
+    else if (join_symbol > release_symbol + JOIN_BOUND)
+      result = $sformatf("join at symbol %0d, %0d after the release: rejoins %0d",
+                         join_symbol, join_symbol - release_symbol, rejoins_seen);
+    else if (restart_joined < JOINED_SYMBOLS * symbol_subcarriers)
+      result = $sformatf("join at symbol %0d with %0d subcarriers on all eight tiles: rejoins %0d",
+                         join_symbol, restart_joined, rejoins_seen);
+    else
+      result = $sformatf("join at symbol %0d, %0d after the release, rejoins %0d", join_symbol,
+                         join_symbol - release_symbol, rejoins_seen);
+    if (restart_join < 0 || join_symbol > release_symbol + JOIN_BOUND || restart_joined < JOINED_SYMBOLS * symbol_subcarriers)
+      fail($sformatf("%s: %s", what, result));
+    if (wrong_subcarriers > 0)
+      result = $sformatf("%s, %0d subcarriers that mix symbols or match none", result, wrong_subcarriers);
+    $display("round result: %s %s, released in symbol %0d: %s", errors > round_errors ? "FAIL" : "pass", what,
+             release_symbol, result);
+    close_round(what);
+  endtask
+
+  // Tiles 4 to 7 start a symbol alone in CLOCK_START, and streams 0 to 3 come in 9, 15, 3
+  // and 3 beats before its start
+  task automatic test_join_after_alone();
+    watchdog_ns = 1000000.0;
+    prepare_timeline();
+    build_streams(36);
+    set_lags(14, UPPER_LAGS);
+    mute_round("full rate, release 9 beats after a start of stream 7, streams 0 to 3 at -18 -24 -12 -12 beats from it",
+               FULL_RATE, 9, '{-18, -24, -12, -12}, LONG_OFF_WAIT);
+    report_rounds();
+  endtask
+
+  // Placements drawn before the first clock edge, so the rounds stay the same whatever the
+  // design does. Rounds 0 to 5 are corners and 6 to 21 move all four streams together at
+  // full rate. Behind rounds release soon after a start of stream 7, where the streams most
+  // often lie before a start that tiles 4 to 7 have already issued.
+  task automatic test_join_placement_sweep();
+    localparam int ROUNDS = 56;
+    int corner_offsets [6][4] = '{'{-32, -32, -32, -32}, '{-1, -1, -1, -1}, '{-1, -32, -16, -8},
+                                  '{-24, -18, -12, -6}, '{32, 32, 32, 32}, '{32, -32, 1, -1}};
+    int corner_phases [6] = '{9, 2, 20, 30, 9, 33};
+    int round_offsets [ROUNDS][4];
+    int round_phase [ROUNDS];
+    int round_half [ROUNDS];
+    watchdog_ns = 6000000.0;
+
+    // Full rate: corners, all four together, independent behind, either side
+    for (int round = 0; round < 6; round++) begin
+      round_phase[round] = corner_phases[round];
+      round_offsets[round] = corner_offsets[round];
+    end
+    for (int round = 6; round < 22; round++) begin
+      round_phase[round] = 9;
+      round_offsets[round] = '{4{-2 * (round - 5)}};
+    end
+    for (int round = 22; round < 46; round++) begin
+      bit behind = round < 38;
+      round_phase[round] = behind ? random_below(17) : random_below(72);
+      for (int t = 0; t < 4; t++)
+        round_offsets[round][t] = behind ? -1 - random_below(32) : random_below(65) - 32;
+    end
+    for (int round = 0; round < 46; round++)
+      round_half[round] = FULL_RATE;
+
+    // Half rate, behind and either side
+    for (int round = 46; round < ROUNDS; round++) begin
+      bit behind = round < 51;
+      round_half[round] = 2 * FULL_RATE;
+      round_phase[round] = behind ? random_below(17) : random_below(72);
+      for (int t = 0; t < 4; t++)
+        round_offsets[round][t] = behind ? -1 - random_below(32) : random_below(65) - 32;
+    end
+
+    prepare_timeline();
+    build_streams(36);
+    set_lags(14, UPPER_LAGS);
+    for (int round = 0; round < ROUNDS; round++)
+      mute_round($sformatf("round %0d, %s rate, a beat every %0.1f cycles, release %0d beats after a start of stream 7, streams 0 to 3 at %s beats from it",
+                           round, round_half[round] == FULL_RATE ? "full" : "half", real'(round_half[round]) / 2.0,
+                           round_phase[round], offset_text(round_offsets[round])),
+                 round_half[round], round_phase[round], round_offsets[round], LONG_OFF_WAIT);
+    report_rounds();
+  endtask
+
   // Memory window writes between the beats of a slot's estimates
   // The estimate port shows each granted access to an estimate memory as a cycle of
   // est_tready low, which inside a slot has no other cause.
@@ -2232,7 +2458,8 @@ module ulbf_directed_tb;
     lyr_restart_checked = test_name == "pgood_fault" || test_name == "pgood_stall" || test_name == "pgood_gram"
                           || test_name == "realign_reset" || test_name == "join_lag" || test_name == "realign_backlog"
                           || test_name == "realign_short" || test_name == "join_stall" || test_name == "join_backlog"
-                          || test_name == "join_enable_wait" || test_name == "join_rejoin_split";
+                          || test_name == "join_enable_wait" || test_name == "join_rejoin_split"
+                          || test_name == "join_after_alone" || test_name == "join_placement_sweep";
     case (test_name)
       "gram_hold": test_gram_hold();
       "pgood_fault": test_pgood_fault(1'b0);
@@ -2254,6 +2481,8 @@ module ulbf_directed_tb;
       "join_enable_wait": test_join_enable_wait();
       "window_estimate": test_window_estimate();
       "join_rejoin_split": test_join_rejoin_split();
+      "join_after_alone": test_join_after_alone();
+      "join_placement_sweep": test_join_placement_sweep();
       "bist_formation_due": test_bist_formation_due();
       "scan_mode_checks": test_scan_mode_checks();
       default: fail({"no test named ", test_name});
