@@ -302,11 +302,10 @@ to the plan (or the reason for none) and the test or run that covers it. A cover
        less than the 32 cycles of skew. Tiles 0 to 3 then stored that symbol and joined
        it to the next one of tiles 4 to 7.
      - high
-     - The scheduler waits 48 cycles from the first cycle in which the heads of tiles 4
-       to 7 all mark the start (32 of skew and 11 of event latency). Tiles 0 to 3 that
-       hold nothing then came up after it. If only some of them hold a subcarrier, they
-       took different starts, and the scheduler asks the sequencer to reset them again
-       (``rejoin``, back to CLOCK_START without a flush).
+     - At a start in the heads of tiles 4 to 7 the scheduler waits until stream
+       positions show, for each of tiles 0 to 3, whether it took that start or its stream
+       is past it. If only some of them took it, the scheduler asks the sequencer to reset
+       them again (``rejoin``, back to CLOCK_START without a flush).
      - directed test ``join_lag`` (lags of streams 0 to 3 across 0 to 32 cycles at full
        rate and with faster sources: one symbol of tiles 0 to 3 and 4 to 7 on every layer
        from the join on); sequencer unit bench (rejoin)

@@ -92,7 +92,9 @@ input FIFO allows). From then on the front end keeps every stream contiguous. Th
 may reset tiles 0 to 3 again while they wait to join (a rejoin), and it may hold their
 streams then, but no port shows this and the front end does nothing about it. The streams
 are AXI4-Stream and may be held by ``tready`` at any time. The antenna streams are held for
-about 100 cycles after CTRL.ENABLE and during the drain of a mute, and ``est_tready`` is
+about 100 cycles after CTRL.ENABLE and during the drain of a mute, streams 4 to 7 at a
+start of symbol while tiles 0 to 3 wait to join (about as long as 16 beats of a source
+take), and ``est_tready`` is
 low from the end of a slot's estimates until the weight former has read them (about
 49,000 cycles or more, see the specification, section Formation timeline).
 

@@ -628,16 +628,23 @@ Two rules keep the four tiles on one symbol while they wait.
   earlier one, and the tiles can still store the next symbol's start while tiles 4 to 7
   are held.
 * The start flag of a beat is hidden from the tile when the beat belongs to a symbol
-  earlier than stream 7's last, since the heads of tiles 4 to 7 are past that symbol, and
-  when it belongs to a symbol that the tiles lost in a reset. At each rejoin or
-  realignment the tracker notes the latest symbol that any of tiles 0 to 3 had stored.
-  Their streams are past those starts, so every tile then drops up to the start of the
-  symbol after it, also a tile that had stored an earlier one.
+  that tiles 4 to 7 will not join, or to one that the tiles lost in a reset. Tiles 4 to 7
+  will not join a symbol earlier than stream 7's last, since their heads are past it, and
+  they will not join stream 7's last symbol once it is passed: the scheduler has issued
+  its first job without tiles 0 to 3 (in CLOCK_START or after a decision to run it
+  alone), or has asked for a rejoin at it, or a flush has emptied the FIFOs of tiles 4 to
+  7 after stream 7 delivered that start. At each rejoin or realignment the tracker notes
+  the latest symbol that any of tiles 0 to 3 had stored. Their streams are past those
+  starts, so every tile then drops up to the start of the symbol after it, also a tile
+  that had stored an earlier one. The flags are judged from CLOCK_START on, so the first
+  beat after a release is judged as well.
 
 When the heads of the FIFOs of tiles 4 to 7 all mark a start of symbol, each of tiles 0
 to 3 is compared with it. A tile is on that symbol, ahead of it (its start lies after the
-window, or it has none yet and the next beat of its stream lies after the window), or
-behind it (its start lies before the window). The scheduler then decides as follows.
+window, or it has none yet and either the next beat of its stream lies after the window
+or that symbol's start is hidden from it), or behind it (its start lies before the
+window). A tile that is none of these has not reached the start yet. The scheduler then
+decides as follows.
 
 * If all of tiles 0 to 3 are ahead, the symbol runs on tiles 4 to 7 alone.
 * If any of them is behind, it holds a start that tiles 4 to 7 have passed, and the
@@ -648,26 +655,33 @@ behind it (its start lies before the window). The scheduler then decides as foll
   and ``iso_chain`` at the sequencer from the cycle after the token register, and at tile
   4 two cycles later, so the token reaches tile 4 one cycle after tile 4 has left head
   mode.
-* Otherwise it waits, at most 48 cycles from the first cycle in which the heads of tiles 4
-  to 7 all marked that start. The symbol then runs on tiles 4 to 7 alone if none of tiles
-  0 to 3 is on it, and the scheduler asks for a rejoin if some are and others are not. The
-  decision to run alone holds until the start has left the heads.
+* Otherwise it waits until every tile is on the symbol, ahead of it or behind it. The
+  symbol then runs on tiles 4 to 7 alone if none of tiles 0 to 3 is on it, and the
+  scheduler asks for a rejoin if some are and others are not. The decision to run alone
+  holds until the start has left the heads.
 
-For example, tiles 4 to 7 stand still over the release with the first beat of symbol 1 at
-their ports. Stream 3 offers that beat too, and streams 0 to 2 offer its second to fourth
-beats. Tile 3 stores the start of symbol 1, while tiles 0 to 2 drop beats until they are
-held 34 beats past the end of symbol 0. Once stream 7 takes the start of symbol 1, tiles 0
-to 2 go on and store the start of symbol 2. At the start of symbol 1 in the heads, tile 3
-is on it and the others are ahead, so after 48 cycles the scheduler asks for a rejoin. The
-tracker notes symbol 2 as lost, symbols 1 and 2 run on tiles 4 to 7 alone, all four tiles
-store the start of symbol 3, and the join takes it.
+The wait is measured in stream positions, so it covers every legal placement at any
+source rate. A stream of tiles 0 to 3 has at most 32 beats to go to the start, and its
+event then takes up to 11 cycles to reach the scheduler (section Input FIFO). Tiles 4 to
+7 go on filling their FIFOs meanwhile, so their streams are held for at most about the
+time that 16 beats of a source take, plus those 11 cycles. A join needs matching positions,
+so it never pairs two symbols. Each rejoin moves the tiles on by one symbol at most, and
+the positions of a JOIN_WAIT saturate after 2^20 beats of a stream.
 
-The 48 cycles cover every legal skew. A tile whose stream has not reached the start yet
-takes it at most 32 cycles after tiles 4 to 7 did, and its event then takes up to 11
-cycles to reach the scheduler (section Input FIFO). A join needs matching positions, so a
-stream that comes later than that costs a rejoin at the next start of symbol, never a
-layer that mixes two symbols. Each rejoin moves the tiles on by one symbol at most, and the
-positions of a JOIN_WAIT saturate after 2^20 beats of a stream.
+For example, stream 7 takes the start of symbol 23 in CLOCK_START, and tiles 4 to 7 issue
+its first job alone before the release. Streams 0 to 3 are released 12 to 24 beats behind
+stream 7, still in symbol 22. Symbol 23 is passed, so all four tiles drop its start and
+the rest of it. When the heads of tiles 4 to 7 mark symbol 24, the scheduler waits until
+all four tiles have stored its start, up to 24 beats later, and the join takes it.
+
+In a second example, tiles 4 to 7 stand still over the release with the first beat of
+symbol 1 at their ports. Stream 3 offers that beat too, and streams 0 to 2 offer its
+second to fourth beats. Tile 3 stores the start of symbol 1, while tiles 0 to 2 drop
+beats until they are held 34 beats into symbol 1. Once stream 7 takes the start of
+symbol 1, tiles 0 to 2 go on past the window and are ahead, so at the start of symbol 1
+in the heads the scheduler asks for a rejoin. The tracker notes symbol 1 as lost, symbol 1
+runs on tiles 4 to 7 alone, all four tiles store the start of symbol 2, and the join takes
+it.
 
 The joining job also waits until the weight set that it uses has been written since
 tiles 0 to 3 left reset. If the set was written before, the scheduler asks the loader to

@@ -833,21 +833,27 @@ module ulbf
   logic [3:0]   lower_same;
   logic [3:0]   lower_ahead;
   logic [3:0]   lower_behind;
+  logic         start7_passed;
+  logic         tracking;
+
+  assign tracking = sequencer_state == 4'd2 || sequencer_state == 4'd3;
 
   // Stream positions for the join
   ulbf_join_tracker u_join_tracker (
     .clk            (clk),
     .rst_n          (tracker_rst_n),
-    .track          (sequencer_state == 4'd2 || sequencer_state == 4'd3),
+    .track          (tracking),
     .subbands_m1    (carrier_subbands_m1),
     .last_prbs      (carrier_last_prbs),
-    .waiting        (join_wait & !lower_on),
+    .waiting        (tracking & !lower_on),
     .lower_open     (!iso_io & lower_port_rst_n),
     .lower_beat     ({ant3_tvalid & ant3_tready, ant2_tvalid & ant2_tready,
                       ant1_tvalid & ant1_tready, ant0_tvalid & ant0_tready}),
     .lower_start    ({ant3_tuser[0], ant2_tuser[0], ant1_tuser[0], ant0_tuser[0]}),
     .beat7          (ant7_tvalid & ant7_tready),
     .start7         (ant7_tuser[0]),
+    .start7_passed  (start7_passed),
+    .upper_flush    (flush),
     .lower_throttle (lower_throttle),
     .lower_skip     (lower_skip),
     .lower_same     (lower_same),
@@ -869,6 +875,7 @@ module ulbf
     .lower_same       (lower_same),
     .lower_ahead      (lower_ahead),
     .lower_behind     (lower_behind),
+    .start7_passed    (start7_passed),
     .stop_issue       (stop_issue),
     .align_check      (align_check),
     .realign          (realign),

@@ -21,6 +21,8 @@ module ulbf_join_tracker (
   input  logic [3:0] lower_start,
   input  logic       beat7,
   input  logic       start7,
+  input  logic       start7_passed,
+  input  logic       upper_flush,
   output logic [3:0] lower_throttle,
   output logic [3:0] lower_skip,
   output logic [3:0] lower_same,
@@ -123,6 +125,26 @@ module ulbf_join_tracker (
     end
   end
 
+  // Starts that tiles 4 to 7 ran alone
+  // Stream 7's last start is passed once the scheduler has issued it without tiles 0 to
+  // 3 or asked for a rejoin at it, or a flush has emptied the FIFOs of tiles 4 to 7 after
+  // the port took it. The heads never see it again, so tiles 0 to 3 must not store it.
+  // The next start of stream 7 is always still to come at the heads, because the FIFO
+  // and the event path hold fewer subcarriers than the shortest symbol.
+  logic passed7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed7 <= 1'b0;
+    end else if (upper_flush) begin
+      passed7 <= 1'b1;
+    end else if (new_start7) begin
+      passed7 <= 1'b0;
+    end else if (start7_passed) begin
+      passed7 <= 1'b1;
+    end
+  end
+
   // Streams 0 to 3
   // A clamp resets the tiles, so it also clears the starts they stored, but never the
   // positions.
@@ -178,7 +200,8 @@ module ulbf_join_tracker (
   // back one symbol whenever stream 7 takes a start. Every later start of that symbol or
   // an earlier one is hidden from the tiles, so all four store the start of the next
   // symbol. A start of an earlier symbol than stream 7's last is hidden in any case,
-  // since the heads of tiles 4 to 7 are past it.
+  // since the heads of tiles 4 to 7 are past it, and so is a start of stream 7's last
+  // symbol once that one is passed.
   logic    lost_valid;
   symbol_t lost;
   logic    clamp;
@@ -225,7 +248,9 @@ module ulbf_join_tracker (
 
   // Throttle and hidden starts
   // The registers at the ports act on the beat two cycles after the counts that decide
-  // them, which lag the ports by up to two beats. The throttle picks, from three
+  // them, which lag the ports by up to two beats. Starts are judged from CLOCK_START on,
+  // so the first beat after a release is judged too, from positions that are exact
+  // while the clamps are on. The throttle picks, from three
   // compares made in the cycle before, the one that the port samples of the two cycles
   // between call for, so that no beat passes the limit. The start flag is judged from the
   // middle of the three positions that the beat can have, which the gaps at the window's
@@ -256,12 +281,16 @@ module ulbf_join_tracker (
       middle_symbol = symbol_of(next_position[t] + BITS'(2), start7_position);
       if (!rst_n || !waiting_q || !counting) begin
         past_limit[t] <= '0;
-        skip_early[t] <= 1'b0;
       end else begin
         for (int beats = 0; beats < 3; beats++) begin
           past_limit[t][beats] <= position + (BITS + 1)'(beats + 1) >= hold_limit_q;
         end
-        skip_early[t] <= middle_symbol == EARLIER || (lost_valid && middle_symbol <= lost);
+      end
+      if (!rst_n || !waiting_q) begin
+        skip_early[t] <= 1'b0;
+      end else begin
+        skip_early[t] <= middle_symbol == EARLIER || (passed7 && middle_symbol == CURRENT)
+                       || (lost_valid && middle_symbol <= lost);
       end
     end
   end
@@ -281,7 +310,12 @@ module ulbf_join_tracker (
 
   // Classification against the start of stream 7
   // A tile that has not taken a start yet is ahead once its next beat lies beyond the
-  // window, since every start it can still take lies further on.
+  // window, or at once when the start of stream 7's last symbol is hidden from it, since
+  // every start it can still take lies further on.
+  logic current_hidden;
+
+  assign current_hidden = passed7 || (lost_valid && lost != EARLIER);
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       logic [BITS:0] position;
@@ -297,7 +331,7 @@ module ulbf_join_tracker (
         lower_behind[t] <= 1'b0;
       end else begin
         lower_same[t] <= taken[t] && position + (BITS + 1)'(WINDOW) >= low && position <= high;
-        lower_ahead[t] <= position > high;
+        lower_ahead[t] <= position > high || (!taken[t] && current_hidden);
         lower_behind[t] <= taken[t] && position + (BITS + 1)'(WINDOW) < low;
       end
     end

@@ -24,6 +24,7 @@ module ulbf_scheduler #(
   input  logic [3:0]  lower_same,
   input  logic [3:0]  lower_ahead,
   input  logic [3:0]  lower_behind,
+  output logic        start7_passed,
   input  logic        stop_issue,
   input  logic        align_check,
   output logic        realign,
@@ -75,7 +76,6 @@ module ulbf_scheduler #(
   localparam int JOB_CYCLES = (32 + LANES - 1) / LANES;
   localparam int SUBBAND_SUBCARRIERS = 216;
   localparam int OUTPUT_ENTRIES = 64;
-  localparam int JOIN_CYCLES = 48;
   localparam int ALIGN_CYCLES = 28;
 
   // Registered inputs
@@ -168,11 +168,9 @@ module ulbf_scheduler #(
   logic use_lower;
   logic joining;
   logic join_start;
-  logic join_late;
   logic join_alone;
   logic join_split;
   logic lower_ready;
-  logic [5:0] join_count;
 
   assign lower_on = !head4_q | join_sent;
   assign join_mode = join_wait_q & !lower_on;
@@ -183,29 +181,24 @@ module ulbf_scheduler #(
 
   // While tiles 0 to 3 wait to join, a start of symbol at the heads of tiles 4 to 7 is
   // joined only if the stream positions show that tiles 0 to 3 took that same start. If
-  // all of them are past it, it runs on tiles 4 to 7 alone. Otherwise it waits 48 cycles
-  // for the tiles that may still take it, since their streams are at most 32 cycles
-  // behind and a start takes up to 11 cycles to reach us. At the end of the wait the
-  // symbol runs alone if none took it, and tiles 0 to 3 are reset again (rejoin) if only
-  // some did, or if any holds a start that tiles 4 to 7 have passed. The decision to run
-  // alone holds until the start leaves the heads. The joining job also waits until its
-  // weight set was written after tiles 0 to 3 left reset, and asks the loader to write
-  // it again if not.
+  // all of them are past it, it runs on tiles 4 to 7 alone, and if any holds a start that
+  // tiles 4 to 7 have passed, tiles 0 to 3 are reset again (rejoin). Otherwise we wait
+  // until the positions have decided every tile, since a stream may still be up to 32
+  // beats short of the start, at any rate. Then the symbol runs alone if none took it,
+  // and a rejoin follows if only some did. The decision to run alone holds until the
+  // start leaves the heads. The joining job also waits until its weight set was written
+  // after tiles 0 to 3 left reset, and asks the loader to write it again if not.
+  logic lower_decided;
+
+  assign lower_decided = &(lower_same | lower_ahead | lower_behind);
+
   always_ff @(posedge clk) begin
     if (!rst_n || !join_start) begin
-      join_count <= 6'd0;
       join_alone <= 1'b0;
-    end else begin
-      if (!join_late) begin
-        join_count <= join_count + 6'd1;
-      end
-      if ((&lower_ahead) || (join_late && ~|lower_same)) begin
-        join_alone <= 1'b1;
-      end
+    end else if ((&lower_ahead) || (lower_decided && ~|lower_same)) begin
+      join_alone <= 1'b1;
     end
   end
-
-  assign join_late = (join_count == 6'(JOIN_CYCLES));
 
   always_comb begin
     tiles_ok = 1'b0;
@@ -227,9 +220,9 @@ module ulbf_scheduler #(
         tiles_ok = 1'b1;
         use_lower = 1'b1;
         joining = 1'b1;
-      end else if (join_late && ~|lower_same) begin
+      end else if (lower_decided && ~|lower_same) begin
         tiles_ok = 1'b1;
-      end else if (join_late && !(&lower_same)) begin
+      end else if (lower_decided && !(&lower_same)) begin
         join_split = 1'b1;
       end
     end else begin
@@ -467,6 +460,15 @@ module ulbf_scheduler #(
           align_done <= 1'b1;
         end
       end
+    end
+  end
+
+  // Head start of tile 7 that tiles 0 to 3 will not take part in
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start7_passed <= 1'b0;
+    end else begin
+      start7_passed <= (data_issue && head_sos[7] && !use_lower) || join_split;
     end
   end
 

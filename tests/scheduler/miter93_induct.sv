@@ -28,14 +28,15 @@ module miter93_induct (
   input logic        layer_sent,
   input logic        output_empty
 );
-  wire [35:0] gold_ports, gate_ports;
+  wire [36:0] gold_ports, gate_ports;
   wire [511:0] gold_state, gate_state;
 
   scheduler_gold gold (
     .clk(clk), .rst_n(rst_n), .ctrl_enable(ctrl_enable), .subbands_m1(subbands_m1),
     .status_vector(status_vector), .tiles_rst_n(tiles_rst_n), .head4(head4),
     .join_wait(join_wait), .lower_same(lower_same), .lower_ahead(lower_ahead),
-    .lower_behind(lower_behind), .align_check(align_check), .realign(gold_ports[34]),
+    .lower_behind(lower_behind), .start7_passed(gold_ports[36]), .align_check(align_check),
+    .realign(gold_ports[34]),
     .rejoin(gold_ports[35]), .stop_issue(stop_issue), .mute_arm(mute_arm),
     .mute_go(gold_ports[0]), .join_go(gold_ports[1]), .lower_on(gold_ports[2]),
     .set_ready(set_ready), .set_slot(set_slot), .set_subband(set_subband),
@@ -58,7 +59,8 @@ module miter93_induct (
     .clk(clk), .rst_n(rst_n), .ctrl_enable(ctrl_enable), .subbands_m1(subbands_m1),
     .status_vector(status_vector), .tiles_rst_n(tiles_rst_n), .head4(head4),
     .join_wait(join_wait), .lower_same(lower_same), .lower_ahead(lower_ahead),
-    .lower_behind(lower_behind), .align_check(align_check), .realign(gate_ports[34]),
+    .lower_behind(lower_behind), .start7_passed(gate_ports[36]), .align_check(align_check),
+    .realign(gate_ports[34]),
     .rejoin(gate_ports[35]), .stop_issue(stop_issue), .mute_arm(mute_arm),
     .mute_go(gate_ports[0]), .join_go(gate_ports[1]), .lower_on(gate_ports[2]),
     .set_ready(set_ready), .set_slot(set_slot), .set_subband(set_subband),

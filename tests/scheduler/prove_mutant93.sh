@@ -65,7 +65,7 @@ probes = """
                             credits, space_count, gram_space_count, mute_pending, hold, mute_go,
                             join_go, join_sent, tok_valid, tok_gram, tok_set, job_push, job_push_gram,
                             job_push_set, job_push_eos, job_push_subband, job_push_column, gram_ack,
-                            slot_end, set_jobs[0], set_jobs[1], set_jobs[2], join_count,
+                            slot_end, set_jobs[0], set_jobs[1], set_jobs[2],
                             join_alone, rejoin, rejoin_sent, align_seen, align_done,
                             align_count, realign});
 
