@@ -149,6 +149,7 @@ ci-checks:
 	tests/directed/run.sh
 	tests/merge_mutant/run.sh
 	tests/givens_params/run.sh
+	tests/drc_markers/run.sh
 
 # CI: tile synthesis and placement with their log checks, the floorplan check and the
 # early sign-off run

@@ -19,6 +19,16 @@ $(TILE)/route.digest: $(TILE)/cts.odb FORCE
 $(TILE)/route.odb: $(TILE)/route.digest
 	$(OPENROAD) -log $(TILE)/route.log flow/ulbf_tile/route.tcl
 
+# Nets routed again away from the markers that the router's checker finds on the
+# routed tile and the router's own report missed. Not yet part of the flow: its first
+# whole-tile check read 474 markers where the router's report had none, which is not yet
+# understood, so the ECO stage still reads the routed database.
+$(TILE)/drc_repair.digest: $(TILE)/route.odb FORCE
+	$(call digest,$< flow/ulbf_tile/drc_repair.tcl flow/ulbf_tile/drc_markers.tcl $(TILE_STAGE_TCL) $(TILE_MODE_SDC))
+
+$(TILE)/drc_repair.odb: $(TILE)/drc_repair.digest
+	$(OPENROAD) -log $(TILE)/drc_repair.log flow/ulbf_tile/drc_repair.tcl
+
 # Timing ECO on the routed database: parasitics, the plan of swaps, and the swaps
 $(TILE)/eco.digest: $(TILE)/route.odb FORCE
 	$(call digest,$< flow/ulbf_tile/eco.tcl $(TILE_STAGE_TCL) $(TILE_MODE_SDC))
@@ -55,10 +65,11 @@ $(TILE)/final.gds: $(TILE)/gds.digest
 	  -rd tech_file=$(TILE)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/gds.log
 
-.PHONY: cts-tile route-tile eco-tile final-tile gds-tile
+.PHONY: cts-tile route-tile eco-tile drc-repair-tile final-tile gds-tile
 cts-tile: $(TILE)/cts.odb
 route-tile: $(TILE)/route.odb
 eco-tile: $(TILE)/eco.odb
+drc-repair-tile: $(TILE)/drc_repair.odb
 final-tile: $(TILE)/final.odb
 gds-tile: $(TILE)/final.gds
 

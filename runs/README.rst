@@ -101,6 +101,8 @@ same, tracker compares split    fac0ec3  placement           -101.2   -1,243
 mutants, hold check             fac0ec3  mutants, 26 of 30
 same, registered last start     801a644  placement           +0.68    0                                    (53.4%)
 same, clock tree                801a644  clock tree, repair  +1.6     0        +12.8
+``ulbf_s21.rst``, mutants       5311155  mutants, 26 of 30
+same, tile rebuilt              5311155  routed, 8 passes                                         0
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
 The tile's run of commit 77d00ec failed only on ir (0.499% against 0.4%), before that
