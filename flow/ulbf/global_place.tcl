@@ -198,6 +198,105 @@ foreach stream {0 1 2 3 7} {
   }
 }
 
+# Gates of each stream's throttle
+# The throttle register picks one of the three limit bits that the tracker computes
+# in the east, by the stream's two beat samples beside the pins. Left to the placer, the
+# gates of that choice and the inverter of the first sample went east with the limit
+# bits, so that each sample crossed the strip and came back in one cycle: at placement
+# on commit 5311155 the throttle of stream 0 missed by 317 ps and the second sample by
+# 264 ps. The gates that feed only the throttle and the second sample, and the gates
+# whose inputs are only the stream's registers in the port strip, go beside its pins,
+# so that only the limit bits cross the strip.
+proc signal_inputs {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+proc signal_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return {}
+}
+proc is_gate {inst} {
+  set master [$inst getMaster]
+  expr {![$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock] \
+    && [llength [signal_inputs $inst]] > 0 && [signal_output $inst] ne "NULL"}
+}
+foreach stream {0 1 2 3} {
+  lassign [[$block findBTerm ant${stream}_tvalid] getFirstPinLocation] found pin_x pin_y
+  set strip {}
+  foreach name {lower_beat_q lower_beat_qq lower_start_q lower_throttle lower_skip} {
+    foreach candidate [$block getInsts] {
+      if {[[$candidate getMaster] isSequential] && \
+          [regexp [format {^u_join_tracker/%s\\?\[%s\\?\]\$} $name $stream] [$candidate getName]]} {
+        dict set strip [$candidate getName] $candidate
+      }
+    }
+  }
+  if {[dict size $strip] != 5} { error "stream $stream: expected 5 port-strip registers, found [dict size $strip]" }
+  set targets {}
+  foreach name [dict keys $strip] {
+    if {[regexp {lower_(throttle|beat_qq)\\?\[} $name]} { lappend targets [dict get $strip $name] }
+  }
+  set gates {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    # Gates whose every load is a target or a gate already taken
+    foreach sink [concat $targets [dict values $gates]] {
+      foreach net [signal_inputs $sink] {
+        set driver [net_driver $net]
+        if {$driver eq {} || ![is_gate $driver] || [dict exists $gates [$driver getName]]} continue
+        set own 1
+        foreach iterm [[signal_output $driver] getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set load [$iterm getInst]
+          if {[lsearch -exact $targets $load] < 0 && ![dict exists $gates [$load getName]]} { set own 0; break }
+        }
+        if {$own} { dict set gates [$driver getName] $driver; set changed 1 }
+      }
+    }
+    # Gates driven only by the stream's port-strip registers and gates already taken
+    foreach source [concat [dict values $strip] [dict values $gates]] {
+      set net [signal_output $source]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![is_gate $load] || [dict exists $gates [$load getName]]} continue
+        set own 1
+        foreach input [signal_inputs $load] {
+          set driver [net_driver $input]
+          if {$driver eq {} || (![dict exists $strip [$driver getName]] && ![dict exists $gates [$driver getName]])} {
+            set own 0; break
+          }
+        }
+        if {$own} { dict set gates [$load getName] $load; set changed 1 }
+      }
+    }
+  }
+  if {[dict size $gates] == 0} { error "stream $stream: no gate found between the throttle's inputs and its register" }
+  set index 0
+  foreach name [lsort [dict keys $gates]] {
+    set inst [dict get $gates $name]
+    set x [expr {round(([ord::dbu_to_microns $pin_x] + 0.54 * $index) / 0.054) * 0.054}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu 2.7]
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+    incr index
+  }
+  puts "stream $stream: [dict size $gates] throttle gates fixed beside the pins: [lsort [dict keys $gates]]"
+}
+
 # Port buffers, then global placement with the macros fixed
 # The top's own area counts the channels and the port strip, but the east region
 # alone holds its cells at about 68%. At a uniform target of 0.6 the placer moved
