@@ -19,10 +19,11 @@ $(TILE)/route.digest: $(TILE)/cts.odb FORCE
 $(TILE)/route.odb: $(TILE)/route.digest
 	$(OPENROAD) -log $(TILE)/route.log flow/ulbf_tile/route.tcl
 
-# Nets routed again away from the markers that the router's checker finds on the
-# routed tile and the router's own report missed. Not yet part of the flow: its first
-# whole-tile check read 474 markers where the router's report had none, which is not yet
-# understood, so the ECO stage still reads the routed database.
+# Nets routed again away from the markers that the router's checker, run bare, finds on
+# the routed tile. Not part of the flow, and the ECO stage reads the routed database: a
+# bare whole-tile check read 474 markers where the router's report had none, and
+# sign-off's routing check, which leaves out the false markers of a bare check at its
+# tiles' edges, reads none on the same route.
 $(TILE)/drc_repair.digest: $(TILE)/route.odb FORCE
 	$(call digest,$< flow/ulbf_tile/drc_repair.tcl flow/ulbf_tile/drc_markers.tcl $(TILE_STAGE_TCL) $(TILE_MODE_SDC))
 

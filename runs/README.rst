@@ -103,6 +103,12 @@ same, registered last start     801a644  placement           +0.68    0         
 same, clock tree                801a644  clock tree, repair  +1.6     0        +12.8
 ``ulbf_s21.rst``, mutants       5311155  mutants, 26 of 30
 same, tile rebuilt              5311155  routed, 8 passes                                         0
+``ulbf_s22.rst``, top early     9dcee31  placement           -316.6   -905.2   +27.8                       (53.3%)
+same, throttle gates fixed      56c95a0  placement           +0.42    0        +19.1                       (53.3%)
+same, clock tree, early views   56c95a0  clock tree, repair  -8.2     -22.7    -13.3
+same, routed tile's views       56c95a0  placement           +0.42    0        +19.1                       (53.3%)
+same, clock tree                56c95a0  clock tree, repair  +8.9     0        +13.8
+same, tile rebuilt              9dcee31  full sign-off PASS  +8.1     0        +5.0     0         0        6,204 um2
 ==============================  =======  ==================  =======  =======  =======  ========  =======  =========
 
 The tile's run of commit 77d00ec failed only on ir (0.499% against 0.4%), before that
