@@ -98,7 +98,9 @@ to 523.9 ps), inside the plan's 30 ps; 801a644's tree had them 35.3 ps under. Th
 scenes time ``scan_en`` as an input on clk; they pass here, and which of their paths
 start at ``scan_en`` was not read. This is a reading before routing: the routed spread,
 the routed timing and every check on a final database are open. The global route of this
-database was started at 11:46, when this record was written.
+database (``make global-route-top``, 12 threads) was started at 11:46 and stopped
+unfinished at 12:21 so that the round could land; its log had reported nothing past the
+router's set-up by then.
 
 Tile
 ----
